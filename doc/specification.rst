@@ -1,0 +1,693 @@
+==========================
+HMR engine specification
+==========================
+
+Design
+======
+
+The HMR engine (``hmr_engine``) merges the red and blue copies of SMPTE ST 2022-7
+protected media flows, keeps the first good copy of each packet, replicates it to up
+to three output flows and paces every output flow as an ST 2110-21 narrow sender.
+The switch holds four engines, which together serve 32 red/blue port pairs.
+
+An engine is one slice (``hmr_slice``) placed eight times in a row along a strip,
+instances ``u_slice0`` to ``u_slice7`` from west to east, and a top that holds the
+egress crossbar, the pacing time base and the root of the register ring. A slice
+serves one red/blue port pair and up to 128 input flows, stores one word per cycle and
+sends one word per cycle on its own 128-bit output. The crossbar carries the eight
+slice outputs to the eight egress ports.
+
+The core clock ``clk`` runs at 1.0417 GHz (0.960 ns), which is 4/3 of the 781.25 M
+words/s of 100 Gb/s on 128 bits. A path at line rate therefore offers 0.75 words per
+cycle, and the third of headroom is spent on copies before slot collisions bind. The
+register ring runs on ``ring_clk`` at 250 MHz, asynchronous to ``clk``. The kit is
+ASAP7 with the fakeram macros of its ORFS platform.
+
+The ports, the ring protocol, the registers and the table layouts are specified in
+*HMR engine interface*. The merge rules have their own Murphi models, which are
+described with their sizes and findings in *Merge protocol model check*.
+
+Parameters
+----------
+
+====================  ======  ============================================================
+Name                  Value   Meaning
+====================  ======  ============================================================
+``SKID_DEPTH``        4       words of skid buffer per ingress path (2 to 8 accepted)
+``FLOWS``             128     input flows and output flows per slice (7-bit index)
+``CELLS``             256     buffer cells per slice (8-bit index)
+``WORDS_PER_CELL``    4       words per cell, one in each payload bank
+``SLOTS``             256     slots of the timing wheel
+``PORTS``             8       egress ports of the engine
+``COPIES``            3       output copies per input packet at most
+====================  ======  ============================================================
+
+Slice
+=====
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 20 38
+
+   * - Instance
+     - Module
+     - Memories
+     - Job
+   * - ``u_ingress_red``, ``u_ingress_blue``
+     - ``hmr_ingress``
+     - none
+     - input register, header capture, skid buffer, ``tready``
+   * - ``u_merge``
+     - ``hmr_merge``
+     - merge state
+     - per-flow window, keep or drop decision, standby decision
+   * - ``u_buffer``
+     - ``hmr_buffer``
+     - four payload banks, descriptors
+     - cell allocation, word store, copy counts, freeing
+   * - ``u_replicate``
+     - ``hmr_replicate``
+     - replication list
+     - up to three copies per packet
+   * - ``u_pacer``
+     - ``hmr_pacer``
+     - wheel, departure state
+     - departure time, slot search with slip, release of due slots
+   * - ``u_egress``
+     - ``hmr_egress``
+     - header tables A and B
+     - port queues, cell walk, header rewrite, output stream
+   * - ``u_ring_node``
+     - ``hmr_ring_node``
+     - none
+     - ring stop in ``ring_clk``, crossing into ``clk``
+   * - ``u_regs``
+     - ``hmr_slice_regs``
+     - none
+     - registers, counters, table access ports of the units
+
+Every memory stands behind a wrapper module of its own (``hmr_sram_256x128`` and so
+on), which instantiates the kit macro as ``u_macro``. Clock gates are instances of
+``hmr_clock_gate`` and synchronizers are instances of ``hmr_sync``. For simulation the
+project supplies behavioural models of the six kit macros, because the kit's models of
+``fakeram7_128x64`` and ``fakeregfile_128x64`` are empty or have other ports.
+
+Header path
+-----------
+
+The first word of a packet carries its RTP sequence number and flow index in
+``tuser``. The header path judges the copy, takes its first cell and places its first
+output copy in the timing wheel. A memory read issued in one cycle returns its data in
+the next. Cycle 0 is the cycle in which the first word is at the port.
+
+=====  ==================================================================================
+Cycle  Step
+=====  ==================================================================================
+0      First word at the port, taken into the ingress input register at the end of the
+       cycle.
+1      Header arbitration between red and blue (round robin). Merge state read and
+       replication list read issued.
+2      Merge loop with forwarding, sequence compare, window shift and bit set. The decision
+       is registered and the new state is written. Admission check against the free
+       count, and the head cell taken from the free vector. Departure state read for
+       copy 0 issued from the replication list output.
+3      Departure time computed from the pacing time, the lead and the stored departure.
+4      Slot search in the occupancy flops from the departure slot.
+5      Wheel write and occupancy bit set. Departure state written back.
+=====  ==================================================================================
+
+The first copy of a kept packet is therefore written into its wheel slot at the end of
+cycle 5, six cycles after its first word is at the port. The limit is 8 cycles, which leaves
+two cycles for the layout to add a register stage. The figure holds when the slot is
+free and no other header contends in cycle 1. A header that loses the arbitration
+waits one cycle in its ingress. Copies 1 and 2 of a packet follow copy 0 at intervals
+of two cycles, because the pacer takes one copy every two cycles.
+
+The departure read of cycle 2 is issued before the decision is known. It is discarded
+if the copy is dropped.
+
+Merge
+-----
+
+The merge state holds one 64-bit row per input flow: the next expected sequence
+number, a 32-bit window of sequences already taken behind it, a valid bit and a count
+of consecutive out-of-window packets. Bit *i* of the window is set when sequence
+*next* − 1 − *i* has been taken. Sequence arithmetic is modulo 2\ :sup:`16`, and *d*
+is *seq* − *next* read as a signed 16-bit number.
+
+====================  ==============================  ================================================
+Case                  Decision                        New state
+====================  ==============================  ================================================
+row not valid         keep                            valid, next = seq + 1, window = 1, count = 0
+0 ≤ d ≤ 31            keep                            window shifted left by d + 1 with bit 0 set,
+                                                      next = seq + 1, count = 0
+32 ≤ d ≤ 32767        keep, provisional               unchanged until the packet ends
+−32 ≤ d ≤ −1          keep if bit −d − 1 is clear,    bit −d − 1 set, count = 0
+                      else duplicate
+−32768 ≤ d ≤ −33      duplicate (out of window)       count + 1
+====================  ==============================  ================================================
+
+Bit 0 of the new window marks the packet in hand (sequence *next* − 1 after the
+update), so that a later copy of it from the other path is found as a duplicate.
+
+When the out-of-window count of a flow reaches ``restart_limit`` (a value of 0
+disables the rule), the packet in hand restarts the flow instead of being dropped. It
+is kept, with next = seq + 1, window = 1 and count = 0. A source that jumps upstream is
+so followed within a few packets, while late copies from a skewed path arrive between
+taken packets and reset the count before it reaches the limit.
+
+A jump of 32 or more ahead is kept without changing the state. The jump is committed
+(next = seq + 1, window = 1, count = 0) by a second merge request when its packet ends
+good. While the packet is open, a copy of the same flow and sequence from the other
+path is found as its duplicate by comparing it with the open packet's header. A
+corrupted sequence number on one path therefore never moves the window of a flow whose
+packets are good on the other path.
+
+Second merge requests undo a keep that did not deliver. A kept copy that is refused
+at admission, cut for want of cells or ends with the error flag sends a second request
+that clears its bit, so that a later copy of the packet is kept. A provisional keep
+leaves nothing to clear.
+
+A copy judged a duplicate while the other path is still receiving the kept copy of the
+same flow and sequence is stored as a standby and is not placed. The kept copy counts
+as being received until its end has been taken into the merge loop, so a header judged
+in the cycle between the kept copy's last word and its second request is a standby too.
+When the kept copy ends good, the standby is discarded. Its remaining words are not
+stored, and the cells it took are freed at once through a per-path standby cell vector.
+When the kept copy ends bad or is cut, the standby is placed instead and counted in
+``standby_placed``. A standby needs admission like a kept copy, and a standby that is
+not admitted is only counted as a duplicate.
+
+The loop takes one request per cycle. Headers go first, then second requests, then
+ring accesses and the sweep after reset. The register file returns the old row when a
+row is read and written in one cycle, so one forwarding register, holding the flow
+index and the new state of the last update, covers back-to-back requests of one flow
+from either path.
+
+Memories
+--------
+
+A slice holds eleven macros, 88 in the engine. Accesses per cycle are those of traffic
+at full rate. The fakeram macros have only a typical timing and power view, so
+every figure below that rests on their timing or power is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Instance
+     - Kit macro
+     - Size (um)
+     - Ports
+     - Accesses per cycle
+   * - merge state, 128x64
+     - ``u_merge/u_merge_state``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - 1 R, 1 W
+     - one read and one write
+   * - payload banks 0 to 3, 256x128 each
+     - ``u_buffer/u_bank0`` to ``u_bank3``
+     - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 1 RW
+     - one per bank, three over the four banks
+   * - descriptors, 256x34
+     - ``u_buffer/u_descriptors``
+     - ``fakeram7_256x34``
+     - 8.93 x 42.00
+     - 1 RW
+     - one write per cell stored and one read per cell sent, 0.75 on average
+   * - replication list, 256x64
+     - ``u_replicate/u_replication_list``
+     - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - 1 RW
+     - one read per header, 0.5 at most
+   * - wheel, 256x32
+     - ``u_pacer/u_wheel``
+     - ``fakeram7_256x32``
+     - 8.36 x 42.00
+     - 1 RW
+     - one write per copy placed and one read per copy released, 1 at most
+   * - departure state, 128x64
+     - ``u_pacer/u_departure``
+     - ``fakeram7_128x64``
+     - 16.72 x 21.60
+     - 1 RW
+     - one read and one write per copy, 1 at most
+   * - header table A, 128x64
+     - ``u_egress/u_header_a``
+     - ``fakeram7_128x64``
+     - 16.72 x 21.60
+     - 1 RW
+     - one read per copy sent, 0.25 at most
+   * - header table B, 128x64
+     - ``u_egress/u_header_b``
+     - ``fakeram7_128x64``
+     - 16.72 x 21.60
+     - 1 RW
+     - one read per copy sent, 0.25 at most
+
+The macros cover 8,411 um\ :sup:`2` of a slice. The figures per cycle assume packets of
+at least four words, so that each path presents at most one header every four cycles.
+Ring accesses and the scrub of the departure state use cycles that the datapath leaves
+free.
+
+Buffer and cell life
+--------------------
+
+The buffer holds 256 cells of four words. Word *k* of a cell is stored in bank *k* at
+the cell's address, so a packet's words go to banks 0, 1, 2, 3, 0 and onwards and are
+read back in the same order. The two paths may write in the same cycle, each to its own
+bank, beside the egress read, which makes up to three bank accesses per cycle. The read
+wins a bank conflict. When both paths want one bank, they take turns, the path that
+waited last going first. A write that loses waits one cycle in its skid buffer, and the
+streams then run out of phase.
+
+Free cells are a 256-bit flip-flop vector with a priority search and a free count, so
+allocation reads no memory. A packet is admitted at its header when the free count is
+at least ``admit_cells``, and otherwise the copy is refused and dropped whole. The head
+cell is taken in cycle 2, and each further cell is taken as the packet reaches it. A
+packet that runs out of cells is cut. Its remaining words are discarded and its last
+stored word is marked as the last word and bad.
+
+The descriptor of a cell holds its link, a last-cell flag, the index of the last word
+in the cell, the ``tkeep`` of the packet's last word and the error flag. A cell becomes
+readable when its descriptor is written, so the egress can follow a packet that is
+still arriving. It waits at the last readable cell. The descriptor memory sees one
+write per cell stored, kept or standby, and one read per cell sent.
+
+Every open packet has a copy count (0 to 3), a bad flag and a tail-written flag in
+flip-flops indexed by its head cell. The count is the number of copies placed and not
+yet sent or counted off. A copy that starts its walk when the count is 1 is the last
+copy and frees each cell when the read of the cell's last word is issued. The cell is
+never freed when its link is read, because its payload words may still be unread. A
+copy dropped for want of a slot, and a bad packet's copy at release, are counted off
+without a walk. When a count reaches zero and no copy walked the chain from its head as
+the last copy, the packet gets a freeing walk from its head once its tail is written.
+The freeing walk reads descriptors at the lowest priority. A freed cell is never on a
+live chain, and when traffic stops every cell returns to the free vector.
+
+Replication
+-----------
+
+The replication list holds one row per page and input flow, two pages of 128 rows. The
+page in use is bit 0 of ``control``, so a table can be rewritten in the idle page and
+switched in with one write. A row holds up to three copies, each with a valid bit, an
+output flow and an egress port. A kept packet with no valid copy is counted off at
+once and freed by a freeing walk.
+
+Pacing
+------
+
+Pacing runs on ``time_now``, the slice's view of the engine's free-running pacing
+count of ``clk`` cycles. The count is never loaded, so the current slot and every
+stored departure time move steadily, and the wheel keeps its order through a
+``time_sync`` pulse. A slot lasts 2\ :sup:`slot_shift` cycles, the current slot is
+(``time_now`` >> ``slot_shift``) mod 256, and the horizon H is 256 slots, that is
+256 << ``slot_shift`` cycles. All time differences below are taken modulo
+2\ :sup:`32` as unsigned numbers.
+
+For a copy of output flow *f* at pacing time *now*, the pacer reads the departure state
+of *f* and computes the departure time *t*:
+
+#. If the stored time is valid and lies at most H + spacing − 1 cycles ahead of *now*,
+   *t* is the later of *now* + ``lead`` and the stored time.
+#. Otherwise *t* is *now* + ``lead``.
+#. If *t* lies H or more cycles ahead of *now*, the copy is dropped, counted in
+   ``slot_drops`` and the stored state is left as it was.
+#. Otherwise the copy takes the first free slot at or after slot(*t*) and before the
+   current slot + 256. A taken slot so slips the copy to the next one. If no slot is
+   free, the copy is dropped, counted and the state left as it was.
+#. A placed copy writes back the state of *f* as valid with next departure *t* +
+   spacing.
+
+A copy of an output flow whose earlier copy lies between its read and its write-back
+takes that copy's result by forwarding, so back-to-back copies keep their spacing.
+Because a stored time is accepted up to one horizon plus one spacing ahead, and a copy
+dropped beyond the horizon leaves it in place, the later packets of a burst never fall
+back to *now* + ``lead`` and are never sent ahead of earlier ones.
+
+Spare cycles of the departure memory scrub its rows. A valid row whose stored time lies
+2\ :sup:`31` cycles or more ahead of *now* (in effect, more than half the 4.12 s wrap
+behind) is made invalid, so no stored time can alias after the wrap. The merge state and
+the departure state are swept to invalid after a core reset.
+
+The ``lead`` must be less than H, or every copy without a usable stored time is
+dropped. It should be at least one slot, so that no copy is placed in a slot that the
+release has already passed.
+
+The wheel holds one entry per slot (head cell, output flow and port), and 256 occupancy
+flip-flops mark the slots in use, so the slot search and the release search are one
+priority search each. The release takes the occupied slots from the last released slot
+up to the current slot, in order, one copy per slot, and puts each copy into the queue
+of its port. It waits while that queue is full.
+
+The departure memory and the wheel are single-port, and each copy costs two accesses of
+each, so the pacer takes one copy every two cycles. That is twice what the egress can
+send with packets of four words or more.
+
+Egress and header rewrite
+-------------------------
+
+Released copies wait in eight queues of four entries, one per egress port. The egress
+takes the oldest head whose port is not busy in ``egr_port_busy``, so a copy for a busy
+port never holds up copies for the others. One queue for all ports would hold each port
+near 62% of the word rate under random traffic, below the 75% of the line rate.
+
+For each copy the egress reads header tables A and B by output flow, walks the cells
+with the next link read ahead and sends the copy on its output with ``egr_tdest``
+giving the port. It rewrites the destination MAC address, the IPv4 destination address
+and header checksum, the UDP destination port and checksum and the RTP SSRC, at the
+byte positions given in *HMR engine interface*, section Header rewrite. Every other
+byte passes unchanged.
+
+A bad packet's copies are counted off at release and not sent. A copy whose packet
+ends bad while it is being sent carries the error flag in ``egr_tuser`` on its last
+word.
+
+Top
+===
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Instance
+     - Module
+     - Job
+   * - ``u_crossbar``
+     - ``hmr_crossbar``
+     - eight slice streams to eight egress ports, round robin per port, grant held to ``tlast``, registered port-busy vector
+   * - ``u_station0`` to ``u_station7``
+     - ``hmr_station``
+     - the slice's egress register, the port's output register, bus pipeline, time and reset pipeline registers of one slice position
+   * - ``u_time_base``
+     - ``hmr_time_base``
+     - pacing count and media time offset
+   * - ``u_ring_root``
+     - ``hmr_ring_root``
+     - ring input register, node 8 with the top's registers
+   * - ``u_reset_sync_core``
+     - ``hmr_reset_sync``
+     - three-stage synchronizer of ``rst_n``
+   * - ``u_reset_sync_ring``
+     - ``hmr_reset_sync``
+     - three-stage synchronizer of ``ring_rst_n``
+
+The crossbar is eight broadcast buses of about 160 bits along the band, so any cut
+across the band carries about 1,300 wires. A station stands at every slice pitch and a
+bus register at most every two pitches, about 300 um or 240 ps of wire at SS. The ready
+signal returns through registered stations, each of which then holds a second word.
+Registers beyond these are added only where placed timing needs them.
+
+The time base counts ``clk`` cycles from core reset in a 32-bit pacing count, which
+wraps every 4.12 s. A ``time_sync`` pulse sets the media time offset to ``time_load``
+minus the pacing count, and the media time is the pacing count plus the offset. The
+pacing count itself is never loaded. Each slice receives the pacing count through the
+station pipeline and paces on its own view only.
+
+Clocks and resets
+=================
+
+``clk`` and ``ring_clk`` are asynchronous, and each has its own reset. The engine
+synchronizes ``rst_n`` to ``clk`` and ``ring_rst_n`` to ``ring_clk`` in three stages of
+plain flip-flops, because the kit's scan flip-flops have no asynchronous reset, and
+pipelines the synchronous resets to the slices through the stations. The slices
+therefore leave reset a few cycles apart. Only control state is reset. Memories keep
+their contents, and datapath registers have no reset.
+
+In mode ``shift`` the port ``clk`` carries ``scan_clk`` and the port ``ring_clk``
+carries ``scan_ring_clk``, both at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - While asserted
+     - After release
+   * - core alone (``rst_n``)
+     - ``red_tready``, ``blu_tready`` and ``egr_tvalid`` are low, and a copy being sent is cut without ``tlast``. Ring requests to the node are answered ERROR, while the ring goes on passing words. Registers, counters, the free vector, the occupancy flops, the queues, the pacing count and the media time offset take their reset values.
+     - The merge state and the departure state are swept to invalid (128 rows, about 130 cycles) while ``tready`` stays low. Each ingress then discards words up to and including the next ``tlast``, which may come in the first cycle, because the MAC may be in mid-packet. The other path's copy covers that packet.
+   * - ring alone (``ring_rst_n``)
+     - The ring side of every node is held. No word is taken or passed, and ``ring_out_valid`` is low. A held request is dropped without an answer, and a write that had reached the core side may or may not have taken effect. Traffic goes on.
+     - Words for other nodes pass from the first cycle. Requests to a node are answered ERROR until its ring side has seen the core side idle, and normally after that. Traffic is not disturbed.
+
+Either domain's reset, synchronized into the other, clears both sides of the ring
+crossing, so no stale request completes and a short core reset is never missed. No port
+accepts a transfer while the logic behind it is in reset. A ring request held during
+the sweep after a core reset waits and is answered DONE when served.
+
+Floorplan and clocking
+======================
+
+The figures in this section are the plan for the first full pass. Layout results do
+not exist yet, and the outline is revised from the first synthesis as described in
+Sizes and margins.
+
+Strip
+-----
+
+The engine is a strip of about 1,260 um by 190 um (about 6.6 to 1) between the MAC
+cluster to the north and the traffic manager to the south. The eight slices stand in a
+row along the north edge with channels of at most 12 um between them, each below its
+own input pins. A band of about 55 um along the south edge holds the stations, the
+crossbar buses on M2 to M6 and the egress pins, each port's station above its pins. The
+time base, the ring root and the reset synchronizers stand at the band's west end. The
+width is 8 x 146 um of slices and 7 x 12 um of channels, 1,252 um, with the core
+margins, and the height is one slice and the band with the core margins.
+
+The band's height is set by the crossbar. A 55 um band has 1,527 M2, 1,145 M4 and 859
+M6 horizontal tracks. About 2,200 of them can carry long buses once the cells' pin
+access on M2 and the power straps on M6 are taken out, against about 1,300 wires of the
+crossbar. The band is tight but routable.
+
+================  ==============================================================================
+Engine edge       Pins
+================  ==============================================================================
+north             ``red_*`` and ``blu_*`` of each slice straight above it, in slice order,
+                  ``clk`` in the channel between slices 3 and 4, ``slice_scan_in``
+south             ``egr_*`` in port order below each port's station, ``slice_scan_out``
+west              ``ring_in_*``, ``ring_clk``, ``ring_rst_n``, ``rst_n``, ``time_sync``,
+                  ``scan_en``, ``scan_in``, ``scan_ring_in``
+east              ``ring_out_*``, ``scan_out``, ``scan_ring_out``
+================  ==============================================================================
+
+Slice
+-----
+
+A slice is about 146 um wide and 128 um high, and data flows from north to south. The
+middle row, 84 um high, holds the macros. The west column holds the replication list
+with the merge register file above it, flush with the west core edge. The four banks
+stand as two mirrored pairs, each pair's pin edges facing a channel of about 14 um,
+because every fakeram pin is on one vertical edge on M4 and the inputs need room for
+hold buffers. The east column holds the descriptors and the wheel, flush with the east
+edge. The edge columns face the banks across channels of about 10 um. The row above,
+about 20 um, holds the two ingress units and the merge logic, red to the west and blue
+to the east. The row below, about 24 um, holds the departure state and header tables A
+and B with the pacer and egress logic. Macros are placed in R0 or MY, never turned.
+
+The middle row needs 16.72 um for the west column, 4 x 16.72 um for the banks, 8.93 um
+for the east column, 2 x 14 um of bank channels and 2 x 10 um of edge channels, which
+is 140.5 um. The slice width of 146 um leaves room for the core margins, and the logic
+of the middle row sits in its channels.
+
+================  ==============================================================================
+Slice edge        Pins
+================  ==============================================================================
+north             ``red_*`` in the west half, ``blu_*`` in the east half, ``scan_in``,
+                  ``scan_ring_in``
+south             ``egr_*``, ``egr_port_busy``, ``clk`` at the centre, ``ring_clk``,
+                  ``time_now``, ``slice_id``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
+                  ``scan_out``, ``scan_ring_out``
+west              ``ring_in_*``
+east              ``ring_out_*``
+================  ==============================================================================
+
+Layers and power
+----------------
+
+Signals use M1 to M6 in a slice and M1 to M7 at the top. M8 and M9 carry only power.
+A slice's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6.
+The top adds M7 straps that land on the slices' M6 pins and an M8/M9 mesh with its
+supply pins on M9.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because their
+drops add. The slice takes 2.0% from its M6 pins, since its current is the densest of
+the engine (each bank draws 4 mW in about 1,400 um\ :sup:`2`). The top takes 1.0% from
+its feed points, which stand for the chip's bump array as one point every 50 um along
+each M9 strap. The macro power is taken as 4 mW per 256x128 bank and 2 mW per other
+macro, 30 mW per slice and 240 mW for the engine (estimates).
+
+Clock
+-----
+
+``clk`` enters at the north edge in the channel between slices 3 and 4, runs down that
+channel to the band and spreads east and west along it, with a tap under the middle of
+each slice's south edge. The trunk is about 725 um of double-width M6 and M7 with strong
+buffers. The macros' clock pins join the register tree after clock tree synthesis.
+
+Insertion delay is measured as sign-off times it at SS, behind the clock port's
+driving cell (about 25 ps) and with the 5% late derate. It must satisfy
+
+   (25 ps + trunk + slice tree) x 1.05 ≤ 595 ps
+
+The trunk is given 235 ps and the slice tree 260 ps, so the sum is (25 + 235 + 260) x
+1.05 = 546 ps and 49 ps remain.
+
+Skew over every register of the engine is within 100 ps. It is split as follows.
+
+==========================================  ========
+Part                                        Budget
+==========================================  ========
+registers inside one slice                  50 ps
+clock pins of the eight slices              15 ps
+band registers against the slices' mean     25 ps
+==========================================  ========
+
+The parts add to 90 ps in the worst case, which leaves 10 ps. Insertion and skew are
+measured flat at SS by the project's own script.
+
+``ring_clk`` enters on the west edge and has its own tree along the band to each slice,
+with insertion within 1.0 ns and skew within 200 ps.
+
+At the top, hold is repaired with 25 ps more margin on every path that starts or ends
+at a slice pin, because the slices' Liberty views read hold about 23 ps better than
+flat timing. The flat hold check at FF runs on every top layout. The slices' views are
+written one corner per session, from constraints without a driving cell on the clock.
+
+Port budgets
+------------
+
+Budgets are external delays in mode ``func``, counted from the mean clock arrival at
+the registers. An interface's figure applies to both directions. The engine's figures
+are the requirements'. The slice's are the project's, each derived from the engine's
+figure and what the top places between the engine pin or station and the slice pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Interface
+     - Engine
+     - Slice
+     - Derivation of the slice's figure
+   * - ``red_*``, ``blu_*``
+     - 385 ps
+     - 425 ps
+     - The engine's 385 ps plus 40 ps for the top's port buffer, the short wire from the north pin to the slice pin below it and the clock offset between top and slice.
+   * - ``egr_*``, ``egr_port_busy``
+     - 430 ps
+     - 200 ps
+     - The slice talks to a station register in the band, not to the engine's pins. The station's clock-to-output or setup, about 150 um of buffered wire and 25 ps of band-to-slice clock offset take 200 ps.
+   * - ``time_sync`` at the engine, and ``time_now``, ``rst_n`` and ``slice_id`` at the slice
+     - 530 ps
+     - 200 ps
+     - ``time_sync`` reaches only the time base. The slice's inputs from the band come from station registers and take the egress figure.
+   * - ``ring_*``, and ``ring_rst_n`` at the slice
+     - 2.0 ns
+     - 2.1 ns
+     - The engine's 2.0 ns plus 100 ps of wire between a slice and its neighbour or the band across a channel of at most 12 um.
+   * - scan ports, mode ``shift``
+     - 4.0 ns
+     - 4.0 ns
+     - 40% of the 10 ns shift period outside, at both levels.
+
+Scan and clock gating
+=====================
+
+The design is full scan with the kit's SDFH flip-flops, which have only a QN output,
+so chains invert. A chain holds at most 450 flip-flops against the limit of 500, to
+keep room for repair. The ``clk`` and ``ring_clk`` domains have separate chains. A
+slice has ``SCAN_CHAINS`` chains in ``clk`` (first value 16) and one in ``ring_clk``,
+and the top has ``TOP_SCAN_CHAINS`` (first value 24) and one in ``ring_clk``. The
+counts are fixed at the first synthesis and declared as port widths. Chains are
+stitched by location after the first global placement, and no chain ends on the first
+stage of a synchronizer. ``scan_en`` gets a buffer tree along the band.
+
+Clock gates are instantiated in the RTL where a register group is wider than 16 bits
+and holds for many cycles: skid entries, cell-write registers, header capture and ring
+registers. Each gate's SE pin is driven by ``scan_en``, so every gated register shifts
+in mode ``shift``.
+
+Sizes and margins
+=================
+
+Throughput
+----------
+
+A slice stores one word of kept packets per cycle and sends one word per cycle. In the
+sustained workload each path offers a word every cycle and red and blue carry the same
+packets with a skew shorter than a packet. Kept words then arrive at about one per cycle
+and standby words at about one per cycle, which makes two bank writes to different
+banks and one bank read per cycle. The workload must show at least 950 kept words
+stored and 950 words sent per 1,000 cycles, and each path accepted at no less than
+0.75 words per cycle. Each egress port of the engine must carry at least 950 words per
+1,000 cycles when fed.
+
+Skid depth
+----------
+
+``SKID_DEPTH`` is the sizing parameter of the slice. Because ``tready`` is registered,
+a path learns that its skid buffer is full one cycle late, and one more word arrives.
+Depth 2 is therefore the least that keeps full rate, one entry for a word that waits on
+a bank and one for the word in flight. Deeper buffers absorb longer runs of bank
+conflicts but do not raise the sustained rate, which the bank ports bound. One depth
+step adds 2 x 169 flip-flops (128 data, 16 keep, 24 user and the last flag on each
+path) and their multiplexers, about 550 cells. The depth is set at the first synthesis
+to bring the slice nearest 26,000 cells, and starts at 4.
+
+Buffer
+------
+
+256 cells of four 16-byte words hold 16 KiB. A full-size frame of 1,518 bytes takes 95
+words, which is 24 cells, so the reset value of ``admit_cells`` (32) admits a full-size
+frame with 8 cells to spare. A kept word waits at least ``lead`` cycles, so with the
+reset value of 400 and one kept word per cycle about 100 cells hold packets awaiting
+their first departure. The rest covers standby copies and paced copies queued behind
+their spacing.
+
+Utilization
+-----------
+
+Utilization is the standard-cell area, tap cells included and fill and decap left out,
+divided by the core area less the macros' area. The final slice is at 53%. For a
+146 um by 128 um slice the core is 18,688 um\ :sup:`2`, less 8,411 um\ :sup:`2` of
+macros, which leaves 10,277 um\ :sup:`2`. At 53% that holds 5,447 um\ :sup:`2` of
+cells, or 0.21 um\ :sup:`2` a cell for 26,000 cells with the clock tree and repair
+buffers included (estimate). The width is fixed by the macro row, so the height of the
+rows above and below the macros is set at the first synthesis from the measured cell
+area A, as (A / 0.53 − 3,853 um\ :sup:`2`) / 146 um, where 3,853 um\ :sup:`2` is the
+free area of the middle row.
+
+Cell counts
+-----------
+
+A slice is planned at about 26,000 cells and about 5,500 flip-flops (estimates), which
+fill 16 chains to about 350 each. The top's station list holds about 5,700 register
+bits, and up to 9,800 with registered ready, so the top may come nearer 24,000 cells
+than the 18,000 of the first estimate. Its chain count and band clock tree follow from
+the first synthesis.
+
+Timing risks
+============
+
+#. The merge loop, with the register file read (about 240 ps with derate, an
+   estimate from the typical-only model), forwarding multiplexer, 16-bit compare,
+   32-bit shift, bit set and setup. The loop logic is placed beside the register file.
+#. The slot search and the release search over 256 occupancy bits, and the free-cell
+   search, each in one cycle.
+#. The bank write and read multiplexers across the bank channels, and the bank read
+   into the header rewrite.
+#. The crossbar buses and the time fanout along the band, and hold at the slice
+   boundaries.
+#. The port paths, with 385 ps of 960 ps taken outside on red and blue, 430 ps on
+   egress and 530 ps on ``time_sync``.
+
+Long paths are mended in the RTL before the first full pass. Each flow stage reports
+WNS, TNS and failing endpoints for one path group per unit.
