@@ -1,0 +1,461 @@
+module hmr_engine
+  import hmr_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         ring_clk,
+  input  logic                         ring_rst_n,
+  input  logic [1023:0]                red_tdata,
+  input  logic [127:0]                 red_tkeep,
+  input  logic [191:0]                 red_tuser,
+  input  logic [7:0]                   red_tlast,
+  input  logic [7:0]                   red_tvalid,
+  output logic [7:0]                   red_tready,
+  input  logic [1023:0]                blu_tdata,
+  input  logic [127:0]                 blu_tkeep,
+  input  logic [191:0]                 blu_tuser,
+  input  logic [7:0]                   blu_tlast,
+  input  logic [7:0]                   blu_tvalid,
+  output logic [7:0]                   blu_tready,
+  output logic [1023:0]                egr_tdata,
+  output logic [127:0]                 egr_tkeep,
+  output logic [87:0]                  egr_tuser,
+  output logic [7:0]                   egr_tlast,
+  output logic [7:0]                   egr_tvalid,
+  input  logic [7:0]                   egr_tready,
+  input  logic                         time_sync,
+  input  logic [31:0]                  ring_in_data,
+  input  logic                         ring_in_valid,
+  input  logic                         ring_in_first,
+  output logic [31:0]                  ring_out_data,
+  output logic                         ring_out_valid,
+  output logic                         ring_out_first,
+  input  logic                         scan_en,
+  input  logic [TOP_SCAN_CHAINS-1:0]   scan_in,
+  output logic [TOP_SCAN_CHAINS-1:0]   scan_out,
+  input  logic                         scan_ring_in,
+  output logic                         scan_ring_out,
+  input  logic [8*SCAN_CHAINS-1:0]     slice_scan_in,
+  output logic [8*SCAN_CHAINS-1:0]     slice_scan_out,
+  input  logic [7:0]                   slice_scan_ring_in,
+  output logic [7:0]                   slice_scan_ring_out
+);
+
+  logic          core_rst_n;
+  logic          ring_sync_rst_n;
+  logic [31:0]   pacing_time;
+  logic [31:0]   time_offset;
+  logic [31:0]   time_load;
+  logic [7:0]    slice_rst_n;
+  logic [7:0]    slice_ring_rst_n;
+  logic [255:0]  slice_time;
+  logic [1023:0] slice_egr_tdata;
+  logic [127:0]  slice_egr_tkeep;
+  logic [87:0]   slice_egr_tuser;
+  logic [23:0]   slice_egr_tdest;
+  logic [7:0]    slice_egr_tlast;
+  logic [7:0]    slice_egr_tvalid;
+  logic [7:0]    slice_egr_tready;
+  logic [63:0]   slice_port_busy;
+  logic [8:0][31:0] ring_data;
+  logic [8:0]    ring_valid;
+  logic [8:0]    ring_first;
+
+  // reset synchronizers
+  hmr_reset_sync u_reset_sync_core (
+    .clk         (clk),
+    .reset_pin_n (rst_n),
+    .rst_n       (core_rst_n)
+  );
+
+  hmr_reset_sync u_reset_sync_ring (
+    .clk         (ring_clk),
+    .reset_pin_n (ring_rst_n),
+    .rst_n       (ring_sync_rst_n)
+  );
+
+  // time base and ring root
+  hmr_time_base u_time_base (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .time_sync   (time_sync),
+    .time_load   (time_load),
+    .pacing_time (pacing_time),
+    .time_offset (time_offset)
+  );
+
+  hmr_ring_root u_ring_root (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_sync_rst_n),
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_first  (ring_in_first),
+    .ring_out_data  (ring_data[0]),
+    .ring_out_valid (ring_valid[0]),
+    .ring_out_first (ring_first[0]),
+    .pacing_time    (pacing_time),
+    .time_offset    (time_offset),
+    .time_load      (time_load)
+  );
+
+  assign ring_out_data = ring_data[8];
+  assign ring_out_valid = ring_valid[8];
+  assign ring_out_first = ring_first[8];
+
+  // egress band
+  hmr_crossbar u_crossbar (
+    .clk              (clk),
+    .ring_clk         (ring_clk),
+    .scan_en          (scan_en),
+    .core_rst_n       (core_rst_n),
+    .ring_rst_n       (ring_sync_rst_n),
+    .pacing_time      (pacing_time),
+    .slice_rst_n      (slice_rst_n),
+    .slice_ring_rst_n (slice_ring_rst_n),
+    .slice_time       (slice_time),
+    .slice_egr_tdata  (slice_egr_tdata),
+    .slice_egr_tkeep  (slice_egr_tkeep),
+    .slice_egr_tuser  (slice_egr_tuser),
+    .slice_egr_tdest  (slice_egr_tdest),
+    .slice_egr_tlast  (slice_egr_tlast),
+    .slice_egr_tvalid (slice_egr_tvalid),
+    .slice_egr_tready (slice_egr_tready),
+    .slice_port_busy  (slice_port_busy),
+    .egr_tdata        (egr_tdata),
+    .egr_tkeep        (egr_tkeep),
+    .egr_tuser        (egr_tuser),
+    .egr_tlast        (egr_tlast),
+    .egr_tvalid       (egr_tvalid),
+    .egr_tready       (egr_tready)
+  );
+
+  // slices
+  hmr_slice u_slice0 (
+    .clk            (clk),
+    .rst_n          (slice_rst_n[0]),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (slice_ring_rst_n[0]),
+    .red_tdata      (red_tdata[0+:128]),
+    .red_tkeep      (red_tkeep[0+:16]),
+    .red_tuser      (red_tuser[0+:24]),
+    .red_tlast      (red_tlast[0]),
+    .red_tvalid     (red_tvalid[0]),
+    .red_tready     (red_tready[0]),
+    .blu_tdata      (blu_tdata[0+:128]),
+    .blu_tkeep      (blu_tkeep[0+:16]),
+    .blu_tuser      (blu_tuser[0+:24]),
+    .blu_tlast      (blu_tlast[0]),
+    .blu_tvalid     (blu_tvalid[0]),
+    .blu_tready     (blu_tready[0]),
+    .egr_tdata      (slice_egr_tdata[0+:128]),
+    .egr_tkeep      (slice_egr_tkeep[0+:16]),
+    .egr_tuser      (slice_egr_tuser[0+:11]),
+    .egr_tdest      (slice_egr_tdest[0+:3]),
+    .egr_tlast      (slice_egr_tlast[0]),
+    .egr_tvalid     (slice_egr_tvalid[0]),
+    .egr_tready     (slice_egr_tready[0]),
+    .egr_port_busy  (slice_port_busy[0+:8]),
+    .time_now       (slice_time[0+:32]),
+    .slice_id       (3'd0),
+    .ring_in_data   (ring_data[0]),
+    .ring_in_valid  (ring_valid[0]),
+    .ring_in_first  (ring_first[0]),
+    .ring_out_data  (ring_data[1]),
+    .ring_out_valid (ring_valid[1]),
+    .ring_out_first (ring_first[1]),
+    .scan_en        (scan_en),
+    .scan_in        (slice_scan_in[0*SCAN_CHAINS+:SCAN_CHAINS]),
+    .scan_out       (slice_scan_out[0*SCAN_CHAINS+:SCAN_CHAINS]),
+    .scan_ring_in   (slice_scan_ring_in[0]),
+    .scan_ring_out  (slice_scan_ring_out[0])
+  );
+
+  hmr_slice u_slice1 (
+    .clk            (clk),
+    .rst_n          (slice_rst_n[1]),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (slice_ring_rst_n[1]),
+    .red_tdata      (red_tdata[128+:128]),
+    .red_tkeep      (red_tkeep[16+:16]),
+    .red_tuser      (red_tuser[24+:24]),
+    .red_tlast      (red_tlast[1]),
+    .red_tvalid     (red_tvalid[1]),
+    .red_tready     (red_tready[1]),
+    .blu_tdata      (blu_tdata[128+:128]),
+    .blu_tkeep      (blu_tkeep[16+:16]),
+    .blu_tuser      (blu_tuser[24+:24]),
+    .blu_tlast      (blu_tlast[1]),
+    .blu_tvalid     (blu_tvalid[1]),
+    .blu_tready     (blu_tready[1]),
+    .egr_tdata      (slice_egr_tdata[128+:128]),
+    .egr_tkeep      (slice_egr_tkeep[16+:16]),
+    .egr_tuser      (slice_egr_tuser[11+:11]),
+    .egr_tdest      (slice_egr_tdest[3+:3]),
+    .egr_tlast      (slice_egr_tlast[1]),
+    .egr_tvalid     (slice_egr_tvalid[1]),
+    .egr_tready     (slice_egr_tready[1]),
+    .egr_port_busy  (slice_port_busy[8+:8]),
+    .time_now       (slice_time[32+:32]),
+    .slice_id       (3'd1),
+    .ring_in_data   (ring_data[1]),
+    .ring_in_valid  (ring_valid[1]),
+    .ring_in_first  (ring_first[1]),
+    .ring_out_data  (ring_data[2]),
+    .ring_out_valid (ring_valid[2]),
+    .ring_out_first (ring_first[2]),
+    .scan_en        (scan_en),
+    .scan_in        (slice_scan_in[1*SCAN_CHAINS+:SCAN_CHAINS]),
+    .scan_out       (slice_scan_out[1*SCAN_CHAINS+:SCAN_CHAINS]),
+    .scan_ring_in   (slice_scan_ring_in[1]),
+    .scan_ring_out  (slice_scan_ring_out[1])
+  );
+
+  hmr_slice u_slice2 (
+    .clk            (clk),
+    .rst_n          (slice_rst_n[2]),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (slice_ring_rst_n[2]),
+    .red_tdata      (red_tdata[256+:128]),
+    .red_tkeep      (red_tkeep[32+:16]),
+    .red_tuser      (red_tuser[48+:24]),
+    .red_tlast      (red_tlast[2]),
+    .red_tvalid     (red_tvalid[2]),
+    .red_tready     (red_tready[2]),
+    .blu_tdata      (blu_tdata[256+:128]),
+    .blu_tkeep      (blu_tkeep[32+:16]),
+    .blu_tuser      (blu_tuser[48+:24]),
+    .blu_tlast      (blu_tlast[2]),
+    .blu_tvalid     (blu_tvalid[2]),
+    .blu_tready     (blu_tready[2]),
+    .egr_tdata      (slice_egr_tdata[256+:128]),
+    .egr_tkeep      (slice_egr_tkeep[32+:16]),
+    .egr_tuser      (slice_egr_tuser[22+:11]),
+    .egr_tdest      (slice_egr_tdest[6+:3]),
+    .egr_tlast      (slice_egr_tlast[2]),
+    .egr_tvalid     (slice_egr_tvalid[2]),
+    .egr_tready     (slice_egr_tready[2]),
+    .egr_port_busy  (slice_port_busy[16+:8]),
+    .time_now       (slice_time[64+:32]),
+    .slice_id       (3'd2),
+    .ring_in_data   (ring_data[2]),
+    .ring_in_valid  (ring_valid[2]),
+    .ring_in_first  (ring_first[2]),
+    .ring_out_data  (ring_data[3]),
+    .ring_out_valid (ring_valid[3]),
+    .ring_out_first (ring_first[3]),
+    .scan_en        (scan_en),
+    .scan_in        (slice_scan_in[2*SCAN_CHAINS+:SCAN_CHAINS]),
+    .scan_out       (slice_scan_out[2*SCAN_CHAINS+:SCAN_CHAINS]),
+    .scan_ring_in   (slice_scan_ring_in[2]),
+    .scan_ring_out  (slice_scan_ring_out[2])
+  );
+
+  hmr_slice u_slice3 (
+    .clk            (clk),
+    .rst_n          (slice_rst_n[3]),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (slice_ring_rst_n[3]),
+    .red_tdata      (red_tdata[384+:128]),
+    .red_tkeep      (red_tkeep[48+:16]),
+    .red_tuser      (red_tuser[72+:24]),
+    .red_tlast      (red_tlast[3]),
+    .red_tvalid     (red_tvalid[3]),
+    .red_tready     (red_tready[3]),
+    .blu_tdata      (blu_tdata[384+:128]),
+    .blu_tkeep      (blu_tkeep[48+:16]),
+    .blu_tuser      (blu_tuser[72+:24]),
+    .blu_tlast      (blu_tlast[3]),
+    .blu_tvalid     (blu_tvalid[3]),
+    .blu_tready     (blu_tready[3]),
+    .egr_tdata      (slice_egr_tdata[384+:128]),
+    .egr_tkeep      (slice_egr_tkeep[48+:16]),
+    .egr_tuser      (slice_egr_tuser[33+:11]),
+    .egr_tdest      (slice_egr_tdest[9+:3]),
+    .egr_tlast      (slice_egr_tlast[3]),
+    .egr_tvalid     (slice_egr_tvalid[3]),
+    .egr_tready     (slice_egr_tready[3]),
+    .egr_port_busy  (slice_port_busy[24+:8]),
+    .time_now       (slice_time[96+:32]),
+    .slice_id       (3'd3),
+    .ring_in_data   (ring_data[3]),
+    .ring_in_valid  (ring_valid[3]),
+    .ring_in_first  (ring_first[3]),
+    .ring_out_data  (ring_data[4]),
+    .ring_out_valid (ring_valid[4]),
+    .ring_out_first (ring_first[4]),
+    .scan_en        (scan_en),
+    .scan_in        (slice_scan_in[3*SCAN_CHAINS+:SCAN_CHAINS]),
+    .scan_out       (slice_scan_out[3*SCAN_CHAINS+:SCAN_CHAINS]),
+    .scan_ring_in   (slice_scan_ring_in[3]),
+    .scan_ring_out  (slice_scan_ring_out[3])
+  );
+
+  hmr_slice u_slice4 (
+    .clk            (clk),
+    .rst_n          (slice_rst_n[4]),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (slice_ring_rst_n[4]),
+    .red_tdata      (red_tdata[512+:128]),
+    .red_tkeep      (red_tkeep[64+:16]),
+    .red_tuser      (red_tuser[96+:24]),
+    .red_tlast      (red_tlast[4]),
+    .red_tvalid     (red_tvalid[4]),
+    .red_tready     (red_tready[4]),
+    .blu_tdata      (blu_tdata[512+:128]),
+    .blu_tkeep      (blu_tkeep[64+:16]),
+    .blu_tuser      (blu_tuser[96+:24]),
+    .blu_tlast      (blu_tlast[4]),
+    .blu_tvalid     (blu_tvalid[4]),
+    .blu_tready     (blu_tready[4]),
+    .egr_tdata      (slice_egr_tdata[512+:128]),
+    .egr_tkeep      (slice_egr_tkeep[64+:16]),
+    .egr_tuser      (slice_egr_tuser[44+:11]),
+    .egr_tdest      (slice_egr_tdest[12+:3]),
+    .egr_tlast      (slice_egr_tlast[4]),
+    .egr_tvalid     (slice_egr_tvalid[4]),
+    .egr_tready     (slice_egr_tready[4]),
+    .egr_port_busy  (slice_port_busy[32+:8]),
+    .time_now       (slice_time[128+:32]),
+    .slice_id       (3'd4),
+    .ring_in_data   (ring_data[4]),
+    .ring_in_valid  (ring_valid[4]),
+    .ring_in_first  (ring_first[4]),
+    .ring_out_data  (ring_data[5]),
+    .ring_out_valid (ring_valid[5]),
+    .ring_out_first (ring_first[5]),
+    .scan_en        (scan_en),
+    .scan_in        (slice_scan_in[4*SCAN_CHAINS+:SCAN_CHAINS]),
+    .scan_out       (slice_scan_out[4*SCAN_CHAINS+:SCAN_CHAINS]),
+    .scan_ring_in   (slice_scan_ring_in[4]),
+    .scan_ring_out  (slice_scan_ring_out[4])
+  );
+
+  hmr_slice u_slice5 (
+    .clk            (clk),
+    .rst_n          (slice_rst_n[5]),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (slice_ring_rst_n[5]),
+    .red_tdata      (red_tdata[640+:128]),
+    .red_tkeep      (red_tkeep[80+:16]),
+    .red_tuser      (red_tuser[120+:24]),
+    .red_tlast      (red_tlast[5]),
+    .red_tvalid     (red_tvalid[5]),
+    .red_tready     (red_tready[5]),
+    .blu_tdata      (blu_tdata[640+:128]),
+    .blu_tkeep      (blu_tkeep[80+:16]),
+    .blu_tuser      (blu_tuser[120+:24]),
+    .blu_tlast      (blu_tlast[5]),
+    .blu_tvalid     (blu_tvalid[5]),
+    .blu_tready     (blu_tready[5]),
+    .egr_tdata      (slice_egr_tdata[640+:128]),
+    .egr_tkeep      (slice_egr_tkeep[80+:16]),
+    .egr_tuser      (slice_egr_tuser[55+:11]),
+    .egr_tdest      (slice_egr_tdest[15+:3]),
+    .egr_tlast      (slice_egr_tlast[5]),
+    .egr_tvalid     (slice_egr_tvalid[5]),
+    .egr_tready     (slice_egr_tready[5]),
+    .egr_port_busy  (slice_port_busy[40+:8]),
+    .time_now       (slice_time[160+:32]),
+    .slice_id       (3'd5),
+    .ring_in_data   (ring_data[5]),
+    .ring_in_valid  (ring_valid[5]),
+    .ring_in_first  (ring_first[5]),
+    .ring_out_data  (ring_data[6]),
+    .ring_out_valid (ring_valid[6]),
+    .ring_out_first (ring_first[6]),
+    .scan_en        (scan_en),
+    .scan_in        (slice_scan_in[5*SCAN_CHAINS+:SCAN_CHAINS]),
+    .scan_out       (slice_scan_out[5*SCAN_CHAINS+:SCAN_CHAINS]),
+    .scan_ring_in   (slice_scan_ring_in[5]),
+    .scan_ring_out  (slice_scan_ring_out[5])
+  );
+
+  hmr_slice u_slice6 (
+    .clk            (clk),
+    .rst_n          (slice_rst_n[6]),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (slice_ring_rst_n[6]),
+    .red_tdata      (red_tdata[768+:128]),
+    .red_tkeep      (red_tkeep[96+:16]),
+    .red_tuser      (red_tuser[144+:24]),
+    .red_tlast      (red_tlast[6]),
+    .red_tvalid     (red_tvalid[6]),
+    .red_tready     (red_tready[6]),
+    .blu_tdata      (blu_tdata[768+:128]),
+    .blu_tkeep      (blu_tkeep[96+:16]),
+    .blu_tuser      (blu_tuser[144+:24]),
+    .blu_tlast      (blu_tlast[6]),
+    .blu_tvalid     (blu_tvalid[6]),
+    .blu_tready     (blu_tready[6]),
+    .egr_tdata      (slice_egr_tdata[768+:128]),
+    .egr_tkeep      (slice_egr_tkeep[96+:16]),
+    .egr_tuser      (slice_egr_tuser[66+:11]),
+    .egr_tdest      (slice_egr_tdest[18+:3]),
+    .egr_tlast      (slice_egr_tlast[6]),
+    .egr_tvalid     (slice_egr_tvalid[6]),
+    .egr_tready     (slice_egr_tready[6]),
+    .egr_port_busy  (slice_port_busy[48+:8]),
+    .time_now       (slice_time[192+:32]),
+    .slice_id       (3'd6),
+    .ring_in_data   (ring_data[6]),
+    .ring_in_valid  (ring_valid[6]),
+    .ring_in_first  (ring_first[6]),
+    .ring_out_data  (ring_data[7]),
+    .ring_out_valid (ring_valid[7]),
+    .ring_out_first (ring_first[7]),
+    .scan_en        (scan_en),
+    .scan_in        (slice_scan_in[6*SCAN_CHAINS+:SCAN_CHAINS]),
+    .scan_out       (slice_scan_out[6*SCAN_CHAINS+:SCAN_CHAINS]),
+    .scan_ring_in   (slice_scan_ring_in[6]),
+    .scan_ring_out  (slice_scan_ring_out[6])
+  );
+
+  hmr_slice u_slice7 (
+    .clk            (clk),
+    .rst_n          (slice_rst_n[7]),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (slice_ring_rst_n[7]),
+    .red_tdata      (red_tdata[896+:128]),
+    .red_tkeep      (red_tkeep[112+:16]),
+    .red_tuser      (red_tuser[168+:24]),
+    .red_tlast      (red_tlast[7]),
+    .red_tvalid     (red_tvalid[7]),
+    .red_tready     (red_tready[7]),
+    .blu_tdata      (blu_tdata[896+:128]),
+    .blu_tkeep      (blu_tkeep[112+:16]),
+    .blu_tuser      (blu_tuser[168+:24]),
+    .blu_tlast      (blu_tlast[7]),
+    .blu_tvalid     (blu_tvalid[7]),
+    .blu_tready     (blu_tready[7]),
+    .egr_tdata      (slice_egr_tdata[896+:128]),
+    .egr_tkeep      (slice_egr_tkeep[112+:16]),
+    .egr_tuser      (slice_egr_tuser[77+:11]),
+    .egr_tdest      (slice_egr_tdest[21+:3]),
+    .egr_tlast      (slice_egr_tlast[7]),
+    .egr_tvalid     (slice_egr_tvalid[7]),
+    .egr_tready     (slice_egr_tready[7]),
+    .egr_port_busy  (slice_port_busy[56+:8]),
+    .time_now       (slice_time[224+:32]),
+    .slice_id       (3'd7),
+    .ring_in_data   (ring_data[7]),
+    .ring_in_valid  (ring_valid[7]),
+    .ring_in_first  (ring_first[7]),
+    .ring_out_data  (ring_data[8]),
+    .ring_out_valid (ring_valid[8]),
+    .ring_out_first (ring_first[8]),
+    .scan_en        (scan_en),
+    .scan_in        (slice_scan_in[7*SCAN_CHAINS+:SCAN_CHAINS]),
+    .scan_out       (slice_scan_out[7*SCAN_CHAINS+:SCAN_CHAINS]),
+    .scan_ring_in   (slice_scan_ring_in[7]),
+    .scan_ring_out  (slice_scan_ring_out[7])
+  );
+
+  // top scan chains are stitched after placement
+  assign scan_out = '0;
+  assign scan_ring_out = 1'b0;
+
+endmodule

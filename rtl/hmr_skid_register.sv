@@ -1,0 +1,70 @@
+module hmr_skid_register #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             main_valid;
+  logic             skid_valid;
+  logic [WIDTH-1:0] main_data;
+  logic [WIDTH-1:0] skid_data;
+  logic             main_open;
+  logic             main_load;
+  logic             skid_load;
+  logic             main_clk;
+  logic             skid_clk;
+
+  // main takes the skid word first, then the input
+  assign main_open = out_ready || !main_valid;
+  assign main_load = main_open && (skid_valid || in_valid);
+  assign skid_load = !main_open && !skid_valid && in_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (main_open) begin
+        main_valid <= skid_valid || in_valid;
+        skid_valid <= 1'b0;
+      end else if (in_valid) begin
+        skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  hmr_clock_gate u_main_gate (
+    .clk       (clk),
+    .enable    (main_load),
+    .scan_en   (scan_en),
+    .gated_clk (main_clk)
+  );
+
+  hmr_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_data <= skid_valid ? skid_data : in_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
+  end
+
+  assign in_ready = rst_n && !skid_valid;
+  assign out_valid = main_valid;
+  assign out_data = main_data;
+
+endmodule
