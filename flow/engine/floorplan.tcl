@@ -1,0 +1,97 @@
+set flow_step floorplan
+source $::env(FLOW_SETTINGS)
+source flow/common/kit.tcl
+source flow/common/query.tcl
+read_verilog $::env(FLOW_NETLIST)
+link_design $::env(FLOW_DESIGN)
+
+# slices west to east by their index
+set block [ord::get_db_block]
+set db [ord::get_db]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == $macros(slice_master)} {
+    regexp {(\d+)\D*$} [$inst getName] -> index
+    lappend slices [list $index $inst]
+  }
+}
+set slices [lsort -integer -index 0 $slices]
+set slice_count [llength $slices]
+if {$slice_count == 0} {
+  error "no instance of $macros(slice_master)"
+}
+lassign [master_size [lindex $slices 0 1]] slice_width slice_height
+
+# slices in a row along the north edge over the band
+set site [[[$db findMaster $kit(tap)] getLib] findSite $kit(site)]
+set site_width [to_microns [$site getWidth]]
+set row_height [to_microns [$site getHeight]]
+
+# slices stand on the pin layers' grid, so the channels round down
+set tech [ord::get_db_tech]
+set grid_x [to_microns [[$tech findLayer $routing(pin_vertical)] getPitch]]
+set grid_y [to_microns [[$tech findLayer $routing(pin_horizontal)] getPitch]]
+set pitch [snap_down [expr {$slice_width + $floorplan(slice_gap)}] $grid_x]
+set core_width [snap_up [expr {($slice_count - 1) * $pitch + $slice_width}] $site_width]
+set core_height [snap_up [expr {$slice_height + $floorplan(band_height)}] $row_height]
+set core_offset $floorplan(core_margin)
+set die_width [expr {$core_width + 2 * $core_offset}]
+set die_height [expr {$core_height + 2 * $core_offset}]
+puts [format "floorplan: %d slices of %.3f x %.3f um, core %.3f x %.3f um" $slice_count $slice_width $slice_height $core_width $core_height]
+initialize_floorplan -site $kit(site) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_offset $core_offset [expr {$core_offset + $core_width}] [expr {$core_offset + $core_height}]]
+source $kit(platform)/openRoad/make_tracks.tcl
+set_routing_layers -signal $routing(signal) -clock $routing(clock)
+
+# slices flush with the north core edge
+set slice_bottom [snap_down [expr {$core_offset + $core_height - $slice_height}] $grid_y]
+set slice_left {}
+foreach entry $slices {
+  set x [expr {$core_offset + [lindex $entry 0] * $pitch}]
+  place_macro -macro_name [[lindex $entry 1] getName] -location [list $x $slice_bottom] -orientation R0
+  [lindex $entry 1] setPlacementStatus FIRM
+  lappend slice_left [lindex [[lindex $entry 1] getLocation] 0]
+}
+
+tapcell -distance $floorplan(tap_distance) \
+  -tapcell_master $kit(tap) \
+  -endcap_master $kit(tap) \
+  -halo_width_x $macros(halo) \
+  -halo_width_y $macros(halo)
+
+# each slice takes its share of every bus, above it or below it
+foreach side {north south} {
+  foreach {buses low high} $pins(slices_$side) {
+    for {set index 0} {$index < $slice_count} {incr index} {
+      set ranges {}
+      foreach bus $buses {
+        set bits 0
+        foreach bterm [$block getBTerms] {
+          if {[regsub {\[\d+\]$} [$bterm getName] {}] == $bus} {
+            incr bits
+          }
+        }
+        set share [expr {$bits / $slice_count}]
+        if {$share * $slice_count != $bits || $bits == 0} {
+          error "$bus has $bits bits, not a share for each of $slice_count slices"
+        }
+        lappend ranges "$bus\[[expr {($index + 1) * $share - 1}]:[expr {$index * $share}]\]"
+      }
+      set left [to_microns [lindex $slice_left $index]]
+      lappend pins($side) $ranges \
+        [expr {($left + $low * $slice_width) / $die_width}] \
+        [expr {($left + $high * $slice_width) / $die_width}]
+    }
+  }
+}
+source flow/common/pins.tcl
+
+source flow/common/scan_swap.tcl
+source flow/common/constraints.tcl
+set chains_stitched 0
+source flow/common/check_setup.tcl
+
+write_db $::env(FLOW_OUT)/1_floorplan.odb
+write_def $::env(FLOW_OUT)/1_floorplan.def
+source flow/common/report_stage.tcl

@@ -1,0 +1,112 @@
+# kit
+set kit(platform) $::env(FLOW_HOME)/platforms/asap7
+set kit(site) asap7sc7p5t
+set kit(tap) TAPCELL_ASAP7_75t_R
+set kit(macros) {hmr_slice}
+set kit(extra_libs) [list $::env(FLOW_SLICE_VIEWS)/hmr_slice_ss.lib]
+set kit(extra_lefs) [list $::env(FLOW_SLICE_VIEWS)/hmr_slice.lef]
+
+# floorplan
+# the strip follows from the slices and the band, and utilization only may not pass this
+set floorplan(utilization) 0.60
+set floorplan(growth) 1.15
+set floorplan(sized_by_utilization) 0
+# a whole number of rows and of M4 and M5 tracks
+set floorplan(core_margin) 4.32
+set floorplan(slice_gap) 12.0
+set floorplan(band_height) 55.0
+set floorplan(tap_distance) 25
+
+# routing
+set routing(signal) M2-M7
+set routing(clock) M2-M7
+set routing(clock_wire_layer) M5
+set routing(pin_horizontal) M4
+set routing(pin_vertical) M5
+set routing(supply_pins) M9
+
+# macros
+set macros(halo) 2.0
+set macros(slice_master) hmr_slice
+
+# pins
+# slice and port buses are cut per slice, with stretches as fractions of the slice above
+# or the port below, west to east
+set pins(slices_north) {
+  {red_tdata red_tkeep red_tuser red_tlast red_tvalid red_tready} 0.02 0.46
+  {blu_tdata blu_tkeep blu_tuser blu_tlast blu_tvalid blu_tready} 0.50 0.94
+  {slice_scan_in slice_scan_ring_in} 0.95 0.99
+}
+set pins(slices_south) {
+  {egr_tdata egr_tkeep egr_tuser egr_tlast egr_tvalid egr_tready} 0.02 0.90
+  {slice_scan_out slice_scan_ring_out} 0.92 0.98
+}
+set pins(north) {}
+set pins(south) {}
+set pins(west) {
+  {ring_clk ring_rst_n rst_n time_sync scan_en ring_in_data* ring_in_valid ring_in_first scan_ring_in scan_in*} 0.05 0.95
+}
+set pins(east) {
+  {ring_out_data* ring_out_valid ring_out_first scan_ring_out scan_out*} 0.05 0.95
+}
+set pins(points) {
+  clk north 0.50
+}
+set pins(scan_strips) {}
+
+# power grid
+set pdn(rail_width) 0.018
+set pdn(m5_width) 0.12
+set pdn(m5_spacing) 0.072
+set pdn(m5_pitch) 5.4
+set pdn(m5_offset) 0.3
+set pdn(m6_width) 0.288
+set pdn(m6_spacing) 0.096
+set pdn(m6_pitch) 5.4
+set pdn(m6_offset) 0.513
+set pdn(m7_width) 0.544
+set pdn(m7_spacing) 0.128
+set pdn(m7_pitch) 10.8
+set pdn(m7_offset) 2.0
+set pdn(m8_width) 1.6
+set pdn(m8_spacing) 0.4
+set pdn(m8_pitch) 25.0
+set pdn(m8_offset) 5.0
+set pdn(m9_width) 1.6
+set pdn(m9_spacing) 0.4
+set pdn(m9_pitch) 50.0
+set pdn(m9_offset) 10.0
+# vias between M6 and M7 and between M8 and M9 are spread to the deck's cut spacing
+set pdn(m6_m7_cut_pitch) {0.34 0.08}
+set pdn(m8_m9_cut_pitch) 0.114
+# M8 and M9 carry no resistance in the kit's set-up
+set pdn(m8_resistance) 8.4e-3
+set pdn(m9_resistance) 8.9e-3
+
+# scan
+set scan(enable) scan_en
+set scan(max_length) 450
+set scan(chains) {
+  clk      scan_in      scan_out
+  ring_clk scan_ring_in scan_ring_out
+}
+set scan(async_inputs) {rst_n ring_rst_n}
+set scan(swap) {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+
+# placement
+set place(density) 0.60
+set place(seed) 1
+
+# setup margins
+# before placement a fifth of the period is allowed, as in the slice, and placement
+# keeps the slice's 48 ps because paths at the slices are timed by its placed view
+set margin(floorplan) -200
+set margin(pdn) -200
+set margin(place) -48

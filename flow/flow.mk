@@ -1,0 +1,91 @@
+FLOW_THREADS ?= 4
+FLOW_SETUP ?= build/setup/setup.tcl
+# with 0 a stage that misses its timing floor is reported as failed and the flow goes on
+FLOW_TIMING_GATE ?= 1
+SLICE_NETLIST ?= build/hmr_slice/synth/hmr_slice.v
+SLICE_SDC ?= build/hmr_slice/synth/hmr_slice.sdc
+SLICE_PNR ?= build/hmr_slice/pnr
+ENGINE_NETLIST ?= build/hmr_engine/synth/hmr_engine.v
+ENGINE_SDC ?= build/hmr_engine/synth/hmr_engine.sdc
+ENGINE_PNR ?= build/hmr_engine/pnr
+
+FLOW_COMMON := $(FLOW_SETUP) flow/flow.mk flow/common/settings_digest.tcl flow/common/kit.tcl flow/common/query.tcl flow/common/constraints.tcl flow/common/check_setup.tcl flow/common/report_stage.tcl
+
+# a stage reruns only when the checksums of its inputs or of its own settings change,
+# whatever their dates (arguments are the settings file and the arrays the stage reads)
+define flow_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out flow-always,$^); FLOW_SLICE_VIEWS=$(SLICE_PNR) tclsh flow/common/settings_digest.tcl $(1) $(2); } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# stage script, design, settings, netlist, constraints, output folder
+define flow_run
+	$(if $(PNR),,$(error PNR names no layout tool, see tools/tools.mk))
+	@mkdir -p $(6)/logs
+	FLOW_DESIGN=$(2) FLOW_SETTINGS=$(3) FLOW_NETLIST=$(4) FLOW_SDC=$(5) FLOW_OUT=$(6) \
+	FLOW_SETUP=$(FLOW_SETUP) FLOW_SLICE_VIEWS=$(SLICE_PNR) FLOW_THREADS=$(FLOW_THREADS) FLOW_TIMING_GATE=$(FLOW_TIMING_GATE) \
+	$(PNR) $(1) > $(6)/logs/$(basename $(notdir $(1))).log 2>&1 \
+	  || { tail -n 30 $(6)/logs/$(basename $(notdir $(1))).log; rm -f $@; exit 1; }
+endef
+
+.PHONY: flow-always place-slice place-engine views-slice check-slice check-engine pictures-slice pictures-engine
+flow-always:
+
+# slice
+$(SLICE_PNR)/floorplan.inputs: $(FLOW_COMMON) flow/common/pins.tcl flow/common/scan_swap.tcl flow/slice/floorplan.tcl flow/slice/macros.tcl $(SLICE_NETLIST) $(SLICE_SDC) flow-always
+	$(call flow_stamp,flow/slice/settings.tcl,kit floorplan routing macros pins scan margin)
+$(SLICE_PNR)/1_floorplan.odb: $(SLICE_PNR)/floorplan.inputs
+	$(call flow_run,flow/slice/floorplan.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_PNR))
+
+$(SLICE_PNR)/pdn.inputs: $(FLOW_COMMON) flow/slice/pdn.tcl $(SLICE_SDC) $(SLICE_PNR)/1_floorplan.odb flow-always
+	$(call flow_stamp,flow/slice/settings.tcl,kit routing macros pdn scan margin)
+$(SLICE_PNR)/2_pdn.odb: $(SLICE_PNR)/pdn.inputs
+	$(call flow_run,flow/slice/pdn.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_PNR))
+
+$(SLICE_PNR)/place.inputs: $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/common/place.tcl $(SLICE_SDC) $(SLICE_PNR)/2_pdn.odb flow-always
+	$(call flow_stamp,flow/slice/settings.tcl,kit routing scan place margin)
+$(SLICE_PNR)/3_place.odb: $(SLICE_PNR)/place.inputs
+	$(call flow_run,flow/common/place.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_PNR))
+
+$(SLICE_PNR)/views.inputs: $(FLOW_COMMON) flow/slice/views.tcl $(SLICE_SDC) $(SLICE_PNR)/3_place.odb flow-always
+	$(call flow_stamp,flow/slice/settings.tcl,kit views)
+$(SLICE_PNR)/hmr_slice.lef: $(SLICE_PNR)/views.inputs
+	$(call flow_run,flow/slice/views.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_PNR))
+
+$(SLICE_PNR)/hmr_slice_ss.lib: $(SLICE_PNR)/hmr_slice.lef ;
+
+place-slice: $(SLICE_PNR)/3_place.odb
+views-slice: $(SLICE_PNR)/hmr_slice.lef
+
+check-slice: $(SLICE_PNR)/3_place.odb
+	python3 scripts/check_layout.py --setup $(FLOW_SETUP) --def $(SLICE_PNR)/3_place.def --settings flow/slice/settings.tcl --limits signoff/hmr_slice.limits.toml
+
+pictures-slice: $(SLICE_PNR)/3_place.odb
+	PICTURE_DEF=$(SLICE_PNR)/3_place.def PICTURE_PNG=$(SLICE_PNR)/hmr_slice_place.png PICTURE_SETUP=$(FLOW_SETUP) PICTURE_LEFS= \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui scripts/picture.tcl
+
+# engine, with the placed slice as a hard macro
+$(ENGINE_PNR)/floorplan.inputs: $(FLOW_COMMON) flow/common/pins.tcl flow/common/scan_swap.tcl flow/engine/floorplan.tcl $(ENGINE_NETLIST) $(ENGINE_SDC) $(SLICE_PNR)/hmr_slice.lef $(SLICE_PNR)/hmr_slice_ss.lib flow-always
+	$(call flow_stamp,flow/engine/settings.tcl,kit floorplan routing macros pins scan margin)
+$(ENGINE_PNR)/1_floorplan.odb: $(ENGINE_PNR)/floorplan.inputs
+	$(call flow_run,flow/engine/floorplan.tcl,hmr_engine,flow/engine/settings.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),$(ENGINE_PNR))
+
+$(ENGINE_PNR)/pdn.inputs: $(FLOW_COMMON) flow/engine/pdn.tcl $(ENGINE_SDC) $(ENGINE_PNR)/1_floorplan.odb flow-always
+	$(call flow_stamp,flow/engine/settings.tcl,kit routing macros pdn scan margin)
+$(ENGINE_PNR)/2_pdn.odb: $(ENGINE_PNR)/pdn.inputs
+	$(call flow_run,flow/engine/pdn.tcl,hmr_engine,flow/engine/settings.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),$(ENGINE_PNR))
+
+$(ENGINE_PNR)/place.inputs: $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/common/place.tcl $(ENGINE_SDC) $(ENGINE_PNR)/2_pdn.odb $(SLICE_PNR)/hmr_slice_ss.lib flow-always
+	$(call flow_stamp,flow/engine/settings.tcl,kit routing scan place margin)
+$(ENGINE_PNR)/3_place.odb: $(ENGINE_PNR)/place.inputs
+	$(call flow_run,flow/common/place.tcl,hmr_engine,flow/engine/settings.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),$(ENGINE_PNR))
+
+place-engine: $(ENGINE_PNR)/3_place.odb
+
+check-engine: $(ENGINE_PNR)/3_place.odb
+	FLOW_SLICE_VIEWS=$(SLICE_PNR) python3 scripts/check_layout.py --setup $(FLOW_SETUP) --def $(ENGINE_PNR)/3_place.def --settings flow/engine/settings.tcl --limits signoff/hmr_engine.limits.toml
+
+pictures-engine: $(ENGINE_PNR)/3_place.odb
+	PICTURE_DEF=$(ENGINE_PNR)/3_place.def PICTURE_PNG=$(ENGINE_PNR)/hmr_engine_place.png PICTURE_SETUP=$(FLOW_SETUP) PICTURE_LEFS=$(SLICE_PNR)/hmr_slice.lef \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui scripts/picture.tcl

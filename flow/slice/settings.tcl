@@ -1,0 +1,119 @@
+# kit
+set kit(platform) $::env(FLOW_HOME)/platforms/asap7
+set kit(site) asap7sc7p5t
+set kit(tap) TAPCELL_ASAP7_75t_R
+set kit(macros) {
+  fakeram_256x128
+  fakeram_256x64
+  fakeram7_256x34
+  fakeram7_256x32
+  fakeram7_128x64
+  fakeregfile_128x64
+}
+set kit(extra_libs) {}
+set kit(extra_lefs) {}
+
+# floorplan
+# utilization is the final figure, so the netlist's area is scaled by the growth that
+# scan, taps, repair, the clock tree and hold buffers bring after synthesis
+set floorplan(utilization) 0.53
+set floorplan(growth) 1.10
+set floorplan(sized_by_utilization) 1
+set floorplan(core_margin) 1.08
+set floorplan(north_share) 0.45
+set floorplan(tap_distance) 25
+
+# routing
+set routing(signal) M2-M6
+set routing(clock) M2-M6
+set routing(clock_wire_layer) M5
+set routing(pin_horizontal) M4
+set routing(pin_vertical) M5
+set routing(supply_pins) M6
+
+# macros
+# every fakeram pin sits on one vertical edge, so pairs face each other across a channel
+# wide enough for the hold buffers on their inputs
+set macros(halo) 2.0
+set macros(west_channel) 10.0
+set macros(bank_channel) 14.0
+set macros(pair_gap) 5.4
+set macros(east_channel) 10.0
+set macros(merge_state) *u_merge_state*
+set macros(replication_list) *u_replication_list*
+set macros(banks) {*u_bank0* *u_bank1* *u_bank2* *u_bank3*}
+set macros(descriptors) *u_descriptors*
+set macros(wheel) *u_wheel*
+set macros(south_row) {
+  *u_departure* 0.28
+  *u_header_a*  0.62
+  *u_header_b*  0.80
+}
+
+# pins
+# each edge lists port patterns and the stretch of the edge they share, as fractions of
+# its length, in bit order from west to east or from south to north
+set pins(north) {
+  {red_tdata* red_tkeep* red_tuser* red_tlast red_tvalid red_tready} 0.02 0.49
+  {blu_tdata* blu_tkeep* blu_tuser* blu_tlast blu_tvalid blu_tready} 0.51 0.98
+}
+set pins(south) {
+  {ring_clk ring_rst_n rst_n slice_id* scan_en time_now*} 0.02 0.30
+  {egr_tdata* egr_tkeep* egr_tuser* egr_tdest* egr_tlast egr_tvalid egr_tready egr_port_busy*} 0.34 0.98
+}
+set pins(west) {
+  {ring_in_data* ring_in_valid ring_in_first scan_ring_in} 0.30 0.70
+}
+set pins(east) {
+  {ring_out_data* ring_out_valid ring_out_first scan_ring_out} 0.30 0.70
+}
+set pins(points) {
+  clk south 0.50
+}
+set pins(scan_strips) {
+  scan_in north
+  scan_out south
+}
+
+# power grid
+set pdn(rail_width) 0.018
+set pdn(m5_width) 0.12
+set pdn(m5_spacing) 0.072
+set pdn(m5_pitch) 5.4
+set pdn(m5_offset) 0.3
+set pdn(m6_width) 0.288
+set pdn(m6_spacing) 0.096
+set pdn(m6_pitch) 5.4
+set pdn(m6_offset) 0.513
+
+# scan
+set scan(enable) scan_en
+set scan(max_length) 450
+set scan(chains) {
+  clk      scan_in      scan_out
+  ring_clk scan_ring_in scan_ring_out
+}
+set scan(async_inputs) {}
+set scan(swap) {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+
+# placement
+set place(density) 0.60
+set place(seed) 1
+
+# setup margins
+# a stage fails when a group's WNS in ps is below its floor. Before placement the netlist
+# is neither sized nor buffered, so a fifth of the period is allowed. Placement keeps
+# 48 ps for what the clock tree and routing give back.
+set margin(floorplan) -200
+set margin(pdn) -200
+set margin(place) -48
+
+# views for the engine
+set views(corner) ss
