@@ -1,0 +1,144 @@
+module hmr_cell_writer
+  import hmr_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        word_valid,
+  input  logic [15:0] word_keep,
+  input  logic        word_last,
+  input  logic        word_error,
+  output logic        word_take,
+
+  input  logic        context_valid,
+  input  logic        context_store,
+  input  logic        context_standby,
+  input  logic [7:0]  context_head,
+  output logic        packet_end,
+  output logic        packet_bad,
+  output logic        packet_cut,
+
+  output logic        write_request,
+  output logic [1:0]  write_bank,
+  output logic [7:0]  write_cell,
+  input  logic        write_grant,
+
+  input  logic        spare_valid,
+  input  logic [7:0]  spare_cell,
+  input  logic        cells_exhausted,
+  output logic        spare_take,
+  output logic        spare_standby,
+
+  output logic        descriptor_request,
+  output logic [7:0]  descriptor_cell,
+  output logic [33:0] descriptor_data,
+  input  logic        descriptor_grant,
+  input  logic        standby_discard,
+
+  output logic        tail_valid,
+  output logic [7:0]  tail_head,
+  output logic        tail_bad
+);
+
+  logic        in_packet;
+  logic        cutting;
+  logic [7:0]  head;
+  logic [7:0]  fill_cell;
+  logic [1:0]  index;
+
+  logic        pending;
+  logic        pending_standby;
+  logic        pending_tail;
+  logic [7:0]  pending_head;
+  logic [7:0]  pending_cell;
+  logic [33:0] pending_data;
+
+  logic        ready;
+  logic        store;
+  logic [7:0]  current_cell;
+  logic [7:0]  current_head;
+  logic [1:0]  current_index;
+  logic        completes;
+  logic        needs_spare;
+  logic        cut_now;
+  logic        stall;
+  logic        take;
+  logic        cancel;
+
+  assign ready = word_valid & (in_packet | context_valid);
+  assign store = context_store & !cutting;
+  assign current_cell = in_packet ? fill_cell : context_head;
+  assign current_head = in_packet ? head : context_head;
+  assign current_index = in_packet ? index : 2'd0;
+  assign completes = word_last | (current_index == 2'(WORDS_PER_CELL - 1));
+  assign needs_spare = !word_last & (current_index == 2'(WORDS_PER_CELL - 1));
+  assign cut_now = needs_spare & !spare_valid & cells_exhausted;
+
+  // a completed cell waits for the previous descriptor, and a full cell for its successor
+  assign stall = (completes & pending) | (needs_spare & !spare_valid & !cells_exhausted);
+
+  assign write_request = ready & store & !stall;
+  assign write_bank = current_index;
+  assign write_cell = current_cell;
+  assign take = ready & (store ? write_grant : 1'b1);
+  assign word_take = take;
+
+  assign spare_take = take & store & needs_spare & spare_valid;
+  assign spare_standby = context_standby;
+
+  assign packet_end = take & word_last;
+  assign packet_bad = word_error | cutting | cut_now;
+  assign packet_cut = cutting | cut_now;
+
+  assign cancel = standby_discard & pending_standby;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_packet <= 1'b0;
+      cutting <= 1'b0;
+      pending <= 1'b0;
+    end else begin
+      if (take) begin
+        in_packet <= !word_last;
+        if (word_last)
+          cutting <= 1'b0;
+        else if (store & cut_now)
+          cutting <= 1'b1;
+      end
+      if (take & store & completes)
+        pending <= 1'b1;
+      else if (descriptor_grant | cancel)
+        pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      head <= current_head;
+      if (spare_take) begin
+        fill_cell <= spare_cell;
+        index <= 2'd0;
+      end else begin
+        fill_cell <= current_cell;
+        index <= current_index + 2'd1;
+      end
+    end
+    if (take & store & completes) begin
+      pending_standby <= context_standby;
+      pending_tail <= word_last | cut_now;
+      pending_head <= current_head;
+      pending_cell <= current_cell;
+      pending_data <= {6'd0, word_error | cut_now, word_keep, current_index, word_last | cut_now,
+        spare_take ? spare_cell : 8'd0};
+    end
+  end
+
+  assign descriptor_request = pending & !cancel;
+  assign descriptor_cell = pending_cell;
+  assign descriptor_data = pending_data;
+
+  assign tail_valid = descriptor_grant & pending_tail;
+  assign tail_head = pending_head;
+  assign tail_bad = pending_data[27];
+
+endmodule
