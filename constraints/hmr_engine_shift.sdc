@@ -1,0 +1,52 @@
+source /opt/signoff/sdc.tcl
+
+# The tester drives both shift clocks from one 100 MHz source in phase, so they are timed together and the mode
+# needs no crossing exceptions.
+create_clock -name scan_clk -period 10000 [get_ports clk]
+create_clock -name scan_ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation, with the memories' own derate inside the slice views
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# scan shift on
+set_case_analysis 1 [get_ports scan_en]
+
+# neighbours
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# 40% of the shift period lies outside the pins. The tester holds the resets in step with the shift clock.
+set core [at_mean_arrival scan_clk]
+
+# core side ports and chains
+set core_inputs [get_ports {red_tdata red_tkeep red_tuser red_tlast red_tvalid blu_tdata blu_tkeep blu_tuser blu_tlast blu_tvalid
+  egr_tready time_sync rst_n scan_in slice_scan_in}]
+set core_outputs [get_ports {red_tready blu_tready egr_tdata egr_tkeep egr_tuser egr_tlast egr_tvalid scan_out slice_scan_out}]
+set_input_delay {*}$core -max 4000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 4000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+set ring [at_mean_arrival scan_ring_clk]
+
+# ring side ports and chains
+set ring_inputs [get_ports {ring_in_data ring_in_valid ring_in_first ring_rst_n scan_ring_in slice_scan_ring_in}]
+set ring_outputs [get_ports {ring_out_data ring_out_valid ring_out_first scan_ring_out slice_scan_ring_out}]
+set_input_delay {*}$ring -max 4000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 4000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# crossbar and stations group
+group_path -name crossbar -to [get_cells u_crossbar.*]
+# time base group
+group_path -name time_base -to [get_cells u_time_base.*]
+# ring root group
+group_path -name ring_root -to [get_cells u_ring_root.*]
+# slice pins group
+group_path -name slices -to [get_cells u_slice*]
