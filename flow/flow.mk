@@ -23,10 +23,10 @@ endef
 define flow_run
 	$(if $(PNR),,$(error PNR names no layout tool, see tools/tools.mk))
 	@mkdir -p $(6)/logs
-	FLOW_DESIGN=$(2) FLOW_SETTINGS=$(3) FLOW_NETLIST=$(4) FLOW_SDC=$(5) FLOW_OUT=$(6) \
+	FLOW_DESIGN=$(2) FLOW_SETTINGS=$(3) FLOW_NETLIST=$(4) FLOW_SDC=$(5) FLOW_OUT=$(6) FLOW_CORNER=$(or $(7),ss) \
 	FLOW_SETUP=$(FLOW_SETUP) FLOW_SLICE_VIEWS=$(SLICE_PNR) FLOW_THREADS=$(FLOW_THREADS) FLOW_TIMING_GATE=$(FLOW_TIMING_GATE) \
-	$(PNR) $(1) > $(6)/logs/$(basename $(notdir $(1))).log 2>&1 \
-	  || { tail -n 30 $(6)/logs/$(basename $(notdir $(1))).log; rm -f $@; exit 1; }
+	$(PNR) $(1) > $(6)/logs/$(basename $(notdir $(1)))$(if $(7),_$(7)).log 2>&1 \
+	  || { tail -n 30 $(6)/logs/$(basename $(notdir $(1)))$(if $(7),_$(7)).log; rm -f $@; exit 1; }
 endef
 
 .PHONY: flow-always place-slice place-engine views-slice check-slice check-engine pictures-slice pictures-engine
@@ -50,10 +50,13 @@ $(SLICE_PNR)/3_place.odb: $(SLICE_PNR)/place.inputs
 
 $(SLICE_PNR)/views.inputs: $(FLOW_COMMON) flow/slice/views.tcl $(SLICE_SDC) $(SLICE_PNR)/3_place.odb flow-always
 	$(call flow_stamp,flow/slice/settings.tcl,kit views)
+# one corner a session, since a view written with several loaded takes the slow clock-to-output
 $(SLICE_PNR)/hmr_slice.lef: $(SLICE_PNR)/views.inputs
-	$(call flow_run,flow/slice/views.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_PNR))
+	$(call flow_run,flow/slice/views.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_PNR),ss)
+	$(call flow_run,flow/slice/views.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_PNR),tt)
+	$(call flow_run,flow/slice/views.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_PNR),ff)
 
-$(SLICE_PNR)/hmr_slice_ss.lib: $(SLICE_PNR)/hmr_slice.lef ;
+$(SLICE_PNR)/hmr_slice_ss.lib $(SLICE_PNR)/hmr_slice_tt.lib $(SLICE_PNR)/hmr_slice_ff.lib: $(SLICE_PNR)/hmr_slice.lef ;
 
 place-slice: $(SLICE_PNR)/3_place.odb
 views-slice: $(SLICE_PNR)/hmr_slice.lef

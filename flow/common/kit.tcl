@@ -1,8 +1,12 @@
 set_thread_count $::env(FLOW_THREADS)
 source $::env(FLOW_SETUP)
 
-# liberty at the slow corner
-foreach lib [concat $setup_ss_libs $setup_macro_libs $kit(extra_libs)] {
+# liberty at one corner, the slow one unless a step names another
+set kit_corner ss
+if {[info exists ::env(FLOW_CORNER)]} {
+  set kit_corner $::env(FLOW_CORNER)
+}
+foreach lib [concat [set setup_${kit_corner}_libs] $setup_macro_libs $kit(extra_libs)] {
   read_liberty $lib
 }
 

@@ -115,5 +115,3 @@ set margin(floorplan) -200
 set margin(pdn) -200
 set margin(place) -48
 
-# views for the engine
-set views(corner) ss

@@ -18,6 +18,8 @@ read_sdc $::env(FLOW_OUT)/views.sdc
 source $setup_rc
 estimate_parasitics -placement
 
-# one corner in this session
-write_timing_model -library_name $::env(FLOW_DESIGN)_$views(corner) $::env(FLOW_OUT)/$::env(FLOW_DESIGN)_$views(corner).lib
-write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUT)/$::env(FLOW_DESIGN).lef
+# one corner in this session, with the abstract written once
+write_timing_model -library_name $::env(FLOW_DESIGN)_$kit_corner $::env(FLOW_OUT)/$::env(FLOW_DESIGN)_$kit_corner.lib
+if {$kit_corner == "ss"} {
+  write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUT)/$::env(FLOW_DESIGN).lef
+}
