@@ -1,0 +1,28 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := test
+
+include tools/tools.mk
+PNR ?= $(LAYPNR)
+include flow/flow.mk
+include formal/model.mk
+include tools/checks.mk
+include scripts/checks.mk
+
+SIGNOFF := signoff
+LEVELS := hmr_slice hmr_engine
+
+# sources, benches and lock at both levels
+.PHONY: function
+function:
+	$(SIGNOFF) run signoff/hmr_slice.toml --only lock,design,bench --out build/signoff/hmr_slice.function
+	$(SIGNOFF) run signoff/hmr_engine.toml --only lock,design,bench --out build/signoff/hmr_engine.function
+
+# constraints and taps before routing
+.PHONY: early
+early: $(SLICE_PNR)/3_place.odb $(ENGINE_SYNTH)/hmr_engine.v
+	$(SIGNOFF) run signoff/hmr_slice.toml --early $(SLICE_PNR)/3_place.def
+	$(SIGNOFF) run signoff/hmr_engine.toml --early $(ENGINE_SYNTH)/hmr_engine.v
+
+# what every landing runs
+.PHONY: test
+test: function place-slice check-slice eq-slice early

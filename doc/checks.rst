@@ -1,0 +1,144 @@
+============
+Own checks
+============
+
+These checks cover what the sign-off command does not measure: scan shift through every
+chain, unknown control outputs after reset, timing across both levels at once, the SLVT
+share and the clock tree of each level. Each is a make target. A check passes only on
+its own verdict line, and fails when a tool, a file or a report section is missing, when
+a report line cannot be read, or when a run passes its time-out (``CHECK_TIMEOUT``,
+600 s). Runs use three threads (``CHECK_THREADS``) and write under ``build/checks/``.
+The simulator and router command lines are kept with the other tool settings in
+``tools/``.
+
+Checks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Target
+     - What is run
+     - Pass
+   * - ``scan-slice``
+     - The slice netlist is written from its database (``SCAN_DB``, default the placed
+       one). Every chain is traced from its scan output back to its scan input through
+       scan flip-flops, buffers and inverters, which gives its length and whether it
+       inverts. A gate-level simulation with the kit's cell models and the project's
+       memory and clock-gate models then holds ``scan_en`` high, shifts ``clk`` and
+       ``ring_clk`` at 10 ns and flushes a pseudo-random pattern through all 20 chains
+       for twice the longest chain plus 64 cycles.
+     - Every chain runs from its own scan input to its own scan output, every scan
+       flip-flop is on exactly one chain, no chain is longer than 500 flip-flops, and
+       every bit leaves its chain unchanged (or inverted, as traced) and known.
+   * - ``xcheck-slice``, ``xcheck-engine``
+     - A four-state RTL simulation of the level with the memory and clock-gate models,
+       ``clk`` at 0.96 ns and ``ring_clk`` at 4 ns, once with idle inputs and once with
+       random ones (``scan_en`` low). Both resets are held from time zero and then
+       released, and the run goes on for 600 core cycles after the core reset.
+     - No control output is X or Z in any cycle once the reset has reached it (table
+       below), during the reset or after it.
+   * - ``flat-timing``
+     - Both levels are linked flat, the slice netlist under each of the eight instances,
+       with the slice parasitics read per instance (``read_spef -path``) and the top's
+       own. The engine constraints of the func mode are read. One session times setup
+       at SS and another hold at FF.
+     - Worst setup slack at SS and worst hold slack at FF are not negative, overall and
+       on paths through slice pins. With a clock tree, the latest clock arrival at a
+       flip-flop (5% late derate included) is at most 595 ps for ``clk`` and 1.0 ns for
+       ``ring_clk``, and the spread of arrivals over every flip-flop is at most 100 ps
+       and 200 ps.
+   * - ``slvt-count``
+     - Cells of each level are counted from a DEF or a netlist (``SLVT_INPUTS``), taps,
+       fill and decap left out.
+     - SLVT cells are at most 25% of the counted cells at each level.
+   * - ``clock-report``
+     - Clock arrival at every flip-flop of one level, from a database after clock tree
+       synthesis (``CLOCK_DB``, ``CLOCK_SDC``), with extracted (``CLOCK_SPEF``) or
+       estimated parasitics.
+     - The same latency and skew limits as ``flat-timing``. A level whose clock nets
+       still drive more than 200 register pins has no tree, and the check fails with
+       ``no clock tree in DATABASE``.
+
+Control outputs
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 18 18
+
+   * - Level
+     - Outputs
+     - Checked from
+     - Reset held for
+   * - ``hmr_slice``
+     - ``red_tready``, ``blu_tready``, ``egr_tvalid``, ``egr_tlast``, ``egr_tdest``,
+       ``scan_out`` (core), ``ring_out_valid``, ``ring_out_first``, ``scan_ring_out``
+       (ring)
+     - cycle 4 of each domain
+     - 64 core cycles, 16 ring cycles
+   * - ``hmr_engine``
+     - ``red_tready``, ``blu_tready``, ``egr_tvalid``, ``egr_tlast``, ``scan_out``,
+       ``slice_scan_out`` (core), ``ring_out_valid``, ``ring_out_first``,
+       ``scan_ring_out``, ``slice_scan_ring_out`` (ring)
+     - cycle 33 of each domain
+     - 300 core cycles, 64 ring cycles
+
+The engine is checked later because its resets pass the synchronizers and the station
+pipeline before they reach the slices. The data and sideband outputs (``egr_tdata``, ``egr_tkeep``, ``egr_tuser``,
+``ring_out_data``) are not checked, because datapath registers have no reset.
+
+Timing details
+==============
+
+While the levels are only placed, the parasitics are estimated from the placement and
+the report says so. The flat check needs the engine's placed database
+(``FLAT_ENGINE_DB``, an ``.odb`` or a DEF). Without it the top is read from its
+synthesized netlist, its own nets carry no parasitics, and the check fails. Extracted
+parasitics are given as ``FLAT_SLICE_SPEF`` and ``FLAT_ENGINE_SPEF`` once routed layouts
+exist. A level is taken to have a clock tree when no net at register clock pins drives
+more than 200 of them. Before that, slack is taken with ideal clocks, and latency and
+skew count as not measured, so the check fails. Macro clock pins are left out of the
+latency and skew figures.
+
+Bad inputs
+==========
+
+Each check was seen to fail on the input below, kept under ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Check
+     - Input and how it was made
+     - Command
+   * - ``scan-slice``
+     - ``scan_slice/stopped_clock_gate.v``, a hand-written netlist of three chains. The
+       second flip-flop of the second chain is clocked through a clock gate whose test
+       enable is tied low, so its clock stops in shift. The other chains use SLVT, LVT
+       and x2 flops and an inverter, and pass.
+     - ``make scan-slice SCAN_NETLIST=tests/cases/scan_slice/stopped_clock_gate.v``
+   * - ``xcheck-slice``, ``xcheck-engine``
+     - ``xcheck/ring_valid_not_reset.patch`` takes the reset off the ring node's output
+       valid register. It is applied to a copy of ``rtl/``.
+     - ``mkdir -p build/checks/xcheck_bad && cp -r rtl build/checks/xcheck_bad/ &&
+       patch -d build/checks/xcheck_bad -p1 <
+       tests/cases/xcheck/ring_valid_not_reset.patch``, then ``make xcheck-slice
+       XCHECK_RTL_DIR=build/checks/xcheck_bad/rtl`` (and ``xcheck-engine``)
+   * - ``flat-timing``
+     - ``flat_timing/late_ingress.sdc`` reads the engine constraints and then moves the
+       red and blue input delays to 900 ps.
+     - ``make flat-timing FLAT_SDC=tests/cases/flat_timing/late_ingress.sdc``
+   * - ``slvt-count``
+     - ``slvt_count/slvt_heavy.v``, a hand-written netlist in which two of four cells are
+       SLVT.
+     - ``make slvt-count SLVT_INPUTS=tests/cases/slvt_count/slvt_heavy.v``
+   * - ``clock-report``
+     - ``clock_report/unbalanced_tree.def`` places one buffer ahead of two flip-flops and
+       twelve ahead of two others, and ``clock_case.sdc`` clocks it at 960 ps. Both are
+       small files written for this test.
+     - ``make clock-report CLOCK_DB=tests/cases/clock_report/unbalanced_tree.def
+       CLOCK_SDC=tests/cases/clock_report/clock_case.sdc CLOCK_NAMES=clk
+       CLOCK_LIMITS='insertion:clk<=595 skew:clk<=100'``

@@ -1,0 +1,108 @@
+include tools/checks.mk
+
+CHECKS := build/checks
+CHECK_TIMEOUT ?= 600
+CHECK_SETUP := $(SETUP_DIR)/setup.tcl
+CHECK_MACRO_MODELS := $(sort $(wildcard sim/macros/*.sv)) sim/cells/ICGx1_ASAP7_75t_R.sv
+
+.PHONY: checks scan-slice xcheck-slice xcheck-engine flat-timing slvt-count clock-report
+checks: scan-slice xcheck-slice xcheck-engine flat-timing slvt-count clock-report
+
+# scan shift through every chain of the stitched slice
+SCAN_DB ?= $(SLICE_PNR)/3_place.odb
+SCAN_NETLIST ?=
+SCAN_DIR := $(CHECKS)/scan_slice
+SCAN_SOURCE = $(or $(SCAN_NETLIST),$(SCAN_DIR)/hmr_slice.v)
+
+scan-slice: $(CHECK_SETUP)
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)
+	$(if $(SCAN_NETLIST),,CHECK_THREADS=$(CHECK_THREADS) FLOW_SETUP=$(CHECK_SETUP) CHECK_DB=$(SCAN_DB) CHECK_NETLIST=$(SCAN_SOURCE) \
+	  CHECK_SPEF= CHECK_EXTRA_LIBS= CHECK_EXTRA_LEFS= timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) scripts/write_level.tcl > $(SCAN_DIR)/write.log 2>&1 \
+	  || { tail -n 20 $(SCAN_DIR)/write.log; echo "scan-slice: no netlist from $(SCAN_DB)"; exit 1; })
+	$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_SOURCE) --chains clk scan_in scan_out --chains ring_clk scan_ring_in scan_ring_out \
+	  --max-length 500 --sim-netlist $(SCAN_DIR)/simulated.v --bench $(SCAN_DIR)/scan_flush_tb.sv --report $(SCAN_DIR)/chains.rpt
+	timeout $(CHECK_TIMEOUT) $(CHECK_SIM_GATES) scan_flush_tb $(SCAN_DIR)/scan_flush_tb.sv $(SCAN_DIR)/simulated.v $(CHECK_MACRO_MODELS) \
+	  > $(SCAN_DIR)/flush.log 2>&1 || { tail -n 25 $(SCAN_DIR)/flush.log; echo "scan-slice: FAIL"; exit 1; }
+	grep '^SCAN PASS' $(SCAN_DIR)/flush.log || { tail -n 25 $(SCAN_DIR)/flush.log; echo "scan-slice: no verdict"; exit 1; }
+
+# no control output unknown after reset, with idle and with random inputs
+XCHECK_RTL_DIR ?= rtl
+XCHECK_RTL = $(XCHECK_RTL_DIR)/hmr_pkg.sv $(filter-out %/hmr_pkg.sv,$(sort $(wildcard $(XCHECK_RTL_DIR)/*.sv)))
+
+xcheck-slice xcheck-engine: xcheck-%:
+	$(if $(wildcard $(XCHECK_RTL_DIR)/hmr_pkg.sv),,$(error no RTL in $(XCHECK_RTL_DIR)))
+	rm -rf $(CHECKS)/xcheck_$*
+	mkdir -p $(CHECKS)/xcheck_$*
+	status=0; \
+	for inputs in idle random; do \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_SIM_RTL) xcheck_$*_tb scripts/xcheck_$*_tb.sv $(XCHECK_RTL) $(CHECK_MACRO_MODELS) \
+	    $$([ $$inputs = random ] && echo +random) > $(CHECKS)/xcheck_$*/$$inputs.log 2>&1 || status=1; \
+	  grep 'XCHECK' $(CHECKS)/xcheck_$*/$$inputs.log || echo "xcheck-$*: no verdict with $$inputs inputs"; \
+	  grep -q '^XCHECK PASS' $(CHECKS)/xcheck_$*/$$inputs.log || status=1; \
+	done; \
+	exit $$status
+
+# setup at SS and hold at FF across both levels, from each level's database
+FLAT_SLICE_DB ?= $(SLICE_PNR)/3_place.odb
+FLAT_ENGINE_DB ?= $(ENGINE_PNR)/3_place.odb
+FLAT_SLICE_SPEF ?=
+FLAT_ENGINE_SPEF ?=
+FLAT_SDC ?= constraints/hmr_engine_func.sdc
+FLAT_DIR := $(CHECKS)/flat_timing
+FLAT_ENGINE_PLACED = $(wildcard $(FLAT_ENGINE_DB))
+FLAT_LIMITS := setup_worst>=0 setup_worst_slice_pins>=0 hold_worst>=0 hold_worst_slice_pins>=0 \
+  insertion:clk<=595 skew:clk<=100 insertion:ring_clk<=1000 skew:ring_clk<=200
+
+flat-timing: $(CHECK_SETUP)
+	rm -rf $(FLAT_DIR)
+	mkdir -p $(FLAT_DIR)
+	CHECK_THREADS=$(CHECK_THREADS) FLOW_SETUP=$(CHECK_SETUP) CHECK_DB=$(FLAT_SLICE_DB) CHECK_NETLIST=$(FLAT_DIR)/hmr_slice.v \
+	  CHECK_SPEF=$(if $(FLAT_SLICE_SPEF),,$(FLAT_DIR)/hmr_slice.spef) CHECK_EXTRA_LIBS= CHECK_EXTRA_LEFS= \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) scripts/write_level.tcl > $(FLAT_DIR)/write_slice.log 2>&1 \
+	  || { tail -n 20 $(FLAT_DIR)/write_slice.log; echo "flat-timing: no netlist from $(FLAT_SLICE_DB)"; exit 1; }
+	$(if $(FLAT_ENGINE_PLACED),CHECK_THREADS=$(CHECK_THREADS) FLOW_SETUP=$(CHECK_SETUP) CHECK_DB=$(FLAT_ENGINE_DB) \
+	  CHECK_NETLIST=$(FLAT_DIR)/hmr_engine.v CHECK_SPEF=$(if $(FLAT_ENGINE_SPEF),,$(FLAT_DIR)/hmr_engine.spef) \
+	  CHECK_EXTRA_LIBS=$(SLICE_PNR)/hmr_slice_ss.lib CHECK_EXTRA_LEFS=$(SLICE_PNR)/hmr_slice.lef timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) scripts/write_level.tcl \
+	  > $(FLAT_DIR)/write_engine.log 2>&1 \
+	  || { tail -n 20 $(FLAT_DIR)/write_engine.log; echo "flat-timing: no netlist from $(FLAT_ENGINE_DB)"; exit 1; })
+	for corner in ss ff; do \
+	  CHECK_THREADS=$(CHECK_THREADS) FLOW_SETUP=$(CHECK_SETUP) FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_SDC) \
+	    FLAT_SOURCES="$(FLAT_SLICE_DB) $(or $(FLAT_ENGINE_PLACED),$(ENGINE_NETLIST))" \
+	    FLAT_SLICE_NETLIST=$(FLAT_DIR)/hmr_slice.v FLAT_SLICE_SPEF=$(or $(FLAT_SLICE_SPEF),$(FLAT_DIR)/hmr_slice.spef) \
+	    FLAT_SLICE_PARASITICS=$(if $(FLAT_SLICE_SPEF),extracted,estimated) \
+	    FLAT_ENGINE_NETLIST=$(if $(FLAT_ENGINE_PLACED),$(FLAT_DIR)/hmr_engine.v,$(ENGINE_NETLIST)) \
+	    FLAT_ENGINE_SPEF=$(if $(FLAT_ENGINE_PLACED),$(or $(FLAT_ENGINE_SPEF),$(FLAT_DIR)/hmr_engine.spef)) \
+	    FLAT_ENGINE_PARASITICS=$(if $(FLAT_ENGINE_SPEF),extracted,estimated) FLAT_REPORT=$(FLAT_DIR)/$$corner.txt \
+	    timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) scripts/flat_timing.tcl > $(FLAT_DIR)/timing_$$corner.log 2>&1 \
+	    || { tail -n 20 $(FLAT_DIR)/timing_$$corner.log; echo "flat-timing: the $$corner session failed"; exit 1; }; \
+	done
+	$(PYTHON) scripts/timing_limits.py --report $(FLAT_DIR)/ss.txt --report $(FLAT_DIR)/ff.txt \
+	  $(foreach limit,$(FLAT_LIMITS),'--limit=$(limit)') --summary $(FLAT_DIR)/report.txt
+
+# share of SLVT cells at each level
+SLVT_INPUTS ?= $(SLICE_PNR)/3_place.def $(firstword $(wildcard $(ENGINE_PNR)/3_place.def) $(ENGINE_NETLIST))
+
+slvt-count:
+	$(PYTHON) scripts/slvt_count.py --limit 25 $(SLVT_INPUTS)
+
+# insertion and skew over every register of one level, after the clock tree
+CLOCK_DB ?= $(SLICE_PNR)/3_place.odb
+CLOCK_SDC ?= constraints/hmr_slice_func.sdc
+CLOCK_SPEF ?=
+CLOCK_NAMES ?= clk ring_clk
+CLOCK_EXTRA_LIBS ?=
+CLOCK_EXTRA_LEFS ?=
+CLOCK_LIMITS ?= insertion:clk<=595 skew:clk<=100 insertion:ring_clk<=1000 skew:ring_clk<=200
+CLOCK_DIR := $(CHECKS)/clock_report
+
+clock-report: $(CHECK_SETUP)
+	rm -rf $(CLOCK_DIR)
+	mkdir -p $(CLOCK_DIR)
+	CHECK_THREADS=$(CHECK_THREADS) FLOW_SETUP=$(CHECK_SETUP) CLOCK_DATABASE=$(CLOCK_DB) CLOCK_SDC=$(CLOCK_SDC) \
+	  CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_NAMES="$(CLOCK_NAMES)" CHECK_EXTRA_LIBS="$(CLOCK_EXTRA_LIBS)" \
+	  CHECK_EXTRA_LEFS="$(CLOCK_EXTRA_LEFS)" CLOCK_REPORT=$(CLOCK_DIR)/clocks.txt \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) scripts/clock_report.tcl > $(CLOCK_DIR)/clocks.log 2>&1 \
+	  || { tail -n 20 $(CLOCK_DIR)/clocks.log; echo "clock-report: no report from $(CLOCK_DB)"; exit 1; }
+	$(PYTHON) scripts/timing_limits.py --report $(CLOCK_DIR)/clocks.txt $(foreach limit,$(CLOCK_LIMITS),'--limit=$(limit)') \
+	  --summary $(CLOCK_DIR)/report.txt
