@@ -650,9 +650,14 @@ module hmr_engine_tb;
     start = cycle;
     while (cycle - start < limit) begin
       @(posedge clk);
-      if (traffic_idle() && board.pending() == 0 && cycle - last_egress_cycle > quiet)
+      if (traffic_idle() && board.pending() == 0 && cycle - last_egress_cycle > quiet
+          && !board.waiting(engine_now))
         return;
     end
+    for (int p = 0; p < PATHS; p++)
+      if (presented[p] != null)
+        $display("slice %0d %s path holds a packet, tready %b", p / 2, p % 2 ? "blue" : "red",
+                 in_tready[p]);
     fail($sformatf("engine not idle after %0d cycles: %0d copies due", limit, board.pending()));
   endtask
 

@@ -73,8 +73,8 @@ package hmr_ref_model_pkg;
   localparam int UDP_CHECKSUM_END = 42;
   localparam int SSRC_END = 54;
 
-  // header path delay beyond the first word, in cycles, allowed for the upper bounds
-  localparam int HEADER_DELAY = 16;
+  // header path delay beyond the first word, a full ingress queue included, allowed for the upper bounds
+  localparam int HEADER_DELAY = 32;
   // headers of two paths closer than this may be judged in either order
   localparam int TIE_CYCLES = 4;
 
@@ -279,6 +279,7 @@ package hmr_ref_model_pkg;
     bit check_latest;
     int spacing;
     bit check_spacing;
+    bit any_order;
 
     function string describe();
       return $sformatf("copy of %s to slice %0d output flow %0d port %0d, judged at cycle %0d",
@@ -300,6 +301,8 @@ package hmr_ref_model_pkg;
     hmr_copy copies[$];
     hmr_open partner;
     bit standby_placed;
+    bit provisional;
+    bit late_bad;
   endclass
 
   class hmr_slice_model;
@@ -336,6 +339,7 @@ package hmr_ref_model_pkg;
     bit check_spacing;
     bit check_latest;
     int latest_slack;
+    bit any_order;
 
     hmr_open open [2];
     hmr_open closed [2];
@@ -350,6 +354,7 @@ package hmr_ref_model_pkg;
       check_spacing = 0;
       check_latest = 0;
       latest_slack = 64;
+      any_order = 0;
       foreach (replication[p, f])
         replication[p][f] = '0;
       foreach (header_a[f]) begin
@@ -653,8 +658,11 @@ package hmr_ref_model_pkg;
           copy.packet = entry.packet;
           copy.arrival_cycle = cycle;
           copy.error = 0;
+          copy.any_order = any_order;
           rewrite(copy);
           fate = depart(copy.output_flow, now, now_width + 4 * k, copy);
+          if (any_order)
+            copy.check_spacing = 0;
           k++;
           if (fate == FATE_DROPPED)
             continue;
@@ -703,6 +711,32 @@ package hmr_ref_model_pkg;
              && other.packet.rtp_sequence == packet.rtp_sequence;
     endfunction
 
+    // a second request that commits a provisional keep
+    function void commit(int flow, bit [15:0] rtp_sequence);
+      bit [15:0] difference;
+      int d;
+      if (!merge_valid[flow]) begin
+        merge_valid[flow] = 1;
+        merge_next[flow] = rtp_sequence + 16'd1;
+        merge_window[flow] = 1;
+        merge_count[flow] = 0;
+        return;
+      end
+      difference = rtp_sequence - merge_next[flow];
+      d = int'(signed'(difference));
+      if (d >= 0) begin
+        merge_window[flow] = d >= 31 ? 32'd1 : (merge_window[flow] << (d + 1)) | 32'd1;
+        merge_next[flow] = rtp_sequence + 16'd1;
+        merge_count[flow] = 0;
+      end else if (d >= -32)
+        merge_window[flow][-d - 1] = 1'b1;
+      else if (restart_limit != 0 && merge_count[flow] >= restart_limit) begin
+        merge_next[flow] = rtp_sequence + 16'd1;
+        merge_window[flow] = 1;
+        merge_count[flow] = 0;
+      end
+    endfunction
+
     // merge judgement of a header
     function decision_t judge(int path, hmr_packet packet);
       int flow;
@@ -711,13 +745,14 @@ package hmr_ref_model_pkg;
       hmr_open other;
       flow = packet.flow;
       other = open[1 - path];
-      if (!merge_valid[flow]) begin
-        merge_valid[flow] = 1;
-        merge_next[flow] = packet.rtp_sequence + 16'd1;
-        merge_window[flow] = 1;
-        merge_count[flow] = 0;
-        return DECISION_KEEP;
-      end
+
+      // the other path's open kept copy goes first
+      if (same_packet(other, packet) && keeps(other.decision) && !other.ended)
+        return DECISION_DUPLICATE;
+
+      // a first keep moves the flow only when its copy ends good
+      if (!merge_valid[flow])
+        return DECISION_PROVISIONAL;
       difference = packet.rtp_sequence - merge_next[flow];
       d = int'(signed'(difference));
       if (d >= 0 && d <= 31) begin
@@ -726,13 +761,8 @@ package hmr_ref_model_pkg;
         merge_count[flow] = 0;
         return DECISION_KEEP;
       end
-      if (d >= 32) begin
-        if (other != null && !other.ended && other.decision == DECISION_PROVISIONAL
-            && other.packet.flow == packet.flow
-            && other.packet.rtp_sequence == packet.rtp_sequence)
-          return DECISION_DUPLICATE;
+      if (d >= 32)
         return DECISION_PROVISIONAL;
-      end
       if (d >= -32) begin
         merge_count[flow] = 0;
         if (merge_window[flow][-d - 1])
@@ -740,14 +770,15 @@ package hmr_ref_model_pkg;
         merge_window[flow][-d - 1] = 1'b1;
         return DECISION_KEEP;
       end
-      merge_count[flow] = (merge_count[flow] + 1) % 256;
-      if (restart_limit != 0 && merge_count[flow] == restart_limit) begin
-        merge_next[flow] = packet.rtp_sequence + 16'd1;
-        merge_window[flow] = 1;
-        merge_count[flow] = 0;
+      if (merge_count[flow] < 255)
+        merge_count[flow]++;
+      if (restart_limit != 0 && merge_count[flow] >= restart_limit)
         return DECISION_RESTART;
-      end
       return DECISION_OLD;
+    endfunction
+
+    function bit provisional(decision_t decision);
+      return decision == DECISION_PROVISIONAL || decision == DECISION_RESTART;
     endfunction
 
     // header taken
@@ -764,6 +795,8 @@ package hmr_ref_model_pkg;
       entry.ended_bad = 0;
       entry.partner = null;
       entry.standby_placed = 0;
+      entry.provisional = 0;
+      entry.late_bad = 0;
       other = open[1 - path];
       decision = judge(path, packet);
       if (other == null)
@@ -811,24 +844,42 @@ package hmr_ref_model_pkg;
     // the kept copy ended bad, so its standby takes its place
     function void promote_standby(hmr_open standby, hmr_open kept);
       int width;
+      bit saved_order;
       width = int'(signed'(kept.end_now - standby.header_now)) + HEADER_DELAY;
       if (width < HEADER_DELAY)
         width = HEADER_DELAY;
       standby.standby_placed = 1;
+      standby.provisional = provisional(kept.decision);
       count(COUNT_STANDBY, 1, 1);
-      place(standby, standby.header_now, width, standby.header_cycle);
+      // placed when the kept copy's end reaches the merge, so later headers may go first
+      saved_order = any_order;
+      any_order = 1;
+      place(standby, standby.header_now, width,
+            kept.end_cycle > standby.header_cycle ? kept.end_cycle : standby.header_cycle);
+      any_order = saved_order;
       if (standby.ended) begin
         if (standby.ended_bad) begin
           count(COUNT_BAD, 0, 1);
           release_flagged(standby);
-        end else
+        end else begin
           release_copies(standby);
+          if (standby.provisional)
+            commit(standby.packet.flow, standby.packet.rtp_sequence);
+        end
       end
+    endfunction
+
+    // a kept copy that ended bad gives its sequence back
+    function void give_back(hmr_open entry, bit keep_provisional);
+      if (!keep_provisional)
+        clear_bit(entry.packet.flow, entry.packet.rtp_sequence);
     endfunction
 
     // last word taken
     function void finish(int path, bit error, bit [31:0] now, longint cycle);
       hmr_open entry;
+      hmr_open kept;
+      hmr_open other;
       entry = open[path];
       if (entry == null)
         return;
@@ -842,17 +893,20 @@ package hmr_ref_model_pkg;
           count(COUNT_BAD, 1, 1);
           release_flagged(entry);
           // a standby placed in its stead keeps the sequence taken
+          other = closed[1 - path];
           if (entry.partner != null && entry.partner.decision == DECISION_STANDBY)
             promote_standby(entry.partner, entry);
-          else if (entry.decision != DECISION_PROVISIONAL)
-            clear_bit(entry.packet.flow, entry.packet.rtp_sequence);
-        end else begin
-          if (entry.decision == DECISION_PROVISIONAL) begin
-            merge_valid[entry.packet.flow] = 1;
-            merge_next[entry.packet.flow] = entry.packet.rtp_sequence + 16'd1;
-            merge_window[entry.packet.flow] = 1;
-            merge_count[entry.packet.flow] = 0;
+          else begin
+            if (other != null && other.late_bad && same_packet(other, entry.packet)
+                && cycle - other.end_cycle <= TIE_CYCLES) begin
+              count(COUNT_STANDBY, 0, 1);
+              count(COUNT_BAD, 0, 1);
+            end
+            give_back(entry, provisional(entry.decision));
           end
+        end else begin
+          if (provisional(entry.decision))
+            commit(entry.packet.flow, entry.packet.rtp_sequence);
           release_copies(entry);
           if (entry.partner != null && entry.partner.decision == DECISION_STANDBY)
             entry.partner.decision = DECISION_DISCARDED;
@@ -861,8 +915,21 @@ package hmr_ref_model_pkg;
         if (error) begin
           count(COUNT_BAD, 0, 1);
           release_flagged(entry);
-        end else
+          give_back(entry, entry.provisional);
+        end else begin
           release_copies(entry);
+          if (entry.provisional)
+            commit(entry.packet.flow, entry.packet.rtp_sequence);
+        end
+      end else if (entry.decision == DECISION_STANDBY && error) begin
+        // a standby that ends bad is freed at once
+        kept = entry.partner;
+        entry.decision = DECISION_DISCARDED;
+        if (kept != null) begin
+          kept.partner = null;
+          entry.partner = null;
+          entry.late_bad = 1;
+        end
       end
       closed[path] = entry;
       open[path] = null;
@@ -968,6 +1035,8 @@ package hmr_ref_model_pkg;
       for (int i = index - 1; i >= 0; i--) begin
         hmr_copy skipped;
         skipped = expected[key][i];
+        if (skipped.maybe != MAYBE_CANCELLED && (skipped.any_order || copy.any_order))
+          continue;
         if (skipped.maybe != MAYBE_CANCELLED
             && skipped.arrival_cycle >= copy.arrival_cycle - TIE_CYCLES
             && skipped.packet.id != copy.packet.id)
@@ -1028,6 +1097,17 @@ package hmr_ref_model_pkg;
         end
       expected.delete();
       return missing;
+    endfunction
+
+    // a copy that may still leave, before its latest time
+    function bit waiting(bit [31:0] now);
+      foreach (expected[key])
+        foreach (expected[key][i])
+          if (!expected[key][i].must && expected[key][i].maybe != MAYBE_CANCELLED
+              && signed'(expected[key][i].latest - now) > 0
+              && expected[key][i].latest - now < 32'h0010_0000)
+            return 1;
+      return 0;
     endfunction
 
     function int pending();

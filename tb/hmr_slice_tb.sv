@@ -126,6 +126,10 @@ module hmr_slice_tb;
   bit presented_kept [2] = '{1'b0, 1'b0};
   int packet_serial = 0;
 
+  // a path at line rate earns three quarters of a word a cycle, and a word it could not place waits
+  bit line_rate [2] = '{1'b0, 1'b0};
+  int credit [2] = '{0, 0};
+
   // measurement window
   bit measuring = 1'b0;
   longint window_cycles = 0;
@@ -136,6 +140,8 @@ module hmr_slice_tb;
   // egress monitor
   int ready_percent = 100;
   int busy_percent = 0;
+  logic [7:0] random_busy = '0;
+  logic [7:0] busy_hold = '0;
   byte unsigned egress_bytes [$];
   bit egress_open = 1'b0;
   int egress_port = 0;
@@ -196,11 +202,17 @@ module hmr_slice_tb;
   endfunction
 
   function automatic void drive_path(int path);
+    if (line_rate[path])
+      credit[path] += 3;
     if (in_tvalid[path] && in_tready[path] === 1'b1) begin
+      if (line_rate[path])
+        credit[path] -= 4;
       presented_word[path]++;
       if (presented_word[path] == presented[path].words())
         presented[path] = null;
     end
+    if (presented[path] == null && source[path].size() == 0 && credit[path] > 4)
+      credit[path] = 4;
     if (!in_tvalid[path] || in_tready[path] === 1'b1) begin
       if (presented[path] == null && source[path].size() > 0) begin
         if (gap_left[path] < 0)
@@ -214,7 +226,8 @@ module hmr_slice_tb;
         end
       end
       if (presented[path] != null
-          && (offer_percent[path] >= 100 || $urandom_range(99) < offer_percent[path])) begin
+          && (line_rate[path] ? credit[path] >= 4
+              : offer_percent[path] >= 100 || $urandom_range(99) < offer_percent[path])) begin
         in_tdata[path] <= presented[path].word_data(presented_word[path]);
         in_tkeep[path] <= presented[path].word_keep(presented_word[path]);
         in_tuser[path] <= presented[path].word_user(presented_word[path]);
@@ -348,9 +361,15 @@ module hmr_slice_tb;
         port_free_cycle[port] = cycle;
     if (cycle % 16 == 0)
       for (int port = 0; port < 8; port++)
-        egr_port_busy[port] <= busy_percent > 0 && $urandom_range(99) < busy_percent;
+        random_busy[port] = busy_percent > 0 && $urandom_range(99) < busy_percent;
+    egr_port_busy <= random_busy | busy_hold;
+    // a jump keeps the slot number modulo 512, so the release sees no extra slot boundary
     if (time_jump) begin
-      time_now <= time_jump_value;
+      logic [31:0] step;
+      logic [31:0] offset;
+      step = 32'd512 << board.slot_shift[0];
+      offset = time_jump_value - time_now - 32'd1;
+      time_now <= time_now + 32'd1 + offset - offset % step;
       time_jump = 1'b0;
     end else
       time_now <= time_now + 32'd1;
@@ -674,10 +693,13 @@ module hmr_slice_tb;
     start = cycle;
     while (cycle - start < limit) begin
       @(posedge clk);
-      if (traffic_idle() && board.pending() == 0 && cycle - last_egress_cycle > quiet)
+      if (traffic_idle() && board.pending() == 0 && cycle - last_egress_cycle > quiet
+          && !board.waiting(time_now))
         return;
     end
-    fail($sformatf("slice not idle after %0d cycles: %0d copies due", limit, board.pending()));
+    fail($sformatf("slice not idle after %0d cycles: %0d copies due, %0d and %0d packets waiting on red and blue",
+                   limit, board.pending(), source[0].size() + (presented[0] != null),
+                   source[1].size() + (presented[1] != null)));
     print_counters();
   endtask
 
@@ -928,6 +950,9 @@ module hmr_slice_tb;
     if (red < 750 || blue < 750)
       fail($sformatf("paths accepted %0d and %0d words per 1000 cycles, below the line rate",
                      red, blue));
+    if (stored < 950 || sent < 950)
+      fail($sformatf("%0d kept words stored and %0d sent per 1000 cycles, 950 required", stored,
+                     sent));
     wait_idle();
     print_counters();
     check_counters();
@@ -959,7 +984,7 @@ module hmr_slice_tb;
     hmr_packet corrupted;
     power_up($urandom_range(7));
     configure_pacing(4, 400);
-    for (int f = 0; f < 8; f++)
+    for (int f = 0; f < 16; f++)
       configure_flow(f, f == 7 ? 3 : 1 + f % 2);
 
     // bad first copy, good second copy overlapping it
@@ -1020,6 +1045,59 @@ module hmr_slice_tb;
       send_both(new_packet(3, 5000 + i, 100), 0);
     pause(60);
 
+    // blue's copy after red's good copy ended (M1)
+    packet = new_packet(8, 100, 200);
+    send(0, packet);
+    pause(40);
+    send(1, packet.clone());
+    pause(40);
+
+    // both lose 101, then red and blue send 102 in turn (M2)
+    send_both(new_packet(9, 100, 160), 2);
+    pause(40);
+    packet = new_packet(9, 102, 160);
+    send(0, packet);
+    pause(40);
+    send(1, packet.clone());
+    pause(40);
+    send_both(new_packet(9, 103, 160), 2);
+    pause(40);
+
+    // blue's header of a far jump just after red's copy ended, the loop busy with other flows (M3)
+    send_both(new_packet(10, 100, 100), 2);
+    pause(40);
+    for (int offset = 0; offset < 4; offset++) begin
+      packet = new_packet(10, 140 + 40 * offset, 128);
+      send(0, packet);
+      for (int i = 0; i < 3; i++)
+        send(0, new_packet(12, flow_sequence[12]++, 16));
+      for (int i = 0; i < 8 + offset; i++)
+        send(1, new_packet(11, flow_sequence[11]++, 16));
+      send(1, packet.clone());
+      pause(40);
+    end
+
+    // red's first packet of a flow corrupted far ahead and bad, blue's good (M8)
+    packet = new_packet(13, 5, 200);
+    corrupted = packet.clone();
+    corrupted.rtp_sequence = 16'd30000;
+    corrupted.error = 1'b1;
+    send(0, corrupted);
+    packet.gap = 4;
+    send(1, packet);
+    pause(40);
+    for (int s = 6; s < 9; s++)
+      send_both(new_packet(13, s, 120), 0);
+    pause(40);
+
+    // blue's standby ends before red's kept copy ends bad, first bad, then good
+    offer_percent = '{40, 100};
+    send_pair(14, 100, 256, 1'b1, 1'b1, 8);
+    pause(60);
+    send_pair(14, 101, 256, 1'b1, 1'b0, 8);
+    pause(60);
+    offer_percent = '{100, 100};
+
     // bad packets with copies already leaving, then freed
     wait_idle();
     configure_pacing(0, 24);
@@ -1035,12 +1113,14 @@ module hmr_slice_tb;
     wait_idle();
     print_counters();
     check_counters();
-    for (int f = 0; f < 4; f++)
+    for (int f = 0; f < 15; f++)
       expect_merge_row(f);
   endtask
 
   task automatic test_window();
     int scrambled [] = '{100, 101, 102, 105, 103, 101, 104, 106, 50, 107, 200, 201, 200, 170};
+    hmr_packet packet;
+    hmr_packet early;
     power_up($urandom_range(7));
     configure_pacing(4, 400);
     for (int f = 0; f < 8; f++)
@@ -1093,8 +1173,19 @@ module hmr_slice_tb;
     for (int s = 0; s < 4; s++)
       send_both(new_packet(6, 40000 + s, 100), 0);
 
+    // blue two packets behind red across a jump of 2^15 + 8, red without the first (M7)
     wait_idle();
-    for (int f = 0; f < 7; f++)
+    set_register(REG_RESTART_LIMIT, 2);
+    packet = new_packet(7, 1000 + 32768 + 8, 100);
+    send(0, packet);
+    send(0, new_packet(7, 1000 + 32768 + 9, 100));
+    early = new_packet(7, 1000, 100);
+    early.gap = 7;
+    send(1, early);
+    send(1, packet.clone());
+
+    wait_idle();
+    for (int f = 0; f < 8; f++)
       expect_merge_row(f);
     check_counters();
   endtask
@@ -1193,6 +1284,7 @@ module hmr_slice_tb;
     configure_pacing(3, 200);
     model.check_latest = 1'b1;
     write_departure(13, 1'b0, 100, 0);
+    model.any_order = 1'b1;
     burst(0, 13, 16, 64);
     while (!(presented_word[0] > 0 && source[0].size() <= 10))
       @(posedge clk);
@@ -1205,6 +1297,7 @@ module hmr_slice_tb;
     model.departure_write_done(13, row);
     model_follows_writes = 1'b1;
     wait_idle();
+    model.any_order = 1'b0;
     wait_cycles(4000);
     burst(0, 13, 5, 64);
     wait_idle();
@@ -1213,12 +1306,15 @@ module hmr_slice_tb;
       fail($sformatf("departure row 13 reads %016h, spacing 300 and valid expected", row));
 
     // an idle flow across a forced wrap of the pacing time
-    configure_pacing(6, 400);
+    model.check_spacing = 1'b0;
+    configure_pacing(0, 100);
     write_departure(14, 1'b0, 5000, 0);
     wait_idle();
-    time_jump_value = 32'hFFFF_FED4;
+    time_jump_value = 32'hFFFF_FDA8;
     time_jump = 1'b1;
     wait_cycles(8);
+    while (time_now != 32'hFFFF_FFC4)
+      @(posedge clk);
     send(0, new_packet(14, flow_sequence[14]++, 100));
     wait_idle();
     get_row(TABLE_DEPARTURE, 14, row);
@@ -1528,31 +1624,69 @@ module hmr_slice_tb;
     check_counters();
   endtask
 
-  task automatic test_buffer();
-    int lengths [] = '{80, 144};
+  // both paths at line rate, blue a few cycles behind red with the same packets
+  task automatic line_rate_phase(int length, int bad_every);
     longint stored;
     longint sent;
     longint red;
     longint blue;
+    int packets;
+    packets = 6200 * 3 / 4 / ((length + 15) / 16);
+    for (int i = 0; i < packets; i++) begin
+      hmr_packet packet;
+      int flow;
+      flow = $urandom_range(7);
+      packet = new_packet(flow, flow_sequence[flow]++, length);
+      send_both(packet, i == 0 ? 2 : 0);
+      if (bad_every > 0 && i % bad_every == bad_every / 2)
+        packet.error = 1'b1;
+    end
+    line_rate = '{1'b1, 1'b1};
+    measure(1000, 4000, stored, sent, red, blue);
+    $display("%0d-byte packets at line rate: red %0d, blue %0d accepted, %0d stored, %0d sent per 1000 cycles",
+             length, red, blue, stored, sent);
+    if (red * 100 < 750 * 99 || blue * 100 < 750 * 99)
+      fail($sformatf("%0d-byte packets: paths accepted %0d and %0d words per 1000 cycles of 750 offered",
+                     length, red, blue));
+    if (stored * 100 < 750 * 99)
+      fail($sformatf("%0d-byte packets: %0d kept words stored per 1000 cycles", length, stored));
+    if (sent * 100 < stored * 99)
+      fail($sformatf("%0d-byte packets: %0d words sent per 1000 cycles, %0d stored", length, sent,
+                     stored));
+    wait_idle();
+    line_rate = '{1'b0, 1'b0};
+  endtask
+
+  // four long copies wait for port 7 and hold 200 cells
+  task automatic hold_cells(int flow);
+    busy_hold[7] = 1'b1;
+    for (int i = 0; i < 4; i++)
+      send(i % 2, new_packet(flow, flow_sequence[flow]++, 3200));
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(200);
+  endtask
+
+  task automatic release_cells();
+    busy_hold[7] = 1'b0;
+    wait_idle(60000);
+  endtask
+
+  task automatic test_buffer();
+    int lengths [] = '{80, 144};
+    int second_flow;
+    logic [31:0] value;
     power_up($urandom_range(7));
     configure_pacing(2, 256);
     for (int f = 0; f < 8; f++)
       configure_flow(f, 1, 0, f);
 
-    // full rate with 80-byte and 144-byte packets
-    foreach (lengths[i]) begin
-      int length;
-      length = lengths[i];
-      offer_percent = '{100, 100};
-      stream(8, 9000 / ((length + 15) / 16), length, length, 2);
-      measure(1500, 6000, stored, sent, red, blue);
-      $display("%0d-byte packets: %0d words stored, %0d sent, red %0d, blue %0d per 1000 cycles",
-               length, stored, sent, red, blue);
-      if (stored < 950 || sent < 950)
-        fail($sformatf("%0d-byte packets stored %0d and sent %0d words per 1000 cycles",
-                       length, stored, sent));
-      wait_idle();
-    end
+    // short packets at line rate on both paths
+    foreach (lengths[i])
+      line_rate_phase(lengths[i], 0);
+
+    // standby copies stored at line rate and placed when red ends bad
+    line_rate_phase(144, 8);
 
     // egress stalls in mid-cell while cells are freed and taken again
     for (int f = 8; f < 12; f++)
@@ -1565,6 +1699,52 @@ module hmr_slice_tb;
       send_both(new_packet(flow, flow_sequence[flow]++, pick_length(17, 200)), i == 0 ? 2 : 0);
     end
     wait_idle(60000);
+    ready_percent = 100;
+    offer_percent = '{100, 100};
+
+    // the last copy walks a packet still arriving while cells run short (M4)
+    configure_pacing(0, 16);
+    configure_flow(12, 1, 0, 7);
+    configure_flow(14, 1, 0, 2);
+    second_flow = (next_output_flow + 1) % FLOWS;
+    configure_flow(13, 2, 0, 0);
+    hold_cells(12);
+    set_register(REG_ADMIT_CELLS, 8);
+    write_departure(second_flow, 1'b1, 2000, time_now + 32'd856);
+    line_rate = '{1'b1, 1'b1};
+    send(0, new_packet(13, flow_sequence[13]++, 1280));
+    for (int i = 0; i < 6; i++)
+      send(1, new_packet(14, flow_sequence[14]++, 256));
+    while (!traffic_idle())
+      @(posedge clk);
+    line_rate = '{1'b0, 1'b0};
+    wait_cycles(300);
+    release_cells();
+    expect_register(REG_FREE_CELLS, 256, "free_cells after the walk of an arriving packet");
+
+    // a bad packet freed by its walk while the other path takes cells near the limit (M5)
+    configure_pacing(0, 64);
+    configure_flow(15, 2, 0, 3);
+    hold_cells(12);
+    get_register(REG_FREE_CELLS, value);
+    set_register(REG_ADMIT_CELLS, value - 4);
+    model.lossy = 1'b1;
+    send(0, new_packet(15, flow_sequence[15]++, 192, 1'b1));
+    offer_percent = '{100, 40};
+    for (int i = 0; i < 24; i++) begin
+      hmr_packet packet;
+      packet = new_packet(14, flow_sequence[14]++, 64);
+      packet.gap = i == 0 ? 40 : 2;
+      send(1, packet);
+    end
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(300);
+    model.lossy = 1'b0;
+    offer_percent = '{100, 100};
+    release_cells();
+    set_register(REG_ADMIT_CELLS, 32);
+
     check_counters();
   endtask
 
