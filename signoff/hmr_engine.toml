@@ -38,18 +38,12 @@ model = ["sim/macros/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.sv"]
 
-# scan ports are idle in the functional mode, and keep 40% of the period outside
+# scan ports are static in the functional mode, where the tester does not drive them
 [[timing.port]]
-name = ["scan_in", "scan_out", "slice_scan_in", "slice_scan_out"]
+name = ["scan_in", "scan_out", "slice_scan_in", "slice_scan_out", "scan_ring_in", "scan_ring_out", "slice_scan_ring_in", "slice_scan_ring_out"]
 modes = ["func"]
-input_ns = [0.0, 0.384]
-output_ns = [0.0, 0.384]
-
-[[timing.port]]
-name = ["scan_ring_in", "scan_ring_out", "slice_scan_ring_in", "slice_scan_ring_out"]
-modes = ["func"]
-input_ns = [0.0, 1.6]
-output_ns = [0.0, 1.6]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # the hardened slice, from its own layout
 [[macro]]
