@@ -128,7 +128,12 @@ proc scan_bus {base} {
   return [lsort -dictionary $ports]
 }
 
-# chains of each domain in strips from west to east, snaking down each strip
+# chains of each domain in strips from west to east, snaking down each strip, or in rows
+# from south to north, each running west to east
+set strips columns
+if {[info exists scan(strips)]} {
+  set strips $scan(strips)
+}
 set report_lines {}
 foreach {clock in_bus out_bus} $scan(chains) {
   set members {}
@@ -149,7 +154,7 @@ foreach {clock in_bus out_bus} $scan(chains) {
   if {$longest > $scan(max_length)} {
     error "$clock has $total scan flops, so $chains chains would reach $longest flops, over $scan(max_length)"
   }
-  set members [lsort -real -index 1 $members]
+  set members [lsort -real -index [expr {$strips == "rows" ? 2 : 1}] $members]
   set band [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {($chain * $total) / $chains}]
@@ -157,6 +162,10 @@ foreach {clock in_bus out_bus} $scan(chains) {
     set strip {}
     foreach member [lrange $members $first $last] {
       lassign $member inst x y
+      if {$strips == "rows"} {
+        lappend strip [list $inst 0 $x]
+        continue
+      }
       set row [expr {int($y / $band)}]
       set along [expr {$row % 2 ? -$x : $x}]
       lappend strip [list $inst $row $along]

@@ -60,11 +60,36 @@ tapcell -distance $floorplan(tap_distance) \
   -halo_width_x $macros(halo) \
   -halo_width_y $macros(halo)
 
-# each slice takes its share of every bus, above it or below it
+# ports of the north edge stand straight above the slice pins that they meet, so their
+# wires drop through the margin without running along it
+set units [$block getDbUnitsPerMicron]
+set straight_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net == "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] != $macros(slice_master)} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set slice_top [expr {[lindex [$inst getLocation] 1] + [[$inst getMaster] getHeight]}]
+    if {[$box yMax] >= $slice_top - 1} {
+      lappend pins(points) [$bterm getName] north [expr {([$box xMin] + [$box xMax]) / 2.0 / $units / $die_width}]
+      set straight([$bterm getName]) 1
+      incr straight_ports
+    }
+  }
+}
+puts "pins: $straight_ports ports straight above their slice pins"
+
+# each other port of a slice takes its share of every bus, above the slice or below it
 foreach side {north south} {
   foreach {buses low high} $pins(slices_$side) {
     for {set index 0} {$index < $slice_count} {incr index} {
-      set ranges {}
+      set ports {}
       foreach bus $buses {
         set bits 0
         foreach bterm [$block getBTerms] {
@@ -76,10 +101,17 @@ foreach side {north south} {
         if {$share * $slice_count != $bits || $bits == 0} {
           error "$bus has $bits bits, not a share for each of $slice_count slices"
         }
-        lappend ranges "$bus\[[expr {($index + 1) * $share - 1}]:[expr {$index * $share}]\]"
+        for {set bit [expr {$index * $share}]} {$bit < ($index + 1) * $share} {incr bit} {
+          if {![info exists straight($bus\[$bit\])]} {
+            lappend ports "$bus\[$bit:$bit\]"
+          }
+        }
+      }
+      if {[llength $ports] == 0} {
+        continue
       }
       set left [to_microns [lindex $slice_left $index]]
-      lappend pins($side) $ranges \
+      lappend pins($side) $ports \
         [expr {($left + $low * $slice_width) / $die_width}] \
         [expr {($left + $high * $slice_width) / $die_width}]
     }
@@ -88,6 +120,69 @@ foreach side {north south} {
 source flow/common/pins.tcl
 
 source flow/common/scan_swap.tcl
+
+# band groups
+# each slice position holds its own station registers, bus stages and views under its slice,
+# out to the middle of the channel on either side
+set band_bottom [expr {round($core_offset * $units)}]
+set band_top [expr {round(($slice_bottom - $macros(halo)) * $units)}]
+set core_right [expr {$core_offset + $core_width}]
+set groups {}
+for {set index 0} {$index < $slice_count} {incr index} {
+  set left [to_microns [lindex $slice_left $index]]
+  set low [expr {max($core_offset, $left - $floorplan(slice_gap) / 2)}]
+  set high [expr {min($core_right, $left + $slice_width + $floorplan(slice_gap) / 2)}]
+  set region [odb::dbRegion_create $block band$index]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($low * $units)}] $band_bottom [expr {round($high * $units)}] $band_top
+  lappend groups [odb::dbGroup_create $region band$index]
+}
+
+set group_sizes [lrepeat $slice_count 0]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  set position -1
+  foreach {pattern divisor} $floorplan(band_members) {
+    if {[regexp $pattern $name -> number]} {
+      set position [expr {$number / $divisor}]
+      break
+    }
+  }
+  foreach pattern $floorplan(west_members) {
+    if {[string match $pattern $name]} {
+      set position 0
+    }
+  }
+  if {$position < 0} {
+    continue
+  }
+  if {$position >= $slice_count} {
+    error "$name belongs to position $position beyond the last slice"
+  }
+  [lindex $groups $position] addInst $inst
+  set position_of([$inst getName]) $position
+  lset group_sizes $position [expr {[lindex $group_sizes $position] + 1}]
+}
+
+# every other cell joins a group over the whole band and the channels, since the placer
+# keeps cells of no group out of all regions
+set region [odb::dbRegion_create $block free]
+$region setRegionType INCLUSIVE
+set core_box [list [expr {round($core_offset * $units)}] $band_bottom [expr {round($core_right * $units)}] [expr {round(($core_offset + $core_height) * $units)}]]
+odb::dbBox_create $region {*}$core_box
+set free_group [odb::dbGroup_create $region free]
+set free_cells 0
+foreach inst [$block getInsts] {
+  if {![info exists position_of([$inst getName])] && ![$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    $free_group addInst $inst
+    incr free_cells
+  }
+}
+puts "band groups: $group_sizes cells by position, $free_cells free"
+if {0 in $group_sizes} {
+  error "a slice position has no band cells, so the member patterns match the wrong names"
+}
+
 source flow/common/constraints.tcl
 set chains_stitched 0
 source flow/common/check_setup.tcl

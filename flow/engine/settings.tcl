@@ -16,6 +16,14 @@ set floorplan(core_margin) 4.32
 set floorplan(slice_gap) 12.0
 set floorplan(band_height) 55.0
 set floorplan(tap_distance) 25
+# band cells by name, each pattern with the divisor that turns its number into a slice position;
+# the port arbiters stay free, since each one compares words from heads up to two pitches away
+set floorplan(band_members) {
+  {^u_crossbar\.u_station(\d+)\.(u_source|u_port|reset_out_n|align|time_out|ring_reset_out_n)} 1
+  {^u_crossbar\.g_bus\[\d+\]\.g_position\[(\d+)\]\.} 1
+  {^u_crossbar\.busy_view\[(\d+)\]} 8
+}
+set floorplan(west_members) {u_time_base.* u_ring_root.* u_reset_sync_core.* u_reset_sync_ring.*}
 
 # routing
 set routing(signal) M2-M7
@@ -86,6 +94,8 @@ set pdn(m9_resistance) 8.9e-3
 # scan
 set scan(enable) scan_en
 set scan(max_length) 450
+# the chains run west to east in rows, from their inputs on the west edge to their outputs on the east
+set scan(strips) rows
 set scan(chains) {
   clk      scan_in      scan_out
   ring_clk scan_ring_in scan_ring_out
@@ -103,6 +113,39 @@ set scan(swap) {
 # placement
 set place(density) 0.60
 set place(seed) 1
+# slice inputs whose band driver stands right under the pin
+set place(pinned_drivers) {rst_n egr_tready}
+
+# clock tree
+# The trunk runs from the clk pin down the channel between the middle slices to the band and
+# branches there as an H-tree to a tap under each slice's clock pin, with a buffer every step.
+set cts(corners) {ss ff}
+# Larger cells load each step with more input than they gain, so mid-sized ones serve.
+set cts(trunk_cell) BUFx12f_ASAP7_75t_L
+set cts(tap_cell) BUFx12f_ASAP7_75t_L
+set cts(slice_cell) BUFx24_ASAP7_75t_L
+set cts(trunk_step) 120
+set cts(tap_depth) 2.0
+set cts(buffers) BUFx*
+set cts(max_skew) 25
+set cts(max_sink_slew) 60
+# targets at this level, the trunk's 235 ps after the port's 25 ps, both with the 5% late derate
+set cts(trunk_arrival) 273
+set cts(slice_spread) 15
+set cts(band_offset) 25
+set cts(ring_insertion) 1000
+set cts(ring_spread) 200
+
+# repair
+set repair(place_setup_margin) 0
+set repair(cts_setup_margin) 20
+set repair(route_setup_margin) 10
+set repair(hold_margin) 10
+# the SDC's 8 ps and the 25 ps by which the slice views read hold better than flat timing
+set repair(slice_hold_uncertainty) 33
+
+# global route
+set route(adjustment) 0.05
 
 # setup margins
 # before placement a fifth of the period is allowed, as in the slice, and placement
@@ -110,3 +153,8 @@ set place(seed) 1
 set margin(floorplan) -200
 set margin(pdn) -200
 set margin(place) -48
+# after the tree and at global route the wires are still estimated, as in the slice
+set margin(cts) -25
+set margin(global_route) -25
+# every stage from the tree on repairs hold at FF, so hold must meet there
+set margin(hold) 0
