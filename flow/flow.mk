@@ -2,6 +2,8 @@ FLOW_THREADS ?= 4
 FLOW_SETUP ?= build/setup/setup.tcl
 # with 0 a stage that misses its timing floor is reported as failed and the flow goes on
 FLOW_TIMING_GATE ?= 1
+# options that only the layout tool of tools/ knows
+FLOW_HOOKS ?= tools/pnr_hooks.tcl
 SLICE_NETLIST ?= build/hmr_slice/synth/hmr_slice.v
 SLICE_SDC ?= build/hmr_slice/synth/hmr_slice.sdc
 SLICE_PNR ?= build/hmr_slice/pnr
@@ -24,7 +26,7 @@ define flow_run
 	$(if $(PNR),,$(error PNR names no layout tool, see tools/tools.mk))
 	@mkdir -p $(6)/logs
 	FLOW_DESIGN=$(2) FLOW_SETTINGS=$(3) FLOW_NETLIST=$(4) FLOW_SDC=$(5) FLOW_OUT=$(6) FLOW_CORNER=$(or $(7),ss) \
-	FLOW_SETUP=$(FLOW_SETUP) FLOW_SLICE_VIEWS=$(SLICE_PNR) FLOW_THREADS=$(FLOW_THREADS) FLOW_TIMING_GATE=$(FLOW_TIMING_GATE) \
+	FLOW_SETUP=$(FLOW_SETUP) FLOW_SLICE_VIEWS=$(SLICE_PNR) FLOW_THREADS=$(FLOW_THREADS) FLOW_TIMING_GATE=$(FLOW_TIMING_GATE) FLOW_HOOKS=$(FLOW_HOOKS) \
 	$(PNR) $(1) > $(6)/logs/$(basename $(notdir $(1)))$(if $(7),_$(7)).log 2>&1 \
 	  || { tail -n 30 $(6)/logs/$(basename $(notdir $(1)))$(if $(7),_$(7)).log; rm -f $@; exit 1; }
 endef
@@ -79,10 +81,10 @@ $(ENGINE_PNR)/pdn.inputs: $(FLOW_COMMON) flow/engine/pdn.tcl $(ENGINE_SDC) $(ENG
 $(ENGINE_PNR)/2_pdn.odb: $(ENGINE_PNR)/pdn.inputs
 	$(call flow_run,flow/engine/pdn.tcl,hmr_engine,flow/engine/settings.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),$(ENGINE_PNR))
 
-$(ENGINE_PNR)/place.inputs: $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/common/place.tcl $(ENGINE_SDC) $(ENGINE_PNR)/2_pdn.odb $(SLICE_PNR)/hmr_slice_ss.lib flow-always
-	$(call flow_stamp,flow/engine/settings.tcl,kit routing scan place margin)
+$(ENGINE_PNR)/place.inputs: $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/engine/place.tcl $(ENGINE_SDC) $(ENGINE_PNR)/2_pdn.odb $(SLICE_PNR)/hmr_slice_ss.lib flow-always
+	$(call flow_stamp,flow/engine/settings.tcl,kit routing scan place macros repair margin)
 $(ENGINE_PNR)/3_place.odb: $(ENGINE_PNR)/place.inputs
-	$(call flow_run,flow/common/place.tcl,hmr_engine,flow/engine/settings.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),$(ENGINE_PNR))
+	$(call flow_run,flow/engine/place.tcl,hmr_engine,flow/engine/settings.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),$(ENGINE_PNR))
 
 place-engine: $(ENGINE_PNR)/3_place.odb
 
@@ -91,4 +93,69 @@ check-engine: $(ENGINE_PNR)/3_place.odb
 
 pictures-engine: $(ENGINE_PNR)/3_place.odb
 	PICTURE_DEF=$(ENGINE_PNR)/3_place.def PICTURE_PNG=$(ENGINE_PNR)/hmr_engine_place.png PICTURE_SETUP=$(FLOW_SETUP) PICTURE_LEFS=$(SLICE_PNR)/hmr_slice.lef \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui scripts/picture.tcl
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/engine/picture.tcl
+
+# slice from the tree to the GDS
+SLICE_STAGE := flow/slice/corners.tcl flow/slice/report_hold.tcl
+
+.PHONY: cts-slice route-slice eco-slice final-slice gds-slice views-final-slice
+$(SLICE_PNR)/cts.inputs: $(FLOW_COMMON) $(SLICE_STAGE) $(FLOW_HOOKS) flow/slice/cts.tcl flow/slice/report_clock.tcl $(SLICE_SDC) $(SLICE_PNR)/3_place.odb flow-always
+	$(call flow_stamp,flow/slice/settings.tcl,kit routing scan cts repair margin)
+$(SLICE_PNR)/4_cts.odb: $(SLICE_PNR)/cts.inputs
+	$(call flow_run,flow/slice/cts.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_PNR))
+
+$(SLICE_PNR)/route.inputs: $(FLOW_COMMON) $(SLICE_STAGE) flow/slice/route.tcl $(SLICE_SDC) $(SLICE_PNR)/4_cts.odb flow-always
+	$(call flow_stamp,flow/slice/settings.tcl,kit routing scan cts repair route margin)
+$(SLICE_PNR)/5_route.odb: $(SLICE_PNR)/route.inputs
+	$(call flow_run,flow/slice/route.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_PNR))
+
+$(SLICE_PNR)/eco.inputs: $(FLOW_COMMON) $(SLICE_STAGE) flow/slice/eco.tcl $(SLICE_SDC) $(SLICE_PNR)/5_route.odb flow-always
+	$(call flow_stamp,flow/slice/settings.tcl,kit routing scan cts repair route margin)
+$(SLICE_PNR)/6_eco.odb: $(SLICE_PNR)/eco.inputs
+	$(call flow_run,flow/slice/eco.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_PNR))
+
+$(SLICE_PNR)/final.inputs: $(FLOW_COMMON) $(SLICE_STAGE) flow/slice/finish.tcl flow/slice/report_clock.tcl $(SLICE_SDC) $(SLICE_PNR)/6_eco.odb flow-always
+	$(call flow_stamp,flow/slice/settings.tcl,kit routing scan cts finish margin)
+$(SLICE_PNR)/final.odb: $(SLICE_PNR)/final.inputs
+	$(call flow_run,flow/slice/finish.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_PNR))
+$(SLICE_PNR)/final.def $(SLICE_PNR)/final.v: $(SLICE_PNR)/final.odb ;
+
+# the kit cells' layouts merged into the routed DEF, memories as empty black boxes
+SLICE_GDS ?= build/hmr_slice/final.gds
+$(SLICE_GDS): $(SLICE_PNR)/final.def flow/slice/gds.py $(FLOW_SETUP)
+	klayout -zz -r flow/slice/gds.py -rd setup=$(FLOW_SETUP) -rd def_file=$(SLICE_PNR)/final.def -rd gds=$@ \
+	  > $(SLICE_PNR)/logs/gds.log 2>&1 || { tail -n 30 $(SLICE_PNR)/logs/gds.log; rm -f $@; exit 1; }
+
+# hand-off views of the routed slice, one corner a session
+SLICE_FINAL_VIEWS := $(SLICE_PNR)/final
+$(SLICE_FINAL_VIEWS)/views.inputs: $(FLOW_COMMON) flow/slice/views.tcl $(SLICE_SDC) $(SLICE_PNR)/final.odb flow-always
+	$(call flow_stamp,flow/slice/settings.tcl,kit views)
+$(SLICE_FINAL_VIEWS)/hmr_slice.lef: export FLOW_VIEW_DB = $(SLICE_PNR)/final.odb
+$(SLICE_FINAL_VIEWS)/hmr_slice.lef: $(SLICE_FINAL_VIEWS)/views.inputs
+	$(call flow_run,flow/slice/views.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_FINAL_VIEWS),ss)
+	$(call flow_run,flow/slice/views.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_FINAL_VIEWS),tt)
+	$(call flow_run,flow/slice/views.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_FINAL_VIEWS),ff)
+
+cts-slice: $(SLICE_PNR)/4_cts.odb
+route-slice: $(SLICE_PNR)/5_route.odb
+eco-slice: $(SLICE_PNR)/6_eco.odb
+final-slice: $(SLICE_PNR)/final.odb
+gds-slice: $(SLICE_GDS)
+views-final-slice: $(SLICE_FINAL_VIEWS)/hmr_slice.lef
+
+# engine from the tree to global routes
+ENGINE_STAGE := flow/engine/corners.tcl flow/slice/report_hold.tcl $(SLICE_PNR)/hmr_slice_ss.lib $(SLICE_PNR)/hmr_slice_ff.lib
+
+.PHONY: cts-engine global-route-engine
+$(ENGINE_PNR)/cts.inputs: $(FLOW_COMMON) $(ENGINE_STAGE) $(FLOW_HOOKS) flow/engine/cts.tcl flow/engine/report_clock.tcl $(ENGINE_SDC) $(ENGINE_PNR)/3_place.odb flow-always
+	$(call flow_stamp,flow/engine/settings.tcl,kit routing scan macros cts repair margin)
+$(ENGINE_PNR)/4_cts.odb: $(ENGINE_PNR)/cts.inputs
+	$(call flow_run,flow/engine/cts.tcl,hmr_engine,flow/engine/settings.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),$(ENGINE_PNR))
+
+$(ENGINE_PNR)/global_route.inputs: $(FLOW_COMMON) $(ENGINE_STAGE) flow/engine/global_route.tcl flow/engine/report_clock.tcl $(ENGINE_SDC) $(ENGINE_PNR)/4_cts.odb flow-always
+	$(call flow_stamp,flow/engine/settings.tcl,kit routing scan macros cts repair route margin)
+$(ENGINE_PNR)/5_global_route.odb: $(ENGINE_PNR)/global_route.inputs
+	$(call flow_run,flow/engine/global_route.tcl,hmr_engine,flow/engine/settings.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),$(ENGINE_PNR))
+
+cts-engine: $(ENGINE_PNR)/4_cts.odb
+global-route-engine: $(ENGINE_PNR)/5_global_route.odb

@@ -21,7 +21,8 @@ foreach pattern $macros(banks) orientation {MY R0 MY R0} gap [list $macros(bank_
 }
 
 # east column, flush with the core edge, pins facing west
-place_fixed [find_macro $macros(descriptors)] [expr {$core_right - $descriptors_width}] [expr {$middle_top - $descriptors_height}] R0
+# the two macros fill the bank height exactly, so the descriptors stand one row higher to keep their supply bars apart
+place_fixed [find_macro $macros(descriptors)] [expr {$core_right - $descriptors_width}] [expr {$middle_top - $descriptors_height + $row_height}] R0
 place_fixed [find_macro $macros(wheel)] [expr {$core_right - $wheel_width}] $middle_bottom R0
 
 # south row, flush with the core edge, pins facing west

@@ -114,4 +114,57 @@ set place(seed) 1
 set margin(floorplan) -200
 set margin(pdn) -200
 set margin(place) -48
+# after the tree and at global route the wires are still estimated, and each of those
+# stages must foretell the extracted WNS within 25 ps, so neither may miss by more. On
+# the first route the tree read 14 ps and global route 0.5 ps under the extracted WNS.
+# The ECO and final stages read extracted parasitics, as sign-off does, and must meet.
+set margin(cts) -25
+set margin(route) -25
+set margin(eco) 0
+set margin(final) 0
+# every stage from the tree on repairs hold at FF, so hold must meet there
+set margin(hold) 0
+
+# clock tree
+# skew is held under the 50 ps slice budget with 5 ps kept for routing, and the sink slew
+# aim at SS keeps the typical corner's clock pins under 60 ps
+set cts(max_skew) 45
+set cts(max_sink_slew) 60
+set cts(buffers) BUFx*
+# the ring tree is delayed one buffer at a time, about 25 ps each at SS, until it lags
+# clk by less than half of that
+set cts(ring_delay_cell) BUFx4_ASAP7_75t_L
+set cts(ring_delay_step) 12
+set cts(ring_delay_limit) 24
+# corners of every stage from the tree on
+set cts(corners) {ss ff}
+
+# repair
+# cells that may stand alone at a port, and the buffer that the others get
+set repair(port_cells) {BUF* INV* HB* CKINV*}
+set repair(port_buffer) BUFx4_ASAP7_75t_R
+# fakeram inputs need about 50 ps of hold, so the delay cells are let in for hold repair
+# alone. Flat timing at the engine reads block hold 4 to 6 ps worse than the block alone,
+# so hold keeps 10 ps in hand.
+set repair(hold_margin) 10
+# setup aims above zero by what the later stages are expected to take back: routing
+# after the tree, extraction after global route, and the ECO's own reroute
+set repair(cts_setup_margin) 20
+set repair(route_setup_margin) 10
+set repair(eco_setup_margin) 5
+
+# global routing reserves no share of any layer. The detailed router closes the slice in
+# seconds without one, while any reserve left single gcells at the banks' pin edges a
+# track over, with free tracks in them.
+set route(adjustment) 0.0
+
+# fill after routing, taps stay, in each threshold flavour so that every gap finds its implant
+set finish(fill_cells) {
+  FILLER_ASAP7_75t_R
+  FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL
+  FILLERxp5_ASAP7_75t_SL
+}
 
