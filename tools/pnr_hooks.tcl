@@ -1,0 +1,5 @@
+# laypnr bounds skew and sink slew in its own tree builder, and keeps inverters out of the
+# tree so that every leaf has the clock's sense
+proc tree_limits {max_skew max_sink_slew} {
+  return [list -max_skew $max_skew -max_sink_slew $max_sink_slew -no_inverters]
+}
