@@ -19,10 +19,22 @@ function:
 
 # constraints and taps before routing
 .PHONY: early
-early: $(SLICE_PNR)/3_place.odb $(ENGINE_SYNTH)/hmr_engine.v
+early: $(SLICE_PNR)/3_place.odb $(SLICE_PNR)/hmr_slice.lef $(ENGINE_SYNTH)/hmr_engine.v
 	$(SIGNOFF) run signoff/hmr_slice.toml --early $(SLICE_PNR)/3_place.def
 	$(SIGNOFF) run signoff/hmr_engine.toml --early $(ENGINE_SYNTH)/hmr_engine.v
 
 # what every landing runs
 .PHONY: test
 test: function place-slice check-slice eq-slice early
+
+# hand-off views of the slice: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
+.PHONY: handoff
+handoff: gds-slice views-final-slice
+
+# every level from a clean checkout to GDS, then sign-off and the own checks
+.PHONY: signoff
+signoff: handoff
+	$(SIGNOFF) run signoff/hmr_slice.toml
+	$(MAKE) global-route-engine
+	$(SIGNOFF) run signoff/hmr_engine.toml
+	$(MAKE) checks
