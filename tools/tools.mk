@@ -41,6 +41,10 @@ $(SLICE_SYNTH)/hmr_slice.v: $(RTL_FILES) constraints/hmr_slice_func.sdc tools/sy
 	grep -E 'FLOW-040|PROOF-001' $(SLICE_SYNTH)/synth.log
 	cat $(SLICE_SYNTH)/cells.txt $(SLICE_SYNTH)/timing.txt
 
+# the constraints that synthesis writes beside each netlist
+$(SLICE_SYNTH)/hmr_slice.sdc: $(SLICE_SYNTH)/hmr_slice.v ;
+$(ENGINE_SYNTH)/hmr_engine.sdc: $(ENGINE_SYNTH)/hmr_engine.v ;
+
 # the slice is a black box here, timed by its ports until its views exist
 $(ENGINE_SYNTH)/hmr_engine.v: $(RTL_FILES) constraints/hmr_engine_func.sdc tools/synth.tcl $(SETUP_DIR)/setup.tcl
 	mkdir -p $(ENGINE_SYNTH)
