@@ -39,9 +39,11 @@ set_input_delay {*}$core -min 0 [get_ports egr_tready]
 set_input_delay {*}$core -max 530 [get_ports time_sync]
 set_input_delay {*}$core -min 0 [get_ports time_sync]
 
-# core scan chains get no time outside, since the tester drives them only in shift and they are static here
-set_input_delay {*}$core 0 [get_ports {scan_in slice_scan_in}]
-set_output_delay {*}$core 0 [get_ports {scan_out slice_scan_out}]
+# core scan chains get only 20 ps outside, since the tester drives them only in shift and they are static here
+set_input_delay {*}$core -max 20 [get_ports {scan_in slice_scan_in}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in slice_scan_in}]
+set_output_delay {*}$core -max 20 [get_ports {scan_out slice_scan_out}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out slice_scan_out}]
 
 set ring [at_mean_arrival ring_clk]
 
@@ -51,9 +53,11 @@ set_input_delay {*}$ring -min 0 [get_ports {ring_in_data ring_in_valid ring_in_f
 set_output_delay {*}$ring -max 2000 [get_ports {ring_out_data ring_out_valid ring_out_first}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_data ring_out_valid ring_out_first}]
 
-# ring scan chains get no time outside, since the tester drives them only in shift and they are static here
-set_input_delay {*}$ring 0 [get_ports {scan_ring_in slice_scan_ring_in}]
-set_output_delay {*}$ring 0 [get_ports {scan_ring_out slice_scan_ring_out}]
+# ring scan chains get only 20 ps outside, since the tester drives them only in shift and they are static here
+set_input_delay {*}$ring -max 20 [get_ports {scan_ring_in slice_scan_ring_in}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_ring_in slice_scan_ring_in}]
+set_output_delay {*}$ring -max 20 [get_ports {scan_ring_out slice_scan_ring_out}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_ring_out slice_scan_ring_out}]
 
 # The resets are asynchronous and enter three-stage synchronizers. Each pin gets a clock only so that the timer
 # launches there, the wire to the first stage is bounded to one core period without clock latency, and hold is

@@ -42,8 +42,8 @@ model = ["sim/macros/fakeregfile_128x64.sv"]
 [[timing.port]]
 name = ["scan_in", "scan_out", "slice_scan_in", "slice_scan_out", "scan_ring_in", "scan_ring_out", "slice_scan_ring_in", "slice_scan_ring_out"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.02]
+output_ns = [0.0, 0.02]
 
 # the hardened slice, from its own layout
 [[macro]]
