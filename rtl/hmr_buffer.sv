@@ -466,7 +466,8 @@ module hmr_buffer
   assign countoff_copies = copies[countoff_head];
   assign start_copies = copies[start_head];
   assign same_head = countoff_valid & start_valid & (countoff_head == start_head);
-  assign start_freeing = start_valid & (start_copies == 2'd1) & !same_head;
+  // a packet still arriving is freed by the walk, because its tail cell is still being linked
+  assign start_freeing = start_valid & (start_copies == 2'd1) & !same_head & tail_written[start_head];
   assign countoff_zero = countoff_valid & (countoff_copies == (same_head ? 2'd2 : 2'd1));
   assign start_zero = start_valid & !start_freeing & (start_copies == (same_head ? 2'd2 : 2'd1));
   always_ff @(posedge clk) begin

@@ -36,8 +36,11 @@ module hmr_crossbar (
   logic [7:0][7:0][158:0] tap_word;
   logic [7:0][7:0]        tap_take;
   logic [7:0]             port_busy;
+  logic [7:0][2:0]        port_owner;
   logic [7:0][155:0]      egr_word;
   logic [7:0][7:0]        busy_view;
+  logic [7:0][7:0][2:0]   owner_view;
+  logic [7:0][7:0]        foreign_busy;
 
   // heads of the bus registers, by slice and position
   logic                   head_valid [8][8];
@@ -64,7 +67,7 @@ module hmr_crossbar (
     assign slice_rst_n[station] = reset_chain[station+1];
     assign slice_ring_rst_n[station] = ring_reset_chain[station+1];
     assign slice_time[32*station +: 32] = time_chain[station+1];
-    assign slice_port_busy[8*station +: 8] = busy_view[station];
+    assign slice_port_busy[8*station +: 8] = foreign_busy[station];
 
     assign egr_tdata[128*station +: 128] = egr_word[station][127:0];
     assign egr_tkeep[16*station +: 16] = egr_word[station][143:128];
@@ -95,6 +98,7 @@ module hmr_crossbar (
     .tap_word         (tap_word[0]),
     .tap_take         (tap_take[0]),
     .port_busy        (port_busy[0]),
+    .port_owner       (port_owner[0]),
     .egr_tvalid       (egr_tvalid[0]),
     .egr_tready       (egr_tready[0]),
     .egr_word         (egr_word[0])
@@ -123,6 +127,7 @@ module hmr_crossbar (
     .tap_word         (tap_word[1]),
     .tap_take         (tap_take[1]),
     .port_busy        (port_busy[1]),
+    .port_owner       (port_owner[1]),
     .egr_tvalid       (egr_tvalid[1]),
     .egr_tready       (egr_tready[1]),
     .egr_word         (egr_word[1])
@@ -151,6 +156,7 @@ module hmr_crossbar (
     .tap_word         (tap_word[2]),
     .tap_take         (tap_take[2]),
     .port_busy        (port_busy[2]),
+    .port_owner       (port_owner[2]),
     .egr_tvalid       (egr_tvalid[2]),
     .egr_tready       (egr_tready[2]),
     .egr_word         (egr_word[2])
@@ -179,6 +185,7 @@ module hmr_crossbar (
     .tap_word         (tap_word[3]),
     .tap_take         (tap_take[3]),
     .port_busy        (port_busy[3]),
+    .port_owner       (port_owner[3]),
     .egr_tvalid       (egr_tvalid[3]),
     .egr_tready       (egr_tready[3]),
     .egr_word         (egr_word[3])
@@ -207,6 +214,7 @@ module hmr_crossbar (
     .tap_word         (tap_word[4]),
     .tap_take         (tap_take[4]),
     .port_busy        (port_busy[4]),
+    .port_owner       (port_owner[4]),
     .egr_tvalid       (egr_tvalid[4]),
     .egr_tready       (egr_tready[4]),
     .egr_word         (egr_word[4])
@@ -235,6 +243,7 @@ module hmr_crossbar (
     .tap_word         (tap_word[5]),
     .tap_take         (tap_take[5]),
     .port_busy        (port_busy[5]),
+    .port_owner       (port_owner[5]),
     .egr_tvalid       (egr_tvalid[5]),
     .egr_tready       (egr_tready[5]),
     .egr_word         (egr_word[5])
@@ -263,6 +272,7 @@ module hmr_crossbar (
     .tap_word         (tap_word[6]),
     .tap_take         (tap_take[6]),
     .port_busy        (port_busy[6]),
+    .port_owner       (port_owner[6]),
     .egr_tvalid       (egr_tvalid[6]),
     .egr_tready       (egr_tready[6]),
     .egr_word         (egr_word[6])
@@ -291,6 +301,7 @@ module hmr_crossbar (
     .tap_word         (tap_word[7]),
     .tap_take         (tap_take[7]),
     .port_busy        (port_busy[7]),
+    .port_owner       (port_owner[7]),
     .egr_tvalid       (egr_tvalid[7]),
     .egr_tready       (egr_tready[7]),
     .egr_word         (egr_word[7])
@@ -388,25 +399,39 @@ module hmr_crossbar (
   end
 
   // port busy vector for every slice
+  // the view passed along the band keeps each port's owner, and a slice sees as busy only
+  // the ports held by packets of other slices, so it can send back to back on its own port
   for (genvar station = 0; station < 8; station++) begin : g_busy
-    logic [7:0] busy_next;
+    logic [7:0]      busy_next;
+    logic [7:0][2:0] owner_next;
+    logic [7:0]      foreign_next;
 
     for (genvar port = 0; port < 8; port++) begin : g_port
       if (port == station) begin : g_own
         assign busy_next[port] = port_busy[station];
+        assign owner_next[port] = port_owner[station];
       end else if (port < station) begin : g_from_west
         assign busy_next[port] = busy_view[station-1][port];
+        assign owner_next[port] = owner_view[station-1][port];
       end else begin : g_from_east
         assign busy_next[port] = busy_view[station+1][port];
+        assign owner_next[port] = owner_view[station+1][port];
       end
+      assign foreign_next[port] = busy_next[port] && owner_next[port] != 3'(station);
     end
 
     always_ff @(posedge clk) begin
       if (!band_rst_n[station]) begin
         busy_view[station] <= 8'd0;
+        foreign_busy[station] <= 8'd0;
       end else begin
         busy_view[station] <= busy_next;
+        foreign_busy[station] <= foreign_next;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      owner_view[station] <= owner_next;
     end
   end
 

@@ -529,7 +529,11 @@ module hmr_egress
   logic [2:0]              output_count;
   logic [2:0]              push_position;
 
-  assign pop = egr_tvalid & egr_tready;
+  logic                    stage_ready;
+  logic                    stage_valid;
+  logic [ENTRY_WIDTH-1:0]  stage_entry;
+
+  assign pop = output_valid & stage_ready;
   assign push_entry = {hold_port, hold_flow, hold_error & hold_last, hold_last, hold_keep, push_data};
   assign push_position = pop ? output_count - 3'd1 : output_count;
 
@@ -578,18 +582,34 @@ module hmr_egress
     end
   end
 
+  // output register with its skid word, the only logic that egr_tready reaches
+  hmr_skid_register #(
+    .WIDTH       (ENTRY_WIDTH),
+    .RESET_WIDTH (28)
+  ) u_output (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (output_valid),
+    .in_ready  (stage_ready),
+    .in_data   (output_entry[0]),
+    .out_valid (stage_valid),
+    .out_ready (egr_tready),
+    .out_data  (stage_entry)
+  );
+
   logic [2:0] slice_id_q;
 
   always_ff @(posedge clk) begin
     slice_id_q <= slice_id;
   end
 
-  assign egr_tdata = output_entry[0][127:0];
-  assign egr_tkeep = output_entry[0][143:128];
-  assign egr_tlast = output_entry[0][144];
-  assign egr_tuser = {output_entry[0][145], slice_id_q, output_entry[0][152:146]};
-  assign egr_tdest = output_entry[0][155:153];
-  assign egr_tvalid = output_valid & port_open;
-  assign count_sent = pop & egr_tlast;
+  assign egr_tdata = stage_entry[127:0];
+  assign egr_tkeep = stage_entry[143:128];
+  assign egr_tlast = stage_entry[144];
+  assign egr_tuser = {stage_entry[145], slice_id_q, stage_entry[152:146]};
+  assign egr_tdest = stage_entry[155:153];
+  assign egr_tvalid = stage_valid & port_open & rst_n;
+  assign count_sent = stage_valid & egr_tready & egr_tlast;
 
 endmodule

@@ -36,7 +36,8 @@ module hmr_ingress #(
 
   logic ready;
 
-  assign accept = tvalid & tready;
+  // the port closes on the reset input, while the logic behind it follows the registered reset
+  assign accept = tvalid & ready;
 
   // packet framing
   logic resync;
@@ -171,7 +172,7 @@ module hmr_ingress #(
       ready <= enable & (count_next < FULL_COUNT) & (header_count_next < 2'd2);
   end
 
-  // the reset port closes the port at once, the registered reset follows a cycle later
-  assign tready = ready & port_open;
+  // closed in every cycle of reset, the first seen only at the port and the last only inside
+  assign tready = ready & port_open & rst_n;
 
 endmodule

@@ -83,6 +83,13 @@ module hmr_merge
   logic [INDEX_WIDTH:0]   pending_count [2];
   logic [CONTEXTS-1:0]    entry_live [2];
 
+  logic [1:0]             allocate;
+  logic [1:0]             retire;
+  logic [1:0]             retire_discard;
+  logic [1:0]             standby_resolved;
+  logic [1:0]             standby_bad_end;
+  logic [1:0]             standby_dropped;
+
   // standby per path
   logic                   standby_valid [2];
   logic [INDEX_WIDTH-1:0] standby_index [2];
@@ -162,21 +169,41 @@ module hmr_merge
   logic        take_end;
   logic        header_path;
   logic        end_path;
+  logic [1:0]  commit_open;
+  logic [1:0]  end_waiting;
+  logic [1:0]  standby_waiting;
 
   always_comb begin
     for (int path = 0; path < 2; path++) begin
       oldest_kind[path] = entry_kind[path][retire_pointer[path]];
     end
 
-    header_ready[0] = red_header_valid & place_ready & sweep_done &
+    // a path's next header also waits while its standby may still be resolved by an end in the queue
+    for (int path = 0; path < 2; path++) begin
+      end_waiting[path] = (context_count[path] != '0) & entry_ended[path][retire_pointer[path]] &
+        ((oldest_kind[path] == KIND_KEPT) | (oldest_kind[path] == KIND_REFUSED)) &
+        !((b_op == OP_END) & (b_path == 1'(path)));
+    end
+    standby_waiting[0] = standby_valid[0] & end_waiting[1];
+    standby_waiting[1] = standby_valid[1] & end_waiting[0];
+
+    // a path's next header waits for the commit of its own provisional keep
+    for (int path = 0; path < 2; path++) begin
+      commit_open[path] = (b_op == OP_HEADER) & (b_path == 1'(path));
+      for (int index = 0; index < CONTEXTS; index++) begin
+        if (entry_live[path][index] & entry_provisional[path][index] &
+            (entry_kind[path][index] == KIND_KEPT))
+          commit_open[path] = 1'b1;
+      end
+    end
+
+    header_ready[0] = red_header_valid & place_ready & sweep_done & !commit_open[0] & !standby_waiting[0] &
       ((context_count[0] + {{INDEX_WIDTH{1'b0}}, (b_op == OP_HEADER) & !b_path}) < CONTEXT_LIMIT);
-    header_ready[1] = blue_header_valid & place_ready & sweep_done &
+    header_ready[1] = blue_header_valid & place_ready & sweep_done & !commit_open[1] & !standby_waiting[1] &
       ((context_count[1] + {{INDEX_WIDTH{1'b0}}, (b_op == OP_HEADER) & b_path}) < CONTEXT_LIMIT);
 
     for (int path = 0; path < 2; path++) begin
-      end_ready[path] = (context_count[path] != '0) & entry_ended[path][retire_pointer[path]] &
-        ((oldest_kind[path] == KIND_KEPT) | (oldest_kind[path] == KIND_REFUSED)) &
-        !((b_op == OP_END) & (b_path == 1'(path))) & place_ready & sweep_done;
+      end_ready[path] = end_waiting[path] & place_ready & sweep_done;
     end
 
     ring_ready = table_request & !table_busy & sweep_done;
@@ -263,14 +290,19 @@ module hmr_merge
   logic                a_same;
   logic [CONTEXTS-1:0] b_match_vector;
   logic                b_standby_compare;
+  logic                b_standby_valid;
   logic                b_same;
 
+  // a slot that the header in the loop takes at this edge holds a retired packet, and the
+  // header itself is matched in the decision stage instead
   always_comb begin
     for (int index = 0; index < CONTEXTS; index++) begin
       red_against_blue[index] = (entry_flow[1][index] == red_header_flow) &
-        (entry_sequence[1][index] == red_header_sequence);
+        (entry_sequence[1][index] == red_header_sequence) &
+        !(allocate[1] & (allocate_pointer[1] == INDEX_WIDTH'(index)));
       blue_against_red[index] = (entry_flow[0][index] == blue_header_flow) &
-        (entry_sequence[0][index] == blue_header_sequence);
+        (entry_sequence[0][index] == blue_header_sequence) &
+        !(allocate[0] & (allocate_pointer[0] == INDEX_WIDTH'(index)));
     end
     for (int path = 0; path < 2; path++) begin
       oldest_against_standby[path] =
@@ -307,6 +339,7 @@ module hmr_merge
     b_forward <= b_writes & a_forward;
     b_match_vector <= header_path ? blue_against_red : red_against_blue;
     b_standby_compare <= oldest_against_standby[end_path];
+    b_standby_valid <= standby_valid[!end_path];
     b_same <= a_same;
     b_end_kind <= oldest_kind[a_path];
     b_end_provisional <= entry_provisional[a_path][retire_pointer[a_path]];
@@ -332,6 +365,8 @@ module hmr_merge
   logic        bit_taken;
   logic [31:0] shifted_window;
   logic        restart_hit;
+  logic        restart_commit;
+  logic [7:0]  count_step;
   logic [63:0] fresh_state;
   logic [63:0] ahead_state;
   logic [63:0] set_state;
@@ -372,7 +407,9 @@ module hmr_merge
   assign behind_bit = 32'd1 << behind_index;
   assign bit_taken = state_window[behind_index];
   assign shifted_window = {state_window[30:0], 1'b0} << distance[4:0];
-  assign restart_hit = restart_enabled & (state_count == restart_threshold);
+  assign count_step = (state_count == 8'hFF) ? state_count : state_count + 8'd1;
+  assign restart_hit = restart_enabled & (state_count >= restart_threshold);
+  assign restart_commit = restart_enabled & (state_count > restart_threshold);
 
   // the packet's own sequence is bit 0 of every window that starts at it
   assign fresh_state = {7'd0, 8'd0, 1'b1, 32'd1, b_sequence_next};
@@ -391,7 +428,7 @@ module hmr_merge
           ((entry_kind[other_path][index] == KIND_KEPT) | (entry_kind[other_path][index] == KIND_REFUSED)))
         other_match = 1'b1;
     end
-    standby_match = (standby_valid[other_path] & b_standby_compare) |
+    standby_match = (b_standby_valid & b_standby_compare) |
       (b_same & c_standby_new & (c_path == other_path));
   end
 
@@ -410,7 +447,7 @@ module hmr_merge
           duplicate = 1'b1;
         end else if (!state_valid) begin
           keep = 1'b1;
-          write_data = fresh_state;
+          provisional = 1'b1;
         end else if (ahead_small) begin
           keep = 1'b1;
           write_data = ahead_state;
@@ -423,15 +460,17 @@ module hmr_merge
           write_data = {7'd0, 8'd0, 1'b1, state_window | behind_bit, state_next};
         end else if (restart_hit) begin
           keep = 1'b1;
-          write_data = fresh_state;
+          provisional = 1'b1;
+          write_data = {7'd0, count_step, 1'b1, state_window, state_next};
         end else begin
           duplicate = 1'b1;
-          write_data = {7'd0, state_count + 8'd1, 1'b1, state_window, state_next};
+          write_data = {7'd0, count_step, 1'b1, state_window, state_next};
         end
       end
       OP_END: begin
         place_standby = !end_good & standby_match;
         discard_standby = end_good & standby_match;
+        // a commit never moves next back, and a too-old one restarts only at the limit
         if (end_good & b_end_provisional) begin
           if (!state_valid | ahead_far)
             write_data = fresh_state;
@@ -439,6 +478,8 @@ module hmr_merge
             write_data = ahead_state;
           else if (behind_small)
             write_data = set_state;
+          else if (restart_commit)
+            write_data = fresh_state;
         end else if (!end_good & !standby_match & !b_end_provisional & behind_small) begin
           write_data = clear_state;
         end
@@ -471,9 +512,15 @@ module hmr_merge
   assign head_cell_take = (b_op == OP_HEADER) & ((header_kind == KIND_KEPT) | (header_kind == KIND_STANDBY));
 
   // context bookkeeping
-  logic [1:0] allocate;
-  logic [1:0] retire;
-  logic [1:0] retire_discard;
+
+  // a standby that ends bad is freed at once, unless the kept copy's end resolves it now
+  always_comb begin
+    for (int path = 0; path < 2; path++) begin
+      standby_resolved[path] = (b_op == OP_END) & (b_path != 1'(path)) & standby_match;
+      standby_bad_end[path] = packet_end[path] & packet_bad[path] & standby_valid[path] &
+        (standby_index[path] == write_pointer[path]) & !standby_resolved[path];
+    end
+  end
 
   always_comb begin
     for (int path = 0; path < 2; path++) begin
@@ -520,11 +567,12 @@ module hmr_merge
             entry_bad[path][index] <= packet_bad[path];
             entry_cut[path][index] <= packet_cut[path];
           end
-          if ((b_op == OP_END) & (b_path != 1'(path)) & standby_match &
-              (standby_index[path] == INDEX_WIDTH'(index))) begin
+          if (standby_resolved[path] & (standby_index[path] == INDEX_WIDTH'(index))) begin
             entry_kind[path][index] <= place_standby ? KIND_KEPT : KIND_DISCARD;
             entry_provisional[path][index] <= b_end_provisional;
           end
+          if (standby_bad_end[path] & (standby_index[path] == INDEX_WIDTH'(index)))
+            entry_kind[path][index] <= KIND_DISCARD;
         end
       end
     end
@@ -555,7 +603,7 @@ module hmr_merge
         if (allocate[path] & (header_kind == KIND_STANDBY)) begin
           standby_valid[path] <= 1'b1;
           standby_index[path] <= allocate_pointer[path];
-        end else if ((b_op == OP_END) & (b_path != 1'(path)) & standby_match) begin
+        end else if (standby_resolved[path] | standby_bad_end[path]) begin
           standby_valid[path] <= 1'b0;
         end
       end
@@ -585,6 +633,7 @@ module hmr_merge
       c_keeps <= 1'b0;
       c_standby_placed <= 1'b0;
       c_discard <= 2'b00;
+      standby_dropped <= 2'b00;
       sweep_done <= 1'b0;
     end else begin
       c_op <= b_op;
@@ -599,6 +648,7 @@ module hmr_merge
       c_standby_placed <= (b_op == OP_END) & place_standby;
       c_discard[0] <= (b_op == OP_END) & discard_standby & b_path;
       c_discard[1] <= (b_op == OP_END) & discard_standby & !b_path;
+      standby_dropped <= standby_bad_end;
       if ((b_op == OP_SWEEP) & (b_flow == 7'(FLOWS - 1)))
         sweep_done <= 1'b1;
     end
@@ -619,7 +669,7 @@ module hmr_merge
   assign standby_new_head = c_head;
   assign standby_placed = c_standby_placed;
   assign standby_placed_path = !c_path;
-  assign standby_discard = c_discard;
+  assign standby_discard = c_discard | standby_dropped;
 
   assign count_kept = c_kept;
   assign count_duplicate = c_duplicate;

@@ -403,6 +403,7 @@ module hmr_pacer
   logic [8:0]  departure_slot;
   logic        beyond_horizon;
   logic [8:0]  slot_offset;
+  logic [12:0] pending_due;
   logic        late;
   logic        fits;
   logic [7:0]  start_slot;
@@ -415,14 +416,17 @@ module hmr_pacer
     beyond_horizon = use_stored ? ((s2_distance & horizon_mask) != 32'd0) : lead_beyond_horizon;
     slot_offset = departure_slot - current_slot;
 
+    // the count of due slots takes a new current slot a cycle late
+    pending_due = {1'b0, pending_slots} + {12'd0, tick};
+
     // the copy takes the current slot when a slot boundary passed since the row was read
     late = slot_offset[8] & (slot_offset[7:6] == 2'b11);
     if (late) begin
-      fits = pending_slots <= 12'd256;
-      start_slot = (pending_slots == 12'd0) ? release_slot : current_slot[7:0];
+      fits = pending_due <= 13'd256;
+      start_slot = (pending_due == 13'd0) ? release_slot : current_slot[7:0];
     end else begin
-      fits = ({3'd0, slot_offset} + pending_slots) <= 12'd256;
-      start_slot = ((pending_slots == 12'd0) & (slot_offset == 9'd0)) ? release_slot : departure_slot[7:0];
+      fits = ({4'd0, slot_offset} + pending_due) <= 13'd256;
+      start_slot = ((pending_due == 13'd0) & (slot_offset == 9'd0)) ? release_slot : departure_slot[7:0];
     end
   end
 
@@ -603,7 +607,8 @@ module hmr_pacer
     .index (window_index)
   );
 
-  assign release_search = (release_state == RELEASE_IDLE) & !read_pending & (pending_slots != 12'd0) &
+  // the span is a cycle old, and an empty span would wrap window_last and open the whole window
+  assign release_search = (release_state == RELEASE_IDLE) & !read_pending & (window_span != 6'd0) &
     !restart;
   assign release_apply = (release_state == RELEASE_RESULT) & !(s2_valid & (s2_op == OP_COPY)) & !restart;
   assign result_slot = {release_slot[7:4], 4'd0} + {3'd0, result_index};

@@ -1,5 +1,6 @@
 module hmr_skid_register #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int RESET_WIDTH = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -41,9 +42,18 @@ module hmr_skid_register #(
     end
   end
 
+  // with reset bits the main register also clocks in reset, so its control bits leave reset known
+  logic main_enable;
+
+  if (RESET_WIDTH > 0) begin : g_reset_enable
+    assign main_enable = main_load | !rst_n;
+  end else begin : g_load_enable
+    assign main_enable = main_load;
+  end
+
   hmr_clock_gate u_main_gate (
     .clk       (clk),
-    .enable    (main_load),
+    .enable    (main_enable),
     .scan_en   (scan_en),
     .gated_clk (main_clk)
   );
@@ -55,8 +65,22 @@ module hmr_skid_register #(
     .gated_clk (skid_clk)
   );
 
-  always_ff @(posedge main_clk) begin
-    main_data <= skid_valid ? skid_data : in_data;
+  logic [WIDTH-1:0] main_next;
+
+  assign main_next = skid_valid ? skid_data : in_data;
+
+  if (RESET_WIDTH > 0) begin : g_reset
+    always_ff @(posedge main_clk) begin
+      if (!rst_n)
+        main_data[WIDTH-1 -: RESET_WIDTH] <= '0;
+      else
+        main_data[WIDTH-1 -: RESET_WIDTH] <= main_next[WIDTH-1 -: RESET_WIDTH];
+      main_data[WIDTH-RESET_WIDTH-1:0] <= main_next[WIDTH-RESET_WIDTH-1:0];
+    end
+  end else begin : g_plain
+    always_ff @(posedge main_clk) begin
+      main_data <= main_next;
+    end
   end
 
   always_ff @(posedge skid_clk) begin

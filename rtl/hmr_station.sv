@@ -21,6 +21,7 @@ module hmr_station #(
   input  logic [7:0][158:0] tap_word,
   output logic [7:0]       tap_take,
   output logic             port_busy,
+  output logic [2:0]       port_owner,
   output logic             egr_tvalid,
   input  logic             egr_tready,
   output logic [155:0]     egr_word
@@ -136,10 +137,12 @@ module hmr_station #(
   end
 
   assign port_busy = !parked;
+  assign port_owner = grant;
 
   // port output register
   hmr_skid_register #(
-    .WIDTH (156)
+    .WIDTH       (156),
+    .RESET_WIDTH (28)
   ) u_port (
     .clk       (clk),
     .rst_n     (band_rst_n),
