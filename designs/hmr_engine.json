@@ -82,7 +82,8 @@
     "fakeram7_256x34",
     "fakeram7_256x32",
     "fakeram7_128x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "hmr_slice"
   ],
   "platform": "asap7",
   "flow": {
