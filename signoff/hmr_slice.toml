@@ -68,3 +68,27 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.2]
 output_ns = [0.0, 4.2]
+
+# ring node crossings (specification, Clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.core_clear", "u_ring_node.core_clear_seen", "u_ring_node.ring_clear", "u_ring_node.ring_clear_seen"]
+reason = "the request and acknowledge of the handshake and the reset clears each enter a two-flop synchronizer"
+
+# the core side reads the held request only while the synchronized request is high, through
+# the units' arbiters rather than an enable on the first register, which the structure check reads as flagged data
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.held_write", "u_ring_node.held_address", "u_ring_node.held_data", "u_ring_node.write_staging"]
+reason = "the held request stays still from before the request is raised until its acknowledge returns, and cfg_valid follows the request's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_hold"]
+to = ["u_ring_node.read_staging", "u_ring_node.response_data"]
+reason = "the read data stays still from before the acknowledge is raised until the ring side has taken it"
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "tied at the top for each slice position"

@@ -1,0 +1,27 @@
+Runs
+====
+
+One row per run that decided something. Setup is the worst slack at SS and hold the worst
+at FF, over all path groups, in the functional mode. Area is the standard-cell area with
+taps, fill and decap left out. A dash is a figure that the run did not measure. An RTL commit with a plus sign
+had RTL changes in progress in the working tree on top of it.
+
+==========================  ==========  ===============  ===========  =========  =========  ==========  =====  ==========  ====================
+Run                         RTL         Stage reached    Setup ps     TNS ps     Hold ps    Overflow    DRC    Area um2    Record
+==========================  ==========  ===============  ===========  =========  =========  ==========  =====  ==========  ====================
+slice, first synthesis      d2b0538     synthesis        4 (est.)     -          -          -           -      5,162       first-synthesis
+engine, first synthesis     674695b     synthesis        18 (est.)    -          -          -           -      5,415       first-synthesis
+slice, first placement      d2b0538     placement        23.5         0.0        -          -           -      6,402       slice-first-route
+slice, first route          f250cfe+    ECO (routed)     18.2         0.0        9.3        0           1      -           slice-first-route
+slice, sign-off subset      f250cfe+    ECO (routed)     24.3         0.0        9.5        0           -      -           slice-first-route
+engine, first placement     674695b     placement        -343.1       -11,762    -          -           -      7,808       engine-first-place
+engine, stations grouped    674695b     placement        -2.9         -5.6       -          -           -      8,254       engine-first-place
+engine, owner views         a473f51+    placement        -54.1        -161.0     -          -           -      -           engine-first-place
+slice, CI placement         105da57     placement        -19.6        -61.4      -          -           -      6,142       this table
+slice, second route         63dd73e     finish, GDS      31.9         0.0        12.0       0           0      6,710       slice-second-route
+==========================  ==========  ===============  ===========  =========  =========  ==========  =====  ==========  ====================
+
+The slice's DRC count is the router's rule check on the finished layout. The first route's one
+M4 spacing fault, between the supply bars of the wheel and the descriptors, was fixed in the
+floorplan, and the second route has none. The sign-off subset is ``signoff run --only slack,electrical,clocks,placement,routing``
+on the routed slice; no whole sign-off run has been made yet.
