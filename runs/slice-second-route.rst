@@ -49,7 +49,7 @@ data as qualified by the acknowledge, the held request as another scheme (the co
 reads it through the units' arbiters while the synchronized request is high, which the
 structure check does not follow), and ``slice_id`` as static. The crossings check then
 passed, 6 of 6 items, with the held request and ``slice_id`` taken on their reasons and not
-verified. The bench covers the held request's stability (the ring run).
+verified. The bench's ring run exercises the handshake and reads back every write.
 
 Open and not run
 ----------------
