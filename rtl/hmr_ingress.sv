@@ -1,5 +1,5 @@
 module hmr_ingress #(
-  parameter int SKID_DEPTH = 2
+  parameter int SKID_DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
