@@ -637,10 +637,12 @@ Skid depth
 a path learns that its skid buffer is full one cycle late, and one more word arrives.
 Depth 2 is therefore the least that keeps full rate, one entry for a word that waits on
 a bank and one for the word in flight. Deeper buffers absorb longer runs of bank
-conflicts but do not raise the sustained rate, which the bank ports bound. One depth
-step adds 2 x 169 flip-flops (128 data, 16 keep, 24 user and the last flag on each
-path) and their multiplexers, about 550 cells. The depth is set at the first synthesis
-to bring the slice nearest 26,000 cells, and starts at 4.
+conflicts, and with two paths and the egress on the banks they do raise it a little:
+the slice workload stores about 947 kept words per 1,000 cycles at depth 2 and 977 at
+depth 4 (bench runs of the first RTL). An entry holds 146 bits, because only the fields
+that the buffer stores are kept, and one depth step adds about 410 cells. The depth was
+set at the first synthesis to bring the slice nearest its planned size, which gave 2
+(see Cell counts). Whether a deeper buffer is needed to meet the store goal is open.
 
 Buffer
 ------
@@ -668,11 +670,14 @@ free area of the middle row.
 Cell counts
 -----------
 
-A slice is planned at about 26,000 cells and about 5,500 flip-flops (estimates), which
-fill 16 chains to about 350 each. The top's station list holds about 5,700 register
-bits, and up to 9,800 with registered ready, so the top may come nearer 24,000 cells
-than the 18,000 of the first estimate. Its chain count and band clock tree follow from
-the first synthesis.
+The slice was planned at about 26,000 cells. At the first synthesis it came to 37,569
+cells with a skid depth of 4 and 36,752 with a depth of 2, with 7,752 flip-flops in 20
+chains (19 in the ``clk`` domain, one in ``ring_clk``). Most of the difference is the
+flip-flop state that the buffer keeps per cell (free cells, the two standby vectors,
+descriptor-written, tail, bad and freeing flags, copy counts), which keeps the memory
+ports free for data. The planned size of the slice is therefore 37,000 cells. The top's
+own logic came to 34,572 cells with 11,437 flip-flops, in 26 chains. These counts are
+recorded in the run record of the first synthesis.
 
 Timing risks
 ============
