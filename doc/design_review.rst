@@ -6,8 +6,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 worked concrete cases through it. Findings R1 to R15 come from that review and S1 to S6
 from a second review of the revised plan. Each row gives the failing case, its
 severity, the fix now in *HMR engine specification* and the test or run that covers
-it. Slice bench runs are named ``slice:RUN`` and engine bench runs ``engine:RUN``. None
-of the bench runs has passed yet, and the layout runs named below do not exist yet.
+it. Slice bench runs are named ``slice:RUN`` and engine bench runs ``engine:RUN``. Bench
+results are those of commit 63dd73e. Layout runs named below that do not exist yet say so.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ of the bench runs has passed yet, and the layout runs named below do not exist y
        departure state are swept after a core reset. The epoch bit of the first fix
        was removed by S5.
      - ``slice:pacing`` (idle flow across a forced wrap of ``time_now``),
-       ``slice:resets``, not yet passing
+       ``slice:resets``, passing at commit 63dd73e except ``slice:pacing``, which fails (open item)
    * - R2
      - After a core reset in mid-packet the MAC's next word is taken as a first word,
        and its ``tuser`` moves flow 0's window far ahead for 98 ms. After a ring reset
@@ -37,7 +37,7 @@ of the bench runs has passed yet, and the layout runs named below do not exist y
      - Each ingress discards up to and including the next ``tlast`` after reset.
        Either domain's reset clears both sides of the ring crossing, and the node
        answers ERROR until it sees the core side idle.
-     - ``slice:resets``, ``engine:resets``, not yet passing
+     - ``slice:resets``, ``engine:resets``, passing at commit 63dd73e
    * - R3
      - Copies that find no slot are never counted off, so with the wheel full a
        20-cell packet whose three copies are dropped keeps its cells, and 13 such
@@ -46,7 +46,7 @@ of the bench runs has passed yet, and the layout runs named below do not exist y
      - A dropped copy is counted off like a sent one, and a packet with no copy left
        gets a freeing walk once its tail is written.
      - ``slice:pacing`` (wheel held full by egress backpressure, ``free_cells``
-       back to 256), not yet passing
+       back to 256), passing at commit 63dd73e except ``slice:pacing``, which fails (open item)
    * - R4
      - The kept copy is refused at admission or ends bad while the other path's copy
        is being dropped as a duplicate, so the packet is lost although one copy was
@@ -55,7 +55,7 @@ of the bench runs has passed yet, and the layout runs named below do not exist y
      - A refused, cut or bad kept copy clears its bit by a second merge request. A
        duplicate arriving while the kept copy is still received is stored as a standby
        and placed if the kept copy ends bad.
-     - ``slice:errors``, *Merge protocol model check*, not yet passing
+     - ``slice:errors``, *Merge protocol model check*, passing at commit 63dd73e
    * - R5
      - A source switched upstream from sequence 1,000 to 40,000 is out of window on
        both paths for 26,536 packets (102 ms of video).
@@ -63,7 +63,7 @@ of the bench runs has passed yet, and the layout runs named below do not exist y
      - Out-of-window packets are counted per flow, and at ``restart_limit`` the flow
        restarts at the packet in hand.
      - ``slice:window`` (jump of 2\ :sup:`15` + 1000 on both paths), *Merge protocol
-       model check*, not yet passing
+       model check*, passing at commit 63dd73e
    * - R6
      - With the free list in the single-port descriptor memory, 80-byte packets need
        1.2 descriptor accesses a cycle, so the ingress stalls below one word a cycle.
@@ -71,21 +71,22 @@ of the bench runs has passed yet, and the layout runs named below do not exist y
      - Free cells are a flip-flop vector with a priority search and copy counts are
        flip-flops, so the descriptors see one write per cell stored and one read per
        cell sent.
-     - ``slice:buffer`` (80-byte and 144-byte packets), ``slice:workload``, not yet
-       passing
+     - ``slice:buffer`` (80-byte and 144-byte packets at line rate), ``slice:workload``,
+       both failing at commit 63dd73e: 80-byte packets are held to 676 of 750 words per
+       1,000 cycles (open item)
    * - R7
      - Two ring writes to one slice 8 ns to 12 ns apart: the second arrives while the
        first is crossing and is lost without a report.
      - medium
      - Every request is answered DONE, BUSY or ERROR, and requests 32 ring cycles
        apart never see BUSY.
-     - ``slice:ring`` (back-to-back writes checked by read-back), not yet passing
+     - ``slice:ring`` (back-to-back writes checked by read-back), passing at commit 63dd73e
    * - R8
      - A ring write of a new spacing lands between a copy's departure read and its
        write-back, which restores the old spacing.
      - medium
      - A ring write to a departure row waits while a copy of that row is in flight.
-     - ``slice:pacing`` (spacing written with copies in flight), not yet passing
+     - ``slice:pacing`` (spacing written with copies in flight), which fails at commit 63dd73e on another fault (open item)
    * - R9
      - With the port's driving cell and the 5% late derate, (25 + 260 + 300) x 1.05 =
        614 ps of insertion, over 595 ps. The ring clock had no budget.
@@ -100,8 +101,8 @@ of the bench runs has passed yet, and the layout runs named below do not exist y
      - medium
      - The slice is about 146 um wide, with logic in the channels and the rows above
        and below, and the strip about 1,260 um by 190 um.
-     - The floorplan check and the placed slice's picture and utilization report. The
-       run does not exist yet.
+     - The floorplan check, which passes on the placed slice in CI (slice 148 um by
+       146 um, utilization 51.7% placed), and the second route of the slice.
    * - R11
      - The IR-drop split gave the slice 1.5%, although the slice carries the densest
        current and the top's mesh the least.
@@ -117,15 +118,17 @@ of the bench runs has passed yet, and the layout runs named below do not exist y
      - Eight per-port queues in the egress and a registered port-busy vector, so the
        egress takes the oldest head whose port is free.
      - ``engine:ports`` (random ports at 100 Gb/s, no drops), ``engine:workload``,
-       not yet passing
+       passing at commit 63dd73e; the workload's slowest port carries 948 words per
+       1,000 cycles against the goal of 950 (open item)
    * - R13
      - Counting from the capture edge, the wheel write of the header path landed seven
        cycles after the first word, leaving one cycle spare instead of two.
      - medium
      - The departure read is issued in cycle 2 from the replication output, so the
        wheel is written at the end of cycle 5, six cycles after the first word.
-     - ``slice:pacing`` (earliest departure of a kept packet's first copy), not yet
-       passing. The 8-cycle bound itself is internal and is not seen at the ports.
+     - ``slice:pacing`` (earliest departure of a kept packet's first copy), which fails
+       at commit 63dd73e on another fault (open item). The 8-cycle bound itself is
+       internal and is not checked by a committed test.
    * - R14
      - The top is timed with the slices' Liberty views, which read hold about 23 ps
        better than flat timing, so a path repaired to +5 ps is −18 ps flat at FF.
@@ -139,8 +142,8 @@ of the bench runs has passed yet, and the layout runs named below do not exist y
        cells than 18,000, with more scan chains and a larger band tree.
      - medium
      - The top's estimate, chain count and band tree follow the first synthesis.
-     - The first synthesis's cell count per unit, recorded with its run. The run does
-       not exist yet.
+     - The first synthesis's cell count per unit, in its run record: 34,572 cells and
+       11,437 flip-flops in 26 chains.
    * - S1
      - Standby copies are stored beside kept copies, so the workload needs about 1.5
        bank writes per cycle against the one write of the plan.
@@ -148,14 +151,15 @@ of the bench runs has passed yet, and the layout runs named below do not exist y
      - Both paths write different banks in one cycle beside the read. The store figure
        counts kept words only.
      - ``slice:workload`` (at least 950 kept words stored and 950 sent per 1,000
-       cycles), not yet passing
+       cycles), which fails at commit 63dd73e with 945 (open item); the line-rate phases
+       of ``slice:buffer`` with standby copies stored meet their rate
    * - S2
      - A cell is freed when its link is read while its payload words are still unread,
        so a new packet can overwrite them.
      - high
      - The last copy frees a cell when the read of its last word is issued.
-     - ``slice:buffer`` (egress backpressure while the last copy is mid-cell), not yet
-       passing
+     - ``slice:buffer`` (egress backpressure while the last copy is mid-cell), which
+       fails at commit 63dd73e on its 80-byte phase (open item)
    * - S3
      - One copy of a bad packet is sent and another counted off, and no copy frees the
        chain, so its cells leak.
@@ -163,7 +167,7 @@ of the bench runs has passed yet, and the layout runs named below do not exist y
      - A freeing walk runs whenever a count reaches zero without a copy that freed the
        chain from its head.
      - ``slice:errors``, ``slice:buffer`` (``free_cells`` back to 256),
-       *Merge protocol model check*, not yet passing
+       *Merge protocol model check*, passing at commit 63dd73e except ``slice:buffer``, which fails (open item)
    * - S4
      - In a burst due beyond the horizon, a dropped copy leaves its flow without a
        stored time, so the next packet departs at now plus the lead, ahead of earlier
@@ -171,15 +175,15 @@ of the bench runs has passed yet, and the layout runs named below do not exist y
      - medium
      - Stored times are accepted up to one horizon plus one spacing ahead. A departure
        beyond the horizon drops and counts the copy and leaves the stored time.
-     - ``slice:pacing`` (burst beyond the horizon, order per output flow), not yet
-       passing
+     - ``slice:pacing`` (burst beyond the horizon, order per output flow), which fails
+       at commit 63dd73e in its wheel-full phase (open item)
    * - S5
      - A ``time_sync`` load moves the current slot and the stored departure times
        against each other, so flows are reordered.
      - high
      - The wheel and departure times run on a free-running pacing count that
        ``time_sync`` never loads. The loaded time is an offset at the top.
-     - ``engine:time_sync`` (media time read back, pacing unaffected), not yet passing
+     - ``engine:time_sync`` (media time read back, pacing unaffected), passing at commit 63dd73e
    * - S6
      - A corrupted sequence number far ahead on one path moves the window, so good
        packets of both paths are dropped.
@@ -187,4 +191,4 @@ of the bench runs has passed yet, and the layout runs named below do not exist y
      - A jump of 32 or more ahead is kept provisionally and committed only when its
        packet ends good. A copy of the same flow and sequence from the other path is
        meanwhile found as its duplicate.
-     - ``slice:errors``, *Merge protocol model check*, not yet passing
+     - ``slice:errors``, *Merge protocol model check*, passing at commit 63dd73e
