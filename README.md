@@ -57,6 +57,8 @@ Open, each with its figure in `signoff/pending` where the sign-off tool sees it:
   with 80-byte packets, pacing with a full wheel); see `signoff/pending`.
 - The engine's placement misses its floor by 6 ps, and its clock tree and routing wait for the
   routed slice's views; the trunk is over its 235 ps budget.
+- The engine's bench catches 13 of 30 mutants, against 85% needed; mutants and coverage of
+  the slice wait for its bench to pass.
 - No whole sign-off run, no DRC of a GDS, no power or IR-drop run, no coverage or mutant run at
   either level, and no layout of the engine past placement.
 - The slice's utilization after the ECO is 54.7%, over the planned 53%, because hold repair
@@ -68,7 +70,8 @@ The test command, which CI runs on every landing, is
 
     make test
 
-It runs the sign-off tool's lock, design and bench checks at both levels, synthesizes the slice
+It runs the sign-off tool's lock, design and bench checks at both levels and the mutants of the
+engine, whose bench passes, synthesizes the slice
 and takes it through global placement with its floorplan and scan check, proves the slice
 netlist equal to its RTL, and runs the early sign-off on the placed slice and on the engine's
 netlist. Other targets:
