@@ -42,6 +42,9 @@ Sign-off, run on this layout with ``--only size,structure,crossings,macros,grid,
    FAIL  crossings    1 of 2 items passed, 144 s
          fail unlisted/func: 4202 crossings with no [[crossing]] entry: ...
    PASS  lvs          7 of 7 items passed, 232 s
+   PASS  drc          3 of 3 items passed, 1033 s
+         note: the deck ran on 45 of the die's 225 windows; --seed draws others
+         note: 23194 markers lie in 11 rules that stock blocks break too, and are not judged
 
 The crossings of the ring node had no entries in the slice's configuration. The
 handshake's request, acknowledge and reset clears are now listed as synchronizers, the read
