@@ -72,8 +72,8 @@ results are those of commit 63dd73e. Layout runs named below that do not exist y
        flip-flops, so the descriptors see one write per cell stored and one read per
        cell sent.
      - ``slice:buffer`` (80-byte and 144-byte packets at line rate), ``slice:workload``,
-       both failing at commit 63dd73e: 80-byte packets are held to 676 of 750 words per
-       1,000 cycles (open item)
+       ``slice:buffer`` failing: 80-byte packets are held to 714 of 750 words per 1,000
+       cycles at commit 0903fdd (open item); ``slice:workload`` passes there
    * - R7
      - Two ring writes to one slice 8 ns to 12 ns apart: the second arrives while the
        first is crossing and is lost without a report.
@@ -151,8 +151,8 @@ results are those of commit 63dd73e. Layout runs named below that do not exist y
      - Both paths write different banks in one cycle beside the read. The store figure
        counts kept words only.
      - ``slice:workload`` (at least 950 kept words stored and 950 sent per 1,000
-       cycles), which fails at commit 63dd73e with 945 (open item); the line-rate phases
-       of ``slice:buffer`` with standby copies stored meet their rate
+       cycles), which stores 972 and sends 959 at skid depth 4 (commit 0903fdd); the
+       line-rate phases of ``slice:buffer`` with standby copies stored meet their rate
    * - S2
      - A cell is freed when its link is read while its payload words are still unread,
        so a new packet can overwrite them.

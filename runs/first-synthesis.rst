@@ -32,7 +32,9 @@ design review (R3, R6, S1 to S3) put into flip-flops so that no memory port is s
 it. The depth moves the count by about 410 cells a step, so no depth brings the slice
 near 26,000. Depth 2 was taken as the nearest, and the planned size in the
 specification was corrected to the measured count. It is under the locked bar of
-52,000.
+52,000. The benches later showed that depth 2 holds the workload's store figure at 945 to
+947 words per 1,000 cycles, under its goal of 950, so the depth went back to 4, where the
+workload stores 972 and sends 959.
 
 The engine's own logic came to 34,572 cells, 11,653 of them registers, against the
 plan's estimate of 18,000 to 24,000 (R15). The crossbar and its stations take 31,490:

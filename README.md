@@ -27,13 +27,13 @@ Figures name the run that made them; the table of runs is `runs/runs.rst`. The d
 | clock pin slew at TT | <= 60 ps | 56.2 ps | slice second route, 63dd73e |
 | slice routing and LVS | no overflow, no violation | no overflow, 0 router violations; LVS passes | slice second route, 63dd73e |
 | slice utilization | 53% | 51.7% placed, 54.7% after the ECO | slice second route, 63dd73e |
-| slice cells (planned 26,000, bar 52,000) | nearest 26,000 | 36,752 at synthesis | first synthesis, 674695b |
+| slice cells (planned 26,000, bar 52,000) | nearest 26,000 | 37,569 at synthesis, skid depth 4 | first synthesis, d2b0538 |
 | engine's own cells (planned 18,000, bar 36,000) | | 34,572 at synthesis | first synthesis, 674695b |
 | engine setup at placement | within 48 ps of met | -54.1 ps | engine first placement, a473f51+ |
 | engine clock insertion | <= 595 ps | not met: trunk about 400 ps against 235 | engine first placement |
 | SLVT share | <= 25% | 8.5% slice, 6.8% engine (placed) | own check slvt-count |
 | scan chains | <= 500 flops | slice 20 chains of at most 413 (floorplan check) | CI placement, 6e47ddc |
-| store and send, slice workload | >= 950 words per 1,000 cycles | 945 and 945 | slice bench, 63dd73e |
+| store and send, slice workload | >= 950 words per 1,000 cycles | 972 and 959 | slice bench, 0903fdd |
 | egress per port, engine workload | >= 950 words per 1,000 cycles | 948 | engine bench, 63dd73e |
 | header path | first copy in its wheel slot within 8 cycles | not checked by a committed test; a scratch simulation showed 7 | d2b0538 |
 | static IR drop | 2.0% slice, 1.0% top | not run | |
@@ -53,8 +53,10 @@ under the sign-off tool's slack, electrical, clocks, placement and routing check
 route the size, structure, macros, grid, crossings, DRC and LVS checks pass.
 
 Open, each with its figure in `signoff/pending` where the sign-off tool sees it:
-- Slice bench runs that still fail on design faults (workload throughput, buffer at line rate
-  with 80-byte packets, pacing with a full wheel); see `signoff/pending`.
+- Slice bench runs that still fail on design faults: buffer at line rate with 80-byte packets
+  (714 of 750 words per 1,000 cycles) and pacing with a full wheel; see `signoff/pending`.
+- The routed slice of the second route was built at skid depth 2 (commit 63dd73e); the depth is
+  now 4, and that layout has not been rebuilt.
 - The engine's placement misses its floor by 6 ps, and its clock tree and routing wait for the
   routed slice's views; the trunk is over its 235 ps budget.
 - The engine's bench catches 13 of 30 mutants, against 85% needed; mutants and coverage of
