@@ -4,7 +4,8 @@ Runs
 One row per run that decided something. Setup is the worst slack at SS and hold the worst
 at FF, over all path groups, in the functional mode. Area is the standard-cell area with
 taps, fill and decap left out. A dash is a figure that the run did not measure. An RTL commit with a plus sign
-had RTL changes in progress in the working tree on top of it.
+had RTL changes in progress in the working tree on top of it. The slice runs up to commit
+674695b and from 0903fdd on are at skid depth 4, the others at depth 2.
 
 ==========================  ==========  ===============  ===========  =========  =========  ==========  =====  ==========  ====================
 Run                         RTL         Stage reached    Setup ps     TNS ps     Hold ps    Overflow    DRC    Area um2    Record
@@ -19,6 +20,7 @@ engine, stations grouped    674695b     placement        -2.9         -5.6      
 engine, owner views         a473f51+    placement        -54.1        -161.0     -          -           -      -           engine-first-place
 slice, CI placement         105da57     placement        -19.6        -61.4      -          -           -      6,142       this table
 slice, second route         63dd73e     finish, GDS      31.9         0.0        12.0       0           0      6,710       slice-second-route
+slice, CI placement         d10899d     placement        0.4          0.0        -          -           -      6,586       this table
 ==========================  ==========  ===============  ===========  =========  =========  ==========  =====  ==========  ====================
 
 The slice's DRC count is the router's rule check on the finished layout. The first route's one
