@@ -4,8 +4,8 @@ Runs
 One row per run that decided something. Setup is the worst slack at SS and hold the worst
 at FF, over all path groups, in the functional mode. Area is the standard-cell area with
 taps, fill and decap left out. A dash is a figure that the run did not measure. An RTL commit with a plus sign
-had RTL changes in progress in the working tree on top of it. The slice runs up to commit
-674695b and from 0903fdd on are at skid depth 4, the others at depth 2.
+had RTL changes in progress in the working tree on top of it. The slice runs at commit
+d2b0538 and from 0903fdd on are at skid depth 4, the others at depth 2.
 
 ==========================  ==========  ===============  ===========  =========  =========  ==========  =====  ==========  ====================
 Run                         RTL         Stage reached    Setup ps     TNS ps     Hold ps    Overflow    DRC    Area um2    Record
