@@ -6,8 +6,8 @@ output flows and paces each output flow as an ST 2110-21 narrow sender. It is on
 (`hmr_slice`), hardened once and placed eight times in a row, under a top (`hmr_engine`) that
 holds the 8x8 egress crossbar, the pacing time base and the root of the register ring. The kit
 is ASAP7 with the fakeram memories of its ORFS platform, and the core clock is 1.042 GHz
-(0.960 ns) at SS, 0.63 V, 100 C. The specification is `doc/specification.rst` and the ports,
-ring protocol and registers are in `doc/interface.rst`.
+(0.960 ns) at SS, 0.63 V, 100 C. The block is specified in *HMR engine specification*, and its ports,
+ring protocol and registers in *HMR engine interface*, both under `doc/`.
 
 <img src="runs/slice-second-route.png" width="320" alt="routed slice">
 
