@@ -109,7 +109,7 @@ Slice ports
      - in
      - 8
      - ``clk``
-     - bit *p* set while egress port *p* is granted to a packet of any slice, registered
+     - bit *p* set while egress port *p* is granted to a packet of another slice, registered
    * - ``time_now``
      - in
      - 32
@@ -735,7 +735,9 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - a header and a second merge request or a ring access in one cycle
      - The header goes first, then second requests, then ring accesses. A kept copy
        counts as being received until its second request has been taken, so a copy of
-       it judged in between becomes a standby.
+       it judged in between becomes a standby. A path's header waits while that path's
+       own provisional keep is not committed, and while its standby may still be placed
+       by a second request that waits in the loop.
    * - a bank read and one or two bank writes in one cycle
      - Writes to other banks proceed. The read wins its bank. When both paths want one
        bank they take turns, the path that waited last going first. A losing write
@@ -767,7 +769,9 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - two slices for one egress port
      - The port-busy vector is registered, so both may start. The crossbar grants the
        port round robin and holds the grant to ``tlast``. The other slice holds its word
-       with ``egr_tvalid`` high until the port is granted to it.
+       with ``egr_tvalid`` high until the port is granted to it. A slice never sees its
+       own packet's port as busy, and the grant stays with it while no other slice
+       asks.
    * - a ring request while the node holds one
      - BUSY in place.
    * - ring write of a register used by the datapath
@@ -798,7 +802,8 @@ pipelined through the stations. Each slice's ports follow its own reset.
        are discarded up to and including the next ``tlast``.
    * - egress, core reset
      - ``egr_tvalid`` low. A copy being sent is cut without ``tlast``.
-     - ``egr_tvalid`` stays low until a copy is due.
+     - ``egr_tvalid`` stays low until a copy is due. ``egr_tlast``, ``egr_tdest``,
+       ``egr_tuser`` and ``egr_tkeep`` are 0 until the first word.
    * - ``time_sync``, core reset
      - Ignored.
      - Loads the offset.

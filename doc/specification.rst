@@ -141,7 +141,7 @@ is *seq* − *next* read as a signed 16-bit number.
 ====================  ==============================  ================================================
 Case                  Decision                        New state
 ====================  ==============================  ================================================
-row not valid         keep                            valid, next = seq + 1, window = 1, count = 0
+row not valid         keep, provisional               unchanged until the packet ends
 0 ≤ d ≤ 31            keep                            window shifted left by d + 1 with bit 0 set,
                                                       next = seq + 1, count = 0
 32 ≤ d ≤ 32767        keep, provisional               unchanged until the packet ends
@@ -154,17 +154,26 @@ Bit 0 of the new window marks the packet in hand (sequence *next* − 1 after th
 update), so that a later copy of it from the other path is found as a duplicate.
 
 When the out-of-window count of a flow reaches ``restart_limit`` (a value of 0
-disables the rule), the packet in hand restarts the flow instead of being dropped. It
-is kept, with next = seq + 1, window = 1 and count = 0. A source that jumps upstream is
-so followed within a few packets, while late copies from a skewed path arrive between
-taken packets and reset the count before it reaches the limit.
+disables the rule), the packet in hand restarts the flow instead of being dropped. The
+restart is a provisional keep. The count is stepped as for any out-of-window packet
+(it stops at 255), so the next out-of-window packet restarts the flow again if the
+restarted copy ends bad. A source that jumps upstream is so followed within a few
+packets, while late copies from a skewed path arrive between taken packets and reset
+the count before it reaches the limit.
 
-A jump of 32 or more ahead is kept without changing the state. The jump is committed
-(next = seq + 1, window = 1, count = 0) by a second merge request when its packet ends
-good. While the packet is open, a copy of the same flow and sequence from the other
-path is found as its duplicate by comparing it with the open packet's header. A
-corrupted sequence number on one path therefore never moves the window of a flow whose
-packets are good on the other path.
+A provisional keep (the first packet of an invalid flow, a jump of 32 or more ahead and
+a restart) leaves next and the window as they are. It is committed by a second merge
+request when its packet ends good. The commit applies the sequence to the state found
+then. A sequence ahead of next moves the window as a keep does (window = 1 when the row
+is not valid or the jump is 32 or more), and a sequence within the window behind sets
+its bit. A sequence out of the window restarts the flow (next = seq + 1, window = 1,
+count = 0) only while the count is still at ``restart_limit`` or above, and otherwise
+changes nothing, so a commit never moves next backwards. While the packet is open, a
+copy of the same flow and sequence from the other path is found as its duplicate by
+comparing it with the open packet's header. A corrupted sequence number on one path
+therefore never sets or moves the window of a flow whose packets are good on the other
+path. A path's next header waits until the commit of its own provisional keep has been
+written, so the commits of one path reach the state in packet order.
 
 Second merge requests undo a keep that did not deliver. A kept copy that is refused
 at admission, cut for want of cells or ends with the error flag sends a second request
@@ -178,8 +187,14 @@ in the cycle between the kept copy's last word and its second request is a stand
 When the kept copy ends good, the standby is discarded. Its remaining words are not
 stored, and the cells it took are freed at once through a per-path standby cell vector.
 When the kept copy ends bad or is cut, the standby is placed instead and counted in
-``standby_placed``. A standby needs admission like a kept copy, and a standby that is
-not admitted is only counted as a duplicate.
+``standby_placed``. It keeps the kept copy's provisional flag and sends the commit when
+it ends good. A standby that ends bad itself is freed at once through the same vector
+and counted only as a duplicate. A standby needs admission like a kept copy, and a
+standby that is not admitted is only counted as a duplicate.
+
+Each path holds one standby at a time. While a path's standby may still be placed by a
+second request of the other path that is waiting in the loop, that path's next header
+waits, so that it can become a standby in turn.
 
 The loop takes one request per cycle. Headers go first, then second requests, then
 ring accesses and the sweep after reset. The register file returns the old row when a
@@ -283,14 +298,18 @@ write per cell stored, kept or standby, and one read per cell sent.
 
 Every open packet has a copy count (0 to 3), a bad flag and a tail-written flag in
 flip-flops indexed by its head cell. The count is the number of copies placed and not
-yet sent or counted off. A copy that starts its walk when the count is 1 is the last
-copy and frees each cell when the read of the cell's last word is issued. The cell is
-never freed when its link is read, because its payload words may still be unread. A
-copy dropped for want of a slot, and a bad packet's copy at release, are counted off
-without a walk. When a count reaches zero and no copy walked the chain from its head as
-the last copy, the packet gets a freeing walk from its head once its tail is written.
-The freeing walk reads descriptors at the lowest priority. A freed cell is never on a
-live chain, and when traffic stops every cell returns to the free vector.
+yet sent or counted off. A copy that starts its walk when the count is 1 and the tail
+is written is the last copy and frees each cell when the read of the cell's last word
+is issued. The cell is never freed when its link is read, because its payload words may
+still be unread. A last copy that starts before the tail is written frees nothing,
+because the writer still links cells from the packet's tail. A copy dropped for want of
+a slot, and a bad packet's copy at release, are counted off without a walk. When a
+count reaches zero and no copy freed the chain, the packet gets a freeing walk from its
+head once its tail is written and no copy walks it. The flip-flops of the packet are
+released when its freeing walk or freeing copy starts, and the walk keeps its position
+in its own registers, so the head cell can be taken by a new packet while the walk
+goes on. The freeing walk reads descriptors at the lowest priority. A freed cell is
+never on a live chain, and when traffic stops every cell returns to the free vector.
 
 Replication
 -----------
@@ -345,7 +364,9 @@ The wheel holds one entry per slot (head cell, output flow and port), and 256 oc
 flip-flops mark the slots in use, so the slot search and the release search are one
 priority search each. The release takes the occupied slots from the last released slot
 up to the current slot, in order, one copy per slot, and puts each copy into the queue
-of its port. It waits while that queue is full.
+of its port. It waits while that queue is full. A copy is placed at most 255 slots
+beyond the next slot to be released, with the current slot counted as due from its
+first cycle, so the release never reaches a copy before its slot comes.
 
 The departure memory and the wheel are single-port, and each copy costs two accesses of
 each, so the pacer takes one copy every two cycles. That is twice what the egress can
@@ -357,11 +378,19 @@ Egress and header rewrite
 Released copies wait in eight queues of four entries, one per egress port. The egress
 takes the oldest head whose port is not busy in ``egr_port_busy``, so a copy for a busy
 port never holds up copies for the others. One queue for all ports would hold each port
-near 62% of the word rate under random traffic, below the 75% of the line rate.
+near 62% of the word rate under random traffic, below the 75% of the line rate. A port
+held by the slice's own packet is not busy in its view, so the slice sends packets to
+that port back to back.
+
+The output stream leaves from an output register with one skid word behind it, so
+``egr_tready`` reaches only that register's control and its two clock gates. The
+control bits of the output register (``egr_tlast``, ``egr_tdest``, ``egr_tuser`` and
+``egr_tkeep``) are reset to 0.
 
 For each copy the egress reads header tables A and B by output flow, walks the cells
 with the next link read ahead and sends the copy on its output with ``egr_tdest``
-giving the port. It rewrites the destination MAC address, the IPv4 destination address
+giving the port. The next copy starts in the cycle that reads the last word of the one
+before, because that word needs no descriptor read. It rewrites the destination MAC address, the IPv4 destination address
 and header checksum, the UDP destination port and checksum and the RTP SSRC, at the
 byte positions given in *HMR engine interface*, section Header rewrite. Every other
 byte passes unchanged.
@@ -382,7 +411,7 @@ Top
      - Job
    * - ``u_crossbar``
      - ``hmr_crossbar``
-     - eight slice streams to eight egress ports, round robin per port, grant held to ``tlast``, registered port-busy vector
+     - eight slice streams to eight egress ports, round robin per port, grant held to ``tlast``, registered port-busy view of each slice
    * - ``u_station0`` to ``u_station7``
      - ``hmr_station``
      - the slice's egress register, the port's output register, bus pipeline, time and reset pipeline registers of one slice position
@@ -404,6 +433,13 @@ across the band carries about 1,300 wires. A station stands at every slice pitch
 bus register at most every two pitches, about 300 um or 240 ps of wire at SS. The ready
 signal returns through registered stations, each of which then holds a second word.
 Registers beyond these are added only where placed timing needs them.
+
+Each station reports whether its port is held by a packet and which slice holds it.
+The busy bits and the owners pass from station to station along the band, and each
+station registers for its slice the busy bits of the ports held by other slices. A
+port's grant stays with the last slice while no other slice asks, so a slice with one
+port of its own sends at the full word rate less the gap between its copies. The
+control bits of the port output registers are reset to 0.
 
 The time base counts ``clk`` cycles from core reset in a 32-bit pacing count, which
 wraps every 4.12 s. A ``time_sync`` pulse sets the media time offset to ``time_load``
@@ -637,13 +673,25 @@ Skid depth
 a path learns that its skid buffer is full one cycle late, and one more word arrives.
 Depth 2 is therefore the least that keeps full rate, one entry for a word that waits on
 a bank and one for the word in flight. Deeper buffers absorb longer runs of bank
-conflicts, and with two paths and the egress on the banks they do raise it a little:
-the slice workload stores about 947 kept words per 1,000 cycles at depth 2 and 977 at
-depth 4 (bench runs of the first RTL). An entry holds 146 bits, because only the fields
-that the buffer stores are kept, and one depth step adds about 410 cells. Depth 2 was
-first taken as nearest the planned size (see Cell counts), but it held the workload's
-store figure under its goal of 950, so the depth is 4, where the workload stores 972 and
-sends 959 words per 1,000 cycles.
+conflicts and the cycles in which a packet's first word waits for its decision, and
+with two paths and the egress on the banks they raise the workload's figures. An entry
+holds 146 bits, because only the fields that the buffer stores are kept, and one depth
+step adds about 410 cells. The depth is the least whose store and send figures both
+reach 960, which leaves a margin of 10 over the goal.
+
+The figures are those of the slice bench's workload run, in words per 1,000 cycles,
+with the range over five seeds of the bench.
+
+=====  ====================  ====================
+Depth  Kept words stored     Words sent
+=====  ====================  ====================
+2      949                   948
+3      962 (959 to 964)      962 (959 to 965)
+4      973 (971 to 975)      974 (972 to 975)
+=====  ====================  ====================
+
+Depth 3 misses 960 in some runs.
+``SKID_DEPTH`` is therefore 4.
 
 Buffer
 ------

@@ -474,6 +474,24 @@ module hmr_buffer
     bad_query <= bad_packet[bad_query_head];
   end
 
+  // a count that reached zero marks its packet for the walk a cycle later, off the count path
+  logic       countoff_mark;
+  logic [7:0] countoff_mark_head;
+  logic       start_mark;
+  logic [7:0] start_mark_head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      countoff_mark <= 1'b0;
+      start_mark <= 1'b0;
+    end else begin
+      countoff_mark <= countoff_zero;
+      start_mark <= start_zero;
+    end
+    countoff_mark_head <= countoff_head;
+    start_mark_head <= start_head;
+  end
+
   // tails are recorded one cycle after their descriptor is written
   logic       tail_seen;
   logic [7:0] tail_seen_head;
@@ -505,10 +523,10 @@ module hmr_buffer
       end
       if (packet_valid & (packet_copies == 2'd0))
         walk_pending[packet_head] <= 1'b1;
-      if (countoff_zero)
-        walk_pending[countoff_head] <= 1'b1;
-      if (start_zero)
-        walk_pending[start_head] <= 1'b1;
+      if (countoff_mark)
+        walk_pending[countoff_mark_head] <= 1'b1;
+      if (start_mark)
+        walk_pending[start_mark_head] <= 1'b1;
       if (walk_start)
         walk_pending[pick] <= 1'b0;
       if (give) begin

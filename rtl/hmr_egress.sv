@@ -246,7 +246,8 @@ module hmr_egress
   logic [7:0] chosen_head;
   logic       counted;
 
-  assign start = (walk_state == WALK_IDLE) & choice_valid;
+  // the next copy starts with the last word of the one before, which needs no descriptor read
+  assign start = ((walk_state == WALK_IDLE) | (issue & copy_last)) & choice_valid;
   assign chosen_head = choice_head;
 
   // the copy is counted off one cycle after its start, from registers
@@ -334,7 +335,8 @@ module hmr_egress
           end
           if (issue & cell_last) begin
             if (copy_last) begin
-              walk_state <= WALK_IDLE;
+              walk_state <= start ? WALK_DESCRIPTOR : WALK_IDLE;
+              descriptor_wait <= start & descriptor_grant;
               ahead_valid <= 1'b0;
               ahead_wait <= 1'b0;
             end else if (ahead_valid | ahead_wait) begin
@@ -351,13 +353,6 @@ module hmr_egress
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      copy_head <= chosen_head;
-      copy_flow <= choice_flow;
-      copy_port <= choice_port;
-      current_cell <= chosen_head;
-      copy_word <= 3'd0;
-    end
     if (counted)
       copy_freeing <= start_freeing;
     if ((walk_state == WALK_DESCRIPTOR) & descriptor_wait) begin
@@ -376,6 +371,13 @@ module hmr_egress
       end else begin
         word <= word + 2'd1;
       end
+    end
+    if (start) begin
+      copy_head <= chosen_head;
+      copy_flow <= choice_flow;
+      copy_port <= choice_port;
+      current_cell <= chosen_head;
+      copy_word <= 3'd0;
     end
   end
 
@@ -584,8 +586,9 @@ module hmr_egress
 
   // output register with its skid word, the only logic that egr_tready reaches
   hmr_skid_register #(
-    .WIDTH       (ENTRY_WIDTH),
-    .RESET_WIDTH (28)
+    .WIDTH           (ENTRY_WIDTH),
+    .RESET_WIDTH     (28),
+    .CLOSED_IN_RESET (1'b0)
   ) u_output (
     .clk       (clk),
     .rst_n     (rst_n),

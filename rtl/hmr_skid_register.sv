@@ -1,6 +1,7 @@
 module hmr_skid_register #(
   parameter int WIDTH = 8,
-  parameter int RESET_WIDTH = 0
+  parameter int RESET_WIDTH = 0,
+  parameter bit CLOSED_IN_RESET = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -87,7 +88,12 @@ module hmr_skid_register #(
     skid_data <= in_data;
   end
 
-  assign in_ready = rst_n && !skid_valid;
+  // a source that is reset with this register may leave the reset out of its ready
+  if (CLOSED_IN_RESET) begin : g_closed
+    assign in_ready = rst_n && !skid_valid;
+  end else begin : g_open
+    assign in_ready = !skid_valid;
+  end
   assign out_valid = main_valid;
   assign out_data = main_data;
 
