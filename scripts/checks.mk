@@ -106,3 +106,51 @@ clock-report: $(CHECK_SETUP)
 	  || { tail -n 20 $(CLOCK_DIR)/clocks.log; echo "clock-report: no report from $(CLOCK_DB)"; exit 1; }
 	$(PYTHON) scripts/timing_limits.py --report $(CLOCK_DIR)/clocks.txt $(foreach limit,$(CLOCK_LIMITS),'--limit=$(limit)') \
 	  --summary $(CLOCK_DIR)/report.txt
+
+# estimate values fitted to the extraction of the routed slice, and estimates against extraction
+RC_DB ?= $(SLICE_PNR)/final.odb
+RC_DEF ?= $(SLICE_PNR)/final.def
+RC_SPEF ?= $(SLICE_PNR)/final/hmr_slice_ss.spef
+RC_SDC ?= $(SLICE_SDC)
+RC_STOCK ?= $(FLOW_HOME)/platforms/asap7/setRC.tcl
+RC_LAYERS ?= M2 M3 M4 M5 M6
+RC_VIAS ?= V1 V2 V3 V4 V5 V6
+RC_CLOCK_LAYER ?= M5
+RC_NET_COUNT ?= 1000
+RC_DIR := build/rc
+RC_SESSION = CHECK_THREADS=$(CHECK_THREADS) FLOW_SETUP=$(CHECK_SETUP) RC_DATABASE=$(RC_DB) RC_SDC=$(RC_SDC) RC_SPEF=$(RC_SPEF) \
+  RC_COUNT=$(RC_NET_COUNT) RC_CLOCK_LAYER=$(RC_CLOCK_LAYER) RC_SIGNAL_LAYERS=$(firstword $(RC_LAYERS))-$(lastword $(RC_LAYERS)) \
+  RC_LAYERS="$(RC_LAYERS)" RC_VIAS="$(RC_VIAS)"
+
+.PHONY: rc-table
+rc-table: $(CHECK_SETUP)
+	rm -rf $(RC_DIR)
+	mkdir -p $(RC_DIR)
+	$(RC_SESSION) RC_PARASITICS=extracted RC_CLOCKS=propagated RC_VALUES= RC_NETS= RC_PATH= RC_OUT=$(RC_DIR)/extracted \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) scripts/rc_fit.tcl > $(RC_DIR)/extracted.log 2>&1 \
+	  || { tail -n 20 $(RC_DIR)/extracted.log; echo "rc-table: the extracted session failed"; exit 1; }
+	$(RC_SESSION) RC_PARASITICS=extracted RC_CLOCKS=ideal RC_VALUES= RC_NETS=$(RC_DIR)/extracted.nets RC_PATH=$(RC_DIR)/extracted.path \
+	  RC_OUT=$(RC_DIR)/extracted_ideal timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) scripts/rc_fit.tcl > $(RC_DIR)/extracted_ideal.log 2>&1 \
+	  || { tail -n 20 $(RC_DIR)/extracted_ideal.log; echo "rc-table: the ideal-clock session failed"; exit 1; }
+	$(RC_SESSION) RC_PARASITICS=layers RC_CLOCKS=propagated RC_VALUES= RC_NETS=$(RC_DIR)/extracted.nets RC_PATH=$(RC_DIR)/extracted.path RC_OUT=$(RC_DIR)/route_lengths \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) scripts/rc_fit.tcl > $(RC_DIR)/route_lengths.log 2>&1 \
+	  || { tail -n 20 $(RC_DIR)/route_lengths.log; echo "rc-table: no global-route lengths"; exit 1; }
+	for session in placement:propagated global_routing:propagated placement:ideal; do \
+	  parasitics=$${session%:*}; clocks=$${session#*:}; label=stock_$$parasitics$$([ $$clocks = ideal ] && echo _ideal); \
+	  $(RC_SESSION) RC_PARASITICS=$$parasitics RC_CLOCKS=$$clocks RC_VALUES= RC_NETS=$(RC_DIR)/extracted.nets RC_PATH=$(RC_DIR)/extracted.path \
+	    RC_OUT=$(RC_DIR)/$$label timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) scripts/rc_fit.tcl > $(RC_DIR)/$$label.log 2>&1 \
+	    || { tail -n 20 $(RC_DIR)/$$label.log; echo "rc-table: the session $$label failed"; exit 1; }; \
+	done
+	$(PYTHON) scripts/rc_fit.py fit --def $(RC_DEF) --extracted $(RC_SPEF) --placement $(RC_DIR)/stock_placement.spef \
+	  --routes $(RC_DIR)/route_lengths --layers $(RC_LAYERS) --vias $(RC_VIAS) --clock-layer $(RC_CLOCK_LAYER) \
+	  --stock $(RC_STOCK) --values $(RC_DIR)/layer_rc.tcl --report $(RC_DIR)/fit.txt
+	for session in placement:propagated global_routing:propagated placement:ideal; do \
+	  parasitics=$${session%:*}; clocks=$${session#*:}; label=fitted_$$parasitics$$([ $$clocks = ideal ] && echo _ideal); \
+	  $(RC_SESSION) RC_PARASITICS=$$parasitics RC_CLOCKS=$$clocks RC_VALUES=$(RC_DIR)/layer_rc.tcl RC_NETS=$(RC_DIR)/extracted.nets RC_PATH=$(RC_DIR)/extracted.path \
+	    RC_OUT=$(RC_DIR)/$$label timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) scripts/rc_fit.tcl > $(RC_DIR)/$$label.log 2>&1 \
+	    || { tail -n 20 $(RC_DIR)/$$label.log; echo "rc-table: the session $$label failed"; exit 1; }; \
+	done
+	$(PYTHON) scripts/rc_fit.py compare --def $(RC_DEF) --extracted $(RC_SPEF) --reference $(RC_DIR)/extracted \
+	  $(foreach label,extracted_ideal stock_placement_ideal fitted_placement_ideal stock_placement fitted_placement stock_global_routing fitted_global_routing,--estimate $(RC_DIR)/$(label)) \
+	  --report $(RC_DIR)/compare.txt
+	cat $(RC_DIR)/fit.txt $(RC_DIR)/compare.txt
