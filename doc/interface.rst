@@ -709,8 +709,9 @@ The ring root is node 8.
      - 0
      - ``time_load`` minus the pacing time at the last ``time_sync`` pulse
 
-``time_sync`` is registered at the pin, and its rising edge loads ``time_offset``.
-A level held high loads it once. The pacing time counts ``clk`` cycles
+``time_sync`` is registered at the pin, and its rising edge loads ``time_offset`` one
+cycle later, with the pacing time of the cycle in which the edge was seen. A level held
+high loads it once. The pacing time counts ``clk`` cycles
 from the end of the core reset, wraps at 2\ :sup:`32` and is never loaded.
 
 Requests that meet

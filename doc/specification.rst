@@ -432,7 +432,10 @@ The crossbar is eight broadcast buses of about 160 bits along the band, so any c
 across the band carries about 1,300 wires. A station stands at every slice pitch and a
 bus register at most every two pitches, about 300 um or 240 ps of wire at SS. The ready
 signal returns through registered stations, each of which then holds a second word.
-Registers beyond these are added only where placed timing needs them.
+Registers beyond these are added only where placed timing needs them. A bus register
+takes its ready only from the stations of the ports it feeds, which stand within two
+pitches (five for a slice's own register, two for a bus register). Each station keeps its grant one-hot, so the round robin
+choice and the ready to the buses are a few gates from the grant register.
 
 Each station reports whether its port is held by a packet and which slice holds it.
 The busy bits and the owners pass from station to station along the band, and each
@@ -641,8 +644,9 @@ The design is full scan with the kit's SDFH flip-flops, which have only a QN out
 so chains invert. A chain holds at most 450 flip-flops against the limit of 500, to
 keep room for repair. The ``clk`` and ``ring_clk`` domains have separate chains. A
 slice has ``SCAN_CHAINS`` chains in ``clk`` (first value 16) and one in ``ring_clk``,
-and the top has ``TOP_SCAN_CHAINS`` (first value 24) and one in ``ring_clk``. The
-counts are fixed at the first synthesis and declared as port widths. Chains are
+and the top has ``TOP_SCAN_CHAINS`` (first value 24, now 30) and one in ``ring_clk``.
+The counts are declared as port widths. The top went to 30 chains when its chains
+reached 448 flip-flops, so each now holds about 393. Chains are
 stitched by location after the first global placement, and no chain ends on the first
 stage of a synchronizer. ``scan_en`` gets a buffer tree along the band.
 
@@ -726,7 +730,8 @@ flip-flop state that the buffer keeps per cell (free cells, the two standby vect
 descriptor-written, tail, bad and freeing flags, copy counts), which keeps the memory
 ports free for data. The planned size of the slice is therefore 37,600 cells at the depth in use. The top's
 own logic came to 34,572 cells with 11,437 flip-flops, in 26 chains. These counts are
-recorded in the run record of the first synthesis.
+recorded in the run record of the first synthesis. The top later went to 30 chains
+(see Scan).
 
 Timing risks
 ============

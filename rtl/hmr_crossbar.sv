@@ -379,11 +379,27 @@ module hmr_crossbar (
           assign west_ready = 1'b0;
         end
 
+        // only the ports that this register feeds can take its word, so the ready is a
+        // choice among the stations within two pitches and never crosses the die
+        logic [7:0] local_take;
+
+        for (genvar port = 0; port < 8; port++) begin : g_take
+          localparam int TAP = port > bus + 2 ? bus + 2 * ((port - bus - 1) / 2)
+                             : port < bus - 2 ? bus - 2 * ((bus - port - 1) / 2)
+                             : bus;
+
+          if (TAP == position) begin : g_served
+            assign local_take[port] = dest == 3'(port) && tap_take[port][bus];
+          end else begin : g_passed
+            assign local_take[port] = 1'b0;
+          end
+        end
+
         assign head_to_east[bus][position] = head_valid[bus][position] && beyond_east;
         assign head_to_west[bus][position] = head_valid[bus][position] && beyond_west;
         assign head_ready[bus][position] = beyond_east ? east_ready
                                          : beyond_west ? west_ready
-                                         : tap_take[dest][bus];
+                                         : |local_take;
       end
     end
 

@@ -9,7 +9,7 @@ package hmr_pkg;
 
   localparam int SCAN_CHAINS = 19;
   /* verilator lint_off UNUSEDPARAM */
-  localparam int TOP_SCAN_CHAINS = 26;
+  localparam int TOP_SCAN_CHAINS = 30;
   /* verilator lint_on UNUSEDPARAM */
 
   // packet contexts held per ingress path between header and retirement

@@ -67,15 +67,20 @@ module hmr_station #(
   logic [7:0] request;
   logic       parked;
   logic [2:0] grant;
+  logic [7:0] grant_onehot;
+  logic [7:0] granted;
+  logic [7:0] last;
   logic       port_valid;
   logic       port_ready;
-  logic       transfer;
   logic       finish;
   logic       arbitrate;
   logic [7:0] candidate;
+  logic [7:0] above_grant;
   logic [7:0] after_grant;
+  logic [7:0] pool;
+  logic [7:0] pick;
+  logic       below_pick;
   logic       pick_found;
-  logic [2:0] pick;
 
   always_comb begin
     for (int slice = 0; slice < 8; slice++) begin
@@ -83,58 +88,66 @@ module hmr_station #(
     end
   end
 
-  assign port_valid = request[grant];
-  assign transfer = port_valid && port_ready;
-  assign finish = transfer && tap_word[grant][155];
-  assign arbitrate = finish || (parked && !request[grant]);
+  assign granted = request & grant_onehot;
+  assign port_valid = |granted;
 
   always_comb begin
-    candidate = request;
-    if (finish) begin
-      candidate[grant] = 1'b0;
-    end
     for (int slice = 0; slice < 8; slice++) begin
-      after_grant[slice] = candidate[slice] && 3'(slice) > grant;
+      last[slice] = tap_word[slice][155];
     end
   end
 
+  assign finish = port_ready && |(granted & last);
+
+  assign arbitrate = finish || (parked && !port_valid);
+
   // round robin, starting after the last grant
+  // the granted slice never competes, because a new grant is taken only after its last
+  // word or while it shows none, so the choice does not wait for the transfer
+  assign above_grant[0] = 1'b0;
+
+  for (genvar slice = 1; slice < 8; slice++) begin : g_above
+    assign above_grant[slice] = |grant_onehot[slice-1:0];
+  end
+
+  assign candidate = request & ~grant_onehot;
+  assign after_grant = candidate & above_grant;
+  assign pool = |after_grant ? after_grant : candidate;
+  assign pick_found = |candidate;
+
   always_comb begin
-    pick_found = 1'b0;
-    pick = 3'd0;
-    for (int slice = 7; slice >= 0; slice--) begin
-      if (candidate[slice]) begin
-        pick_found = 1'b1;
-        pick = 3'(slice);
-      end
-    end
-    for (int slice = 7; slice >= 0; slice--) begin
-      if (after_grant[slice]) begin
-        pick = 3'(slice);
-      end
+    below_pick = 1'b0;
+    for (int slice = 0; slice < 8; slice++) begin
+      pick[slice] = pool[slice] && !below_pick;
+      below_pick = below_pick | pool[slice];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!band_rst_n) begin
       parked <= 1'b1;
-      grant <= 3'd0;
+      grant_onehot <= 8'd1;
     end else begin
       if (arbitrate && pick_found) begin
-        grant <= pick;
+        grant_onehot <= pick;
       end
       if (finish) begin
         parked <= 1'b1;
-      end else if (transfer) begin
+      end else if (port_valid && port_ready) begin
         parked <= 1'b0;
       end
     end
   end
 
+  // grant index for the word multiplexer and the owner
   always_comb begin
-    tap_take = 8'd0;
-    tap_take[grant] = port_ready;
+    grant = 3'd0;
+    for (int slice = 0; slice < 8; slice++) begin
+      grant = grant | ({3{grant_onehot[slice]}} & 3'(slice));
+    end
   end
+
+  assign tap_take = grant_onehot & {8{port_ready}};
 
   assign port_busy = !parked;
   assign port_owner = grant;
