@@ -32,6 +32,13 @@ Checks
      - Every chain runs from its own scan input to its own scan output, every scan
        flip-flop is on exactly one chain, no chain is longer than 500 flip-flops, and
        every bit leaves its chain unchanged (or inverted, as traced) and known.
+   * - ``scan-engine``
+     - The same trace and flush on the engine netlist written from its database
+       (``SCAN_ENGINE_DB``, default the finished one), for the top's own chains in
+       ``clk`` and ``ring_clk``. The slices are simulated from their RTL, since their
+       chains leave the top through the ``slice_scan`` ports and are flushed by
+       ``scan-slice``.
+     - As for ``scan-slice``.
    * - ``xcheck-slice``, ``xcheck-engine``
      - A four-state RTL simulation of the level with the memory and clock-gate models,
        ``clk`` at 0.96 ns and ``ring_clk`` at 4 ns, once with idle inputs and once with

@@ -5,8 +5,8 @@ CHECK_TIMEOUT ?= 600
 CHECK_SETUP := $(SETUP_DIR)/setup.tcl
 CHECK_MACRO_MODELS := $(sort $(wildcard sim/macros/*.sv)) sim/cells/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: checks scan-slice xcheck-slice xcheck-engine flat-timing slvt-count clock-report
-checks: scan-slice xcheck-slice xcheck-engine flat-timing slvt-count clock-report
+.PHONY: checks scan-slice scan-engine xcheck-slice xcheck-engine flat-timing slvt-count clock-report
+checks: scan-slice scan-engine xcheck-slice xcheck-engine flat-timing slvt-count clock-report
 
 # scan shift through every chain of the stitched slice
 SCAN_DB ?= $(SLICE_PNR)/3_place.odb
@@ -25,6 +25,26 @@ scan-slice: $(CHECK_SETUP)
 	timeout $(CHECK_TIMEOUT) $(CHECK_SIM_GATES) scan_flush_tb $(SCAN_DIR)/scan_flush_tb.sv $(SCAN_DIR)/simulated.v $(CHECK_MACRO_MODELS) \
 	  > $(SCAN_DIR)/flush.log 2>&1 || { tail -n 25 $(SCAN_DIR)/flush.log; echo "scan-slice: FAIL"; exit 1; }
 	grep '^SCAN PASS' $(SCAN_DIR)/flush.log || { tail -n 25 $(SCAN_DIR)/flush.log; echo "scan-slice: no verdict"; exit 1; }
+
+# scan shift through every chain of the top's own logic, with the slices as their RTL
+SCAN_ENGINE_DB ?= $(ENGINE_PNR)/final.odb
+SCAN_ENGINE_DIR := $(CHECKS)/scan_engine
+SCAN_ENGINE_SLICE_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/hmr_slice.json'))['files']))")
+
+.PHONY: scan-engine
+scan-engine: $(CHECK_SETUP)
+	rm -rf $(SCAN_ENGINE_DIR)
+	mkdir -p $(SCAN_ENGINE_DIR)
+	CHECK_THREADS=$(CHECK_THREADS) FLOW_SETUP=$(CHECK_SETUP) CHECK_DB=$(SCAN_ENGINE_DB) CHECK_NETLIST=$(SCAN_ENGINE_DIR)/hmr_engine.v \
+	  CHECK_SPEF= CHECK_EXTRA_LIBS=$(SLICE_PNR)/final/hmr_slice_ss.lib CHECK_EXTRA_LEFS=$(SLICE_PNR)/final/hmr_slice.lef \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) scripts/write_level.tcl > $(SCAN_ENGINE_DIR)/write.log 2>&1 \
+	  || { tail -n 20 $(SCAN_ENGINE_DIR)/write.log; echo "scan-engine: no netlist from $(SCAN_ENGINE_DB)"; exit 1; }
+	$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_ENGINE_DIR)/hmr_engine.v --chains clk scan_in scan_out --chains ring_clk scan_ring_in scan_ring_out \
+	  --max-length 500 --sim-netlist $(SCAN_ENGINE_DIR)/simulated.v --bench $(SCAN_ENGINE_DIR)/scan_flush_tb.sv --report $(SCAN_ENGINE_DIR)/chains.rpt
+	timeout $(CHECK_TIMEOUT) $(CHECK_SIM_GATES) scan_flush_tb $(SCAN_ENGINE_DIR)/scan_flush_tb.sv $(SCAN_ENGINE_DIR)/simulated.v \
+	  $(SCAN_ENGINE_SLICE_RTL) $(CHECK_MACRO_MODELS) > $(SCAN_ENGINE_DIR)/flush.log 2>&1 \
+	  || { tail -n 25 $(SCAN_ENGINE_DIR)/flush.log; echo "scan-engine: FAIL"; exit 1; }
+	grep '^SCAN PASS' $(SCAN_ENGINE_DIR)/flush.log || { tail -n 25 $(SCAN_ENGINE_DIR)/flush.log; echo "scan-engine: no verdict"; exit 1; }
 
 # no control output unknown after reset, with idle and with random inputs
 XCHECK_RTL_DIR ?= rtl
