@@ -6,6 +6,7 @@
     "rtl/hmr_clock_gate.sv",
     "rtl/hmr_event_counter.sv",
     "rtl/hmr_find_first.sv",
+    "rtl/hmr_skid_register.sv",
     "rtl/hmr_slot_range.sv",
     "rtl/hmr_sram_256x128.sv",
     "rtl/hmr_sram_256x64.sv",

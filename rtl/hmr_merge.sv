@@ -69,10 +69,11 @@ module hmr_merge
 
   // packet contexts per path (0 red, 1 blue)
   logic [1:0]             entry_kind [2][CONTEXTS];
-  logic                   entry_provisional [2][CONTEXTS];
-  logic                   entry_ended [2][CONTEXTS];
-  logic                   entry_bad [2][CONTEXTS];
-  logic                   entry_cut [2][CONTEXTS];
+  // one-bit flags are packed per path so that a register's name gives its context in every reading
+  logic [CONTEXTS-1:0]    entry_provisional [2];
+  logic [CONTEXTS-1:0]    entry_ended [2];
+  logic [CONTEXTS-1:0]    entry_bad [2];
+  logic [CONTEXTS-1:0]    entry_cut [2];
   logic [6:0]             entry_flow [2][CONTEXTS];
   logic [15:0]            entry_sequence [2][CONTEXTS];
   logic [7:0]             entry_head [2][CONTEXTS];

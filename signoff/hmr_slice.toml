@@ -92,3 +92,10 @@ reason = "the read data stays still from before the acknowledge is raised until 
 scheme = "static"
 from = ["slice_id"]
 reason = "tied at the top for each slice position"
+
+# scan flip-flops are swapped in and stitched in the layout, so the synthesised netlist has none
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out", "scan_ring_in", "scan_ring_out"]
+stage = "layout"
+reason = "scan flip-flops are swapped after the floorplan and stitched after global placement"
