@@ -294,7 +294,17 @@ The descriptor of a cell holds its link, a last-cell flag, the index of the last
 in the cell, the ``tkeep`` of the packet's last word and the error flag. A cell becomes
 readable when its descriptor is written, so the egress can follow a packet that is
 still arriving. It waits at the last readable cell. The descriptor memory sees one
-write per cell stored, kept or standby, and one read per cell sent.
+write per cell stored, kept or standby, and one read per cell sent. The egress read
+goes first, then the two paths' writes in turn.
+
+Each path queues up to two descriptor writes and stops taking words only when a cell
+completes while both entries are full. A packet of five words completes its second
+cell in the cycle after its first, so with a single entry it would lose a cycle on
+every packet, and 80-byte packets on both paths would fall below line rate. With two
+entries a path sustains 833 words per 1,000 cycles of such packets, against the 750
+of line rate. Queued writes of a standby are dropped when it is discarded. A path's
+next standby starts only after the one before is resolved, so its first word clears
+the standby mark of every write still queued.
 
 Every open packet has a copy count (0 to 3), a bad flag and a tail-written flag in
 flip-flops indexed by its head cell. The count is the number of copies placed and not

@@ -46,12 +46,15 @@ module hmr_cell_writer
   logic [7:0]  fill_cell;
   logic [1:0]  index;
 
-  logic        pending;
-  logic        pending_standby;
-  logic        pending_tail;
-  logic [7:0]  pending_head;
-  logic [7:0]  pending_cell;
-  logic [33:0] pending_data;
+  // descriptor queue of two entries
+  logic [1:0]       pending;
+  logic             read_pointer;
+  logic             write_slot;
+  logic [1:0]       pending_standby;
+  logic [1:0]       pending_tail;
+  logic [1:0][7:0]  pending_head;
+  logic [1:0][7:0]  pending_cell;
+  logic [1:0][33:0] pending_data;
 
   logic        ready;
   logic        store;
@@ -63,7 +66,13 @@ module hmr_cell_writer
   logic        cut_now;
   logic        stall;
   logic        take;
-  logic        cancel;
+  logic        load;
+  logic        standby_start;
+  logic        cancel_first;
+  logic        cancel_second;
+  logic        first_leaves;
+  logic        first_stays;
+  logic        second_stays;
 
   assign ready = word_valid & (in_packet | context_valid);
   assign store = context_store & !cutting;
@@ -74,8 +83,8 @@ module hmr_cell_writer
   assign needs_spare = !word_last & (current_index == 2'(WORDS_PER_CELL - 1));
   assign cut_now = needs_spare & !spare_valid & cells_exhausted;
 
-  // a completed cell waits for the previous descriptor, and a full cell for its successor
-  assign stall = (completes & pending) | (needs_spare & !spare_valid & !cells_exhausted);
+  // a completed cell waits for room in the queue, and a full cell for its successor
+  assign stall = (completes & pending[1]) | (needs_spare & !spare_valid & !cells_exhausted);
 
   assign write_request = ready & store & !stall;
   assign write_bank = current_index;
@@ -90,13 +99,23 @@ module hmr_cell_writer
   assign packet_bad = word_error | cutting | cut_now;
   assign packet_cut = cutting | cut_now;
 
-  assign cancel = standby_discard & pending_standby;
+  assign load = take & store & completes;
+  assign write_slot = read_pointer ^ pending[0];
+  assign cancel_first = standby_discard & pending[0] & pending_standby[read_pointer];
+  assign cancel_second = standby_discard & pending[1] & pending_standby[!read_pointer];
+  assign first_leaves = descriptor_grant | cancel_first;
+  assign first_stays = pending[0] & !first_leaves;
+  assign second_stays = pending[1] & !cancel_second;
+
+  // a new standby starts only once the one before is resolved, so the queued cells are no longer standby
+  assign standby_start = take & !in_packet & context_standby;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_packet <= 1'b0;
       cutting <= 1'b0;
-      pending <= 1'b0;
+      pending <= 2'b00;
+      read_pointer <= 1'b0;
     end else begin
       if (take) begin
         in_packet <= !word_last;
@@ -105,10 +124,10 @@ module hmr_cell_writer
         else if (store & cut_now)
           cutting <= 1'b1;
       end
-      if (take & store & completes)
-        pending <= 1'b1;
-      else if (descriptor_grant | cancel)
-        pending <= 1'b0;
+      pending[0] <= first_stays | second_stays | load;
+      pending[1] <= (first_stays & second_stays) | ((first_stays | second_stays) & load);
+      if (first_leaves)
+        read_pointer <= !read_pointer;
     end
   end
 
@@ -123,22 +142,24 @@ module hmr_cell_writer
         index <= current_index + 2'd1;
       end
     end
-    if (take & store & completes) begin
-      pending_standby <= context_standby;
-      pending_tail <= word_last | cut_now;
-      pending_head <= current_head;
-      pending_cell <= current_cell;
-      pending_data <= {6'd0, word_error | cut_now, word_keep, current_index, word_last | cut_now,
-        spare_take ? spare_cell : 8'd0};
+    if (standby_start)
+      pending_standby <= 2'b00;
+    if (load) begin
+      pending_standby[write_slot] <= context_standby;
+      pending_tail[write_slot] <= word_last | cut_now;
+      pending_head[write_slot] <= current_head;
+      pending_cell[write_slot] <= current_cell;
+      pending_data[write_slot] <= {6'd0, word_error | cut_now, word_keep, current_index,
+        word_last | cut_now, spare_take ? spare_cell : 8'd0};
     end
   end
 
-  assign descriptor_request = pending & !cancel;
-  assign descriptor_cell = pending_cell;
-  assign descriptor_data = pending_data;
+  assign descriptor_request = pending[0] & !cancel_first;
+  assign descriptor_cell = pending_cell[read_pointer];
+  assign descriptor_data = pending_data[read_pointer];
 
-  assign tail_valid = descriptor_grant & pending_tail;
-  assign tail_head = pending_head;
-  assign tail_bad = pending_data[27];
+  assign tail_valid = descriptor_grant & pending_tail[read_pointer];
+  assign tail_head = pending_head[read_pointer];
+  assign tail_bad = pending_data[read_pointer][DESCRIPTOR_ERROR_BIT];
 
 endmodule
