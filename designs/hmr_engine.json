@@ -71,7 +71,10 @@
       "+test=workload",
       "+test=ports",
       "+test=time_sync",
-      "+test=resets"
+      "+test=resets",
+      "+test=tables",
+      "+test=order",
+      "+test=wheel"
     ]
   },
   "spec": "doc/specification.rst",

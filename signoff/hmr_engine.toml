@@ -45,9 +45,22 @@ modes = ["func"]
 input_ns = [0.0, 0.02]
 output_ns = [0.0, 0.02]
 
-# the hardened slice, from its own layout
+# the hardened slice, from its own routed layout
 [[macro]]
 name = "hmr_slice"
-lef = "build/hmr_slice/pnr/hmr_slice.lef"
+lef = "build/hmr_slice/pnr/final/hmr_slice.lef"
 gds = "build/hmr_slice/final.gds"
-lib = { slow = "build/hmr_slice/pnr/hmr_slice_ss.lib", typical = "build/hmr_slice/pnr/hmr_slice_tt.lib", fast = "build/hmr_slice/pnr/hmr_slice_ff.lib" }
+lib = { slow = "build/hmr_slice/pnr/final/hmr_slice_ss.lib", typical = "build/hmr_slice/pnr/final/hmr_slice_tt.lib", fast = "build/hmr_slice/pnr/final/hmr_slice_ff.lib" }
+
+# scan flip-flops are swapped in and stitched in the layout, so the synthesised netlist has none
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out", "scan_ring_in", "scan_ring_out", "slice_scan_in", "slice_scan_out", "slice_scan_ring_in", "slice_scan_ring_out"]
+stage = "layout"
+reason = "scan flip-flops are swapped after the floorplan and stitched after global placement"
+
+# the walk state is reset to idle and only ever set to its three named codes
+[[coverage.exclude]]
+module = "hmr_egress"
+text = ["default: walk_state <= WALK_IDLE"]
+reason = "no input leads to the unused fourth code of the walk state"

@@ -99,3 +99,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
 reason = "scan flip-flops are swapped after the floorplan and stitched after global placement"
+
+# the walk state is reset to idle and only ever set to its three named codes
+[[coverage.exclude]]
+module = "hmr_egress"
+text = ["default: walk_state <= WALK_IDLE"]
+reason = "no input leads to the unused fourth code of the walk state"

@@ -180,6 +180,13 @@ module hmr_engine_tb;
   longint window_cycles = 0;
   longint port_words [8] = '{default: 0};
 
+  // departure order and idle cycles between copies of one slice on a port
+  bit record_order = 1'b0;
+  hmr_sent order_log [$];
+  longint last_end_cycle [8] = '{default: 0};
+  int last_end_slice [8] = '{default: -1};
+  int widest_gap [SLICES] = '{default: 0};
+
   function automatic void take_word(int path);
     hmr_packet packet;
     int word;
@@ -253,6 +260,9 @@ module hmr_engine_tb;
       egress_user[port] = user[9:0];
       egress_first_cycle[port] = cycle;
       egress_bytes[port].delete();
+      if (record_order && last_end_slice[port] == int'(user[9:7])
+          && cycle - last_end_cycle[port] - 1 > widest_gap[user[9:7]])
+        widest_gap[user[9:7]] = cycle - last_end_cycle[port] - 1;
     end else if (user[9:0] != egress_user[port])
       fail($sformatf("egr_tuser of port %0d changed inside a packet", port));
     if (!last) begin
@@ -279,6 +289,10 @@ module hmr_engine_tb;
       sent.first_cycle = egress_first_cycle[port];
       sent.first_now = presented_now[port];
       egress_open[port] = 1'b0;
+      last_end_cycle[port] = cycle;
+      last_end_slice[port] = sent.slice_index;
+      if (record_order)
+        order_log.push_back(sent);
       problem = board.check(sent);
       if (problem != "")
         fail(problem);
@@ -1012,6 +1026,302 @@ module hmr_engine_tb;
     check_counters();
   endtask
 
+  // table rows on every slice, the index walking a one through each address bit
+  task automatic walk_tables();
+    logic [15:0] bases [3] = '{TABLE_MERGE, TABLE_REPLICATION, TABLE_DEPARTURE};
+    logic [63:0] written [SLICES][3][9];
+    hmr_ring_request low [SLICES][3][9];
+    hmr_ring_request high [SLICES][3][9];
+    for (int s = 0; s < SLICES; s++)
+      for (int t = 0; t < 3; t++)
+        for (int k = 0; k < 9; k++) begin
+          logic [63:0] row;
+          if (k == 8 && bases[t] != TABLE_REPLICATION)
+            continue;
+          row = {$urandom, $urandom};
+          // merge rows stay invalid, so the traffic after them starts each flow afresh
+          case (bases[t])
+            TABLE_MERGE: row[63:48] = {7'd0, row[56:49], 1'b0};
+            TABLE_REPLICATION: row[63:33] = 0;
+            TABLE_DEPARTURE: row[63:52] = 0;
+            default: ;
+          endcase
+          written[s][t][k] = row;
+          post_row(s, bases[t], k == 0 ? 0 : 1 << (k - 1), row);
+        end
+    collect();
+    for (int s = 0; s < SLICES; s++)
+      for (int t = 0; t < 3; t++)
+        for (int k = 0; k < 9; k++) begin
+          logic [15:0] address;
+          if (k == 8 && bases[t] != TABLE_REPLICATION)
+            continue;
+          address = bases[t] + 16'(2 * (k == 0 ? 0 : 1 << (k - 1)));
+          low[s][t][k] = post(s, KIND_READ, address, 0);
+          high[s][t][k] = post(s, KIND_READ, address + 16'd1, 0);
+        end
+    collect();
+    for (int s = 0; s < SLICES; s++)
+      for (int t = 0; t < 3; t++)
+        for (int k = 0; k < 9; k++) begin
+          logic [63:0] row;
+          if (k == 8 && bases[t] != TABLE_REPLICATION)
+            continue;
+          row = {high[s][t][k].result, low[s][t][k].result};
+          if (row !== written[s][t][k])
+            fail($sformatf("row %0d of table %04h on slice %0d reads %016h, written %016h",
+                           k == 0 ? 0 : 1 << (k - 1), bases[t], s, row, written[s][t][k]));
+        end
+  endtask
+
+  task automatic expect_merge_rows(int flows);
+    hmr_ring_request low [SLICES][FLOWS];
+    hmr_ring_request high [SLICES][FLOWS];
+    for (int s = 0; s < SLICES; s++)
+      for (int f = 0; f < flows; f++) begin
+        low[s][f] = post(s, KIND_READ, TABLE_MERGE + 16'(2 * f), 0);
+        high[s][f] = post(s, KIND_READ, TABLE_MERGE + 16'(2 * f + 1), 0);
+      end
+    collect();
+    for (int s = 0; s < SLICES; s++)
+      for (int f = 0; f < flows; f++)
+        if ({high[s][f].result, low[s][f].result} !== models[s].merge_row(f))
+          fail($sformatf("merge row of flow %0d on slice %0d reads %016h, expected %016h", f, s,
+                         {high[s][f].result, low[s][f].result}, models[s].merge_row(f)));
+  endtask
+
+  // ring accesses to every table while the datapath uses them
+  task automatic pound_tables(int flows, int output_flows);
+    while (!traffic_idle()) begin
+      for (int s = 0; s < SLICES; s++) begin
+        void'(post(s, KIND_READ, TABLE_MERGE + 16'(2 * $urandom_range(flows - 1)), 0));
+        void'(post(s, KIND_READ, TABLE_DEPARTURE + 16'(2 * $urandom_range(output_flows - 1)), 0));
+        void'(post(s, KIND_READ, TABLE_MERGE + 16'(2 * $urandom_range(flows - 1)), 0));
+        void'(post(s, KIND_READ, TABLE_REPLICATION + 16'(2 * $urandom_range(255)), 0));
+        void'(post(s, KIND_READ, TABLE_MERGE + 16'(2 * $urandom_range(flows - 1)), 0));
+        void'(post(s, KIND_WRITE, TABLE_DEPARTURE + 16'(2 * (100 + $urandom_range(27))), $urandom));
+        void'(post(s, KIND_READ, TABLE_MERGE + 16'(2 * $urandom_range(flows - 1)), 0));
+        void'(post(s, KIND_READ, TABLE_HEADER_A + 16'(2 * $urandom_range(output_flows - 1)), 0));
+      end
+      collect();
+    end
+  endtask
+
+  task automatic test_tables();
+    power_up();
+    walk_tables();
+    configure(4, 3, 4, 300, 0);
+
+    // flows 2 and 3 keep one copy, so the loop is busy with headers while the pacer has copies queued
+    for (int s = 0; s < SLICES; s++)
+      for (int f = 2; f < 4; f++)
+        post_row(s, TABLE_REPLICATION, f, {53'd0, models[s].replication[0][f][10:0]});
+    collect();
+    offer_percent = '{default: 45};
+    for (int i = 0; i < 200; i++)
+      for (int s = 0; s < SLICES; s++)
+        send_both(s, new_packet(s, $urandom_range(3), 64), i == 0 ? 2 : 0);
+    pound_tables(4, 12);
+    wait_idle();
+
+    // red alone jumps ahead, then falls out of the window until the flow restarts
+    offer_percent = '{default: 100};
+    for (int s = 0; s < SLICES; s++) begin
+      int next;
+      next = flow_sequence[s][3];
+      flow_sequence[s][3] = next + 40;
+      for (int i = 0; i < 2; i++)
+        source[2 * s].push_back(new_packet(s, 3, 80));
+      flow_sequence[s][3] = next - 100;
+      for (int i = 0; i < 12; i++)
+        source[2 * s].push_back(new_packet(s, 3, 80));
+    end
+    wait_idle();
+    check_counters();
+    expect_merge_rows(4);
+
+    // registers, and addresses that name nothing
+    for (int node = 0; node < SLICES; node++) begin
+      void'(post(node, KIND_WRITE, REG_CONTROL, 1));
+      void'(post(node, KIND_WRITE, REG_ADMIT_CELLS, 40 + node));
+      void'(post(node, KIND_WRITE, REG_RESTART_LIMIT, 9 + node));
+      void'(post(node, KIND_WRITE, 16'h0007, 32'hFFFF_FFFF));
+    end
+    void'(post(ROOT_NODE, KIND_WRITE, 16'h0005, 32'hFFFF_FFFF));
+    collect();
+    begin
+      hmr_ring_request reads [$];
+      for (int node = 0; node < SLICES; node++) begin
+        void'(post(node, KIND_READ, REG_CONTROL, 0));
+        void'(post(node, KIND_READ, REG_ADMIT_CELLS, 0));
+        void'(post(node, KIND_READ, REG_RESTART_LIMIT, 0));
+        void'(post(node, KIND_READ, 16'h0007, 0));
+      end
+      void'(post(ROOT_NODE, KIND_READ, 16'h0005, 0));
+      reads = posted;
+      collect();
+      foreach (reads[i]) begin
+        logic [31:0] expected;
+        case (reads[i].address)
+          REG_CONTROL: expected = 1;
+          REG_ADMIT_CELLS: expected = 40 + reads[i].node;
+          REG_RESTART_LIMIT: expected = 9 + reads[i].node;
+          default: expected = 0;
+        endcase
+        if (reads[i].node == ROOT_NODE)
+          expected = 0;
+        if (reads[i].result !== expected)
+          fail($sformatf("the %s returned %08h, expected %08h", reads[i].describe(),
+                         reads[i].result, expected));
+      end
+    end
+    for (int node = 0; node < SLICES; node++)
+      void'(post(node, KIND_WRITE, REG_CONTROL, 0));
+    collect();
+  endtask
+
+  // the first packet after reset is discarded, so a one-word packet goes first on every path
+  task automatic prime_paths();
+    for (int s = 0; s < SLICES; s++)
+      send_both(s, new_packet(s, 127, 16), 0);
+    while (!traffic_idle())
+      @(posedge clk);
+  endtask
+
+  // copies held behind a stalled output leave in release order, and one port's copies back to back
+  task automatic test_order();
+    power_up();
+    prime_paths();
+    configure(8, 1, 0, 60, 2);
+    for (int s = 0; s < SLICES; s++) begin
+      int flows [$];
+      for (int f = 0; f < 8; f++)
+        flows.push_back(f);
+      flows.shuffle();
+      ready_percent = 0;
+      foreach (flows[i]) begin
+        hmr_packet packet;
+        packet = new_packet(s, flows[i], 160);
+        packet.gap = 8;
+        source[2 * s].push_back(packet);
+      end
+      while (!traffic_idle())
+        @(posedge clk);
+      wait_cycles(200);
+      order_log.delete();
+      record_order = 1'b1;
+      ready_percent = 100;
+      wait_idle(20000, 100);
+      record_order = 1'b0;
+      if (order_log.size() != flows.size())
+        fail($sformatf("slice %0d sent %0d of %0d held copies", s, order_log.size(), flows.size()));
+      else
+        foreach (flows[i])
+          if (order_log[i].slice_index != s || order_log[i].output_flow != 3 * flows[i]) begin
+            fail($sformatf("slice %0d sent output flow %0d as its copy %0d, %0d expected", s,
+                           order_log[i].output_flow, i, 3 * flows[i]));
+            break;
+          end
+    end
+
+    for (int k = 0; k < 8; k++) begin
+      ready_percent = 0;
+      for (int s = 0; s < SLICES; s++)
+        for (int i = 0; i < 3; i++) begin
+          hmr_packet packet;
+          packet = new_packet(s, k, 64);
+          packet.gap = 4;
+          source[2 * s].push_back(packet);
+        end
+      while (!traffic_idle())
+        @(posedge clk);
+      wait_cycles(200);
+      last_end_slice = '{default: -1};
+      record_order = 1'b1;
+      ready_percent = 100;
+      wait_idle(20000, 100);
+      record_order = 1'b0;
+    end
+
+    // a copy that catches up with its packet while the packet still arrives
+    for (int s = 0; s < SLICES; s++)
+      void'(post(s, KIND_WRITE, REG_LEAD, 16));
+    collect();
+    for (int s = 0; s < SLICES; s++) begin
+      offer_percent[2 * s] = 30;
+      source[2 * s].push_back(new_packet(s, 0, 1280));
+    end
+    wait_idle();
+    offer_percent = '{default: 100};
+    foreach (widest_gap[s])
+      if (widest_gap[s] > 0)
+        fail($sformatf("slice %0d left %0d idle cycles between queued copies on its own port", s,
+                       widest_gap[s]));
+    check_counters();
+  endtask
+
+  task automatic read_fates(output longint kept [SLICES], output longint refused [SLICES],
+                            output longint settled [SLICES]);
+    hmr_ring_request reads [SLICES][4];
+    for (int s = 0; s < SLICES; s++) begin
+      reads[s][0] = post(s, KIND_READ, REG_KEPT, 0);
+      reads[s][1] = post(s, KIND_READ, REG_REFUSED, 0);
+      reads[s][2] = post(s, KIND_READ, REG_SENT, 0);
+      reads[s][3] = post(s, KIND_READ, REG_SLOT_DROPS, 0);
+    end
+    collect();
+    for (int s = 0; s < SLICES; s++) begin
+      kept[s] = reads[s][0].result;
+      refused[s] = reads[s][1].result;
+      settled[s] = longint'(reads[s][2].result) + longint'(reads[s][3].result);
+    end
+  endtask
+
+  // wheels held full by stalled ports, every copy sent or counted
+  task automatic test_wheel();
+    longint kept [SLICES];
+    longint refused [SLICES];
+    longint settled [SLICES];
+    longint kept_after [SLICES];
+    longint refused_after [SLICES];
+    longint settled_after [SLICES];
+    power_up();
+    prime_paths();
+    configure(1, 3, 0, 16, 0);
+    for (int s = 0; s < SLICES; s++)
+      models[s].lossy = 1'b1;
+    read_fates(kept, refused, settled);
+    ready_percent = 0;
+    for (int i = 0; i < 300; i++)
+      for (int s = 0; s < SLICES; s++)
+        source[2 * s].push_back(new_packet(s, 0, i % 25 == 0 ? 1280 : 16));
+
+    // departure rows read and written while copies wait for the pacer
+    while (!traffic_idle()) begin
+      for (int s = 0; s < SLICES; s++)
+        for (int i = 0; i < 4; i++)
+          if (i % 2)
+            void'(post(s, KIND_WRITE, TABLE_DEPARTURE + 16'(2 * (100 + $urandom_range(27))), $urandom));
+          else
+            void'(post(s, KIND_READ, TABLE_DEPARTURE + 16'(2 * $urandom_range(2)), 0));
+      collect();
+    end
+    wait_cycles(2000);
+    ready_percent = 100;
+    wait_idle(60000);
+    check_counters();
+    read_fates(kept_after, refused_after, settled_after);
+    for (int s = 0; s < SLICES; s++) begin
+      kept_after[s] -= kept[s];
+      refused_after[s] -= refused[s];
+      settled_after[s] -= settled[s];
+      if (settled_after[s] > 3 * kept_after[s]
+          || settled_after[s] + 3 * refused_after[s] < 3 * kept_after[s])
+        fail($sformatf("slice %0d: %0d kept packets of three copies, but %0d copies sent or dropped and %0d refused",
+                       s, kept_after[s], settled_after[s], refused_after[s]));
+    end
+  endtask
+
   // watchdog
   initial begin
     #150us;
@@ -1034,6 +1344,9 @@ module hmr_engine_tb;
       "ports": test_ports();
       "time_sync": test_time_sync();
       "resets": test_resets();
+      "tables": test_tables();
+      "order": test_order();
+      "wheel": test_wheel();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -955,6 +955,7 @@ package hmr_ref_model_pkg;
     longint lost_horizon [8];
     longint lost_other [8];
     int slot_shift [8];
+    bit allow_slip [8];
 
     function new();
       delivered = 0;
@@ -963,13 +964,29 @@ package hmr_ref_model_pkg;
         lost_horizon[s] = 0;
         lost_other[s] = 0;
         slot_shift[s] = 6;
+        allow_slip[s] = 0;
       end
     endfunction
 
     function void add(hmr_copy copy);
       int key;
       key = copy.slice_index * FLOWS + copy.output_flow;
+      if (allow_slip[copy.slice_index])
+        copy.latest += slip_allowance(copy);
       expected[key].push_back(copy);
+    endfunction
+
+    // a copy slips one slot past each waiting copy that may hold a slot at or after its own
+    function bit [31:0] slip_allowance(hmr_copy copy);
+      int count;
+      count = 0;
+      foreach (expected[key])
+        if (key / FLOWS == copy.slice_index)
+          foreach (expected[key][i])
+            if (expected[key][i].maybe != MAYBE_CANCELLED
+                && signed'(expected[key][i].latest - copy.earliest) >= 0)
+              count++;
+      return 32'(count) << slot_shift[copy.slice_index];
     endfunction
 
     function void lose(hmr_copy copy);

@@ -818,6 +818,7 @@ module hmr_slice_tb;
     @(posedge clk);
     model.core_reset();
     board.flush(0);
+    board.slot_shift[0] = 6;
   endtask
 
   // verdict
@@ -1098,6 +1099,23 @@ module hmr_slice_tb;
     pause(60);
     offer_percent = '{100, 100};
 
+    // a kept packet without a valid copy is freed by a walk
+    set_row(TABLE_REPLICATION, 20, 64'd0);
+    send_both(new_packet(20, 1, 200), 2);
+    pause(60);
+
+    // standby copies in turn through every context, the kept copy ending bad or good
+    for (int i = 0; i < 24; i++) begin
+      packet = new_packet(15, 400 + i, pick_length(64, 200), $urandom_range(1));
+      corrupted = packet.clone();
+      corrupted.error = $urandom_range(4) == 0;
+      packet.gap = 4;
+      corrupted.gap = i == 0 ? 6 : 4;
+      send(0, packet);
+      send(1, corrupted);
+    end
+    pause(60);
+
     // bad packets with copies already leaving, then freed
     wait_idle();
     configure_pacing(0, 24);
@@ -1113,7 +1131,7 @@ module hmr_slice_tb;
     wait_idle();
     print_counters();
     check_counters();
-    for (int f = 0; f < 15; f++)
+    for (int f = 0; f < 16; f++)
       expect_merge_row(f);
   endtask
 
@@ -1214,13 +1232,32 @@ module hmr_slice_tb;
     end
   endtask
 
+  // kept and refused packets, and copies sent or counted as dropped
+  task automatic read_fates(output longint kept, output longint refused,
+                            output longint settled);
+    logic [31:0] value;
+    get_register(REG_KEPT, value);
+    kept = value;
+    get_register(REG_REFUSED, value);
+    refused = value;
+    get_register(REG_SENT, value);
+    settled = value;
+    get_register(REG_SLOT_DROPS, value);
+    settled += value;
+  endtask
+
   task automatic test_pacing();
     int unsigned first;
     int unsigned last;
     logic [63:0] row;
     logic [31:0] stored;
     logic [31:0] value;
-    longint undelivered;
+    longint kept;
+    longint refused;
+    longint settled;
+    longint kept_before;
+    longint refused_before;
+    longint settled_before;
     power_up($urandom_range(7));
     for (int f = 0; f < 16; f++)
       configure_flow(f, f == 15 ? 3 : 1, 0, f == 15 ? -1 : f % 8);
@@ -1235,6 +1272,29 @@ module hmr_slice_tb;
       packet.gap = 60;
       send(i % 2, packet);
     end
+    wait_idle();
+
+    // copies 255 slots ahead, at the far end of the wheel
+    configure_pacing(6, 255 * 64);
+    for (int i = 0; i < 3; i++) begin
+      hmr_packet packet;
+      packet = new_packet(0, flow_sequence[0]++, 100);
+      packet.gap = 200;
+      send(i % 2, packet);
+    end
+    wait_idle();
+
+    // a copy that catches up with its packet, and departure reads among copies
+    configure_pacing(0, 16);
+    model.check_latest = 1'b0;
+    offer_percent = '{30, 60};
+    send(0, new_packet(0, flow_sequence[0]++, 1280));
+    for (int i = 0; i < 40; i++)
+      send(1, new_packet(15, flow_sequence[15]++, 64));
+    while (!traffic_idle())
+      get_row(TABLE_DEPARTURE, 15 + $urandom_range(2), row);
+    offer_percent = '{100, 100};
+    model.check_latest = 1'b1;
     wait_idle();
 
     // spacing of back-to-back copies
@@ -1335,11 +1395,12 @@ module hmr_slice_tb;
     send(0, new_packet(14, flow_sequence[14]++, 100));
     wait_idle();
 
-    // wheel held full by backpressure
+    // wheel held full by backpressure, counted from here because earlier flows have one copy
     configure_pacing(0, 100);
     model.check_latest = 1'b0;
     model.check_spacing = 1'b0;
     model.lossy = 1'b1;
+    read_fates(kept_before, refused_before, settled_before);
     ready_percent = 0;
     for (int i = 0; i < 500; i++)
       send(0, new_packet(15, flow_sequence[15]++, i % 25 == 0 ? 1280 : 16));
@@ -1349,14 +1410,13 @@ module hmr_slice_tb;
     model.lossy = 1'b0;
     print_counters();
     check_counters();
-    get_register(REG_SENT, value);
-    get_register(REG_SLOT_DROPS, stored);
-    undelivered = longint'(value) + longint'(stored);
-    get_register(REG_KEPT, value);
-    get_register(REG_REFUSED, stored);
-    if (undelivered > 3 * longint'(value) || undelivered + 3 * longint'(stored) < 3 * longint'(value))
+    read_fates(kept, refused, settled);
+    kept -= kept_before;
+    refused -= refused_before;
+    settled -= settled_before;
+    if (settled > 3 * kept || settled + 3 * refused < 3 * kept)
       fail($sformatf("%0d kept packets of three copies, but %0d copies sent or dropped and %0d refused",
-                     value, undelivered, stored));
+                     kept, settled, refused));
   endtask
 
   task automatic test_ring();
@@ -1533,6 +1593,8 @@ module hmr_slice_tb;
       configure_flow(f, 1);
     model.check_latest = 1'b1;
     model.latest_slack = 96;
+    // both paths keep copies while they resume after a reset, so copies of 64-cycle slots slip
+    board.allow_slip[0] = 1'b1;
     offer_percent = '{25, 25};
 
     // rows that the sweep must clear
