@@ -3,3 +3,8 @@
 proc tree_limits {max_skew max_sink_slew} {
   return [list -max_skew $max_skew -max_sink_slew $max_sink_slew -no_inverters]
 }
+
+# the router and the repairs keep the named nets, and those behind new buffers, to the layers
+proc trunk_layers {nets layers} {
+  set_net_routing -layers $layers [get_nets $nets]
+}
