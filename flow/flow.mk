@@ -10,6 +10,8 @@ SLICE_PNR ?= build/hmr_slice/pnr
 ENGINE_NETLIST ?= build/hmr_engine/synth/hmr_engine.v
 ENGINE_SDC ?= build/hmr_engine/synth/hmr_engine.sdc
 ENGINE_PNR ?= build/hmr_engine/pnr
+# the slice views that a stage reads, the placed ones unless a level names others
+FLOW_SLICE_VIEWS = $(SLICE_PNR)
 
 FLOW_COMMON := $(FLOW_SETUP) flow/flow.mk flow/common/settings_digest.tcl flow/common/kit.tcl flow/common/query.tcl flow/common/constraints.tcl flow/common/check_setup.tcl flow/common/report_stage.tcl
 
@@ -17,7 +19,7 @@ FLOW_COMMON := $(FLOW_SETUP) flow/flow.mk flow/common/settings_digest.tcl flow/c
 # whatever their dates (arguments are the settings file and the arrays the stage reads)
 define flow_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out flow-always,$^); FLOW_SLICE_VIEWS=$(SLICE_PNR) tclsh flow/common/settings_digest.tcl $(1) $(2); } > $@.next
+	@{ sha256sum $(filter-out flow-always,$^); FLOW_SLICE_VIEWS=$(FLOW_SLICE_VIEWS) tclsh flow/common/settings_digest.tcl $(1) $(2); } > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
@@ -26,7 +28,7 @@ define flow_run
 	$(if $(PNR),,$(error PNR names no layout tool, see tools/tools.mk))
 	@mkdir -p $(6)/logs
 	FLOW_DESIGN=$(2) FLOW_SETTINGS=$(3) FLOW_NETLIST=$(4) FLOW_SDC=$(5) FLOW_OUT=$(6) FLOW_CORNER=$(or $(7),ss) \
-	FLOW_SETUP=$(FLOW_SETUP) FLOW_SLICE_VIEWS=$(SLICE_PNR) FLOW_THREADS=$(FLOW_THREADS) FLOW_TIMING_GATE=$(FLOW_TIMING_GATE) FLOW_HOOKS=$(FLOW_HOOKS) \
+	FLOW_SETUP=$(FLOW_SETUP) FLOW_SLICE_VIEWS=$(FLOW_SLICE_VIEWS) FLOW_THREADS=$(FLOW_THREADS) FLOW_TIMING_GATE=$(FLOW_TIMING_GATE) FLOW_HOOKS=$(FLOW_HOOKS) \
 	$(PNR) $(1) > $(6)/logs/$(basename $(notdir $(1)))$(if $(7),_$(7)).log 2>&1 \
 	  || { tail -n 30 $(6)/logs/$(basename $(notdir $(1)))$(if $(7),_$(7)).log; rm -f $@; exit 1; }
 endef
@@ -70,8 +72,13 @@ pictures-slice: $(SLICE_PNR)/3_place.odb
 	PICTURE_DEF=$(SLICE_PNR)/3_place.def PICTURE_PNG=$(SLICE_PNR)/hmr_slice_place.png PICTURE_SETUP=$(FLOW_SETUP) PICTURE_LEFS= \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui scripts/picture.tcl
 
-# engine, with the placed slice as a hard macro
-$(ENGINE_PNR)/floorplan.inputs: $(FLOW_COMMON) flow/common/pins.tcl flow/common/scan_swap.tcl flow/engine/floorplan.tcl $(ENGINE_NETLIST) $(ENGINE_SDC) $(SLICE_PNR)/hmr_slice.lef $(SLICE_PNR)/hmr_slice_ss.lib flow-always
+# engine, with the routed slice as a hard macro
+# The slice's hand-off is rebuilt only by its own targets, so engine runs pass make -o for
+# each file of SLICE_HANDOFF.
+SLICE_VIEWS ?= $(SLICE_PNR)/final
+SLICE_HANDOFF := $(SLICE_VIEWS)/hmr_slice.lef $(SLICE_VIEWS)/hmr_slice_ss.lib $(SLICE_VIEWS)/hmr_slice_tt.lib $(SLICE_VIEWS)/hmr_slice_ff.lib build/hmr_slice/final.gds
+$(ENGINE_PNR)/%: private FLOW_SLICE_VIEWS = $(SLICE_VIEWS)
+$(ENGINE_PNR)/floorplan.inputs: $(FLOW_COMMON) flow/common/pins.tcl flow/common/scan_swap.tcl flow/engine/floorplan.tcl $(ENGINE_NETLIST) $(ENGINE_SDC) $(SLICE_VIEWS)/hmr_slice.lef $(SLICE_VIEWS)/hmr_slice_ss.lib flow-always
 	$(call flow_stamp,flow/engine/settings.tcl,kit floorplan routing macros pins scan margin)
 $(ENGINE_PNR)/1_floorplan.odb: $(ENGINE_PNR)/floorplan.inputs
 	$(call flow_run,flow/engine/floorplan.tcl,hmr_engine,flow/engine/settings.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),$(ENGINE_PNR))
@@ -81,7 +88,7 @@ $(ENGINE_PNR)/pdn.inputs: $(FLOW_COMMON) flow/engine/pdn.tcl $(ENGINE_SDC) $(ENG
 $(ENGINE_PNR)/2_pdn.odb: $(ENGINE_PNR)/pdn.inputs
 	$(call flow_run,flow/engine/pdn.tcl,hmr_engine,flow/engine/settings.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),$(ENGINE_PNR))
 
-$(ENGINE_PNR)/place.inputs: $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/engine/place.tcl $(ENGINE_SDC) $(ENGINE_PNR)/2_pdn.odb $(SLICE_PNR)/hmr_slice_ss.lib flow-always
+$(ENGINE_PNR)/place.inputs: $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/engine/place.tcl $(ENGINE_SDC) $(ENGINE_PNR)/2_pdn.odb $(SLICE_VIEWS)/hmr_slice_ss.lib flow-always
 	$(call flow_stamp,flow/engine/settings.tcl,kit routing scan place macros repair margin)
 $(ENGINE_PNR)/3_place.odb: $(ENGINE_PNR)/place.inputs
 	$(call flow_run,flow/engine/place.tcl,hmr_engine,flow/engine/settings.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),$(ENGINE_PNR))
@@ -89,10 +96,10 @@ $(ENGINE_PNR)/3_place.odb: $(ENGINE_PNR)/place.inputs
 place-engine: $(ENGINE_PNR)/3_place.odb
 
 check-engine: $(ENGINE_PNR)/3_place.odb
-	FLOW_SLICE_VIEWS=$(SLICE_PNR) python3 scripts/check_layout.py --setup $(FLOW_SETUP) --def $(ENGINE_PNR)/3_place.def --settings flow/engine/settings.tcl --limits signoff/hmr_engine.limits.toml
+	FLOW_SLICE_VIEWS=$(SLICE_VIEWS) python3 scripts/check_layout.py --setup $(FLOW_SETUP) --def $(ENGINE_PNR)/3_place.def --settings flow/engine/settings.tcl --limits signoff/hmr_engine.limits.toml
 
 pictures-engine: $(ENGINE_PNR)/3_place.odb
-	PICTURE_DEF=$(ENGINE_PNR)/3_place.def PICTURE_PNG=$(ENGINE_PNR)/hmr_engine_place.png PICTURE_SETUP=$(FLOW_SETUP) PICTURE_LEFS=$(SLICE_PNR)/hmr_slice.lef \
+	PICTURE_DEF=$(ENGINE_PNR)/3_place.def PICTURE_PNG=$(ENGINE_PNR)/hmr_engine_place.png PICTURE_SETUP=$(FLOW_SETUP) PICTURE_LEFS=$(SLICE_VIEWS)/hmr_slice.lef \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/engine/picture.tcl
 
 # slice from the tree to the GDS
@@ -143,19 +150,46 @@ final-slice: $(SLICE_PNR)/final.odb
 gds-slice: $(SLICE_GDS)
 views-final-slice: $(SLICE_FINAL_VIEWS)/hmr_slice.lef
 
-# engine from the tree to global routes
-ENGINE_STAGE := flow/engine/corners.tcl flow/slice/report_hold.tcl $(SLICE_PNR)/hmr_slice_ss.lib $(SLICE_PNR)/hmr_slice_ff.lib
+# engine from the tree to the GDS
+ENGINE_STAGE := flow/engine/corners.tcl flow/slice/report_hold.tcl flow/engine/report_clock.tcl $(FLOW_HOOKS) $(SLICE_VIEWS)/hmr_slice_ss.lib $(SLICE_VIEWS)/hmr_slice_ff.lib
 
-.PHONY: cts-engine global-route-engine
-$(ENGINE_PNR)/cts.inputs: $(FLOW_COMMON) $(ENGINE_STAGE) $(FLOW_HOOKS) flow/engine/cts.tcl flow/engine/report_clock.tcl $(ENGINE_SDC) $(ENGINE_PNR)/3_place.odb flow-always
+.PHONY: cts-engine global-route-engine route-engine eco-engine final-engine gds-engine
+$(ENGINE_PNR)/cts.inputs: $(FLOW_COMMON) $(ENGINE_STAGE) flow/engine/cts.tcl $(ENGINE_SDC) $(ENGINE_PNR)/3_place.odb flow-always
 	$(call flow_stamp,flow/engine/settings.tcl,kit routing scan macros cts repair margin)
 $(ENGINE_PNR)/4_cts.odb: $(ENGINE_PNR)/cts.inputs
 	$(call flow_run,flow/engine/cts.tcl,hmr_engine,flow/engine/settings.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),$(ENGINE_PNR))
 
-$(ENGINE_PNR)/global_route.inputs: $(FLOW_COMMON) $(ENGINE_STAGE) flow/engine/global_route.tcl flow/engine/report_clock.tcl $(ENGINE_SDC) $(ENGINE_PNR)/4_cts.odb flow-always
+$(ENGINE_PNR)/global_route.inputs: $(FLOW_COMMON) $(ENGINE_STAGE) flow/common/global_route.tcl flow/engine/global_route.tcl $(ENGINE_SDC) $(ENGINE_PNR)/4_cts.odb flow-always
 	$(call flow_stamp,flow/engine/settings.tcl,kit routing scan macros cts repair route margin)
 $(ENGINE_PNR)/5_global_route.odb: $(ENGINE_PNR)/global_route.inputs
 	$(call flow_run,flow/engine/global_route.tcl,hmr_engine,flow/engine/settings.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),$(ENGINE_PNR))
 
+$(ENGINE_PNR)/route.inputs: $(FLOW_COMMON) $(ENGINE_STAGE) flow/common/detail_route.tcl flow/engine/route.tcl $(ENGINE_SDC) $(ENGINE_PNR)/5_global_route.odb flow-always
+	$(call flow_stamp,flow/engine/settings.tcl,kit routing scan macros cts repair route margin)
+$(ENGINE_PNR)/6_route.odb: $(ENGINE_PNR)/route.inputs
+	$(call flow_run,flow/engine/route.tcl,hmr_engine,flow/engine/settings.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),$(ENGINE_PNR))
+
+$(ENGINE_PNR)/eco.inputs: $(FLOW_COMMON) $(ENGINE_STAGE) flow/common/extract.tcl flow/common/eco_route.tcl flow/engine/eco.tcl $(ENGINE_SDC) $(ENGINE_PNR)/6_route.odb flow-always
+	$(call flow_stamp,flow/engine/settings.tcl,kit routing scan macros cts repair route margin)
+$(ENGINE_PNR)/7_eco.odb: $(ENGINE_PNR)/eco.inputs
+	$(call flow_run,flow/engine/eco.tcl,hmr_engine,flow/engine/settings.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),$(ENGINE_PNR))
+
+$(ENGINE_PNR)/final.inputs: $(FLOW_COMMON) $(ENGINE_STAGE) flow/common/extract.tcl flow/common/finish.tcl flow/engine/finish.tcl $(ENGINE_SDC) $(ENGINE_PNR)/7_eco.odb flow-always
+	$(call flow_stamp,flow/engine/settings.tcl,kit routing scan macros cts finish pdn margin)
+$(ENGINE_PNR)/final.odb: $(ENGINE_PNR)/final.inputs
+	$(call flow_run,flow/engine/finish.tcl,hmr_engine,flow/engine/settings.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),$(ENGINE_PNR))
+$(ENGINE_PNR)/final.def $(ENGINE_PNR)/final.v: $(ENGINE_PNR)/final.odb ;
+
+# the engine's DEF with the kit cells' layouts and the slice's GDS merged in
+ENGINE_GDS ?= build/hmr_engine/final.gds
+$(ENGINE_GDS): $(ENGINE_PNR)/final.def flow/common/gds.py $(FLOW_SETUP) $(SLICE_VIEWS)/hmr_slice.lef $(SLICE_GDS)
+	klayout -zz -r flow/common/gds.py -rd setup=$(FLOW_SETUP) -rd def_file=$(ENGINE_PNR)/final.def -rd gds=$@ \
+	  -rd block_lefs=$(SLICE_VIEWS)/hmr_slice.lef -rd block_gds=$(SLICE_GDS) \
+	  > $(ENGINE_PNR)/logs/gds.log 2>&1 || { tail -n 30 $(ENGINE_PNR)/logs/gds.log; rm -f $@; exit 1; }
+
 cts-engine: $(ENGINE_PNR)/4_cts.odb
 global-route-engine: $(ENGINE_PNR)/5_global_route.odb
+route-engine: $(ENGINE_PNR)/6_route.odb
+eco-engine: $(ENGINE_PNR)/7_eco.odb
+final-engine: $(ENGINE_PNR)/final.odb
+gds-engine: $(ENGINE_GDS)

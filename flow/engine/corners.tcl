@@ -36,3 +36,52 @@ proc repair_hold {margin} {
   unset_clock_uncertainty -hold $clock_pins
   puts "hold: [llength $clock_pins] clock pins at slice paths repaired with $repair(slice_hold_uncertainty) ps of uncertainty"
 }
+
+# the slice's own tree as its slow view gives it, the late rising delay from its clock pin
+# to its registers at the pin's present slew
+proc view_latency {pin} {
+  global view_tables
+  set name [get_property $pin lib_pin_name]
+  if {![info exists view_tables($name)]} {
+    set file [open $::env(FLOW_SLICE_VIEWS)/hmr_slice_ss.lib]
+    set text [read $file]
+    close $file
+    set start [string first "pin(\"$name\")" $text]
+    set arc [string first "timing_type : max_clock_tree_path;" $text $start]
+    regexp -start $arc {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values
+    set table [string first "lu_table_template($template)" $text]
+    regexp -start $table {index_1\("([^"]*)"\)} $text -> slews
+    set view_tables($name) [list [split $slews ,] [split $values ,]]
+  }
+  lassign $view_tables($name) slews values
+  set slew [get_property $pin slew_max]
+  for {set index 1} {$index < [llength $slews] - 1 && $slew > [lindex $slews $index]} {incr index} {}
+  set low [lindex $slews [expr {$index - 1}]]
+  set high [lindex $slews $index]
+  set share [expr {($slew - $low) / ($high - $low)}]
+  set first [lindex $values [expr {$index - 1}]]
+  return [expr {$first + $share * ([lindex $values $index] - $first)}]
+}
+
+# clock pins of the band's registers, clock gates and slices aside
+proc band_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [$pin instance]
+    if {![string match ICG* [get_property $cell ref_name]] && ![string match u_slice* [get_full_name $cell]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# the port's net and the trunk's, which keep to their own layers and rule
+proc trunk_nets {} {
+  set names [list [[[[ord::get_db_block] findBTerm clk] getNet] getName]]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^clknet_(trunk|band_\d+)_} [$net getName]]} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}

@@ -110,9 +110,16 @@ set trunk_cells [get_cells {clkbuf_trunk_* clkbuf_band_*}]
 set_dont_touch $trunk_cells
 puts "cts: [llength $trunk_cells] trunk buffers"
 
-# The slices' clock pins each get a buffer of their own beside the band's tap, fed from the
-# same node, and stay out of the tree builder, because the placed slice view has no tree
-# inside and loads its pin with every register's clock pin.
+# trunk wires at double width and spacing on the two upper signal layers
+set trunk_nets [trunk_nets]
+create_ndr -name clock_trunk -width $cts(trunk_width) -spacing $cts(trunk_spacing)
+foreach name $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+trunk_layers $trunk_nets $cts(trunk_layers)
+
+# The slice's view carries its own tree as internal latency, so each slice's clock pin
+# joins the net that feeds its tap, and the band below the tap is later by that latency.
 set band_sinks {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
@@ -121,17 +128,13 @@ foreach iterm $sinks {
     continue
   }
   regexp {(\d+)\D*$} [$inst getName] -> index
-  set tap [lindex $tap_nets $index]
-  foreach driver [$tap getITerms] {
+  foreach driver [[lindex $tap_nets $index] getITerms] {
     if {[$driver isOutputSignal]} {
       set node [[[$driver getInst] findITerm A] getNet]
     }
   }
-  set box [$iterm getBBox]
-  set net [add_buffer clkbuf_slice_$index $cts(slice_cell) [$box xMin] $band_y $node]
-  $iterm connect $net
+  $iterm connect $node
 }
-set_dont_touch [get_cells clkbuf_slice_*]
 
 # every other sink hangs on the tap nearest to it along the band
 foreach iterm $band_sinks {
@@ -168,7 +171,7 @@ foreach cell $setup_clock_cells {
     lappend tree_buffers $cell
   }
 }
-set tree_options [list -buf_list $tree_buffers]
+set tree_options [list -buf_list $tree_buffers -apply_ndr $cts(tree_ndr)]
 if {[info procs tree_limits] != ""} {
   lappend tree_options {*}[tree_limits $cts(max_skew) $cts(max_sink_slew)]
 }
@@ -176,6 +179,85 @@ estimate_parasitics -placement
 clock_tree_synthesis {*}$tree_options -clk_nets $gated_nets
 estimate_parasitics -placement
 clock_tree_synthesis {*}$tree_options -clk_nets $tap_names
+
+# The taps' trees differ by up to 120 ps, so each tap whose registers come before the
+# slices' registers gets a delay buffer ahead of its tree, one a round.
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+proc tap_of {pin} {
+  global tap_index
+  set net [[[[ord::get_db_block] findInst [get_full_name [$pin instance]]] findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net != "NULL"} {incr depth} {
+    if {[info exists tap_index([$net getName])]} {
+      return $tap_index([$net getName])
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "NULL"} {
+      break
+    }
+    set input [$driver findITerm A]
+    if {$input == "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input == "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return -1
+}
+foreach net $tap_nets {
+  set tap_index([$net getName]) [llength [array names tap_index]]
+}
+set tap_pins [dict create]
+foreach pin [band_clock_pins] {
+  dict lappend tap_pins [tap_of $pin] $pin
+}
+set slice_clock_pins [get_pins u_slice*/clk]
+set tap_buffers [lrepeat [llength $tap_nets] 0]
+for {set round 0} {$round < $cts(band_delay_limit)} {incr round} {
+  estimate_parasitics -placement
+  set flat {}
+  foreach pin $slice_clock_pins {
+    lappend flat [expr {[get_property $pin arrival_max_rise] + [view_latency $pin]}]
+  }
+  set target [mean $flat]
+  set early {}
+  dict for {index members} $tap_pins {
+    set times {}
+    foreach pin $members {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+    if {$index >= 0 && $target - [mean $times] >= $cts(band_delay_step)} {
+      lappend early $index
+    }
+  }
+  if {[llength $early] == 0} {
+    break
+  }
+  foreach index $early {
+    set net [lindex $tap_nets $index]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+      } else {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    insert_buffer -buffer_cell $cts(band_delay_cell) -load_pins $loads \
+      -location [list [to_microns $x] [to_microns $y]] -buffer_name clkbuf_band_delay -net_name clknet_band_delay
+    lset tap_buffers $index [expr {[lindex $tap_buffers $index] + 1}]
+  }
+}
+set untraced [expr {[dict exists $tap_pins -1] ? [llength [dict get $tap_pins -1]] : 0}]
+puts "cts: delay buffers on the taps $tap_buffers, $untraced band registers on no tap"
 
 # port budgets follow the tree
 set ::clock_tree_built 1

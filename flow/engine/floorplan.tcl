@@ -33,7 +33,7 @@ set grid_x [to_microns [[$tech findLayer $routing(pin_vertical)] getPitch]]
 set grid_y [to_microns [[$tech findLayer $routing(pin_horizontal)] getPitch]]
 set pitch [snap_down [expr {$slice_width + $floorplan(slice_gap)}] $grid_x]
 set core_width [snap_up [expr {($slice_count - 1) * $pitch + $slice_width}] $site_width]
-set core_height [snap_up [expr {$slice_height + $floorplan(band_height)}] $row_height]
+set core_height [snap_up [expr {$slice_height + $floorplan(band_height) + $floorplan(north_strip)}] $row_height]
 set core_offset $floorplan(core_margin)
 set die_width [expr {$core_width + 2 * $core_offset}]
 set die_height [expr {$core_height + 2 * $core_offset}]
@@ -44,8 +44,8 @@ initialize_floorplan -site $kit(site) \
 source $kit(platform)/openRoad/make_tracks.tcl
 set_routing_layers -signal $routing(signal) -clock $routing(clock)
 
-# slices flush with the north core edge
-set slice_bottom [snap_down [expr {$core_offset + $core_height - $slice_height}] $grid_y]
+# slices below a strip of rows along the north core edge, which holds the north ports' buffers
+set slice_bottom [snap_down [expr {$core_offset + $core_height - $slice_height - $floorplan(north_strip)}] $grid_y]
 set slice_left {}
 foreach entry $slices {
   set x [expr {$core_offset + [lindex $entry 0] * $pitch}]
@@ -121,6 +121,10 @@ source flow/common/pins.tcl
 
 source flow/common/scan_swap.tcl
 
+# a buffer at every switching port, each north one in the strip right over its slice pin
+source flow/common/constraints.tcl
+buffer_ports -inputs -outputs -buffer_cell $floorplan(port_buffer)
+
 # band groups
 # each slice position holds its own station registers, bus stages and views under its slice,
 # out to the middle of the channel on either side
@@ -183,7 +187,6 @@ if {0 in $group_sizes} {
   error "a slice position has no band cells, so the member patterns match the wrong names"
 }
 
-source flow/common/constraints.tcl
 set chains_stitched 0
 source flow/common/check_setup.tcl
 

@@ -15,6 +15,9 @@ set floorplan(sized_by_utilization) 0
 set floorplan(core_margin) 4.32
 set floorplan(slice_gap) 12.0
 set floorplan(band_height) 55.0
+# rows over the slices for the north ports' buffers, clear of the slices' 2 um halo
+set floorplan(north_strip) 4.32
+set floorplan(port_buffer) BUFx4_ASAP7_75t_R
 set floorplan(tap_distance) 25
 # band cells by name, each pattern with the divisor that turns its number into a slice position;
 # the port arbiters stay free, since each one compares words from heads up to two pitches away
@@ -76,12 +79,13 @@ set pdn(m7_width) 0.544
 set pdn(m7_spacing) 0.128
 set pdn(m7_pitch) 10.8
 set pdn(m7_offset) 2.0
+# straps a micron wide or more need a micron between them on M8 and M9
 set pdn(m8_width) 1.6
-set pdn(m8_spacing) 0.4
+set pdn(m8_spacing) 1.0
 set pdn(m8_pitch) 25.0
 set pdn(m8_offset) 5.0
 set pdn(m9_width) 1.6
-set pdn(m9_spacing) 0.4
+set pdn(m9_spacing) 1.0
 set pdn(m9_pitch) 50.0
 set pdn(m9_offset) 10.0
 # vias between M6 and M7 and between M8 and M9 are spread to the deck's cut spacing
@@ -119,18 +123,29 @@ set place(pinned_drivers) {rst_n egr_tready}
 # clock tree
 # The trunk runs from the clk pin down the channel between the middle slices to the band and
 # branches there as an H-tree to a tap under each slice's clock pin, with a buffer every step.
+# Its SLVT buffers and double-width wires on M6 and M7 save about 120 ps over LVT on M5.
 set cts(corners) {ss ff}
-# Larger cells load each step with more input than they gain, so mid-sized ones serve.
-set cts(trunk_cell) BUFx12f_ASAP7_75t_L
-set cts(tap_cell) BUFx12f_ASAP7_75t_L
-set cts(slice_cell) BUFx24_ASAP7_75t_L
+set cts(trunk_cell) BUFx12f_ASAP7_75t_SL
+set cts(tap_cell) BUFx12f_ASAP7_75t_SL
 set cts(trunk_step) 120
+set cts(trunk_layers) M6-M7
+set cts(trunk_width) {M6:M7 *2}
+set cts(trunk_spacing) {M6:M7 *2}
 set cts(tap_depth) 2.0
 set cts(buffers) BUFx*
 set cts(max_skew) 25
 set cts(max_sink_slew) 60
-# targets at this level, the trunk's 235 ps after the port's 25 ps, both with the 5% late derate
+# the band's own trees keep the rule off their nets, which would crowd the band
+set cts(tree_ndr) root_only
+# each tap's tree is delayed one buffer at a time, about 25 ps each at SS, until its
+# registers trail the slices' registers by less than half of that
+set cts(band_delay_cell) BUFx4_ASAP7_75t_L
+set cts(band_delay_step) 12
+set cts(band_delay_limit) 8
+# targets at this level, the trunk's 235 ps after the port's 25 ps, both with the 5% late
+# derate, and the whole insertion to any register
 set cts(trunk_arrival) 273
+set cts(insertion) 595
 set cts(slice_spread) 15
 set cts(band_offset) 25
 set cts(ring_insertion) 1000
@@ -140,12 +155,28 @@ set cts(ring_spread) 200
 set repair(place_setup_margin) 0
 set repair(cts_setup_margin) 20
 set repair(route_setup_margin) 10
+set repair(eco_setup_margin) 5
 set repair(hold_margin) 10
 # the SDC's 8 ps and the 25 ps by which the slice views read hold better than flat timing
 set repair(slice_hold_uncertainty) 33
 
 # global route
-set route(adjustment) 0.05
+# no share of any layer is held back, since a 5% reserve left single gcell edges over
+# capacity in the middle of the band and the detailed router needs none
+set route(adjustment) 0.0
+# Clock nets keep to M4 and above, as the tree was timed on M5. On M2 and M3 the band's
+# registers spread from 42 to 88 ps at global route and repair added 35,000 hold buffers.
+set route(clock_layers) M4-M7
+
+# fill after routing, taps stay, in each threshold flavour so that every gap finds its implant
+set finish(fill_cells) {
+  FILLER_ASAP7_75t_R
+  FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL
+  FILLERxp5_ASAP7_75t_SL
+}
 
 # setup margins
 # before placement a fifth of the period is allowed, as in the slice, and placement
@@ -156,5 +187,9 @@ set margin(place) -48
 # after the tree and at global route the wires are still estimated, as in the slice
 set margin(cts) -25
 set margin(global_route) -25
+# the routed stages are extracted, and from the ECO on setup must meet
+set margin(route) -25
+set margin(eco) 0
+set margin(final) 0
 # every stage from the tree on repairs hold at FF, so hold must meet there
 set margin(hold) 0
