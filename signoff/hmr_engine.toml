@@ -52,6 +52,40 @@ lef = "build/hmr_slice/pnr/final/hmr_slice.lef"
 gds = "build/hmr_slice/final.gds"
 lib = { slow = "build/hmr_slice/pnr/final/hmr_slice_ss.lib", typical = "build/hmr_slice/pnr/final/hmr_slice_tt.lib", fast = "build/hmr_slice/pnr/final/hmr_slice_ff.lib" }
 
+# asynchronous resets into their three-stage synchronizers (specification, Clocks and resets)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync_core.u_sync.stage"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a three-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_sync_ring.u_sync.stage"]
+modes = ["func"]
+reason = "the ring reset is asserted asynchronously and released through a three-stage synchronizer"
+
+# ring root node crossings, the same node as in each slice
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_root.u_node.request", "u_ring_root.u_node.acknowledge", "u_ring_root.u_node.core_clear", "u_ring_root.u_node.core_clear_seen", "u_ring_root.u_node.ring_clear", "u_ring_root.u_node.ring_clear_seen"]
+reason = "the request and acknowledge of the handshake and the reset clears each enter a two-flop synchronizer"
+
+# the core side reads the held request only while the synchronized request is high, through
+# the register decode rather than an enable on the first register, which the structure check reads as flagged data
+[[crossing]]
+scheme = "other"
+from = ["u_ring_root.u_node.held_write", "u_ring_root.u_node.held_address", "u_ring_root.u_node.held_data"]
+reason = "the held request stays still from before the request is raised until its acknowledge returns, and cfg_valid follows the request's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_root.u_node.read_hold"]
+to = ["u_ring_root.u_node.read_staging", "u_ring_root.u_node.response_data"]
+reason = "the read data stays still from before the acknowledge is raised until the ring side has taken it"
+
 # scan flip-flops are swapped in and stitched in the layout, so the synthesised netlist has none
 [[inserted]]
 hold = { scan_en = 0 }
