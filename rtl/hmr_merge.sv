@@ -89,6 +89,8 @@ module hmr_merge
   logic [1:0]             retire_discard;
   logic [1:0]             standby_resolved;
   logic [1:0]             standby_bad_end;
+  // a standby freed or resolved in this cycle is gone for the end request entering the decision stage
+  logic [1:0]             standby_leaving;
   logic [1:0]             standby_dropped;
 
   // standby per path
@@ -340,7 +342,7 @@ module hmr_merge
     b_forward <= b_writes & a_forward;
     b_match_vector <= header_path ? blue_against_red : red_against_blue;
     b_standby_compare <= oldest_against_standby[end_path];
-    b_standby_valid <= standby_valid[!end_path];
+    b_standby_valid <= standby_valid[!end_path] & !standby_leaving[!end_path];
     b_same <= a_same;
     b_end_kind <= oldest_kind[a_path];
     b_end_provisional <= entry_provisional[a_path][retire_pointer[a_path]];
@@ -520,6 +522,7 @@ module hmr_merge
       standby_resolved[path] = (b_op == OP_END) & (b_path != 1'(path)) & standby_match;
       standby_bad_end[path] = packet_end[path] & packet_bad[path] & standby_valid[path] &
         (standby_index[path] == write_pointer[path]) & !standby_resolved[path];
+      standby_leaving[path] = standby_resolved[path] | standby_bad_end[path];
     end
   end
 
@@ -604,7 +607,7 @@ module hmr_merge
         if (allocate[path] & (header_kind == KIND_STANDBY)) begin
           standby_valid[path] <= 1'b1;
           standby_index[path] <= allocate_pointer[path];
-        end else if (standby_resolved[path] | standby_bad_end[path]) begin
+        end else if (standby_leaving[path]) begin
           standby_valid[path] <= 1'b0;
         end
       end
