@@ -8,3 +8,9 @@ proc tree_limits {max_skew max_sink_slew} {
 proc trunk_layers {nets layers} {
   set_net_routing -layers $layers [get_nets $nets]
 }
+
+# with 0 the repairs no longer buffer nets into and over hardened blocks against switching
+# neighbours; the setting is kept in the database
+proc neighbour_cures {state} {
+  set_signoff_parts -noise_cures $state
+}
