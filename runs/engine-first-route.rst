@@ -162,3 +162,175 @@ files, into a folder of the engine's build) gave an insertion of 559.5 ps agains
 skew of 81.0 ps against 100 for ``clk``, and 884.2 ps and 26.9 ps for ``ring_clk``. Its
 setup and hold figures (-473.2 ps at ``red_tready[7]``, -470.0 ps at the ring root) were not
 traced in this run and disagree with sign-off's timing by the views.
+
+Second round, on the reworked netlist
+-------------------------------------
+
+The engine was synthesised again from the reworked RTL (35,190 cells, 11,993 registers, 3 ps
+to spare by the synthesis estimate) and carried from the floorplan to the GDS with the
+slice views and GDS of the rebuilt slice, again with ``make -o`` for every file of
+``SLICE_HANDOFF``. Placement met with 72.3 ps on 68,958 cells. The stages from the tree on
+were run twice. The first pass (A) showed the reset pins failing hold in the shift mode,
+and the second pass (B), from the tree on, carries the fix below and is the layout in
+``build/hmr_engine``.
+
+Shift mode
+~~~~~~~~~~
+
+``make scan-engine`` on the placed layout traced 31 chains (30 on ``clk``, one on
+``ring_clk``) through all 11,993 scan flops, and the flush simulation passed in 850 cycles.
+Every flop on a chain was traced from its clock pin, through the tree and its clock gates,
+to the clock port of its own chain, and each of the 320 slice scan pins reaches its own
+port through buffers and inverters alone. No shift path therefore crosses between
+``scan_clk`` and ``scan_ring_clk``, and the paths between them carry no scan data. The
+engine's shift constraints now treat the two clocks as the functional ones are treated,
+with a bound of one shift period without latency and no hold check across. The slice's
+shift constraints are unchanged. On layout A, sign-off's shift timing at SS had no failing
+crossing left.
+
+The same run failed hold at the first stage of both reset synchronizers, by 55.6 ps
+(``rst_n``) and 79.6 ps (``ring_rst_n``) at SS. The first round's sign-off had failed them
+too, by 17.6 and 64.6 ps at FF, among its 69 endpoints. The shift mode times these pins
+from the mean clock arrival with a hold check, and the functional mode, which the flow
+repairs, has none. Behind the tree the flow now gives the reset pins the shift mode's
+input delay and hold check, so that every stage's hold repair pads them. Their setup in
+the flow's view is left to sign-off, since the one reference pin would add its latency
+to the functional bound, which has over 800 ps in hand.
+
+Clock gate enable and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow does time the clock gates' enables. The first round's miss at the bus 7 skid
+gate read +4.8 ps in the flow and -9.9 ps at sign-off, whose extraction put the data path
+10 ps and the whole check 14.7 ps later:
+
+.. code-block:: text
+
+   flow       1213.2 arrival at u_skid_gate.u_icg/ENA, 1218.0 required,  +4.8 ps
+   sign-off   1251.9 arrival at u_skid_gate.u_icg/ENA, 1242.0 required,  -9.9 ps
+
+The ECO now repairs setup to 15 ps instead of 5. On the new netlist the worst gate enable
+has 16.5 ps in the flow and the ``red_tvalid`` and ``blu_tvalid`` paths have 25.4 ps, so no
+budget needed to change.
+
+Cell count
+~~~~~~~~~~
+
+At global route the repairs had buffered 19,152 nets into and over the slices against
+switching neighbours (21,276 buffers), a cure that no limit asks for, since sign-off's
+timer has no crosstalk and holds slews to the Liberty limits. With that cure turned off
+through the layout tool's hook the same repair added 318 buffers, and the largest slew at
+sign-off's fast corner on layout A was 220 ps against 320. The engine now holds 87,179
+cells against 114,615. Hold repair still adds 16,500 buffers (6,100 at the tree, 7,500 at
+global route and 2,900 in the ECO). The 33 ps margin of the slice paths is set on the clock
+pins of each register that a slice output feeds, so it also pads the other paths into
+those registers. How much of the count that takes was not measured.
+
+Flat timing
+~~~~~~~~~~~
+
+The flat check read the engine's constraints before it had found the clock trees, so the
+port budgets counted from the ideal clock edge and not from the registers' mean arrival.
+The outputs from the slices lost the 500 ps of latency (-473.2 ps at ``red_tready[7]``)
+and the ring inputs gained the ring's 800 ps as hold (-470.0 ps). Once the trees are
+found the check now marks them built, reads the constraints again and the top's SPEF
+after them. An old engine database read with the rebuilt slice still failed it, by 58.2 ps
+at ``blu_tready[1]``. On layout B it passed:
+
+==========================================  ==========  ==========
+figure                                      value       limit
+==========================================  ==========  ==========
+setup at SS, worst                          22.1        0
+setup at SS, through slice pins             22.1        0
+hold at FF, worst                           12.6        0
+hold at FF, through slice pins              24.5        0
+``clk`` insertion                           527.4       595
+``clk`` skew                                68.3        100
+``ring_clk`` insertion                      815.3       1,000
+``ring_clk`` skew                           23.9        200
+==========================================  ==========  ==========
+
+Results
+~~~~~~~
+
+.. image:: engine-second-route.png
+
+Setup at SS and hold at FF by stage of layout B, in ps, with the first round's final
+figures on the old netlist beside them. Every group had no failing endpoint from the tree on.
+
+==============  ============  ======  ======  ============  ======  =============
+group           first round   tree    global  route         ECO     final
+                final                 route
+==============  ============  ======  ======  ============  ======  =============
+clk             18.1          64.4    25.0    48.6          48.3    48.3
+ring_clk        1129.1        1262.9  1342.3  1344.5        1344.5  1344.5
+crossbar        2.1           7.6     15.1    17.1          16.5    16.5
+ring_root       -0.9          38.5    49.3    57.7          57.6    57.6
+slices          -15.1         12.4    9.2     25.4          25.4    25.4
+time_base       -1.4          30.8    51.3    55.6          55.5    55.5
+hold at FF      12.4          10.0    11.3    5.4           15.3    15.3
+cells           114,615       76,461  84,286  84,286        87,179  87,179
+==============  ============  ======  ======  ============  ======  =============
+
+Global route found no overflow, and detailed route, the ECO's routing and the final check
+left no violation and no antenna fault. The ECO changed 4,064 cells and routed 7,887 nets
+again.
+
+Clock figures at SS from ``final_clock.rpt``:
+
+==================================================  ============  ==========  ==========
+figure                                              first round   now         budget
+==================================================  ============  ==========  ==========
+slice clock pins, latest arrival                    270.4         249.6       273
+slice clock pins, spread                            10.4          4.0         15
+slices' registers, latest (pin and view latency)    528.0         488.2       595
+band registers from the slices' registers, worst    37.5          41.2        25
+band registers, spread                              62.1          68.3
+``ring_clk`` insertion, latest                      884.2         805.7       1,000
+``ring_clk`` spread, slices' registers included     26.9          14.4        200
+==================================================  ============  ==========  ==========
+
+The band still misses its budget against the slices' registers. Its own spread of 68 ps is
+wider than the 50 ps that the budget leaves around the slices' mean, so no shift of the
+taps alone can meet it, and the band's trees were not reworked in this round.
+
+Sign-off
+~~~~~~~~
+
+One subset ran on layout B under the lock,
+``signoff run signoff/hmr_engine.toml -j 4 --only slack,electrical --out build/sig_engine_r2``.
+A first run of the same subset on layout A was stopped after its functional FF and shift
+SS sessions, whose figures are quoted above. The timing sessions of the subset run one
+after another, about nine minutes each, and the functional FF and the shift FF sessions
+had not ended when this record was written. The subset's own verdict is
+therefore not recorded here.
+
+==========================  ==========================================================
+session                     result
+==========================  ==========================================================
+``func`` SS                 setup +15.5 ps (``u_slice5`` to the station 5 main gate
+                            enable), ``blu_tvalid[1]`` +33.3 ps, hold +36.1 ps
+``func`` TT                 setup +172.2 ps, hold +23.2 ps
+``shift`` SS                setup +5,507.7 ps, hold +36.1 ps, ``ring_rst_n`` to its
+                            synchronizer +84.5 ps, no crossing timed for hold
+``shift`` TT                setup +5,629.1 ps, hold +23.2 ps, ``ring_rst_n`` to its
+                            synchronizer +44.1 ps
+SS, both modes, slew        ``u_slice0/scan_ring_in`` 339.5 ps against 318.3, and the
+                            buffer ``input2917`` before it 338.6 ps against 320
+==========================  ==========================================================
+
+Open items
+~~~~~~~~~~
+
+One net misses its slew limit at SS, from the input buffer ``input2917`` to
+``u_slice0/scan_ring_in``. The flow's own timer reads it at 326.1 ps against 318.3 on the
+final layout. The ECO's design repair, which runs before its hold repair, found nothing to
+mend, and the hold repair then swapped that buffer from ``BUFx2`` to the delay cell
+``HB1xp67``, which drives the wire to the slice pin too slowly. The ECO needs a design
+repair after the hold repair, or the port buffers kept out of the hold repair's sizing.
+
+The band's registers are 41.2 ps from the slices' registers against 25, with a spread of
+their own of 68 ps.
+
+The flow times the reset pins' setup only at sign-off, as above. Hold is still repaired
+with the slice paths' 33 ps on every path into a register that a slice output feeds.

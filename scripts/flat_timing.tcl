@@ -41,10 +41,19 @@ foreach clock {clk ring_clk} {
     set tree 0
   }
 }
-if {$tree} {
-  set_propagated_clock [all_clocks]
-}
 puts $out "clock_tree $tree"
+
+# The port budgets count from the registers' mean clock arrival only once the tree is marked
+# built, and from the ideal edge before. The constraints are read again for that, and the
+# top's wires after them, since a load set later is timed wrongly until its SPEF is read.
+if {$tree} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLAT_SDC)
+  set_propagated_clock [all_clocks]
+  if {$::env(FLAT_ENGINE_SPEF) != ""} {
+    read_spef $::env(FLAT_ENGINE_SPEF)
+  }
+}
 
 proc worst {paths} {
   set slack ""

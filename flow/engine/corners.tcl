@@ -15,6 +15,18 @@ proc read_constraints {} {
   uplevel #0 source flow/common/constraints.tcl
   # shift paths get hold repair too, while sign-off fixes scan_en by mode
   unset_case_analysis [get_ports $scan(enable)]
+  # The shift mode times the reset pins from the mean clock arrival and checks their hold,
+  # which the functional mode does not, so behind the tree their hold is timed as in shift.
+  # One reference pin serves both sides and would add its latency to the functional bound,
+  # which has over 800 ps in hand, so the flow leaves their setup to sign-off.
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+    foreach {port clock} {rst_n clk ring_rst_n ring_clk} {
+      unset_input_delay -clock $clock [get_ports $port]
+      set_input_delay {*}[at_mean_arrival $clock] 0 [get_ports $port]
+    }
+    set_false_path -setup -from [get_ports {rst_n ring_rst_n}]
+  }
 }
 
 # Hold at the slices' pins is repaired against a wider uncertainty, because their views

@@ -4,8 +4,14 @@ source flow/engine/corners.tcl
 source flow/common/query.tcl
 source flow/common/extract.tcl
 read_db $::env(FLOW_OUT)/6_route.odb
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) != ""} {
+  source $::env(FLOW_HOOKS)
+}
 set ::clock_tree_built 1
 read_constraints
+if {[info procs neighbour_cures] != ""} {
+  neighbour_cures $repair(neighbour_cures)
+}
 file mkdir $::env(FLOW_OUT)/reports
 set block [ord::get_db_block]
 
@@ -22,7 +28,13 @@ tee -variable routed_hold {report_worst_slack -min -digits 1}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $repair(eco_setup_margin)
+
+# port buffers keep their size through hold repair, which once swapped an input buffer for a
+# delay cell too weak for its wire to the slice pin
+set port_buffers [get_cells -quiet {input* output*}]
+set_dont_touch $port_buffers
 repair_hold $repair(hold_margin)
+unset_dont_touch $port_buffers
 detailed_placement
 check_placement -verbose
 

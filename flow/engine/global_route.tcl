@@ -10,6 +10,9 @@ set ::clock_tree_built 1
 read_constraints
 file mkdir $::env(FLOW_OUT)/reports
 trunk_layers [trunk_nets] $cts(trunk_layers)
+if {[info procs neighbour_cures] != ""} {
+  neighbour_cures $repair(neighbour_cures)
+}
 
 source flow/common/global_route.tcl
 

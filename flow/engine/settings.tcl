@@ -155,10 +155,15 @@ set cts(ring_spread) 200
 set repair(place_setup_margin) 0
 set repair(cts_setup_margin) 20
 set repair(route_setup_margin) 10
-set repair(eco_setup_margin) 5
+# sign-off's extraction read a bus stage's clock gate enable 15 ps later than the flow's
+set repair(eco_setup_margin) 15
 set repair(hold_margin) 10
 # the SDC's 8 ps and the 25 ps by which the slice views read hold better than flat timing
 set repair(slice_hold_uncertainty) 33
+# No buffers against switching neighbours on the nets into and over the slices. Sign-off's
+# timer has no crosstalk and holds slews to the Liberty limits, and at global route these
+# buffers came to 21,000.
+set repair(neighbour_cures) 0
 
 # global route
 # no share of any layer is held back, since a 5% reserve left single gcell edges over
