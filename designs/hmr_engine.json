@@ -74,7 +74,9 @@
       "+test=resets",
       "+test=tables",
       "+test=order",
-      "+test=wheel"
+      "+test=wheel",
+      "+test=merge",
+      "+test=fill"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1322,6 +1322,74 @@ module hmr_engine_tb;
     end
   endtask
 
+  // blue keeps the sequences that red skipped, so kept and duplicate packets alternate on blue
+  task automatic test_merge();
+    power_up();
+    prime_paths();
+    configure(2, 1, 0, 60, 1);
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 32; i++) begin
+        hmr_packet packet;
+        hmr_packet twin;
+        packet = new_packet(s, 0, pick_length(16, 120));
+        twin = packet.clone();
+        twin.gap = 24;
+        if (i % 2 == 0)
+          source[2 * s].push_back(packet);
+        source[2 * s + 1].push_back(twin);
+      end
+
+    // merge rows read while the headers arrive
+    while (!traffic_idle()) begin
+      for (int s = 0; s < SLICES; s++)
+        void'(post(s, KIND_READ, TABLE_MERGE + 16'(2 * $urandom_range(1)), 0));
+      collect();
+    end
+    wait_idle();
+    check_counters();
+    expect_merge_rows(2);
+
+    // duplicates of one taken sequence on slice 2 until its duplicate count carries into the upper half
+    source[4].push_back(new_packet(2, 1, 16));
+    wait_idle();
+    for (int round = 0; round < 34; round++) begin
+      for (int i = 0; i < 2000; i++) begin
+        hmr_packet packet;
+        packet = new(++packet_serial, 7'd1, 16'(flow_sequence[2][1] - 1), 16, 1'b0, 1'b1);
+        source[4 + i % 2].push_back(packet);
+      end
+      while (source[4].size() > 50)
+        @(posedge clk);
+    end
+    wait_idle();
+    check_counters();
+    expect_merge_rows(2);
+  endtask
+
+  // wheels filled behind a stalled release at two positions, so the slot search wraps past slot 255
+  task automatic test_fill();
+    int targets [2] = '{200, 84};
+    power_up();
+    prime_paths();
+    configure(1, 3, 5, 300, 0);
+    for (int s = 0; s < SLICES; s++)
+      models[s].lossy = 1'b1;
+    foreach (targets[round]) begin
+      while (((engine_now >> 5) & 255) != targets[round])
+        @(posedge clk);
+      ready_percent = 0;
+      for (int s = 0; s < SLICES; s++)
+        for (int i = 0; i < 100; i++)
+          source[2 * s].push_back(new_packet(s, 0, 80));
+      while (!traffic_idle())
+        @(posedge clk);
+      wait_cycles(200);
+      ready_percent = 100;
+      wait_idle(20000);
+    end
+    check_counters();
+  endtask
+
   // watchdog
   initial begin
     #150us;
@@ -1347,6 +1415,8 @@ module hmr_engine_tb;
       "tables": test_tables();
       "order": test_order();
       "wheel": test_wheel();
+      "merge": test_merge();
+      "fill": test_fill();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

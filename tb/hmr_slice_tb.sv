@@ -99,6 +99,7 @@ module hmr_slice_tb;
 
   string test_name = "";
   bit verbose = 1'b0;
+  bit trace = 1'b0;
   int errors = 0;
   longint cycle = 0;
   longint ring_cycle = 0;
@@ -184,11 +185,11 @@ module hmr_slice_tb;
     if (word == 0) begin
       model.header(path, packet, time_now, cycle);
       presented_kept[path] = model.keeps(model.open[path].decision);
-      if (verbose)
+      if (verbose || trace)
         $display("%0d: path %0d header of %s, %s, %0d copies", cycle, path, packet.describe(),
                  model.open[path].decision.name(), model.open[path].copies.size());
     end
-    if (last && verbose)
+    if (last && (verbose || trace))
       $display("%0d: path %0d end of packet %0d", cycle, path, packet.id);
     if (measuring && presented_kept[path])
       kept_words++;
@@ -286,7 +287,7 @@ module hmr_slice_tb;
       if (sent.slice_index != slice_id)
         fail($sformatf("egr_tuser names slice %0d, slice_id is %0d", sent.slice_index, slice_id));
       sent.slice_index = 0;
-      if (verbose)
+      if (verbose || trace)
         $display("%0d: egress port %0d output flow %0d, %0d bytes, first word presented at %0d",
                  cycle, sent.port, sent.output_flow, sent.data.size(), sent.first_now);
       problem = board.check(sent);
@@ -1099,6 +1100,22 @@ module hmr_slice_tb;
     pause(60);
     offer_percent = '{100, 100};
 
+    // standby copies that end bad before the slow kept copy, in every context of either path
+    for (int path = 0; path < 2; path++) begin
+      offer_percent[path] = 100;
+      offer_percent[1 - path] = 40;
+      for (int i = 0; i < 4; i++) begin
+        packet = new_packet(14, 102 + 4 * path + i, 256, i % 2 == 0);
+        corrupted = packet.clone();
+        corrupted.error = 1'b1;
+        corrupted.gap = 8;
+        send(1 - path, packet);
+        send(path, corrupted);
+        pause(60);
+      end
+    end
+    offer_percent = '{100, 100};
+
     // a kept packet without a valid copy is freed by a walk
     set_row(TABLE_REPLICATION, 20, 64'd0);
     send_both(new_packet(20, 1, 200), 2);
@@ -1823,6 +1840,7 @@ module hmr_slice_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "basic";
     verbose = $test$plusargs("verbose");
+    trace = $test$plusargs("trace");
     $display("slice bench, run %s", test_name);
     case (test_name)
       "basic": test_basic();
