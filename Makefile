@@ -31,10 +31,19 @@ test: function place-slice check-slice eq-slice early
 .PHONY: handoff
 handoff: gds-slice views-final-slice
 
-# every level from a clean checkout to GDS, then sign-off and the own checks
-.PHONY: signoff
+# every level from a clean checkout to GDS, then sign-off and the own checks on the routed layouts
+.PHONY: signoff checks-routed
 signoff: handoff
 	$(SIGNOFF) run signoff/hmr_slice.toml
-	$(MAKE) global-route-engine
+	$(MAKE) gds-engine $(addprefix -o ,$(SLICE_HANDOFF))
 	$(SIGNOFF) run signoff/hmr_engine.toml
-	$(MAKE) checks
+	$(MAKE) checks-routed
+
+checks-routed:
+	$(MAKE) scan-slice SCAN_DB=$(SLICE_PNR)/final.odb
+	$(MAKE) scan-engine SCAN_ENGINE_DB=$(ENGINE_PNR)/final.odb
+	$(MAKE) xcheck-slice xcheck-engine
+	$(MAKE) flat-timing FLAT_SLICE_DB=$(SLICE_PNR)/final.odb FLAT_ENGINE_DB=$(ENGINE_PNR)/final.odb \
+	  FLAT_SLICE_SPEF=$(SLICE_VIEWS)/hmr_slice_ss.spef FLAT_ENGINE_SPEF=$(ENGINE_PNR)/final_ss.spef
+	$(MAKE) slvt-count SLVT_INPUTS="$(SLICE_PNR)/final.def $(ENGINE_PNR)/final.def"
+	$(MAKE) clock-report CLOCK_DB=$(SLICE_PNR)/final.odb CLOCK_SPEF=$(SLICE_VIEWS)/hmr_slice_ss.spef
