@@ -11,11 +11,11 @@ include scripts/checks.mk
 SIGNOFF := signoff
 LEVELS := hmr_slice hmr_engine
 
-# sources, benches and lock at both levels, with mutants where the bench passes
+# sources, benches, coverage and mutants at both levels, with the lock
 .PHONY: function
 function:
-	$(SIGNOFF) run signoff/hmr_slice.toml --only lock,design,bench --out build/signoff/hmr_slice.function
-	$(SIGNOFF) run signoff/hmr_engine.toml --only lock,design,bench,mutants -j 4 --out build/signoff/hmr_engine.function
+	$(SIGNOFF) run signoff/hmr_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/hmr_slice.function
+	$(SIGNOFF) run signoff/hmr_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/hmr_engine.function
 
 # constraints and taps before routing
 .PHONY: early
