@@ -66,20 +66,126 @@ Setup at SS and hold at FF by stage, in ps. Placement, the tree and global route
 on estimated wires, the later stages on extracted ones. The earlier run stopped at global
 route; its tree stage read -625.8 ps and -352,031.7 ps over 2,941 endpoints.
 
-==============  ========================  ========================  ========================  ========================
-group           tree                      global route              route                     ECO and final
---------------  ------------------------  ------------------------  ------------------------  ------------------------
-\               WNS     TNS      failing  WNS     TNS      failing  WNS     TNS      failing  WNS     TNS      failing
-==============  ======  =======  =======  ======  =======  =======  ======  =======  =======  ======  =======  =======
-clk             55.6    0.0      0        3.6     0.0      0        15.8    0.0      0        18.1    0.0      0
-ring_clk        1249.2  0.0      0        1248.4  0.0      0        1241.2  0.0      0        1129.1  0.0      0
-crossbar        -29.6   -116.9   7        -40.1   -258.1   17       2.1     0.0      0        2.1     0.0      0
-ring_root       -32.6   -42.7    2        -50.6   -79.6    2        -44.0   -65.6    2        -0.9    -0.9     1
-slices          -2.8    -16.7    8        -51.9   -458.6   16       -18.8   -116.2   8        -15.1   -81.2    8
-time_base       -20.6   -42.8    4        -34.4   -104.3   5        -27.3   -66.1    4        -1.4    -1.4     1
-all             -32.6   -219.0   21       -51.9   -900.6   40       -44.0   -247.9   14       -15.1   -83.5    10
-hold at FF      9.9                       10.5                      3.6                       12.4
-==============  ======  =======  =======  ======  =======  =======  ======  =======  =======  ======  =======  =======
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - tree WNS
+     - TNS
+     - failing
+     - global route WNS
+     - TNS
+     - failing
+     - route WNS
+     - TNS
+     - failing
+     - ECO and final WNS
+     - TNS
+     - failing
+   * - clk
+     - 55.6
+     - 0.0
+     - 0
+     - 3.6
+     - 0.0
+     - 0
+     - 15.8
+     - 0.0
+     - 0
+     - 18.1
+     - 0.0
+     - 0
+   * - ring_clk
+     - 1249.2
+     - 0.0
+     - 0
+     - 1248.4
+     - 0.0
+     - 0
+     - 1241.2
+     - 0.0
+     - 0
+     - 1129.1
+     - 0.0
+     - 0
+   * - crossbar
+     - -29.6
+     - -116.9
+     - 7
+     - -40.1
+     - -258.1
+     - 17
+     - 2.1
+     - 0.0
+     - 0
+     - 2.1
+     - 0.0
+     - 0
+   * - ring_root
+     - -32.6
+     - -42.7
+     - 2
+     - -50.6
+     - -79.6
+     - 2
+     - -44.0
+     - -65.6
+     - 2
+     - -0.9
+     - -0.9
+     - 1
+   * - slices
+     - -2.8
+     - -16.7
+     - 8
+     - -51.9
+     - -458.6
+     - 16
+     - -18.8
+     - -116.2
+     - 8
+     - -15.1
+     - -81.2
+     - 8
+   * - time_base
+     - -20.6
+     - -42.8
+     - 4
+     - -34.4
+     - -104.3
+     - 5
+     - -27.3
+     - -66.1
+     - 4
+     - -1.4
+     - -1.4
+     - 1
+   * - all
+     - -32.6
+     - -219.0
+     - 21
+     - -51.9
+     - -900.6
+     - 40
+     - -44.0
+     - -247.9
+     - 14
+     - -15.1
+     - -83.5
+     - 10
+   * - hold at FF
+     - 9.9
+     -
+     -
+     - 10.5
+     -
+     -
+     - 3.6
+     -
+     -
+     - 12.4
+     -
+     -
 
 Clock figures at SS from ``final_clock.rpt``, against the budgets of the clock plan:
 
