@@ -7,7 +7,8 @@ worked concrete cases through it. Findings R1 to R15 come from that review and S
 from a second review of the revised plan. Each row gives the failing case, its
 severity, the fix now in *HMR engine specification* and the test or run that covers
 it. Slice bench runs are named ``slice:RUN`` and engine bench runs ``engine:RUN``. Bench
-results are those of commit 63dd73e. Layout runs named below that do not exist yet say so.
+results are those of commit 940b39c, where every run of both benches passes. Layout figures
+name their run in the table of runs.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ results are those of commit 63dd73e. Layout runs named below that do not exist y
        departure state are swept after a core reset. The epoch bit of the first fix
        was removed by S5.
      - ``slice:pacing`` (idle flow across a forced wrap of ``time_now``),
-       ``slice:resets``, passing at commit 63dd73e except ``slice:pacing``, which fails (open item)
+       ``slice:resets``
    * - R2
      - After a core reset in mid-packet the MAC's next word is taken as a first word,
        and its ``tuser`` moves flow 0's window far ahead for 98 ms. After a ring reset
@@ -37,7 +38,7 @@ results are those of commit 63dd73e. Layout runs named below that do not exist y
      - Each ingress discards up to and including the next ``tlast`` after reset.
        Either domain's reset clears both sides of the ring crossing, and the node
        answers ERROR until it sees the core side idle.
-     - ``slice:resets``, ``engine:resets``, passing at commit 63dd73e
+     - ``slice:resets``, ``engine:resets``
    * - R3
      - Copies that find no slot are never counted off, so with the wheel full a
        20-cell packet whose three copies are dropped keeps its cells, and 13 such
@@ -46,7 +47,7 @@ results are those of commit 63dd73e. Layout runs named below that do not exist y
      - A dropped copy is counted off like a sent one, and a packet with no copy left
        gets a freeing walk once its tail is written.
      - ``slice:pacing`` (wheel held full by egress backpressure, ``free_cells``
-       back to 256), passing at commit 63dd73e except ``slice:pacing``, which fails (open item)
+       back to 256), ``engine:wheel``
    * - R4
      - The kept copy is refused at admission or ends bad while the other path's copy
        is being dropped as a duplicate, so the packet is lost although one copy was
@@ -55,7 +56,9 @@ results are those of commit 63dd73e. Layout runs named below that do not exist y
      - A refused, cut or bad kept copy clears its bit by a second merge request. A
        duplicate arriving while the kept copy is still received is stored as a standby
        and placed if the kept copy ends bad.
-     - ``slice:errors``, *Merge protocol model check*, passing at commit 63dd73e
+     - ``slice:errors``, *Merge protocol model check*. Under other seeds the errors run
+       found a freed standby placed again, fixed at 7ef80d9, and at seed 10 two copies of
+       one flow still leave out of order (open item)
    * - R5
      - A source switched upstream from sequence 1,000 to 40,000 is out of window on
        both paths for 26,536 packets (102 ms of video).
@@ -63,7 +66,7 @@ results are those of commit 63dd73e. Layout runs named below that do not exist y
      - Out-of-window packets are counted per flow, and at ``restart_limit`` the flow
        restarts at the packet in hand.
      - ``slice:window`` (jump of 2\ :sup:`15` + 1000 on both paths), *Merge protocol
-       model check*, passing at commit 63dd73e
+       model check*
    * - R6
      - With the free list in the single-port descriptor memory, 80-byte packets need
        1.2 descriptor accesses a cycle, so the ingress stalls below one word a cycle.
@@ -71,45 +74,49 @@ results are those of commit 63dd73e. Layout runs named below that do not exist y
      - Free cells are a flip-flop vector with a priority search and copy counts are
        flip-flops, so the descriptors see one write per cell stored and one read per
        cell sent.
-     - ``slice:buffer`` (80-byte and 144-byte packets at line rate), ``slice:workload``,
-       ``slice:buffer`` failing: 80-byte packets are held to 714 of 750 words per 1,000
-       cycles at commit 0903fdd (open item); ``slice:workload`` passes there
+     - ``slice:buffer`` (80-byte and 144-byte packets at line rate, 750 of 750 words per
+       1,000 cycles since the cell writers queue two descriptors), ``slice:workload``
    * - R7
      - Two ring writes to one slice 8 ns to 12 ns apart: the second arrives while the
        first is crossing and is lost without a report.
      - medium
      - Every request is answered DONE, BUSY or ERROR, and requests 32 ring cycles
        apart never see BUSY.
-     - ``slice:ring`` (back-to-back writes checked by read-back), passing at commit 63dd73e
+     - ``slice:ring`` (back-to-back writes checked by read-back), ``engine:tables``
    * - R8
      - A ring write of a new spacing lands between a copy's departure read and its
        write-back, which restores the old spacing.
      - medium
      - A ring write to a departure row waits while a copy of that row is in flight.
-     - ``slice:pacing`` (spacing written with copies in flight), which fails at commit 63dd73e on another fault (open item)
+     - ``slice:pacing`` (spacing written with copies in flight), ``engine:wheel``
    * - R9
      - With the port's driving cell and the 5% late derate, (25 + 260 + 300) x 1.05 =
        614 ps of insertion, over 595 ps. The ring clock had no budget.
      - high
      - (25 + trunk + slice tree) x 1.05 ≤ 595 ps with the trunk at 235 ps and the
        slice tree at 260 ps. ``ring_clk`` has 1.0 ns of insertion and 200 ps of skew.
-     - Flat clock report at SS on the routed engine, from the first full pass. The
-       run does not exist yet.
+     - The flat timing check at SS on both routed levels, first full pass (*Runs*,
+       engine second route): latest ``clk`` arrival at a flip-flop 527 ps with the
+       derate, spread 68 ps; slice clock pins at 250 ps, the slices' registers at 488 ps.
+       The band's registers stand 41 ps from the slices' registers against 25 ps (open
+       item).
    * - R10
      - The slice's middle row of macros and channels is 140.5 um wide, wider than the
        140 um slice, and leaves no room for its logic.
      - medium
      - The slice is about 146 um wide, with logic in the channels and the rows above
        and below, and the strip about 1,260 um by 190 um.
-     - The floorplan check, which passes on the placed slice in CI (slice 148 um by
-       146 um, utilization 51.7% placed), and the second route of the slice.
+     - The floorplan check, which passes on the placed slice in CI, and the routed slice
+       of the first full pass: 148.1 um by 148.8 um, utilization 51.2% placed and 54.5%
+       finished. The engine's strip is 1,277.4 um by 216.8 um.
    * - R11
      - The IR-drop split gave the slice 1.5%, although the slice carries the densest
        current and the top's mesh the least.
      - medium
      - The slice takes 2.0% and the top 1.0%, with the top's feed points standing for
        the bump array.
-     - Sign-off's static IR check at each level. The run does not exist yet.
+     - Sign-off's static IR check: the slice drops 0.62% (limit 2%) at commit f71a1b5,
+       the engine as its sign-off run gives (*Runs*).
    * - R12
      - One queue of released copies per slice, with grants held to ``tlast``, holds
        each port near 62% of the word rate under random traffic, below the 75% that
@@ -117,33 +124,36 @@ results are those of commit 63dd73e. Layout runs named below that do not exist y
      - high
      - Eight per-port queues in the egress and a registered port-busy vector, so the
        egress takes the oldest head whose port is free.
-     - ``engine:ports`` (random ports at 100 Gb/s, no drops), ``engine:workload``,
-       passing at commit 63dd73e; the workload's slowest port carries 948 words per
-       1,000 cycles against the goal of 950 (open item)
+     - ``engine:ports`` (random ports at 100 Gb/s, no drops), ``engine:workload`` (the
+       slowest port carries 978 words per 1,000 cycles against the goal of 950),
+       ``engine:order``
    * - R13
      - Counting from the capture edge, the wheel write of the header path landed seven
        cycles after the first word, leaving one cycle spare instead of two.
      - medium
      - The departure read is issued in cycle 2 from the replication output, so the
        wheel is written at the end of cycle 5, six cycles after the first word.
-     - ``slice:pacing`` (earliest departure of a kept packet's first copy), which fails
-       at commit 63dd73e on another fault (open item). The 8-cycle bound itself is
-       internal and is not checked by a committed test.
+     - ``slice:pacing`` (earliest departure of a kept packet's first copy). The 8-cycle
+       bound itself is internal and is not checked by a committed test.
    * - R14
      - The top is timed with the slices' Liberty views, which read hold about 23 ps
        better than flat timing, so a path repaired to +5 ps is −18 ps flat at FF.
      - medium
      - Hold at the top keeps 25 ps more margin on paths at slice pins, flat hold at FF
        runs on every top layout, and the views are written one corner per session.
-     - The flat timing script at FF and SS on every top layout. The run does not exist
-       yet.
+     - The flat timing check at FF and SS on the routed levels (engine second route):
+       worst flat hold +12.6 ps at FF. The engine repairs hold with 33 ps of uncertainty
+       on every register at a slice pin, and the slice's views are written one corner a
+       session.
    * - R15
      - The stations hold 5,700 to 9,800 register bits, so the top comes nearer 24,000
        cells than 18,000, with more scan chains and a larger band tree.
      - medium
      - The top's estimate, chain count and band tree follow the first synthesis.
      - The first synthesis's cell count per unit, in its run record: 34,572 cells and
-       11,437 flip-flops in 26 chains.
+       11,437 flip-flops in 26 chains. At the first full pass the top has 35,190 cells
+       and 11,993 flip-flops at synthesis, in 30 chains of at most 393, and about 87,000
+       after layout, 16,500 of them hold buffers.
    * - S1
      - Standby copies are stored beside kept copies, so the workload needs about 1.5
        bank writes per cycle against the one write of the plan.
@@ -151,15 +161,14 @@ results are those of commit 63dd73e. Layout runs named below that do not exist y
      - Both paths write different banks in one cycle beside the read. The store figure
        counts kept words only.
      - ``slice:workload`` (at least 950 kept words stored and 950 sent per 1,000
-       cycles), which stores 972 and sends 959 at skid depth 4 (commit 0903fdd); the
-       line-rate phases of ``slice:buffer`` with standby copies stored meet their rate
+       cycles), which stores and sends 979 at skid depth 4; the line-rate phases of
+       ``slice:buffer`` with standby copies stored meet their rate
    * - S2
      - A cell is freed when its link is read while its payload words are still unread,
        so a new packet can overwrite them.
      - high
      - The last copy frees a cell when the read of its last word is issued.
-     - ``slice:buffer`` (egress backpressure while the last copy is mid-cell), which
-       fails at commit 63dd73e on its 80-byte phase (open item)
+     - ``slice:buffer`` (egress backpressure while the last copy is mid-cell)
    * - S3
      - One copy of a bad packet is sent and another counted off, and no copy frees the
        chain, so its cells leak.
@@ -167,7 +176,7 @@ results are those of commit 63dd73e. Layout runs named below that do not exist y
      - A freeing walk runs whenever a count reaches zero without a copy that freed the
        chain from its head.
      - ``slice:errors``, ``slice:buffer`` (``free_cells`` back to 256),
-       *Merge protocol model check*, passing at commit 63dd73e except ``slice:buffer``, which fails (open item)
+       *Merge protocol model check*
    * - S4
      - In a burst due beyond the horizon, a dropped copy leaves its flow without a
        stored time, so the next packet departs at now plus the lead, ahead of earlier
@@ -175,15 +184,14 @@ results are those of commit 63dd73e. Layout runs named below that do not exist y
      - medium
      - Stored times are accepted up to one horizon plus one spacing ahead. A departure
        beyond the horizon drops and counts the copy and leaves the stored time.
-     - ``slice:pacing`` (burst beyond the horizon, order per output flow), which fails
-       at commit 63dd73e in its wheel-full phase (open item)
+     - ``slice:pacing`` (burst beyond the horizon, order per output flow)
    * - S5
      - A ``time_sync`` load moves the current slot and the stored departure times
        against each other, so flows are reordered.
      - high
      - The wheel and departure times run on a free-running pacing count that
        ``time_sync`` never loads. The loaded time is an offset at the top.
-     - ``engine:time_sync`` (media time read back, pacing unaffected), passing at commit 63dd73e
+     - ``engine:time_sync`` (media time read back, pacing unaffected)
    * - S6
      - A corrupted sequence number far ahead on one path moves the window, so good
        packets of both paths are dropped.
@@ -191,4 +199,4 @@ results are those of commit 63dd73e. Layout runs named below that do not exist y
      - A jump of 32 or more ahead is kept provisionally and committed only when its
        packet ends good. A copy of the same flow and sequence from the other path is
        meanwhile found as its duplicate.
-     - ``slice:errors``, *Merge protocol model check*, passing at commit 63dd73e
+     - ``slice:errors``, *Merge protocol model check*

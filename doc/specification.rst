@@ -760,3 +760,10 @@ Timing risks
 
 Long paths are mended in the RTL before the first full pass. Each flow stage reports
 WNS, TNS and failing endpoints for one path group per unit.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 7ef80d9, the RTL of the slice and the engine that were
+routed and signed off in the first full pass. A later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, and its commit cites that reason.
