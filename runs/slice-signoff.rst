@@ -1,0 +1,82 @@
+Sign-off of the slice
+=====================
+
+The slice was run whole through ``signoff run signoff/hmr_slice.toml`` on its routed
+layout three times in the first full pass, each on four cores and in 48 to 50 minutes.
+Every layout was built by ``make handoff`` from synthesis to GDS and views in about four
+minutes.
+
+==========  =================  ===========================================================
+RTL         layout             result
+==========  =================  ===========================================================
+8c2e290     ECO +27.5 ps SS    24 checks pass; equiv, rtl, mutants and the bench fail
+f71a1b5     ECO +25.7 ps SS    26 checks pass; the bench's pacing count fails, with
+                               coverage, gatesim and mutants behind it
+7ef80d9     ECO +35.0 ps SS    the run of record, below
+==========  =================  ===========================================================
+
+Causes and fixes
+----------------
+
+The first run failed ``equiv`` on every register, because the scan flip-flops are swapped
+in and stitched in the layout and the configuration did not say so: both levels now list
+their scan ports under ``[[inserted]]``, held at ``scan_en`` 0, and the check passes. Its
+``rtl`` and ``mutants`` checks could not read the RTL, since the slice's design file
+lacked the skid register that the egress had begun to use.
+
+The second run's ``rtl`` check still found 112 registers different in the merge and its
+fan-out, while the equivalence tool proved the netlist equal to the RTL. The four one-bit
+flag arrays of the merge contexts were declared as two-dimensional unpacked arrays, whose
+bits the sign-off reading names in the opposite order from synthesis, so context *k* was
+compared with context 3 - *k*. Packed per path, the flags are named alike in both readings,
+and the check passes. The bench's pacing run counted three copies for each kept packet of
+the run, where 68 packets of the earlier phase have one copy; its count was corrected.
+
+The last RTL change before the run of record drops a standby that is freed in the cycle
+in which the kept copy's end request enters the decision stage. A probe of the errors run
+at other seeds showed the freed standby placed a second time.
+
+Run of record
+-------------
+
+Commit 7ef80d9 for the RTL and the layout, with the configuration of commit 940b39c, by
+``signoff run signoff/hmr_slice.toml -j 4 --record`` in 51 minutes. Its figures are the
+slice's rows of ``runs/signoff.csv``. 26 checks pass, and two fail:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 581 s
+   PASS  slack        36 of 36 items passed, 632 s
+   PASS  routing      6 of 6 items passed, 953 s
+   PASS  coverage     4 of 4 items passed, 1812 s
+   PASS  ir           2 of 2 items passed
+   PASS  rtl          6 of 6 items passed
+   FAIL  gatesim      14 of 16 items passed, 2591 s
+           fail synth/test=pacing: fails from seed3: BENCH FAIL pacing: slice not idle after
+           40000 cycles: 5 copies due, 0 and 0 packets waiting on red and blue (cycle 63116)
+   PASS  drc          3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   FAIL  mutants      1 of 2 items passed, 3044 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught
+   SIGNOFF FAIL hmr_slice (not signed off): 26 passed; failed: mutants, gatesim
+
+=============================  ===================  ======================
+figure                         value                limit
+=============================  ===================  ======================
+setup slack, SS                +42.5 ps             >= 0
+hold slack, FF                 +12.3 ps             >= 0
+clock latency, latest          234 ps               260 ps
+clock skew                     20.4 ps              50 ps
+static IR drop                 0.66% (4.6 mV)       2.0%
+power at the workload          81.6 mW              (65.2 mW in memories)
+DRC markers beyond stock       0 (45 windows)       0
+synthesis cells                38,989
+=============================  ===================  ======================
+
+Both failures are listed in ``signoff/pending``. The gate-level run fails from one random
+start of three, and the RTL bench fails the same way under a random initial state (Verilator
+seed 3), so the fault lies in the RTL's reset of some state and not in the layout. With the
+two pending rows the slice's verdict is open, which leaves the engine's level check open too.
+
+Not run or not judged: antenna rules (the kit has none), DRC beyond the tool's sampled
+windows, and the memories' timing and power beyond their typical views.
