@@ -362,8 +362,9 @@ dropped beyond the horizon leaves it in place, the later packets of a burst neve
 back to *now* + ``lead`` and are never sent ahead of earlier ones.
 
 Spare cycles of the departure memory scrub its rows. A valid row whose stored time lies
-2\ :sup:`31` cycles or more ahead of *now* (in effect, more than half the 4.12 s wrap
-behind) is made invalid, so no stored time can alias after the wrap. The merge state and
+2\ :sup:`31` cycles or more ahead of *now*, counted modulo the wrap (in effect, a time
+that has already passed, by up to half the 4.12 s wrap), is made invalid, so no stored
+time can alias after the wrap. A passed time and an invalid row give the same departure. The merge state and
 the departure state are swept to invalid after a core reset.
 
 The ``lead`` must be less than H, or every copy without a usable stored time is

@@ -21,9 +21,20 @@ engine, owner views         a473f51+    placement        -54.1        -161.0    
 slice, CI placement         105da57     placement        -19.6        -61.4      -          -           -      6,142       this table
 slice, second route         63dd73e     finish, GDS      31.9         0.0        12.0       0           0      6,710       slice-second-route
 slice, CI placement         d10899d     placement        0.4          0.0        -          -           -      6,586       this table
+slice, third route          8c2e290     finish, GDS      27.5         0.0        12.4       0           0      6,978       slice-signoff
+slice, sign-off 1           8c2e290     sign-off         32.9         0.0        12.1       0           0      -           slice-signoff
+engine, reworked RTL        adde993     placement        58.8         0.0        -          -           -      -           this table
+engine, first route         a473f51+    finish, GDS      -15.1        -83.5      12.4       0           0      -           engine-first-route
+slice, fourth route         f71a1b5     finish, GDS      25.7         0.0        12.6       0           0      7,005       slice-signoff
+slice, sign-off 2           f71a1b5     sign-off         18.8         0.0        12.4       0           0      -           slice-signoff
+engine, second route        f71a1b5     finish, GDS      16.5         0.0        15.3       0           0      -           engine-first-route
+slice, fifth route          7ef80d9     finish, GDS      35.0         0.0        12.5       0           0      7,077       slice-signoff
+slice, sign-off of record   7ef80d9     sign-off         42.5         0.0        12.3       0           0      -           slice-signoff
+engine, third route         7ef80d9     finish, GDS      28.3         0.0        12.2       0           0      10,794      engine-signoff
 ==========================  ==========  ===============  ===========  =========  =========  ==========  =====  ==========  ====================
 
 The slice's DRC count is the router's rule check on the finished layout. The first route's one
 M4 spacing fault, between the supply bars of the wheel and the descriptors, was fixed in the
 floorplan, and the second route has none. The sign-off subset is ``signoff run --only slack,electrical,clocks,placement,routing``
-on the routed slice; no whole sign-off run has been made yet.
+on the routed slice; whole sign-off runs of both levels are recorded in ``slice-signoff`` and
+``engine-signoff``.

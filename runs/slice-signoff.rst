@@ -73,10 +73,13 @@ DRC markers beyond stock       0 (45 windows)       0
 synthesis cells                38,989
 =============================  ===================  ======================
 
-Both failures are listed in ``signoff/pending``. The gate-level run fails from one random
-start of three, and the RTL bench fails the same way under a random initial state (Verilator
-seed 3), so the fault lies in the RTL's reset of some state and not in the layout. With the
-two pending rows the slice's verdict is open, which leaves the engine's level check open too.
+Both failures are listed in ``signoff/pending``. The gate-level run fails from one start of
+four, which reseeds the bench's stimulus. The RTL bench fails at the same cycle with that
+seed from a zero initial state, so the layout and the reset are not at fault. In that
+phase flow 15 sends two of its three copies to one port behind a cut-through 1,280-byte
+packet, the release falls 255 slots behind, and the pacer drops and counts five copies as
+the pacing rules give, while the reference model expects them sent. With the two pending
+rows the slice's verdict is open, which leaves the engine's level check open too.
 
 Not run or not judged: antenna rules (the kit has none), DRC beyond the tool's sampled
 windows, and the memories' timing and power beyond their typical views.
