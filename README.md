@@ -9,62 +9,87 @@ is ASAP7 with the fakeram memories of its ORFS platform, and the core clock is 1
 (0.960 ns) at SS, 0.63 V, 100 C. The block is specified in *HMR engine specification*, and its ports,
 ring protocol and registers in *HMR engine interface*, both under `doc/`.
 
-<img src="runs/slice-second-route.png" width="320" alt="routed slice">
+<img src="runs/slice-signoff.png" width="320" alt="routed slice">
 
-*The routed slice, 148 um by 146 um, with its eleven memories (run record
-`runs/slice-second-route.rst`).*
+*The routed slice of the first full pass, 148.1 um by 148.8 um, with its eleven memories
+(run record `runs/slice-signoff.rst`).*
 
 ## Targets and results
 
-Figures name the run that made them; the table of runs is `runs/runs.rst`. The design is
-**not signed off**: no whole `signoff` run has been made at either level.
+Figures name the run that made them; the table of runs is `runs/runs.rst`. RTL is frozen at
+commit 7ef80d9, and the figures below come from that RTL and the layouts built from it, with
+the configuration of commit 940b39c or later. The design is **not signed off**: both levels
+have run whole through `signoff`, and the misses are listed below and in `signoff/pending`.
 
-| target | specification | measured | run, RTL commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice setup at SS | 0.960 ns, slack >= 0 | +31.9 ps (flow, extracted); +24.3 ps by sign-off on the first route | slice second route, 63dd73e; first route, f250cfe+ |
-| slice hold at FF | slack >= 0 | +12.0 ps (flow, extracted); +9.5 ps by sign-off on the first route | as above |
-| slice clock tree | insertion <= 260 ps, skew <= 50 ps | 219 to 243 ps, 23.6 ps spread at SS | slice first route, f250cfe+ |
-| clock pin slew at TT | <= 60 ps | 56.2 ps | slice second route, 63dd73e |
-| slice routing and LVS | no overflow, no violation | no overflow, 0 router violations; LVS passes | slice second route, 63dd73e |
-| slice utilization | 53% | 51.7% placed, 54.7% after the ECO | slice second route, 63dd73e |
-| slice cells (planned 26,000, bar 52,000) | nearest 26,000 | 37,569 at synthesis, skid depth 4 | first synthesis, d2b0538 |
-| engine's own cells (planned 18,000, bar 36,000) | | 34,572 at synthesis | first synthesis, 674695b |
-| engine setup at placement | within 48 ps of met | -54.1 ps | engine first placement, a473f51+ |
-| engine clock insertion | <= 595 ps | not met: trunk about 400 ps against 235 | engine first placement |
-| SLVT share | <= 25% | 8.5% slice, 6.8% engine (placed) | own check slvt-count |
-| scan chains | <= 500 flops | slice 20 chains of at most 413 (floorplan check) | CI placement, 6e47ddc |
-| store and send, slice workload | >= 950 words per 1,000 cycles | 972 and 959 | slice bench, 0903fdd |
-| egress per port, engine workload | >= 950 words per 1,000 cycles | 948 | engine bench, 63dd73e |
-| header path | first copy in its wheel slot within 8 cycles | not checked by a committed test; a scratch simulation showed 7 | d2b0538 |
-| static IR drop | 2.0% slice, 1.0% top | not run | |
-| DRC of the slice's GDS | no marker beyond a stock block's | passes (45 of 225 windows, as the tool samples them) | slice second route, 63dd73e |
+| slice setup at SS, 0.960 ns | slack >= 0 | +42.5 ps by sign-off (flow +35.0 ps) | slice sign-off |
+| slice hold at FF | slack >= 0 | +12.3 ps by sign-off | slice sign-off |
+| slice clock tree | insertion <= 260 ps, skew <= 50 ps | 234 ps latest, 20.4 ps skew at SS (sign-off) | slice sign-off |
+| clock pin slew at TT | <= 60 ps | 34.9 ps (flow) | slice routed at 7ef80d9 |
+| slice IR drop, static | <= 2.0% | 0.66% (4.6 mV) | slice sign-off |
+| slice power at the workload | | 81.6 mW, 65.2 mW of it in the memories' views | slice sign-off |
+| slice routing, DRC, LVS | clean | no overflow, 0 violations; DRC (45 of 225 windows) and LVS pass | slice sign-off |
+| slice utilization (cells with taps over core less macros) | 53% | 51.2% placed, 54.5% finished | slice routed at 7ef80d9 |
+| slice cells (planned 37,600 at skid depth 4, bar 52,000) | | 39,000 at synthesis | synthesis at 7ef80d9 |
+| engine setup at SS | slack >= 0 | +43.4 ps by sign-off (flow +28.3 ps) | engine sign-off |
+| engine hold at FF | slack >= 0 | +12.2 ps by sign-off | engine sign-off |
+| flat timing of both levels | setup and hold >= 0 | +21.9 ps setup at SS, +12.2 ps hold at FF | own check flat-timing, engine routed at 7ef80d9 |
+| clock insertion, flat (R9) | <= 595 ps, skew <= 100 ps | 553.1 ps, 97.5 ps | as above |
+| band registers against the slices' registers | <= 25 ps | 67.1 ps (not met) | engine routed at 7ef80d9 |
+| ring_clk insertion | <= 1.0 ns, skew <= 200 ps | 866.7 ps, 29.8 ps | own check flat-timing |
+| engine IR drop, static | <= 1.0% | not finished when this was written | engine sign-off |
+| engine's own cells (planned 18,000, bar 36,000) | | 35,190 at synthesis, 91,230 after layout | synthesis and layout at 7ef80d9 |
+| SLVT share | <= 25% | 7.1% slice, 4.8% engine (final layouts) | own check slvt-count |
+| scan chains | <= 500 flops | slice 20 of at most 445, top 31 of at most 393, all flushed | own checks scan-slice, scan-engine |
+| store and send, slice workload | >= 950 words per 1,000 cycles | 979 and 979 | slice bench |
+| egress per port, engine workload | >= 950 words per 1,000 cycles | 978 | engine bench |
+| coverage | 90% of lines and branches | passes at both levels | slice and engine sign-off |
+| mutants | 26 of 30, 14 of 20 in control | slice 25 of 30, engine 24 of 30; control met at both | sign-off mutants |
+| header path | first copy in its wheel slot within 8 cycles | not checked by a committed test | |
 
-Figures resting on the fakeram memories' typical-only views are estimates.
+Figures resting on the fakeram memories' typical-only views are estimates. The slice's die
+at 53% utilization by the plan's definition would be 148.9 um by 149.6 um (core 146.7 um by
+147.4 um), from the cell area of the routed slice (7,005 um2 with taps) and its 8,411 um2 of
+memories. The engine's strip is 1,277.4 um by 216.8 um.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and design review; the merge protocol model check
-(`make model`, 12.6 million states, no error); the full-size RTL of both levels; the benches
-and reference model; synthesis of both levels and the slice's equivalence proof; the slice
-through placement in CI with its floorplan and scan check; the early sign-off of both levels;
-the slice from synthesis to GDS and its views at three corners in one make call, routed with
-no overflow and no rule violation, meeting setup and hold in the flow and, on its first route,
-under the sign-off tool's slack, electrical, clocks, placement and routing checks; on its second
-route the size, structure, macros, grid, crossings, DRC and LVS checks pass.
+(`make model`, 12.6 million states, no error); the full-size RTL of both levels, frozen; the
+benches and reference model, every run passing at both levels with coverage met; synthesis of
+both levels and the slice's equivalence proof; both levels from synthesis to GDS by make
+targets, routed with no overflow and no router violation and meeting setup and hold in the
+flow; the slice's hand-off views at SS, TT and FF, one corner a session; the own checks on the
+routed layouts (scan flush of every chain at both levels, four-state reset, flat timing, SLVT
+share, clock report); the slice's sign-off checks of size, structure, crossings, placement,
+macros, grid, routing, equivalence, RTL match, LVS, DRC, slack, clocks, electrical, power, IR
+drop, coverage and the bench, and the engine's sign-off checks listed under the open items.
 
 Open, each with its figure in `signoff/pending` where the sign-off tool sees it:
-- Slice bench runs that still fail on design faults: buffer at line rate with 80-byte packets
-  (714 of 750 words per 1,000 cycles) and pacing with a full wheel; see `signoff/pending`.
-- The routed slice of the second route was built at skid depth 2 (commit 63dd73e); the depth is
-  now 4, and that layout has not been rebuilt.
-- The engine's placement misses its floor by 6 ps, and its clock tree and routing wait for the
-  routed slice's views; the trunk is over its 235 ps budget.
-- The engine's bench catches 13 of 30 mutants, against 85% needed; mutants and coverage of
-  the slice wait for its bench to pass.
-- No whole sign-off run, no power or IR-drop run, no coverage or mutant run at
-  either level, and no layout of the engine past placement.
-- The slice's utilization after the ECO is 54.7%, over the planned 53%, because hold repair
-  adds about 3,200 buffers.
+- Mutants: the slice's benches catch 25 of 30 and the engine's 24 of 30, against 26 needed;
+  both meet the control-logic bar. The survivors are listed in `signoff/pending`.
+- The slice's gate-level pacing run fails from one start of four on a bench fault: the
+  reference model expects copies sent that the pacer drops and counts once its release
+  falls 255 slots behind. A probe of the errors run at seed 10 also sends two copies of one
+  output flow out of order; its cause is not settled. Neither seed is among the committed
+  runs.
+- The engine's whole sign-off run had passed lock, size, design, structure, equivalence, RTL
+  match, bench, coverage, gate-level simulation, crossings, placement, grid, power, LVS,
+  macros, parasitics, electrical, slack and corners, with mutants open, when this file was
+  written; its IR-drop, DRC, clocks, routing, SDC, constrained, exceptions and level checks
+  had not finished (*runs/engine-signoff.rst*).
+- The band's registers are clocked 67 ps from the slices' registers against 25 ps, and the
+  flat clock skew of 97.5 ps leaves 2.5 ps of its 100 ps limit.
+- The engine holds 91,230 cells after layout, 16,500 of them hold buffers, against 35,190
+  at synthesis; the slice finishes at 54.5% utilization against the planned 53%.
+- The estimate values fitted to the routed slice (*Timing closure*) are not yet read by the
+  flow, and M7 is not fitted.
+- The engine bench's runs take 41 to 43 s together, over the 40 s that keeps gate-level and
+  mutant runs short.
+- The ring node's held request is listed as crossing scheme "other", on its reason alone.
+- Route, ECO, finish and GDS steps are written twice, once for the slice in `flow/slice/`
+  and once in `flow/common/` for the engine.
 
 ## Building and testing
 
@@ -72,11 +97,11 @@ The test command, which CI runs on every landing, is
 
     make test
 
-It runs the sign-off tool's lock, design and bench checks at both levels and the mutants of the
-engine, whose bench passes, synthesizes the slice
-and takes it through global placement with its floorplan and scan check, proves the slice
-netlist equal to its RTL, and runs the early sign-off on the placed slice and on the engine's
-netlist. Other targets:
+It runs the sign-off tool's lock, design, bench, coverage and mutant checks at both levels,
+synthesizes the slice and takes it through global placement with its floorplan and scan
+check, proves the slice netlist equal to its RTL, and runs the early sign-off on the placed
+slice and on the engine's netlist. On a clean clone with an empty HOME it took 33 minutes at
+commit 77d4446, 27 of them the mutants of both levels. Other targets:
 
 | target | what it does |
 |---|---|
@@ -84,9 +109,12 @@ netlist. Other targets:
 | `make place-slice place-engine` | floorplan, grid, placement and scan stitching |
 | `make final-slice` | the slice's clock tree, routing, ECO and finish stages |
 | `make handoff` | the slice's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
-| `make checks` | the own checks: scan flush, four-state reset, flat timing, SLVT share, clock report (`doc/checks.rst`) |
+| `make gds-engine` | the engine's tree, routing, ECO, finish and GDS on the slice's hand-off (pass make `-o` for each hand-off file) |
+| `make checks` | the own checks on the placed layouts (`doc/checks.rst`) |
+| `make checks-routed` | the own checks on the finished layouts of both levels |
+| `make rc-table` | the estimate's layer values fitted to the routed slice (*Timing closure*) |
 | `make model` | the merge protocol model check, outside CI (about four minutes) |
-| `make signoff` | both levels from a clean checkout, then `signoff` whole and the own checks |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff` whole and the own checks |
 
 The project needs the sign-off command `signoff`, the ASAP7 kit and its ORFS platform under
 `$FLOW_HOME`, OpenROAD (pictures), KLayout (GDS), Verilator, rumur (model check), Python 3, and
@@ -106,7 +134,7 @@ four, their versions and the step that each one runs.
 | `flow/` | floorplan, grid, placement, clock tree, routing, ECO and finishing stages |
 | `scripts/` | floorplan and scan check, own checks, pictures |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, open items, design descriptions |
-| `doc/` | specification, interface, design review, merge model check, own checks |
+| `doc/` | specification, interface, design review, merge model check, own checks, timing closure |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | all that names the team's tools |
 | `tests/cases/` | inputs on which the project's own checks fail |
