@@ -180,10 +180,20 @@ clock_tree_synthesis {*}$tree_options -clk_nets $gated_nets
 estimate_parasitics -placement
 clock_tree_synthesis {*}$tree_options -clk_nets $tap_names
 
-# The taps' trees differ by up to 120 ps, so each tap whose registers come before the
-# slices' registers gets a delay buffer ahead of its tree, one a round.
+# The taps' trees differ by up to 60 ps, so each tap whose registers come before the
+# slices' registers gets a delay buffer ahead of its tap buffer, one a round. A buffer
+# there drives only the tap buffer, so each adds the same small step, where one on the
+# tap's own net would add up to 64 ps with its load.
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
 }
 proc tap_of {pin} {
   global tap_index
@@ -192,15 +202,11 @@ proc tap_of {pin} {
     if {[info exists tap_index([$net getName])]} {
       return $tap_index([$net getName])
     }
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver == "NULL"} {
+    set output [driver_of $net]
+    if {$output == "NULL"} {
       break
     }
+    set driver [$output getInst]
     set input [$driver findITerm A]
     if {$input == "NULL"} {
       set input [$driver findITerm CLK]
@@ -242,17 +248,13 @@ for {set round 0} {$round < $cts(band_delay_limit)} {incr round} {
     break
   }
   foreach index $early {
-    set net [lindex $tap_nets $index]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-      } else {
-        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-    insert_buffer -buffer_cell $cts(band_delay_cell) -load_pins $loads \
+    set tap_buffer [[driver_of [lindex $tap_nets $index]] getInst]
+    lassign [[$tap_buffer findITerm A] getAvgXY] found x y
+    set tap_cell [get_cells [$tap_buffer getName]]
+    unset_dont_touch $tap_cell
+    insert_buffer -buffer_cell $cts(band_delay_cell) -load_pins [get_pins [$tap_buffer getName]/A] \
       -location [list [to_microns $x] [to_microns $y]] -buffer_name clkbuf_band_delay -net_name clknet_band_delay
+    set_dont_touch $tap_cell
     lset tap_buffers $index [expr {[lindex $tap_buffers $index] + 1}]
   }
 }

@@ -137,10 +137,11 @@ set cts(max_skew) 25
 set cts(max_sink_slew) 60
 # the band's own trees keep the rule off their nets, which would crowd the band
 set cts(tree_ndr) root_only
-# each tap's tree is delayed one buffer at a time, about 25 ps each at SS, until its
-# registers trail the slices' registers by less than half of that
-set cts(band_delay_cell) BUFx4_ASAP7_75t_L
-set cts(band_delay_step) 12
+# Each tap's tree is delayed one buffer at a time ahead of its tap buffer, about 21 ps
+# each at SS, until its registers trail the slices' registers by less than 8 ps. The end
+# taps come out of routing 12 to 15 ps earlier than the tree's estimate gives them.
+set cts(band_delay_cell) BUFx2_ASAP7_75t_SL
+set cts(band_delay_step) 8
 set cts(band_delay_limit) 8
 # targets at this level, the trunk's 235 ps after the port's 25 ps, both with the 5% late
 # derate, and the whole insertion to any register
