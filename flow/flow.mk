@@ -129,8 +129,8 @@ $(SLICE_PNR)/final.def $(SLICE_PNR)/final.v: $(SLICE_PNR)/final.odb ;
 
 # the kit cells' layouts merged into the routed DEF, memories as empty black boxes
 SLICE_GDS ?= build/hmr_slice/final.gds
-$(SLICE_GDS): $(SLICE_PNR)/final.def flow/slice/gds.py $(FLOW_SETUP)
-	klayout -zz -r flow/slice/gds.py -rd setup=$(FLOW_SETUP) -rd def_file=$(SLICE_PNR)/final.def -rd gds=$@ \
+$(SLICE_GDS): $(SLICE_PNR)/final.def flow/common/gds.py $(FLOW_SETUP)
+	klayout -zz -r flow/common/gds.py -rd setup=$(FLOW_SETUP) -rd def_file=$(SLICE_PNR)/final.def -rd gds=$@ \
 	  > $(SLICE_PNR)/logs/gds.log 2>&1 || { tail -n 30 $(SLICE_PNR)/logs/gds.log; rm -f $@; exit 1; }
 
 # hand-off views of the routed slice, one corner a session
