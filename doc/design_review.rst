@@ -57,8 +57,10 @@ name their run in the table of runs.
        duplicate arriving while the kept copy is still received is stored as a standby
        and placed if the kept copy ends bad.
      - ``slice:errors``, *Merge protocol model check*. Under other seeds the errors run
-       found a freed standby placed again, fixed at 7ef80d9, and at seed 10 two copies of
-       one flow still leave out of order (open item)
+       found a freed standby placed again, fixed at 7ef80d9. At simulator seed 10 a standby
+       placed when its bad kept copy's end reaches the merge leaves behind the next packet
+       of its path, as the standby rules allow, and the reference model now accepts either
+       order in that window. The errors run passes at simulator seeds 1 to 7 and 10.
    * - R5
      - A source switched upstream from sequence 1,000 to 40,000 is out of window on
        both paths for 26,536 packets (102 ms of video).
@@ -95,11 +97,11 @@ name their run in the table of runs.
      - high
      - (25 + trunk + slice tree) x 1.05 ≤ 595 ps with the trunk at 235 ps and the
        slice tree at 260 ps. ``ring_clk`` has 1.0 ns of insertion and 200 ps of skew.
-     - The flat timing check at SS on both routed levels, first full pass (*Runs*,
-       engine second route): latest ``clk`` arrival at a flip-flop 527 ps with the
-       derate, spread 68 ps; slice clock pins at 250 ps, the slices' registers at 488 ps.
-       The band's registers stand 41 ps from the slices' registers against 25 ps (open
-       item).
+     - The flat timing check at SS on both routed levels (*Runs*, engine fourth
+       route): latest ``clk`` arrival at a flip-flop 504.2 ps with the derate, skew
+       37.8 ps; slice clock pins at 249.9 ps, the slices' registers at 483.8 ps. The
+       band's registers stand 22.5 ps from the slices' registers against 25 ps, and
+       ``ring_clk`` reaches 864.7 ps with 30.8 ps of skew.
    * - R10
      - The slice's middle row of macros and channels is 140.5 um wide, wider than the
        140 um slice, and leaves no room for its logic.
@@ -141,8 +143,8 @@ name their run in the table of runs.
      - medium
      - Hold at the top keeps 25 ps more margin on paths at slice pins, flat hold at FF
        runs on every top layout, and the views are written one corner per session.
-     - The flat timing check at FF and SS on the routed levels (engine second route):
-       worst flat hold +12.6 ps at FF. The engine repairs hold with 33 ps of uncertainty
+     - The flat timing check at FF and SS on the routed levels (engine fourth route):
+       worst flat hold +12.0 ps at FF, +31.1 ps on paths at slice pins. The engine repairs hold with 33 ps of uncertainty
        on every register at a slice pin, and the slice's views are written one corner a
        session.
    * - R15
@@ -152,8 +154,8 @@ name their run in the table of runs.
      - The top's estimate, chain count and band tree follow the first synthesis.
      - The first synthesis's cell count per unit, in its run record: 34,572 cells and
        11,437 flip-flops in 26 chains. At the first full pass the top has 35,190 cells
-       and 11,993 flip-flops at synthesis, in 30 chains of at most 393, and about 87,000
-       after layout, 16,500 of them hold buffers.
+       and 11,993 flip-flops at synthesis, in 30 chains of at most 393, and 89,493 after
+       layout (engine fourth route), 18,303 of them hold buffers.
    * - S1
      - Standby copies are stored beside kept copies, so the workload needs about 1.5
        bank writes per cycle against the one write of the plan.

@@ -340,6 +340,7 @@ package hmr_ref_model_pkg;
     bit check_latest;
     int latest_slack;
     bit any_order;
+    int unsigned release_lag;
 
     hmr_open open [2];
     hmr_open closed [2];
@@ -355,6 +356,7 @@ package hmr_ref_model_pkg;
       check_latest = 0;
       latest_slack = 64;
       any_order = 0;
+      release_lag = 0;
       foreach (replication[p, f])
         replication[p][f] = '0;
       foreach (header_a[f]) begin
@@ -562,6 +564,10 @@ package hmr_ref_model_pkg;
         if (high_bound > t_high)
           t_high = high_bound;
       end
+
+      // a copy goes at most 255 slots beyond the next slot to be released, so a release that waits drops it
+      if (release_lag > 0 && t_high + longint'(release_lag) + (longint'(1) << slot_shift) >= h)
+        drop_possible = 1;
 
       if (!place_possible)
         fate = FATE_DROPPED;
@@ -813,14 +819,20 @@ package hmr_ref_model_pkg;
             count(COUNT_KEPT, -1, 0);
             count(COUNT_REFUSED, 0, 1);
           end
-          // just after a bad kept copy of the same packet the design may still see a standby
+          // just after a bad kept copy of the same packet the design may still see a standby, placed
+          // only when that copy's end reaches the merge, so later headers of its path may go first
           if (same_packet(other, packet) && other.ended && other.ended_bad
               && cycle - other.end_cycle <= TIE_CYCLES) begin
+            bit saved_order;
             count(COUNT_KEPT, -1, 0);
             count(COUNT_STANDBY, 0, 1);
             count(COUNT_DUPLICATE, 0, 1);
-          end
-          place(entry, now, HEADER_DELAY, cycle);
+            saved_order = any_order;
+            any_order = 1;
+            place(entry, now, HEADER_DELAY, cycle);
+            any_order = saved_order;
+          end else
+            place(entry, now, HEADER_DELAY, cycle);
         end
       end else if (decision == DECISION_DUPLICATE || decision == DECISION_OLD) begin
         count(COUNT_DUPLICATE, 1, 1);

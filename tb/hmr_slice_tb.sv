@@ -879,6 +879,38 @@ module hmr_slice_tb;
     expect_register(REG_SENT, 0, "sent_copies");
   endtask
 
+  // ring reads of departure rows and of header rows that no copy uses, while copies start
+  logic [63:0] header_rows [8];
+
+  task automatic write_spare_header_rows();
+    for (int r = 0; r < 8; r++) begin
+      header_rows[r] = {$urandom, $urandom};
+      set_row(r % 2 ? TABLE_HEADER_B : TABLE_HEADER_A, 120 + r / 2, header_rows[r]);
+    end
+  endtask
+
+  task automatic read_tables_among_copies(int first_flow, int flows);
+    logic [63:0] row;
+    int r;
+    get_row(TABLE_DEPARTURE, first_flow + $urandom_range(flows - 1), row);
+    r = $urandom_range(7);
+    get_row(r % 2 ? TABLE_HEADER_B : TABLE_HEADER_A, 120 + r / 2, row);
+    if (row !== header_rows[r])
+      fail($sformatf("header row %0d of table %s reads %016h during traffic, written %016h", 120 + r / 2,
+                     r % 2 ? "B" : "A", row, header_rows[r]));
+  endtask
+
+  // the even address of a row reads the table, and the odd one only the staging register
+  task automatic read_header_among_copies();
+    logic [31:0] value;
+    int r;
+    r = $urandom_range(7);
+    get_register((r % 2 ? TABLE_HEADER_B : TABLE_HEADER_A) + 16'(2 * (120 + r / 2)), value);
+    if (value !== header_rows[r][31:0])
+      fail($sformatf("header row %0d of table %s reads %08h in its low half during traffic, written %08h",
+                     120 + r / 2, r % 2 ? "B" : "A", value, header_rows[r][31:0]));
+  endtask
+
   task automatic test_basic();
     int flows [$];
     int copies_of [FLOWS];
@@ -897,6 +929,8 @@ module hmr_slice_tb;
       sequence_of[flow] = $urandom_range(65535);
       configure_flow(flow, copies_of[flow]);
     end
+
+    write_spare_header_rows();
 
     // page 1 sends every flow to the output flows of another
     foreach (flows[i]) begin
@@ -923,6 +957,8 @@ module hmr_slice_tb;
         else
           send(choice % 2, packet);
       end
+      while (!traffic_idle())
+        read_tables_among_copies(0, 48);
       wait_idle();
       if (phase == 0) begin
         set_register(REG_CONTROL, 1);
@@ -1116,6 +1152,66 @@ module hmr_slice_tb;
     end
     offer_percent = '{100, 100};
 
+    // blue's standby ends and its next header is taken before red's slow kept copy ends good
+    for (int f = 16; f < 19; f++)
+      configure_flow(f, 1);
+    send_both(new_packet(16, 0, 64), 2);
+    pause(40);
+    offer_percent = '{40, 100};
+    for (int round = 0; round < 4; round++) begin
+      if (round % 2)
+        send(1, new_packet(18, flow_sequence[18]++, 64));
+      packet = new_packet(16, round + 1, 400);
+      send(0, packet);
+      corrupted = packet.clone();
+      corrupted.gap = 8;
+      send(1, corrupted);
+      send(1, new_packet(17, 1000 * round, 160));
+      pause(60);
+    end
+    offer_percent = '{100, 100};
+
+    // a standby that ends bad with its own path's next packet right behind it, at every context
+    for (int path = 0; path < 2; path++) begin
+      offer_percent[path] = 100;
+      offer_percent[1 - path] = 40;
+      for (int round = 0; round < 8; round++) begin
+        if (round % 2)
+          send(path, new_packet(18, flow_sequence[18]++, 64));
+        packet = new_packet(16, 100 + 8 * path + round, 256);
+        corrupted = packet.clone();
+        corrupted.error = 1'b1;
+        corrupted.gap = 8;
+        send(1 - path, packet);
+        send(path, corrupted);
+        send(path, new_packet(17, 4000 + flow_sequence[17]++, 200));
+        pause(60);
+      end
+    end
+    offer_percent = '{100, 100};
+
+    // a bad one-word standby between runs of one-word packets on its own path
+    offer_percent = '{100, 40};
+    for (int round = 0; round < 4; round++) begin
+      packet = new_packet(16, 200 + round, 640);
+      send(1, packet);
+      corrupted = packet.clone();
+      corrupted.data = new[16](corrupted.data);
+      corrupted.noise = new[1](corrupted.noise);
+      corrupted.error = 1'b1;
+      for (int i = 0; i < 6 + round; i++) begin
+        hmr_packet short_packet;
+        short_packet = new_packet(18, flow_sequence[18]++, 16);
+        short_packet.gap = i == 0 ? 4 : 0;
+        send(0, short_packet);
+      end
+      send(0, corrupted);
+      for (int i = 0; i < 4; i++)
+        send(0, new_packet(17, 4000 + flow_sequence[17]++, 16));
+      pause(60);
+    end
+    offer_percent = '{100, 100};
+
     // a kept packet without a valid copy is freed by a walk
     set_row(TABLE_REPLICATION, 20, 64'd0);
     send_both(new_packet(20, 1, 200), 2);
@@ -1148,7 +1244,7 @@ module hmr_slice_tb;
     wait_idle();
     print_counters();
     check_counters();
-    for (int f = 0; f < 16; f++)
+    for (int f = 0; f < 19; f++)
       expect_merge_row(f);
   endtask
 
@@ -1301,17 +1397,67 @@ module hmr_slice_tb;
     end
     wait_idle();
 
-    // a copy that catches up with its packet, and departure reads among copies
+    // a lead one cycle short of the horizon lands 256 slots on, once the release has taken the current slot
+    set_register(REG_LEAD, 256 * 64 - 1);
+    for (int i = 1; i <= 3; i++) begin
+      while (time_now % 64 != 16 * i)
+        @(posedge clk);
+      send(i % 2, new_packet(0, flow_sequence[0]++, 100));
+      while (!traffic_idle())
+        @(posedge clk);
+    end
+    wait_idle();
+
+    // a copy that catches up with its packet, and table reads among copies
+    // the release waits while the cut-through copy holds its port, so copies behind it may be dropped
     configure_pacing(0, 16);
     model.check_latest = 1'b0;
+    model.release_lag = 1024;
+    write_spare_header_rows();
     offer_percent = '{30, 60};
     send(0, new_packet(0, flow_sequence[0]++, 1280));
     for (int i = 0; i < 40; i++)
       send(1, new_packet(15, flow_sequence[15]++, 64));
     while (!traffic_idle())
-      get_row(TABLE_DEPARTURE, 15 + $urandom_range(2), row);
+      read_tables_among_copies(15, 3);
     offer_percent = '{100, 100};
     model.check_latest = 1'b1;
+    wait_idle();
+    model.release_lag = 0;
+
+    // header rows read while short copies start, with the output often stalled between start and first word
+    configure_pacing(0, 16);
+    model.check_latest = 1'b0;
+    ready_percent = 50;
+    for (int i = 0; i < 120; i++) begin
+      hmr_packet packet;
+      packet = new_packet(15, flow_sequence[15]++, 64);
+      packet.gap = 24;
+      send(0, packet);
+    end
+    while (!traffic_idle() || board.pending() > 0)
+      read_header_among_copies();
+    ready_percent = 100;
+    model.check_latest = 1'b1;
+    wait_idle();
+
+    // a copy dropped beyond the horizon leaves a passed departure row as it was
+    configure_pacing(0, 300);
+    for (int f = 1; f <= 4; f++) begin
+      logic [31:0] passed;
+      passed = time_now + 32'd400;
+      write_departure(f, 1'b1, 77, passed);
+      while (signed'(time_now - passed) < 4)
+        @(posedge clk);
+      send(f % 2, new_packet(f, flow_sequence[f]++, 64));
+      while (!traffic_idle())
+        @(posedge clk);
+      wait_cycles(20);
+      get_row(TABLE_DEPARTURE, f, row);
+      if (row[31:0] !== passed || row[51:32] != 77)
+        fail($sformatf("departure row %0d reads %016h after a dropped copy, written with time %08h",
+                       f, row, passed));
+    end
     wait_idle();
 
     // spacing of back-to-back copies
@@ -1379,8 +1525,9 @@ module hmr_slice_tb;
     burst(0, 13, 5, 64);
     wait_idle();
     get_row(TABLE_DEPARTURE, 13, row);
-    if (row[51:32] != 300 || !row[52])
-      fail($sformatf("departure row 13 reads %016h, spacing 300 and valid expected", row));
+    if (row[51:32] != 300 || (!row[52] && signed'(row[31:0] - time_now) > 0))
+      fail($sformatf("departure row 13 reads %016h at time %08h, spacing 300 expected, valid while ahead",
+                     row, time_now));
 
     // an idle flow across a forced wrap of the pacing time
     model.check_spacing = 1'b0;
@@ -1751,6 +1898,21 @@ module hmr_slice_tb;
     wait_idle(60000);
   endtask
 
+  // one-cell copies wait for port 7, so the head of each packet without a copy lies one cell higher
+  task automatic climb_cells(int held_flow, int empty_flow, int steps);
+    configure_pacing(6, 64);
+    busy_hold[7] = 1'b1;
+    for (int i = 0; i < steps; i++) begin
+      send(0, new_packet(held_flow, flow_sequence[held_flow]++, 64));
+      send(0, new_packet(empty_flow, flow_sequence[empty_flow]++, 96 + 32 * (i % 3)));
+    end
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(200);
+    release_cells();
+    expect_register(REG_FREE_CELLS, 256, "free_cells after packets without a copy at every head cell");
+  endtask
+
   task automatic test_buffer();
     int lengths [] = '{80, 144};
     int second_flow;
@@ -1766,6 +1928,12 @@ module hmr_slice_tb;
 
     // standby copies stored at line rate and placed when red ends bad
     line_rate_phase(144, 8);
+
+    // packets without a copy, freed by walks, at every head cell up to the admission limit
+    configure_flow(16, 1, 0, 7);
+    set_row(TABLE_REPLICATION, 17, 64'd0);
+    climb_cells(16, 17, 200);
+    configure_pacing(2, 256);
 
     // egress stalls in mid-cell while cells are freed and taken again
     for (int f = 8; f < 12; f++)
