@@ -11,6 +11,7 @@ module hmr_engine_tb;
   localparam int PATHS = 2 * SLICES;
   localparam int RING_TIMEOUT = 400;
   localparam int RING_DONE_LIMIT = 40;
+  localparam int RING_SPACING = 32;
   localparam int RESET_REACH = 32;
 
   // clocks
@@ -445,11 +446,13 @@ module hmr_engine_tb;
       fail($sformatf("response status %0d to the %s", request.status, request.describe()));
   endfunction
 
+  // a node's requests go out RING_SPACING cycles apart without waiting for answers, and none may see BUSY
   function automatic bit ring_eligible(hmr_ring_request request);
     if (!node_present(request.node) || request.back_to_back)
       return 1'b1;
     foreach (ring_outstanding[i])
-      if (ring_outstanding[i].node == request.node)
+      if (ring_outstanding[i].node == request.node
+          && ring_cycle + 1 - ring_outstanding[i].sent_cycle < RING_SPACING)
         return 1'b0;
     return 1'b1;
   endfunction
@@ -664,8 +667,9 @@ module hmr_engine_tb;
     start = cycle;
     while (cycle - start < limit) begin
       @(posedge clk);
-      if (traffic_idle() && board.pending() == 0 && cycle - last_egress_cycle > quiet
-          && !board.waiting(engine_now))
+      // the scoreboard walks are slow, and run only after a quiet stretch on every eighth cycle
+      if (traffic_idle() && cycle - last_egress_cycle > quiet && cycle % 8 == 0
+          && board.pending() == 0 && !board.waiting(engine_now))
         return;
     end
     for (int p = 0; p < PATHS; p++)
@@ -676,36 +680,42 @@ module hmr_engine_tb;
   endtask
 
   // flow configuration
+  // each table's upper half is written once, and its other rows reuse the write staging register
   task automatic configure(int flows, int copies, int slot_shift, int lead, int port_rule);
     for (int s = 0; s < SLICES; s++) begin
+      logic [63:0] rows [FLOWS];
       void'(post(s, KIND_WRITE, REG_SLOT_SHIFT, slot_shift));
       void'(post(s, KIND_WRITE, REG_LEAD, lead));
       board.slot_shift[s] = slot_shift;
-    end
-    for (int f = 0; f < flows; f++)
-      for (int s = 0; s < SLICES; s++) begin
-        logic [63:0] row;
-        row = '0;
+      for (int f = 0; f < flows; f++) begin
+        rows[f] = '0;
         for (int c = 0; c < copies; c++) begin
-          int output_flow;
           int port;
-          output_flow = f * COPIES + c;
           case (port_rule)
             0: port = $urandom_range(7);
             1: port = s;
             2: port = (s + f + c) % 8;
             default: port = (s + f % 2) % 8;
           endcase
-          row[11 * c + 10] = 1'b1;
-          row[11 * c + 7 +: 3] = 3'(port);
-          row[11 * c +: 7] = 7'(output_flow);
-          post_row(s, TABLE_HEADER_A, output_flow, {$urandom, $urandom});
-          post_row(s, TABLE_HEADER_B, output_flow, {$urandom, $urandom});
+          rows[f][11 * c + 10] = 1'b1;
+          rows[f][11 * c + 7 +: 3] = 3'(port);
+          rows[f][11 * c +: 7] = 7'(f * COPIES + c);
         end
-        post_row(s, TABLE_REPLICATION, f, row);
       end
+      foreach (header_tables[t]) begin
+        void'(post(s, KIND_WRITE, header_tables[t] + 16'd1, $urandom));
+        for (int f = 0; f < flows; f++)
+          for (int c = 0; c < copies; c++)
+            void'(post(s, KIND_WRITE, header_tables[t] + 16'(2 * (f * COPIES + c)), $urandom));
+      end
+      void'(post(s, KIND_WRITE, TABLE_REPLICATION + 16'd1, rows[0][63:32]));
+      for (int f = 0; f < flows; f++)
+        void'(post(s, KIND_WRITE, TABLE_REPLICATION + 16'(2 * f), rows[f][31:0]));
+    end
     collect();
   endtask
+
+  logic [15:0] header_tables [2] = '{TABLE_HEADER_A, TABLE_HEADER_B};
 
   task automatic check_counters();
     string problems [$];
@@ -828,6 +838,13 @@ module hmr_engine_tb;
         flow = $urandom_range(3);
         send_both(s, new_packet(s, flow, pick_length(54, 300)), i == 0 ? s : 0);
       end
+    wait_idle();
+
+    // long copies to ports that take words at random, so the output queues run full
+    ready_percent = 50;
+    for (int i = 0; i < 6; i++)
+      for (int s = 0; s < SLICES; s++)
+        send_both(s, new_packet(s, $urandom_range(3), pick_length(400, 800)), 0);
     wait_idle();
     check_counters();
   endtask
@@ -1207,7 +1224,7 @@ module hmr_engine_tb;
       end
       while (!traffic_idle())
         @(posedge clk);
-      wait_cycles(200);
+      wait_cycles(120);
       order_log.delete();
       record_order = 1'b1;
       ready_percent = 100;
@@ -1235,7 +1252,7 @@ module hmr_engine_tb;
         end
       while (!traffic_idle())
         @(posedge clk);
-      wait_cycles(200);
+      wait_cycles(120);
       last_end_slice = '{default: -1};
       record_order = 1'b1;
       ready_percent = 100;
@@ -1349,11 +1366,58 @@ module hmr_engine_tb;
     check_counters();
     expect_merge_rows(2);
 
+    // red copies that end bad while the blue copy waits as a standby, which must then be placed
+    for (int i = 0; i < 6; i++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        hmr_packet packet;
+        hmr_packet twin;
+        packet = new_packet(s, 0, pick_length(64, 160));
+        twin = packet.clone();
+        twin.gap = 1 + i % 3;
+        packet.error = 1'b1;
+        source[2 * s].push_back(packet);
+        source[2 * s + 1].push_back(twin);
+      end
+      while (!traffic_idle())
+        @(posedge clk);
+      wait_cycles(40);
+    end
+    wait_idle();
+
+    // blue alone ends four kept copies bad, which leaves an ended bad copy in every context of blue
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 4; i++) begin
+        hmr_packet packet;
+        packet = new_packet(s, 0, 64);
+        packet.error = 1'b1;
+        source[2 * s + 1].push_back(packet);
+      end
+    wait_idle();
+
+    // red alone while merge rows are read, with no end of blue to take, then blue alone again
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 800; i++) begin
+        hmr_packet packet;
+        packet = new_packet(s, 0, pick_length(16, 80));
+        packet.gap = $urandom_range(2);
+        source[2 * s].push_back(packet);
+      end
+    while (!traffic_idle()) begin
+      for (int s = 0; s < SLICES; s++)
+        for (int i = 0; i < 4; i++)
+          void'(post(s, KIND_READ, TABLE_MERGE + 16'(2 * $urandom_range(FLOWS - 1)), 0));
+      collect();
+    end
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 4; i++)
+        source[2 * s + 1].push_back(new_packet(s, 0, 64));
+    wait_idle(8000);
+
     // duplicates of one taken sequence on slice 2 until its duplicate count carries into the upper half
     source[4].push_back(new_packet(2, 1, 16));
     wait_idle();
-    for (int round = 0; round < 34; round++) begin
-      for (int i = 0; i < 2000; i++) begin
+    while (models[2].count_low[COUNT_DUPLICATE] + source[4].size() + source[5].size() < 65700) begin
+      for (int i = 0; i < 400; i++) begin
         hmr_packet packet;
         packet = new(++packet_serial, 7'd1, 16'(flow_sequence[2][1] - 1), 16, 1'b0, 1'b1);
         source[4 + i % 2].push_back(packet);
@@ -1371,9 +1435,27 @@ module hmr_engine_tb;
     int targets [2] = '{200, 84};
     power_up();
     prime_paths();
-    configure(1, 3, 5, 300, 0);
+    configure(2, 3, 5, 300, 0);
     for (int s = 0; s < SLICES; s++)
       models[s].lossy = 1'b1;
+
+    // a block of taken slots from 171 up to the release slot near 192, so the first round's wrapped
+    // search meets a free group 10 below a full group 11
+    for (int s = 0; s < SLICES; s++)
+      void'(post(s, KIND_WRITE, REG_LEAD, 7552));
+    collect();
+    while ((((engine_now + 32'd7552) >> 5) & 255) != 171)
+      @(posedge clk);
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 12; i++)
+        source[2 * s].push_back(new_packet(s, 1, 16));
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(20);
+    for (int s = 0; s < SLICES; s++)
+      void'(post(s, KIND_WRITE, REG_LEAD, 300));
+    collect();
+
     foreach (targets[round]) begin
       while (((engine_now >> 5) & 255) != targets[round])
         @(posedge clk);
