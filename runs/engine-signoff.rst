@@ -1,66 +1,115 @@
 Sign-off of the engine
 ======================
 
-The engine was run whole through ``signoff run signoff/hmr_engine.toml -j 4 --record`` on
-its third route, built by ``make gds-engine`` from the RTL of commit 7ef80d9 on the slice's
-hand-off of the same commit, with the configuration of commit 6a2fef8. The eight slices
-stand as hardened blocks with the routed slice's LEF, GDS and Liberty at SS, TT and FF,
-each written in a session of its own.
+The engine was run whole through ``signoff run signoff/hmr_engine.toml -j 10 --record`` on
+its fourth route, built by ``make gds-engine`` at four threads from the RTL of commit
+7ef80d9 on the slice's hand-off of the same commit, with the configuration of commit
+1658643. The eight slices stand as hardened blocks with the routed slice's LEF, GDS and
+Liberty at SS, TT and FF, each written in a session of its own.
 
-Layout
-------
+Band clock
+----------
 
-The third route repeats the second round's scripts on the final netlists. The route stage
-ended with -1.2 ps of hold in the ring root, which the ECO stage repairs and is gated on,
-so the route stage now reports such hold and leaves it to the ECO. The ECO changed 6,191
-cells and routed 11,470 nets again.
+The third route left the band's registers 67.1 ps from the slices' registers, against the
+25 ps of the clock plan, and the flat skew at 97.5 ps of its 100 ps. The registers of each
+tap sat within a few picoseconds of one another, but the taps' means spread over 65 ps
+at the tree. The tree stage had delayed the early taps with a buffer on each tap's own
+net, where its load of a whole tap made one buffer worth 37 to 64 ps against a step of
+12 ps, so the four taps that got one overshot the slices by up to 52 ps.
 
-=============================  ===================  ======================
-figure (flow, extracted)       value                limit
-=============================  ===================  ======================
-setup slack, SS                +28.3 ps             >= 0
-hold slack, FF                 +12.2 ps             >= 0
-slice clock pins, latest       257.3 ps             273 ps
-band from slices' registers    67.1 ps              25 ps (missed)
-``ring_clk`` insertion         866.7 ps             1,000 ps
-cells                          91,230
-overflow, router violations    0, 0                 0
-=============================  ===================  ======================
+The delay buffer now stands ahead of the tap buffer and drives only its input, which adds
+a steady 21 ps at SS (BUFx2 in SLVT), and a tap gets one for each round in which its mean
+is 8 ps or more before the slices' registers. The threshold sits below half a step because
+the routed end taps came out 12 to 15 ps earlier against the slices than the tree's
+estimate had them. Placement is unchanged.
 
-The own checks on the finished layouts of both levels (``make checks-routed``) pass: the
-31 chains of the top and the 20 of the slice flush, flat timing reads +21.9 ps of setup at
-SS and +12.2 ps of hold at FF with 553.1 ps of ``clk`` insertion and 97.5 ps of skew, and
-SLVT cells are 4.8% of the top.
+=================================  ===============  ===============  ===========
+figure (flow, extracted at SS)     third route      fourth route     limit
+=================================  ===============  ===============  ===========
+delay buffers on taps 0 to 7       0 0 1 0 1 1 0 1  1 0 1 0 2 1 0 3
+band from the slices' registers    67.1 ps          22.5 ps          25 ps
+band spread                        97.5 ps          32.1 ps
+slice clock pins, latest           257.3 ps         249.9 ps         273 ps
+setup slack, SS                    +28.3 ps         +51.3 ps         >= 0
+hold slack, FF                     +12.2 ps         +12.0 ps         >= 0
+hold buffers                       20,116           18,303
+cells                              91,230           89,493
+overflow, router violations        0, 0             0, 0             0
+=================================  ===============  ===============  ===========
+
+The own checks on the finished layouts (``make scan-engine flat-timing slvt-count`` on the
+fourth route) pass: the 31 chains of the top flush, flat timing reads +35.0 ps of setup at
+SS and +12.0 ps of hold at FF, with 504.2 ps of ``clk`` insertion and 37.8 ps of skew
+(553.1 and 97.5 on the third route), and SLVT cells are 5.2% of the top.
+
+.. code-block:: text
+
+   figure (ps)                           value      limit result
+   setup_worst                            35.0       >= 0   pass
+   setup_worst_slice_pins                 63.2       >= 0   pass
+   hold_worst                             12.0       >= 0   pass
+   hold_worst_slice_pins                  31.1       >= 0   pass
+   insertion clk                         504.2     <= 595   pass
+   skew clk                               37.8     <= 100   pass
+   insertion ring_clk                    864.7    <= 1000   pass
+   skew ring_clk                          30.8     <= 200   pass
 
 Sign-off
 --------
 
 .. code-block:: text
 
-   PASS  size         2 of 2 items passed, 140 s
-   PASS  equiv        6 of 6 items passed, 532 s
-   PASS  rtl          6 of 6 items passed, 659 s
-   PASS  bench        14 of 14 items passed, 727 s
-   PASS  coverage     4 of 4 items passed, 763 s
-   PASS  gatesim      20 of 20 items passed, 1021 s
-   PASS  crossings    7 of 7 items passed, 1119 s
-   PASS  placement    4 of 4 items passed, 1145 s
-   OPEN  mutants      1 of 2 items passed, 1850 s
-           fail all: 80 % (at least 85), 24 of 30 caught
-   PASS  grid         7 of 7 items passed, 1904 s
-   PASS  power        4 of 4 items passed, 3644 s
+   PASS  size         2 of 2 items passed, 112 s
+   PASS  design       14 of 14 items passed, 114 s
+   PASS  structure    6 of 6 items passed, 118 s
+   PASS  bench        14 of 14 items passed, 198 s
+   PASS  equiv        6 of 6 items passed, 208 s
+   PASS  rtl          6 of 6 items passed, 238 s
+   PASS  coverage     4 of 4 items passed, 273 s
+   PASS  gatesim      20 of 20 items passed, 575 s
+   PASS  crossings    7 of 7 items passed, 837 s
+   PASS  placement    4 of 4 items passed, 838 s
+   OPEN  mutants      1 of 2 items passed, 1111 s
+   PASS  grid         7 of 7 items passed, 1466 s
+   PASS  macros       7 of 7 items passed, 2832 s
+   PASS  power        4 of 4 items passed, 4335 s
            note: each hmr_slice counts with the 81.55 mW of its own run
-   PASS  lvs          7 of 7 items passed, 3932 s
-   PASS  macros       7 of 7 items passed, 4850 s
-   PASS  parasitics   3 of 3 items passed, 5315 s
-   PASS  electrical   13 of 13 items passed, 5315 s
-   PASS  slack        36 of 36 items passed, 5319 s
-   PASS  corners      11 of 11 items passed, 5319 s
+   PASS  lvs          7 of 7 items passed, 4675 s
+   PASS  drc          3 of 3 items passed, 5002 s
+           note: the deck ran on 564 of the die's 2816 windows; --seed draws others
+   PASS  parasitics   3 of 3 items passed, 6046 s
+   PASS  electrical   13 of 13 items passed, 6047 s
+   PASS  slack        36 of 36 items passed, 6050 s
+   PASS  corners      11 of 11 items passed, 6050 s
+   FAIL  ir           0 of 2 items passed, 6632 s
+           fail drop/VDD: 6.505 % (at most 1), 45.5 mV at u_slice6 (1038.86, 131.553)
+           fail drop/VSS: 6.3461 % (at most 1), 44.4 mV at u_slice1 (238.461, 133.869)
+           note: static, with ideal supplies: VDD over its 26 pin shapes on M9; VSS over its 26 pin shapes on M9
 
-Sign-off's timer reads +43.4 ps of setup at SS, on the clock-gate enable of station 2's
-port register from ``egr_tready[2]``, and +12.2 ps of hold at FF. Mutants stand in the open
-items. When this record was written the run had been going for 90 minutes, and its
-IR-drop, DRC, clocks, routing, SDC, constrained, exceptions and level checks had not
-reported. The level check will find the slice's run open, since the slice's own mutants
-and one gate-level start are open items.
+Static IR drop
+--------------
 
+Sign-off prices M7, M8 and M9 at the kit's 0.4 ohm a square, where the flow's estimates
+gave M8 and M9 almost none, and feeds each slice's 81.55 mW (117 mA) into its M6 supply
+stripes at the middle of each stripe, 27 nodes of about 4.3 mA on one column down the slice
+(``ir/VDD.current.csv``). The largest currents ran in the M8 straps, 12.7 mA from the M9
+straps towards the slices' middles, and at 1.6 um every 25 um the M8 straps alone would
+drop about 9.6 mV at the slices' current density, against the 7 mV of the top's 1%.
+
+M8 pairs now stand every 6 um (engine fifth route, the same placement, 88,672 cells, flow
+setup +45.4 ps, hold +12.4 ps, band 22.9 ps, no router violation). ``signoff run
+--only ir`` on that layout, with the slices' power from their own run:
+
+==================================  ===============  ===============  ==========
+figure                              fourth route     fifth route      limit
+==================================  ===============  ===============  ==========
+VDD drop, worst node                6.51%, 45.5 mV   3.85%, 26.9 mV   1%
+VSS drop, worst node                6.35%, 44.4 mV   3.77%, 26.4 mV   1%
+worst drop at a cell of the top     1.76%, 12.3 mV   0.72%, 5.0 mV    1%
+largest segment current, M8         12.7 mA          3.7 mA
+==================================  ===============  ===============  ==========
+
+The nodes still over 1% are the slices' own injection points. The slice's current leaves
+its column along its own M6 stripes, 0.288 um wide, to the nearest M7 strap up to 5.9 um
+away, and that stretch alone takes about 16 mV at 2 mA. No cell of the top drops more than
+1%. The fifth route has not run whole through sign-off.

@@ -31,6 +31,8 @@ engine, second route        f71a1b5     finish, GDS      16.5         0.0       
 slice, fifth route          7ef80d9     finish, GDS      35.0         0.0        12.5       0           0      7,077       slice-signoff
 slice, sign-off of record   7ef80d9     sign-off         42.5         0.0        12.3       0           0      -           slice-signoff
 engine, third route         7ef80d9     finish, GDS      28.3         0.0        12.2       0           0      10,794      engine-signoff
+engine, fourth route        7ef80d9     finish, GDS      51.3         0.0        12.0       0           0      10,546      engine-signoff
+engine, fifth route         7ef80d9     finish, GDS      45.4         0.0        12.4       0           0      10,605      engine-signoff
 ==========================  ==========  ===============  ===========  =========  =========  ==========  =====  ==========  ====================
 
 The slice's DRC count is the router's rule check on the finished layout. The first route's one

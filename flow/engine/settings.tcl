@@ -79,10 +79,12 @@ set pdn(m7_width) 0.544
 set pdn(m7_spacing) 0.128
 set pdn(m7_pitch) 10.8
 set pdn(m7_offset) 2.0
-# straps a micron wide or more need a micron between them on M8 and M9
+# Straps a micron wide or more need a micron between them on M8 and M9, and none may be
+# wider than 2 um. At the kit's 0.4 ohm a square the slices' current crosses M8 to the M9
+# straps, so M8 pairs stand every 6 um, where every 25 um dropped 6.5% at sign-off.
 set pdn(m8_width) 1.6
 set pdn(m8_spacing) 1.0
-set pdn(m8_pitch) 25.0
+set pdn(m8_pitch) 6.0
 set pdn(m8_offset) 5.0
 set pdn(m9_width) 1.6
 set pdn(m9_spacing) 1.0
