@@ -85,6 +85,32 @@ Sign-off
            fail drop/VDD: 6.505 % (at most 1), 45.5 mV at u_slice6 (1038.86, 131.553)
            fail drop/VSS: 6.3461 % (at most 1), 44.4 mV at u_slice1 (238.461, 133.869)
            note: static, with ideal supplies: VDD over its 26 pin shapes on M9; VSS over its 26 pin shapes on M9
+   ERROR sdc          0 of 1 items passed, 14133 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see build/signoff/hmr_engine/timing/func/SS/audit.log
+   ERROR exceptions   0 of 1 items passed, 14133 s
+   ERROR clocks       0 of 1 items passed, 14133 s
+   ERROR constrained  0 of 1 items passed, 14133 s
+   PASS  routing      6 of 6 items passed, 14922 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail hmr_slice: build/signoff/hmr_slice/report.json says FAIL
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       10 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL hmr_engine (not signed off): 22 passed; failed: ir, clocks, sdc, constrained, exceptions, levels; open: mutants
+
+The run took 4 hours 10 minutes at ten jobs. Sign-off's timer reads +45.8 ps of setup at
+SS and +11.9 ps of hold at FF in the functional mode. DRC ran on 564 of the die's 2,816
+windows and passed.
+
+The constraint audit of the functional mode, on which the SDC, exception, clock and
+constrained checks rest, was stopped at its 60-minute time-out; the shift mode's audit took
+about 70 minutes. The configuration now sets a patience of 3, so these four checks have
+not been judged on a routed engine. The level check reads the slice's whole run of commit
+7ef80d9, whose verdict was FAIL on its mutants and one gate-level start. Both pass at
+commit 776a5a2 (``signoff run signoff/hmr_slice.toml --only
+lock,design,bench,coverage,gatesim,mutants``: 28 of 30 mutants, 16 of 16 gate-level runs),
+but the slice has not run whole since. The mutants were 24 of 30 with the bench of this
+run; at commit 776a5a2 ``--only bench,coverage,gatesim,mutants`` at the engine catches 27
+of 30 and passes its bench, coverage and 20 gate-level runs.
 
 Static IR drop
 --------------
@@ -113,3 +139,7 @@ The nodes still over 1% are the slices' own injection points. The slice's curren
 its column along its own M6 stripes, 0.288 um wide, to the nearest M7 strap up to 5.9 um
 away, and that stretch alone takes about 16 mV at 2 mA. No cell of the top drops more than
 1%. The fifth route has not run whole through sign-off.
+
+The own checks on the fifth route pass: its 31 chains flush, flat timing reads +35.0 ps of
+setup at SS and +12.4 ps of hold at FF, with 509.8 ps of ``clk`` insertion and 38.8 ps of
+skew, ``ring_clk`` reaches 866.9 ps with 26.4 ps of skew, and SLVT cells are 7.3% of the top.

@@ -1,4 +1,14 @@
 name,figure,value
+hmr_engine,bench_egress_words_per_kcycle,978
+hmr_engine,cell_area_um2,10151.4
+hmr_engine,core_area_um2,264112
+hmr_engine,die_area_um2,276947
+hmr_engine,hold_slack_ns,0.011913
+hmr_engine,period_ns,0.96
+hmr_engine,power_mw,675.445
+hmr_engine,setup_slack_ns,0.045825
+hmr_engine,synth_cells,35182
+hmr_engine,wire_length_um,1.923e+06
 hmr_slice,bench_send_words_per_kcycle,979
 hmr_slice,bench_store_words_per_kcycle,979
 hmr_slice,cell_area_um2,6941.33

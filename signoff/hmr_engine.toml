@@ -1,5 +1,7 @@
 include = "signoff/hmr_engine.limits.toml"
 design = "designs/hmr_engine.json"
+# the constraint audit of the functional mode ran past its 60 minutes on the routed engine
+patience = 3
 
 [files]
 synth = "build/hmr_engine/synth/hmr_engine.v"

@@ -18,8 +18,12 @@ ring protocol and registers in *HMR engine interface*, both under `doc/`.
 
 Figures name the run that made them; the table of runs is `runs/runs.rst`. RTL is frozen at
 commit 7ef80d9, and the figures below come from that RTL and the layouts built from it, with
-the configuration of commit 940b39c or later. The design is **not signed off**: both levels
-have run whole through `signoff`, and the misses are listed below and in `signoff/pending`.
+the configuration of commit 940b39c or later. The design is **not signed off**. Both levels
+have run whole through `signoff`: the slice on its layout of commit 7ef80d9, and the engine
+on its fourth route (configuration of commit 1658643). The engine's static IR drop is over
+its limit, and the misses are listed below and in `signoff/pending`. The engine's layout
+that the committed configuration builds (fifth route, commit 286e60f) has run through
+sign-off's IR check alone.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -32,20 +36,20 @@ have run whole through `signoff`, and the misses are listed below and in `signof
 | slice routing, DRC, LVS | clean | no overflow, 0 violations; DRC (45 of 225 windows) and LVS pass | slice sign-off |
 | slice utilization (cells with taps over core less macros) | 53% | 51.2% placed, 54.5% finished | slice routed at 7ef80d9 |
 | slice cells (planned 37,600 at skid depth 4, bar 52,000) | | 39,000 at synthesis | synthesis at 7ef80d9 |
-| engine setup at SS | slack >= 0 | +43.4 ps by sign-off (flow +28.3 ps) | engine sign-off |
-| engine hold at FF | slack >= 0 | +12.2 ps by sign-off | engine sign-off |
-| flat timing of both levels | setup and hold >= 0 | +21.9 ps setup at SS, +12.2 ps hold at FF | own check flat-timing, engine routed at 7ef80d9 |
-| clock insertion, flat (R9) | <= 595 ps, skew <= 100 ps | 553.1 ps, 97.5 ps | as above |
-| band registers against the slices' registers | <= 25 ps | 67.1 ps (not met) | engine routed at 7ef80d9 |
-| ring_clk insertion | <= 1.0 ns, skew <= 200 ps | 866.7 ps, 29.8 ps | own check flat-timing |
-| engine IR drop, static | <= 1.0% | not finished when this was written | engine sign-off |
-| engine's own cells (planned 18,000, bar 36,000) | | 35,190 at synthesis, 91,230 after layout | synthesis and layout at 7ef80d9 |
-| SLVT share | <= 25% | 7.1% slice, 4.8% engine (final layouts) | own check slvt-count |
-| scan chains | <= 500 flops | slice 20 of at most 445, top 31 of at most 393, all flushed | own checks scan-slice, scan-engine |
+| engine setup at SS | slack >= 0 | +45.8 ps by sign-off (flow +51.3 ps) | engine sign-off, fourth route |
+| engine hold at FF | slack >= 0 | +11.9 ps by sign-off | engine sign-off, fourth route |
+| flat timing of both levels | setup and hold >= 0 | +35.0 ps setup at SS, +12.4 ps hold at FF | own check flat-timing, engine fifth route |
+| clock insertion, flat (R9) | <= 595 ps, skew <= 100 ps | 509.8 ps, 38.8 ps | as above |
+| band registers against the slices' registers | <= 25 ps | 22.9 ps | engine fifth route (flow) |
+| ring_clk insertion | <= 1.0 ns, skew <= 200 ps | 866.9 ps, 26.4 ps | own check flat-timing, engine fifth route |
+| engine IR drop, static | <= 1.0% | 6.5% (fourth route), 3.85% (fifth route, the slices' injection points; 0.72% at the top's own cells) | engine sign-off; `--only ir` on the fifth route |
+| engine's own cells (planned 18,000, bar 36,000) | | 35,190 at synthesis, 88,672 after layout | synthesis at 7ef80d9, engine fifth route |
+| SLVT share | <= 25% | 7.1% slice, 7.3% engine | own check slvt-count, engine fifth route |
+| scan chains | <= 500 flops | slice 20 of at most 445, top 31 of at most 393, all flushed | own checks scan-slice, scan-engine (engine fifth route) |
 | store and send, slice workload | >= 950 words per 1,000 cycles | 979 and 979 | slice bench |
 | egress per port, engine workload | >= 950 words per 1,000 cycles | 978 | engine bench |
 | coverage | 90% of lines and branches | passes at both levels | slice and engine sign-off |
-| mutants | 26 of 30, 14 of 20 in control | slice 25 of 30, engine 24 of 30; control met at both | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20, engine 27 of 30 and 19 of 20 | sign-off `--only` runs at commit 776a5a2 |
 | header path | first copy in its wheel slot within 8 cycles | not checked by a committed test | |
 
 Figures resting on the fakeram memories' typical-only views are estimates. The slice's die
@@ -57,39 +61,56 @@ memories. The engine's strip is 1,277.4 um by 216.8 um.
 
 Closed: the specification, interface and design review; the merge protocol model check
 (`make model`, 12.6 million states, no error); the full-size RTL of both levels, frozen; the
-benches and reference model, every run passing at both levels with coverage met; synthesis of
-both levels and the slice's equivalence proof; both levels from synthesis to GDS by make
-targets, routed with no overflow and no router violation and meeting setup and hold in the
-flow; the slice's hand-off views at SS, TT and FF, one corner a session; the own checks on the
-routed layouts (scan flush of every chain at both levels, four-state reset, flat timing, SLVT
-share, clock report); the slice's sign-off checks of size, structure, crossings, placement,
-macros, grid, routing, equivalence, RTL match, LVS, DRC, slack, clocks, electrical, power, IR
-drop, coverage and the bench, and the engine's sign-off checks listed under the open items.
+benches and reference model, every run passing at both levels with coverage met and the
+mutant bars met at both levels; synthesis of both levels and the slice's equivalence proof;
+both levels from synthesis to GDS by make targets, routed with no overflow and no router
+violation and meeting setup and hold in the flow; the slice's hand-off views at SS, TT and
+FF, one corner a session; the engine's band clocked within 25 ps of the slices' registers;
+the own checks on the routed layouts (scan flush of every chain at both levels, four-state
+reset, flat timing, SLVT share, clock report); the slice's sign-off checks of size,
+structure, crossings, placement, macros, grid, routing, equivalence, RTL match, LVS, DRC,
+slack, clocks, electrical, power, IR drop, coverage and the bench, with gate-level
+simulation and mutants passing at commit 776a5a2; the engine's sign-off checks of size,
+design, structure, bench, equivalence, RTL match, coverage, gate-level simulation,
+crossings, placement, grid, macros, power, LVS, DRC, parasitics, electrical, slack, corners,
+routing and goals on its fourth route.
 
 Open, each with its figure in `signoff/pending` where the sign-off tool sees it:
-- Mutants: the slice's benches catch 25 of 30 and the engine's 24 of 30, against 26 needed;
-  both meet the control-logic bar. The survivors are listed in `signoff/pending`.
-- The slice's gate-level pacing run fails from one start of four on a bench fault: the
-  reference model expects copies sent that the pacer drops and counts once its release
-  falls 255 slots behind. A probe of the errors run at seed 10 also sends two copies of one
-  output flow out of order; its cause is not settled. Neither seed is among the committed
-  runs.
-- The engine's whole sign-off run had passed lock, size, design, structure, equivalence, RTL
-  match, bench, coverage, gate-level simulation, crossings, placement, grid, power, LVS,
-  macros, parasitics, electrical, slack and corners, with mutants open, when this file was
-  written; its IR-drop, DRC, clocks, routing, SDC, constrained, exceptions and level checks
-  had not finished (*runs/engine-signoff.rst*).
-- The band's registers are clocked 67 ps from the slices' registers against 25 ps, and the
-  flat clock skew of 97.5 ps leaves 2.5 ps of its 100 ps limit.
-- The engine holds 91,230 cells after layout, 16,500 of them hold buffers, against 35,190
-  at synthesis; the slice finishes at 54.5% utilization against the planned 53%.
+- The engine's static IR drop: 6.5% on its fourth route against 1%, and 3.85% on VDD and
+  3.77% on VSS on the fifth route, whose M8 supply pairs stand every 6 um. The nodes over
+  1% are the slices' injection points, where the analysis feeds each slice's 117 mA into
+  the middle of its M6 stripes; no cell of the top drops more than 0.72%
+  (*runs/engine-signoff.rst*). A check of the top's drop with each slice's current spread
+  over its supply pins has not been written.
+- The engine's SDC, exception, clock and constrained checks have not been judged on a
+  routed layout: the functional mode's constraint audit ran past its 60-minute time-out.
+  The engine's configuration now sets a patience of 3, and a whole run of the engine takes
+  over four hours.
+- The engine's level check failed on the slice's whole run of commit 7ef80d9. The slice's
+  misses of that run (mutants and one gate-level start) pass at commit 776a5a2 by
+  `--only` runs, but the slice has not run whole since, and the engine's fifth route has
+  not run whole.
+- The engine holds 88,672 cells after layout (fifth route), 17,510 of them hold buffers, against
+  35,190 at synthesis; the slice finishes at 54.5% utilization against the planned 53%.
 - The estimate values fitted to the routed slice (*Timing closure*) are not yet read by the
   flow, and M7 is not fitted.
-- The engine bench's runs take 41 to 43 s together, over the 40 s that keeps gate-level and
-  mutant runs short.
+- The engine bench's runs take 31 to 40 s together in sign-off's bench, at the edge of the
+  40 s that keeps gate-level and mutant runs short; the merge run's duplicate flood takes a
+  third of it.
+- Surviving mutants, each argued (not proved) to change no behaviour that the
+  specification fixes. At the slice: the descriptor write turn (full-rate 80- and 144-byte
+  traffic gave the same words per cycle with and without it), the merge sweep term of the
+  ingress enable (the sweeps end a cycle apart), and an inverted bit of the departure
+  sweep's row (every row is still cleared within the same 128 cycles). At the engine: a
+  merge request compare whose result every use gates again, the reset value of the
+  replication read register (always reloaded before use), and the pacer's ring wait (the
+  specification leaves the order of a ring access and a copy free).
 - The ring node's held request is listed as crossing scheme "other", on its reason alone.
-- Route, ECO, finish and GDS steps are written twice, once for the slice in `flow/slice/`
-  and once in `flow/common/` for the engine.
+- Route, ECO and finish steps are written twice, once for the slice in `flow/slice/` and
+  once in `flow/common/` for the engine. The slice's ECO and finish stages read their
+  extracted parasitics once for both corners, where the engine's read them for each corner,
+  so the slice flow's hold figure at FF may differ from sign-off's by a few picoseconds;
+  sign-off reads +12.3 ps.
 
 ## Building and testing
 
@@ -100,8 +121,8 @@ The test command, which CI runs on every landing, is
 It runs the sign-off tool's lock, design, bench, coverage and mutant checks at both levels,
 synthesizes the slice and takes it through global placement with its floorplan and scan
 check, proves the slice netlist equal to its RTL, and runs the early sign-off on the placed
-slice and on the engine's netlist. On a clean clone with an empty HOME it took 33 minutes at
-commit 77d4446, 27 of them the mutants of both levels. Other targets:
+slice and on the engine's netlist. On a clean clone with an empty HOME it took 32 minutes at
+commit 776a5a2, 23 of them the sign-off checks of both levels. Other targets:
 
 | target | what it does |
 |---|---|
