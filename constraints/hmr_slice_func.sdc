@@ -24,14 +24,17 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# A budget is the time that lies outside the slice pin. North ports and the ring take the engine's budget plus 40 ps and
-# 100 ps of port buffer, wire and clock offset at the top, and ports that meet a station register in the band take 200 ps
-# (clock to output or setup, 150 um of buffered wire and 25 ps of band-to-slice clock offset).
+# A budget is the time that lies outside the slice pin. North inputs take the engine's budget plus 100 ps: on the closing
+# engine layout the slices' registers led the top's mean clock arrival by 44.6 ps, and the top put 43.1 ps between the
+# north pin and the slice pin (port wire, input buffer and the hold buffer that the slice pins' hold margin asks for).
+# North outputs take the engine's budget plus 40 ps of port buffer and wire, since that clock offset helps them. The ring
+# takes the engine's budget plus 100 ps of wire, and ports that meet a station register in the band take 200 ps (clock
+# to output or setup, 150 um of buffered wire and 25 ps of band-to-slice clock offset).
 set core [at_mean_arrival clk]
 
 # red and blue ingress
 set ingress [get_ports {red_tdata red_tkeep red_tuser red_tlast red_tvalid blu_tdata blu_tkeep blu_tuser blu_tlast blu_tvalid}]
-set_input_delay {*}$core -max 425 $ingress
+set_input_delay {*}$core -max 485 $ingress
 set_input_delay {*}$core -min 0 $ingress
 set_output_delay {*}$core -max 425 [get_ports {red_tready blu_tready}]
 set_output_delay {*}$core -min 0 [get_ports {red_tready blu_tready}]

@@ -620,9 +620,10 @@ Port budgets
 ------------
 
 Budgets are external delays in mode ``func``, counted from the mean clock arrival at
-the registers. An interface's figure applies to both directions. The engine's figures
-are the requirements'. The slice's are the project's, each derived from the engine's
-figure and what the top places between the engine pin or station and the slice pin.
+the registers. An interface's figure applies to both directions unless the table splits
+it. The engine's figures are the requirements'. The slice's are the project's, each
+derived from the engine's figure and what the top places between the engine pin or
+station and the slice pin.
 
 .. list-table::
    :header-rows: 1
@@ -632,10 +633,14 @@ figure and what the top places between the engine pin or station and the slice p
      - Engine
      - Slice
      - Derivation of the slice's figure
-   * - ``red_*``, ``blu_*``
+   * - ``red_*``, ``blu_*`` inputs
+     - 385 ps
+     - 485 ps
+     - The engine's 385 ps plus 100 ps. On the closing engine layout the slices' registers led the top's mean clock arrival by 44.6 ps, and the top put 43.1 ps between the north pin and the slice pin: the port wire (3.4 ps), the input buffer (15.0 ps) and a hold buffer (24.6 ps at SS) for the slice pins' hold margin. The first figure, 425 ps, allowed 40 ps for all of it, and the engine missed setup by 3.1 ps on ``red_tvalid[5]``.
+   * - ``red_tready``, ``blu_tready``
      - 385 ps
      - 425 ps
-     - The engine's 385 ps plus 40 ps for the top's port buffer, the short wire from the north pin to the slice pin below it and the clock offset between top and slice.
+     - The engine's 385 ps plus 40 ps for the top's output buffer and the short wire to the north pin. The clock offset above helps outputs.
    * - ``egr_*``, ``egr_port_busy``
      - 430 ps
      - 200 ps
