@@ -106,10 +106,10 @@ Checks
      - Both bounds of *Timing closure*, section Agreement on the critical nets, hold for
        both estimates on both levels, and every figure is present.
    * - ``margin-table``
-     - The placement, clock tree, global-route and detailed-route reports of each level
-       (``MARGIN_SLICE_REPORTS``, ``MARGIN_ENGINE_REPORTS``) are read with the margins of
-       the level's settings and the report of the finished level, which is timed on
-       extracted wires.
+     - The placement, clock tree and routing reports of each level
+       (``MARGIN_SLICE_REPORTS``, ``MARGIN_ENGINE_REPORTS``) are read with the setup
+       margins (``prediction``) of the level's settings and the report of the finished
+       level, which is timed on extracted wires.
      - Every stage predicts the extracted WNS within the bound of *Timing closure*,
        section Basis of the margins, and every report, path group and margin is present.
    * - ``ir-sum``
@@ -274,7 +274,7 @@ Each check was seen to fail on the input below, kept under ``tests/cases/``.
        RC_CHECK_SUMMARY=build/checks/rc_check_case.txt``
    * - ``margin-table``
      - ``margin_table/late_tree/``, hand-written reports of five stages with two path
-       groups and a settings file of margins. The tree stage reads -8 ps, which with its
+       groups and a settings file of predictions. The tree stage reads -8 ps, which with its
        10 ps margin predicts 2 ps against 40 ps extracted. The other stages are within
        2 ps.
      - ``make margin-table MARGIN_LEVELS=engine

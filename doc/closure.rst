@@ -796,8 +796,10 @@ out on the slice alone.
 Basis of the margins
 --------------------
 
-Each stage's WNS over all path groups, plus the stage's margin from the level's
-settings, must predict the extracted WNS of the finished level within 25 ps.
+Each stage's WNS over all path groups, plus the stage's setup margin
+(``prediction(STAGE)`` in the level's settings), must predict the extracted WNS of the
+finished level within 25 ps. The floors (``margin(STAGE)``) are a separate setting, the
+least WNS with which a stage may pass.
 ``make margin-table`` sets the two side by side for placement, clock tree, global route
 and detailed route, per path group, and fails on a miss or on a missing report, group or
 margin. The table gives that command's figures on the fifth routes of both levels at
@@ -881,7 +883,7 @@ less the stage's WNS, which is the margin that would have predicted it exactly.
      - -25.0
      - 0.0
 
-The margins in the settings are the floors that each stage's WNS must clear. They are
+The margins in this table were the floors that each stage's WNS must clear. They are
 negative, so the predictions fall short of extraction at most stages. The slice misses
 at placement and at the tree, the engine misses at the tree and at global route, and the
 engine's detailed route sits on the limit. The slice writes no detailed-route report per
@@ -898,3 +900,76 @@ the finished engine, and the detailed route, timed on its own extraction, gave t
 finished WNS exactly, because the ECO left setup as it was. These offsets come from one
 route of each level, and the repair gains behind them vary from route to route (section
 Stage slack of the routed runs).
+
+Predicted margins
+-----------------
+
+A floor says what a stage may accept, and a prediction says where the finished level
+will land. The two are now separate settings. Each prediction is the mean offset of the
+two routes of the level that have stage reports and an extracted result, the fifth route
+(commit 7ef80d9) and the route of commit dfcceb2, at which the slice's north input budget
+was widened. The slice routes globally and in detail in one stage, so its table has one
+routing row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 14 14 14 14
+
+   * - Level
+     - Stage
+     - Offset, 7ef80d9
+     - Offset, dfcceb2
+     - Prediction
+     - Miss, dfcceb2
+   * - Slice
+     - Placement
+     - +19.9
+     - +7.8
+     - +14
+     - +6.2
+   * - Slice
+     - Clock tree
+     - +23.2
+     - +13.6
+     - +20
+     - +6.4
+   * - Slice
+     - Route
+     - -4.1
+     - +2.0
+     - -1
+     - -3.0
+   * - Engine
+     - Placement
+     - -62.8
+     - -27.5
+     - -45
+     - -17.5
+   * - Engine
+     - Clock tree
+     - +3.6
+     - +22.6
+     - +13
+     - -9.6
+   * - Engine
+     - Global route
+     - +8.8
+     - -1.1
+     - +4
+     - +5.1
+   * - Engine
+     - Detailed route
+     - 0.0
+     - -0.6
+     - 0
+     - +0.6
+
+The basis of each sign is the one given above. Placement and the tree read below the
+finished slice because the tree and route stages repair setup up to their aims (20, 10
+and 5 ps). The engine's placement times ideal clocks, and the tree's insertion at the
+band and the slices takes 28 to 63 ps off it before repair gives part of it back. The
+routed stages read within a few picoseconds of extraction. ``make margin-table`` passes on
+the route of dfcceb2 with these values (largest miss 17.5 ps, the engine's placement).
+That run is one of the two that set the values, so it is no independent test. The spread
+of the engine's placement offset, 35 ps between the two routes, is the largest and leaves
+the least room against the 25 ps bound.

@@ -296,11 +296,11 @@ rc-check:
 	$(PYTHON) scripts/rc_check.py $(RC_TABLES) --count $(RC_NET_COUNT) --delay-limit $(RC_DELAY_LIMIT) \
 	  --slack-limit $(RC_SLACK_LIMIT) --summary $(RC_CHECK_SUMMARY)
 
-# each stage's WNS plus its margin against the extracted WNS of the finished level
+# each stage's WNS plus its predicted change against the extracted WNS of the finished level
 MARGIN_LEVELS ?= slice engine
 MARGIN_SLICE_REPORTS ?= $(SLICE_PNR)/reports
 MARGIN_SLICE_SETTINGS ?= flow/slice/settings.tcl
-MARGIN_SLICE_STAGES ?= placement=place clock_tree=cts global_route=route detailed_route=detail_route
+MARGIN_SLICE_STAGES ?= placement=place clock_tree=cts route=route
 MARGIN_ENGINE_REPORTS ?= $(ENGINE_PNR)/reports
 MARGIN_ENGINE_SETTINGS ?= flow/engine/settings.tcl
 MARGIN_ENGINE_STAGES ?= placement=place clock_tree=cts global_route=global_route detailed_route=route

@@ -13,15 +13,16 @@ class ReportError(Exception):
 
 
 def read_margins(path):
+    """The setup margin of each stage, prediction(STAGE) in the settings."""
     margins = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"\s*set\s+margin\((\w+)\)\s+(\S+)\s*$", line)
+            match = re.match(r"\s*set\s+prediction\((\w+)\)\s+(\S+)\s*$", line)
             if match:
                 try:
                     margins[match.group(1)] = float(match.group(2))
                 except ValueError:
-                    raise ReportError("%s: margin(%s) is not a number: %s" % (path, match.group(1), match.group(2)))
+                    raise ReportError("%s: prediction(%s) is not a number: %s" % (path, match.group(1), match.group(2)))
     return margins
 
 
@@ -75,7 +76,7 @@ def level_table(arguments, out):
             failures.append("%s: %s" % (label, error))
             groups = None
         if step not in margins:
-            failures.append("%s: no margin(%s) in %s" % (label, step, arguments.settings))
+            failures.append("%s: no prediction(%s) in %s" % (label, step, arguments.settings))
         stages.append((label, step, groups, margins.get(step)))
 
     out.write("%s, stage reports in %s, margins from %s, extracted figures from %s.rpt\n\n" % (

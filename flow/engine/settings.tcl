@@ -213,3 +213,12 @@ set margin(eco) 0
 set margin(final) 0
 # every stage from the tree on repairs hold at FF, so hold must meet there
 set margin(hold) 0
+
+# Each stage's WNS plus its prediction is the extracted WNS that it foretells. Placement
+# times ideal clocks, and the tree's skew and insertion at the band take 28 to 63 ps off
+# it, while the later repair gives back a part. Each value is the mean offset of the fifth
+# route (7ef80d9) and the route of dfcceb2.
+set prediction(place) -45
+set prediction(cts) 13
+set prediction(global_route) 4
+set prediction(route) 0

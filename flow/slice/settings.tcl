@@ -126,6 +126,14 @@ set margin(final) 0
 # every stage from the tree on repairs hold at FF, so hold must meet there
 set margin(hold) 0
 
+# Each stage's WNS plus its prediction is the extracted WNS that it foretells. The later
+# stages repair setup up to their aims, so placement and the tree read below the finished
+# slice. Each value is the mean offset of the fifth route (7ef80d9) and the route of
+# dfcceb2, and the route stage covers global and detailed routing.
+set prediction(place) 14
+set prediction(cts) 20
+set prediction(route) -1
+
 # clock tree
 # skew is held under the 50 ps slice budget with 5 ps kept for routing, and the sink slew
 # aim at SS keeps the typical corner's clock pins under 60 ps

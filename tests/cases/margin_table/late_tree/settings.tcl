@@ -1,5 +1,5 @@
-set margin(place) 20
-set margin(cts) 10
-set margin(global_route) 5
-set margin(route) 0
-set margin(final) 0
+set prediction(place) 20
+set prediction(cts) 10
+set prediction(global_route) 5
+set prediction(route) 0
+set prediction(final) 0
