@@ -11,16 +11,16 @@ hmr_engine,synth_cells,35182
 hmr_engine,wire_length_um,1.923e+06
 hmr_slice,bench_send_words_per_kcycle,979
 hmr_slice,bench_store_words_per_kcycle,979
-hmr_slice,cell_area_um2,6878.73
+hmr_slice,cell_area_um2,6908.59
 hmr_slice,core_area_um2,21635.9
 hmr_slice,die_area_um2,22276.1
-hmr_slice,excepted_endpoints,1722
+hmr_slice,excepted_endpoints,1724
 hmr_slice,exceptions,6
-hmr_slice,hold_slack_ns,0.012146
+hmr_slice,hold_slack_ns,0.012223
 hmr_slice,max_delays_ns,0.96
 hmr_slice,period_ns,0.96
-hmr_slice,power_mw,81.4745
-hmr_slice,setup_slack_ns,0.034568
-hmr_slice,synth_cells,38989
+hmr_slice,power_mw,81.9167
+hmr_slice,setup_slack_ns,0.026605
+hmr_slice,synth_cells,38919
 hmr_slice,timed_endpoints,37570
-hmr_slice,wire_length_um,428701
+hmr_slice,wire_length_um,414795

@@ -144,3 +144,54 @@ utilization and +29.4 ps of setup at SS by the flow. ``signoff run signoff/hmr_s
 It wrote the same 15 figures to ``runs/signoff.csv`` as the closing run (setup +34.6 ps at
 SS, hold +12.1 ps at FF, 81.474 mW, die 22,276 um2). The layout picture of this run is
 ``slice-closing.png``.
+
+North input budget at 485 ps
+----------------------------
+
+The engine's closing layout missed setup by 3.1 ps on ``red_tvalid[5]`` into ``u_slice5``
+(*engine-signoff*, The setup miss). The slices' registers lead the top's mean clock arrival
+by 44.6 ps there, and the top puts 43.1 ps of port wire, input buffer and slice-pin hold
+buffer ahead of the slice pin, so the top needs 87.7 ps beyond the engine's 385 ps where the
+slice's 425 ps budget allowed 40 ps. At commit dfcceb2 the slice's north inputs take 485 ps
+(the engine's budget plus 100 ps), and its outputs keep 425 ps. The slice was synthesized
+and laid out again from the frozen RTL on the same floorplan.
+
+On the routed slice, the worst setup slack from each north input port at SS (flow timer,
+extracted wires):
+
+==============  ==================  ==================
+Port            425 ps (1069759)    485 ps (dfcceb2)
+==============  ==================  ==================
+``red_tvalid``  +38.6 ps            +30.9 ps
+``blu_tvalid``  +38.1 ps            +38.9 ps
+``blu_tdata``   +202.8 ps           +72.7 ps
+==============  ==================  ==================
+
+At the same budget the view therefore asks about 52 ps less of the top on ``red_tvalid``.
+The input logic became faster rather than the slice slower elsewhere:
+
+==========================  ===============  ===============
+Figure                      1069759          dfcceb2
+==========================  ===============  ===============
+cells, flow                 51,437           51,763
+utilization, finished       53.04%           53.27%
+setup at SS, flow           +29.4 ps         +25.7 ps
+setup at SS, sign-off       +34.6 ps         +26.6 ps
+hold at FF, sign-off        +12.1 ps         +12.2 ps
+static drop VDD, sign-off   0.72%            0.68% (4.74 mV)
+power, sign-off             81.47 mW         81.92 mW
+==========================  ===============  ===============
+
+``signoff run signoff/hmr_slice.toml -j 6 --record`` at dfcceb2 took 47 minutes, with the
+engine's layout running beside it at four threads. The constraint audit set that time
+(2,836 s, against 1,218 s on an idle machine at 1069759):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 514 s
+   PASS  ir           2 of 2 items passed, 1600 s
+   PASS  mutants      2 of 2 items passed, 1840 s
+   PASS  sdc          21 of 21 items passed, 2836 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS hmr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
