@@ -41,15 +41,14 @@ early-engine: $(ENGINE_SYNTH)/hmr_engine.v
 .PHONY: test
 test: function-engine function-slice place-slice check-slice eq-slice views-slice early-slice synth-engine early-engine
 
-# hand-off views of the slice: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
+# hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
 .PHONY: handoff
-handoff: gds-slice views-final-slice
+handoff: gds-slice views-final-slice gds-engine views-final-engine
 
 # every level from a clean checkout to GDS, then sign-off and the own checks on the routed layouts
 .PHONY: signoff checks-routed
 signoff: handoff
 	$(SIGNOFF) run signoff/hmr_slice.toml
-	$(MAKE) gds-engine $(addprefix -o ,$(SLICE_HANDOFF))
 	$(SIGNOFF) run signoff/hmr_engine.toml
 	$(MAKE) checks-routed
 

@@ -52,13 +52,13 @@ $(SLICE_PNR)/place.inputs: $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/commo
 $(SLICE_PNR)/3_place.odb: $(SLICE_PNR)/place.inputs
 	$(call flow_run,flow/common/place.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_PNR))
 
-$(SLICE_PNR)/views.inputs: $(FLOW_COMMON) flow/slice/views.tcl $(SLICE_SDC) $(SLICE_PNR)/3_place.odb flow-always
+$(SLICE_PNR)/views.inputs: $(FLOW_COMMON) flow/common/views.tcl $(SLICE_SDC) $(SLICE_PNR)/3_place.odb flow-always
 	$(call flow_stamp,flow/slice/settings.tcl,kit views)
 # one corner a session, since a view written with several loaded takes the slow clock-to-output
 $(SLICE_PNR)/hmr_slice.lef: $(SLICE_PNR)/views.inputs
-	$(call flow_run,flow/slice/views.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_PNR),ss)
-	$(call flow_run,flow/slice/views.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_PNR),tt)
-	$(call flow_run,flow/slice/views.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_PNR),ff)
+	$(call flow_run,flow/common/views.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_PNR),ss)
+	$(call flow_run,flow/common/views.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_PNR),tt)
+	$(call flow_run,flow/common/views.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_PNR),ff)
 
 $(SLICE_PNR)/hmr_slice_ss.lib $(SLICE_PNR)/hmr_slice_tt.lib $(SLICE_PNR)/hmr_slice_ff.lib: $(SLICE_PNR)/hmr_slice.lef ;
 
@@ -73,10 +73,7 @@ pictures-slice: $(SLICE_PNR)/3_place.odb
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui scripts/picture.tcl
 
 # engine, with the routed slice as a hard macro
-# The slice's hand-off is rebuilt only by its own targets, so engine runs pass make -o for
-# each file of SLICE_HANDOFF.
 SLICE_VIEWS ?= $(SLICE_PNR)/final
-SLICE_HANDOFF := $(SLICE_VIEWS)/hmr_slice.lef $(SLICE_VIEWS)/hmr_slice_ss.lib $(SLICE_VIEWS)/hmr_slice_tt.lib $(SLICE_VIEWS)/hmr_slice_ff.lib build/hmr_slice/final.gds
 $(ENGINE_PNR)/%: private FLOW_SLICE_VIEWS = $(SLICE_VIEWS)
 $(ENGINE_PNR)/floorplan.inputs: $(FLOW_COMMON) flow/common/pins.tcl flow/common/scan_swap.tcl flow/engine/floorplan.tcl $(ENGINE_NETLIST) $(ENGINE_SDC) $(SLICE_VIEWS)/hmr_slice.lef $(SLICE_VIEWS)/hmr_slice_ss.lib flow-always
 	$(call flow_stamp,flow/engine/settings.tcl,kit floorplan routing macros pins scan pdn margin)
@@ -136,13 +133,16 @@ $(SLICE_GDS): $(SLICE_PNR)/final.def flow/common/gds.py $(FLOW_SETUP)
 
 # hand-off views of the routed slice, one corner a session
 SLICE_FINAL_VIEWS := $(SLICE_PNR)/final
-$(SLICE_FINAL_VIEWS)/views.inputs: $(FLOW_COMMON) flow/slice/views.tcl $(SLICE_SDC) $(SLICE_PNR)/final.odb flow-always
+$(SLICE_FINAL_VIEWS)/views.inputs: $(FLOW_COMMON) flow/common/views.tcl $(SLICE_SDC) $(SLICE_PNR)/final.odb flow-always
 	$(call flow_stamp,flow/slice/settings.tcl,kit views)
 $(SLICE_FINAL_VIEWS)/hmr_slice.lef: export FLOW_VIEW_DB = $(SLICE_PNR)/final.odb
 $(SLICE_FINAL_VIEWS)/hmr_slice.lef: $(SLICE_FINAL_VIEWS)/views.inputs
-	$(call flow_run,flow/slice/views.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_FINAL_VIEWS),ss)
-	$(call flow_run,flow/slice/views.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_FINAL_VIEWS),tt)
-	$(call flow_run,flow/slice/views.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_FINAL_VIEWS),ff)
+	$(call flow_run,flow/common/views.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_FINAL_VIEWS),ss)
+	$(call flow_run,flow/common/views.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_FINAL_VIEWS),tt)
+	$(call flow_run,flow/common/views.tcl,hmr_slice,flow/slice/settings.tcl,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_FINAL_VIEWS),ff)
+
+# the session that writes the LEF writes the slow view, and the next two the others
+$(SLICE_FINAL_VIEWS)/hmr_slice_ss.lib $(SLICE_FINAL_VIEWS)/hmr_slice_tt.lib $(SLICE_FINAL_VIEWS)/hmr_slice_ff.lib: $(SLICE_FINAL_VIEWS)/hmr_slice.lef ;
 
 cts-slice: $(SLICE_PNR)/4_cts.odb
 route-slice: $(SLICE_PNR)/5_route.odb
@@ -194,6 +194,20 @@ route-engine: $(ENGINE_PNR)/6_route.odb
 eco-engine: $(ENGINE_PNR)/7_eco.odb
 final-engine: $(ENGINE_PNR)/final.odb
 gds-engine: $(ENGINE_GDS)
+
+# hand-off views of the routed engine, one corner a session, each over the slices' view of
+# that corner
+ENGINE_FINAL_VIEWS := $(ENGINE_PNR)/final
+$(ENGINE_FINAL_VIEWS)/views.inputs: $(FLOW_COMMON) flow/common/views.tcl $(ENGINE_SDC) $(ENGINE_PNR)/final.odb $(SLICE_VIEWS)/hmr_slice_ss.lib $(SLICE_VIEWS)/hmr_slice_tt.lib $(SLICE_VIEWS)/hmr_slice_ff.lib flow-always
+	$(call flow_stamp,flow/engine/settings.tcl,kit views)
+$(ENGINE_FINAL_VIEWS)/hmr_engine.lef: export FLOW_VIEW_DB = $(ENGINE_PNR)/final.odb
+$(ENGINE_FINAL_VIEWS)/hmr_engine.lef: $(ENGINE_FINAL_VIEWS)/views.inputs
+	$(call flow_run,flow/common/views.tcl,hmr_engine,flow/engine/settings.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),$(ENGINE_FINAL_VIEWS),ss)
+	$(call flow_run,flow/common/views.tcl,hmr_engine,flow/engine/settings.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),$(ENGINE_FINAL_VIEWS),tt)
+	$(call flow_run,flow/common/views.tcl,hmr_engine,flow/engine/settings.tcl,$(ENGINE_NETLIST),$(ENGINE_SDC),$(ENGINE_FINAL_VIEWS),ff)
+
+.PHONY: views-final-engine
+views-final-engine: $(ENGINE_FINAL_VIEWS)/hmr_engine.lef
 
 # static drop on the engine's grid, each slice fed as sign-off feeds it, in reports/ir
 ENGINE_IR_STAGE ?= 2_pdn

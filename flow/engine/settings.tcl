@@ -3,7 +3,12 @@ set kit(platform) $::env(FLOW_HOME)/platforms/asap7
 set kit(site) asap7sc7p5t
 set kit(tap) TAPCELL_ASAP7_75t_R
 set kit(macros) {hmr_slice}
-set kit(extra_libs) [list $::env(FLOW_SLICE_VIEWS)/hmr_slice_ss.lib]
+# the slices' view at the session's corner, which is the slow one but for the hand-off views
+set view_corner ss
+if {[info exists ::env(FLOW_CORNER)]} {
+  set view_corner $::env(FLOW_CORNER)
+}
+set kit(extra_libs) [list $::env(FLOW_SLICE_VIEWS)/hmr_slice_$view_corner.lib]
 set kit(extra_lefs) [list $::env(FLOW_SLICE_VIEWS)/hmr_slice.lef]
 
 # floorplan

@@ -107,8 +107,8 @@ of it in the mutant check. Other targets:
 | `make synth-slice synth-engine` | synthesis of each level |
 | `make place-slice place-engine` | floorplan, grid, placement and scan stitching |
 | `make final-slice` | the slice's clock tree, routing, ECO and finish stages |
-| `make handoff` | the slice's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
-| `make gds-engine` | the engine's tree, routing, ECO, finish and GDS on the slice's hand-off (pass make `-o` for each hand-off file) |
+| `make handoff` | both levels' GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF at each corner, and SDC |
+| `make gds-engine` | the engine's tree, routing, ECO, finish and GDS on the slice's hand-off, which it builds first if it is missing or stale |
 | `make checks` | the own checks on the placed layouts (`doc/checks.rst`) |
 | `make checks-routed` | the own checks on the finished layouts of both levels |
 | `make hold-buffers` | the routed engine's hold buffers counted by the pins that they serve (*Own checks*) |
