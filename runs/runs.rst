@@ -39,6 +39,9 @@ engine, sixth route         7ef80d9     ECO (routed)     2.6          0.0       
 engine, band retuned        7ef80d9     ECO (routed)     3.7          0.0        15.3       0           0      10,756      engine-band
 slice, closing rebuilt      7ef80d9     sign-off         34.6         0.0        12.1       0           0      -           slice-signoff
 engine, closing layout      7ef80d9     sign-off --only  -3.1         -3.1       11.9       0           0      10,740      engine-signoff
+slice, north budget 485     7ef80d9     finish, GDS      25.7         0.0        12.4       0           0      7,045       slice-signoff
+slice, sign-off at dfcceb2  7ef80d9     sign-off         26.6         0.0        12.2       0           0      -           slice-signoff
+engine, on that slice       7ef80d9     finish, GDS      28.3         0.0        15.1       0           0      10,593      engine-signoff
 ==========================  ==========  ===============  ===========  =========  =========  ==========  =====  ==========  ====================
 
 The slice's DRC count is the router's rule check on the finished layout. The first route's one
