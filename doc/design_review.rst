@@ -122,9 +122,9 @@ name their run in the table of runs.
        sign-off feeds it, so the engine's M7 and M9 pairs stand over each slice's supply
        column and its M8 pairs along the slice's stripe pairs, with the top's M9 pins as
        the feed points.
-     - Sign-off's static IR check: the slice drops 0.72% (limit 1.5%) on its closing run,
-       the engine as its sign-off run gives (*Runs*). The own check ``ir-sum`` adds the
-       two levels' figures per rail against 3%.
+     - Sign-off's static IR check (*Runs*, layouts of dfcceb2): the slice drops 0.68%
+       (limit 1.5%) and the engine 1.10% on ``VDD`` and 1.15% on ``VSS`` (limit 1.5%). The
+       own check ``ir-sum`` adds the two levels' figures per rail against 3%.
    * - R12
      - One queue of released copies per slice, with grants held to ``tlast``, holds
        each port near 62% of the word rate under random traffic, below the 75% that
@@ -156,10 +156,12 @@ name their run in the table of runs.
      - medium
      - Hold at the top keeps 25 ps more margin on paths at slice pins, flat hold at FF
        runs on every top layout, and the views are written one corner per session.
-     - The flat timing check at FF and SS on the routed levels (engine fourth route):
-       worst flat hold +12.0 ps at FF, +31.1 ps on paths at slice pins. The engine repairs hold with 33 ps of uncertainty
-       on every register at a slice pin, and the slice's views are written one corner a
-       session.
+     - The flat timing check at FF and SS on the routed levels: worst flat hold +12.0 ps
+       at FF and +31.1 ps on paths at slice pins on the engine's fourth route, +8.8 ps and
+       +32.0 ps on the layouts of dfcceb2. The engine repairs hold with 33 ps of
+       uncertainty on every register at a slice pin, and the slice's views are written one
+       corner a session. The hold buffers that this puts on the north inputs (about 25 ps
+       at SS) are allowed for in the slice's north input budget of 485 ps.
    * - R15
      - The stations hold 5,700 to 9,800 register bits, so the top comes nearer 24,000
        cells than 18,000, with more scan chains and a larger band tree.

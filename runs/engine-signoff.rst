@@ -233,3 +233,57 @@ reads -3.1 ps; the difference was not traced. The fix at the cause is in the bud
 a wider north input budget in the slice's constraints, so that the slice's input logic
 leaves room for the hold buffer, or a hold margin at these pins derived from the flat
 figure rather than the view's. Neither has been run.
+
+Whole run at 1435c10
+--------------------
+
+The slice's north inputs were widened to 485 ps at commit dfcceb2 (``slice-signoff``, North
+input budget at 485 ps), and both levels were laid out again from the frozen RTL. The
+engine's layout took the same floorplan, grid and settings: 91,856 cells, flow setup
++28.3 ps at SS and hold +15.1 ps at FF, band 21.4 ps from the slices' registers, no overflow
+and no router violation. Its picture is ``engine-closing.png``.
+
+The path that failed now reads, in the flow's timer on the finished engine:
+
+.. code-block:: text
+
+    529.81  529.81   clock network delay (propagated)
+    385.00  914.81 ^ input external delay
+      2.51  917.32 ^ red_tvalid[5] (in)
+     15.59  932.91 ^ input2726/Y (BUFx3_ASAP7_75t_SL)
+     33.18  966.08 ^ hold380627/Y (HB1xp67_ASAP7_75t_R)
+    264.39 1224.39   clock network delay (propagated)      (u_slice5/clk)
+   -190.52 1003.88   library setup time
+             37.64   slack (MET)
+
+The slice's view now asks 190.5 ps ahead of its clock pin where it asked 232.4 ps, so the
+hold buffer fits. The worst north input is ``red_tvalid[6]`` at +34.7 ps.
+
+The first whole run, at commit dfcceb2, was stopped after 102 minutes: every
+slack item had passed, and the pending row for slack failed because nothing failed under
+it. Both open rows were removed at commit 1435c10, and ``signoff run
+signoff/hmr_engine.toml -j 14 --record`` ran whole on the same layout:
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 222 s
+   PASS  gatesim      20 of 20 items passed, 509 s
+   PASS  mutants      2 of 2 items passed, 1155 s
+   PASS  crossings    7 of 7 items passed, 3234 s
+   PASS  drc          3 of 3 items passed, 4315 s
+   PASS  lvs          7 of 7 items passed, 4693 s
+   PASS  electrical   13 of 13 items passed, 5375 s
+   PASS  slack        36 of 36 items passed, 5378 s
+   PASS  power        4 of 4 items passed, 5864 s
+   PASS  ir           2 of 2 items passed, 7040 s
+
+Sign-off reads setup +28.0 ps at SS (``u_slice5/egr_tvalid`` to the clock gate of station
+5's source), hold +15.5 ps at FF, and a static drop of 1.10% on ``VDD`` (7.70 mV) and 1.15%
+on ``VSS`` (8.07 mV). With the slice's 0.62% and 0.68% the two levels drop 1.72% and 1.83%,
+added by hand from the two runs' ir logs. Mutants: 27 of 30 and 19 of 20 in control.
+
+The functional audit ended in about 30 minutes, and the shift audit, which started at the
+run's 120th minute, was still running at 165 minutes, when this record was written. The
+routing, sdc, exceptions, clocks, constrained, goals, levels and record checks had not
+reported, so this run has no verdict here, the figures above were read from the run's
+reports before its ``report.json`` was written, and ``runs/signoff.csv`` holds none of them.

@@ -42,9 +42,11 @@ engine, closing layout      7ef80d9     sign-off --only  -3.1         -3.1      
 slice, north budget 485     7ef80d9     finish, GDS      25.7         0.0        12.4       0           0      7,045       slice-signoff
 slice, sign-off at dfcceb2  7ef80d9     sign-off         26.6         0.0        12.2       0           0      -           slice-signoff
 engine, on that slice       7ef80d9     finish, GDS      28.3         0.0        15.1       0           0      10,593      engine-signoff
+engine, whole run 1435c10   7ef80d9     sign-off, open   28.0         0.0        15.5       0           0      -           engine-signoff
 ==========================  ==========  ===============  ===========  =========  =========  ==========  =====  ==========  ====================
 
-The slice's DRC count is the router's rule check on the finished layout. The first route's one
+The engine's whole run at 1435c10 had not ended when its row was written, so its stage reads
+"sign-off, open". The slice's DRC count is the router's rule check on the finished layout. The first route's one
 M4 spacing fault, between the supply bars of the wheel and the descriptors, was fixed in the
 floorplan, and the second route has none. The sign-off subset is ``signoff run --only slack,electrical,clocks,placement,routing``
 on the routed slice; whole sign-off runs of both levels are recorded in ``slice-signoff`` and

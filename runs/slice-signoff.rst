@@ -178,7 +178,7 @@ utilization, finished       53.04%           53.27%
 setup at SS, flow           +29.4 ps         +25.7 ps
 setup at SS, sign-off       +34.6 ps         +26.6 ps
 hold at FF, sign-off        +12.1 ps         +12.2 ps
-static drop VDD, sign-off   0.72%            0.68% (4.74 mV)
+static drop VSS, sign-off   0.61%            0.68% (4.74 mV)
 power, sign-off             81.47 mW         81.92 mW
 ==========================  ===============  ===============
 

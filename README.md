@@ -11,78 +11,90 @@ ring protocol and registers in *HMR engine interface*, both under `doc/`.
 
 <img src="runs/engine-closing.png" width="640" alt="routed engine">
 
-*The closing engine, 1,275.0 um by 218.4 um, eight slices under the band and the north strip
-(run record `runs/engine-signoff.rst`, section Closing layout).*
+*The engine built at commit dfcceb2, 1,275.0 um by 218.4 um, eight slices under the band and
+the north strip (run record `runs/engine-signoff.rst`, section Whole run at 1435c10).*
 
 ## Targets and results
 
 Figures name the run that made them; the table of runs is `runs/runs.rst`. RTL is frozen at
-commit 7ef80d9. The slice figures come from its whole sign-off run at commit 1069759
-(SIGNOFF PASS), the engine's from `signoff run --only` at commit 1069759 on the closing
-layout, which the make targets rebuild with the same figures from a clean build folder.
-The design is **not signed off**: the slice is, the engine misses setup by 3.1 ps on one
-endpoint and has not passed one whole run.
+commit 7ef80d9. Both levels were built at commit dfcceb2, whose slice takes its north inputs
+at 485 ps. The later commits change no layout stage's inputs or settings. The slice figures come from
+its whole sign-off run at commit dfcceb2, the engine's from its whole run at commit 1435c10
+on the slice of that run. The slice is signed off (SIGNOFF PASS). The engine is
+**not signed off yet**: its whole run at 1435c10 had passed every check that it had reached
+when this file was written (slack, hold, electrical, ir, power, DRC, LVS, gate-level
+simulation, mutants, crossings among them), and its constraint audit, routing, goals,
+levels and record checks were still running.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice setup at SS, 0.960 ns | slack >= 0 | +34.6 ps by sign-off (flow +29.4 ps) | slice whole run, 1069759 |
-| slice hold at FF | slack >= 0 | +12.1 ps by sign-off | slice whole run, 1069759 |
-| slice static IR drop | <= 1.5% | 0.72% VDD (5.05 mV), 0.61% VSS | slice whole run, 1069759 |
-| slice power at the workload | | 81.47 mW, 65.16 mW of it in the memories' views | slice whole run, 1069759 |
-| slice die | 22,050 to 22,500 um2 | 148.122 x 150.390 um, 22,276 um2, 53.04% finished | slice whole run, 1069759 |
-| slice routing, DRC, LVS | clean | no overflow, 0 violations; DRC (48 of 240 windows) and LVS pass | slice whole run, 1069759 |
-| engine setup at SS | slack >= 0 | **-3.1 ps**, red_tvalid[5] to u_slice5 (flow +2.5 ps) | engine `--only`, 1069759 |
-| engine hold at FF | slack >= 0 | +11.9 ps by sign-off | engine `--only`, 1069759 |
-| engine static IR drop | <= 1.5% | 1.094% VDD (7.66 mV), 1.147% VSS | engine `--only`, 1069759 |
-| IR drop of both levels | <= 3% per rail | 1.815% VDD, 1.760% VSS | own check ir-sum on the two runs above |
-| engine power at the workload, TT | | 678.6 mW | engine `--only`, 1069759 |
-| engine die | <= 280,000 um2 | 1,274.994 x 218.430 um, 278,497 um2 (floorplan; sign-off goals not judged) | engine closing layout |
-| engine constraint audit | passes | sdc, exceptions, clocks, constrained pass, both modes within 97 minutes | engine `--only`, 1069759 |
-| band registers against the slices' registers | <= 25 ps | 17.2 ps | engine closing layout (flow) |
-| engine cells | | 35,190 at synthesis, 90,132 after layout | engine closing layout |
-| store and send, slice workload | >= 950 words per 1,000 cycles | 979 and 979 | slice whole run, 1069759 |
-| egress per port, engine workload | >= 950 words per 1,000 cycles | 978 | engine bench (whole run of 50c0423, stopped) |
-| mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20; engine 27 of 30 and 19 of 20 | slice whole run, 1069759; engine `--only bench,coverage,mutants` on the bench of merge 34bad61 |
-| header path | first copy in its wheel slot within 8 cycles | met without contention; 9 to 12 cycles under ring or scrub contention | own check header-path |
+| slice setup at SS, 0.960 ns | slack >= 0 | +26.6 ps by sign-off (flow +25.7 ps) | slice whole run, dfcceb2 |
+| slice hold at FF | slack >= 0 | +12.2 ps by sign-off | slice whole run, dfcceb2 |
+| slice static IR drop | <= 1.5% | 0.62% VDD, 0.68% VSS (4.74 mV) | slice whole run, dfcceb2 |
+| slice power at the workload | | 81.92 mW, 65.17 mW of it in the memories' views | slice whole run, dfcceb2 |
+| slice die | 22,050 to 22,500 um2 | 148.122 x 150.390 um, 22,276 um2, 53.27% finished | slice whole run, dfcceb2 |
+| slice routing, DRC, LVS | clean | no overflow, 0 violations; DRC and LVS pass | slice whole run, dfcceb2 |
+| engine setup at SS | slack >= 0 | +28.0 ps by sign-off (flow +28.3 ps) | engine whole run, 1435c10 |
+| engine hold at FF | slack >= 0 | +15.5 ps by sign-off (flow +15.1 ps) | engine whole run, 1435c10 |
+| engine static IR drop | <= 1.5% | 1.10% VDD (7.70 mV), 1.15% VSS (8.07 mV) | engine whole run, 1435c10 |
+| IR drop of both levels | <= 3% per rail | 1.72% VDD, 1.83% VSS, added by hand from the two runs' ir logs | own check ir-sum not yet run: it reads the engine's report, which the running run has not written |
+| engine power at the workload, TT | | power check passed, figure not yet written; 678.6 mW on the layout of 1069759 | engine whole run, 1435c10; engine `--only`, 1069759 |
+| engine die | <= 280,000 um2 | 1,274.994 x 218.430 um, 278,497 um2 (floorplan; goals not yet judged) | engine flow, dfcceb2 |
+| engine constraint audit | passes | running; passed both modes within 97 minutes on the layout of 1069759 | engine whole run, 1435c10; engine `--only`, 1069759 |
+| flat timing of both levels | slack >= 0 | setup +28.3 ps at SS, hold +8.8 ps at FF (+32.0 ps at slice pins) | own check flat-timing, dfcceb2 |
+| clk insertion and skew, flat | <= 595 ps, <= 100 ps | 549.0 ps, 49.4 ps | own check flat-timing, dfcceb2 |
+| band registers against the slices' registers | <= 25 ps | 21.4 ps | engine flow, dfcceb2 |
+| slice clock pins, spread | <= 15 ps | **21.3 ps** | engine flow, dfcceb2 |
+| engine cells | | 35,182 at synthesis, 91,856 after layout | engine flow, dfcceb2 |
+| store and send, slice workload | >= 950 words per 1,000 cycles | 979 and 979 | slice whole run, dfcceb2 |
+| egress per port, engine workload | >= 950 words per 1,000 cycles | 980 | engine bench of the test command, f2127d7 |
+| mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20; engine 27 of 30 and 19 of 20 | whole runs of both levels |
+| stage margins predict the extracted WNS | within 25 ps | largest miss 17.5 ps (engine placement) | margin-table, dfcceb2 |
+| estimate against extraction, 1,000 worst nets | within 10%, worst path within 30 ps | **18.8% slice, 17.5% engine** (mean absolute wire delay at global route); worst path 1.5 ps slice, **195.4 ps engine** | rc-table, dfcceb2 |
+| header path | first copy in its wheel slot within 8 cycles | met without contention; **9 to 12 cycles** under ring or scrub contention | own check header-path |
 
 Figures resting on the fakeram memories' typical-only views are estimates.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and design review; the merge protocol model check
-(`make model`); the full-size RTL of both levels, frozen; the benches, coverage and mutant
-bars at both levels; synthesis of both levels and the slice's equivalence proof; both
-levels from synthesis to GDS by make targets, routed with no overflow and no router
-violation; the slice's hand-off views at SS, TT and FF, one corner a session; the slice's
-whole sign-off run (SIGNOFF PASS at commit 1069759); at the engine, every sign-off check but
-slack and goals has passed on the closing layout, by the stopped whole run of commit
-50c0423 (console output only) or by the `--only` run of commit 1069759; the own checks
-ir-sum, header-path and held-request.
+Closed: the specification, interface, design review and integration notes; the merge
+protocol model check (`make model`); the full-size RTL of both levels, frozen; the benches,
+coverage and mutant bars at both levels; synthesis of both levels and the slice's
+equivalence proof; both levels from synthesis to GDS and hand-off views (GDS, LEF, Liberty
+at SS, TT and FF, netlist, SPEF) by `make handoff`; the slice's whole sign-off (SIGNOFF PASS
+at commit dfcceb2); at the engine, every sign-off check that its whole run at 1435c10 had reached; the own checks layout, scan flush of every chain,
+four-state reset, flat timing, clock report, SLVT share, header-path (without contention),
+held-request and margin-table on the layouts of dfcceb2 (ir-sum waits for the engine's
+report).
 
-Open, each with its figure in `signoff/pending` where the sign-off tool sees it:
-- Engine setup: -3.1 ps on red_tvalid[5] into u_slice5. The input buffer and a hold
-  buffer for the slice pins' 33 ps of hold uncertainty take 43.1 ps against the 40 ps that
-  the slice's north input budget leaves the top (*runs/engine-signoff.rst*, The setup
-  miss). The fix lies in that budget split and has not been run.
-- Engine goals not judged on the closing layout, and the engine has not run whole on it:
-  its whole run of commit 50c0423 was stopped by a machine shutdown. The engine's `levels`
-  check has therefore not read the slice's PASS.
+Open:
+- The engine's whole run at 1435c10 had not ended when this file was written: its
+  constraint audit of both modes, routing, goals, levels and record were still running,
+  so the engine has no SIGNOFF PASS and `levels` has not read the slice's PASS.
+- The RC table misses its 10% bound on both levels, and the engine's worst path reads 195 ps
+  optimistic with the fitted values, on band nets whose fitted M2 resistance is under half
+  the kit's (`runs/closing-tables.rst`). The layout stages read the values fitted on the
+  slice's third route, not a fit of the closing layouts, and M7 keeps the kit's value.
+- The margin table passes, but its predictions were set from two routes that include the
+  one it judges; the next route is its first independent test.
 - Header path: under ring or scrub contention the first copy reaches its slot in 9 to 12
   cycles, over the 8 of the requirements (*HMR engine specification*, Header path).
-- The RC table misses its 10% bound (mean absolute per-net delay error 18.6% at the slice,
-  17.6% at the engine at global route; the slack bound is met), and the margin table fails
-  (the stage margins are floors, not predictions): *Timing closure*, `runs/fifth-route-tables.rst`.
+- The slice clock pins spread over 21.3 ps against the clock plan's 15 ps, and arrive at up
+  to 301.3 ps against its 273 ps; the flat skew, 49.4 ps, is within its 100 ps.
+- Sign-off feeds each of the engine's M9 pins along its whole length. The drop between the
+  chip's bumps (planned one every 50 um along each strap) is not measured.
 - The flow's drop analysis of the finished engine shows an unexplained drop at clock tap
   buffers under the channel mouths; sign-off's ir passes (`runs/engine-ir-grid.rst`).
-- Hand-off views of the engine (`make handoff` builds the slice's only) and the integration
-  notes are not written; release 1.0 is not made.
-- The engine's audit patience of 3 stays until a whole run shows the audit inside the
-  default time-out.
+- Hold buffers are 21,897 of the engine's 91,856 cells, 40% of them on scan shift paths
+  (`make hold-buffers`).
+- Release 1.0 is not made: `make signoff` has not run from a clean checkout at one commit.
+- The engine's audit patience of 3 stays: no run has tried the default time-out.
 - Surviving mutants, each argued (not proved) to change no behaviour that the
   specification fixes. At the slice: the descriptor write turn, the merge sweep term of the
   ingress enable, and an inverted bit of the departure sweep's row. At the engine: a
   merge request compare whose result every use gates again, the reset value of the
-  replication read register, and the pacer's ring wait.
+  replication read register, the pacer's ring wait, and (new in the draw of 1435c10, not
+  yet argued) the start match of the egress descriptor wait.
 
 ## Building and testing
 
