@@ -77,5 +77,8 @@ for cell in streamed.each_cell():
         errors += 1
 if errors:
     sys.exit(f"{errors} faults, no GDS written")
-streamed.write(gds)
+# no dates in the library and cell headers, so that the same layout streams to the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+streamed.write(gds, save_options)
 print(f"wrote {gds}: {streamed.cells()} cells")
