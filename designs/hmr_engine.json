@@ -76,7 +76,8 @@
       "+test=order",
       "+test=wheel",
       "+test=merge",
-      "+test=fill"
+      "+test=fill",
+      "+test=latency"
     ]
   },
   "spec": "doc/specification.rst",

@@ -406,7 +406,12 @@ control bits of the output register (``egr_tlast``, ``egr_tdest``, ``egr_tuser``
 For each copy the egress reads header tables A and B by output flow, walks the cells
 with the next link read ahead and sends the copy on its output with ``egr_tdest``
 giving the port. The next copy starts in the cycle that reads the last word of the one
-before, because that word needs no descriptor read. It rewrites the destination MAC address, the IPv4 destination address
+before, because that word needs no descriptor read. A copy that finds the egress idle
+starts from its queue with no wait of its own, so a copy alone in an idle engine leaves
+a fixed number of cycles after the start of its slot. That number grows by one for each
+slice position along the band, since a slice receives the pacing count through the
+station pipeline, and by one more when the port's grant rests on another slice. The
+engine bench's run ``latency`` holds every such copy to that cycle. It rewrites the destination MAC address, the IPv4 destination address
 and header checksum, the UDP destination port and checksum and the RTP SSRC, at the
 byte positions given in *HMR engine interface*, section Header rewrite. Every other
 byte passes unchanged.

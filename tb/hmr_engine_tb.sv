@@ -13,6 +13,16 @@ module hmr_engine_tb;
   localparam int RING_DONE_LIMIT = 40;
   localparam int RING_SPACING = 32;
   localparam int RESET_REACH = 32;
+  // A copy alone in an idle engine is released in the first cycle of its slot and leaves a fixed
+  // number of cycles later (specification, Egress and header rewrite). Slots of 64 cycles make
+  // that the cycle of the slot in which its first word is presented, whatever the delays ahead
+  // of the pacer. LATENCY_PHASE is that cycle for slice 0, in the bench's count of cycles from
+  // the core reset's release, as the bench measured it on the design. Slice s receives the
+  // pacing count s cycles later through the station pipeline, and a copy waits one cycle more
+  // when its port's grant rests on another slice (specification, Top).
+  localparam int SLOT_SHIFT_LATENCY = 6;
+  localparam int SLOT_CYCLES = 1 << SLOT_SHIFT_LATENCY;
+  localparam int LATENCY_PHASE = 25;
 
   // clocks
   real clk_period = 0.96;
@@ -188,6 +198,12 @@ module hmr_engine_tb;
   int last_end_slice [8] = '{default: -1};
   int widest_gap [SLICES] = '{default: 0};
 
+  // the cycle of its slot in which a copy alone in an idle engine leaves (run latency), and the
+  // slice on which each port's grant rests, slice 0 after reset
+  bit check_latency = 1'b0;
+  int latency_seen = 0;
+  int grant_rests [8] = '{default: 0};
+
   function automatic void take_word(int path);
     hmr_packet packet;
     int word;
@@ -261,6 +277,15 @@ module hmr_engine_tb;
       egress_user[port] = user[9:0];
       egress_first_cycle[port] = cycle;
       egress_bytes[port].delete();
+      if (check_latency) begin
+        int phase;
+        phase = (LATENCY_PHASE + int'(user[9:7]) + (grant_rests[port] != int'(user[9:7]))) % SLOT_CYCLES;
+        if (engine_now % SLOT_CYCLES != phase)
+          fail($sformatf("a copy of slice %0d left on port %0d at cycle %0d of its slot, expected %0d",
+                         user[9:7], port, engine_now % SLOT_CYCLES, phase));
+        grant_rests[port] = int'(user[9:7]);
+        latency_seen++;
+      end
       if (record_order && last_end_slice[port] == int'(user[9:7])
           && cycle - last_end_cycle[port] - 1 > widest_gap[user[9:7]])
         widest_gap[user[9:7]] = cycle - last_end_cycle[port] - 1;
@@ -1470,6 +1495,30 @@ module hmr_engine_tb;
     check_counters();
   endtask
 
+  // Each packet arrives alone in an idle engine, one flow with one copy to the slice's own port
+  // and a lead of one slot, so that the egress starts each copy from idle.
+  task automatic test_latency();
+    longint sent_before;
+    power_up();
+    configure(1, 1, SLOT_SHIFT_LATENCY, SLOT_CYCLES, 1);
+    offer_percent = '{default: 100};
+    ready_percent = 100;
+    grant_rests = '{default: 0};
+    sent_before = board.delivered;
+    check_latency = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      for (int s = 0; s < SLICES; s++)
+        send_both(s, new_packet(s, 0, pick_length(54, 600)), $urandom_range(3));
+      wait_idle();
+      // the next packets arrive at another cycle of the slot
+      wait_cycles($urandom_range(SLOT_CYCLES - 1));
+    end
+    check_latency = 1'b0;
+    if (latency_seen == 0 || latency_seen != board.delivered - sent_before)
+      fail($sformatf("%0d copies timed of %0d sent", latency_seen, board.delivered - sent_before));
+    check_counters();
+  endtask
+
   // watchdog
   initial begin
     #150us;
@@ -1497,6 +1546,7 @@ module hmr_engine_tb;
       "wheel": test_wheel();
       "merge": test_merge();
       "fill": test_fill();
+      "latency": test_latency();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
