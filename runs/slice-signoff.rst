@@ -195,3 +195,29 @@ engine's layout running beside it at four threads. The constraint audit set that
    PASS  goals        4 of 4 items passed, 0 s
    SIGNOFF PASS hmr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+
+Whole run at 117b9b0
+--------------------
+
+The GDS stream wrote the time of writing into its library and cell headers, so the
+rebuild of the slice at commit ae3bce6 gave the same DEF (checksum ``f23cb4e4``) but a new
+GDS checksum, and the slice's whole run of dfcceb2 no longer named the GDS that the engine
+merges. Commit 117b9b0 streams without dates: two streams of the same DEF gave the same
+bytes (``4c65b83b``). ``signoff run signoff/hmr_slice.toml -j 6 --record`` then ran whole
+on that GDS, with the engine's layout rebuilding beside it for its first ten minutes and
+two bench compiles after that, in 41 minutes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 805 s
+   PASS  ir           2 of 2 items passed, 1326 s
+   PASS  drc          3 of 3 items passed, 1509 s
+   PASS  mutants      2 of 2 items passed, 1652 s
+   PASS  sdc          21 of 21 items passed, 2465 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS hmr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of dfcceb2 (setup +26.6 ps at SS, hold +12.2 ps at FF, 0.68% static
+drop on ``VSS``, 81.92 mW, 22,276 um2), and ``runs/signoff.csv`` was rewritten with the
+same values. The mutants drew the same three survivors as before (the descriptor write
+turn, the merge sweep term of the ingress enable, and bit 2 of the departure sweep's row).
