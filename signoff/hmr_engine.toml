@@ -1,9 +1,11 @@
 include = "signoff/hmr_engine.limits.toml"
 design = "designs/hmr_engine.json"
-# the constraint audit of the functional mode ran past its 60 minutes on the routed fourth route,
-# when the unit path groups matched every cell of their units; they now name only the cells
-# that end paths, and the audit's time on a routed engine has not been measured since, so the
-# patience stays until a whole run shows the audit inside the default time-out
+# The constraint audit times each of the engine's 4,453 ports alone, once before and once
+# after the exceptions are applied. On the routed engine of 1435c10 the shift mode's audit
+# wrote about 8,000 of those port searches in its first 52 minutes (about 0.4 s each on
+# 91,856 cells), so each mode needs about an hour against the default time-out of 60
+# minutes. The port count is the engine's interface (eight slices' streams), not a
+# constraint that could match less, so the patience stays.
 patience = 3
 
 [files]
