@@ -16,7 +16,9 @@ of commit 7ef80d9, and from their sign-off runs (``runs/slice-signoff.rst`` and
 ``runs/engine-signoff.rst``), unless a figure names another run. The layout built at
 commit 1069759 (the closing layout of the engine's earlier records) missed setup by 3.1 ps
 at ``red_tvalid[5]``, and commit dfcceb2 widened the slice's north input budget from 425 ps
-to 485 ps to clear that miss.
+to 485 ps to clear that miss. Both levels were rebuilt at commit ae3bce6 with the same
+DEFs, and both sign off whole on them: the slice at commit 117b9b0 and the engine at
+commit 673e890 (SIGNOFF PASS).
 
 Outline
 =======
@@ -513,23 +515,23 @@ whole pin shape adds a drop along the M9 straps that no run has measured.
      - Limit
      - Run
    * - slice
-     - 0.72% (5.05 mV)
-     - 0.61%
+     - 0.620%
+     - 0.677% (4.74 mV)
      - 1.5%
-     - slice closing sign-off, rerun at 1069759 (``runs/slice-signoff.rst``)
+     - slice whole run at 117b9b0 (``runs/slice-signoff.rst``)
    * - engine
-     - 1.094% (7.66 mV at ``u_slice3``)
-     - 1.147% (8.03 mV at ``u_slice5``)
+     - 1.100% (7.70 mV)
+     - 1.153% (8.07 mV)
      - 1.5%
-     - engine closing layout, ``--only`` at 1069759 (``runs/engine-signoff.rst``)
+     - engine whole run at 673e890 (``runs/engine-signoff.rst``)
    * - both
-     - 1.815%
-     - 1.760%
+     - 1.720%
+     - 1.830%
      - 3%
      - ``ir-sum`` on the two runs above
 
-The engine draws 678.6 mW at the workload at TT (engine closing layout, ``--only`` at
-1069759), about 0.97 A a rail at 0.70 V. A slice draws 81.47 mW, 65.16 mW of it in the
+The engine draws 681.85 mW at the workload at TT (engine whole run at 673e890), about
+0.97 A a rail at 0.70 V. A slice draws 81.92 mW (slice whole run at 117b9b0), 65.17 mW of it in the
 memories (slice closing sign-off). The layout tool's own drop analysis of the finished
 sixth route shows 35% at a handful of clock tap buffers under the channel mouths, which
 sign-off's analysis does not show. Its cause was not found (``runs/engine-ir-grid.rst``,
@@ -562,7 +564,7 @@ these views and is an estimate:
 * every setup and hold slack of both levels on a path through a memory, among them the
   slice's +34.6 ps at SS and +12.1 ps at FF and the engine's -3.1 ps at SS and +11.9 ps
   at FF
-* the slice's power of 81.47 mW (65.16 mW in the memories) and the engine's 678.6 mW
+* the slice's power of 81.92 mW (65.17 mW in the memories) and the engine's 681.85 mW
 * both levels' static IR drops and their sum, which rest on that power
 
 The memories are empty black boxes in both GDS files, because the kit gives no layout for

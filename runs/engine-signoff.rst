@@ -282,8 +282,122 @@ Sign-off reads setup +28.0 ps at SS (``u_slice5/egr_tvalid`` to the clock gate o
 on ``VSS`` (8.07 mV). With the slice's 0.62% and 0.68% the two levels drop 1.72% and 1.83%,
 added by hand from the two runs' ir logs. Mutants: 27 of 30 and 19 of 20 in control.
 
-The functional audit ended in about 30 minutes, and the shift audit, which started at the
-run's 120th minute, was still running at 165 minutes, when this record was written. The
+The shift audit started at the run's 120th minute and was still running at 165 minutes,
+when this record was written; the functional audit had not started (its folder held the
+script and no log, read after the session ended the run). An earlier version of this
+paragraph said that the functional audit had ended in about 30 minutes, which the folder
+does not bear out. The
 routing, sdc, exceptions, clocks, constrained, goals, levels and record checks had not
 reported, so this run has no verdict here, the figures above were read from the run's
 reports before its ``report.json`` was written, and ``runs/signoff.csv`` holds none of them.
+
+Whole run at 673e890
+--------------------
+
+Both levels were rebuilt at commit ae3bce6 from the frozen RTL with the same DEFs as at
+dfcceb2 (slice ``f23cb4e4``, engine ``c692f91b``); the GDS is streamed without dates since
+117b9b0, and the slice ran whole again on that GDS (``slice-signoff``, Whole run at
+117b9b0). ``signoff run signoff/hmr_engine.toml -j 14 --record`` then ran whole at commit
+673e890, with the bench's new run ``latency`` (below), in 4 hours 21 minutes:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 238 s
+   PASS  gatesim      22 of 22 items passed, 491 s
+   PASS  mutants      2 of 2 items passed, 785 s
+   PASS  crossings    7 of 7 items passed, 2106 s
+   PASS  power        4 of 4 items passed, 2899 s
+   PASS  slack        36 of 36 items passed, 4130 s
+   PASS  drc          3 of 3 items passed, 7041 s
+   PASS  lvs          7 of 7 items passed, 9505 s
+   PASS  exceptions   3 of 3 items passed, 14102 s
+   PASS  clocks       16 of 16 items passed, 14103 s
+   PASS  constrained  19 of 19 items passed, 14103 s
+   PASS  sdc          21 of 21 items passed, 14110 s
+   PASS  ir           2 of 2 items passed, 14568 s
+   PASS  routing      6 of 6 items passed, 15634 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS hmr_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=================================  ====================================  =================
+figure                             value                                 limit
+=================================  ====================================  =================
+setup at SS, functional            +25.3 ps (``red_tvalid[3]`` into      >= 0
+                                   ``u_slice3``)
+hold at FF                         +15.3 ps                              >= 0
+static drop VDD, VSS               1.10% (7.70 mV), 1.15% (8.07 mV)      1.5%
+power at the workload, TT          681.85 mW                             -
+die                                278,497 um2                           <= 280,000 um2
+mutants                            27 of 30, 20 of 20 in control         85%, 70%
+cells of all levels                345,997                               -
+=================================  ====================================  =================
+
+The worst setup path (``timing/func/SS/setup.rpt``, times in ns) is a north input, which
+counts from the mean clock arrival at the port's registers:
+
+.. code-block:: text
+
+                              0.3850    0.9555 ^ input external delay
+     1    1.0109    0.0146    0.0023    0.9579 ^ red_tvalid[3] (in)
+     1    0.3270    0.0074    0.0164    0.9742 ^ input2724/Y (BUFx2_ASAP7_75t_SL)
+     1    1.0753    0.0298    0.0324    1.0066 ^ hold381482/Y (HB1xp67_ASAP7_75t_R)
+                    0.0298    0.0001    1.0068 ^ u_slice3/red_tvalid (hmr_slice)
+                    0.0658    0.0135    1.2512 ^ u_slice3/clk (hmr_slice)
+                             -0.0300    1.2212   clock uncertainty
+                             -0.1891    1.0321   library setup time
+                                        0.0253   slack (MET)
+
+The figures are the engine's rows of ``runs/signoff.csv``. ``make ir-sum`` on the two
+runs' reports: 1.720% on ``VDD`` and 1.830% on ``VSS`` against 3%, IR SUM PASS.
+
+The constraint audit ran one mode at a time: the functional mode from the 75th minute for
+76 minutes, and the shift mode after it for about 68 minutes, each searching the 4,453
+ports one at a time before and after the exceptions (``timing/MODE/SS/audit.tsv``: 4,453
+``before-port`` rows and as many ``after-port`` rows). Static IR on ``VSS`` and the routing
+check ran after the audits, so the run ended at 261 minutes; the run reached every check
+within the patience of 3, and the audit's length is set by the port count
+(``signoff/hmr_engine.toml``, the comment above ``patience``).
+
+The own checks on the same layouts (``make checks-routed``, ``make header-path
+held-request``) pass: layout check of the slice, scan flush of 20 and 31 chains, four-state
+reset of both levels, flat timing (setup +28.3 ps at SS, hold +8.8 ps at FF, +32.0 ps at
+slice pins, ``clk`` insertion 549.0 ps and skew 49.4 ps), SLVT share 4.3% and 7.1%, the
+slice's clock report (244.3 ps, 24.8 ps), header path (597 first copies without
+contention) and held request, with ir-sum as above.
+
+Idle-start latency
+------------------
+
+The mutant draw of 1435c10 left one new control survivor at the engine:
+
+.. code-block:: text
+
+   106,control,survived,,"rtl/hmr_egress.sv:316: the case match for 'if (start) begin'
+   stuck at 0, in the logic of u_slice2.u_egress.descriptor_wait"
+
+With that match stuck, a copy that starts from an idle egress does not note the grant of
+its descriptor read, reads the same descriptor again in the next cycle and leaves one
+cycle late. Copies that follow one another are untouched, since they start in the walk's
+last word, and the output and its order stay the same, so no run saw it. The engine bench
+now has a run ``latency`` (commit b4c0933): packets go one at a time into each slice, one
+flow with one copy to the slice's own port, with 64-cycle slots and a lead of one slot, and
+each copy's first word must leave at one cycle of its slot. That cycle was measured on the
+design: 25 for slice 0 in the bench's count from the core reset's release, one more for
+each slice position (the pacing count reaches each slice through the station pipeline), and
+one more when the port's grant rests on another slice, as it does on slice 0 after reset.
+
+The bench was compiled as the sign-off's bench check compiles it (Verilator, the design's
+RTL list, ``tb/hmr_ref_model_pkg.sv`` and ``tb/hmr_engine_tb.sv``), once with the RTL and
+once with the IDLE arm's ``descriptor_wait <= descriptor_grant`` removed from a copy of
+``rtl/hmr_egress.sv``, and run with ``+test=latency`` at four seeds:
+
+.. code-block:: text
+
+   design, seeds 1 to 4    BENCH PASS
+   mutated, seeds 1 to 4   BENCH FAIL latency: a copy of slice 0 left on port 0 at cycle 26
+                           of its slot, expected 25 (cycle 1831)
+
+The specification's egress section states the fixed latency. In the engine's whole run at
+673e890 the bench passed with the new run (15 of 15), and the same draw gave
+``106,control,caught,test=latency``: 20 of 20 in control.

@@ -11,44 +11,44 @@ ring protocol and registers in *HMR engine interface*, both under `doc/`.
 
 <img src="runs/engine-closing.png" width="640" alt="routed engine">
 
-*The engine built at commit dfcceb2, 1,275.0 um by 218.4 um, eight slices under the band and
-the north strip (run record `runs/engine-signoff.rst`, section Whole run at 1435c10).*
+*The engine built at commit dfcceb2 (rebuilt the same at ae3bce6), 1,275.0 um by 218.4 um,
+eight slices under the band and the north strip (run record `runs/engine-signoff.rst`,
+section Whole run at 673e890).*
 
 ## Targets and results
 
 Figures name the run that made them; the table of runs is `runs/runs.rst`. RTL is frozen at
-commit 7ef80d9. Both levels were built at commit dfcceb2, whose slice takes its north inputs
-at 485 ps. The later commits change no layout stage's inputs or settings. The slice figures come from
-its whole sign-off run at commit dfcceb2, the engine's from its whole run at commit 1435c10
-on the slice of that run. The slice is signed off (SIGNOFF PASS). The engine is
-**not signed off yet**: its whole run at 1435c10 had passed every check that it had reached
-when this file was written (slack, hold, electrical, ir, power, DRC, LVS, gate-level
-simulation, mutants, crossings among them), and its constraint audit, routing, goals,
-levels and record checks were still running.
+commit 7ef80d9. Both levels were laid out at commit dfcceb2, whose slice takes its north
+inputs at 485 ps, and rebuilt from a clean stage record at ae3bce6 with the same DEFs; since
+117b9b0 the GDS carries no dates. Both levels are **signed off**: the slice's whole run at
+commit 117b9b0 and the engine's whole run at commit 673e890, on that slice's GDS, each end
+in SIGNOFF PASS, and the engine's `levels` check reads the slice's PASS. Later commits
+change only documents and records. The own checks pass on the same layouts.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice setup at SS, 0.960 ns | slack >= 0 | +26.6 ps by sign-off (flow +25.7 ps) | slice whole run, dfcceb2 |
-| slice hold at FF | slack >= 0 | +12.2 ps by sign-off | slice whole run, dfcceb2 |
-| slice static IR drop | <= 1.5% | 0.62% VDD, 0.68% VSS (4.74 mV) | slice whole run, dfcceb2 |
-| slice power at the workload | | 81.92 mW, 65.17 mW of it in the memories' views | slice whole run, dfcceb2 |
-| slice die | 22,050 to 22,500 um2 | 148.122 x 150.390 um, 22,276 um2, 53.27% finished | slice whole run, dfcceb2 |
-| slice routing, DRC, LVS | clean | no overflow, 0 violations; DRC and LVS pass | slice whole run, dfcceb2 |
-| engine setup at SS | slack >= 0 | +28.0 ps by sign-off (flow +28.3 ps) | engine whole run, 1435c10 |
-| engine hold at FF | slack >= 0 | +15.5 ps by sign-off (flow +15.1 ps) | engine whole run, 1435c10 |
-| engine static IR drop | <= 1.5% | 1.10% VDD (7.70 mV), 1.15% VSS (8.07 mV) | engine whole run, 1435c10 |
-| IR drop of both levels | <= 3% per rail | 1.72% VDD, 1.83% VSS, added by hand from the two runs' ir logs | own check ir-sum not yet run: it reads the engine's report, which the running run has not written |
-| engine power at the workload, TT | | power check passed, figure not yet written; 678.6 mW on the layout of 1069759 | engine whole run, 1435c10; engine `--only`, 1069759 |
-| engine die | <= 280,000 um2 | 1,274.994 x 218.430 um, 278,497 um2 (floorplan; goals not yet judged) | engine flow, dfcceb2 |
-| engine constraint audit | passes | running; passed both modes within 97 minutes on the layout of 1069759 | engine whole run, 1435c10; engine `--only`, 1069759 |
+| slice setup at SS, 0.960 ns | slack >= 0 | +26.6 ps by sign-off (flow +25.7 ps) | slice whole run, 117b9b0 |
+| slice hold at FF | slack >= 0 | +12.2 ps by sign-off | slice whole run, 117b9b0 |
+| slice static IR drop | <= 1.5% | 0.62% VDD, 0.68% VSS (4.74 mV) | slice whole run, 117b9b0 |
+| slice power at the workload | | 81.92 mW, 65.17 mW of it in the memories' views | slice whole run, 117b9b0 |
+| slice die | 22,050 to 22,500 um2 | 148.122 x 150.390 um, 22,276 um2, 53.27% finished | slice whole run, 117b9b0 |
+| slice routing, DRC, LVS | clean | no overflow, 0 violations; DRC and LVS pass | slice whole run, 117b9b0 |
+| engine setup at SS | slack >= 0 | +25.3 ps by sign-off, `red_tvalid[3]` into `u_slice3` (flow +28.3 ps) | engine whole run, 673e890 |
+| engine hold at FF | slack >= 0 | +15.3 ps by sign-off (flow +15.1 ps) | engine whole run, 673e890 |
+| engine static IR drop | <= 1.5% | 1.10% VDD (7.70 mV), 1.15% VSS (8.07 mV) | engine whole run, 673e890 |
+| IR drop of both levels | <= 3% per rail | 1.72% VDD, 1.83% VSS | own check ir-sum on the two whole runs |
+| engine power at the workload, TT | | 681.85 mW, each slice at its own run's 81.92 mW | engine whole run, 673e890 |
+| engine die | <= 280,000 um2 | 1,274.994 x 218.430 um, 278,497 um2 | engine whole run, 673e890 (goals pass) |
+| engine constraint audit | passes | passes; functional mode 76 minutes, shift mode about 68, at patience 3 | engine whole run, 673e890 |
+| engine routing, DRC, LVS | clean | routing, DRC and LVS pass | engine whole run, 673e890 |
 | flat timing of both levels | slack >= 0 | setup +28.3 ps at SS, hold +8.8 ps at FF (+32.0 ps at slice pins) | own check flat-timing, dfcceb2 |
 | clk insertion and skew, flat | <= 595 ps, <= 100 ps | 549.0 ps, 49.4 ps | own check flat-timing, dfcceb2 |
 | band registers against the slices' registers | <= 25 ps | 21.4 ps | engine flow, dfcceb2 |
 | slice clock pins, spread | <= 15 ps | **21.3 ps** | engine flow, dfcceb2 |
-| engine cells | | 35,182 at synthesis, 91,856 after layout | engine flow, dfcceb2 |
+| engine cells | | 35,182 at synthesis, 91,856 after layout; 345,997 in all levels | engine flow, dfcceb2; engine whole run, 673e890 |
 | store and send, slice workload | >= 950 words per 1,000 cycles | 979 and 979 | slice whole run, dfcceb2 |
-| egress per port, engine workload | >= 950 words per 1,000 cycles | 980 | engine bench of the test command, f2127d7 |
-| mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20; engine 27 of 30 and 19 of 20 | whole runs of both levels |
+| egress per port, engine workload | >= 950 words per 1,000 cycles | 980 | engine whole run, 673e890 |
+| mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20; engine 27 of 30 and 20 of 20 | whole runs, 117b9b0 and 673e890 |
 | stage margins predict the extracted WNS | within 25 ps | largest miss 17.5 ps (engine placement) | margin-table, dfcceb2 |
 | estimate against extraction, 1,000 worst nets | within 10%, worst path within 30 ps | **18.8% slice, 17.5% engine** (mean absolute wire delay at global route); worst path 1.5 ps slice, **195.4 ps engine** | rc-table, dfcceb2 |
 | header path | first copy in its wheel slot within 8 cycles | met without contention; **9 to 12 cycles** under ring or scrub contention | own check header-path |
@@ -61,16 +61,13 @@ Closed: the specification, interface, design review and integration notes; the m
 protocol model check (`make model`); the full-size RTL of both levels, frozen; the benches,
 coverage and mutant bars at both levels; synthesis of both levels and the slice's
 equivalence proof; both levels from synthesis to GDS and hand-off views (GDS, LEF, Liberty
-at SS, TT and FF, netlist, SPEF) by `make handoff`; the slice's whole sign-off (SIGNOFF PASS
-at commit dfcceb2); at the engine, every sign-off check that its whole run at 1435c10 had reached; the own checks layout, scan flush of every chain,
-four-state reset, flat timing, clock report, SLVT share, header-path (without contention),
-held-request and margin-table on the layouts of dfcceb2 (ir-sum waits for the engine's
-report).
+at SS, TT and FF, netlist, SPEF) by `make handoff`; the whole sign-off of both levels
+(SIGNOFF PASS: slice at 117b9b0, engine at 673e890, its `levels` reading the slice's
+PASS); the own checks layout, scan flush of every chain, four-state reset, flat timing,
+clock report, SLVT share, header-path (without contention), held-request, ir-sum and
+margin-table on those layouts.
 
 Open:
-- The engine's whole run at 1435c10 had not ended when this file was written: its
-  constraint audit of both modes, routing, goals, levels and record were still running,
-  so the engine has no SIGNOFF PASS and `levels` has not read the slice's PASS.
 - The RC table misses its 10% bound on both levels, and the engine's worst path reads 195 ps
   optimistic with the fitted values, on band nets whose fitted M2 resistance is under half
   the kit's (`runs/closing-tables.rst`). The layout stages read the values fitted on the
@@ -87,14 +84,18 @@ Open:
   buffers under the channel mouths; sign-off's ir passes (`runs/engine-ir-grid.rst`).
 - Hold buffers are 21,897 of the engine's 91,856 cells, 40% of them on scan shift paths
   (`make hold-buffers`).
-- Release 1.0 is not made: `make signoff` has not run from a clean checkout at one commit.
-- The engine's audit patience of 3 stays: no run has tried the default time-out.
+- Release 1.0 is not made: `make signoff` has not run from a clean checkout with an empty
+  build folder at one commit; the runs of record rebuilt both levels from a kept build
+  folder whose stage record matched the committed inputs.
+- The engine's audit patience of 3 stays: the audit searches each of its 4,453 ports
+  alone, about an hour or more a mode (`signoff/hmr_engine.toml`).
 - Surviving mutants, each argued (not proved) to change no behaviour that the
   specification fixes. At the slice: the descriptor write turn, the merge sweep term of the
   ingress enable, and an inverted bit of the departure sweep's row. At the engine: a
   merge request compare whose result every use gates again, the reset value of the
-  replication read register, the pacer's ring wait, and (new in the draw of 1435c10, not
-  yet argued) the start match of the egress descriptor wait.
+  replication read register and the pacer's ring wait. The draw's control survivor of
+  1435c10, the start match of the egress descriptor wait, is caught since b4c0933 by the
+  engine bench's run `latency` (`runs/engine-signoff.rst`, Idle-start latency).
 
 ## Building and testing
 
