@@ -45,11 +45,16 @@ test: function-engine function-slice place-slice check-slice eq-slice views-slic
 .PHONY: handoff
 handoff: gds-slice views-final-slice gds-engine views-final-engine
 
-# every level from a clean checkout to GDS, then sign-off and the own checks on the routed layouts
+# every level from a clean checkout to GDS, then sign-off and the own checks on the routed layouts.
+# The pending list is empty, so the run applies the release bars (an open item fails); set
+# SIGNOFF_FLAGS= for a plain whole run while an item stands pending. One level at a time, since
+# a whole run needs up to 36 GB; 14 of the 15 cores.
+SIGNOFF_JOBS ?= 14
+SIGNOFF_FLAGS ?= --release
 .PHONY: signoff checks-routed
 signoff: handoff
-	$(SIGNOFF) run signoff/hmr_slice.toml
-	$(SIGNOFF) run signoff/hmr_engine.toml
+	$(SIGNOFF) run signoff/hmr_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/hmr_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks-routed
 
 checks-routed:

@@ -128,7 +128,7 @@ of it in the mutant check. Other targets:
 | `make rc-table` | the estimate's values fitted to the routed slice and M7 to the routed engine, and both estimates against extraction on each level's critical nets (*Timing closure*) |
 | `make margin-table` | each layout stage's WNS and margin against the extracted WNS of both levels (*Timing closure*) |
 | `make model` | the merge protocol model check, outside CI (about four minutes) |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff` whole and the own checks |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run --release` whole at each level in turn (14 cores) and the own checks |
 
 The project needs the sign-off command `signoff`, the ASAP7 kit and its ORFS platform under
 `$FLOW_HOME`, OpenROAD (pictures), KLayout (GDS), Verilator, rumur (model check), Python 3, and
