@@ -565,6 +565,15 @@ critical nets are shorter than the slice's (median extracted capacitance 0.20 ag
 0.31 fF), and 289 of them join a port to its port buffer. Both estimates price
 such short nets well above extraction, which gives the large capacitance errors.
 
+``make rc-geometry`` measures this scatter on the layouts of the closing run
+(*Estimate and margin tables of the layouts of dfcceb2*, Route geometry). Priced at the
+kit's values, the routed wires and vias of each critical net give its extracted
+resistance with a spread of 5.6 % at the slice and 5.5 % at the engine, against 20 % and
+21 % for the global-route estimate. At the engine, the 50 critical band nets of over
+60 um are routed with 48.6 vias each against 21.6 in their global routes, and their
+extracted resistance is 1.42 times the estimate: that is where its worst path reads
+195 ps optimistic.
+
 Refit and M7
 ------------
 

@@ -62,6 +62,53 @@ slack within 1.1 ps of extraction. The check's sessions route globally without t
 layer adjustments, so their routes of these nets may differ from the flow's; this was not
 traced. A fit that weights long nets, or that holds M2 to its routed value, was not tried.
 
+Route geometry of the critical nets
+-----------------------------------
+
+``make rc-geometry`` (1 minute 45 seconds, the ``geometry`` step of ``scripts/rc_fit.py``)
+read the same layouts and the sessions' outputs above. It
+measures each critical net's routed length and vias from the DEF, and its global-route
+length and vias from the unit-value sessions, and prices the routed geometry at the kit's
+values. The engine's lines:
+
+.. code-block:: text
+
+   routed length    nets    routed    global  M2 share    global      vias    global   R ratio
+   0-20              934      2383      2020      0.05      0.07       4.1       4.7      0.92
+   20-60              16       640       819      0.07      0.19      17.6      20.8      0.90
+   60 up              50      5175      6657      0.33      0.32      48.6      21.6      1.42
+
+   routed geometry, kit R     total  1.153  relative mean +0.071  spread 0.055
+   global-route estimate R    total  0.894  relative mean +0.062  spread 0.212
+
+   worst path wires, ps: extracted, global-route estimate, driver pin
+       82.6     38.7  rebuffer363086/Y
+       72.8     36.5  load_slew355782/Y
+      343.8    204.7  all wires of the path
+
+The 50 band nets of over 60 um are routed with 48.6 vias each, against 21.6 in the
+global route, and on 0.78 of the global-route length; their extracted resistance is 1.42
+times the estimate. ``net355782`` has 112 vias in the layout (56 of them V2), 26 in the
+global route, with 98 um of M2 routed and 103 um of M2 in the global route: the router
+climbs from M2 to M6 and back in short steps along the band, and the vias carry about a
+third of its resistance. The short nets' resistance is estimated 9% high. Extraction itself follows
+the routed geometry: at the kit's values, wires and vias, the routed geometry reads every
+critical net's resistance 7.1% high with a spread of 5.5% at the engine, and 11.1% high
+with a spread of 5.6% at the slice. The slice's critical nets show no such band: its nets
+of over 60 um run with 21.1 vias against 19.7, and their R ratio is 0.90.
+
+So the per-net spread of the global-route estimate, 0.21 at the engine and 0.20 at the
+slice, comes from the global routes' geometry, not from the layer values, and no set of
+layer values meets the 10% mean absolute bound on both the short nets and the band. Three
+trial sessions on the engine, with the fitted values and M2 at 0.0297 ohm/um (the slice's
+routed fit), at the kit's 0.0462, and with M2 and M3 at the kit's values, read the worst
+path at 180.6, 106.4 and 73.2 ps (28.3 ps extracted) and the mean absolute wire delay
+error at 17.6%, 18.6% and 21.1%. They ran as the check's ``fitted_global_routing``
+session with ``RC_VALUES`` set to ``build/rc/layer_rc.tcl`` with those lines changed, and
+their outputs were not kept. The band's step routes are a layout matter: a route of the
+band nets on M4 and M6 with fewer vias, or an estimate that adds the band's vias, was not
+tried.
+
 Not done
 --------
 

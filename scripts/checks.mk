@@ -288,7 +288,21 @@ rc-table: $(CHECK_SETUP)
 	  --estimate placement=$(RC_ENGINE_DIR)/fitted_placement --estimate global_route=$(RC_ENGINE_DIR)/fitted_global_routing \
 	  --out $(RC_ENGINE_DIR)/engine_nets.txt
 	cat $(RC_DIR)/fit.txt $(RC_DIR)/compare.txt $(RC_ENGINE_DIR)/fit.txt $(RC_ENGINE_DIR)/compare.txt $(RC_DIR)/layer_rc.tcl
+	$(MAKE) rc-geometry
 	$(MAKE) rc-check
+
+# routed against global-route geometry of each level's critical nets, by routed length, with
+# extraction against the routed geometry at the kit's values and the worst path net by net;
+# reads what rc-table wrote
+.PHONY: rc-geometry
+rc-geometry:
+	$(PYTHON) scripts/rc_fit.py geometry --def $(RC_DEF) --extracted $(RC_SPEF) --routes $(RC_DIR)/route_lengths \
+	  --layers $(RC_LAYERS) --vias $(RC_VIAS) --stock $(RC_STOCK) --table $(RC_DIR)/slice_nets.txt \
+	  --reference $(RC_DIR)/extracted --estimate $(RC_DIR)/fitted_global_routing --report $(RC_DIR)/geometry.txt
+	$(PYTHON) scripts/rc_fit.py geometry --def $(RC_ENGINE_DEF) --extracted $(RC_ENGINE_SPEF) --routes $(RC_ENGINE_DIR)/route_lengths \
+	  --layers $(RC_ENGINE_LAYERS) --vias $(RC_VIAS) --stock $(RC_STOCK) --table $(RC_ENGINE_DIR)/engine_nets.txt \
+	  --reference $(RC_ENGINE_DIR)/extracted --estimate $(RC_ENGINE_DIR)/fitted_global_routing --report $(RC_ENGINE_DIR)/geometry.txt
+	cat $(RC_DIR)/geometry.txt $(RC_ENGINE_DIR)/geometry.txt
 
 # either bound missed, or any figure missing, fails
 rc-check:

@@ -454,6 +454,82 @@ def table(arguments):
             out.write(" ".join(row) + "\n")
 
 
+def geometry(arguments):
+    """Routed against global-route geometry of the critical nets, by routed length, to show
+    where the estimate's resistance departs from extraction."""
+    nets, _ = read_def(arguments.def_file)
+    _, extracted_r = read_spef(arguments.extracted)
+    stock_layers, _ = read_stock(arguments.stock)
+    routes = {}
+    for measured in arguments.layers + arguments.vias:
+        routes[measured] = read_spef("%s.%s.spef" % (arguments.routes, measured))
+    header = None
+    estimate_r = {}
+    with open(arguments.table) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] == "net":
+                header = words
+            elif header and len(words) == len(header):
+                row = dict(zip(header, words))
+                if row["r_ohm:global_route"] != "-":
+                    estimate_r[row["net"]] = float(row["r_ohm:global_route"]) * 1e-3
+    names = [name for name in estimate_r if name in nets and name in extracted_r and name in routes[arguments.layers[0]][0]]
+    if not names:
+        raise SystemExit("rc_fit geometry: no net of %s is in the layout, the extraction and the global routes" % arguments.table)
+    layer_r = numpy.array([stock_layers[layer][0] for layer in arguments.layers])
+    via_r = numpy.array([stock_layers[via][0] for via in arguments.vias])
+    routed = numpy.array([[nets[name][layer] for layer in arguments.layers] for name in names])
+    routed_vias = numpy.array([[nets[name][via] for via in arguments.vias] for name in names])
+    global_lengths = numpy.array([[routes[layer][0][name] for layer in arguments.layers] for name in names])
+    global_vias = numpy.array([[routes[via][1][name] for via in arguments.vias] for name in names])
+    extracted = numpy.array([extracted_r[name] for name in names])
+    estimate = numpy.array([estimate_r[name] for name in names])
+    length = routed.sum(axis=1)
+    first = arguments.layers.index(arguments.low_layer)
+
+    report = open(arguments.report, "w")
+    report.write("%d of the critical nets; lengths in um, resistance as extracted over the global-route estimate\n\n" % len(names))
+    report.write("%-14s %6s %9s %9s %9s %9s %9s %9s %9s\n" % (
+        "routed length", "nets", "routed", "global", "%s share" % arguments.low_layer, "global", "vias", "global", "R ratio"))
+    bands = [float(edge) for edge in arguments.bands]
+    for low, high in zip([0.0] + bands, bands + [math.inf]):
+        chosen = (length >= low) & (length < high)
+        if not chosen.any():
+            continue
+        report.write("%-14s %6d %9.0f %9.0f %9.2f %9.2f %9.1f %9.1f %9.2f\n" % (
+            "%g-%g" % (low, high) if high != math.inf else "%g up" % low, chosen.sum(),
+            routed[chosen].sum(), global_lengths[chosen].sum(),
+            routed[chosen, first].sum() / routed[chosen].sum(), global_lengths[chosen, first].sum() / global_lengths[chosen].sum(),
+            routed_vias[chosen].sum(axis=1).mean(), global_vias[chosen].sum(axis=1).mean(),
+            extracted[chosen].sum() / estimate[chosen].sum()))
+
+    # extraction against the routed geometry priced at the kit's values, wires and vias apart
+    kit_wire = routed @ layer_r
+    kit_via = routed_vias @ via_r
+    report.write("\n" + error_line("routed geometry, kit R", kit_wire + kit_via, extracted) + "\n")
+    scales = numpy.linalg.lstsq(numpy.vstack([kit_wire, kit_via]).T, extracted, rcond=None)[0]
+    report.write(error_line("  scaled wire %.2f via %.2f" % tuple(scales), scales[0] * kit_wire + scales[1] * kit_via, extracted) + "\n")
+    report.write(error_line("global-route estimate R", estimate, extracted) + "\n")
+    report.write("vias, share of the kit R of routed geometry: %.2f\n" % (kit_via.sum() / (kit_wire + kit_via).sum()))
+
+    # wire delay of each net of the worst path, extracted and estimated on the global routes
+    reference = [line.split()[1:3] for line in open(arguments.reference + ".path") if line.startswith("pin ")]
+    timed = {words[1]: float(words[2]) for words in (line.split() for line in open(arguments.estimate + ".path")) if words[0] == "pin"}
+    report.write("\nworst path wires, ps: extracted, global-route estimate, driver pin\n")
+    total = [0.0, 0.0]
+    for (driver, driven_at), (load, load_at) in zip(reference, reference[1:]):
+        if driver.rpartition("/")[0] == load.rpartition("/")[0] or driver not in timed or load not in timed:
+            continue
+        extracted_wire = float(load_at) - float(driven_at)
+        estimated_wire = timed[load] - timed[driver]
+        total[0] += extracted_wire
+        total[1] += estimated_wire
+        report.write("%8.1f %8.1f  %s\n" % (extracted_wire, estimated_wire, driver))
+    report.write("%8.1f %8.1f  all wires of the path\n" % tuple(total))
+    report.close()
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -491,8 +567,22 @@ def main():
     table_parser.add_argument("--reference", required=True)
     table_parser.add_argument("--estimate", action="append", required=True)
     table_parser.add_argument("--out", required=True)
+    geometry_parser = commands.add_parser("geometry")
+    geometry_parser.add_argument("--def", dest="def_file", required=True)
+    geometry_parser.add_argument("--extracted", required=True)
+    geometry_parser.add_argument("--routes", required=True)
+    geometry_parser.add_argument("--layers", nargs="+", required=True)
+    geometry_parser.add_argument("--vias", nargs="+", required=True)
+    geometry_parser.add_argument("--low-layer", default="M2")
+    geometry_parser.add_argument("--bands", nargs="+", default=["20", "60"])
+    geometry_parser.add_argument("--stock", required=True)
+    geometry_parser.add_argument("--table", required=True)
+    geometry_parser.add_argument("--reference", required=True)
+    geometry_parser.add_argument("--estimate", required=True)
+    geometry_parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
-    {"fit": fit, "fit-layer": fit_layer, "table": table, "compare": compare}[arguments.command](arguments)
+    {"fit": fit, "fit-layer": fit_layer, "table": table, "compare": compare,
+     "geometry": geometry}[arguments.command](arguments)
     return 0
 
 

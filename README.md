@@ -69,9 +69,12 @@ margin-table on those layouts.
 
 Open:
 - The RC table misses its 10% bound on both levels, and the engine's worst path reads 195 ps
-  optimistic with the fitted values, on band nets whose fitted M2 resistance is under half
-  the kit's (`runs/closing-tables.rst`). The layout stages read the values fitted on the
-  slice's third route, not a fit of the closing layouts, and M7 keeps the kit's value.
+  optimistic with the fitted values. The band nets of over 60 um are routed with 2.25 times
+  the vias of their global routes, and the spread of every estimate comes from the global
+  routes' geometry, while extraction follows the routed geometry at the kit's values
+  within a 5.6% spread (`runs/closing-tables.rst`, Route geometry). The layout stages read
+  the values fitted on the slice's third route, not a fit of the closing layouts, and M7
+  keeps the kit's value.
 - The margin table passes, but its predictions were set from two routes that include the
   one it judges; the next route is its first independent test.
 - Header path: under ring or scrub contention the first copy reaches its slot in 9 to 12
