@@ -125,6 +125,12 @@ def read_spef(path):
     return totals, resistance
 
 
+def read_routes(arguments):
+    """The unit-value sessions' SPEF of each layer and via layer, by what they measured."""
+    return {measured: read_spef("%s.%s.spef" % (arguments.routes, measured))
+            for measured in arguments.layers + arguments.vias}
+
+
 def nonnegative_fit(matrix, target):
     """Least squares with every coefficient 0 or more, by dropping the negative ones in turn."""
     free = list(range(matrix.shape[1]))
@@ -185,9 +191,7 @@ def fit(arguments):
     extracted_c, extracted_r = read_spef(arguments.extracted)
     stock_layers, stock_wires = read_stock(arguments.stock)
     placement_c, placement_r = read_spef(arguments.placement)
-    routes = {}
-    for measured in arguments.layers + arguments.vias:
-        routes[measured] = read_spef("%s.%s.spef" % (arguments.routes, measured))
+    routes = read_routes(arguments)
     report = open(arguments.report, "w")
 
     # nets that extraction and every estimate know, with a micron of wire or more
@@ -356,9 +360,7 @@ def fit_layer(arguments):
     extracted_c, extracted_r = read_spef(arguments.extracted)
     stock_layers, _ = read_stock(arguments.stock)
     base_layers, _ = read_stock(arguments.base)
-    routes = {}
-    for measured in arguments.layers + arguments.vias:
-        routes[measured] = read_spef("%s.%s.spef" % (arguments.routes, measured))
+    routes = read_routes(arguments)
     report = open(arguments.report, "w")
 
     signal = [name for name, lengths in nets.items()
@@ -460,9 +462,7 @@ def geometry(arguments):
     nets, _ = read_def(arguments.def_file)
     _, extracted_r = read_spef(arguments.extracted)
     stock_layers, _ = read_stock(arguments.stock)
-    routes = {}
-    for measured in arguments.layers + arguments.vias:
-        routes[measured] = read_spef("%s.%s.spef" % (arguments.routes, measured))
+    routes = read_routes(arguments)
     header = None
     estimate_r = {}
     with open(arguments.table) as handle:
@@ -530,19 +530,24 @@ def geometry(arguments):
     report.close()
 
 
+def add_route_inputs(command):
+    """The options of the steps that read the layout, its extraction and the unit-value sessions."""
+    command.add_argument("--def", dest="def_file", required=True)
+    command.add_argument("--extracted", required=True)
+    command.add_argument("--routes", required=True)
+    command.add_argument("--layers", nargs="+", required=True)
+    command.add_argument("--vias", nargs="+", required=True)
+    command.add_argument("--stock", required=True)
+    command.add_argument("--report", required=True)
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     fit_parser = commands.add_parser("fit")
-    fit_parser.add_argument("--def", dest="def_file", required=True)
-    fit_parser.add_argument("--extracted", required=True)
+    add_route_inputs(fit_parser)
     fit_parser.add_argument("--placement", required=True)
-    fit_parser.add_argument("--stock", required=True)
     fit_parser.add_argument("--values", required=True)
-    fit_parser.add_argument("--report", required=True)
-    fit_parser.add_argument("--routes", required=True)
-    fit_parser.add_argument("--layers", nargs="+", required=True)
-    fit_parser.add_argument("--vias", nargs="+", required=True)
     fit_parser.add_argument("--clock-layer", required=True)
     compare_parser = commands.add_parser("compare")
     compare_parser.add_argument("--def", dest="def_file", required=True)
@@ -551,16 +556,10 @@ def main():
     compare_parser.add_argument("--estimate", action="append", required=True)
     compare_parser.add_argument("--report", required=True)
     layer_parser = commands.add_parser("fit-layer")
-    layer_parser.add_argument("--def", dest="def_file", required=True)
-    layer_parser.add_argument("--extracted", required=True)
-    layer_parser.add_argument("--routes", required=True)
-    layer_parser.add_argument("--layers", nargs="+", required=True)
-    layer_parser.add_argument("--vias", nargs="+", required=True)
+    add_route_inputs(layer_parser)
     layer_parser.add_argument("--layer", required=True)
-    layer_parser.add_argument("--stock", required=True)
     layer_parser.add_argument("--base", required=True)
     layer_parser.add_argument("--values", required=True)
-    layer_parser.add_argument("--report", required=True)
     table_parser = commands.add_parser("table")
     table_parser.add_argument("--level", required=True)
     table_parser.add_argument("--extracted", required=True)
@@ -568,18 +567,12 @@ def main():
     table_parser.add_argument("--estimate", action="append", required=True)
     table_parser.add_argument("--out", required=True)
     geometry_parser = commands.add_parser("geometry")
-    geometry_parser.add_argument("--def", dest="def_file", required=True)
-    geometry_parser.add_argument("--extracted", required=True)
-    geometry_parser.add_argument("--routes", required=True)
-    geometry_parser.add_argument("--layers", nargs="+", required=True)
-    geometry_parser.add_argument("--vias", nargs="+", required=True)
+    add_route_inputs(geometry_parser)
     geometry_parser.add_argument("--low-layer", default="M2")
     geometry_parser.add_argument("--bands", nargs="+", default=["20", "60"])
-    geometry_parser.add_argument("--stock", required=True)
     geometry_parser.add_argument("--table", required=True)
     geometry_parser.add_argument("--reference", required=True)
     geometry_parser.add_argument("--estimate", required=True)
-    geometry_parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
     {"fit": fit, "fit-layer": fit_layer, "table": table, "compare": compare,
      "geometry": geometry}[arguments.command](arguments)
