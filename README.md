@@ -129,6 +129,7 @@ of it in the mutant check. Other targets:
 | `make checks-routed` | the own checks on the finished layouts of both levels |
 | `make hold-buffers` | the routed engine's hold buffers counted by the pins that they serve (*Own checks*) |
 | `make rc-table` | the estimate's values fitted to the routed slice and M7 to the routed engine, and both estimates against extraction on each level's critical nets (*Timing closure*) |
+| `make rc-geometry` | routed against global-route lengths, M2 share and vias of each level's critical nets, from the reports of `make rc-table`, which runs it |
 | `make margin-table` | each layout stage's WNS and margin against the extracted WNS of both levels (*Timing closure*) |
 | `make model` | the merge protocol model check, outside CI (about four minutes) |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run --release` whole at each level in turn (14 cores) and the own checks |
