@@ -18,7 +18,10 @@ commit 1069759 (the closing layout of the engine's earlier records) missed setup
 at ``red_tvalid[5]``, and commit dfcceb2 widened the slice's north input budget from 425 ps
 to 485 ps to clear that miss. Both levels were rebuilt at commit ae3bce6 with the same
 DEFs, and both sign off whole on them: the slice at commit 117b9b0 and the engine at
-commit 673e890 (SIGNOFF PASS).
+commit 673e890 (SIGNOFF PASS). Version 1.0 is commit 0f49fc4, whose clean-checkout
+``make signoff`` rebuilt both levels byte for byte and passed ``signoff run --release`` at
+both levels with the same figures (run record *Release 1.0: clean-checkout sign-off of
+0f49fc4*).
 
 Outline
 =======

@@ -45,10 +45,12 @@ engine, on that slice       7ef80d9     finish, GDS      28.3         0.0       
 engine, whole run 1435c10   7ef80d9     sign-off, open   28.0         0.0        15.5       0           0      -           engine-signoff
 slice, whole run 117b9b0    7ef80d9     sign-off         26.6         0.0        12.2       0           0      -           slice-signoff
 engine, whole run 673e890   7ef80d9     sign-off         25.3         0.0        15.3       0           0      -           engine-signoff
+slice, release 0f49fc4      7ef80d9     sign-off         26.6         0.0        12.2       0           0      -           release-1.0
+engine, release 0f49fc4     7ef80d9     sign-off         25.3         0.0        15.3       0           0      -           release-1.0
 ==========================  ==========  ===============  ===========  =========  =========  ==========  =====  ==========  ====================
 
 The engine's whole run at 1435c10 was ended by the session's stop before its verdict, so its
-stage reads "sign-off, open"; the whole runs at 117b9b0 and 673e890 are both SIGNOFF PASS. The slice's DRC count is the router's rule check on the finished layout. The first route's one
+stage reads "sign-off, open"; the whole runs at 117b9b0 and 673e890 and the release runs at 0f49fc4 (``signoff run --release`` from a clean checkout) are all SIGNOFF PASS. The slice's DRC count is the router's rule check on the finished layout. The first route's one
 M4 spacing fault, between the supply bars of the wheel and the descriptors, was fixed in the
 floorplan, and the second route has none. The sign-off subset is ``signoff run --only slack,electrical,clocks,placement,routing``
 on the routed slice; whole sign-off runs of both levels are recorded in ``slice-signoff`` and

@@ -22,8 +22,13 @@ commit 7ef80d9. Both levels were laid out at commit dfcceb2, whose slice takes i
 inputs at 485 ps, and rebuilt from a clean stage record at ae3bce6 with the same DEFs; since
 117b9b0 the GDS carries no dates. Both levels are **signed off**: the slice's whole run at
 commit 117b9b0 and the engine's whole run at commit 673e890, on that slice's GDS, each end
-in SIGNOFF PASS, and the engine's `levels` check reads the slice's PASS. Later commits
-change only documents and records. The own checks pass on the same layouts.
+in SIGNOFF PASS, and the engine's `levels` check reads the slice's PASS. **Version 1.0** is
+commit 0f49fc4: from a clean checkout with an empty build folder, `make signoff` rebuilt
+both levels byte for byte, and `signoff run --release` ended in SIGNOFF PASS at both levels
+with every figure equal to those of the whole runs above but the simulation time
+(`runs/release-1.0.rst`); the own checks passed there too. Later commits add the
+`rc-geometry` report and change documents and records; none touches RTL, constraints,
+flow settings or sign-off configuration.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -57,6 +62,10 @@ Figures resting on the fakeram memories' typical-only views are estimates.
 
 ## What is closed and what is open
 
+Version 1.0 (commit 0f49fc4) holds the frozen RTL, the flow and settings of the layouts of
+dfcceb2, both levels signed off under the release bars, the hand-off views built by
+`make handoff`, and the documents; what it leaves open is listed below.
+
 Closed: the specification, interface, design review and integration notes; the merge
 protocol model check (`make model`); the full-size RTL of both levels, frozen; the benches,
 coverage and mutant bars at both levels; synthesis of both levels and the slice's
@@ -87,9 +96,6 @@ Open:
   buffers under the channel mouths; sign-off's ir passes (`runs/engine-ir-grid.rst`).
 - Hold buffers are 21,897 of the engine's 91,856 cells, 40% of them on scan shift paths
   (`make hold-buffers`).
-- Release 1.0 is not made: `make signoff` has not run from a clean checkout with an empty
-  build folder at one commit; the runs of record rebuilt both levels from a kept build
-  folder whose stage record matched the committed inputs.
 - The engine's audit patience of 3 stays: the audit searches each of its 4,453 ports
   alone, about an hour or more a mode (`signoff/hmr_engine.toml`).
 - Surviving mutants, each argued (not proved) to change no behaviour that the
