@@ -56,17 +56,18 @@ $(ENGINE_SYNTH)/hmr_engine.v: $(RTL_FILES) constraints/hmr_engine_func.sdc tools
 	grep -E 'FLOW-040|PROOF-001' $(ENGINE_SYNTH)/synth.log
 	cat $(ENGINE_SYNTH)/cells.txt $(ENGINE_SYNTH)/timing.txt
 
-# equivalence of the slice netlist with its RTL
+# equivalence of the placed slice netlist, chains stitched and repaired, with its RTL
 SLICE_EQ := build/hmr_slice/eq
+SLICE_EQ_NETLIST ?= build/hmr_slice/pnr/3_place.v
 SCAN_OUTPUTS := scan_out scan_ring_out
 
 .PHONY: eq-slice
-eq-slice: $(SLICE_SYNTH)/hmr_slice.v
+eq-slice: $(SLICE_EQ_NETLIST)
 	rm -rf $(SLICE_EQ)
 	mkdir -p $(SLICE_EQ)/in
 	$(GATESYN) ref --top hmr_slice $(addprefix --lib ,$(SETUP_SS_LIBS) $(SETUP_MACRO_LIBS)) \
 	  $(addprefix --remove-port ,$(SCAN_OUTPUTS)) --findings $(SLICE_EQ)/in/ref.found -o $(SLICE_EQ)/in/ref.v $(RTL_FILES)
-	$(PYTHON) tools/eqcheck_job.py --top hmr_slice --netlist $(SLICE_SYNTH)/hmr_slice.v --reference $(SLICE_EQ)/in/ref.v \
+	$(PYTHON) tools/eqcheck_job.py --top hmr_slice --netlist $(SLICE_EQ_NETLIST) --reference $(SLICE_EQ)/in/ref.v \
 	  --stages $(SLICE_SYNTH)/stages --job $(SLICE_EQ)/job.yaml $(addprefix --lib ,$(SETUP_SS_LIBS) $(SETUP_MACRO_LIBS)) \
 	  --clock clk --clock ring_clk --hold scan_en=0 $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
 	  $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(SLICE_EQ)/in/ref.found && echo --dont-care) \
@@ -74,3 +75,14 @@ eq-slice: $(SLICE_SYNTH)/hmr_slice.v
 	cd $$(realpath $(SLICE_EQ)) && start=$$(date +%s) && \
 	  { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
 	    echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status; }
+
+# the same proof on a netlist with one AND gate turned into an OR, which must end NOT-EQUIVALENT
+SLICE_EQ_CASE := build/hmr_slice/eq-case
+
+.PHONY: eq-slice-case
+eq-slice-case: $(SLICE_EQ_NETLIST)
+	mkdir -p $(SLICE_EQ_CASE)-input
+	sed '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $< > $(SLICE_EQ_CASE)-input/hmr_slice.v
+	! cmp -s $< $(SLICE_EQ_CASE)-input/hmr_slice.v
+	! $(MAKE) --no-print-directory eq-slice SLICE_EQ=$(SLICE_EQ_CASE) SLICE_EQ_NETLIST=$(SLICE_EQ_CASE)-input/hmr_slice.v
+	grep -q 'Verdict: NOT-EQUIVALENT' $(SLICE_EQ_CASE)/run.log
