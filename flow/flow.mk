@@ -62,6 +62,8 @@ $(SLICE_PNR)/hmr_slice.lef: $(SLICE_PNR)/views.inputs
 
 $(SLICE_PNR)/hmr_slice_ss.lib $(SLICE_PNR)/hmr_slice_tt.lib $(SLICE_PNR)/hmr_slice_ff.lib: $(SLICE_PNR)/hmr_slice.lef ;
 
+$(SLICE_PNR)/3_place.v: $(SLICE_PNR)/3_place.odb ;
+
 place-slice: $(SLICE_PNR)/3_place.odb
 views-slice: $(SLICE_PNR)/hmr_slice.lef
 

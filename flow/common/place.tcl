@@ -23,5 +23,6 @@ foreach net {VDD VSS} {
 
 write_db $::env(FLOW_OUT)/3_place.odb
 write_def $::env(FLOW_OUT)/3_place.def
+write_verilog -remove_cells [list $kit(tap)] $::env(FLOW_OUT)/3_place.v
 estimate_parasitics -placement
 source flow/common/report_stage.tcl
