@@ -19,6 +19,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# data slew held below Liberty's 320 ps, the last index of every table, so no slew is timed at a table edge
+set_max_transition 250 [current_design]
+
 set core [at_mean_arrival clk]
 
 # red and blue ingress, the MAC abuts

@@ -29,6 +29,9 @@ set_false_path -hold -from [get_clocks scan_ring_clk] -to [get_clocks scan_clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# data slew held below Liberty's 320 ps, the last index of every table, so no slew is timed at a table edge
+set_max_transition 250 [current_design]
+
 # 40% of the shift period lies outside the pins. The tester holds the resets in step with the shift clock.
 set core [at_mean_arrival scan_clk]
 

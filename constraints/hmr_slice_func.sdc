@@ -24,6 +24,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# data slew held below Liberty's 320 ps, the last index of every table, so no slew is timed at a table edge
+set_max_transition 250 [current_design]
+
 # A budget is the time that lies outside the slice pin. North inputs take the engine's budget plus 100 ps: on the closing
 # engine layout the slices' registers led the top's mean clock arrival by 44.6 ps, and the top put 43.1 ps between the
 # north pin and the slice pin (port wire, input buffer and the hold buffer that the slice pins' hold margin asks for).

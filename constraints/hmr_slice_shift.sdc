@@ -25,6 +25,9 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# data slew held below Liberty's 320 ps, the last index of every table, so no slew is timed at a table edge
+set_max_transition 250 [current_design]
+
 # The engine leaves 4.0 ns of the shift period outside its pins, and every slice port adds the 200 ps that a station
 # port takes in the functional mode. The tester holds the resets in step with the shift clock.
 set core [at_mean_arrival scan_clk]

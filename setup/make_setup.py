@@ -59,7 +59,7 @@ CLOCK_CELLS = [
 
 # tightened from the kit's Liberty values, in ps
 LIMITS = [
-    ("max_transition", 250, "Liberty allows 320, the last index of every table, so a slew at the limit is timed at the table edge"),
+    ("max_transition", 250, "Liberty allows 320, the last index of every table; the constraints of both levels set it"),
     ("clock_max_transition", 60, "the sign-off limit on clock pin slew at the typical corner"),
 ]
 

@@ -39,6 +39,10 @@ model = ["sim/macros/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.sv"]
 
+# the constraints hold data slew to 250 ps in both modes
+[timing]
+max_slew_ns = 0.25
+
 # the slice's own port budgets, shares of the engine's (specification, Port budgets)
 [[timing.port]]
 name = "*"
@@ -48,7 +52,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["red_*", "blu_*"]
 modes = ["func"]
-input_ns = [0.0, 0.425]
+input_ns = [0.0, 0.485]
 output_ns = [0.0, 0.425]
 
 [[timing.port]]
