@@ -34,8 +34,9 @@ early: early-slice early-engine
 early-slice: $(SLICE_PNR)/3_place.odb
 	$(SIGNOFF) run signoff/hmr_slice.toml --early $(SLICE_PNR)/3_place.def -j $(THREADS)
 
-early-engine: $(ENGINE_SYNTH)/hmr_engine.v
-	$(SIGNOFF) run signoff/hmr_engine.toml --early $(ENGINE_SYNTH)/hmr_engine.v -j $(THREADS)
+# the slice as placed, so paths into and out of the slices are judged
+early-engine: $(ENGINE_SYNTH)/hmr_engine.v $(SLICE_PNR)/hmr_slice.lef
+	$(SIGNOFF) run signoff/hmr_engine.toml --early $(ENGINE_SYNTH)/hmr_engine.v -D slice_views=$(SLICE_PNR) -j $(THREADS)
 
 # what every landing runs, the function checks first so that make -j starts them at once
 .PHONY: test

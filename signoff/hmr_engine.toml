@@ -8,6 +8,10 @@ design = "designs/hmr_engine.json"
 # constraint that could match less, so the patience stays.
 patience = 3
 
+# the slice's views, routed for a whole run; CI's early run points this at the placed slice
+[vars]
+slice_views = "build/hmr_slice/pnr/final"
+
 [files]
 synth = "build/hmr_engine/synth/hmr_engine.v"
 def = "build/hmr_engine/pnr/final.def"
@@ -45,6 +49,10 @@ model = ["sim/macros/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.sv"]
 
+# the constraints hold data slew to 250 ps in both modes
+[timing]
+max_slew_ns = 0.25
+
 # scan ports are static in the functional mode, where the tester does not drive them
 [[timing.port]]
 name = ["scan_in", "scan_out", "slice_scan_in", "slice_scan_out", "scan_ring_in", "scan_ring_out", "slice_scan_ring_in", "slice_scan_ring_out"]
@@ -55,9 +63,9 @@ output_ns = [0.0, 0.02]
 # the hardened slice, from its own routed layout
 [[macro]]
 name = "hmr_slice"
-lef = "build/hmr_slice/pnr/final/hmr_slice.lef"
+lef = "$slice_views/hmr_slice.lef"
 gds = "build/hmr_slice/final.gds"
-lib = { slow = "build/hmr_slice/pnr/final/hmr_slice_ss.lib", typical = "build/hmr_slice/pnr/final/hmr_slice_tt.lib", fast = "build/hmr_slice/pnr/final/hmr_slice_ff.lib" }
+lib = { slow = "$slice_views/hmr_slice_ss.lib", typical = "$slice_views/hmr_slice_tt.lib", fast = "$slice_views/hmr_slice_ff.lib" }
 
 # asynchronous resets into their three-stage synchronizers (specification, Clocks and resets)
 [[crossing]]
