@@ -374,15 +374,20 @@ at any time. Each enters a three-stage synchronizer at the band's west end, ``rs
 ``clk`` and ``ring_rst_n`` in ``ring_clk``, and the synchronized resets pass through the
 stations to the slices. The slices therefore leave reset a few cycles apart and after the
 top. The synchronizers are plain flip-flops, because the kit's scan flip-flops have no
-asynchronous reset, so a reset takes effect only while its clock runs. Their timing is
-given under Port budgets.
+asynchronous reset, so a reset takes effect only while its clock runs. Each reset must
+stay low for at least two cycles of its own clock with the clock running, since a pulse
+of one cycle or less can fall between two samples and be missed. Counted from the first
+edge of its clock that samples the pin high, each reset ends at the ring root 3 cycles
+later and at slice *s* 4 + *s* cycles later, so ring words sent in the first three ring
+cycles meet the root still in reset and are lost. Their timing is given under Port
+budgets.
 
 The own check ``xcheck-engine`` holds both resets from time zero for 300 core and 64 ring
 cycles and requires every control output of the engine to be known from cycle 33 of each
 domain (*Own checks*, Control outputs). The ports' behaviour during and after each reset
 is given in *HMR engine specification*, Clocks and resets, and *HMR engine interface*,
 Requests around a reset. After a core reset ``red_tready`` and ``blu_tready`` stay low for
-the sweep of about 130 cycles.
+the sweep and rise 131 cycles after the reset ends at the slice.
 
 Scan
 ====

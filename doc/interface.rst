@@ -179,7 +179,7 @@ Engine ports
      - in
      - 1
      - asynchronous
-     - core reset, active low, synchronized inside
+     - core reset, active low, synchronized inside, low for at least two ``clk`` cycles
    * - ``ring_clk``
      - in
      - 1
@@ -189,7 +189,8 @@ Engine ports
      - in
      - 1
      - asynchronous
-     - ring reset, active low, synchronized inside
+     - ring reset, active low, synchronized inside, low for at least two ``ring_clk``
+       cycles
    * - ``red_tdata``, ``blu_tdata``
      - in
      - 1024
@@ -386,7 +387,7 @@ Messages
 
 Every message is exactly two consecutive valid words, a head word with
 ``ring_*_first`` set followed by a data word with it clear. Idle words have
-``ring_*_valid`` low, and their data is ignored.
+``ring_*_valid`` low, and their data is ignored. A ring reset must not cut a message.
 
 .. list-table:: Head word
    :header-rows: 1
@@ -434,15 +435,20 @@ words at its output. The request is held until the response has left.
      - Given when
    * - DONE
      - The request was performed. A read's response carries the data. Every request
-       that a node holds ends with DONE.
+       that a node holds ends with DONE, unless a core reset reaches the node before
+       the core side has answered it.
    * - BUSY
      - The request arrived while the node held another one. It is turned in place into
        a response (kind 2, status 1, same node, tag and address, data 0) and has no
        effect. The master retries.
    * - ERROR
      - The node's core domain is in reset, or its ring side has not yet seen the core
-       side idle after a reset of either domain. The request is turned in place into a
-       response with status 2 and data 0 and has no effect.
+       side idle after a reset of either domain, which takes up to 5 ``ring_clk`` cycles
+       after a core reset ends at the node and up to 4 after a ring reset ends there.
+       The request is turned in place into a response with status 2 and data 0 and has
+       no effect. A request that the node holds when a core reset reaches it, before the
+       core side has answered, is also answered ERROR, and if it is a write it may or
+       may not have taken effect.
 
 A held request completes within 40 ``ring_clk`` cycles from the arrival of its head word
 to the departure of its response, provided the ring offers idle word pairs. Requests to
@@ -550,7 +556,8 @@ Slice registers
      - ``bad_packets``
      - RO
      - 0
-     - kept copies whose last word carried the error flag
+     - kept copies whose last word carried the error flag, cut copies excepted (they
+       count in ``refused_packets`` only)
    * - 0x000E
      - ``free_cells``
      - RO
@@ -726,8 +733,9 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - Case
      - Outcome
    * - red and blue headers in one cycle
-     - Round robin, the path that lost the previous contest goes first and the other
-       is judged in the next cycle. If both carry one flow and sequence, the first is
+     - Round robin, the path not served last goes first and the other is judged in the
+       next cycle. A path can therefore win contests in a row when the other sends
+       single headers between them. If both carry one flow and sequence, the first is
        judged by the merge rules and the second is a duplicate, stored as a standby
        because the first is still arriving.
    * - two headers of one flow back to back, on one path or one on each
@@ -788,7 +796,10 @@ Requests around a reset
 =======================
 
 The slices leave reset a few cycles apart and after the top, because the resets are
-pipelined through the stations. Each slice's ports follow its own reset.
+pipelined through the stations. Each slice's ports follow its own reset. Counted in
+cycles of its own clock from the first edge that samples the pin high, each reset ends at
+the ring root 3 cycles later and at slice *s* 4 + *s* cycles later, and "the first cycle"
+below counts from there. Ring words that reach the root before its reset ends are lost.
 
 .. list-table::
    :header-rows: 1
@@ -799,17 +810,23 @@ pipelined through the stations. Each slice's ports follow its own reset.
      - In the first cycle after it and later
    * - words on red or blue, core reset
      - Not accepted, ``tready`` low.
-     - Not accepted until the sweep ends (about 130 cycles). The words accepted first
-       are discarded up to and including the next ``tlast``.
+     - Not accepted until the sweep ends (``tready`` rises 131 cycles after the reset
+       ends at the slice). The words accepted first are discarded up to and including
+       the next ``tlast``.
    * - egress, core reset
      - ``egr_tvalid`` low. A copy being sent is cut without ``tlast``.
-     - ``egr_tvalid`` stays low until a copy is due. ``egr_tlast``, ``egr_tdest``,
-       ``egr_tuser`` and ``egr_tkeep`` are 0 until the first word.
+     - ``egr_tvalid`` stays low until a copy is due. At the slice, bits 9:7 of
+       ``egr_tuser`` carry ``slice_id`` at all times, and ``egr_tlast``, ``egr_tdest``,
+       ``egr_tkeep`` and the other bits of ``egr_tuser`` are 0 until the first word. At
+       the engine, a port's ``egr_tlast``, ``egr_tuser`` and ``egr_tkeep`` are 0 until its
+       first word.
    * - ``time_sync``, core reset
      - Ignored.
      - Loads the offset.
    * - ring request to the node, core reset
-     - ERROR in place. Words for other nodes pass.
+     - ERROR in place. Words for other nodes pass. A held request that the core side
+       has not answered is answered ERROR, and a held write may or may not have taken
+       effect.
      - ERROR until the ring side has seen the core side idle. A request held then waits
        for the sweep if it accesses the merge or departure state, and ends with DONE.
    * - any ring word, ring reset

@@ -123,9 +123,10 @@ The first copy of a kept packet is therefore written into its wheel slot at the 
 cycle 6, seven cycles after its first word is at the port. The limit is 8 cycles, which
 leaves one cycle. The figure holds when the slot is free and no other header contends in
 cycle 1. A header that loses the arbitration waits one cycle in its ingress, so the
-second of two headers that arrive together is written after eight cycles. Copies 1 and 2
-of a packet follow copy 0 at intervals of two cycles, because the pacer takes one copy
-every two cycles.
+second of two headers that arrive together is written after eight cycles. Copy 0 takes
+as its pacing time *now* the ``time_now`` of cycle 1, later by the cycles that its
+header waits. Copies 1 and 2 of a packet are written two and three cycles after copy 0
+and take *now* as many cycles later.
 
 A ring access to the departure memory or a scrub of its rows can also take the departure
 row in cycles 1 to 3. The copy then goes through the pacer's placement queue and is written
@@ -177,8 +178,11 @@ changes nothing, so a commit never moves next backwards. While the packet is ope
 copy of the same flow and sequence from the other path is found as its duplicate by
 comparing it with the open packet's header. A corrupted sequence number on one path
 therefore never sets or moves the window of a flow whose packets are good on the other
-path. A path's next header waits until the commit of its own provisional keep has been
-written, so the commits of one path reach the state in packet order.
+path. Across a jump of 32 or more and across a restart the merge accepts a skew between
+the paths of less than one packet. A copy that arrives after the other path has
+committed a later packet of such a jump is out of the window. A path's next header waits
+until the commit of its own provisional keep has been written, so the commits of one
+path reach the state in packet order.
 
 Second merge requests undo a keep that did not deliver. A kept copy that is refused
 at admission, cut for want of cells or ends with the error flag sends a second request
@@ -186,16 +190,18 @@ that clears its bit, so that a later copy of the packet is kept. A provisional k
 leaves nothing to clear.
 
 A copy judged a duplicate while the other path is still receiving the kept copy of the
-same flow and sequence is stored as a standby and is not placed. The kept copy counts
-as being received until its end has been taken into the merge loop, so a header judged
-in the cycle between the kept copy's last word and its second request is a standby too.
+same flow and sequence is stored as a standby and is not placed. The kept copy counts as
+being received until its end has been taken into the merge loop, so a header judged in
+the cycle between the kept copy's last word and its second request is a standby too.
 When the kept copy ends good, the standby is discarded. Its remaining words are not
 stored, and the cells it took are freed at once through a per-path standby cell vector.
 When the kept copy ends bad or is cut, the standby is placed instead and counted in
 ``standby_placed``. It keeps the kept copy's provisional flag and sends the commit when
-it ends good. A standby that ends bad itself is freed at once through the same vector
-and counted only as a duplicate. A standby needs admission like a kept copy, and a
-standby that is not admitted is only counted as a duplicate.
+it ends good. From its placement it is the kept copy, so if it then ends bad it is
+counted in ``bad_packets`` and its second request clears its bit. A standby that ends
+bad before it is placed is freed at once through the same vector and counted only as a
+duplicate. A standby needs admission like a kept copy, and a standby that is not
+admitted is only counted as a duplicate.
 
 Each path holds one standby at a time. While a path's standby may still be placed by a
 second request of the other path that is waiting in the loop, that path's next header
@@ -289,11 +295,13 @@ waited last going first. A write that loses waits one cycle in its skid buffer, 
 streams then run out of phase.
 
 Free cells are a 256-bit flip-flop vector with a priority search and a free count, so
-allocation reads no memory. A packet is admitted at its header when the free count is
-at least ``admit_cells``, and otherwise the copy is refused and dropped whole. The head
-cell is taken in cycle 2, and each further cell is taken as the packet reaches it. A
-packet that runs out of cells is cut. Its remaining words are discarded and its last
-stored word is marked as the last word and bad.
+allocation reads no memory. A packet is admitted at its header when the free count is at
+least ``admit_cells``, and otherwise the copy is refused and dropped whole. The count
+compared lacks the head cells taken in the two cycles before, so headers in consecutive
+cycles can each be admitted on the same count. The head cell is taken in cycle 2, and
+each further cell is taken as the packet reaches it. A packet that runs out of cells is
+cut. Its remaining words are discarded and its last stored word is marked as the last
+word and bad.
 
 The descriptor of a cell holds its link, a last-cell flag, the index of the last word
 in the cell, the ``tkeep`` of the packet's last word and the error flag. A cell becomes
@@ -372,9 +380,10 @@ that has already passed, by up to half the 4.12 s wrap), is made invalid, so no 
 time can alias after the wrap. A passed time and an invalid row give the same departure. The merge state and
 the departure state are swept to invalid after a core reset.
 
-The ``lead`` must be less than H, or every copy without a usable stored time is
-dropped. It should be at least one slot, so that no copy is placed in a slot that the
-release has already passed.
+The ``lead`` must be less than H, or every copy without a usable stored time is dropped.
+It should be at least one slot, so that no copy is placed in a slot that the release has
+already passed. A copy whose slot has already passed when it reaches the wheel takes the
+current slot.
 
 The wheel holds one entry per slot (head cell, output flow and port), and 256 occupancy
 flip-flops mark the slots in use, so the slot search and the release search are one
@@ -393,32 +402,40 @@ Egress and header rewrite
 
 Released copies wait in eight queues of four entries, one per egress port. The egress
 takes the oldest head whose port is not busy in ``egr_port_busy``, so a copy for a busy
-port never holds up copies for the others. One queue for all ports would hold each port
-near 62% of the word rate under random traffic, below the 75% of the line rate. A port
-held by the slice's own packet is not busy in its view, so the slice sends packets to
-that port back to back.
+port never holds up copies for the others. The choice rests on the ``egr_port_busy`` of
+nine cycles before the copy's first word is presented. A copy waiting for a busy port
+therefore leaves 9 cycles after the bit falls, and a bit that rises in the last eight
+cycles before a copy's first word does not stop it. One queue for all ports would hold
+each port near 62% of the word rate under random traffic, below the 75% of the line
+rate. A port held by the slice's own packet is not busy in its view, so the slice sends
+packets to that port back to back.
 
 The output stream leaves from an output register with one skid word behind it, so
-``egr_tready`` reaches only that register's control and its two clock gates. The
-control bits of the output register (``egr_tlast``, ``egr_tdest``, ``egr_tuser`` and
-``egr_tkeep``) are reset to 0.
+``egr_tready`` reaches only that register's control and its two clock gates. The control
+bits of the output register (``egr_tlast``, ``egr_tdest``, ``egr_tkeep`` and bits 10 and
+6:0 of ``egr_tuser``) are reset to 0. Bits 9:7 of ``egr_tuser`` are not part of that
+register and carry ``slice_id`` at all times.
 
 For each copy the egress reads header tables A and B by output flow, walks the cells
-with the next link read ahead and sends the copy on its output with ``egr_tdest``
-giving the port. The next copy starts in the cycle that reads the last word of the one
-before, because that word needs no descriptor read. A copy that finds the egress idle
-starts from its queue with no wait of its own, so a copy alone in an idle engine leaves
-a fixed number of cycles after the start of its slot. That number grows by one for each
-slice position along the band, since a slice receives the pacing count through the
-station pipeline, and by one more when the port's grant rests on another slice. The
-engine bench's run ``latency`` holds every such copy to that cycle. It rewrites the destination MAC address, the IPv4 destination address
-and header checksum, the UDP destination port and checksum and the RTP SSRC, at the
-byte positions given in *HMR engine interface*, section Header rewrite. Every other
-byte passes unchanged.
+with the next link read ahead and sends the copy on its output with ``egr_tdest`` giving
+the port. The next copy starts in the cycle that reads the last word of the one before,
+because that word needs no descriptor read. A copy of n words queued behind another
+therefore takes n + 1 cycles of the egress, and at least three. A copy that finds the
+egress idle starts from its queue with no wait of its own, so a copy alone in an idle
+slice presents its first word 18 cycles after the first cycle whose ``time_now`` lies in
+its slot. At ``slot_shift`` 0 and 1 it can leave up to two cycles later. At the engine's
+port the figure is 21 plus the slice position, counted from the engine's pacing count,
+since a slice receives the pacing count through the station pipeline. It grows by one
+when the port's grant rests on another slice and by one for each bus register between
+the slice and the port (none for a port within two pitches, one for 3 or 4, two for 5 or
+6, three for 7). The engine bench's run ``latency`` holds every such copy to that cycle.
+The egress rewrites the destination MAC address, the IPv4 destination address and header
+checksum, the UDP destination port and checksum and the RTP SSRC, at the byte positions
+given in *HMR engine interface*, section Header rewrite. Every other byte passes
+unchanged.
 
-A bad packet's copies are counted off at release and not sent. A copy whose packet
-ends bad while it is being sent carries the error flag in ``egr_tuser`` on its last
-word.
+A bad packet's copies are counted off at release and not sent. A copy released before
+its packet ends bad is sent, with the error flag in ``egr_tuser`` on its last word.
 
 Top
 ===
@@ -493,7 +510,7 @@ carries ``scan_ring_clk``, both at 10 ns.
      - After release
    * - core alone (``rst_n``)
      - ``red_tready``, ``blu_tready`` and ``egr_tvalid`` are low, and a copy being sent is cut without ``tlast``. Ring requests to the node are answered ERROR, while the ring goes on passing words. Registers, counters, the free vector, the occupancy flops, the queues, the pacing count and the media time offset take their reset values.
-     - The merge state and the departure state are swept to invalid (128 rows, about 130 cycles) while ``tready`` stays low. Each ingress then discards words up to and including the next ``tlast``, which may come in the first cycle, because the MAC may be in mid-packet. The other path's copy covers that packet.
+     - The merge state and the departure state are swept to invalid (128 rows) while ``tready`` stays low, and ``tready`` rises 131 cycles after the reset ends at the slice. Each ingress then discards words up to and including the next ``tlast``, which may come in the first cycle, because the MAC may be in mid-packet. The other path's copy covers that packet.
    * - ring alone (``ring_rst_n``)
      - The ring side of every node is held. No word is taken or passed, and ``ring_out_valid`` is low. A held request is dropped without an answer, and a write that had reached the core side may or may not have taken effect. Traffic goes on.
      - Words for other nodes pass from the first cycle. Requests to a node are answered ERROR until its ring side has seen the core side idle, and normally after that. Traffic is not disturbed.
@@ -662,10 +679,10 @@ station and the slice pin.
      - 2.0 ns
      - 2.1 ns
      - The engine's 2.0 ns plus 100 ps of wire between a slice and its neighbour or the band across a channel of at most 12 um.
-   * - scan ports, mode ``shift``
+   * - every port, mode ``shift``
      - 4.0 ns
-     - 4.0 ns
-     - 40% of the 10 ns shift period outside, at both levels.
+     - 4.2 ns
+     - The engine's 4.0 ns, 40% of the 10 ns shift period, plus the 200 ps of a station, as in mode ``func``.
 
 Scan and clock gating
 =====================
