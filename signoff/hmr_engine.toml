@@ -65,14 +65,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync_core.u_sync.stage"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through a three-stage synchronizer"
+reason = "the core reset pin is sampled by three plain flip-flops in clk, so the reset is asserted and released on clk edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_reset_sync_ring.u_sync.stage"]
 modes = ["func"]
-reason = "the ring reset is asserted asynchronously and released through a three-stage synchronizer"
+reason = "the ring reset pin is sampled by three plain flip-flops in ring_clk, so the reset is asserted and released on ring_clk edges"
 
 # ring root node crossings, the same node as in each slice
 [[crossing]]
