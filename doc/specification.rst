@@ -197,9 +197,9 @@ it ends good. A standby that ends bad itself is freed at once through the same v
 and counted only as a duplicate. A standby needs admission like a kept copy, and a
 standby that is not admitted is only counted as a duplicate.
 
-Each path holds one standby at a time. While a path's standby may still be placed by a
-second request of the other path that is waiting in the loop, that path's next header
-waits, so that it can become a standby in turn.
+Each path holds one standby at a time. A path's next header waits while that path holds
+a standby that is not yet placed, discarded or freed, so that the header can become a
+standby in turn.
 
 The loop takes one request per cycle. Headers go first, then second requests, then
 ring accesses and the sweep after reset. The register file returns the old row when a

@@ -174,21 +174,17 @@ module hmr_merge
   logic        end_path;
   logic [1:0]  commit_open;
   logic [1:0]  end_waiting;
-  logic [1:0]  standby_waiting;
 
   always_comb begin
     for (int path = 0; path < 2; path++) begin
       oldest_kind[path] = entry_kind[path][retire_pointer[path]];
     end
 
-    // a path's next header also waits while its standby may still be resolved by an end in the queue
     for (int path = 0; path < 2; path++) begin
       end_waiting[path] = (context_count[path] != '0) & entry_ended[path][retire_pointer[path]] &
         ((oldest_kind[path] == KIND_KEPT) | (oldest_kind[path] == KIND_REFUSED)) &
         !((b_op == OP_END) & (b_path == 1'(path)));
     end
-    standby_waiting[0] = standby_valid[0] & end_waiting[1];
-    standby_waiting[1] = standby_valid[1] & end_waiting[0];
 
     // a path's next header waits for the commit of its own provisional keep
     for (int path = 0; path < 2; path++) begin
@@ -200,9 +196,10 @@ module hmr_merge
       end
     end
 
-    header_ready[0] = red_header_valid & place_ready & sweep_done & !commit_open[0] & !standby_waiting[0] &
+    // a path's next header also waits until its standby is placed or discarded, so it can be one in turn
+    header_ready[0] = red_header_valid & place_ready & sweep_done & !commit_open[0] & !standby_valid[0] &
       ((context_count[0] + {{INDEX_WIDTH{1'b0}}, (b_op == OP_HEADER) & !b_path}) < CONTEXT_LIMIT);
-    header_ready[1] = blue_header_valid & place_ready & sweep_done & !commit_open[1] & !standby_waiting[1] &
+    header_ready[1] = blue_header_valid & place_ready & sweep_done & !commit_open[1] & !standby_valid[1] &
       ((context_count[1] + {{INDEX_WIDTH{1'b0}}, (b_op == OP_HEADER) & b_path}) < CONTEXT_LIMIT);
 
     for (int path = 0; path < 2; path++) begin
