@@ -307,9 +307,10 @@ completes while both entries are full. A packet of five words completes its seco
 cell in the cycle after its first, so with a single entry it would lose a cycle on
 every packet, and 80-byte packets on both paths would fall below line rate. With two
 entries a path sustains 833 words per 1,000 cycles of such packets, against the 750
-of line rate. Queued writes of a standby are dropped when it is discarded. A path's
-next standby starts only after the one before is resolved, so its first word clears
-the standby mark of every write still queued.
+of line rate. Queued writes of a standby are dropped when it is discarded. When a
+path's standby is placed, every write still queued on that path loses its standby
+mark, a write queued in the cycle of the placement included, so a later discard drops
+only writes of the discarded standby.
 
 Every open packet has a copy count (0 to 3), a bad flag and a tail-written flag in
 flip-flops indexed by its head cell. The count is the number of copies placed and not

@@ -170,6 +170,7 @@ module hmr_buffer
       .descriptor_data    (writer_descriptor_data[path]),
       .descriptor_grant   (writer_descriptor_grant[path]),
       .standby_discard    (standby_discard[path]),
+      .standby_placed     (standby_placed & (standby_placed_path == 1'(path))),
       .tail_valid         (tail_valid[path]),
       .tail_head          (tail_head[path]),
       .tail_bad           (tail_bad[path])

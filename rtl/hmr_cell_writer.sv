@@ -34,6 +34,7 @@ module hmr_cell_writer
   output logic [33:0] descriptor_data,
   input  logic        descriptor_grant,
   input  logic        standby_discard,
+  input  logic        standby_placed,
 
   output logic        tail_valid,
   output logic [7:0]  tail_head,
@@ -67,7 +68,6 @@ module hmr_cell_writer
   logic        stall;
   logic        take;
   logic        load;
-  logic        standby_start;
   logic        cancel_first;
   logic        cancel_second;
   logic        first_leaves;
@@ -107,9 +107,6 @@ module hmr_cell_writer
   assign first_stays = pending[0] & !first_leaves;
   assign second_stays = pending[1] & !cancel_second;
 
-  // a new standby starts only once the one before is resolved, so the queued cells are no longer standby
-  assign standby_start = take & !in_packet & context_standby;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_packet <= 1'b0;
@@ -142,7 +139,8 @@ module hmr_cell_writer
         index <= current_index + 2'd1;
       end
     end
-    if (standby_start)
+    // the placement arrives a cycle after the context changes, so it also clears a cell queued in between
+    if (standby_placed)
       pending_standby <= 2'b00;
     if (load) begin
       pending_standby[write_slot] <= context_standby;
