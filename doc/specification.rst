@@ -289,10 +289,13 @@ waited last going first. A write that loses waits one cycle in its skid buffer, 
 streams then run out of phase.
 
 Free cells are a 256-bit flip-flop vector with a priority search and a free count, so
-allocation reads no memory. A packet is admitted at its header when the free count is
-at least ``admit_cells``, and otherwise the copy is refused and dropped whole. The head
-cell is taken in cycle 2, and each further cell is taken as the packet reaches it. A
-packet that runs out of cells is cut. Its remaining words are discarded and its last
+allocation reads no memory. Two head spares for the merge and one spare cell for each
+path are taken from the vector ahead of use, and the free count includes them. When
+the vector is empty and the free count is at least ``admit_cells``, the paths' spare
+cells refill the head spares. A packet is admitted at its header when the free count
+is at least ``admit_cells`` and at least one cell is free, and otherwise the copy is
+refused and dropped whole. The head cell is taken in cycle 2, and each further cell
+is taken as the packet reaches it. A packet that runs out of cells is cut. Its remaining words are discarded and its last
 stored word is marked as the last word and bad.
 
 The descriptor of a cell holds its link, a last-cell flag, the index of the last word

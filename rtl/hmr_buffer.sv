@@ -71,6 +71,9 @@ module hmr_buffer
   logic             give_head;
   logic [1:0]       give_spare;
   logic             give;
+  logic [1:0]       reclaim;
+  logic             refill;
+  logic [7:0]       refill_cell;
   logic             exhausted;
 
   // a cut waits for a free vector seen empty in the previous cycle
@@ -93,6 +96,14 @@ module hmr_buffer
   assign give_spare[1] = candidate_valid & (head_spare_count == 2'd2) & spare_valid[0] & !spare_valid[1];
   assign give = give_head | give_spare[0] | give_spare[1];
 
+  // with the free vector empty and admission open, the paths' spares refill the head spares, because
+  // the free count includes them
+  assign reclaim[1] = !candidate_valid & admit_ok & (head_spare_count != 2'd2) & spare_valid[1] & !spare_take[1];
+  assign reclaim[0] = !candidate_valid & admit_ok & (head_spare_count != 2'd2) & spare_valid[0] & !spare_take[0] &
+    !reclaim[1];
+  assign refill = give_head | reclaim[0] | reclaim[1];
+  assign refill_cell = candidate_valid ? candidate : spare_cell[reclaim[1]];
+
   assign head_cell_valid = head_spare_count != 2'd0;
   assign head_cell = head_spare[0];
 
@@ -101,11 +112,11 @@ module hmr_buffer
       head_spare_count <= 2'd0;
       spare_valid <= 2'b00;
     end else begin
-      head_spare_count <= head_spare_count + {1'b0, give_head} - {1'b0, head_cell_take};
+      head_spare_count <= head_spare_count + {1'b0, refill} - {1'b0, head_cell_take};
       for (int path = 0; path < 2; path++) begin
         if (give_spare[path])
           spare_valid[path] <= 1'b1;
-        else if (spare_take[path])
+        else if (spare_take[path] | reclaim[path])
           spare_valid[path] <= 1'b0;
       end
     end
@@ -113,13 +124,13 @@ module hmr_buffer
 
   always_ff @(posedge clk) begin
     if (head_cell_take) begin
-      head_spare[0] <= (give_head & (head_spare_count == 2'd1)) ? candidate : head_spare[1];
-      head_spare[1] <= candidate;
-    end else if (give_head) begin
+      head_spare[0] <= (refill & (head_spare_count == 2'd1)) ? refill_cell : head_spare[1];
+      head_spare[1] <= refill_cell;
+    end else if (refill) begin
       if (head_spare_count == 2'd0)
-        head_spare[0] <= candidate;
+        head_spare[0] <= refill_cell;
       else
-        head_spare[1] <= candidate;
+        head_spare[1] <= refill_cell;
     end
     for (int path = 0; path < 2; path++) begin
       if (give_spare[path])
