@@ -203,9 +203,9 @@ bad before it is placed is freed at once through the same vector and counted onl
 duplicate. A standby needs admission like a kept copy, and a standby that is not
 admitted is only counted as a duplicate.
 
-Each path holds one standby at a time. While a path's standby may still be placed by a
-second request of the other path that is waiting in the loop, that path's next header
-waits, so that it can become a standby in turn.
+Each path holds one standby at a time. A path's next header waits while that path holds
+a standby that is not yet placed, discarded or freed, so that the header can become a
+standby in turn.
 
 The loop takes one request per cycle. Headers go first, then second requests, then
 ring accesses and the sweep after reset. The register file returns the old row when a
@@ -295,13 +295,16 @@ waited last going first. A write that loses waits one cycle in its skid buffer, 
 streams then run out of phase.
 
 Free cells are a 256-bit flip-flop vector with a priority search and a free count, so
-allocation reads no memory. A packet is admitted at its header when the free count is at
-least ``admit_cells``, and otherwise the copy is refused and dropped whole. The count
-compared lacks the head cells taken in the two cycles before, so headers in consecutive
-cycles can each be admitted on the same count. The head cell is taken in cycle 2, and
-each further cell is taken as the packet reaches it. A packet that runs out of cells is
-cut. Its remaining words are discarded and its last stored word is marked as the last
-word and bad.
+allocation reads no memory. Two head spares for the merge and one spare cell for each
+path are taken from the vector ahead of use, and the free count includes them. When
+the vector is empty and the free count is at least ``admit_cells``, the paths' spare
+cells refill the head spares. A packet is admitted at its header when the free count
+is at least ``admit_cells`` and at least one cell is free, and otherwise the copy is
+refused and dropped whole. The count compared lacks the head cells taken in the two
+cycles before, so headers in consecutive cycles can each be admitted on the same count.
+The head cell is taken in cycle 2, and each further cell is taken as the packet reaches
+it. A packet that runs out of cells is cut. Its remaining words are discarded and its
+last stored word is marked as the last word and bad.
 
 The descriptor of a cell holds its link, a last-cell flag, the index of the last word
 in the cell, the ``tkeep`` of the packet's last word and the error flag. A cell becomes
@@ -315,9 +318,10 @@ completes while both entries are full. A packet of five words completes its seco
 cell in the cycle after its first, so with a single entry it would lose a cycle on
 every packet, and 80-byte packets on both paths would fall below line rate. With two
 entries a path sustains 833 words per 1,000 cycles of such packets, against the 750
-of line rate. Queued writes of a standby are dropped when it is discarded. A path's
-next standby starts only after the one before is resolved, so its first word clears
-the standby mark of every write still queued.
+of line rate. Queued writes of a standby are dropped when it is discarded. When a
+path's standby is placed, every write still queued on that path loses its standby
+mark, a write queued in the cycle of the placement included, so a later discard drops
+only writes of the discarded standby.
 
 Every open packet has a copy count (0 to 3), a bad flag and a tail-written flag in
 flip-flops indexed by its head cell. The count is the number of copies placed and not
