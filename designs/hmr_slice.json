@@ -67,7 +67,8 @@
       "+test=pacing",
       "+test=ring",
       "+test=resets",
-      "+test=buffer"
+      "+test=buffer",
+      "+test=standby_handover"
     ]
   },
   "spec": "doc/specification.rst",

@@ -344,6 +344,7 @@ package hmr_ref_model_pkg;
 
     hmr_open open [2];
     hmr_open closed [2];
+    hmr_open recent [2][$];
     hmr_copy released [$];
     longint count_low [COUNTERS];
     longint count_high [COUNTERS];
@@ -389,6 +390,8 @@ package hmr_ref_model_pkg;
       open[1] = null;
       closed[0] = null;
       closed[1] = null;
+      recent[0].delete();
+      recent[1].delete();
       released.delete();
       for (int c = 0; c < COUNTERS; c++) begin
         count_low[c] = 0;
@@ -807,6 +810,13 @@ package hmr_ref_model_pkg;
       decision = judge(path, packet);
       if (other == null)
         other = closed[1 - path];
+      // the other path's copy of this packet may have ended a few short packets ago
+      if (!same_packet(other, packet))
+        foreach (recent[1 - path][i])
+          if (same_packet(recent[1 - path][i], packet)) begin
+            other = recent[1 - path][i];
+            break;
+          end
 
       if (keeps(decision)) begin
         if (admit_cells > CELLS) begin
@@ -945,6 +955,9 @@ package hmr_ref_model_pkg;
       end
       closed[path] = entry;
       open[path] = null;
+      recent[path].push_front(entry);
+      if (recent[path].size() > 4)
+        void'(recent[path].pop_back());
     endfunction
   endclass
 

@@ -101,6 +101,7 @@ module hmr_slice_tb;
   bit verbose = 1'b0;
   bit trace = 1'b0;
   int errors = 0;
+  int errors_at_test = 0;
   longint cycle = 0;
   longint ring_cycle = 0;
   bit checking = 1'b0;
@@ -2008,6 +2009,115 @@ module hmr_slice_tb;
     check_counters();
   endtask
 
+  // registers 0x0008 to 0x000F, counters and free_cells
+  typedef longint counts_t [8];
+  localparam string COUNT_NAME [8] = '{"kept_packets", "duplicate_packets", "standby_placed",
+                                       "slot_drops", "refused_packets", "bad_packets", "free_cells",
+                                       "sent_copies"};
+  localparam int FREE_INDEX = 6;
+  localparam int UNCHECKED = -1;
+
+  task automatic read_counts(output counts_t counts);
+    logic [31:0] value;
+    for (int i = 0; i < 8; i++) begin
+      get_register(REG_KEPT + 16'(i), value);
+      counts[i] = value;
+    end
+  endtask
+
+  // steps of the counters between two readings, and free_cells as read
+  function automatic bit expect_steps(counts_t opening, counts_t closing, int expected [8],
+                                      string label);
+    bit good;
+    good = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      longint seen;
+      if (expected[i] == UNCHECKED)
+        continue;
+      seen = i == FREE_INDEX ? closing[i] : closing[i] - opening[i];
+      if (seen != expected[i]) begin
+        fail($sformatf("%s: %s %s %0d, expected %0d", label, COUNT_NAME[i],
+                       i == FREE_INDEX ? "reads" : "stepped by", seen, expected[i]));
+        good = 1'b0;
+      end
+    end
+    return good;
+  endfunction
+
+  task automatic expect_window(int flow, logic [15:0] next, logic [31:0] taken, string label);
+    logic [63:0] row;
+    get_row(TABLE_MERGE, flow, row);
+    if (row[15:0] !== next || (row[47:16] & taken) !== taken || row[48] !== 1'b1)
+      fail($sformatf("%s: merge row of flow %0d reads %016h, next %0d with window bits %08h expected",
+                     label, flow, row, next, taken));
+  endtask
+
+  // red keeps S and S+1, S+1 ends bad and blue's copy of it must take its place
+  task automatic test_standby_handover();
+    string setups [4] = '{"", " after a red packet", " after a blue packet", " after a pair"};
+    counts_t opening;
+    counts_t closing;
+    int start;
+    hmr_packet packet;
+    hmr_packet twin;
+    power_up($urandom_range(7));
+    configure_pacing(2, 64);
+    configure_flow(0, 1);
+    configure_flow(1, 1);
+    start = 1000;
+    send_both(new_packet(0, start++, 64), 2);
+    wait_idle();
+
+    // blue 0 to 2 cycles behind, with the header and bank turns left in each state
+    for (int lag = 0; lag <= 2; lag++)
+      for (int setup = 0; setup < 4; setup++) begin
+        string label;
+        label = $sformatf("blue %0d cycles behind%s", lag, setups[setup]);
+        packet = new_packet(1, flow_sequence[1]++, 16);
+        if (setup == 1 || setup == 3)
+          send(0, packet);
+        if (setup == 2 || setup == 3)
+          send(1, packet.clone());
+        wait_idle(3000);
+        read_counts(opening);
+
+        packet = new_packet(0, start, 64);
+        send(0, packet);
+        twin = packet.clone();
+        twin.gap = lag;
+        send(1, twin);
+        packet = new_packet(0, start + 1, 16, 1'b1);
+        send(0, packet);
+        twin = packet.clone();
+        twin.error = 1'b0;
+        send(1, twin);
+        packet = new_packet(0, start + 2, 16);
+        send(0, packet);
+        send(1, packet.clone());
+        start += 3;
+        wait_idle(3000);
+
+        // with blue behind, red keeps all three and blue's S+1 is placed when red's ends bad
+        read_counts(closing);
+        if (lag == 1)
+          void'(expect_steps(opening, closing, '{3, 3, 1, 0, 0, 1, 256, 3}, label));
+        else begin
+          void'(expect_steps(opening, closing, '{UNCHECKED, UNCHECKED, UNCHECKED, 0, 0, UNCHECKED,
+                                                 256, 3}, label));
+          if (closing[0] + closing[1] - opening[0] - opening[1] != 6)
+            fail($sformatf("%s: %0d kept and %0d duplicates, six copies expected together", label,
+                           closing[0] - opening[0], closing[1] - opening[1]));
+        end
+        if (lag == 2 && closing[0] + closing[2] - opening[0] - opening[2] != 4)
+          fail($sformatf("%s: %0d kept and %0d standby placed, four expected together", label,
+                         closing[0] - opening[0], closing[2] - opening[2]));
+        expect_window(0, 16'(start), 32'h7, label);
+        if (errors > errors_at_test)
+          return;
+      end
+    check_counters();
+  endtask
+
   // watchdog
   initial begin
     #150us;
@@ -2023,7 +2133,36 @@ module hmr_slice_tb;
     verbose = $test$plusargs("verbose");
     trace = $test$plusargs("trace");
     $display("slice bench, run %s", test_name);
-    case (test_name)
+    run_tests(test_name);
+    finish_run();
+  end
+
+  function automatic void split_names(string names, ref string list [$]);
+    int from;
+    from = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == "+") begin
+        list.push_back(names.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
+  // a list joined by "+" runs its tests one after the other, each from its own power-up
+  task automatic run_tests(string names);
+    string list [$];
+    split_names(names, list);
+    foreach (list[i]) begin
+      test_name = list[i];
+      errors_at_test = errors;
+      if (list.size() > 1)
+        $display("slice bench, test %s", test_name);
+      run_test(test_name);
+    end
+    test_name = names;
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
       "basic": test_basic();
       "workload": test_workload();
       "errors": test_errors();
@@ -2032,9 +2171,9 @@ module hmr_slice_tb;
       "ring": test_ring();
       "resets": test_resets();
       "buffer": test_buffer();
-      default: fail($sformatf("no run named %s", test_name));
+      "standby_handover": test_standby_handover();
+      default: fail($sformatf("no run named %s", name));
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule
