@@ -68,7 +68,7 @@
       "+test=ring",
       "+test=resets",
       "+test=buffer",
-      "+test=standby_handover"
+      "+test=standby_handover+standby_discard"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2118,6 +2118,92 @@ module hmr_slice_tb;
     check_counters();
   endtask
 
+  // copies of one flow on ports next to each other, so no port queue holds more than one per packet
+  task automatic configure_ports(int flow, int copies, int first_port);
+    logic [63:0] row;
+    row = '0;
+    for (int c = 0; c < copies; c++) begin
+      int output_flow;
+      output_flow = next_output_flow % FLOWS;
+      next_output_flow++;
+      row[11 * c + 10] = 1'b1;
+      row[11 * c + 7 +: 3] = 3'((first_port + c) % 8);
+      row[11 * c +: 7] = 7'(output_flow);
+      set_row(TABLE_HEADER_A, output_flow, {$urandom, $urandom});
+      set_row(TABLE_HEADER_B, output_flow, {$urandom, $urandom});
+    end
+    set_row(TABLE_REPLICATION, flow, row);
+  endtask
+
+  // red's P ends bad while blue's P is still arriving, then blue's Q is discarded at once
+  task automatic test_standby_discard();
+    counts_t opening;
+    counts_t closing;
+    hmr_packet packet;
+    hmr_packet twin;
+    int rounds;
+    power_up($urandom_range(7));
+    configure_pacing(0, 4);
+    configure_ports(5, 3, 0);
+    for (int copies = 1; copies <= 3; copies++)
+      configure_ports(copies, copies, 3);
+    for (int flow = 1; flow <= 5; flow++) begin
+      send_both(new_packet(flow, flow_sequence[flow]++, 64), 2);
+      wait_idle(3000, 40);
+    end
+
+    for (int copies = 1; copies <= 3; copies++) begin
+      read_counts(opening);
+      for (int words = 2; words <= 8; words++)
+        for (int lag = 1; lag <= 5; lag++) begin
+          // the egress sends three copies of an earlier packet meanwhile
+          send(0, new_packet(5, flow_sequence[5]++, 256));
+          while (!traffic_idle())
+            @(posedge clk);
+          packet = new_packet(copies, flow_sequence[copies]++, 16 * words - 3, 1'b1);
+          send(0, packet);
+          twin = packet.clone();
+          twin.error = 1'b0;
+          twin.gap = lag;
+          send(1, twin);
+          packet = new_packet(copies, flow_sequence[copies]++, 16);
+          send(0, packet);
+          send(1, packet.clone());
+          wait_idle(3000, 40);
+          if (errors > errors_at_test) begin
+            logic [31:0] value;
+            get_register(REG_FREE_CELLS, value);
+            $display("standby_discard: %0d copies, P of %0d words, blue %0d cycles behind, free_cells %0d",
+                     copies, words, lag, value);
+            report_missing();
+            return;
+          end
+        end
+
+      // P and Q of every round sent once each, and every cell back
+      read_counts(closing);
+      void'(expect_steps(opening, closing, '{UNCHECKED, UNCHECKED, UNCHECKED, 0, 0, 35, 256,
+                                             35 * (3 + 2 * copies)},
+                         $sformatf("%0d copies", copies)));
+      if (closing[0] + closing[2] - opening[0] - opening[2] != 4 * 35
+          || closing[0] + closing[1] - opening[0] - opening[1] != 5 * 35)
+        fail($sformatf("%0d copies: %0d kept, %0d duplicates and %0d standby placed in 35 rounds",
+                       copies, closing[0] - opening[0], closing[1] - opening[1],
+                       closing[2] - opening[2]));
+      if (errors > errors_at_test)
+        return;
+    end
+    check_counters();
+  endtask
+
+  // copies never sent, named, for a run that stops at its first miss
+  function automatic void report_missing();
+    string problems [$];
+    if (board.drain(problems) > 0)
+      foreach (problems[i])
+        fail(problems[i]);
+  endfunction
+
   // watchdog
   initial begin
     #150us;
@@ -2172,6 +2258,7 @@ module hmr_slice_tb;
       "resets": test_resets();
       "buffer": test_buffer();
       "standby_handover": test_standby_handover();
+      "standby_discard": test_standby_discard();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
