@@ -68,7 +68,8 @@
       "+test=ring",
       "+test=resets",
       "+test=buffer",
-      "+test=standby_handover+standby_discard"
+      "+test=standby_handover+standby_discard",
+      "+test=busy_port"
     ]
   },
   "spec": "doc/specification.rst",

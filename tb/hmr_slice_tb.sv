@@ -2204,6 +2204,77 @@ module hmr_slice_tb;
         fail(problems[i]);
   endfunction
 
+  function automatic int departed_on(int port);
+    int count;
+    count = 0;
+    foreach (departures[i])
+      if (departures[i].port == port)
+        count++;
+    return count;
+  endfunction
+
+  // six copies for busy port 5, then ten for ports 0 to 2 that must leave at their slots
+  task automatic test_busy_port();
+    int shifts [2] = '{2, 0};
+    int leads [2] = '{64, 32};
+    counts_t opening;
+    counts_t closing;
+    power_up($urandom_range(7));
+    configure_flow(6, 1, 0, 5);
+    for (int port = 0; port < 3; port++)
+      configure_flow(7 + port, 1, 0, port);
+    send_both(new_packet(6, flow_sequence[6]++, 64), 2);
+    for (int port = 0; port < 3; port++)
+      send_both(new_packet(7 + port, flow_sequence[7 + port]++, 64), 0);
+    wait_idle(3000, 40);
+
+    foreach (shifts[round]) begin
+      string label;
+      label = $sformatf("slot_shift %0d", shifts[round]);
+      configure_pacing(shifts[round], leads[round]);
+      read_counts(opening);
+      departures.delete();
+      record_departures = 1'b1;
+      model.check_latest = 1'b1;
+      busy_hold[5] = 1'b1;
+
+      // four copies fill port 5's queue, and two find it full
+      model.crowded_ports = 8'h20;
+      for (int i = 0; i < 6; i++)
+        send(i % 2, new_packet(6, flow_sequence[6]++, 64));
+      while (!traffic_idle())
+        @(posedge clk);
+      model.crowded_ports = '0;
+      for (int i = 0; i < 10; i++)
+        send(i % 2, new_packet(7 + i % 3, flow_sequence[7 + i % 3]++, 64));
+      while (!traffic_idle())
+        @(posedge clk);
+
+      // the ten leave at their slots while port 5 stays busy
+      wait_cycles(leads[round] + 1500);
+      if (departed_on(0) + departed_on(1) + departed_on(2) != 10 || departed_on(5) != 0)
+        fail($sformatf("%s: %0d, %0d and %0d copies left on ports 0 to 2 and %0d on busy port 5, 10 and 0 expected",
+                       label, departed_on(0), departed_on(1), departed_on(2), departed_on(5)));
+      expect_register(REG_SLOT_DROPS, 32'(opening[3] + 2), {label, ": slot_drops with port 5 busy"});
+
+      // then the four queued for port 5
+      busy_hold[5] = 1'b0;
+      wait_idle(3000, 40);
+      model.check_latest = 1'b0;
+      record_departures = 1'b0;
+      if (departed_on(5) != 4)
+        fail($sformatf("%s: %0d copies left on port 5 once it was free, 4 expected", label,
+                       departed_on(5)));
+      read_counts(closing);
+      void'(expect_steps(opening, closing, '{16, 0, 0, 2, 0, 0, 256, 14}, label));
+      if (errors > errors_at_test) begin
+        report_missing();
+        return;
+      end
+    end
+    check_counters();
+  endtask
+
   // watchdog
   initial begin
     #150us;
@@ -2259,6 +2330,7 @@ module hmr_slice_tb;
       "buffer": test_buffer();
       "standby_handover": test_standby_handover();
       "standby_discard": test_standby_discard();
+      "busy_port": test_busy_port();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
