@@ -10,4 +10,6 @@ CHECK_SIM_GATES = $(POPPY_SIM) -nospecify --threads $(CHECK_THREADS) $(addprefix
 CHECK_SIM_RTL = $(POPPY_SIM) --threads $(CHECK_THREADS) --top
 # bench runs with checks bound inside the units, registers from 0, and the first of their error lines
 CHECK_SIM_BENCH = $(POPPY_SIM) --threads $(CHECK_THREADS) --x-initial 0 --top
+# the same with the slice bench's skid depth, the first argument, passed to the slice
+CHECK_SIM_BENCH_DEPTH = $(POPPY_SIM) --threads $(CHECK_THREADS) --x-initial 0 -DBENCH_SETS_SKID_DEPTH -GSKID_DEPTH=$(1) --top
 CHECK_SIM_ERRORS = grep -m 5 '^ERROR'
