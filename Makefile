@@ -27,6 +27,23 @@ function-slice:
 function-engine:
 	$(SIGNOFF) run signoff/hmr_engine.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS_ENGINE) --out build/signoff/hmr_engine.function
 
+# the slice's line rate at the least and at a deep skid buffer, beside the default depth that
+# the function checks run
+BENCH_DEPTHS ?= 2 8
+.PHONY: bench-depths
+bench-depths:
+	rm -rf $(BENCH_DIR)/depths
+	mkdir -p $(BENCH_DIR)/depths
+	status=0; \
+	for depth in $(BENCH_DEPTHS); do \
+	  log=$(BENCH_DIR)/depths/line_rate_$$depth.log; \
+	  timeout $(CHECK_TIMEOUT) $(call CHECK_SIM_BENCH_DEPTH,$$depth) hmr_slice_tb $(call bench_sources,slice) \
+	    $(CHECK_MACRO_MODELS) +test=line_rate > $$log 2>&1 || { $(CHECK_SIM_ERRORS) $$log; status=1; }; \
+	  grep '^line_rate:' $$log; \
+	  grep -q '^BENCH PASS' $$log || { echo "skid depth $$depth: line_rate failed"; status=1; }; \
+	done; \
+	exit $$status
+
 # constraints and taps before routing
 .PHONY: early early-slice early-engine
 early: early-slice early-engine

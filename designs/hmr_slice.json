@@ -69,7 +69,8 @@
       "+test=resets",
       "+test=buffer",
       "+test=standby_handover+standby_discard",
-      "+test=busy_port"
+      "+test=busy_port",
+      "+test=line_rate"
     ]
   },
   "spec": "doc/specification.rst",

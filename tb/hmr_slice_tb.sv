@@ -1,4 +1,6 @@
-module hmr_slice_tb;
+module hmr_slice_tb #(
+  parameter int SKID_DEPTH = 4
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -57,7 +59,14 @@ module hmr_slice_tb;
   logic scan_ring_in = 1'b0;
   logic scan_ring_out;
 
+  // sign-off builds the slice as it stands, so the depth reaches it only in builds that ask
+`ifdef BENCH_SETS_SKID_DEPTH
+  hmr_slice #(
+    .SKID_DEPTH(SKID_DEPTH)
+  ) dut (
+`else
   hmr_slice dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .ring_clk      (ring_clk),
@@ -131,6 +140,9 @@ module hmr_slice_tb;
   // a path at line rate earns three quarters of a word a cycle, and a word it could not place waits
   bit line_rate [2] = '{1'b0, 1'b0};
   int credit [2] = '{0, 0};
+  // in bursts, as from a MAC, a packet starts once its words are earned and goes back to back
+  bit burst_rate [2] = '{1'b0, 1'b0};
+  int most_credit [2] = '{0, 0};
 
   // measurement window
   bit measuring = 1'b0;
@@ -204,10 +216,10 @@ module hmr_slice_tb;
   endfunction
 
   function automatic void drive_path(int path);
-    if (line_rate[path])
+    if (line_rate[path] || burst_rate[path])
       credit[path] += 3;
     if (in_tvalid[path] && in_tready[path] === 1'b1) begin
-      if (line_rate[path])
+      if (line_rate[path] || burst_rate[path])
         credit[path] -= 4;
       presented_word[path]++;
       if (presented_word[path] == presented[path].words())
@@ -229,6 +241,8 @@ module hmr_slice_tb;
       end
       if (presented[path] != null
           && (line_rate[path] ? credit[path] >= 4
+              : burst_rate[path] ? presented_word[path] > 0
+                                   || credit[path] >= 4 * presented[path].words()
               : offer_percent[path] >= 100 || $urandom_range(99) < offer_percent[path])) begin
         in_tdata[path] <= presented[path].word_data(presented_word[path]);
         in_tkeep[path] <= presented[path].word_keep(presented_word[path]);
@@ -352,8 +366,12 @@ module hmr_slice_tb;
         take_word(p);
     release_expected();
     monitor_egress();
-    if (measuring)
+    if (measuring) begin
       window_cycles++;
+      for (int p = 0; p < 2; p++)
+        if (credit[p] > most_credit[p])
+          most_credit[p] = credit[p];
+    end
 
     for (int p = 0; p < 2; p++)
       drive_path(p);
@@ -2275,6 +2293,55 @@ module hmr_slice_tb;
     check_counters();
   endtask
 
+  // both paths at line rate, in bursts of four words and then back to back
+  task automatic test_line_rate();
+    longint stored;
+    longint sent;
+    longint red;
+    longint blue;
+    power_up($urandom_range(7));
+    configure_pacing(2, 256);
+    for (int f = 0; f < 8; f++) begin
+      configure_flow(f, 1, 0, f);
+      send_both(new_packet(f, flow_sequence[f]++, 64), f == 0 ? 3 : 0);
+    end
+    wait_idle(3000, 40);
+    $display("line_rate: skid depth %0d", SKID_DEPTH);
+
+    // four words every 5.33 cycles, blue 3 cycles behind, and a word not taken waits at the source
+    for (int i = 0; i < 720; i++) begin
+      int flow;
+      flow = $urandom_range(7);
+      send_both(new_packet(flow, flow_sequence[flow]++, $urandom_range(64, 54)));
+    end
+    credit = '{0, -9};
+    most_credit = '{0, 0};
+    burst_rate = '{1'b1, 1'b1};
+    measure(500, 3000, stored, sent, red, blue);
+    $display("line_rate: four-word packets, red %0d, blue %0d accepted, %0d stored, %0d sent per 1000 cycles, backlog up to %0d and %0d words",
+             red, blue, stored, sent, most_credit[0] / 4, most_credit[1] / 4);
+    if (red < 745 || blue < 745)
+      fail($sformatf("four-word packets at 750 words per 1000 cycles: red accepted %0d, blue %0d",
+                     red, blue));
+    wait_idle(20000, 40);
+    burst_rate = '{1'b0, 1'b0};
+
+    // 80-byte packets with the source valid in every cycle
+    for (int i = 0; i < 700; i++) begin
+      int flow;
+      flow = $urandom_range(7);
+      send_both(new_packet(flow, flow_sequence[flow]++, 80), i == 0 ? 3 : 0);
+    end
+    measure(500, 3000, stored, sent, red, blue);
+    $display("line_rate: 80-byte packets back to back, red %0d, blue %0d accepted, %0d stored, %0d sent per 1000 cycles",
+             red, blue, stored, sent);
+    if (red < 750 || blue < 750)
+      fail($sformatf("80-byte packets back to back: red accepted %0d, blue %0d words per 1000 cycles, 750 required",
+                     red, blue));
+    wait_idle(20000, 40);
+    check_counters();
+  endtask
+
   // watchdog
   initial begin
     #150us;
@@ -2331,6 +2398,7 @@ module hmr_slice_tb;
       "standby_handover": test_standby_handover();
       "standby_discard": test_standby_discard();
       "busy_port": test_busy_port();
+      "line_rate": test_line_rate();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
