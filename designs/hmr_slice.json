@@ -70,7 +70,8 @@
       "+test=buffer",
       "+test=standby_handover+standby_discard",
       "+test=busy_port",
-      "+test=line_rate"
+      "+test=line_rate",
+      "+test=last_cells"
     ]
   },
   "spec": "doc/specification.rst",

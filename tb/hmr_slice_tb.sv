@@ -2342,6 +2342,119 @@ module hmr_slice_tb #(
     check_counters();
   endtask
 
+  // a packet is admitted while free_cells reaches admit_cells and a cell is free
+  int fill_turn = 0;
+
+  task automatic send_spread(int path, int length);
+    int flow;
+    flow = 20 + fill_turn % 8;
+    fill_turn++;
+    send(path, new_packet(flow, flow_sequence[flow]++, length));
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(20);
+  endtask
+
+  // the counters that a probe steps, read once after each probe
+  typedef struct {
+    longint kept;
+    longint refused;
+    longint free;
+  } admission_t;
+
+  task automatic read_admission(output admission_t state);
+    logic [31:0] value;
+    get_register(REG_KEPT, value);
+    state.kept = value;
+    get_register(REG_REFUSED, value);
+    state.refused = value;
+    get_register(REG_FREE_CELLS, value);
+    state.free = value;
+  endtask
+
+  // one 60-byte packet, which may be cut once admitted
+  task automatic probe_admission(int admit, inout admission_t state, input string label);
+    admission_t next;
+    bit admitted;
+    if (admit != model.admit_cells)
+      set_register(REG_ADMIT_CELLS, admit);
+    send_spread(fill_turn % 2, 60);
+    read_admission(next);
+    admitted = state.free >= admit && state.free >= 1;
+    if (next.kept - state.kept != longint'(admitted) || next.refused - state.refused > 1
+        || (!admitted && next.refused - state.refused != 1))
+      fail($sformatf("%s: a 60-byte packet at free_cells %0d and admit_cells %0d stepped kept_packets by %0d and refused_packets by %0d, %s expected",
+                     label, state.free, admit, next.kept - state.kept, next.refused - state.refused,
+                     admitted ? "admission" : "refusal"));
+    state = next;
+  endtask
+
+  // every port busy, so no cell is freed, and the buffer filled up to a few cells
+  task automatic fill_cells(int target, string label);
+    logic [31:0] free;
+    logic [31:0] last;
+    busy_hold = 8'hFF;
+    set_register(REG_ADMIT_CELLS, 0);
+    for (int i = 0; i < 5; i++)
+      send_spread(i % 2, 3200);
+    get_register(REG_FREE_CELLS, free);
+    while (free > target) begin
+      last = free;
+      send_spread(fill_turn % 2, 64);
+      get_register(REG_FREE_CELLS, free);
+      if (free >= last) begin
+        fail($sformatf("%s: a four-word packet left free_cells at %0d while filling", label, free));
+        return;
+      end
+    end
+    if (free != target)
+      fail($sformatf("%s: free_cells went from %0d to %0d", label, last, free));
+  endtask
+
+  // the copies leave once the ports are free, and every cell comes back
+  task automatic drain_cells(string label);
+    logic [31:0] free;
+    busy_hold = '0;
+    for (int poll = 0; poll < 40; poll++) begin
+      wait_cycles(200);
+      get_register(REG_FREE_CELLS, free);
+      if (free == 256 && traffic_idle() && !egress_open)
+        break;
+    end
+    if (free != 256)
+      fail($sformatf("%s: free_cells reads %0d once the ports were free", label, free));
+    wait_idle(3000, 40);
+  endtask
+
+  task automatic test_last_cells();
+    int starts [5] = '{3, 2, 2, 1, 1};
+    int admits [5][$] = '{'{3, 3, 2, 2, 1, 1, 0}, '{1, 0, 0}, '{0, 0, 0}, '{1, 0}, '{0, 0}};
+    admission_t state;
+    power_up($urandom_range(7));
+    configure_pacing(2, 64);
+    for (int port = 0; port < 8; port++) begin
+      configure_flow(20 + port, 1, 0, port);
+      send_both(new_packet(20 + port, flow_sequence[20 + port]++, 64), port == 0 ? 2 : 0);
+    end
+    wait_idle(3000, 40);
+    // refusals and cuts are judged here, not by the model
+    model.lossy = 1'b1;
+
+    // from the last three, two or one free cells, admit_cells stepped down to 0
+    foreach (starts[round]) begin
+      string label;
+      label = $sformatf("filled to %0d free cells", starts[round]);
+      fill_cells(starts[round], label);
+      read_admission(state);
+      foreach (admits[round][i])
+        probe_admission(admits[round][i], state, label);
+      drain_cells(label);
+    end
+    model.lossy = 1'b0;
+    set_register(REG_ADMIT_CELLS, 32);
+    check_counters();
+  endtask
+
   // watchdog
   initial begin
     #150us;
@@ -2399,6 +2512,7 @@ module hmr_slice_tb #(
       "standby_discard": test_standby_discard();
       "busy_port": test_busy_port();
       "line_rate": test_line_rate();
+      "last_cells": test_last_cells();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
