@@ -174,6 +174,7 @@ module hmr_slice_tb #(
   longint port_free_cycle [8] = '{default: 0};
   hmr_sent departures [$];
   bit record_departures = 1'b0;
+  bit [31:0] header_nows [$];
 
   // time
   bit time_jump = 1'b0;
@@ -197,6 +198,8 @@ module hmr_slice_tb #(
     end
     if (word == 0) begin
       model.header(path, packet, time_now, cycle);
+      if (record_departures)
+        header_nows.push_back(time_now);
       presented_kept[path] = model.keeps(model.open[path].decision);
       if (verbose || trace)
         $display("%0d: path %0d header of %s, %s, %0d copies", cycle, path, packet.describe(),
@@ -2455,6 +2458,120 @@ module hmr_slice_tb #(
     check_counters();
   endtask
 
+  // a copy whose slot is the current slot + 255 is placed there, at slot_shift 0 to 3
+  task automatic test_last_slot();
+    int output_flow;
+    power_up($urandom_range(7));
+    output_flow = next_output_flow % FLOWS;
+    configure_flow(30, 1, 0, 4);
+    send_both(new_packet(30, flow_sequence[30]++, 64), 2);
+    wait_idle(3000, 40);
+
+    for (int shift = 0; shift <= 3; shift++) begin
+      int slot;
+      int horizon;
+      int lead;
+      int delay;
+      int send_delay;
+      int count;
+      int spacing;
+      logic [63:0] row;
+      bit [31:0] sent_now;
+      counts_t opening;
+      counts_t closing;
+      bit [31:0] stored [3];
+      string label;
+      slot = 1 << shift;
+      horizon = 256 << shift;
+      lead = horizon - slot;
+      label = $sformatf("slot_shift %0d", shift);
+      configure_pacing(shift, 4 << shift);
+      write_departure(output_flow, 1'b0, 100000, 0);
+      read_counts(opening);
+      departures.delete();
+      header_nows.delete();
+      record_departures = 1'b1;
+
+      // the pacer's now, from the departure written back for a copy alone, with a spacing that
+      // keeps the row ahead of the scrub
+      wait_cycles(1);
+      sent_now = time_now;
+      send(0, new_packet(30, flow_sequence[30]++, 64));
+      wait_cycles(60);
+      get_row(TABLE_DEPARTURE, output_flow, row);
+      delay = int'(row[31:0] - 32'd100000 - 32'(4 << shift) - header_nows[0]);
+      send_delay = int'(header_nows[0] - sent_now);
+      if (row[52] !== 1'b1 || delay < 0 || delay > 16) begin
+        fail($sformatf("%s: departure row %016h after a copy judged at %0d with lead %0d", label, row,
+                       header_nows[0], 4 << shift));
+        return;
+      end
+      write_departure(output_flow, 1'b0, 0, 0);
+      set_register(REG_LEAD, lead);
+
+      // a lead of H minus one slot at every phase of the slot and of the release's rounds
+      count = 3 << shift;
+      spacing = (3 << shift) + 1;
+      for (int i = 0; i < count; i++) begin
+        hmr_packet packet;
+        packet = new_packet(30, flow_sequence[30]++, 64);
+        packet.gap = spacing - 4;
+        send(i % 2, packet);
+      end
+      while (!traffic_idle())
+        @(posedge clk);
+
+      // a stored departure H minus one slot ahead of a now in the first cycle of a slot
+      set_register(REG_LEAD, 4 << shift);
+      model.check_latest = 1'b1;
+      for (int round = 0; round < 3; round++) begin
+        bit [31:0] arrival;
+        bit [31:0] now;
+        now = ((time_now + 32'd800) >> shift) << shift;
+        while ((now >> shift) % 3 != round)
+          now += 32'(slot);
+        arrival = now - 32'(delay);
+        stored[round] = now + 32'(lead);
+        write_departure(output_flow, 1'b1, 0, stored[round]);
+        if (signed'(arrival - 32'(send_delay) - time_now) <= 0) begin
+          fail($sformatf("%s: the departure row was written after %0d", label, arrival));
+          return;
+        end
+        while (time_now != arrival - 32'(send_delay))
+          @(posedge clk);
+        send(round % 2, new_packet(30, flow_sequence[30]++, 64));
+        while (!traffic_idle())
+          @(posedge clk);
+        if (header_nows[header_nows.size() - 1] != arrival)
+          fail($sformatf("%s: first word judged at %0d, planned for %0d", label,
+                         header_nows[header_nows.size() - 1], arrival));
+      end
+      wait_idle(3 * horizon + 3000, 40);
+      model.check_latest = 1'b0;
+      record_departures = 1'b0;
+
+      // every copy placed and sent, at the start of its slot
+      read_counts(closing);
+      report_missing();
+      if (!expect_steps(opening, closing, '{count + 4, 0, 0, 0, 0, 0, 256, count + 4}, label)
+          || departures.size() != count + 4)
+        continue;
+      for (int i = 1; i <= count; i++) begin
+        bit [31:0] start;
+        start = ((header_nows[i] + 32'(delay + lead)) >> shift) << shift;
+        if (signed'(departures[i].first_now - start) < 0 || departures[i].first_now - start > 64)
+          fail($sformatf("%s: copy judged at %0d left at %0d, its slot starts at %0d", label,
+                         header_nows[i], departures[i].first_now, start));
+      end
+      for (int round = 0; round < 3; round++)
+        if (signed'(departures[count + 1 + round].first_now - stored[round]) < 0
+            || departures[count + 1 + round].first_now - stored[round] > 64)
+          fail($sformatf("%s: copy of stored departure %0d left at %0d", label, stored[round],
+                         departures[count + 1 + round].first_now));
+    end
+    check_counters();
+  endtask
+
   // watchdog
   initial begin
     #150us;
@@ -2513,6 +2630,7 @@ module hmr_slice_tb #(
       "busy_port": test_busy_port();
       "line_rate": test_line_rate();
       "last_cells": test_last_cells();
+      "last_slot": test_last_slot();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
