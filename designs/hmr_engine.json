@@ -77,7 +77,8 @@
       "+test=wheel",
       "+test=merge",
       "+test=fill",
-      "+test=latency"
+      "+test=latency",
+      "+test=busy_port"
     ]
   },
   "spec": "doc/specification.rst",

@@ -174,6 +174,7 @@ module hmr_engine_tb;
 
   // egress monitors, one a port
   int ready_percent = 100;
+  logic [7:0] ready_held_low = '0;
   byte unsigned egress_bytes [8][$];
   bit egress_open [8] = '{default: 1'b0};
   logic [9:0] egress_user [8] = '{default: '0};
@@ -382,7 +383,8 @@ module hmr_engine_tb;
     for (int p = 0; p < PATHS; p++)
       drive_path(p);
     for (int port = 0; port < 8; port++)
-      egr_tready[port] <= ready_percent >= 100 || $urandom_range(99) < ready_percent;
+      egr_tready[port] <= !ready_held_low[port]
+                          && (ready_percent >= 100 || $urandom_range(99) < ready_percent);
   end
 
   // ring master
@@ -1519,6 +1521,68 @@ module hmr_engine_tb;
     check_counters();
   endtask
 
+  function automatic int copies_on(int slice_index, int port);
+    int count;
+    count = 0;
+    foreach (order_log[i])
+      if (order_log[i].slice_index == slice_index && order_log[i].port == port)
+        count++;
+    return count;
+  endfunction
+
+  // port 5 stopped with a copy of slice 1 on it, then six copies of slice 0 for port 5 and ten
+  // for ports 0 to 2, which must leave at their slots
+  task automatic test_busy_port();
+    logic [31:0] drops;
+    logic [31:0] value;
+    power_up();
+    prime_paths();
+    configure(4, 1, 2, 64, 0);
+    // one copy a flow, on the output flow that configure gave it
+    for (int f = 0; f < 4; f++)
+      post_row(0, TABLE_REPLICATION, f, {53'd0, 1'b1, 3'(f == 0 ? 5 : f - 1), 7'(3 * f)});
+    post_row(1, TABLE_REPLICATION, 0, {53'd0, 1'b1, 3'd5, 7'd0});
+    collect();
+    get_register(0, REG_SLOT_DROPS, drops);
+    order_log.delete();
+    record_order = 1'b1;
+
+    ready_held_low[5] = 1'b1;
+    source[2].push_back(new_packet(1, 0, 256));
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(200);
+    models[0].crowded_ports = 8'h20;
+    for (int i = 0; i < 6; i++)
+      source[0].push_back(new_packet(0, 0, 64));
+    while (!traffic_idle())
+      @(posedge clk);
+    models[0].crowded_ports = '0;
+    for (int i = 0; i < 10; i++)
+      source[0].push_back(new_packet(0, 1 + i % 3, 64));
+    while (!traffic_idle())
+      @(posedge clk);
+
+    // the ten leave while port 5 stays stopped, and two copies for port 5 are dropped
+    wait_cycles(64 + 1500);
+    if (copies_on(0, 0) + copies_on(0, 1) + copies_on(0, 2) != 10 || copies_on(0, 5) != 0)
+      fail($sformatf("slice 0 sent %0d, %0d and %0d copies on ports 0 to 2 and %0d on stopped port 5, 10 and 0 expected",
+                     copies_on(0, 0), copies_on(0, 1), copies_on(0, 2), copies_on(0, 5)));
+    get_register(0, REG_SLOT_DROPS, value);
+    if (value != drops + 2)
+      fail($sformatf("slot_drops of slice 0 stepped by %0d with port 5 stopped, 2 expected",
+                     value - drops));
+
+    // then slice 1's copy and the four that waited in slice 0's queue
+    ready_held_low[5] = 1'b0;
+    wait_idle(20000, 100);
+    record_order = 1'b0;
+    if (copies_on(0, 5) != 4 || copies_on(1, 5) != 1)
+      fail($sformatf("port 5 carried %0d copies of slice 0 and %0d of slice 1 once it took words, 4 and 1 expected",
+                     copies_on(0, 5), copies_on(1, 5)));
+    check_counters();
+  endtask
+
   // watchdog
   initial begin
     #150us;
@@ -1547,6 +1611,7 @@ module hmr_engine_tb;
       "merge": test_merge();
       "fill": test_fill();
       "latency": test_latency();
+      "busy_port": test_busy_port();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
