@@ -2158,29 +2158,38 @@ module hmr_slice_tb #(
 
   // red's P ends bad while blue's P is still arriving, then blue's Q is discarded at once
   task automatic test_standby_discard();
+    int flows [4] = '{1, 2, 3, 5};
     counts_t opening;
     counts_t closing;
     hmr_packet packet;
     hmr_packet twin;
-    int rounds;
     power_up($urandom_range(7));
-    configure_pacing(0, 4);
+    configure_pacing(0, 64);
     configure_ports(5, 3, 0);
     for (int copies = 1; copies <= 3; copies++)
       configure_ports(copies, copies, 3);
-    for (int flow = 1; flow <= 5; flow++) begin
-      send_both(new_packet(flow, flow_sequence[flow]++, 64), 2);
+    foreach (flows[i]) begin
+      send_both(new_packet(flows[i], flow_sequence[flows[i]]++, 64), 2);
       wait_idle(3000, 40);
     end
 
-    for (int copies = 1; copies <= 3; copies++) begin
+    // every length of P, lag of blue and arrival of P against the egress reads
+    for (int words = 2; words <= 8; words++) begin
+      int sent;
       read_counts(opening);
-      for (int words = 2; words <= 8; words++)
-        for (int lag = 1; lag <= 5; lag++) begin
-          // the egress sends three copies of an earlier packet meanwhile
+      sent = 0;
+      for (int lag = 1; lag <= 5; lag++)
+        for (int offset = 0; offset < 8; offset++) begin
+          int copies;
+          copies = 1 + (words + lag + offset) % 3;
+          sent += 3 + 2 * copies;
+
+          // the egress sends three copies of an earlier packet meanwhile, and P's copies are
+          // released only after P has ended
           send(0, new_packet(5, flow_sequence[5]++, 256));
           while (!traffic_idle())
             @(posedge clk);
+          wait_cycles(52 + offset);
           packet = new_packet(copies, flow_sequence[copies]++, 16 * words - 3, 1'b1);
           send(0, packet);
           twin = packet.clone();
@@ -2190,12 +2199,12 @@ module hmr_slice_tb #(
           packet = new_packet(copies, flow_sequence[copies]++, 16);
           send(0, packet);
           send(1, packet.clone());
-          wait_idle(3000, 40);
+          wait_idle(3000, 20);
           if (errors > errors_at_test) begin
             logic [31:0] value;
             get_register(REG_FREE_CELLS, value);
-            $display("standby_discard: %0d copies, P of %0d words, blue %0d cycles behind, free_cells %0d",
-                     copies, words, lag, value);
+            $display("standby_discard: %0d copies, P of %0d words, blue %0d cycles behind, P %0d cycles after the earlier packet, free_cells %0d",
+                     copies, words, lag, 52 + offset, value);
             report_missing();
             return;
           end
@@ -2203,13 +2212,12 @@ module hmr_slice_tb #(
 
       // P and Q of every round sent once each, and every cell back
       read_counts(closing);
-      void'(expect_steps(opening, closing, '{UNCHECKED, UNCHECKED, UNCHECKED, 0, 0, 35, 256,
-                                             35 * (3 + 2 * copies)},
-                         $sformatf("%0d copies", copies)));
-      if (closing[0] + closing[2] - opening[0] - opening[2] != 4 * 35
-          || closing[0] + closing[1] - opening[0] - opening[1] != 5 * 35)
-        fail($sformatf("%0d copies: %0d kept, %0d duplicates and %0d standby placed in 35 rounds",
-                       copies, closing[0] - opening[0], closing[1] - opening[1],
+      void'(expect_steps(opening, closing, '{UNCHECKED, UNCHECKED, UNCHECKED, 0, 0, 40, 256, sent},
+                         $sformatf("P of %0d words", words)));
+      if (closing[0] + closing[2] - opening[0] - opening[2] != 4 * 40
+          || closing[0] + closing[1] - opening[0] - opening[1] != 5 * 40)
+        fail($sformatf("P of %0d words: %0d kept, %0d duplicates and %0d standby placed in 40 rounds",
+                       words, closing[0] - opening[0], closing[1] - opening[1],
                        closing[2] - opening[2]));
       if (errors > errors_at_test)
         return;
