@@ -857,6 +857,9 @@ module hmr_engine_tb;
     end
 
     configure(4, 3, 4, 300, 0);
+    // every port is shared and stalls at random, so a port queue may be full at a release
+    for (int s = 0; s < SLICES; s++)
+      models[s].crowded_ports = '1;
     offer_percent = '{default: 20};
     ready_percent = 90;
     for (int i = 0; i < 40; i++)
@@ -925,6 +928,8 @@ module hmr_engine_tb;
     longint least;
     power_up();
     configure(8, 1, 2, 256, 2);
+    for (int s = 0; s < SLICES; s++)
+      models[s].crowded_ports = '1;
     offer_percent = '{default: 75};
     for (int i = 0; i < 60; i++)
       for (int s = 0; s < SLICES; s++)
@@ -1575,6 +1580,8 @@ module hmr_engine_tb;
 
     // then slice 1's copy and the four that waited in slice 0's queue
     ready_held_low[5] = 1'b0;
+    for (int waited = 0; waited < 3000 && copies_on(0, 5) < 4; waited++)
+      @(posedge clk);
     wait_idle(20000, 100);
     record_order = 1'b0;
     if (copies_on(0, 5) != 4 || copies_on(1, 5) != 1)

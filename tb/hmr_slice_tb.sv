@@ -1937,6 +1937,7 @@ module hmr_slice_tb #(
   task automatic climb_cells(int held_flow, int empty_flow, int steps);
     configure_pacing(6, 64);
     busy_hold[7] = 1'b1;
+    model.crowded_ports[7] = 1'b1;
     for (int i = 0; i < steps; i++) begin
       send(0, new_packet(held_flow, flow_sequence[held_flow]++, 64));
       send(0, new_packet(empty_flow, flow_sequence[empty_flow]++, 96 + 32 * (i % 3)));
@@ -1945,6 +1946,7 @@ module hmr_slice_tb #(
       @(posedge clk);
     wait_cycles(200);
     release_cells();
+    model.crowded_ports[7] = 1'b0;
     expect_register(REG_FREE_CELLS, 256, "free_cells after packets without a copy at every head cell");
   endtask
 
@@ -1994,6 +1996,8 @@ module hmr_slice_tb #(
     set_register(REG_ADMIT_CELLS, 8);
     write_departure(second_flow, 1'b1, 2000, time_now + 32'd856);
     line_rate = '{1'b1, 1'b1};
+    // six copies for port 2 come due while the egress sends the long copies
+    model.crowded_ports[2] = 1'b1;
     send(0, new_packet(13, flow_sequence[13]++, 1280));
     for (int i = 0; i < 6; i++)
       send(1, new_packet(14, flow_sequence[14]++, 256));
@@ -2002,6 +2006,7 @@ module hmr_slice_tb #(
     line_rate = '{1'b0, 1'b0};
     wait_cycles(300);
     release_cells();
+    model.crowded_ports[2] = 1'b0;
     expect_register(REG_FREE_CELLS, 256, "free_cells after the walk of an arriving packet");
 
     // a bad packet freed by its walk while the other path takes cells near the limit (M5)
@@ -2286,8 +2291,10 @@ module hmr_slice_tb #(
                        label, departed_on(0), departed_on(1), departed_on(2), departed_on(5)));
       expect_register(REG_SLOT_DROPS, 32'(opening[3] + 2), {label, ": slot_drops with port 5 busy"});
 
-      // then the four queued for port 5
+      // then the four queued for port 5, which the model need not wait for
       busy_hold[5] = 1'b0;
+      for (int waited = 0; waited < 2000 && departed_on(5) < 4; waited++)
+        @(posedge clk);
       wait_idle(3000, 40);
       model.check_latest = 1'b0;
       record_departures = 1'b0;
