@@ -67,7 +67,11 @@
       "+test=pacing",
       "+test=ring",
       "+test=resets",
-      "+test=buffer"
+      "+test=buffer",
+      "+test=standby_handover+standby_discard",
+      "+test=busy_port",
+      "+test=line_rate",
+      "+test=last_cells+last_slot"
     ]
   },
   "spec": "doc/specification.rst",

@@ -100,6 +100,7 @@ package hmr_ref_model_pkg;
     MAYBE_HORIZON,
     MAYBE_ERROR_FLAG,
     MAYBE_LOSSY,
+    MAYBE_QUEUE_FULL,
     MAYBE_CANCELLED
   } maybe_t;
 
@@ -341,9 +342,11 @@ package hmr_ref_model_pkg;
     int latest_slack;
     bit any_order;
     int unsigned release_lag;
+    bit [PORTS-1:0] crowded_ports;
 
     hmr_open open [2];
     hmr_open closed [2];
+    hmr_open recent [2][$];
     hmr_copy released [$];
     longint count_low [COUNTERS];
     longint count_high [COUNTERS];
@@ -357,6 +360,7 @@ package hmr_ref_model_pkg;
       latest_slack = 64;
       any_order = 0;
       release_lag = 0;
+      crowded_ports = '0;
       foreach (replication[p, f])
         replication[p][f] = '0;
       foreach (header_a[f]) begin
@@ -389,6 +393,8 @@ package hmr_ref_model_pkg;
       open[1] = null;
       closed[0] = null;
       closed[1] = null;
+      recent[0].delete();
+      recent[1].delete();
       released.delete();
       for (int c = 0; c < COUNTERS; c++) begin
         count_low[c] = 0;
@@ -674,6 +680,13 @@ package hmr_ref_model_pkg;
             continue;
           copy.must = fate == FATE_PLACED;
           copy.maybe = lossy ? MAYBE_LOSSY : (fate == FATE_PLACED ? MAYBE_NONE : MAYBE_HORIZON);
+          // a copy whose port queue is full at its release is dropped there and counted
+          if (crowded_ports[copy.port] && !lossy) begin
+            copy.must = 0;
+            copy.maybe = MAYBE_QUEUE_FULL;
+            copy.check_latest = 0;
+            copy.check_spacing = 0;
+          end
           entry.copies.push_back(copy);
           released.push_back(copy);
         end
@@ -807,6 +820,13 @@ package hmr_ref_model_pkg;
       decision = judge(path, packet);
       if (other == null)
         other = closed[1 - path];
+      // the other path's copy of this packet may have ended a few short packets ago
+      if (!same_packet(other, packet))
+        foreach (recent[1 - path][i])
+          if (same_packet(recent[1 - path][i], packet)) begin
+            other = recent[1 - path][i];
+            break;
+          end
 
       if (keeps(decision)) begin
         if (admit_cells > CELLS) begin
@@ -945,6 +965,9 @@ package hmr_ref_model_pkg;
       end
       closed[path] = entry;
       open[path] = null;
+      recent[path].push_front(entry);
+      if (recent[path].size() > 4)
+        void'(recent[path].pop_back());
     endfunction
   endclass
 
@@ -1004,7 +1027,7 @@ package hmr_ref_model_pkg;
     function void lose(hmr_copy copy);
       if (copy.maybe == MAYBE_CANCELLED)
         return;
-      if (copy.maybe == MAYBE_HORIZON)
+      if (copy.maybe == MAYBE_HORIZON || copy.maybe == MAYBE_QUEUE_FULL)
         lost_horizon[copy.slice_index]++;
       else
         lost_other[copy.slice_index]++;

@@ -1,4 +1,6 @@
-module hmr_slice_tb;
+module hmr_slice_tb #(
+  parameter int SKID_DEPTH = 4
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -57,7 +59,14 @@ module hmr_slice_tb;
   logic scan_ring_in = 1'b0;
   logic scan_ring_out;
 
+  // sign-off builds the slice as it stands, so the depth reaches it only in builds that ask
+`ifdef BENCH_SETS_SKID_DEPTH
+  hmr_slice #(
+    .SKID_DEPTH(SKID_DEPTH)
+  ) dut (
+`else
   hmr_slice dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .ring_clk      (ring_clk),
@@ -101,6 +110,7 @@ module hmr_slice_tb;
   bit verbose = 1'b0;
   bit trace = 1'b0;
   int errors = 0;
+  int errors_at_test = 0;
   longint cycle = 0;
   longint ring_cycle = 0;
   bit checking = 1'b0;
@@ -130,6 +140,9 @@ module hmr_slice_tb;
   // a path at line rate earns three quarters of a word a cycle, and a word it could not place waits
   bit line_rate [2] = '{1'b0, 1'b0};
   int credit [2] = '{0, 0};
+  // in bursts, as from a MAC, a packet starts once its words are earned and goes back to back
+  bit burst_rate [2] = '{1'b0, 1'b0};
+  int most_credit [2] = '{0, 0};
 
   // measurement window
   bit measuring = 1'b0;
@@ -161,6 +174,7 @@ module hmr_slice_tb;
   longint port_free_cycle [8] = '{default: 0};
   hmr_sent departures [$];
   bit record_departures = 1'b0;
+  bit [31:0] header_nows [$];
 
   // time
   bit time_jump = 1'b0;
@@ -184,6 +198,8 @@ module hmr_slice_tb;
     end
     if (word == 0) begin
       model.header(path, packet, time_now, cycle);
+      if (record_departures)
+        header_nows.push_back(time_now);
       presented_kept[path] = model.keeps(model.open[path].decision);
       if (verbose || trace)
         $display("%0d: path %0d header of %s, %s, %0d copies", cycle, path, packet.describe(),
@@ -203,10 +219,10 @@ module hmr_slice_tb;
   endfunction
 
   function automatic void drive_path(int path);
-    if (line_rate[path])
+    if (line_rate[path] || burst_rate[path])
       credit[path] += 3;
     if (in_tvalid[path] && in_tready[path] === 1'b1) begin
-      if (line_rate[path])
+      if (line_rate[path] || burst_rate[path])
         credit[path] -= 4;
       presented_word[path]++;
       if (presented_word[path] == presented[path].words())
@@ -228,6 +244,8 @@ module hmr_slice_tb;
       end
       if (presented[path] != null
           && (line_rate[path] ? credit[path] >= 4
+              : burst_rate[path] ? presented_word[path] > 0
+                                   || credit[path] >= 4 * presented[path].words()
               : offer_percent[path] >= 100 || $urandom_range(99) < offer_percent[path])) begin
         in_tdata[path] <= presented[path].word_data(presented_word[path]);
         in_tkeep[path] <= presented[path].word_keep(presented_word[path]);
@@ -351,8 +369,12 @@ module hmr_slice_tb;
         take_word(p);
     release_expected();
     monitor_egress();
-    if (measuring)
+    if (measuring) begin
       window_cycles++;
+      for (int p = 0; p < 2; p++)
+        if (credit[p] > most_credit[p])
+          most_credit[p] = credit[p];
+    end
 
     for (int p = 0; p < 2; p++)
       drive_path(p);
@@ -1915,6 +1937,7 @@ module hmr_slice_tb;
   task automatic climb_cells(int held_flow, int empty_flow, int steps);
     configure_pacing(6, 64);
     busy_hold[7] = 1'b1;
+    model.crowded_ports[7] = 1'b1;
     for (int i = 0; i < steps; i++) begin
       send(0, new_packet(held_flow, flow_sequence[held_flow]++, 64));
       send(0, new_packet(empty_flow, flow_sequence[empty_flow]++, 96 + 32 * (i % 3)));
@@ -1923,6 +1946,7 @@ module hmr_slice_tb;
       @(posedge clk);
     wait_cycles(200);
     release_cells();
+    model.crowded_ports[7] = 1'b0;
     expect_register(REG_FREE_CELLS, 256, "free_cells after packets without a copy at every head cell");
   endtask
 
@@ -1972,6 +1996,8 @@ module hmr_slice_tb;
     set_register(REG_ADMIT_CELLS, 8);
     write_departure(second_flow, 1'b1, 2000, time_now + 32'd856);
     line_rate = '{1'b1, 1'b1};
+    // six copies for port 2 come due while the egress sends the long copies
+    model.crowded_ports[2] = 1'b1;
     send(0, new_packet(13, flow_sequence[13]++, 1280));
     for (int i = 0; i < 6; i++)
       send(1, new_packet(14, flow_sequence[14]++, 256));
@@ -1980,6 +2006,7 @@ module hmr_slice_tb;
     line_rate = '{1'b0, 1'b0};
     wait_cycles(300);
     release_cells();
+    model.crowded_ports[2] = 1'b0;
     expect_register(REG_FREE_CELLS, 256, "free_cells after the walk of an arriving packet");
 
     // a bad packet freed by its walk while the other path takes cells near the limit (M5)
@@ -2008,6 +2035,558 @@ module hmr_slice_tb;
     check_counters();
   endtask
 
+  // registers 0x0008 to 0x000F, counters and free_cells
+  typedef longint counts_t [8];
+  localparam string COUNT_NAME [8] = '{"kept_packets", "duplicate_packets", "standby_placed",
+                                       "slot_drops", "refused_packets", "bad_packets", "free_cells",
+                                       "sent_copies"};
+  localparam int FREE_INDEX = 6;
+  localparam int UNCHECKED = -1;
+
+  task automatic read_counts(output counts_t counts);
+    logic [31:0] value;
+    for (int i = 0; i < 8; i++) begin
+      get_register(REG_KEPT + 16'(i), value);
+      counts[i] = value;
+    end
+  endtask
+
+  // steps of the counters between two readings, and free_cells as read
+  function automatic bit expect_steps(counts_t opening, counts_t closing, int expected [8],
+                                      string label);
+    bit good;
+    good = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      longint seen;
+      if (expected[i] == UNCHECKED)
+        continue;
+      seen = i == FREE_INDEX ? closing[i] : closing[i] - opening[i];
+      if (seen != expected[i]) begin
+        fail($sformatf("%s: %s %s %0d, expected %0d", label, COUNT_NAME[i],
+                       i == FREE_INDEX ? "reads" : "stepped by", seen, expected[i]));
+        good = 1'b0;
+      end
+    end
+    return good;
+  endfunction
+
+  task automatic expect_window(int flow, logic [15:0] next, logic [31:0] taken, string label);
+    logic [63:0] row;
+    get_row(TABLE_MERGE, flow, row);
+    if (row[15:0] !== next || (row[47:16] & taken) !== taken || row[48] !== 1'b1)
+      fail($sformatf("%s: merge row of flow %0d reads %016h, next %0d with window bits %08h expected",
+                     label, flow, row, next, taken));
+  endtask
+
+  // red keeps S and S+1, S+1 ends bad and blue's copy of it must take its place
+  task automatic test_standby_handover();
+    string setups [4] = '{"", " after a red packet", " after a blue packet", " after a pair"};
+    counts_t opening;
+    counts_t closing;
+    int start;
+    hmr_packet packet;
+    hmr_packet twin;
+    power_up($urandom_range(7));
+    configure_pacing(2, 64);
+    configure_flow(0, 1);
+    configure_flow(1, 1);
+    start = 1000;
+    send_both(new_packet(0, start++, 64), 2);
+    wait_idle();
+
+    // blue 0 to 2 cycles behind, with the header and bank turns left in each state
+    for (int lag = 0; lag <= 2; lag++)
+      for (int setup = 0; setup < 4; setup++) begin
+        string label;
+        label = $sformatf("blue %0d cycles behind%s", lag, setups[setup]);
+        packet = new_packet(1, flow_sequence[1]++, 16);
+        if (setup == 1 || setup == 3)
+          send(0, packet);
+        if (setup == 2 || setup == 3)
+          send(1, packet.clone());
+        wait_idle(3000);
+        read_counts(opening);
+
+        packet = new_packet(0, start, 64);
+        send(0, packet);
+        twin = packet.clone();
+        twin.gap = lag;
+        send(1, twin);
+        packet = new_packet(0, start + 1, 16, 1'b1);
+        send(0, packet);
+        twin = packet.clone();
+        twin.error = 1'b0;
+        send(1, twin);
+        packet = new_packet(0, start + 2, 16);
+        send(0, packet);
+        send(1, packet.clone());
+        start += 3;
+        wait_idle(3000);
+
+        // with blue behind, red keeps all three and blue's S+1 is placed when red's ends bad
+        read_counts(closing);
+        if (lag == 1)
+          void'(expect_steps(opening, closing, '{3, 3, 1, 0, 0, 1, 256, 3}, label));
+        else begin
+          void'(expect_steps(opening, closing, '{UNCHECKED, UNCHECKED, UNCHECKED, 0, 0, UNCHECKED,
+                                                 256, 3}, label));
+          if (closing[0] + closing[1] - opening[0] - opening[1] != 6)
+            fail($sformatf("%s: %0d kept and %0d duplicates, six copies expected together", label,
+                           closing[0] - opening[0], closing[1] - opening[1]));
+        end
+        if (lag == 2 && closing[0] + closing[2] - opening[0] - opening[2] != 4)
+          fail($sformatf("%s: %0d kept and %0d standby placed, four expected together", label,
+                         closing[0] - opening[0], closing[2] - opening[2]));
+        expect_window(0, 16'(start), 32'h7, label);
+        if (errors > errors_at_test)
+          return;
+      end
+    check_counters();
+  endtask
+
+  // copies of one flow on ports next to each other, so no port queue holds more than one per packet
+  task automatic configure_ports(int flow, int copies, int first_port);
+    logic [63:0] row;
+    row = '0;
+    for (int c = 0; c < copies; c++) begin
+      int output_flow;
+      output_flow = next_output_flow % FLOWS;
+      next_output_flow++;
+      row[11 * c + 10] = 1'b1;
+      row[11 * c + 7 +: 3] = 3'((first_port + c) % 8);
+      row[11 * c +: 7] = 7'(output_flow);
+      set_row(TABLE_HEADER_A, output_flow, {$urandom, $urandom});
+      set_row(TABLE_HEADER_B, output_flow, {$urandom, $urandom});
+    end
+    set_row(TABLE_REPLICATION, flow, row);
+  endtask
+
+  // red's P ends bad while blue's P is still arriving, then blue's Q is discarded at once
+  task automatic test_standby_discard();
+    int flows [4] = '{1, 2, 3, 5};
+    counts_t opening;
+    counts_t closing;
+    hmr_packet packet;
+    hmr_packet twin;
+    power_up($urandom_range(7));
+    configure_pacing(0, 64);
+    configure_ports(5, 3, 0);
+    for (int copies = 1; copies <= 3; copies++)
+      configure_ports(copies, copies, 3);
+    foreach (flows[i]) begin
+      send_both(new_packet(flows[i], flow_sequence[flows[i]]++, 64), 2);
+      wait_idle(3000, 40);
+    end
+
+    // every length of P, lag of blue and arrival of P against the egress reads
+    for (int words = 2; words <= 8; words++) begin
+      int sent;
+      read_counts(opening);
+      sent = 0;
+      for (int lag = 1; lag <= 5; lag++)
+        for (int offset = 0; offset < 8; offset++) begin
+          int copies;
+          copies = 1 + (words + lag + offset) % 3;
+          sent += 3 + 2 * copies;
+
+          // the egress sends three copies of an earlier packet meanwhile, and P's copies are
+          // released only after P has ended
+          send(0, new_packet(5, flow_sequence[5]++, 256));
+          while (!traffic_idle())
+            @(posedge clk);
+          wait_cycles(52 + offset);
+          packet = new_packet(copies, flow_sequence[copies]++, 16 * words - 3, 1'b1);
+          send(0, packet);
+          twin = packet.clone();
+          twin.error = 1'b0;
+          twin.gap = lag;
+          send(1, twin);
+          packet = new_packet(copies, flow_sequence[copies]++, 16);
+          send(0, packet);
+          send(1, packet.clone());
+          wait_idle(3000, 20);
+          if (errors > errors_at_test) begin
+            logic [31:0] value;
+            get_register(REG_FREE_CELLS, value);
+            $display("standby_discard: %0d copies, P of %0d words, blue %0d cycles behind, P %0d cycles after the earlier packet, free_cells %0d",
+                     copies, words, lag, 52 + offset, value);
+            report_missing();
+            return;
+          end
+        end
+
+      // P and Q of every round sent once each, and every cell back
+      read_counts(closing);
+      void'(expect_steps(opening, closing, '{UNCHECKED, UNCHECKED, UNCHECKED, 0, 0, 40, 256, sent},
+                         $sformatf("P of %0d words", words)));
+      if (closing[0] + closing[2] - opening[0] - opening[2] != 4 * 40
+          || closing[0] + closing[1] - opening[0] - opening[1] != 5 * 40)
+        fail($sformatf("P of %0d words: %0d kept, %0d duplicates and %0d standby placed in 40 rounds",
+                       words, closing[0] - opening[0], closing[1] - opening[1],
+                       closing[2] - opening[2]));
+      if (errors > errors_at_test)
+        return;
+    end
+    check_counters();
+  endtask
+
+  // copies never sent, named, for a run that stops at its first miss
+  function automatic void report_missing();
+    string problems [$];
+    if (board.drain(problems) > 0)
+      foreach (problems[i])
+        fail(problems[i]);
+  endfunction
+
+  function automatic int departed_on(int port);
+    int count;
+    count = 0;
+    foreach (departures[i])
+      if (departures[i].port == port)
+        count++;
+    return count;
+  endfunction
+
+  // six copies for busy port 5, then ten for ports 0 to 2 that must leave at their slots
+  task automatic test_busy_port();
+    int shifts [2] = '{2, 0};
+    int leads [2] = '{64, 32};
+    counts_t opening;
+    counts_t closing;
+    power_up($urandom_range(7));
+    configure_flow(6, 1, 0, 5);
+    for (int port = 0; port < 3; port++)
+      configure_flow(7 + port, 1, 0, port);
+    send_both(new_packet(6, flow_sequence[6]++, 64), 2);
+    for (int port = 0; port < 3; port++)
+      send_both(new_packet(7 + port, flow_sequence[7 + port]++, 64), 0);
+    wait_idle(3000, 40);
+
+    foreach (shifts[round]) begin
+      string label;
+      label = $sformatf("slot_shift %0d", shifts[round]);
+      configure_pacing(shifts[round], leads[round]);
+      read_counts(opening);
+      departures.delete();
+      record_departures = 1'b1;
+      model.check_latest = 1'b1;
+      busy_hold[5] = 1'b1;
+
+      // four copies fill port 5's queue, and two find it full
+      model.crowded_ports = 8'h20;
+      for (int i = 0; i < 6; i++)
+        send(i % 2, new_packet(6, flow_sequence[6]++, 64));
+      while (!traffic_idle())
+        @(posedge clk);
+      model.crowded_ports = '0;
+      for (int i = 0; i < 10; i++)
+        send(i % 2, new_packet(7 + i % 3, flow_sequence[7 + i % 3]++, 64));
+      while (!traffic_idle())
+        @(posedge clk);
+
+      // the ten leave at their slots while port 5 stays busy
+      wait_cycles(leads[round] + 1500);
+      if (departed_on(0) + departed_on(1) + departed_on(2) != 10 || departed_on(5) != 0)
+        fail($sformatf("%s: %0d, %0d and %0d copies left on ports 0 to 2 and %0d on busy port 5, 10 and 0 expected",
+                       label, departed_on(0), departed_on(1), departed_on(2), departed_on(5)));
+      expect_register(REG_SLOT_DROPS, 32'(opening[3] + 2), {label, ": slot_drops with port 5 busy"});
+
+      // then the four queued for port 5, which the model need not wait for
+      busy_hold[5] = 1'b0;
+      for (int waited = 0; waited < 2000 && departed_on(5) < 4; waited++)
+        @(posedge clk);
+      wait_idle(3000, 40);
+      model.check_latest = 1'b0;
+      record_departures = 1'b0;
+      if (departed_on(5) != 4)
+        fail($sformatf("%s: %0d copies left on port 5 once it was free, 4 expected", label,
+                       departed_on(5)));
+      read_counts(closing);
+      void'(expect_steps(opening, closing, '{16, 0, 0, 2, 0, 0, 256, 14}, label));
+      if (errors > errors_at_test) begin
+        report_missing();
+        return;
+      end
+    end
+    check_counters();
+  endtask
+
+  // both paths at line rate, in bursts of four words and then back to back
+  task automatic test_line_rate();
+    longint stored;
+    longint sent;
+    longint red;
+    longint blue;
+    power_up($urandom_range(7));
+    configure_pacing(2, 256);
+    for (int f = 0; f < 8; f++) begin
+      configure_flow(f, 1, 0, f);
+      send_both(new_packet(f, flow_sequence[f]++, 64), f == 0 ? 3 : 0);
+    end
+    wait_idle(3000, 40);
+    $display("line_rate: skid depth %0d", SKID_DEPTH);
+
+    // four words every 5.33 cycles, blue 3 cycles behind, and a word not taken waits at the source
+    for (int i = 0; i < 720; i++) begin
+      int flow;
+      flow = $urandom_range(7);
+      send_both(new_packet(flow, flow_sequence[flow]++, $urandom_range(64, 54)));
+    end
+    credit = '{0, -9};
+    most_credit = '{0, 0};
+    burst_rate = '{1'b1, 1'b1};
+    measure(500, 3000, stored, sent, red, blue);
+    $display("line_rate: four-word packets, red %0d, blue %0d accepted, %0d stored, %0d sent per 1000 cycles, backlog up to %0d and %0d words",
+             red, blue, stored, sent, most_credit[0] / 4, most_credit[1] / 4);
+    if (red < 745 || blue < 745)
+      fail($sformatf("four-word packets at 750 words per 1000 cycles: red accepted %0d, blue %0d",
+                     red, blue));
+    wait_idle(20000, 40);
+    burst_rate = '{1'b0, 1'b0};
+
+    // 80-byte packets with the source valid in every cycle
+    for (int i = 0; i < 700; i++) begin
+      int flow;
+      flow = $urandom_range(7);
+      send_both(new_packet(flow, flow_sequence[flow]++, 80), i == 0 ? 3 : 0);
+    end
+    measure(500, 3000, stored, sent, red, blue);
+    $display("line_rate: 80-byte packets back to back, red %0d, blue %0d accepted, %0d stored, %0d sent per 1000 cycles",
+             red, blue, stored, sent);
+    if (red < 750 || blue < 750)
+      fail($sformatf("80-byte packets back to back: red accepted %0d, blue %0d words per 1000 cycles, 750 required",
+                     red, blue));
+    wait_idle(20000, 40);
+    check_counters();
+  endtask
+
+  // a packet is admitted while free_cells reaches admit_cells and a cell is free
+  int fill_turn = 0;
+
+  task automatic send_spread(int path, int length);
+    int flow;
+    flow = 20 + fill_turn % 8;
+    fill_turn++;
+    send(path, new_packet(flow, flow_sequence[flow]++, length));
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(20);
+  endtask
+
+  // the counters that a probe steps, read once after each probe
+  typedef struct {
+    longint kept;
+    longint refused;
+    longint free;
+  } admission_t;
+
+  task automatic read_admission(output admission_t state);
+    logic [31:0] value;
+    get_register(REG_KEPT, value);
+    state.kept = value;
+    get_register(REG_REFUSED, value);
+    state.refused = value;
+    get_register(REG_FREE_CELLS, value);
+    state.free = value;
+  endtask
+
+  // one 60-byte packet, which may be cut once admitted
+  task automatic probe_admission(int admit, inout admission_t state, input string label);
+    admission_t next;
+    bit admitted;
+    if (admit != model.admit_cells)
+      set_register(REG_ADMIT_CELLS, admit);
+    send_spread(fill_turn % 2, 60);
+    read_admission(next);
+    admitted = state.free >= admit && state.free >= 1;
+    if (next.kept - state.kept != longint'(admitted) || next.refused - state.refused > 1
+        || (!admitted && next.refused - state.refused != 1))
+      fail($sformatf("%s: a 60-byte packet at free_cells %0d and admit_cells %0d stepped kept_packets by %0d and refused_packets by %0d, %s expected",
+                     label, state.free, admit, next.kept - state.kept, next.refused - state.refused,
+                     admitted ? "admission" : "refusal"));
+    state = next;
+  endtask
+
+  // every port busy, so no cell is freed, and the buffer filled up to a few cells
+  task automatic fill_cells(int target, string label);
+    logic [31:0] free;
+    logic [31:0] last;
+    busy_hold = 8'hFF;
+    set_register(REG_ADMIT_CELLS, 0);
+    for (int i = 0; i < 5; i++)
+      send_spread(i % 2, 3200);
+    get_register(REG_FREE_CELLS, free);
+    while (free > target) begin
+      last = free;
+      send_spread(fill_turn % 2, 64);
+      get_register(REG_FREE_CELLS, free);
+      if (free >= last) begin
+        fail($sformatf("%s: a four-word packet left free_cells at %0d while filling", label, free));
+        return;
+      end
+    end
+    if (free != target)
+      fail($sformatf("%s: free_cells went from %0d to %0d", label, last, free));
+  endtask
+
+  // the copies leave once the ports are free, and every cell comes back
+  task automatic drain_cells(string label);
+    logic [31:0] free;
+    busy_hold = '0;
+    for (int poll = 0; poll < 40; poll++) begin
+      wait_cycles(200);
+      get_register(REG_FREE_CELLS, free);
+      if (free == 256 && traffic_idle() && !egress_open)
+        break;
+    end
+    if (free != 256)
+      fail($sformatf("%s: free_cells reads %0d once the ports were free", label, free));
+    wait_idle(3000, 40);
+  endtask
+
+  task automatic test_last_cells();
+    int starts [5] = '{3, 2, 2, 1, 1};
+    int admits [5][$] = '{'{3, 3, 2, 2, 1, 1, 0}, '{1, 0, 0}, '{0, 0, 0}, '{1, 0}, '{0, 0}};
+    admission_t state;
+    power_up($urandom_range(7));
+    configure_pacing(2, 64);
+    for (int port = 0; port < 8; port++) begin
+      configure_flow(20 + port, 1, 0, port);
+      send_both(new_packet(20 + port, flow_sequence[20 + port]++, 64), port == 0 ? 2 : 0);
+    end
+    wait_idle(3000, 40);
+    // refusals and cuts are judged here, not by the model
+    model.lossy = 1'b1;
+
+    // from the last three, two or one free cells, admit_cells stepped down to 0
+    foreach (starts[round]) begin
+      string label;
+      label = $sformatf("filled to %0d free cells", starts[round]);
+      fill_cells(starts[round], label);
+      read_admission(state);
+      foreach (admits[round][i])
+        probe_admission(admits[round][i], state, label);
+      drain_cells(label);
+    end
+    model.lossy = 1'b0;
+    set_register(REG_ADMIT_CELLS, 32);
+    check_counters();
+  endtask
+
+  // a copy whose slot is the current slot + 255 is placed there, at slot_shift 0 to 3
+  task automatic test_last_slot();
+    int output_flow;
+    power_up($urandom_range(7));
+    output_flow = next_output_flow % FLOWS;
+    configure_flow(30, 1, 0, 4);
+    send_both(new_packet(30, flow_sequence[30]++, 64), 2);
+    wait_idle(3000, 40);
+
+    for (int shift = 0; shift <= 3; shift++) begin
+      int slot;
+      int horizon;
+      int lead;
+      int delay;
+      int send_delay;
+      int count;
+      int spacing;
+      logic [63:0] row;
+      bit [31:0] sent_now;
+      counts_t opening;
+      counts_t closing;
+      bit [31:0] stored [3];
+      string label;
+      slot = 1 << shift;
+      horizon = 256 << shift;
+      lead = horizon - slot;
+      label = $sformatf("slot_shift %0d", shift);
+      configure_pacing(shift, 4 << shift);
+      write_departure(output_flow, 1'b0, 100000, 0);
+      read_counts(opening);
+      departures.delete();
+      header_nows.delete();
+      record_departures = 1'b1;
+
+      // the pacer's now, from the departure written back for a copy alone, with a spacing that
+      // keeps the row ahead of the scrub
+      wait_cycles(1);
+      sent_now = time_now;
+      send(0, new_packet(30, flow_sequence[30]++, 64));
+      wait_cycles(60);
+      get_row(TABLE_DEPARTURE, output_flow, row);
+      delay = int'(row[31:0] - 32'd100000 - 32'(4 << shift) - header_nows[0]);
+      send_delay = int'(header_nows[0] - sent_now);
+      if (row[52] !== 1'b1 || delay < 0 || delay > 16) begin
+        fail($sformatf("%s: departure row %016h after a copy judged at %0d with lead %0d", label, row,
+                       header_nows[0], 4 << shift));
+        return;
+      end
+      write_departure(output_flow, 1'b0, 0, 0);
+      set_register(REG_LEAD, lead);
+
+      // a lead of H minus one slot at every phase of the slot and of the release's rounds
+      count = 3 << shift;
+      spacing = (3 << shift) + 1;
+      for (int i = 0; i < count; i++) begin
+        hmr_packet packet;
+        packet = new_packet(30, flow_sequence[30]++, 64);
+        packet.gap = spacing - 4;
+        send(i % 2, packet);
+      end
+      while (!traffic_idle())
+        @(posedge clk);
+
+      // a stored departure H minus one slot ahead of a now in the first cycle of a slot
+      set_register(REG_LEAD, 4 << shift);
+      model.check_latest = 1'b1;
+      for (int round = 0; round < 3; round++) begin
+        bit [31:0] arrival;
+        bit [31:0] now;
+        now = ((time_now + 32'd800) >> shift) << shift;
+        while ((now >> shift) % 3 != round)
+          now += 32'(slot);
+        arrival = now - 32'(delay);
+        stored[round] = now + 32'(lead);
+        write_departure(output_flow, 1'b1, 0, stored[round]);
+        if (signed'(arrival - 32'(send_delay) - time_now) <= 0) begin
+          fail($sformatf("%s: the departure row was written after %0d", label, arrival));
+          return;
+        end
+        while (time_now != arrival - 32'(send_delay))
+          @(posedge clk);
+        send(round % 2, new_packet(30, flow_sequence[30]++, 64));
+        while (!traffic_idle())
+          @(posedge clk);
+        if (header_nows[header_nows.size() - 1] != arrival)
+          fail($sformatf("%s: first word judged at %0d, planned for %0d", label,
+                         header_nows[header_nows.size() - 1], arrival));
+      end
+      wait_idle(3 * horizon + 3000, 40);
+      model.check_latest = 1'b0;
+      record_departures = 1'b0;
+
+      // every copy placed and sent, at the start of its slot
+      read_counts(closing);
+      report_missing();
+      if (!expect_steps(opening, closing, '{count + 4, 0, 0, 0, 0, 0, 256, count + 4}, label)
+          || departures.size() != count + 4)
+        continue;
+      for (int i = 1; i <= count; i++) begin
+        bit [31:0] start;
+        start = ((header_nows[i] + 32'(delay + lead)) >> shift) << shift;
+        if (signed'(departures[i].first_now - start) < 0 || departures[i].first_now - start > 64)
+          fail($sformatf("%s: copy judged at %0d left at %0d, its slot starts at %0d", label,
+                         header_nows[i], departures[i].first_now, start));
+      end
+      for (int round = 0; round < 3; round++)
+        if (signed'(departures[count + 1 + round].first_now - stored[round]) < 0
+            || departures[count + 1 + round].first_now - stored[round] > 64)
+          fail($sformatf("%s: copy of stored departure %0d left at %0d", label, stored[round],
+                         departures[count + 1 + round].first_now));
+    end
+    check_counters();
+  endtask
+
   // watchdog
   initial begin
     #150us;
@@ -2023,7 +2602,36 @@ module hmr_slice_tb;
     verbose = $test$plusargs("verbose");
     trace = $test$plusargs("trace");
     $display("slice bench, run %s", test_name);
-    case (test_name)
+    run_tests(test_name);
+    finish_run();
+  end
+
+  function automatic void split_names(string names, ref string list [$]);
+    int from;
+    from = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == "+") begin
+        list.push_back(names.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
+  // a list joined by "+" runs its tests one after the other, each from its own power-up
+  task automatic run_tests(string names);
+    string list [$];
+    split_names(names, list);
+    foreach (list[i]) begin
+      test_name = list[i];
+      errors_at_test = errors;
+      if (list.size() > 1)
+        $display("slice bench, test %s", test_name);
+      run_test(test_name);
+    end
+    test_name = names;
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
       "basic": test_basic();
       "workload": test_workload();
       "errors": test_errors();
@@ -2032,9 +2640,14 @@ module hmr_slice_tb;
       "ring": test_ring();
       "resets": test_resets();
       "buffer": test_buffer();
-      default: fail($sformatf("no run named %s", test_name));
+      "standby_handover": test_standby_handover();
+      "standby_discard": test_standby_discard();
+      "busy_port": test_busy_port();
+      "line_rate": test_line_rate();
+      "last_cells": test_last_cells();
+      "last_slot": test_last_slot();
+      default: fail($sformatf("no run named %s", name));
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule
