@@ -16,6 +16,7 @@ module hmr_buffer
   input  logic [1:0]        context_store,
   input  logic [1:0]        context_standby,
   input  logic [1:0][7:0]   context_head,
+  input  logic [1:0]        header_take,
   output logic [1:0]        packet_end,
   output logic [1:0]        packet_bad,
   output logic [1:0]        packet_cut,
@@ -127,6 +128,16 @@ module hmr_buffer
     end
   end
 
+  // headers in the loop's decision stage, one cycle after they are taken
+  logic [1:0] header_deciding;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      header_deciding <= 2'b00;
+    else
+      header_deciding <= header_take;
+  end
+
   // cell writers
   logic [1:0]       write_request;
   logic [1:0][1:0]  write_bank;
@@ -153,6 +164,11 @@ module hmr_buffer
       .context_store      (context_store[path]),
       .context_standby    (context_standby[path]),
       .context_head       (context_head[path]),
+      .header_taken       (header_take[path]),
+      .header_deciding    (header_deciding[path]),
+      .other_deciding     (header_deciding[1 - path]),
+      .head_cell_valid    (head_cell_valid),
+      .head_cell          (head_cell),
       .packet_end         (packet_end[path]),
       .packet_bad         (packet_bad[path]),
       .packet_cut         (packet_cut[path]),

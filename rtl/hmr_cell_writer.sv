@@ -14,6 +14,11 @@ module hmr_cell_writer
   input  logic        context_store,
   input  logic        context_standby,
   input  logic [7:0]  context_head,
+  input  logic        header_taken,
+  input  logic        header_deciding,
+  input  logic        other_deciding,
+  input  logic        head_cell_valid,
+  input  logic [7:0]  head_cell,
   output logic        packet_end,
   output logic        packet_bad,
   output logic        packet_cut,
@@ -41,6 +46,8 @@ module hmr_cell_writer
 );
 
   logic        in_packet;
+  logic        undecided;
+  logic        missed;
   logic        cutting;
   logic [7:0]  head;
   logic [7:0]  fill_cell;
@@ -57,6 +64,9 @@ module hmr_cell_writer
   logic [1:0][33:0] pending_data;
 
   logic        ready;
+  logic        early_ready;
+  logic        early_take;
+  logic        decided_take;
   logic        store;
   logic [7:0]  current_cell;
   logic [7:0]  current_head;
@@ -74,10 +84,10 @@ module hmr_cell_writer
   logic        first_stays;
   logic        second_stays;
 
-  assign ready = word_valid & (in_packet | context_valid);
+  assign ready = word_valid & context_valid;
   assign store = context_store & !cutting;
-  assign current_cell = in_packet ? fill_cell : context_head;
-  assign current_head = in_packet ? head : context_head;
+  assign current_cell = in_packet ? fill_cell : (context_valid ? context_head : head_cell);
+  assign current_head = in_packet ? head : (context_valid ? context_head : head_cell);
   assign current_index = in_packet ? index : 2'd0;
   assign completes = word_last | (current_index == 2'(WORDS_PER_CELL - 1));
   assign needs_spare = !word_last & (current_index == 2'(WORDS_PER_CELL - 1));
@@ -86,20 +96,28 @@ module hmr_cell_writer
   // a completed cell waits for room in the queue, and a full cell for its successor
   assign stall = (completes & pending[1]) | (needs_spare & !spare_valid & !cells_exhausted);
 
-  assign write_request = ready & store & !stall;
+  // words ahead of the decision are written to the first head spare, which the loop gives to the
+  // header it takes or decides on in this cycle unless the other path's header is deciding. A cell
+  // completes only with the context, so a packet that is not stored leaves its words in a free spare.
+  assign early_ready = word_valid & !context_valid & !completes &
+    (in_packet | (head_cell_valid & !other_deciding & (header_deciding | !missed)));
+  assign early_take = early_ready & write_grant & (in_packet | header_deciding | header_taken);
+
+  assign write_request = (ready & store & !stall) | early_ready;
   assign write_bank = current_index;
   assign write_cell = current_cell;
-  assign take = ready & (store ? write_grant : 1'b1);
+  assign decided_take = ready & (store ? write_grant : 1'b1);
+  assign take = decided_take | early_take;
   assign word_take = take;
 
-  assign spare_take = take & store & needs_spare & spare_valid;
+  assign spare_take = decided_take & store & needs_spare & spare_valid;
   assign spare_standby = context_standby;
 
-  assign packet_end = take & word_last;
+  assign packet_end = decided_take & word_last;
   assign packet_bad = word_error | cutting | cut_now;
   assign packet_cut = cutting | cut_now;
 
-  assign load = take & store & completes;
+  assign load = decided_take & store & completes;
   assign write_slot = read_pointer ^ pending[0];
   assign cancel_first = standby_discard & pending[0] & pending_standby[read_pointer];
   assign cancel_second = standby_discard & pending[1] & pending_standby[!read_pointer];
@@ -108,17 +126,23 @@ module hmr_cell_writer
   assign second_stays = pending[1] & !cancel_second;
 
   // a new standby starts only once the one before is resolved, so the queued cells are no longer standby
-  assign standby_start = take & !in_packet & context_standby;
+  assign standby_start = decided_take & (!in_packet | undecided) & context_standby;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_packet <= 1'b0;
+      undecided <= 1'b0;
+      missed <= 1'b0;
       cutting <= 1'b0;
       pending <= 2'b00;
       read_pointer <= 1'b0;
     end else begin
+      // a first word whose header was not taken at once waits for the decision stage,
+      // so a header held in its ingress does not write the bank in every cycle
+      missed <= !in_packet & !context_valid & !take & (missed | early_ready);
       if (take) begin
         in_packet <= !word_last;
+        undecided <= early_take;
         if (word_last)
           cutting <= 1'b0;
         else if (store & cut_now)

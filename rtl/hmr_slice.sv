@@ -301,6 +301,7 @@ module hmr_slice
     .context_store       (context_store),
     .context_standby     (context_standby),
     .context_head        (context_head),
+    .header_take         (header_take),
     .packet_end          (packet_end),
     .packet_bad          (packet_bad),
     .packet_cut          (packet_cut),
