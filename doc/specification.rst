@@ -295,6 +295,15 @@ cell is taken in cycle 2, and each further cell is taken as the packet reaches i
 packet that runs out of cells is cut. Its remaining words are discarded and its last
 stored word is marked as the last word and bad.
 
+Two cells are held ready as head cells, so that headers in consecutive cycles each find
+one. A path writes the first words of a packet into the first of them without waiting for
+the merge decision, because that is the cell that the loop gives the header if the packet
+is kept or becomes a standby. The first word is written in cycle 1, when the loop takes the
+header, or in cycle 2 if a header of the other path is decided in cycle 1 or the header has
+waited in its ingress. The following words go to the same cell until the decision is known.
+A cell is completed, and a packet ended, only with the decision, so the words of a packet
+that is not stored are left in a cell that is still free.
+
 The descriptor of a cell holds its link, a last-cell flag, the index of the last word
 in the cell, the ``tkeep`` of the packet's last word and the error flag. A cell becomes
 readable when its descriptor is written, so the egress can follow a packet that is
@@ -305,7 +314,7 @@ goes first, then the two paths' writes in turn.
 Each path queues up to two descriptor writes and stops taking words only when a cell
 completes while both entries are full. A packet of five words completes its second
 cell in the cycle after its first, so with a single entry it would lose a cycle on
-every packet, and 80-byte packets on both paths would fall below line rate. With two
+every packet, and 80-byte packets on both paths would fall below line rate. At every skid depth, with two
 entries a path sustains 833 words per 1,000 cycles of such packets, against the 750
 of line rate. Queued writes of a standby are dropped when it is discarded. A path's
 next standby starts only after the one before is resolved, so its first word clears
@@ -706,12 +715,13 @@ Skid depth
 ``SKID_DEPTH`` is the sizing parameter of the slice. Because ``tready`` is registered,
 a path learns that its skid buffer is full one cycle late, and one more word arrives.
 Depth 2 is therefore the least that keeps full rate, one entry for a word that waits on
-a bank and one for the word in flight. Deeper buffers absorb longer runs of bank
-conflicts and the cycles in which a packet's first word waits for its decision, and
-with two paths and the egress on the banks they raise the workload's figures. An entry
-holds 146 bits, because only the fields that the buffer stores are kept, and one depth
-step adds about 410 cells. The depth is the least whose store and send figures both
-reach 960, which leaves a margin of 10 over the goal.
+a bank and one for the word in flight. A packet's first word is written when the loop
+takes its header, one cycle after the word is accepted, and not after the decision
+(Buffer and cell life). When it waits for the decision cycle instead, a buffer of depth 2
+closes ``tready`` for one cycle, which the 1.33 unused cycles of a four-word packet at line
+rate cover. Deeper buffers absorb longer runs of bank conflicts. An entry holds 146 bits,
+because only the fields that the buffer stores are kept, and one depth step adds about
+410 cells.
 
 The figures are those of the slice bench's workload run, in words per 1,000 cycles,
 with the range over five seeds of the bench.
@@ -719,13 +729,14 @@ with the range over five seeds of the bench.
 =====  ====================  ====================
 Depth  Kept words stored     Words sent
 =====  ====================  ====================
-2      949                   948
-3      962 (959 to 964)      962 (959 to 965)
-4      973 (971 to 975)      974 (972 to 975)
+2      981 (980 to 982)      979 (977 to 980)
+3      980 (978 to 983)      979 (978 to 980)
+4      982 (981 to 984)      980 (980 to 981)
 =====  ====================  ====================
 
-Depth 3 misses 960 in some runs.
-``SKID_DEPTH`` is therefore 4.
+Every depth from 2 reaches the goal of 950 with a margin of about 30, so the depth sets the
+slice's area and not its throughput. ``SKID_DEPTH`` is 4, the depth that the requirements
+plan.
 
 Buffer
 ------
