@@ -306,8 +306,7 @@ The head cell is taken in cycle 2, and each further cell is taken as the packet 
 it. A packet that runs out of cells is cut. Its remaining words are discarded and its
 last stored word is marked as the last word and bad.
 
-Two cells are held ready as head cells, so that headers in consecutive cycles each find
-one. A path writes the first words of a packet into the first of them without waiting for
+A path writes the first words of a packet into the first head spare without waiting for
 the merge decision, because that is the cell that the loop gives the header if the packet
 is kept or becomes a standby. The first word is written in cycle 1, when the loop takes the
 header, or in cycle 2 if a header of the other path is decided in cycle 1 or the header has
@@ -325,9 +324,9 @@ goes first, then the two paths' writes in turn.
 Each path queues up to two descriptor writes and stops taking words only when a cell
 completes while both entries are full. A packet of five words completes its second
 cell in the cycle after its first, so with a single entry it would lose a cycle on
-every packet, and 80-byte packets on both paths would fall below line rate. At every skid depth, with two
-entries a path sustains 833 words per 1,000 cycles of such packets, against the 750
-of line rate. Queued writes of a standby are dropped when it is discarded. When a
+every packet, and 80-byte packets on both paths would fall below line rate. With two
+entries a path sustains 833 words per 1,000 cycles of such packets at every skid depth,
+against the 750 of line rate. Queued writes of a standby are dropped when it is discarded. When a
 path's standby is placed, every write still queued on that path loses its standby
 mark, a write queued in the cycle of the placement included, so a later discard drops
 only writes of the discarded standby.
