@@ -538,9 +538,10 @@ module hmr_pacer
 
   // stage 4: wheel and departure writes, drops counted off
   logic s4_drop;
+  logic hold_drop;
 
   assign s4_drop = s4_valid & (s4_op == OP_COPY) & !s4_placed;
-  assign count_slot_drop = s4_drop;
+  assign count_slot_drop = s4_drop | hold_drop;
 
   // release: search the due slots, read the wheel, hand the copy to its port queue
   localparam logic [1:0] RELEASE_IDLE = 2'd0;
@@ -693,9 +694,11 @@ module hmr_pacer
     .rdata (wheel_rdata)
   );
 
-  // a bad packet's copy is counted off instead of sent, with its flag a cycle after the hold is loaded
+  // a bad packet's copy, or one whose port queue is full, is counted off instead of sent, with the
+  // bad flag a cycle after the hold is loaded. A drop in stage 4 takes the count-off port first.
   assign bad_query_head = hold_head;
-  assign hold_countoff = hold_checked & bad_query & !s4_drop;
+  assign hold_countoff = hold_checked & (bad_query | queue_full[hold_port]) & !s4_drop;
+  assign hold_drop = hold_checked & !bad_query & queue_full[hold_port] & !s4_drop;
   assign release_valid = hold_checked & !bad_query & !queue_full[hold_port];
   assign release_port = hold_port;
   assign release_flow = hold_flow;
