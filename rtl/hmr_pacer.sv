@@ -138,6 +138,10 @@ module hmr_pacer
   logic [31:0] s3_time;
   logic [19:0] s3_spacing;
   logic        s3_write;
+  logic [7:0]  s3_stop;
+  logic        s3_wrap;
+  logic [7:0]  s3_release;
+  logic [7:0]  s3_behind;
 
   logic        s4_valid;
   logic [1:0]  s4_op;
@@ -145,15 +149,24 @@ module hmr_pacer
   logic [7:0]  s4_head;
   logic [2:0]  s4_port;
   logic        s4_placed;
+  logic        s4_claim;
   logic [7:0]  s4_slot;
   logic        s4_write;
   logic [31:0] s4_time;
   logic [31:0] s4_next;
   logic [19:0] s4_spacing;
   logic [63:0] s4_write_data;
+  logic [7:0]  s4_release;
+  logic [7:0]  s4_behind;
 
   // release state
   logic [SLOTS-1:0] occupied;
+  logic [SLOTS-1:0] deferred;
+  logic [SLOTS-1:0] due_view;
+  logic [SLOTS-1:0] release_at_or_after;
+  logic [SLOTS-1:0] current_at_or_before;
+  logic [SLOTS-1:0] due_slots;
+  logic             behind_clear;
   logic [7:0]       release_slot;
   logic [11:0]      pending_slots;
 
@@ -404,9 +417,14 @@ module hmr_pacer
   logic        beyond_horizon;
   logic [8:0]  slot_offset;
   logic [12:0] pending_due;
+  logic        current_passed;
+  logic        next_turn;
+  logic        wrap;
   logic        late;
   logic        fits;
   logic [7:0]  start_slot;
+  logic [7:0]  stop_slot;
+  logic [7:0]  behind;
 
   always_comb begin
     in_range = s2_stored_valid & (s2_distance[31:25] == 7'd0) & (s2_distance[24:0] < s2_limit);
@@ -418,16 +436,24 @@ module hmr_pacer
 
     // the count of due slots takes a new current slot a cycle late
     pending_due = {1'b0, pending_slots} + {12'd0, tick};
+    current_passed = pending_due == 13'd0;
+
+    // due slots behind the current slot take copies for their next turn
+    next_turn = !current_passed & behind_clear;
+    stop_slot = next_turn ? current_slot[7:0] : release_slot;
+    behind = next_turn ? 8'(pending_due - 13'd1) : 8'd0;
 
     // the copy takes the current slot when a slot boundary passed since the row was read
     late = slot_offset[8] & (slot_offset[7:6] == 2'b11);
     if (late) begin
       fits = pending_due <= 13'd256;
-      start_slot = (pending_due == 13'd0) ? release_slot : current_slot[7:0];
+      start_slot = current_passed ? release_slot : current_slot[7:0];
     end else begin
-      fits = ({4'd0, slot_offset} + pending_due) <= 13'd256;
-      start_slot = ((pending_due == 13'd0) & (slot_offset == 9'd0)) ? release_slot : departure_slot[7:0];
+      fits = next_turn ? (pending_due <= 13'd256) & !slot_offset[8] :
+        ({4'd0, slot_offset} + pending_due) <= 13'd256;
+      start_slot = (current_passed & (slot_offset == 9'd0)) ? release_slot : departure_slot[7:0];
     end
+    wrap = start_slot >= stop_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -447,11 +473,15 @@ module hmr_pacer
     s3_time <= (s2_op == OP_COPY) ? departure : s2_stored;
     s3_spacing <= s2_spacing;
     s3_write <= (s2_op == OP_WRITE) | ((s2_op == OP_SCRUB) & s2_stale);
+    s3_stop <= stop_slot;
+    s3_wrap <= wrap;
+    s3_release <= release_slot;
+    s3_behind <= behind;
   end
 
-  // stage 3: first free slot from the start slot up to the slot before the release slot
+  // stage 3: first free slot from the start slot up to the slot before the stop slot
   logic [SLOTS-1:0] from_start;
-  logic [SLOTS-1:0] before_release;
+  logic [SLOTS-1:0] before_stop;
   logic [SLOTS-1:0] first_range;
   logic [SLOTS-1:0] second_range;
   logic             first_found;
@@ -462,7 +492,7 @@ module hmr_pacer
   logic [7:0]       free_slot;
   logic             placed;
 
-  logic [SLOTS-1:0] release_at_or_after;
+  logic [SLOTS-1:0] stop_at_or_after;
 
   hmr_slot_range #(
     .AFTER (1'b1)
@@ -473,26 +503,26 @@ module hmr_pacer
 
   hmr_slot_range #(
     .AFTER (1'b1)
-  ) u_release_range (
-    .slot (release_slot),
-    .mask (release_at_or_after)
+  ) u_stop_range (
+    .slot (s3_stop),
+    .mask (stop_at_or_after)
   );
 
-  assign before_release = ~release_at_or_after;
+  assign before_stop = ~stop_at_or_after;
 
   logic [SLOTS-1:0] vacant;
 
   // the slot taken by the copy in stage 4 is marked at the end of that stage
   always_comb begin
     vacant = ~occupied;
-    if (s4_valid & s4_placed)
+    if (s4_claim)
       vacant[s4_slot] = 1'b0;
-    if (s3_start < release_slot) begin
-      first_range = vacant & from_start & before_release;
+    if (!s3_wrap) begin
+      first_range = vacant & from_start & before_stop;
       second_range = '0;
     end else begin
       first_range = vacant & from_start;
-      second_range = vacant & before_release;
+      second_range = vacant & before_stop;
     end
   end
 
@@ -512,11 +542,15 @@ module hmr_pacer
   assign free_slot = first_found ? first_slot : second_slot;
   assign placed = s3_valid & (s3_op == OP_COPY) & !s3_drop & slot_found;
 
+  // the slot search reads its own copy of the placed flag, away from the wheel and mark logic
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       s4_valid <= 1'b0;
-    else
+      s4_claim <= 1'b0;
+    end else begin
       s4_valid <= s3_valid;
+      s4_claim <= placed;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -530,6 +564,8 @@ module hmr_pacer
     s4_time <= s3_time;
     s4_next <= s3_time + {12'd0, s3_spacing};
     s4_spacing <= s3_spacing;
+    s4_release <= s3_release;
+    s4_behind <= s3_behind;
   end
 
   // a ring write takes its row from the held request, and a scrub clears only the valid bit
@@ -577,6 +613,11 @@ module hmr_pacer
   logic [8:0]       applied_span;
   logic             hold_countoff;
   logic             hold_checked;
+  logic [31:0]      passed_window;
+  logic [SLOTS-1:0] passed;
+  logic [7:0]       defer_distance;
+  logic [7:0]       defer_advance;
+  logic             defer;
 
   // each search looks at the group of sixteen slots holding the release slot and the next group
   always_ff @(posedge clk) begin
@@ -588,12 +629,47 @@ module hmr_pacer
     window_last <= {2'd0, release_slot[3:0]} + span - 6'd1;
   end
 
+  // copies placed for the next turn of a slot that the release has still to pass are hidden from it
+  assign due_view = occupied & ~deferred;
+
+  hmr_slot_range #(
+    .AFTER (1'b1)
+  ) u_release_range (
+    .slot (release_slot),
+    .mask (release_at_or_after)
+  );
+
+  hmr_slot_range #(
+    .AFTER (1'b0)
+  ) u_current_range (
+    .slot (current_slot[7:0]),
+    .mask (current_at_or_before)
+  );
+
+  always_comb begin
+    if (release_slot <= current_slot[7:0])
+      due_slots = release_at_or_after & current_at_or_before;
+    else
+      due_slots = release_at_or_after | current_at_or_before;
+  end
+
+  // Due slots behind the current slot take copies for their next turn only while none of them holds
+  // a copy of this turn, which would leave its slot free later to a later copy of the same flow. The
+  // flag is a cycle old, so it also covers the current slot and a copy written in the last cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      behind_clear <= 1'b0;
+    else
+      behind_clear <= (((due_slots & due_view) == '0) | ((pending_slots == 12'd0) & !tick)) &
+        !(wheel_write & !defer);
+  end
+
   always_comb begin
     logic [3:0] group;
     logic [3:0] next_group;
     group = release_slot[7:4];
     next_group = group + 4'd1;
-    window = {occupied[16*next_group +: 16], occupied[16*group +: 16]};
+    window = {due_view[16*next_group +: 16], due_view[16*group +: 16]};
     for (int position = 0; position < 32; position++) begin
       window_due[position] = window[position] & (5'(position) >= {1'b0, release_slot[3:0]}) &
         (6'(position) <= window_last);
@@ -616,6 +692,32 @@ module hmr_pacer
   assign applied_span = result_found ? {4'd0, result_index - {1'b0, release_slot[3:0]}} + 9'd1 :
     {3'd0, result_span};
   assign wheel_write = s4_valid & s4_placed;
+
+  // slots passed by an applied search, in the same window of two groups
+  always_comb begin
+    logic [3:0] group;
+    logic [5:0] passed_end;
+    group = release_slot[7:4];
+    passed_end = {2'd0, release_slot[3:0]} + applied_span[5:0];
+    for (int position = 0; position < 32; position++)
+      passed_window[position] = (5'(position) >= {1'b0, release_slot[3:0]}) &
+        (6'(position) < passed_end);
+    for (int index = 0; index < SLOTS / 16; index++) begin
+      if (4'(index) == group)
+        passed[16*index +: 16] = passed_window[15:0];
+      else if (4'(index) == group + 4'd1)
+        passed[16*index +: 16] = passed_window[31:16];
+      else
+        passed[16*index +: 16] = 16'd0;
+    end
+  end
+
+  // a copy placed in a due slot behind the current slot waits for the next turn, unless the
+  // release passed that slot since stage 2
+  assign defer_distance = s4_slot - s4_release;
+  assign defer_advance = release_slot - s4_release;
+  assign defer = wheel_write & (defer_distance < s4_behind) & (defer_distance >= defer_advance);
+
   assign wheel_read = read_pending & !wheel_write & !hold_valid & !read_wait;
 
   always_ff @(posedge clk) begin
@@ -628,6 +730,7 @@ module hmr_pacer
       hold_valid <= 1'b0;
       hold_checked <= 1'b0;
       occupied <= '0;
+      deferred <= '0;
     end else begin
       logic [11:0] pending_next;
       pending_next = pending_slots;
@@ -669,6 +772,19 @@ module hmr_pacer
         occupied[s4_slot] <= 1'b1;
       if (wheel_read)
         occupied[read_slot] <= 1'b0;
+
+      // a mark ends when the release passes its slot, and a restart passes every slot
+      if (restart) begin
+        deferred <= '0;
+      end else begin
+        logic [SLOTS-1:0] deferred_next;
+        deferred_next = deferred;
+        if (defer)
+          deferred_next[s4_slot] = 1'b1;
+        if (release_apply)
+          deferred_next = deferred_next & ~passed;
+        deferred <= deferred_next;
+      end
     end
   end
 
