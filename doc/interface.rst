@@ -540,7 +540,7 @@ Slice registers
      - ``slot_drops``
      - RO
      - 0
-     - output copies dropped beyond the horizon or for want of a free slot
+     - output copies dropped beyond the horizon, for want of a free slot, or at release because their port queue was full
    * - 0x000C
      - ``refused_packets``
      - RO

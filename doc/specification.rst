@@ -380,9 +380,21 @@ The wheel holds one entry per slot (head cell, output flow and port), and 256 oc
 flip-flops mark the slots in use, so the slot search and the release search are one
 priority search each. The release takes the occupied slots from the last released slot
 up to the current slot, in order, one copy per slot, and puts each copy into the queue
-of its port. It waits while that queue is full. A copy is placed at most 255 slots
-beyond the next slot to be released, with the current slot counted as due from its
-first cycle, so the release never reaches a copy before its slot comes.
+of its port. A copy whose port queue is full when the release reaches it is dropped
+there and counted in ``slot_drops``. Its cells are counted off as for a bad packet's
+copy, so the release never waits for a port.
+
+The current slot is counted as due from its first cycle, and once the release has taken
+it a copy may go up to the current slot + 256. The release searches the due slots in
+rounds of three cycles, so with slots of one or two cycles it lags a few slots behind
+the current slot. The due slots behind the current slot then stand for the last slots
+before the current slot + 256, and while none of them holds a copy of this turn a copy
+is placed there for its next turn. Such a copy is marked in a second set of 256
+flip-flops, and the release passes over a marked slot and clears its mark, so the
+release never reaches a copy before its slot comes. While a due slot behind the current
+slot still holds a copy of this turn, a copy is placed at most 255 slots beyond the next
+slot to be released instead. Otherwise a later copy of a flow could take that slot once
+it is released, ahead of an earlier copy that slipped past it.
 
 The departure memory and the wheel are single-port, and each copy costs two accesses of
 each, so the pacer takes one copy every two cycles. That is twice what the egress can
