@@ -401,9 +401,11 @@ The wheel holds one entry per slot (head cell, output flow and port), and 256 oc
 flip-flops mark the slots in use, so the slot search and the release search are one
 priority search each. The release takes the occupied slots from the last released slot
 up to the current slot, in order, one copy per slot, and puts each copy into the queue
-of its port. A copy whose port queue is full when the release reaches it is dropped
-there and counted in ``slot_drops``. Its cells are counted off as for a bad packet's
-copy, so the release never waits for a port.
+of its port. A copy whose port queue is full while the port is busy in the egress's view
+of ``egr_port_busy`` is dropped there and counted in ``slot_drops``. Its cells are
+counted off as for a bad packet's copy, so a busy port never holds up the release. A full
+queue of a port that is not busy drains at the egress's rate, so the release waits for it,
+and a slice whose copies outrun its egress delays them rather than dropping them.
 
 The current slot is counted as due from its first cycle, and once the release has taken
 it a copy may go up to the current slot + 256. The release searches the due slots in

@@ -12,6 +12,7 @@ module hmr_egress
   input  logic [6:0]   release_flow,
   input  logic [7:0]   release_head,
   output logic [7:0]   queue_full,
+  output logic [7:0]   queue_blocked,
   input  logic [7:0]   port_busy,
 
   output logic         start_valid,
@@ -76,6 +77,7 @@ module hmr_egress
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       queue_full[port] = queue_count[port] == 3'(QUEUE_DEPTH);
+      queue_blocked[port] = queue_full[port] & busy[port];
       eligible[port] = (queue_count[port] != 3'd0) & !busy[port];
     end
   end

@@ -27,6 +27,7 @@ module hmr_pacer
   output logic [6:0]  release_flow,
   output logic [7:0]  release_head,
   input  logic [7:0]  queue_full,
+  input  logic [7:0]  queue_blocked,
 
   output logic        count_slot_drop,
 
@@ -810,11 +811,12 @@ module hmr_pacer
     .rdata (wheel_rdata)
   );
 
-  // a bad packet's copy, or one whose port queue is full, is counted off instead of sent, with the
-  // bad flag a cycle after the hold is loaded. A drop in stage 4 takes the count-off port first.
+  // a bad packet's copy, or one whose port is busy with its queue full, is counted off instead of
+  // sent, with the bad flag a cycle after the hold is loaded. A full queue of a free port drains, so
+  // the release waits for it. A drop in stage 4 takes the count-off port first.
   assign bad_query_head = hold_head;
-  assign hold_countoff = hold_checked & (bad_query | queue_full[hold_port]) & !s4_drop;
-  assign hold_drop = hold_checked & !bad_query & queue_full[hold_port] & !s4_drop;
+  assign hold_countoff = hold_checked & (bad_query | queue_blocked[hold_port]) & !s4_drop;
+  assign hold_drop = hold_checked & !bad_query & queue_blocked[hold_port] & !s4_drop;
   assign release_valid = hold_checked & !bad_query & !queue_full[hold_port];
   assign release_port = hold_port;
   assign release_flow = hold_flow;

@@ -345,6 +345,7 @@ module hmr_slice
   logic [6:0] release_flow;
   logic [7:0] release_head;
   logic [7:0] queue_full;
+  logic [7:0] queue_blocked;
 
   hmr_pacer u_pacer (
     .clk              (clk),
@@ -370,6 +371,7 @@ module hmr_slice
     .release_flow     (release_flow),
     .release_head     (release_head),
     .queue_full       (queue_full),
+    .queue_blocked    (queue_blocked),
     .count_slot_drop  (count_slot_drop),
     .table_request    (departure_request),
     .table_write      (table_write),
@@ -391,6 +393,7 @@ module hmr_slice
     .release_flow       (release_flow),
     .release_head       (release_head),
     .queue_full         (queue_full),
+    .queue_blocked      (queue_blocked),
     .port_busy          (egr_port_busy),
     .start_valid        (start_valid),
     .start_head         (start_head),
