@@ -361,6 +361,14 @@ module hmr_engine_tb;
     stalled_last[port] = egr_tlast[port];
   endfunction
 
+  function automatic bit word_taken(int path);
+    return checking && in_tvalid[path] && in_tready[path] === 1'b1;
+  endfunction
+
+  function automatic bit header_taken(int path);
+    return word_taken(path) && presented_word[path] == 0 && !discarding[path] && rst_n;
+  endfunction
+
   always @(posedge clk) begin
     cycle++;
     engine_now = engine_now + 32'd1;
@@ -370,8 +378,15 @@ module hmr_engine_tb;
         fail($sformatf("tready of path %0d unknown", p));
       if (checking && reset_cycles > RESET_REACH && in_tready[p] !== 1'b0)
         fail($sformatf("tready of path %0d high during core reset", p));
-      if (checking && in_tvalid[p] && in_tready[p] === 1'b1)
-        take_word(p);
+    end
+
+    // each slice's two paths in the order of its header round robin
+    for (int s = 0; s < SLICES; s++) begin
+      int first;
+      first = 2 * s + models[s].first_path(header_taken(2 * s), header_taken(2 * s + 1));
+      for (int k = 0; k < 2; k++)
+        if (word_taken(first ^ k))
+          take_word(first ^ k);
     end
     for (int s = 0; s < SLICES; s++)
       while (models[s].released.size() > 0)

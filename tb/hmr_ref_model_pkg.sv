@@ -347,6 +347,7 @@ package hmr_ref_model_pkg;
     hmr_open open [2];
     hmr_open closed [2];
     hmr_open recent [2][$];
+    int header_turn;
     hmr_copy released [$];
     longint count_low [COUNTERS];
     longint count_high [COUNTERS];
@@ -395,6 +396,7 @@ package hmr_ref_model_pkg;
       closed[1] = null;
       recent[0].delete();
       recent[1].delete();
+      header_turn = 0;
       released.delete();
       for (int c = 0; c < COUNTERS; c++) begin
         count_low[c] = 0;
@@ -800,6 +802,12 @@ package hmr_ref_model_pkg;
       return decision == DECISION_PROVISIONAL || decision == DECISION_RESTART;
     endfunction
 
+    // the loop's header round robin, so of two headers taken at the ports in one cycle the path
+    // that did not send the last header goes first
+    function int first_path(bit red_header, bit blue_header);
+      return red_header && blue_header ? header_turn : 0;
+    endfunction
+
     // header taken
     function void header(int path, hmr_packet packet, bit [31:0] now, longint cycle);
       hmr_open entry;
@@ -871,6 +879,7 @@ package hmr_ref_model_pkg;
       end
       entry.decision = decision;
       open[path] = entry;
+      header_turn = 1 - path;
     endfunction
 
     // the kept copy ended bad, so its standby takes its place

@@ -353,7 +353,16 @@ module hmr_slice_tb #(
     stalled_last = egr_tlast;
   endfunction
 
+  function automatic bit word_taken(int path);
+    return checking && in_tvalid[path] && in_tready[path] === 1'b1;
+  endfunction
+
+  function automatic bit header_taken(int path);
+    return word_taken(path) && presented_word[path] == 0 && !discarding[path] && reset_edges == 0;
+  endfunction
+
   always @(posedge clk) begin
+    int first;
     cycle++;
     reset_edges = rst_n === 1'b0 ? reset_edges + 1 : 0;
     if (checking && (reset_edges == 0 || reset_edges >= 3))
@@ -364,9 +373,11 @@ module hmr_slice_tb #(
           fail($sformatf("tready of path %0d high during core reset", p));
       end
 
-    for (int p = 0; p < 2; p++)
-      if (checking && in_tvalid[p] && in_tready[p] === 1'b1)
-        take_word(p);
+    // both paths in the order of the header round robin
+    first = model.first_path(header_taken(0), header_taken(1));
+    for (int k = 0; k < 2; k++)
+      if (word_taken(first ^ k))
+        take_word(first ^ k);
     release_expected();
     monitor_egress();
     if (measuring) begin
