@@ -45,6 +45,8 @@ module hmr_pacer
   localparam logic [1:0] OP_WRITE = 2'd3;
 
   localparam int QUEUE_DEPTH = 4;
+  localparam int WAIT_LAG = 16;
+  localparam int DEFERRALS = 2;
 
   // pacing time, one aligned view per cycle
   logic [31:0] time_sample;
@@ -52,27 +54,30 @@ module hmr_pacer
   logic [31:0] now_lead;
   logic [8:0]  current_slot;
   logic [8:0]  current_slot_previous;
-  logic [8:0]  lead_slot;
   logic [23:0] horizon;
   logic [31:0] horizon_mask;
   logic        lead_beyond_horizon;
+  logic        lead_near;
+  logic [31:0] near_mask;
   logic        tick;
 
   logic [3:0]  shift;
 
-  // the slot of the lead time is one cycle behind, so it matches the lead time held in stage 2
   always_ff @(posedge clk) begin
     shift <= slot_shift;
     time_sample <= time_now;
     now <= time_sample;
     now_lead <= time_sample + {12'd0, lead};
     current_slot <= 9'(time_sample >> shift);
-    lead_slot <= 9'(now_lead >> shift);
     current_slot_previous <= current_slot;
     horizon <= 24'd256 << shift;
     horizon_mask <= ~((32'd256 << shift) - 32'd1);
     lead_beyond_horizon <= {12'd0, lead} >= (32'd256 << shift);
+    lead_near <= ({12'd0, lead} >> shift) >= 32'(SLOTS - WAIT_LAG);
   end
+
+  // a distance in the last WAIT_LAG slots of the horizon has these bits set
+  assign near_mask = 32'(SLOTS - WAIT_LAG) << shift;
 
   assign tick = current_slot != current_slot_previous;
 
@@ -127,7 +132,9 @@ module hmr_pacer
   logic [8:0]  s2_stored_slot;
   logic [24:0] s2_limit;
   logic [31:0] s2_now_lead;
+  logic [8:0]  s2_lead_slot;
   logic        s2_stale;
+  logic        s2_near;
 
   logic        s3_valid;
   logic [1:0]  s3_op;
@@ -139,10 +146,11 @@ module hmr_pacer
   logic [31:0] s3_time;
   logic [19:0] s3_spacing;
   logic        s3_write;
-  logic [7:0]  s3_stop;
-  logic        s3_wrap;
-  logic [7:0]  s3_release;
-  logic [7:0]  s3_behind;
+  logic        s3_wait;
+  logic [7:0]  s3_last;
+  logic        wait_over;
+  logic        defer_now;
+  logic        waiting;
 
   logic        s4_valid;
   logic [1:0]  s4_op;
@@ -150,26 +158,22 @@ module hmr_pacer
   logic [7:0]  s4_head;
   logic [2:0]  s4_port;
   logic        s4_placed;
-  logic        s4_claim;
+  logic        s4_defer;
   logic [7:0]  s4_slot;
   logic        s4_write;
   logic [31:0] s4_time;
   logic [31:0] s4_next;
   logic [19:0] s4_spacing;
   logic [63:0] s4_write_data;
-  logic [7:0]  s4_release;
-  logic [7:0]  s4_behind;
 
   // release state
   logic [SLOTS-1:0] occupied;
-  logic [SLOTS-1:0] deferred;
-  logic [SLOTS-1:0] due_view;
-  logic [SLOTS-1:0] release_at_or_after;
-  logic [SLOTS-1:0] current_at_or_before;
-  logic [SLOTS-1:0] due_slots;
-  logic             behind_clear;
   logic [7:0]       release_slot;
   logic [11:0]      pending_slots;
+  logic             read_pending;
+  logic             defer_valid [DEFERRALS];
+  logic [SLOTS-1:0] release_view;
+  logic [7:0]       defer_slot [DEFERRALS];
 
   // departure memory
   logic        departure_ce;
@@ -200,6 +204,7 @@ module hmr_pacer
   logic        issue_prefetch;
   logic        issue_reads;
   logic        ring_issue;
+  logic        issue_hold;
 
   function automatic logic hazard(input logic [6:0] flow, input logic valid1, input logic [6:0] flow1,
                                   input logic [1:0] op1, input logic valid2, input logic [6:0] flow2,
@@ -209,6 +214,10 @@ module hmr_pacer
 
   assign sweep_active = !sweep_done;
   assign write_busy = s4_valid & s4_write;
+
+  // Nothing is issued while a copy that may wait for the release is in stage 2 or waits in stage 3,
+  // because a waiting copy holds stages 2 and 3 and stage 1 cannot be held.
+  assign issue_hold = (s2_valid & s2_near) | (s3_valid & s3_wait);
 
   always_comb begin
     remaining = {queue_entry[queue_read_pointer][32], queue_entry[queue_read_pointer][21],
@@ -227,7 +236,7 @@ module hmr_pacer
     copy_issue = 1'b0;
     ring_issue = 1'b0;
 
-    if (!sweep_active) begin
+    if (!sweep_active & !issue_hold) begin
       if (table_request & !table_busy & ring_waited & (table_write | !write_busy)) begin
         ring_issue = 1'b1;
       end else if (copy_available & !write_busy &
@@ -387,25 +396,31 @@ module hmr_pacer
       s2_valid <= 1'b0;
       table_done <= 1'b0;
     end else begin
-      s2_valid <= s1_live & (s1_op != OP_READ);
+      if (!waiting)
+        s2_valid <= s1_live & (s1_op != OP_READ);
       table_done <= (s1_valid & (s1_op == OP_READ)) | (s4_valid & (s4_op == OP_WRITE));
     end
   end
 
   always_ff @(posedge clk) begin
-    s2_op <= s1_op;
-    s2_flow <= s1_flow;
-    s2_head <= s1_head_live;
-    s2_port <= s1_port_live;
-    s2_stored <= s1_stored;
-    s2_spacing <= s1_spacing;
-    s2_stored_valid <= s1_row[DEPARTURE_VALID_BIT];
-    s2_distance <= s1_distance;
-    s2_lead_sign <= 1'(32'(s1_stored - now_lead) >> 31);
-    s2_stored_slot <= 9'(s1_stored >> shift);
-    s2_limit <= {1'b0, horizon} + {5'd0, s1_spacing};
-    s2_now_lead <= now_lead;
-    s2_stale <= s1_row[DEPARTURE_VALID_BIT] & s1_distance[31];
+    if (!waiting) begin
+      s2_op <= s1_op;
+      s2_flow <= s1_flow;
+      s2_head <= s1_head_live;
+      s2_port <= s1_port_live;
+      s2_stored <= s1_stored;
+      s2_spacing <= s1_spacing;
+      s2_stored_valid <= s1_row[DEPARTURE_VALID_BIT];
+      s2_distance <= s1_distance;
+      s2_lead_sign <= 1'(32'(s1_stored - now_lead) >> 31);
+      s2_stored_slot <= 9'(s1_stored >> shift);
+      s2_limit <= {1'b0, horizon} + {5'd0, s1_spacing};
+      s2_now_lead <= now_lead;
+      s2_lead_slot <= 9'(now_lead >> shift);
+      s2_stale <= s1_row[DEPARTURE_VALID_BIT] & s1_distance[31];
+      s2_near <= (s1_op == OP_COPY) & (lead_near | (s1_row[DEPARTURE_VALID_BIT] &
+        ((s1_distance & near_mask) == near_mask) & ((s1_distance & horizon_mask) == 32'd0)));
+    end
     if (s1_valid & (s1_op == OP_READ))
       table_read_data <= s1_row;
   end
@@ -418,71 +433,65 @@ module hmr_pacer
   logic        beyond_horizon;
   logic [8:0]  slot_offset;
   logic [12:0] pending_due;
-  logic        current_passed;
-  logic        next_turn;
-  logic        wrap;
   logic        late;
   logic        fits;
+  logic        lag_short;
+  logic        wait_release;
   logic [7:0]  start_slot;
-  logic [7:0]  stop_slot;
-  logic [7:0]  behind;
 
   always_comb begin
     in_range = s2_stored_valid & (s2_distance[31:25] == 7'd0) & (s2_distance[24:0] < s2_limit);
     use_stored = in_range & !s2_lead_sign;
     departure = use_stored ? s2_stored : s2_now_lead;
-    departure_slot = use_stored ? s2_stored_slot : lead_slot;
+    departure_slot = use_stored ? s2_stored_slot : s2_lead_slot;
     beyond_horizon = use_stored ? ((s2_distance & horizon_mask) != 32'd0) : lead_beyond_horizon;
     slot_offset = departure_slot - current_slot;
 
     // the count of due slots takes a new current slot a cycle late
     pending_due = {1'b0, pending_slots} + {12'd0, tick};
-    current_passed = pending_due == 13'd0;
-
-    // due slots behind the current slot take copies for their next turn
-    next_turn = !current_passed & behind_clear;
-    stop_slot = next_turn ? current_slot[7:0] : release_slot;
-    behind = next_turn ? 8'(pending_due - 13'd1) : 8'd0;
 
     // the copy takes the current slot when a slot boundary passed since the row was read
     late = slot_offset[8] & (slot_offset[7:6] == 2'b11);
     if (late) begin
       fits = pending_due <= 13'd256;
-      start_slot = current_passed ? release_slot : current_slot[7:0];
+      start_slot = (pending_due == 13'd0) ? release_slot : current_slot[7:0];
     end else begin
-      fits = next_turn ? (pending_due <= 13'd256) & !slot_offset[8] :
-        ({4'd0, slot_offset} + pending_due) <= 13'd256;
-      start_slot = (current_passed & (slot_offset == 9'd0)) ? release_slot : departure_slot[7:0];
+      fits = ({4'd0, slot_offset} + pending_due) <= 13'd256;
+      start_slot = ((pending_due == 13'd0) & (slot_offset == 9'd0)) ? release_slot : departure_slot[7:0];
     end
-    wrap = start_slot >= stop_slot;
+
+    // A copy for the next turn of a due slot that the release has still to pass waits for it while
+    // the lag is short. Only a copy flagged in stage 1 can wait, because issue stops behind it.
+    lag_short = pending_due < 13'(WAIT_LAG);
+    wait_release = s2_near & !late & !beyond_horizon & !fits & lag_short;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       s3_valid <= 1'b0;
-    else
+    else if (!waiting)
       s3_valid <= s2_valid;
   end
 
   always_ff @(posedge clk) begin
-    s3_op <= s2_op;
-    s3_flow <= s2_flow;
-    s3_head <= s2_head;
-    s3_port <= s2_port;
-    s3_drop <= beyond_horizon | !fits;
-    s3_start <= start_slot;
-    s3_time <= (s2_op == OP_COPY) ? departure : s2_stored;
-    s3_spacing <= s2_spacing;
-    s3_write <= (s2_op == OP_WRITE) | ((s2_op == OP_SCRUB) & s2_stale);
-    s3_stop <= stop_slot;
-    s3_wrap <= wrap;
-    s3_release <= release_slot;
-    s3_behind <= behind;
+    if (!waiting) begin
+      s3_op <= s2_op;
+      s3_flow <= s2_flow;
+      s3_head <= s2_head;
+      s3_port <= s2_port;
+      s3_drop <= beyond_horizon | (!fits & !wait_release);
+      s3_wait <= wait_release;
+      s3_last <= current_slot[7:0];
+      s3_start <= start_slot;
+      s3_time <= (s2_op == OP_COPY) ? departure : s2_stored;
+      s3_spacing <= s2_spacing;
+      s3_write <= (s2_op == OP_WRITE) | ((s2_op == OP_SCRUB) & s2_stale);
+    end
   end
 
-  // stage 3: first free slot from the start slot up to the slot before the stop slot
+  // stage 3: first free slot from the start slot up to the slot before the release slot
   logic [SLOTS-1:0] from_start;
-  logic [SLOTS-1:0] before_stop;
+  logic [SLOTS-1:0] before_release;
   logic [SLOTS-1:0] first_range;
   logic [SLOTS-1:0] second_range;
   logic             first_found;
@@ -493,7 +502,7 @@ module hmr_pacer
   logic [7:0]       free_slot;
   logic             placed;
 
-  logic [SLOTS-1:0] stop_at_or_after;
+  logic [SLOTS-1:0] release_at_or_after;
 
   hmr_slot_range #(
     .AFTER (1'b1)
@@ -504,26 +513,26 @@ module hmr_pacer
 
   hmr_slot_range #(
     .AFTER (1'b1)
-  ) u_stop_range (
-    .slot (s3_stop),
-    .mask (stop_at_or_after)
+  ) u_release_range (
+    .slot (release_slot),
+    .mask (release_at_or_after)
   );
 
-  assign before_stop = ~stop_at_or_after;
+  assign before_release = ~release_at_or_after;
 
   logic [SLOTS-1:0] vacant;
 
   // the slot taken by the copy in stage 4 is marked at the end of that stage
   always_comb begin
     vacant = ~occupied;
-    if (s4_claim)
+    if (s4_valid & s4_placed)
       vacant[s4_slot] = 1'b0;
-    if (!s3_wrap) begin
-      first_range = vacant & from_start & before_stop;
+    if (s3_start < release_slot) begin
+      first_range = vacant & from_start & before_release;
       second_range = '0;
     end else begin
       first_range = vacant & from_start;
-      second_range = vacant & before_stop;
+      second_range = vacant & before_release;
     end
   end
 
@@ -539,19 +548,37 @@ module hmr_pacer
     .index (second_slot)
   );
 
+  // A copy for the next turn of a due slot takes its start slot at once if that slot is vacant and a
+  // deferral is free, which hides the slot from the release until the release has passed it.
+  // Otherwise it waits until the release has taken the slot that was current in stage 2 and read
+  // the wheel, so that no slot in its range still holds a copy of this turn. That slot lay less than
+  // WAIT_LAG slots ahead of the release slot, and a search moves the release slot at most 32 slots,
+  // so the sign of the difference tells when it is passed. A restart ends the wait.
+  always_comb begin
+    logic [7:0] ahead;
+    logic [1:0] free_entries;
+    logic       deferral_free;
+    logic       start_vacant;
+    ahead = s3_last - release_slot;
+    wait_over = (ahead[7] & !read_pending) | restart;
+    free_entries = 2'd0;
+    for (int entry = 0; entry < DEFERRALS; entry++)
+      free_entries = free_entries + {1'b0, !defer_valid[entry]};
+    deferral_free = free_entries > {1'b0, s4_valid & s4_defer};
+    start_vacant = !occupied[s3_start] & !(s4_valid & s4_placed & (s4_slot == s3_start));
+    defer_now = s3_valid & s3_wait & !wait_over & deferral_free & start_vacant;
+    waiting = s3_valid & s3_wait & !wait_over & !defer_now;
+  end
+
   assign slot_found = first_found | second_found;
   assign free_slot = first_found ? first_slot : second_slot;
-  assign placed = s3_valid & (s3_op == OP_COPY) & !s3_drop & slot_found;
+  assign placed = s3_valid & !waiting & (s3_op == OP_COPY) & !s3_drop & slot_found;
 
-  // the slot search reads its own copy of the placed flag, away from the wheel and mark logic
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       s4_valid <= 1'b0;
-      s4_claim <= 1'b0;
-    end else begin
-      s4_valid <= s3_valid;
-      s4_claim <= placed;
-    end
+    else
+      s4_valid <= s3_valid & !waiting;
   end
 
   always_ff @(posedge clk) begin
@@ -560,13 +587,12 @@ module hmr_pacer
     s4_head <= s3_head;
     s4_port <= s3_port;
     s4_placed <= placed;
+    s4_defer <= defer_now;
     s4_slot <= free_slot;
     s4_write <= placed | s3_write;
     s4_time <= s3_time;
     s4_next <= s3_time + {12'd0, s3_spacing};
     s4_spacing <= s3_spacing;
-    s4_release <= s3_release;
-    s4_behind <= s3_behind;
   end
 
   // a ring write takes its row from the held request, and a scrub clears only the valid bit
@@ -596,7 +622,6 @@ module hmr_pacer
   logic [4:0]       result_index;
   logic [5:0]       result_span;
   logic [7:0]       result_slot;
-  logic             read_pending;
   logic [7:0]       read_slot;
   logic             read_wait;
   logic             hold_valid;
@@ -614,11 +639,6 @@ module hmr_pacer
   logic [8:0]       applied_span;
   logic             hold_countoff;
   logic             hold_checked;
-  logic [31:0]      passed_window;
-  logic [SLOTS-1:0] passed;
-  logic [7:0]       defer_distance;
-  logic [7:0]       defer_advance;
-  logic             defer;
 
   // each search looks at the group of sixteen slots holding the release slot and the next group
   always_ff @(posedge clk) begin
@@ -630,39 +650,12 @@ module hmr_pacer
     window_last <= {2'd0, release_slot[3:0]} + span - 6'd1;
   end
 
-  // copies placed for the next turn of a slot that the release has still to pass are hidden from it
-  assign due_view = occupied & ~deferred;
-
-  hmr_slot_range #(
-    .AFTER (1'b1)
-  ) u_release_range (
-    .slot (release_slot),
-    .mask (release_at_or_after)
-  );
-
-  hmr_slot_range #(
-    .AFTER (1'b0)
-  ) u_current_range (
-    .slot (current_slot[7:0]),
-    .mask (current_at_or_before)
-  );
-
+  // deferred slots are hidden from the release until it has passed them
   always_comb begin
-    if (release_slot <= current_slot[7:0])
-      due_slots = release_at_or_after & current_at_or_before;
-    else
-      due_slots = release_at_or_after | current_at_or_before;
-  end
-
-  // Due slots behind the current slot take copies for their next turn only while none of them holds
-  // a copy of this turn, which would leave its slot free later to a later copy of the same flow. The
-  // flag is a cycle old, so it also covers the current slot and a copy written in the last cycle.
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      behind_clear <= 1'b0;
-    else
-      behind_clear <= (((due_slots & due_view) == '0) | ((pending_slots == 12'd0) & !tick)) &
-        !(wheel_write & !defer);
+    release_view = occupied;
+    for (int entry = 0; entry < DEFERRALS; entry++)
+      if (defer_valid[entry])
+        release_view[defer_slot[entry]] = 1'b0;
   end
 
   always_comb begin
@@ -670,7 +663,7 @@ module hmr_pacer
     logic [3:0] next_group;
     group = release_slot[7:4];
     next_group = group + 4'd1;
-    window = {due_view[16*next_group +: 16], due_view[16*group +: 16]};
+    window = {release_view[16*next_group +: 16], release_view[16*group +: 16]};
     for (int position = 0; position < 32; position++) begin
       window_due[position] = window[position] & (5'(position) >= {1'b0, release_slot[3:0]}) &
         (6'(position) <= window_last);
@@ -688,37 +681,12 @@ module hmr_pacer
   // the span is a cycle old, and an empty span would wrap window_last and open the whole window
   assign release_search = (release_state == RELEASE_IDLE) & !read_pending & (window_span != 6'd0) &
     !restart;
-  assign release_apply = (release_state == RELEASE_RESULT) & !(s2_valid & (s2_op == OP_COPY)) & !restart;
+  assign release_apply = (release_state == RELEASE_RESULT) & !(s2_valid & (s2_op == OP_COPY) & !waiting) &
+    !restart;
   assign result_slot = {release_slot[7:4], 4'd0} + {3'd0, result_index};
   assign applied_span = result_found ? {4'd0, result_index - {1'b0, release_slot[3:0]}} + 9'd1 :
     {3'd0, result_span};
   assign wheel_write = s4_valid & s4_placed;
-
-  // slots passed by an applied search, in the same window of two groups
-  always_comb begin
-    logic [3:0] group;
-    logic [5:0] passed_end;
-    group = release_slot[7:4];
-    passed_end = {2'd0, release_slot[3:0]} + applied_span[5:0];
-    for (int position = 0; position < 32; position++)
-      passed_window[position] = (5'(position) >= {1'b0, release_slot[3:0]}) &
-        (6'(position) < passed_end);
-    for (int index = 0; index < SLOTS / 16; index++) begin
-      if (4'(index) == group)
-        passed[16*index +: 16] = passed_window[15:0];
-      else if (4'(index) == group + 4'd1)
-        passed[16*index +: 16] = passed_window[31:16];
-      else
-        passed[16*index +: 16] = 16'd0;
-    end
-  end
-
-  // a copy placed in a due slot behind the current slot waits for the next turn, unless the
-  // release passed that slot since stage 2
-  assign defer_distance = s4_slot - s4_release;
-  assign defer_advance = release_slot - s4_release;
-  assign defer = wheel_write & (defer_distance < s4_behind) & (defer_distance >= defer_advance);
-
   assign wheel_read = read_pending & !wheel_write & !hold_valid & !read_wait;
 
   always_ff @(posedge clk) begin
@@ -731,7 +699,8 @@ module hmr_pacer
       hold_valid <= 1'b0;
       hold_checked <= 1'b0;
       occupied <= '0;
-      deferred <= '0;
+      for (int entry = 0; entry < DEFERRALS; entry++)
+        defer_valid[entry] <= 1'b0;
     end else begin
       logic [11:0] pending_next;
       pending_next = pending_slots;
@@ -774,17 +743,22 @@ module hmr_pacer
       if (wheel_read)
         occupied[read_slot] <= 1'b0;
 
-      // a mark ends when the release passes its slot, and a restart passes every slot
-      if (restart) begin
-        deferred <= '0;
-      end else begin
-        logic [SLOTS-1:0] deferred_next;
-        deferred_next = deferred;
-        if (defer)
-          deferred_next[s4_slot] = 1'b1;
-        if (release_apply)
-          deferred_next = deferred_next & ~passed;
-        deferred <= deferred_next;
+      // a deferral ends once the release has passed its slot
+      for (int entry = 0; entry < DEFERRALS; entry++) begin
+        logic [7:0] ahead;
+        ahead = defer_slot[entry] - release_slot;
+        if (ahead[7] | restart)
+          defer_valid[entry] <= 1'b0;
+      end
+      if (wheel_write & s4_defer) begin
+        logic taken;
+        taken = 1'b0;
+        for (int entry = 0; entry < DEFERRALS; entry++)
+          if (!defer_valid[entry] & !taken) begin
+            defer_valid[entry] <= 1'b1;
+            defer_slot[entry] <= s4_slot;
+            taken = 1'b1;
+          end
       end
     end
   end
