@@ -122,8 +122,9 @@ Cycle  Step
 The first copy of a kept packet is therefore written into its wheel slot at the end of
 cycle 6, seven cycles after its first word is at the port. The limit is 8 cycles, which
 leaves one cycle. The figure holds when the slot is free and no other header contends in
-cycle 1. A header that loses the arbitration waits one cycle in its ingress, so the
-second of two headers that arrive together is written after eight cycles. Copy 0 takes
+cycle 1, and a copy that waits for the release (section Pacing) is written later. A
+header that loses the arbitration waits one cycle in its ingress, so the second of two
+headers that arrive together is written after eight cycles. Copy 0 takes
 as its pacing time *now* the ``time_now`` of cycle 1, later by the cycles that its
 header waits. Copies 1 and 2 of a packet are written two and three cycles after copy 0
 and take *now* as many cycles later.
@@ -407,21 +408,29 @@ counted off as for a bad packet's copy, so a busy port never holds up the releas
 queue of a port that is not busy drains at the egress's rate, so the release waits for it,
 and a slice whose copies outrun its egress delays them rather than dropping them.
 
-The current slot is counted as due from its first cycle, and once the release has taken
-it a copy may go up to the current slot + 256. The release searches the due slots in
-rounds of three cycles, so with slots of one or two cycles it lags a few slots behind
-the current slot. The due slots behind the current slot then stand for the last slots
-before the current slot + 256, and while none of them holds a copy of this turn a copy
-is placed there for its next turn. Such a copy is marked in a second set of 256
-flip-flops, and the release passes over a marked slot and clears its mark, so the
-release never reaches a copy before its slot comes. While a due slot behind the current
-slot still holds a copy of this turn, a copy is placed at most 255 slots beyond the next
-slot to be released instead. Otherwise a later copy of a flow could take that slot once
-it is released, ahead of an earlier copy that slipped past it.
+The current slot is counted as due from its first cycle, and a copy is placed at most
+255 slots beyond the next slot to be released, so the release never reaches a copy
+before its slot comes. Once the release has taken the current slot, a copy may so go up
+to the current slot + 256. The release searches the due slots in rounds of three
+cycles, so with slots of one or two cycles it lags a few slots behind the current slot.
+The last slots before the current slot + 256 are then the next turn of due slots that
+the release has still to pass.
+
+A copy whose slot(*t*) is such a slot takes it at once if the slot is vacant and one of
+two deferral entries is free. The entry hides the slot from the release until the
+release has passed it. Otherwise the copy waits in the placement stage, with the copies
+behind it, until the release has taken the slot that was current when the copy's
+departure time was computed and has read the wheel entry of the last copy it found. The
+copy then takes the first free slot like any other copy, so it never slips past a slot
+that still holds a copy of this turn, which a later copy of its flow could take once it
+is released. A copy waits only while the release lags by fewer than 16 slots. With a
+longer lag, which comes from a release that finds many due copies or waits for a full
+port queue, the copy is dropped and counted in ``slot_drops``.
 
 The departure memory and the wheel are single-port, and each copy costs two accesses of
 each, so the pacer takes one copy every two cycles. That is twice what the egress can
-send with packets of four words or more.
+send with packets of four words or more. A copy whose departure may lie in the last 16
+slots of the horizon stops the pacer's issue for one more cycle.
 
 Egress and header rewrite
 -------------------------
