@@ -57,7 +57,7 @@ early-engine: $(ENGINE_SYNTH)/hmr_engine.v $(SLICE_PNR)/hmr_slice.lef
 
 # what every landing runs, the function checks first so that make -j starts them at once
 .PHONY: test
-test: function-engine function-slice place-slice check-slice eq-slice views-slice early-slice synth-engine early-engine
+test: function-engine function-slice bench-depths place-slice check-slice eq-slice views-slice early-slice synth-engine early-engine
 
 # hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
 .PHONY: handoff
