@@ -55,7 +55,8 @@ Checks
        its first word at the port through the merge to the wheel write or drop of its
        first copy. A header counts as contended when another header arrives in the eight
        cycles after it, when a header waits or a header or packet end is in the merge as it
-       arrives, when copies are in the pacer, or when a packet end enters the merge within
+       arrives, when its path holds a standby, when copies are in the pacer, or when a
+       packet end enters the merge within
        three cycles. A header whose departure row or memory port is taken by a ring access
        or the scrub in its cycles 1 to 3 is counted and reported apart, and is not held to
        the limit.

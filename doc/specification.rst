@@ -124,7 +124,8 @@ cycle 6, seven cycles after its first word is at the port. The limit is 8 cycles
 leaves one cycle. The figure holds when the slot is free and no other header contends in
 cycle 1, and a copy that waits for the release (section Pacing) is written later. A
 header that loses the arbitration waits one cycle in its ingress, so the second of two
-headers that arrive together is written after eight cycles. Copy 0 takes
+headers that arrive together is written after eight cycles. A header of a path that holds
+a standby waits for the other path's end (Merge), which is contention too. Copy 0 takes
 as its pacing time *now* the ``time_now`` of cycle 1, later by the cycles that its
 header waits. Copies 1 and 2 of a packet are written two and three cycles after copy 0
 and take *now* as many cycles later.

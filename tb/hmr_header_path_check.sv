@@ -6,6 +6,7 @@ module hmr_header_path_check (
   input logic [1:0]      first,
   input logic [1:0]      header_valid,
   input logic [1:0]      header_take,
+  input logic [1:0]      standby,
   input logic [2:0]      merge_request_op,
   input logic [2:0]      merge_decision_op,
   input logic            kept,
@@ -30,12 +31,13 @@ module hmr_header_path_check (
   localparam logic [1:0] PACER_COPY = 2'd0;
   localparam logic [1:0] PACER_READ = 2'd2;
 
-  typedef enum {CLEAR, PAIR, DEPARTURE, CONTENDED} kind_t;
+  typedef enum {CLEAR, PAIR, DEPARTURE, CONTENDED, STANDBY} kind_t;
 
   typedef struct {
     longint arrival;
     int     path;
     bit     quiet;
+    bit     behind_standby;
     bit     paired;
     int     delay;
     logic [7:0] head;
@@ -53,8 +55,8 @@ module hmr_header_path_check (
   logic [127:0] departure_rows [16];
 
   // results
-  int measured [4] = '{default: 0};
-  int longest [4] = '{default: 0};
+  int measured [5] = '{default: 0};
+  int longest [5] = '{default: 0};
   int dropped = 0;
   int without_copy = 0;
   int pairs = 0;
@@ -95,6 +97,8 @@ module hmr_header_path_check (
   endfunction
 
   function automatic kind_t kind_of(header_t header);
+    if (header.behind_standby)
+      return STANDBY;
     if (!header.quiet)
       return CONTENDED;
     if (departure_held(header))
@@ -194,6 +198,8 @@ module hmr_header_path_check (
           header.arrival = cycle;
           header.path = p;
           header.paired = first[1 - p];
+          // a path that holds a standby holds its next header until the other path's end
+          header.behind_standby = standby[p];
           header.quiet = header_valid == 2'b00 && pacer_idle() &&
             !(merge_request_op inside {MERGE_HEADER, MERGE_END}) &&
             !(merge_decision_op inside {MERGE_HEADER, MERGE_END});
@@ -250,6 +256,8 @@ module hmr_header_path_check (
              measured[DEPARTURE], longest[DEPARTURE]);
     $display("HEADER PATH %m: %0d first copies behind other headers or packet ends, longest %0d cycles",
              measured[CONTENDED], longest[CONTENDED]);
+    $display("HEADER PATH %m: %0d first copies behind a standby of their path, longest %0d cycles",
+             measured[STANDBY], longest[STANDBY]);
     $display("HEADER PATH %m: %0d first copies dropped, %0d kept packets without copy 0", dropped, without_copy);
     foreach (placing[i])
       if (placing[i].quiet)
@@ -265,6 +273,7 @@ bind hmr_slice hmr_header_path_check u_header_path_check (
   .first             ({u_ingress_blue.first, u_ingress_red.first}),
   .header_valid      (header_valid),
   .header_take       (header_take),
+  .standby           ({u_merge.standby_valid[1], u_merge.standby_valid[0]}),
   .merge_request_op  (u_merge.b_op),
   .merge_decision_op (u_merge.c_op),
   .kept              (count_kept),
