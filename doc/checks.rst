@@ -55,11 +55,11 @@ Checks
        its first word at the port through the merge to the wheel write or drop of its
        first copy. A header counts as contended when another header arrives in the eight
        cycles after it, when a header waits or a header or packet end is in the merge as it
-       arrives, when its path holds a standby, when copies are in the pacer, or when a
-       packet end enters the merge within
+       arrives, when copies are in the pacer, or when a packet end enters the merge within
        three cycles. A header whose departure row or memory port is taken by a ring access
        or the scrub in its cycles 1 to 3 is counted and reported apart, and is not held to
-       the limit.
+       the limit, and so is a header whose path holds a standby as it arrives, since it
+       waits for the other path's end.
      - Every first copy without contention is written within 8 cycles of its first word
        (*HMR engine specification*, Header path), where a write at the end of cycle *k*
        counts as *k* + 1 (``first_copy_in_time``). Of two headers of different output
