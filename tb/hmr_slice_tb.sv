@@ -2484,6 +2484,84 @@ module hmr_slice_tb #(
     check_counters();
   endtask
 
+  // Bursts of three-copy packets with a lead one slot short of the horizon, each burst a horizon
+  // and a few cycles after the last, so copies meet the last burst's copies in slots the release
+  // has still to pass and find both deferral entries taken. The packets are spaced to keep the
+  // release under 16 slots behind, so no copy may be dropped.
+  int wait_flow = -1;
+
+  task automatic last_slot_waits(int shift, int delay);
+    // cycles added to the horizon between bursts, per slot_shift
+    int later [2][4] = '{'{0, 2, 3, 5}, '{0, 3, 3, 3}};
+    int packets;
+    int gap;
+    int slot;
+    int horizon;
+    int lead;
+    int first_output;
+    int taken [3];
+    bit [31:0] burst_start;
+    counts_t opening;
+    counts_t closing;
+    string label;
+    slot = 1 << shift;
+    horizon = 256 << shift;
+    lead = horizon - slot;
+    packets = 6;
+    gap = 44;
+    label = $sformatf("slot_shift %0d, three copies a packet", shift);
+    if (wait_flow < 0) begin
+      wait_flow = next_output_flow % FLOWS;
+      configure_ports(31, 3, 0);
+      send_both(new_packet(31, flow_sequence[31]++, 64), 2);
+      wait_idle(3000, 40);
+    end
+    first_output = wait_flow;
+    set_register(REG_LEAD, lead);
+    read_counts(opening);
+    departures.delete();
+    header_nows.delete();
+    record_departures = 1'b1;
+
+    burst_start = ((time_now + 32'd64) >> shift) << shift;
+    for (int burst = 0; burst < 4; burst++) begin
+      burst_start += 32'(later[shift][burst]) + (burst > 0 ? 32'(horizon) : 32'd0);
+      while (time_now != burst_start)
+        @(posedge clk);
+      for (int i = 0; i < packets; i++) begin
+        hmr_packet packet;
+        packet = new_packet(31, flow_sequence[31]++, 64);
+        packet.gap = gap;
+        send(i % 2, packet);
+      end
+    end
+    wait_idle(3 * horizon + 3000, 40);
+    record_departures = 1'b0;
+    set_register(REG_LEAD, 4 << shift);
+
+    // every copy placed and sent, in order within its output flow, and none before its slot
+    read_counts(closing);
+    report_missing();
+    if (!expect_steps(opening, closing, '{4 * packets, 0, 0, 0, 0, 0, 256, 12 * packets}, label)
+        || departures.size() != 12 * packets)
+      return;
+    taken = '{0, 0, 0};
+    foreach (departures[i]) begin
+      int copy;
+      bit [31:0] start;
+      copy = departures[i].output_flow - first_output;
+      if (copy < 0 || copy > 2) begin
+        fail($sformatf("%s: a copy left for output flow %0d", label, departures[i].output_flow));
+        continue;
+      end
+      start = ((header_nows[taken[copy]] + 32'(delay + lead)) >> shift) << shift;
+      if (signed'(departures[i].first_now - start) < 0 || departures[i].first_now - start > 96)
+        fail($sformatf("%s: copy %0d of the packet judged at %0d left at %0d, its slot starts at %0d",
+                       label, copy, header_nows[taken[copy]], departures[i].first_now, start));
+      taken[copy]++;
+    end
+  endtask
+
   // a copy whose slot is the current slot + 255 is placed there, at slot_shift 0 to 3
   task automatic test_last_slot();
     int output_flow;
@@ -2579,24 +2657,29 @@ module hmr_slice_tb #(
       // every copy placed and sent, at the start of its slot
       read_counts(closing);
       report_missing();
-      if (!expect_steps(opening, closing, '{count + 4, 0, 0, 0, 0, 0, 256, count + 4}, label)
-          || departures.size() != count + 4)
-        continue;
-      for (int i = 1; i <= count; i++) begin
-        bit [31:0] start;
-        start = ((header_nows[i] + 32'(delay + lead)) >> shift) << shift;
-        if (signed'(departures[i].first_now - start) < 0 || departures[i].first_now - start > 64)
-          fail($sformatf("%s: copy judged at %0d left at %0d, its slot starts at %0d", label,
-                         header_nows[i], departures[i].first_now, start));
+      if (expect_steps(opening, closing, '{count + 4, 0, 0, 0, 0, 0, 256, count + 4}, label)
+          && departures.size() == count + 4) begin
+        for (int i = 1; i <= count; i++) begin
+          bit [31:0] start;
+          start = ((header_nows[i] + 32'(delay + lead)) >> shift) << shift;
+          if (signed'(departures[i].first_now - start) < 0 || departures[i].first_now - start > 64)
+            fail($sformatf("%s: copy judged at %0d left at %0d, its slot starts at %0d", label,
+                           header_nows[i], departures[i].first_now, start));
+        end
+        for (int round = 0; round < 3; round++)
+          if (signed'(departures[count + 1 + round].first_now - stored[round]) < 0
+              || departures[count + 1 + round].first_now - stored[round] > 64)
+            fail($sformatf("%s: copy of stored departure %0d left at %0d", label, stored[round],
+                           departures[count + 1 + round].first_now));
       end
-      for (int round = 0; round < 3; round++)
-        if (signed'(departures[count + 1 + round].first_now - stored[round]) < 0
-            || departures[count + 1 + round].first_now - stored[round] > 64)
-          fail($sformatf("%s: copy of stored departure %0d left at %0d", label, stored[round],
-                         departures[count + 1 + round].first_now));
+
+      if (shift <= 1)
+        last_slot_waits(shift, delay);
     end
     check_counters();
   endtask
+
+
 
   // watchdog
   initial begin
