@@ -2491,8 +2491,8 @@ module hmr_slice_tb #(
   int wait_flow = -1;
 
   task automatic last_slot_waits(int shift, int delay);
-    // cycles added to the horizon between bursts, per slot_shift
-    int later [2][4] = '{'{0, 2, 3, 5}, '{0, 3, 3, 3}};
+    // cycles added to the horizon between bursts
+    int later [$];
     int packets;
     int gap;
     int slot;
@@ -2510,6 +2510,10 @@ module hmr_slice_tb #(
     packets = 6;
     gap = 44;
     label = $sformatf("slot_shift %0d, three copies a packet", shift);
+    if (shift == 0)
+      later = '{0, 2, 3, 5};
+    else
+      later = '{0, 3, 3, 3, 5, 2, 3};
     if (wait_flow < 0) begin
       wait_flow = next_output_flow % FLOWS;
       configure_ports(31, 3, 0);
@@ -2524,8 +2528,8 @@ module hmr_slice_tb #(
     record_departures = 1'b1;
 
     burst_start = ((time_now + 32'd64) >> shift) << shift;
-    for (int burst = 0; burst < 4; burst++) begin
-      burst_start += 32'(later[shift][burst]) + (burst > 0 ? 32'(horizon) : 32'd0);
+    foreach (later[burst]) begin
+      burst_start += 32'(later[burst]) + (burst > 0 ? 32'(horizon) : 32'd0);
       while (time_now != burst_start)
         @(posedge clk);
       for (int i = 0; i < packets; i++) begin
@@ -2542,8 +2546,9 @@ module hmr_slice_tb #(
     // every copy placed and sent, in order within its output flow, and none before its slot
     read_counts(closing);
     report_missing();
-    if (!expect_steps(opening, closing, '{4 * packets, 0, 0, 0, 0, 0, 256, 12 * packets}, label)
-        || departures.size() != 12 * packets)
+    if (!expect_steps(opening, closing,
+                      '{later.size() * packets, 0, 0, 0, 0, 0, 256, 3 * later.size() * packets}, label)
+        || departures.size() != 3 * later.size() * packets)
       return;
     taken = '{0, 0, 0};
     foreach (departures[i]) begin
