@@ -147,6 +147,7 @@ module hmr_pacer
   logic [19:0] s3_spacing;
   logic        s3_write;
   logic        s3_wait;
+  logic        s3_fits;
   logic [7:0]  s3_last;
   logic        wait_over;
   logic        defer_now;
@@ -460,10 +461,12 @@ module hmr_pacer
       start_slot = ((pending_due == 13'd0) & (slot_offset == 9'd0)) ? release_slot : departure_slot[7:0];
     end
 
-    // A copy for the next turn of a due slot that the release has still to pass waits for it while
-    // the lag is short. Only a copy flagged in stage 1 can wait, because issue stops behind it.
+    // A copy near the horizon can need the next turn of a due slot that the release has still to pass,
+    // as its start or by slipping past taken slots, and fits changes while stage 2 is held. So every
+    // such copy goes to stage 3 ready to wait while the lag is short. Only a copy flagged in stage 1
+    // can wait, because issue stops behind it.
     lag_short = pending_due < 13'(WAIT_LAG);
-    wait_release = s2_near & !late & !beyond_horizon & !fits & lag_short;
+    wait_release = s2_near & !late & !beyond_horizon & lag_short;
   end
 
   always_ff @(posedge clk) begin
@@ -481,6 +484,7 @@ module hmr_pacer
       s3_port <= s2_port;
       s3_drop <= beyond_horizon | (!fits & !wait_release);
       s3_wait <= wait_release;
+      s3_fits <= fits;
       s3_last <= current_slot[7:0];
       s3_start <= start_slot;
       s3_time <= (s2_op == OP_COPY) ? departure : s2_stored;
@@ -548,17 +552,19 @@ module hmr_pacer
     .index (second_slot)
   );
 
-  // A copy for the next turn of a due slot takes its start slot at once if that slot is vacant and a
-  // deferral is free, which hides the slot from the release until the release has passed it.
-  // Otherwise it waits until the release has taken the slot that was current in stage 2 and read
-  // the wheel, so that no slot in its range still holds a copy of this turn. That slot lay less than
-  // WAIT_LAG slots ahead of the release slot, and a search moves the release slot at most 32 slots,
-  // so the sign of the difference tells when it is passed. A restart ends the wait.
+  // A copy near the horizon takes its start slot at once if that slot is vacant. A start slot beyond
+  // the bound of stage 2 also needs a deferral, which hides the slot from the release until the
+  // release has passed it. Otherwise the copy waits until the release has taken the slot that was
+  // current in stage 2 and read the wheel, so that its range reaches that slot's next turn and no
+  // slot in it still holds a copy of this turn. That slot lay less than WAIT_LAG slots ahead of the
+  // release slot, and a search moves the release slot at most 32 slots, so the sign of the
+  // difference tells when it is passed. A restart ends the wait.
   always_comb begin
     logic [7:0] ahead;
     logic [1:0] free_entries;
     logic       deferral_free;
     logic       start_vacant;
+    logic       start_free;
     ahead = s3_last - release_slot;
     wait_over = (ahead[7] & !read_pending) | restart;
     free_entries = 2'd0;
@@ -566,8 +572,9 @@ module hmr_pacer
       free_entries = free_entries + {1'b0, !defer_valid[entry]};
     deferral_free = free_entries > {1'b0, s4_valid & s4_defer};
     start_vacant = !occupied[s3_start] & !(s4_valid & s4_placed & (s4_slot == s3_start));
-    defer_now = s3_valid & s3_wait & !wait_over & deferral_free & start_vacant;
-    waiting = s3_valid & s3_wait & !wait_over & !defer_now;
+    start_free = start_vacant & (s3_fits | deferral_free);
+    defer_now = s3_valid & s3_wait & !wait_over & !s3_fits & start_free;
+    waiting = s3_valid & s3_wait & !wait_over & !start_free;
   end
 
   assign slot_found = first_found | second_found;
