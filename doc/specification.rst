@@ -417,21 +417,27 @@ cycles, so with slots of one or two cycles it lags a few slots behind the curren
 The last slots before the current slot + 256 are then the next turn of due slots that
 the release has still to pass.
 
-A copy whose slot(*t*) is such a slot takes it at once if the slot is vacant and one of
-two deferral entries is free. The entry hides the slot from the release until the
-release has passed it. Otherwise the copy waits in the placement stage, with the copies
-behind it, until the release has taken the slot that was current when the copy's
-departure time was computed and has read the wheel entry of the last copy it found. The
-copy then takes the first free slot like any other copy, so it never slips past a slot
-that still holds a copy of this turn, which a later copy of its flow could take once it
-is released. A copy waits only while the release lags by fewer than 16 slots. With a
-longer lag, which comes from a release that finds many due copies or waits for a full
-port queue, the copy is dropped and counted in ``slot_drops``.
+A copy whose departure may lie in the last 16 slots of the horizon can need such a slot,
+as its slot(*t*) or by slipping past taken slots, and the bound of 255 slots beyond the
+next slot to be released moves while the copy passes through the pacer. Such a copy
+takes slot(*t*) at once if that slot is vacant. If slot(*t*) lies beyond the bound, the
+copy also needs one of two deferral entries, which hides the slot from the release until
+the release has passed it. Otherwise the copy waits in the placement stage, with the
+copies behind it, until the release has taken the slot that was current when the copy
+entered that stage and has read the wheel entry of the last copy it found. The copy then
+takes the first free slot like any other copy, with a search that reaches the next turn
+of that slot, and it never slips past a slot that still holds a copy of this turn, which
+a later copy of its flow could take once it is released. A copy waits only while the
+release lags by fewer than 16 slots. With a longer lag, which comes from a release that
+finds many due copies or waits for a full port queue, the copy searches only up to the
+bound, and a copy whose slot(*t*) lies beyond it is dropped and counted in
+``slot_drops``.
 
 The departure memory and the wheel are single-port, and each copy costs two accesses of
 each, so the pacer takes one copy every two cycles. That is twice what the egress can
 send with packets of four words or more. A copy whose departure may lie in the last 16
-slots of the horizon stops the pacer's issue for one more cycle.
+slots of the horizon stops the pacer's issue for up to two more cycles, and for as long
+as it waits.
 
 Egress and header rewrite
 -------------------------
