@@ -2089,6 +2089,27 @@ module hmr_slice_tb #(
                      label, flow, row, next, taken));
   endtask
 
+  localparam int HANDOVER_WORDS [3] = '{4, 5, 8};
+
+  // S of the given length, S+1 bad on red only, and S+2, blue lag cycles behind
+  task automatic send_handover(int start, int length, int lag);
+    hmr_packet packet;
+    hmr_packet twin;
+    packet = new_packet(0, start, length);
+    send(0, packet);
+    twin = packet.clone();
+    twin.gap = lag;
+    send(1, twin);
+    packet = new_packet(0, start + 1, 16, 1'b1);
+    send(0, packet);
+    twin = packet.clone();
+    twin.error = 1'b0;
+    send(1, twin);
+    packet = new_packet(0, start + 2, 16);
+    send(0, packet);
+    send(1, packet.clone());
+  endtask
+
   // red keeps S and S+1, S+1 ends bad and blue's copy of it must take its place
   task automatic test_standby_handover();
     string setups [4] = '{"", " after a red packet", " after a blue packet", " after a pair"};
@@ -2118,19 +2139,7 @@ module hmr_slice_tb #(
         wait_idle(3000);
         read_counts(opening);
 
-        packet = new_packet(0, start, 64);
-        send(0, packet);
-        twin = packet.clone();
-        twin.gap = lag;
-        send(1, twin);
-        packet = new_packet(0, start + 1, 16, 1'b1);
-        send(0, packet);
-        twin = packet.clone();
-        twin.error = 1'b0;
-        send(1, twin);
-        packet = new_packet(0, start + 2, 16);
-        send(0, packet);
-        send(1, packet.clone());
+        send_handover(start, 64, lag);
         start += 3;
         wait_idle(3000);
 
@@ -2152,6 +2161,42 @@ module hmr_slice_tb #(
         if (errors > errors_at_test)
           return;
       end
+
+    // short packets just ahead of S on both paths hold red's S words in its skid buffer, so
+    // red's S+1 header and then blue's are taken before red's end of S reaches the loop
+    for (int lag = 1; lag <= 2; lag++)
+      for (int ahead = 1; ahead <= 2; ahead++)
+        foreach (HANDOVER_WORDS[i]) begin
+          string label;
+          label = $sformatf("blue %0d cycles behind, S of %0d words after %s", lag,
+                            HANDOVER_WORDS[i], ahead == 1 ? "a one-word packet" : "two two-word packets");
+          read_counts(opening);
+          for (int k = 0; k < ahead; k++) begin
+            packet = new_packet(1, flow_sequence[1]++, 16 * ahead);
+            send(0, packet);
+            twin = packet.clone();
+            twin.gap = k == 0 ? lag : 0;
+            send(1, twin);
+          end
+          send_handover(start, 16 * HANDOVER_WORDS[i], 0);
+          start += 3;
+          wait_idle(3000, 40);
+
+          // S+1 sent once, from blue's copy placed when red's ends bad
+          read_counts(closing);
+          void'(expect_steps(opening, closing, '{UNCHECKED, UNCHECKED, UNCHECKED, 0, 0, 1, 256,
+                                                 3 + ahead}, label));
+          if (closing[0] + closing[1] - opening[0] - opening[1] != 6 + 2 * ahead
+              || closing[0] + closing[2] - opening[0] - opening[2] != 4 + ahead)
+            fail($sformatf("%s: %0d kept, %0d duplicates and %0d standby placed", label,
+                           closing[0] - opening[0], closing[1] - opening[1],
+                           closing[2] - opening[2]));
+          expect_window(0, 16'(start), 32'h7, label);
+          if (errors > errors_at_test) begin
+            report_missing();
+            return;
+          end
+        end
     check_counters();
   endtask
 
