@@ -2283,6 +2283,50 @@ module hmr_slice_tb #(
       if (errors > errors_at_test)
         return;
     end
+
+    // Q of two words, so blue's Q stalls on a descriptor queue that holds P's last two cells while
+    // the egress reads of three 96-byte packets and red's writes take the descriptor memory
+    for (int words = 9; words <= 13; words += 4) begin
+      read_counts(opening);
+      for (int lag = 1; lag <= 2; lag++)
+        for (int offset = 0; offset < 16; offset++) begin
+          for (int k = 0; k < 3; k++)
+            send(0, new_packet(5, flow_sequence[5]++, 96));
+          while (!traffic_idle())
+            @(posedge clk);
+          wait_cycles(52 + offset);
+          packet = new_packet(1, flow_sequence[1]++, 16 * words - 3, 1'b1);
+          send(0, packet);
+          twin = packet.clone();
+          twin.error = 1'b0;
+          twin.gap = lag;
+          send(1, twin);
+          packet = new_packet(1, flow_sequence[1]++, 27);
+          send(0, packet);
+          send(1, packet.clone());
+          wait_idle(3000, 20);
+          if (errors > errors_at_test) begin
+            logic [31:0] value;
+            get_register(REG_FREE_CELLS, value);
+            $display("standby_discard: Q of 2 words, P of %0d words, blue %0d cycles behind, P %0d cycles after the earlier packets, free_cells %0d",
+                     words, lag, 52 + offset, value);
+            report_missing();
+            return;
+          end
+        end
+
+      // three earlier packets, P and Q of every round sent, and every cell back
+      read_counts(closing);
+      void'(expect_steps(opening, closing, '{UNCHECKED, UNCHECKED, UNCHECKED, 0, 0, 32, 256, 11 * 32},
+                         $sformatf("P of %0d words and Q of 2", words)));
+      if (closing[0] + closing[2] - opening[0] - opening[2] != 6 * 32
+          || closing[0] + closing[1] - opening[0] - opening[1] != 7 * 32)
+        fail($sformatf("P of %0d words and Q of 2: %0d kept, %0d duplicates and %0d standby placed in 32 rounds",
+                       words, closing[0] - opening[0], closing[1] - opening[1],
+                       closing[2] - opening[2]));
+      if (errors > errors_at_test)
+        return;
+    end
     check_counters();
   endtask
 
