@@ -730,8 +730,8 @@ Scan and clock gating
 =====================
 
 The design is full scan with the kit's SDFH flip-flops, which have only a QN output,
-so chains invert. A chain holds at most 460 flip-flops in a slice and 450 at the top,
-against the limit of 500, to keep room for repair. The ``clk`` and ``ring_clk`` domains have separate chains. A
+so chains invert. A chain holds at most 450 flip-flops against the limit of 500, to
+keep room for repair. The ``clk`` and ``ring_clk`` domains have separate chains. A
 slice has ``SCAN_CHAINS`` chains in ``clk`` (first value 16) and one in ``ring_clk``,
 and the top has ``TOP_SCAN_CHAINS`` (first value 24, now 30) and one in ``ring_clk``.
 The counts are declared as port widths. The top went to 30 chains when its chains

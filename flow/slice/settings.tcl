@@ -89,7 +89,7 @@ set pdn(m6_offset) 0.513
 
 # scan
 set scan(enable) scan_en
-set scan(max_length) 460
+set scan(max_length) 450
 set scan(chains) {
   clk      scan_in      scan_out
   ring_clk scan_ring_in scan_ring_out
