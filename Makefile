@@ -27,9 +27,9 @@ function-slice:
 function-engine:
 	$(SIGNOFF) run signoff/hmr_engine.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS_ENGINE) --out build/signoff/hmr_engine.function
 
-# the slice's line rate at the least and at a deep skid buffer, beside the default depth that
+# the slice's line rate at the least, the planned and a deep skid buffer, beside the default depth that
 # the function checks run
-BENCH_DEPTHS ?= 2 8
+BENCH_DEPTHS ?= 2 4 8
 .PHONY: bench-depths
 bench-depths:
 	rm -rf $(BENCH_DIR)/depths

@@ -33,7 +33,7 @@ Parameters
 ====================  ======  ============================================================
 Name                  Value   Meaning
 ====================  ======  ============================================================
-``SKID_DEPTH``        4       words of skid buffer per ingress path (2 to 8 accepted)
+``SKID_DEPTH``        3       words of skid buffer per ingress path (2 to 8 accepted)
 ``FLOWS``             128     input flows and output flows per slice (7-bit index)
 ``CELLS``             256     buffer cells per slice (8-bit index)
 ``WORDS_PER_CELL``    4       words per cell, one in each payload bank
@@ -773,20 +773,23 @@ rate cover. Deeper buffers absorb longer runs of bank conflicts. An entry holds 
 because only the fields that the buffer stores are kept, and one depth step adds about
 410 cells.
 
-The figures are those of the slice bench's workload run, in words per 1,000 cycles,
-with the range over five seeds of the bench.
+The figures are those of the slice bench's workload run in the simulator, in words per
+1,000 cycles, the mean and the range over seeds 1 to 5.
 
 =====  ====================  ====================
 Depth  Kept words stored     Words sent
 =====  ====================  ====================
-2      981 (980 to 982)      979 (977 to 980)
-3      980 (978 to 983)      979 (978 to 980)
-4      982 (981 to 984)      980 (980 to 981)
+2      980 (978 to 981)      979 (977 to 979)
+3      980 (979 to 981)      979 (978 to 980)
+4      980 (979 to 981)      980 (979 to 980)
 =====  ====================  ====================
 
 Every depth from 2 reaches the goal of 950 with a margin of about 30, so the depth sets the
-slice's area and not its throughput. ``SKID_DEPTH`` is 4, the depth that the requirements
-plan.
+slice's area and not its throughput. ``SKID_DEPTH`` is 3, one under the depth that the
+requirements plan. At depth 4 the finished slice holds 7,250 um\ :sup:`2` of cells, and at
+53% utilization its die would be 148.122 um by 152.280 um (22,556 um\ :sup:`2`), over its
+goal of 22,500, with the engine at 280,907 um\ :sup:`2`, over its 280,000. At depth 3 it
+holds 7,038 um\ :sup:`2` on the 148.122 um by 150.390 um die.
 
 Buffer
 ------

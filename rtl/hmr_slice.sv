@@ -1,7 +1,7 @@
 module hmr_slice
   import hmr_pkg::*;
 #(
-  parameter int SKID_DEPTH = 4
+  parameter int SKID_DEPTH = 3
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -1,5 +1,5 @@
 module hmr_slice_tb #(
-  parameter int SKID_DEPTH = 4
+  parameter int SKID_DEPTH = 3
 );
 
   timeunit 1ns;
