@@ -2411,6 +2411,37 @@ module hmr_slice_tb #(
     check_counters();
   endtask
 
+  // Blue's P ends with two cells completed in consecutive cycles and a one-word packet follows, while
+  // the egress reads of three 96-byte copies and red's writes take the descriptor memory. Both of
+  // blue's queued writes are then still waiting when the one-word packet completes its cell.
+  task automatic descriptor_backlog();
+    int lengths [2] = '{5, 9};
+    int red_lengths [2] = '{6, 9};
+    configure_pacing(0, 64);
+    foreach (lengths[i])
+      foreach (red_lengths[j]) begin
+        string label;
+        label = $sformatf("blue's P of %0d words, red's packet of %0d", lengths[i], red_lengths[j]);
+        for (int offset = 0; offset < 16; offset++) begin
+          for (int k = 0; k < 3; k++)
+            send(0, new_packet(0, flow_sequence[0]++, 96));
+          while (!traffic_idle())
+            @(posedge clk);
+          wait_cycles(52 + offset);
+          send(1, new_packet(1, flow_sequence[1]++, 16 * lengths[i]));
+          send(1, new_packet(2, flow_sequence[2]++, 16));
+          send(0, new_packet(3, flow_sequence[3]++, 16 * red_lengths[j]));
+          wait_idle(3000, 20);
+          if (errors > errors_at_test) begin
+            $display("line_rate: %s, %0d cycles after the 96-byte packets", label, 52 + offset);
+            report_missing();
+            return;
+          end
+        end
+        expect_register(REG_FREE_CELLS, 256, {"free_cells after ", label});
+      end
+  endtask
+
   // both paths at line rate, in bursts of four words and then back to back
   task automatic test_line_rate();
     longint stored;
@@ -2457,6 +2488,8 @@ module hmr_slice_tb #(
       fail($sformatf("80-byte packets back to back: red accepted %0d, blue %0d words per 1000 cycles, 750 required",
                      red, blue));
     wait_idle(20000, 40);
+
+    descriptor_backlog();
     check_counters();
   endtask
 
