@@ -1961,6 +1961,20 @@ module hmr_slice_tb #(
     expect_register(REG_FREE_CELLS, 256, "free_cells after packets without a copy at every head cell");
   endtask
 
+  // one-cell copies held in the wheel by a lead of 180 slots, so each packet without a copy takes a
+  // head cell above the held ones, climbing to cell 247
+  task automatic climb_heads(int held_flow, int empty_flow, int steps);
+    configure_pacing(3, 1440);
+    set_register(REG_ADMIT_CELLS, 2);
+    for (int i = 0; i < steps; i++) begin
+      send(0, new_packet(held_flow, flow_sequence[held_flow]++, 64));
+      send(0, new_packet(empty_flow, flow_sequence[empty_flow]++, 16));
+    end
+    wait_idle(20000, 40);
+    set_register(REG_ADMIT_CELLS, 32);
+    expect_register(REG_FREE_CELLS, 256, "free_cells after packets without a copy at head cells up to 247");
+  endtask
+
   task automatic test_buffer();
     int lengths [] = '{80, 144};
     int second_flow;
@@ -1981,6 +1995,7 @@ module hmr_slice_tb #(
     configure_flow(16, 1, 0, 7);
     set_row(TABLE_REPLICATION, 17, 64'd0);
     climb_cells(16, 17, 200);
+    climb_heads(16, 17, 250);
     configure_pacing(2, 256);
 
     // egress stalls in mid-cell while cells are freed and taken again
