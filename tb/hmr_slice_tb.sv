@@ -1961,6 +1961,20 @@ module hmr_slice_tb #(
     expect_register(REG_FREE_CELLS, 256, "free_cells after packets without a copy at every head cell");
   endtask
 
+  // one-cell copies held in the wheel by a lead of 180 slots, so each packet without a copy takes a
+  // head cell above the held ones, climbing to cell 247
+  task automatic climb_heads(int held_flow, int empty_flow, int steps);
+    configure_pacing(3, 1440);
+    set_register(REG_ADMIT_CELLS, 2);
+    for (int i = 0; i < steps; i++) begin
+      send(0, new_packet(held_flow, flow_sequence[held_flow]++, 64));
+      send(0, new_packet(empty_flow, flow_sequence[empty_flow]++, 16));
+    end
+    wait_idle(20000, 40);
+    set_register(REG_ADMIT_CELLS, 32);
+    expect_register(REG_FREE_CELLS, 256, "free_cells after packets without a copy at head cells up to 247");
+  endtask
+
   task automatic test_buffer();
     int lengths [] = '{80, 144};
     int second_flow;
@@ -1981,6 +1995,7 @@ module hmr_slice_tb #(
     configure_flow(16, 1, 0, 7);
     set_row(TABLE_REPLICATION, 17, 64'd0);
     climb_cells(16, 17, 200);
+    climb_heads(16, 17, 250);
     configure_pacing(2, 256);
 
     // egress stalls in mid-cell while cells are freed and taken again
@@ -2411,6 +2426,37 @@ module hmr_slice_tb #(
     check_counters();
   endtask
 
+  // Blue's P ends with two cells completed in consecutive cycles and a one-word packet follows, while
+  // the egress reads of three 96-byte copies and red's writes take the descriptor memory. Both of
+  // blue's queued writes are then still waiting when the one-word packet completes its cell.
+  task automatic descriptor_backlog();
+    int lengths [2] = '{5, 9};
+    int red_lengths [2] = '{6, 9};
+    configure_pacing(0, 64);
+    foreach (lengths[i])
+      foreach (red_lengths[j]) begin
+        string label;
+        label = $sformatf("blue's P of %0d words, red's packet of %0d", lengths[i], red_lengths[j]);
+        for (int offset = 0; offset < 16; offset++) begin
+          for (int k = 0; k < 3; k++)
+            send(0, new_packet(0, flow_sequence[0]++, 96));
+          while (!traffic_idle())
+            @(posedge clk);
+          wait_cycles(52 + offset);
+          send(1, new_packet(1, flow_sequence[1]++, 16 * lengths[i]));
+          send(1, new_packet(2, flow_sequence[2]++, 16));
+          send(0, new_packet(3, flow_sequence[3]++, 16 * red_lengths[j]));
+          wait_idle(3000, 20);
+          if (errors > errors_at_test) begin
+            $display("line_rate: %s, %0d cycles after the 96-byte packets", label, 52 + offset);
+            report_missing();
+            return;
+          end
+        end
+        expect_register(REG_FREE_CELLS, 256, {"free_cells after ", label});
+      end
+  endtask
+
   // both paths at line rate, in bursts of four words and then back to back
   task automatic test_line_rate();
     longint stored;
@@ -2457,6 +2503,8 @@ module hmr_slice_tb #(
       fail($sformatf("80-byte packets back to back: red accepted %0d, blue %0d words per 1000 cycles, 750 required",
                      red, blue));
     wait_idle(20000, 40);
+
+    descriptor_backlog();
     check_counters();
   endtask
 
