@@ -2198,6 +2198,49 @@ module hmr_slice_tb #(
           end
         end
     check_counters();
+
+    // one-word packets of a three-copy flow on red alone hold the pacer's placement queue, so the
+    // loop takes headers ahead of red's second requests and red's end of S waits behind those of
+    // the packets before it, at any skid depth. Blue's S+1 header comes while an earlier end of red
+    // is in the loop. Blue's headers reach the port before red's but the loop takes red's first,
+    // and the reference model judges in port order, so these rounds check their own counts.
+    configure_ports(2, 3, 0);
+    for (int ahead = 5; ahead <= 6; ahead++)
+      for (int words = 1; words <= 2; words++) begin
+        int rounds;
+        string label;
+        label = $sformatf("%0d red packets of three copies ahead of a %s S", ahead,
+                          words == 1 ? "one-word" : "two-word");
+        read_counts(opening);
+        rounds = 0;
+        for (int lag = 8 * ahead - 17; lag <= 8 * ahead - 11; lag += 2) begin
+          for (int k = 0; k < ahead; k++)
+            send(0, new_packet(2, flow_sequence[2]++, 16));
+          send_handover(start, 16 * words, lag);
+          start += 3;
+          rounds++;
+          wait_idle(3000, 40);
+          if (errors > errors_at_test) begin
+            $display("standby_handover: %s, blue's S sent %0d cycles after red's first packet",
+                     label, lag);
+            report_missing();
+            return;
+          end
+        end
+
+        // S+1 of every round sent once, from blue's copy
+        read_counts(closing);
+        void'(expect_steps(opening, closing, '{UNCHECKED, UNCHECKED, rounds, 0, 0, rounds, 256,
+                                               rounds * (3 * ahead + 3)}, label));
+        if (closing[0] + closing[1] - opening[0] - opening[1] != rounds * (ahead + 6)
+            || closing[0] - opening[0] != rounds * (ahead + 3))
+          fail($sformatf("%s: %0d kept and %0d duplicates in %0d rounds", label,
+                         closing[0] - opening[0], closing[1] - opening[1], rounds));
+        expect_window(0, 16'(start), 32'h7, label);
+        if (errors > errors_at_test)
+          return;
+      end
+    report_missing();
   endtask
 
   // copies of one flow on ports next to each other, so no port queue holds more than one per packet
