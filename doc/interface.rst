@@ -746,7 +746,8 @@ Where two requests can meet on one address or resource, the outcome is as follow
        counts as being received until its second request has been taken, so a copy of
        it judged in between becomes a standby. A path's header waits while that path's
        own provisional keep is not committed, and while that path holds a standby that
-       is not yet placed, discarded or freed.
+       is not yet placed, discarded or freed. A header of the same flow on the other
+       path waits behind a header so held.
    * - a bank read and one or two bank writes in one cycle
      - Writes to other banks proceed. The read wins its bank. When both paths want one
        bank they take turns, the path that waited last going first. A losing write

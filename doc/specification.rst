@@ -125,9 +125,9 @@ leaves one cycle. The figure holds when the slot is free and no other header con
 cycle 1, and a copy that waits for the release (section Pacing) is written later. A
 header that loses the arbitration waits one cycle in its ingress, so the second of two
 headers that arrive together is written after eight cycles. A header of a path that holds
-a standby waits for the other path's end (Merge), which is contention too. Copy 0 takes
-as its pacing time *now* the ``time_now`` of cycle 1, later by the cycles that its
-header waits. Copies 1 and 2 of a packet are written two and three cycles after copy 0
+a standby waits for the other path's end, and a header of the same flow on the other path
+waits behind it (Merge), which is contention too. Copy 0 takes as its pacing time *now*
+the ``time_now`` of cycle 1, later by the cycles that its header waits. Copies 1 and 2 of a packet are written two and three cycles after copy 0
 and take *now* as many cycles later.
 
 A ring access to the departure memory or a scrub of its rows can also take the departure
@@ -207,7 +207,9 @@ admitted is only counted as a duplicate.
 
 Each path holds one standby at a time. A path's next header waits while that path holds
 a standby that is not yet placed, discarded or freed, so that the header can become a
-standby in turn.
+standby in turn. A header of the same flow that arrives on the other path meanwhile waits
+until the held header has been taken, so the headers of a flow are judged in the order
+in which they arrived. Two such headers held from the same cycle take turns as usual.
 
 The loop takes one request per cycle. Headers go first, then second requests, then
 ring accesses and the sweep after reset. The register file returns the old row when a

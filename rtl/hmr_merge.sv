@@ -174,6 +174,8 @@ module hmr_merge
   logic        end_path;
   logic [1:0]  commit_open;
   logic [1:0]  end_waiting;
+  logic [1:0]  header_held;
+  logic [1:0]  header_behind;
 
   always_comb begin
     for (int path = 0; path < 2; path++) begin
@@ -196,10 +198,18 @@ module hmr_merge
       end
     end
 
+    // a header held for its standby keeps a later header of its flow on the other path behind it
+    header_behind[0] = header_held[1] & !header_held[0] & blue_header_valid &
+      (red_header_flow == blue_header_flow);
+    header_behind[1] = header_held[0] & !header_held[1] & red_header_valid &
+      (red_header_flow == blue_header_flow);
+
     // a path's next header also waits until its standby is placed or discarded, so it can be one in turn
     header_ready[0] = red_header_valid & place_ready & sweep_done & !commit_open[0] & !standby_valid[0] &
+      !header_behind[0] &
       ((context_count[0] + {{INDEX_WIDTH{1'b0}}, (b_op == OP_HEADER) & !b_path}) < CONTEXT_LIMIT);
     header_ready[1] = blue_header_valid & place_ready & sweep_done & !commit_open[1] & !standby_valid[1] &
+      !header_behind[1] &
       ((context_count[1] + {{INDEX_WIDTH{1'b0}}, (b_op == OP_HEADER) & b_path}) < CONTEXT_LIMIT);
 
     for (int path = 0; path < 2; path++) begin
@@ -253,12 +263,17 @@ module hmr_merge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_op <= OP_NONE;
+      header_held <= 2'b00;
       lower_waited <= 1'b0;
       header_turn <= 1'b0;
       table_busy <= 1'b0;
       sweep_row <= '0;
     end else begin
       b_op <= a_op;
+      header_held[0] <= red_header_valid & !red_header_take &
+        (header_held[0] | (standby_valid[0] & !header_behind[0]));
+      header_held[1] <= blue_header_valid & !blue_header_take &
+        (header_held[1] | (standby_valid[1] & !header_behind[1]));
       lower_waited <= (a_op == OP_HEADER) & (|end_ready | ring_ready);
       if (a_op == OP_HEADER)
         header_turn <= !a_path;
