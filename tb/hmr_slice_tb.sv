@@ -213,9 +213,45 @@ module hmr_slice_tb #(
       model.finish(path, packet.error, time_now, cycle);
   endfunction
 
+  // sequences of flow 0 whose copies the model cannot order
+  bit loose_order [int];
+
   function automatic void release_expected();
-    while (model.released.size() > 0)
-      board.add(model.released.pop_front());
+    while (model.released.size() > 0) begin
+      hmr_copy copy;
+      copy = model.released.pop_front();
+      if (copy.packet.flow == 0 && loose_order.exists(int'(copy.packet.rtp_sequence)))
+        copy.any_order = 1'b1;
+      board.add(copy);
+    end
+  endfunction
+
+  // a copy released to a full queue of a busy port is dropped and counted in slot_drops. It may be
+  // so only while its port is busy and at least four other copies for the port are due and unsent.
+  bit busy_drops = 1'b0;
+  logic [7:0] busy_recent [3] = '{default: '0};
+
+  function automatic void allow_busy_drops();
+    hmr_copy due [PORTS][$];
+    logic [7:0] busy;
+    busy = egr_port_busy | busy_recent[0] | busy_recent[1] | busy_recent[2];
+    busy_recent[2] = busy_recent[1];
+    busy_recent[1] = busy_recent[0];
+    busy_recent[0] = egr_port_busy;
+    if (!busy_drops || busy == '0)
+      return;
+    foreach (board.expected[key])
+      foreach (board.expected[key][i])
+        if (busy[board.expected[key][i].port] && board.expected[key][i].maybe != MAYBE_CANCELLED
+            && signed'(time_now - board.expected[key][i].earliest) >= 0)
+          due[board.expected[key][i].port].push_back(board.expected[key][i]);
+    for (int port = 0; port < PORTS; port++)
+      if (due[port].size() > 4)
+        foreach (due[port][i])
+          if (due[port][i].must) begin
+            due[port][i].must = 1'b0;
+            due[port][i].maybe = MAYBE_QUEUE_FULL;
+          end
   endfunction
 
   function automatic void drive_path(int path);
@@ -379,6 +415,7 @@ module hmr_slice_tb #(
       if (word_taken(first ^ k))
         take_word(first ^ k);
     release_expected();
+    allow_busy_drops();
     monitor_egress();
     if (measuring) begin
       window_cycles++;
@@ -974,6 +1011,7 @@ module hmr_slice_tb #(
     offer_percent = '{35, 35};
     ready_percent = 85;
     busy_percent = 10;
+    busy_drops = 1'b1;
     for (int phase = 0; phase < 2; phase++) begin
       for (int i = 0; i < 150; i++) begin
         int flow;
@@ -2218,7 +2256,8 @@ module hmr_slice_tb #(
     // loop takes headers ahead of red's second requests and red's end of S waits behind those of
     // the packets before it, at any skid depth. Blue's S+1 header comes while an earlier end of red
     // is in the loop. Blue's headers reach the port before red's but the loop takes red's first,
-    // and the reference model judges in port order, so these rounds check their own counts.
+    // and the reference model judges in port order, so these rounds check their own counts. Red's
+    // S+2 can then be taken before or after blue's S+1 is placed, so their copies leave in either order.
     configure_ports(2, 3, 0);
     for (int ahead = 5; ahead <= 6; ahead++)
       for (int words = 1; words <= 2; words++) begin
@@ -2231,6 +2270,8 @@ module hmr_slice_tb #(
         for (int lag = 8 * ahead - 17; lag <= 8 * ahead - 11; lag += 2) begin
           for (int k = 0; k < ahead; k++)
             send(0, new_packet(2, flow_sequence[2]++, 16));
+          loose_order[start + 1] = 1'b1;
+          loose_order[start + 2] = 1'b1;
           send_handover(start, 16 * words, lag);
           start += 3;
           rounds++;
@@ -2243,10 +2284,16 @@ module hmr_slice_tb #(
           end
         end
 
-        // S+1 of every round sent once, from blue's copy
+        // S+1 of every round sent once, from blue's copy. A blue S+1 header held for blue's standby of
+        // S keeps red's S+1 behind it, and is then kept itself with red's bad copy a duplicate, so
+        // a round places a standby and counts a bad packet, or neither.
         read_counts(closing);
-        void'(expect_steps(opening, closing, '{UNCHECKED, UNCHECKED, rounds, 0, 0, rounds, 256,
+        void'(expect_steps(opening, closing, '{UNCHECKED, UNCHECKED, UNCHECKED, 0, 0, UNCHECKED, 256,
                                                rounds * (3 * ahead + 3)}, label));
+        if (closing[2] - opening[2] != closing[5] - opening[5] || closing[2] - opening[2] < 1
+            || closing[2] - opening[2] > rounds)
+          fail($sformatf("%s: standby_placed stepped by %0d and bad_packets by %0d in %0d rounds",
+                         label, closing[2] - opening[2], closing[5] - opening[5], rounds));
         if (closing[0] + closing[1] - opening[0] - opening[1] != rounds * (ahead + 6)
             || closing[0] - opening[0] != rounds * (ahead + 3))
           fail($sformatf("%s: %0d kept and %0d duplicates in %0d rounds", label,
