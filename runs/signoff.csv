@@ -15,16 +15,16 @@ hmr_engine,timed_endpoints,58104
 hmr_engine,wire_length_um,1.93007e+06
 hmr_slice,bench_send_words_per_kcycle,979
 hmr_slice,bench_store_words_per_kcycle,979
-hmr_slice,cell_area_um2,6908.59
-hmr_slice,core_area_um2,21635.9
-hmr_slice,die_area_um2,22276.1
-hmr_slice,excepted_endpoints,1724
+hmr_slice,cell_area_um2,6970.93
+hmr_slice,core_area_um2,21675.4
+hmr_slice,die_area_um2,22316.1
+hmr_slice,excepted_endpoints,1840
 hmr_slice,exceptions,6
-hmr_slice,hold_slack_ns,0.012223
+hmr_slice,hold_slack_ns,0.012635
 hmr_slice,max_delays_ns,0.96
 hmr_slice,period_ns,0.96
-hmr_slice,power_mw,81.9167
-hmr_slice,setup_slack_ns,0.026605
-hmr_slice,synth_cells,38919
-hmr_slice,timed_endpoints,37570
-hmr_slice,wire_length_um,414795
+hmr_slice,power_mw,81.5414
+hmr_slice,setup_slack_ns,0.027052
+hmr_slice,synth_cells,39731
+hmr_slice,timed_endpoints,36546
+hmr_slice,wire_length_um,418624

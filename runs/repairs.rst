@@ -1,0 +1,164 @@
+Repairs after release 1.0
+=========================
+
+Five faults of release 1.0 were mended in the RTL, each with a bench run that fails on the
+RTL of commit 079edb8 and passes now, and four checks were brought up to what the
+requirements ask. Both levels were laid out again from synthesis at commit 76bceb0, whose
+RTL is that of commit 626d276. The slice was signed off whole on that layout; the engine's
+whole run was not made, and only its slack and electrical checks ran.
+
+Repairs
+-------
+
+===================================  ========================================================  ==========================================
+Fault                                Mend                                                      Bench run failing at 079edb8
+===================================  ========================================================  ==========================================
+a packet with a good copy is lost    a path's next header waits while the path holds an        ``standby_handover``: "blue 0 cycles
+                                     unresolved standby; a header of the same flow on the      behind: sent_copies stepped by 2,
+                                     other path waits behind a header so held                  expected 3"
+the egress stops after a placed      a path's queued standby marks are cleared when its        ``standby_discard``: "slice not idle
+standby                              standby is placed                                         after 3000 cycles: 3 copies due"
+a busy port stops the release        a copy whose port is busy with its queue full is          ``busy_port`` (slice): "0, 0 and 0 copies
+                                     dropped and counted in ``slot_drops``; the release        left on ports 0 to 2"; engine
+                                     waits only for the full queue of a free port              ``busy_port``: "slice 0 sent 0, 0 and 0"
+line rate at skid depths 2 and 3     a packet's first words are written into the first head    ``line_rate`` at depth 2 (``make
+                                     spare before the merge decision                           bench-depths``): "red accepted 666, blue
+                                                                                               665"; 670 words of 80-byte packets
+admission at the last cells          the paths' spare cells refill the head spares when the    ``last_cells``: "a 60-byte packet at
+                                     free vector is empty                                      free_cells 2 and admit_cells 2 ...
+                                                                                               admission expected"
+the last slot of the wheel at        a copy bound for a due slot that the release has not      ``last_slot``: "slot_drops stepped by 6,
+``slot_shift`` 0 and 1               passed takes it at once if it is vacant (one of two       expected 0" at ``slot_shift`` 0, and 9
+                                     deferral entries hides it from the release), and          at 1
+                                     otherwise waits for the release
+===================================  ========================================================  ==========================================
+
+``line_rate`` at the design's depth of 3 passes on the RTL of 079edb8 too (750 and 761 words
+per 1,000 cycles there), so only its run at depth 2 fails there. Each repair's run was also
+seen to fail on the integrated design with that repair alone undone: the merge's old header
+wait fails ``standby_handover`` ("copy of packet 112 (flow 0, sequence 1074) ... was never
+sent"), the writer's old mark clear fails ``standby_discard`` ("free_cells 253"), and a
+pacer that places a waiting copy at once fails ``last_slot`` (copies before their slot and
+a wheel entry overwritten).
+
+The first mend of the last slot marked the next turn of every slot in 256 flip-flops; it
+cost about 300 flip-flops, took the pacer's worst path at synthesis from -31 ps to -54 ps,
+and still dropped copies at ``slot_shift`` 1 and reordered a flow at 0 under ``last_slot``.
+It was replaced by the two deferral entries and the wait (30 flip-flops over 079edb8). The
+first mend of the busy port dropped a copy at any full queue, which dropped copies of a
+saturated egress with no port busy (``line_rate`` at depths 2 and 8: 80-byte packets of
+flow 5 out of order); the drop now needs the port busy. The header wait for a standby let
+the other path's next header of the same flow overtake it (``basic`` at seed 2, and
+sign-off's gate-level runs at their seed 2: "copy of packet 10 ... was not sent ahead of
+the copy of packet 11"), which the wait of the same flow behind a held header mends.
+
+Checks changed with the repairs
+-------------------------------
+
+Each of these lets through something it did not before, and is listed as a weakness:
+
+- ``make header-path`` reports a header whose path holds a standby as it arrives apart and
+  holds it to no limit: 30 first copies across the bench, the longest 50 cycles in
+  ``errors``. The requirement's 8 cycles bind without contention, and such a header waits
+  for the other path's end.
+- The slice bench's ``basic`` accepts a missing copy for a port that was busy in the last
+  three cycles while five or more due copies for it wait, when ``slot_drops`` counts it.
+- ``standby_handover``'s rounds behind three-copy packets accept S+1 and S+2 in either order,
+  and a group of them may place fewer standbys than rounds.
+- The slice bench's ``buffer`` run (ports 7 and 2) and the engine bench's ``basic`` and
+  ``ports`` runs (every port) accept a copy dropped at a full queue of a busy port when it
+  is counted.
+
+Constraints and checks
+----------------------
+
+The constraints of both levels set ``set_max_transition 250`` in both modes, and both
+sign-off configurations hold ``max_slew_ns = 0.25``; before, no stage read the set-up's
+250 ps and repair and sign-off held Liberty's 320 ps. The slice's sign-off configuration
+bounds the red and blue inputs at 0.485 ns, as its constraints do. CI's equivalence proof
+reads the placed slice netlist (``3_place.v``, chains stitched, ``scan_en`` held at 0),
+EQUIVALENT in 12 s, and ``make eq-slice-case`` ends NOT-EQUIVALENT on one AND gate turned
+into an OR. CI's early run of the engine points the slice's views at the placed slice
+(``-D slice_views``): sdc 23/23, constrained 19/19, exceptions 3/3 on 34,056 endpoints at
+commit 079edb8's RTL with the new constraints.
+
+Layout
+------
+
+At the planned skid depth of 4 the repairs and the slew limit took the finished slice from
+7,017 to 7,250 um\ :sup:`2` of cells, and the floorplan's 53% made its die 148.122 x 152.280
+um (22,556 um\ :sup:`2`, goal at most 22,500) and the engine 280,907 um\ :sup:`2` (goal at
+most 280,000). Throughput no longer depends on the depth, so the slice now takes depth 3.
+``make handoff`` at commit 76bceb0 (THREADS=5, under 7 minutes for both levels):
+
+=================================  ======================  ======================
+figure (flow's final stage)        slice                   engine
+=================================  ======================  ======================
+setup WNS at SS                    +22.5 ps                +33.5 ps
+hold WHS at FF                     +12.6 ps                +12.8 ps
+cells                              52,507                  95,557
+cell area                          7,107.5 um2 (53.58%)    11,479.8 um2
+die                                148.122 x 150.660 um    1,274.994 x 218.700 um
+                                   (22,316 um2)            (278,841 um2)
+router and antenna violations      0 and 0                 0 and 0
+longest scan chain                 437                     393
+=================================  ======================  ======================
+
+MD5 (first eight digits): ``9e87716a`` slice DEF, ``e38d039b`` engine DEF, ``2ee232d9``
+slice GDS, ``be4eabb9`` engine GDS. Pictures: ``slice-repairs.png`` and
+``engine-repairs.png``. No script or patch of the flow fell out of use: the engine's ECO
+stage still retunes the band taps (taps 3 and 4 each lost a delay buffer).
+
+Sign-off
+--------
+
+``signoff run signoff/hmr_slice.toml -j 10 --record`` at commit 76bceb0 (README changes
+uncommitted) ended in 2,049 s:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 757 s
+   PASS  mutants      2 of 2 items passed, 870 s
+   PASS  sdc          23 of 23 items passed, 2040 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hmr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============================  ==========================  ==========================
+figure                         release 1.0 (117b9b0)       repairs (76bceb0)
+=============================  ==========================  ==========================
+setup slack, SS                +26.6 ps                    +27.1 ps
+hold slack, FF                 +12.2 ps                    +12.6 ps
+static IR drop                 0.68% VSS, 0.62% VDD        0.71% VDD, 0.61% VSS
+power at the workload          81.92 mW                    81.54 mW
+die                            22,276 um2                  22,316 um2
+synthesis cells                38,919                      39,731
+store and send                 979 and 979                 979 and 979
+mutants, all and control       28 of 30, 19 of 20          26 of 30, 19 of 20
+=============================  ==========================  ==========================
+
+A trial whole run on the layout of commit abbe1a4 (before the header-order repair) had
+failed ``gatesim`` at seed 2 of ``basic`` on both netlists, ``mutants`` at 24 of 30 and
+``record``; the repair, the bench rounds of 311df85 and 76bceb0 and this run's new record
+answer those three.
+
+The engine's whole run was not made. ``signoff run signoff/hmr_engine.toml --only
+slack,electrical -j 4`` on the engine of 76bceb0 passed both (setup +30.5 ps, hold
++9.4 ps) in 29 minutes. Its function checks (``make function``) passed at 76bceb0 with
+mutants at 27 of 30 and 17 of 20 in control, and egress at 979 words per 1,000 cycles.
+
+Left open
+---------
+
+- The engine's whole sign-off on this layout, with ``--record``, which takes about 4.5 hours.
+- The own check ir-sum, which reads both levels' whole runs. The other own checks passed on
+  the new layouts: the slice's layout check (outline 22,316 um2, 53.58%, chains of at most
+  437), scan flush of 20 and 31 chains, four-state reset at both levels, flat timing (setup
+  +22.5 ps, hold +12.6 ps, clk insertion 536.0 ps and skew 41.6 ps), the clock report, the
+  SLVT share (4.9% and 6.3%), header-path (703 first copies without contention, longest 7
+  cycles; 38 pairs) and held-request.
+- Mutant survivors at the slice: the descriptor write turn and the merge sweep term of the
+  ingress enable (both argued before), the pacer's ``tick`` stuck at 1 in the pending count
+  of the placement bound (it shows only with a lead under one slot at ``slot_shift`` 4 or a
+  release 16 slots behind), and a bit of the merge's standby index stuck at 1 on a bad end,
+  which marks a context three packets older that is almost never still live.
+- The latency of a lone copy at ``slot_shift`` 0 and 1 still varies by up to two cycles.
