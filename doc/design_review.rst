@@ -178,7 +178,7 @@ name their run in the table of runs.
      - Both paths write different banks in one cycle beside the read. The store figure
        counts kept words only.
      - ``slice:workload`` (at least 950 kept words stored and 950 sent per 1,000
-       cycles), which stores and sends 979 at skid depth 4; the line-rate phases of
+       cycles), which stores and sends 979 at skid depth 3; the line-rate phases of
        ``slice:buffer`` with standby copies stored meet their rate
    * - S2
      - A cell is freed when its link is read while its payload words are still unread,

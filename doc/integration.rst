@@ -12,7 +12,7 @@ synchronizers. Function, ports and registers are given in *HMR engine specificat
 *HMR engine interface*.
 
 Layout figures come from the layouts of both levels built at commit dfcceb2 from the RTL
-of commit 7ef80d9, and from their sign-off runs (``runs/slice-signoff.rst`` and
+of commit 7ef80d9 (version 1.0), and from their sign-off runs (``runs/slice-signoff.rst`` and
 ``runs/engine-signoff.rst``), unless a figure names another run. The layout built at
 commit 1069759 (the closing layout of the engine's earlier records) missed setup by 3.1 ps
 at ``red_tvalid[5]``, and commit dfcceb2 widened the slice's north input budget from 425 ps
@@ -21,7 +21,10 @@ DEFs, and both sign off whole on them: the slice at commit 117b9b0 and the engin
 commit 673e890 (SIGNOFF PASS). Version 1.0 is commit 0f49fc4, whose clean-checkout
 ``make signoff`` rebuilt both levels byte for byte and passed ``signoff run --release`` at
 both levels with the same figures (run record *Release 1.0: clean-checkout sign-off of
-0f49fc4*).
+0f49fc4*). The repairs after version 1.0 relaid both levels at commit 76bceb0 on the same
+engine floorplan, with the slice one row taller (148.122 um by 150.660 um) and the engine
+1,274.994 um by 218.700 um; the slice signs off whole there, and the engine's whole run
+on it has not been made (run record *Repairs after release 1.0*).
 
 Outline
 =======

@@ -853,6 +853,8 @@ WNS, TNS and failing endpoints for one path group per unit.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 7ef80d9, the RTL of the slice and the engine that were
-routed and signed off in the first full pass. A later change to ``rtl/`` needs a reason
-from a report, a review or a failing test, and its commit cites that reason.
+The RTL was frozen at commit 7ef80d9, the RTL of the slice and the engine that were
+routed and signed off in the first full pass and in version 1.0. A later change to
+``rtl/`` needs a reason from a report, a review or a failing test, and its commit cites
+that reason. The repairs after version 1.0 changed it so, up to the RTL of commit
+626d276.
