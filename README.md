@@ -9,102 +9,103 @@ is ASAP7 with the fakeram memories of its ORFS platform, and the core clock is 1
 (0.960 ns) at SS, 0.63 V, 100 C. The block is specified in *HMR engine specification*, and its ports,
 ring protocol and registers in *HMR engine interface*, both under `doc/`.
 
-<img src="runs/engine-closing.png" width="640" alt="routed engine">
+<img src="runs/engine-repairs.png" width="640" alt="routed engine">
 
-*The engine built at commit dfcceb2 (rebuilt the same at ae3bce6), 1,275.0 um by 218.4 um,
-eight slices under the band and the north strip (run record `runs/engine-signoff.rst`,
-section Whole run at 673e890).*
+*The engine built at commit 76bceb0, 1,275.0 um by 218.7 um, eight slices under the band
+and the north strip (run record `runs/repairs.rst`).*
 
 ## Targets and results
 
-Figures name the run that made them; the table of runs is `runs/runs.rst`. RTL is frozen at
-commit 7ef80d9. Both levels were laid out at commit dfcceb2, whose slice takes its north
-inputs at 485 ps, and rebuilt from a clean stage record at ae3bce6 with the same DEFs; since
-117b9b0 the GDS carries no dates. Both levels are **signed off**: the slice's whole run at
-commit 117b9b0 and the engine's whole run at commit 673e890, on that slice's GDS, each end
-in SIGNOFF PASS, and the engine's `levels` check reads the slice's PASS. **Version 1.0** is
-commit 0f49fc4: from a clean checkout with an empty build folder, `make signoff` rebuilt
-both levels byte for byte, and `signoff run --release` ended in SIGNOFF PASS at both levels
-with every figure equal to those of the whole runs above but the simulation time
-(`runs/release-1.0.rst`); the own checks passed there too. Later commits add the
-`rc-geometry` report and change documents and records; none touches RTL, constraints,
-flow settings or sign-off configuration.
+Figures name the run that made them; the table of runs is `runs/runs.rst`. The RTL is that
+of commit 626d276: the RTL of release 1.0 (frozen at 7ef80d9) with the repairs of
+`runs/repairs.rst`, each of whose commits cites the bench run that failed before it. Both
+levels were laid out again at commit 76bceb0 by `make handoff`. The slice is **signed off**
+on that layout: its whole run at commit 76bceb0 ended in SIGNOFF PASS and wrote the slice's
+figures into `runs/signoff.csv`. The engine is **not signed off** on that layout: its whole
+run, about 4.5 hours, has not been made, and only its slack and electrical checks ran (both
+pass). **Version 1.0** (commit 0f49fc4, `runs/release-1.0.rst`) signed off both levels on
+the layouts before the repairs, and its figures stand in that record.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice setup at SS, 0.960 ns | slack >= 0 | +26.6 ps by sign-off (flow +25.7 ps) | slice whole run, 117b9b0 |
-| slice hold at FF | slack >= 0 | +12.2 ps by sign-off | slice whole run, 117b9b0 |
-| slice static IR drop | <= 1.5% | 0.62% VDD, 0.68% VSS (4.74 mV) | slice whole run, 117b9b0 |
-| slice power at the workload | | 81.92 mW, 65.17 mW of it in the memories' views | slice whole run, 117b9b0 |
-| slice die | 22,050 to 22,500 um2 | 148.122 x 150.390 um, 22,276 um2, 53.27% finished | slice whole run, 117b9b0 |
-| slice routing, DRC, LVS | clean | no overflow, 0 violations; DRC and LVS pass | slice whole run, 117b9b0 |
-| engine setup at SS | slack >= 0 | +25.3 ps by sign-off, `red_tvalid[3]` into `u_slice3` (flow +28.3 ps) | engine whole run, 673e890 |
-| engine hold at FF | slack >= 0 | +15.3 ps by sign-off (flow +15.1 ps) | engine whole run, 673e890 |
-| engine static IR drop | <= 1.5% | 1.10% VDD (7.70 mV), 1.15% VSS (8.07 mV) | engine whole run, 673e890 |
-| IR drop of both levels | <= 3% per rail | 1.72% VDD, 1.83% VSS | own check ir-sum on the two whole runs |
-| engine power at the workload, TT | | 681.85 mW, each slice at its own run's 81.92 mW | engine whole run, 673e890 |
-| engine die | <= 280,000 um2 | 1,274.994 x 218.430 um, 278,497 um2 | engine whole run, 673e890 (goals pass) |
-| engine constraint audit | passes | passes; functional mode 76 minutes, shift mode about 68, at patience 3 | engine whole run, 673e890 |
-| engine routing, DRC, LVS | clean | routing, DRC and LVS pass | engine whole run, 673e890 |
-| flat timing of both levels | slack >= 0 | setup +28.3 ps at SS, hold +8.8 ps at FF (+32.0 ps at slice pins) | own check flat-timing, dfcceb2 |
-| clk insertion and skew, flat | <= 595 ps, <= 100 ps | 549.0 ps, 49.4 ps | own check flat-timing, dfcceb2 |
-| band registers against the slices' registers | <= 25 ps | 21.4 ps | engine flow, dfcceb2 |
-| slice clock pins, spread | <= 15 ps | **21.3 ps** | engine flow, dfcceb2 |
-| engine cells | | 35,182 at synthesis, 91,856 after layout; 345,997 in all levels | engine flow, dfcceb2; engine whole run, 673e890 |
-| store and send, slice workload | >= 950 words per 1,000 cycles | 979 and 979 | slice whole run, dfcceb2 |
-| egress per port, engine workload | >= 950 words per 1,000 cycles | 980 | engine whole run, 673e890 |
-| mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20; engine 27 of 30 and 20 of 20 | whole runs, 117b9b0 and 673e890 |
-| stage margins predict the extracted WNS | within 25 ps | largest miss 17.5 ps (engine placement) | margin-table, dfcceb2 |
-| estimate against extraction, 1,000 worst nets | within 10%, worst path within 30 ps | **18.8% slice, 17.5% engine** (mean absolute wire delay at global route); worst path 1.5 ps slice, **195.4 ps engine** | rc-table, dfcceb2 |
-| header path | first copy in its wheel slot within 8 cycles | met without contention; **9 to 12 cycles** under ring or scrub contention | own check header-path |
+| slice setup at SS, 0.960 ns | slack >= 0 | +27.1 ps by sign-off (flow +22.5 ps) | slice whole run, 76bceb0 |
+| slice hold at FF | slack >= 0 | +12.6 ps by sign-off (flow +12.6 ps) | slice whole run, 76bceb0 |
+| slice static IR drop | <= 1.5% | 0.71% VDD (4.99 mV), 0.61% VSS (4.30 mV) | slice whole run, 76bceb0 |
+| slice power at the workload | | 81.54 mW, 65.17 mW of it in the memories' views | slice whole run, 76bceb0 |
+| slice die | 22,050 to 22,500 um2 | 148.122 x 150.660 um, 22,316 um2, 53.58% finished | slice whole run, 76bceb0 |
+| slice routing, DRC, LVS | clean | no overflow, 0 violations; DRC and LVS pass | slice whole run, 76bceb0 |
+| data slew, both levels | <= 250 ps (constraints) | electrical passes at `max_slew_ns = 0.25` | slice whole run; engine slack and electrical, 76bceb0 |
+| engine setup at SS | slack >= 0 | +30.5 ps by sign-off's slack check (flow +33.5 ps) | engine slack and electrical, 76bceb0 |
+| engine hold at FF | slack >= 0 | +9.4 ps by sign-off's slack check (flow +12.8 ps) | engine slack and electrical, 76bceb0 |
+| engine static IR drop, power, constraint audit, DRC, LVS | as at release 1.0 | **not run on this layout** | |
+| engine die | <= 280,000 um2 | 1,274.994 x 218.700 um, 278,841 um2 | own layout check, 76bceb0 |
+| engine routing | clean | no overflow, 0 router and 0 antenna violations | engine flow, 76bceb0 |
+| flat timing of both levels | slack >= 0 | setup +22.5 ps at SS, hold +12.6 ps at FF (+38.4 and +24.8 ps at slice pins) | own check flat-timing, 76bceb0 |
+| clk insertion and skew, flat | <= 595 ps, <= 100 ps | 536.0 ps, 41.6 ps | own check flat-timing, 76bceb0 |
+| band registers against the slices' registers | <= 25 ps | 19.2 ps | engine flow, 76bceb0 |
+| slice clock pins, spread | <= 15 ps | 14.6 ps | engine flow, 76bceb0 |
+| engine cells | | 35,300 at synthesis, 95,557 after layout | engine flow, 76bceb0 |
+| store and send, slice workload | >= 950 words per 1,000 cycles | 979 and 979 | slice whole run, 76bceb0 |
+| line rate per path, skid depths 2 to 8 | 750 words per 1,000 cycles | 750 (749 red at depths 4 and 8) of four-word packets, 833 of 80-byte packets, at depths 2, 3, 4 and 8 | slice bench `line_rate`, `make bench-depths`, 76bceb0 |
+| egress per port, engine workload | >= 950 words per 1,000 cycles | 979 | engine function checks, 76bceb0 |
+| mutants | 26 of 30, 14 of 20 in control | slice 26 of 30 and 19 of 20; engine 27 of 30 and 17 of 20 | slice whole run; engine function checks, 76bceb0 |
+| stage margins, RC table | within 25 ps; within 10% | not redone on these layouts (`runs/closing-tables.rst` holds those of dfcceb2, with the RC table's **18.8% and 17.5%** misses) | |
+| header path | first copy in its wheel slot within 8 cycles | met without contention (703 first copies, longest 7 cycles); **9 to 12 cycles** under ring or scrub contention; **up to 125 cycles** behind a standby of its own path | own check header-path, 76bceb0 |
 
 Figures resting on the fakeram memories' typical-only views are estimates.
 
 ## What is closed and what is open
 
-Version 1.0 (commit 0f49fc4) holds the frozen RTL, the flow and settings of the layouts of
-dfcceb2, both levels signed off under the release bars, the hand-off views built by
-`make handoff`, and the documents; what it leaves open is listed below.
+Version 1.0 (commit 0f49fc4) signed off both levels on the layouts of dfcceb2. Since then
+the repairs of `runs/repairs.rst` changed the RTL, the constraints and the checks, and both
+levels were laid out again at 76bceb0.
 
 Closed: the specification, interface, design review and integration notes; the merge
-protocol model check (`make model`); the full-size RTL of both levels, frozen; the benches,
-coverage and mutant bars at both levels; synthesis of both levels and the slice's
-equivalence proof; both levels from synthesis to GDS and hand-off views (GDS, LEF, Liberty
-at SS, TT and FF, netlist, SPEF) by `make handoff`; the whole sign-off of both levels
-(SIGNOFF PASS: slice at 117b9b0, engine at 673e890, its `levels` reading the slice's
-PASS); the own checks layout, scan flush of every chain, four-state reset, flat timing,
-clock report, SLVT share, header-path (without contention), held-request, ir-sum and
-margin-table on those layouts.
+protocol model check (`make model`); the RTL of both levels with the repairs, each with a
+bench run that fails on release 1.0's RTL; the benches, coverage and mutant bars at both
+levels; synthesis of both levels and the placed slice's equivalence proof; both levels from
+synthesis to GDS and hand-off views by `make handoff`; the slice's whole sign-off on the
+new layout (SIGNOFF PASS at 76bceb0, figures recorded); the engine's slack and electrical
+checks on it; the own checks layout (slice), scan flush of every chain at both levels,
+four-state reset, flat timing, clock report, SLVT share, header-path (without contention)
+and held-request on the new layouts.
 
 Open:
-- The RC table misses its 10% bound on both levels, and the engine's worst path reads 195 ps
-  optimistic with the fitted values. The band nets of over 60 um are routed with 2.25 times
-  the vias of their global routes, and the spread of every estimate comes from the global
-  routes' geometry, while extraction follows the routed geometry at the kit's values
-  within a 5.6% spread (`runs/closing-tables.rst`, Route geometry). The layout stages read
-  the values fitted on the slice's third route, not a fit of the closing layouts, and M7
-  keeps the kit's value.
-- The margin table passes, but its predictions were set from two routes that include the
-  one it judges; the next route is its first independent test.
+- **The engine's whole sign-off on the new layout**, with `--record` (about 4.5 hours), and
+  with it the engine's IR drop, power, constraint audit, DRC and LVS, the check `levels` on
+  the new slice, and the own check ir-sum, which reads both whole runs. Until it passes, the
+  engine is not signed off and `runs/signoff.csv` holds the engine's figures of release 1.0.
+- Checks widened with the repairs, each listed in `runs/repairs.rst`: header-path holds a
+  header whose path holds a standby to no limit (up to 125 cycles in the bench's `buffer`
+  run); `basic`, `buffer` and the engine's `basic` and `ports` accept a counted drop at a
+  busy port's full queue; `standby_handover`'s newest rounds accept S+1 and S+2 in either
+  order.
+- The slice's skid depth is 3, one under the planned 4, so that the repaired slice keeps
+  its die within 22,500 um2 and the engine within 280,000 um2 (*HMR engine specification*,
+  Skid depth).
+- The RC table misses its 10% bound on both levels (18.8% and 17.5% at dfcceb2, worst path
+  195 ps optimistic at the engine), and neither it nor the margin table was redone on the
+  new layouts (`runs/closing-tables.rst`, Route geometry).
 - Header path: under ring or scrub contention the first copy reaches its slot in 9 to 12
   cycles, over the 8 of the requirements (*HMR engine specification*, Header path).
-- The slice clock pins spread over 21.3 ps against the clock plan's 15 ps, and arrive at up
-  to 301.3 ps against its 273 ps; the flat skew, 49.4 ps, is within its 100 ps.
+- The latency of a lone copy after its slot start varies by up to two cycles at
+  `slot_shift` 0 and 1.
 - Sign-off feeds each of the engine's M9 pins along its whole length. The drop between the
   chip's bumps (planned one every 50 um along each strap) is not measured.
-- The flow's drop analysis of the finished engine shows an unexplained drop at clock tap
-  buffers under the channel mouths; sign-off's ir passes (`runs/engine-ir-grid.rst`).
-- Hold buffers are 21,897 of the engine's 91,856 cells, 40% of them on scan shift paths
-  (`make hold-buffers`).
+- The flow's drop analysis of the engine of dfcceb2 showed an unexplained drop at clock tap
+  buffers under the channel mouths (`runs/engine-ir-grid.rst`); not looked at again.
+- Hold buffers were 21,897 of the engine's 91,856 cells at dfcceb2, 40% of them on scan
+  shift paths; `make hold-buffers` was not run on the new layout.
 - The engine's audit patience of 3 stays: the audit searches each of its 4,453 ports
   alone, about an hour or more a mode (`signoff/hmr_engine.toml`).
-- Surviving mutants, each argued (not proved) to change no behaviour that the
-  specification fixes. At the slice: the descriptor write turn, the merge sweep term of the
-  ingress enable, and an inverted bit of the departure sweep's row. At the engine: a
-  merge request compare whose result every use gates again, the reset value of the
-  replication read register and the pacer's ring wait. The draw's control survivor of
-  1435c10, the start match of the egress descriptor wait, is caught since b4c0933 by the
-  engine bench's run `latency` (`runs/engine-signoff.rst`, Idle-start latency).
+- Surviving mutants. At the slice: the descriptor write turn and the merge sweep term of
+  the ingress enable (argued, not proved, to change no behaviour that the specification
+  fixes), the pacer's `tick` stuck at 1 in the placement bound's pending count and a bit
+  of the merge's standby index stuck at 1 on a bad end (no test found; `runs/repairs.rst`),
+  and in control an inverted bit of the departure sweep's row. At the engine: a merge
+  request compare whose result every use gates again, the reset value of the replication
+  read register and the pacer's ring wait, and in control three terms of the pacer's wait
+  for the release.
 
 ## Building and testing
 
@@ -113,9 +114,12 @@ The test command, which CI runs on every landing, is
     make -j3 --output-sync=target test
 
 It runs the sign-off tool's lock, design, bench, coverage and mutant checks at both levels,
-synthesizes both levels, takes the slice through global placement with its floorplan and
-scan check and writes its placed views, proves the slice netlist equal to its RTL, and runs
-the early sign-off on the placed slice and on the engine's netlist. The two levels' function
+runs the slice bench's `line_rate` at skid depths 2, 4 and 8 (`make bench-depths`; the
+function checks run it at the design's depth of 3), synthesizes both levels, takes the
+slice through global placement with its floorplan and scan check and writes its placed
+netlist and views, proves the placed slice netlist (chains stitched, `scan_en` held at 0)
+equal to its RTL, and runs the early sign-off on the placed slice and on the engine's
+netlist with the placed slice's views. The two levels' function
 checks run beside each other on 6 and 4 cores (`FUNCTION_JOBS_ENGINE`,
 `FUNCTION_JOBS_SLICE`), and the other steps run beside them at `THREADS` (4), so no more
 than 14 cores are busy. Each step's output is printed whole when the step ends, and plain
@@ -127,6 +131,8 @@ of it in the mutant check. Other targets:
 | target | what it does |
 |---|---|
 | `make synth-slice synth-engine` | synthesis of each level |
+| `make bench-depths` | the slice bench's `line_rate` at skid depths 2, 4 and 8 (`BENCH_DEPTHS`) |
+| `make eq-slice-case` | the placed slice's equivalence proof on a netlist with one gate changed, which must end NOT-EQUIVALENT |
 | `make place-slice place-engine` | floorplan, grid, placement and scan stitching |
 | `make final-slice` | the slice's clock tree, routing, ECO and finish stages |
 | `make handoff` | both levels' GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF at each corner, and SDC |
