@@ -143,19 +143,26 @@ answer those three.
 
 The engine's whole run was not made. ``signoff run signoff/hmr_engine.toml --only
 slack,electrical -j 4`` on the engine of 76bceb0 passed both (setup +30.5 ps, hold
-+9.4 ps) in 29 minutes. Its function checks (``make function``) passed at 76bceb0 with
++9.4 ps) in 29 minutes, and ``--only ir,power -j 8`` passed both in 26 minutes: IR 1.10%
+VDD (7.67 mV at ``u_slice3``) and 1.15% VSS (8.04 mV at ``u_slice5``), 680.03 mW at TT
+with each slice at 81.54 mW. The own check ir-sum on the slice's whole run and that ir
+check gives 1.81% VDD and 1.76% VSS against 3%. Its function checks (``make function``) passed at 76bceb0 with
 mutants at 27 of 30 and 17 of 20 in control, and egress at 979 words per 1,000 cycles.
+
+Own checks
+----------
+
+All passed on the new layouts: the slice's layout check (outline 22,316 um2, 53.58%,
+chains of at most 437), scan flush of 20 and 31 chains, four-state reset at both levels,
+flat timing (setup +22.5 ps, hold +12.6 ps, clk insertion 536.0 ps and skew 41.6 ps), the
+clock report, the SLVT share (4.9% and 6.3%), header-path (703 first copies without
+contention, longest 7 cycles; 38 pairs), held-request, and ir-sum on the engine's ir check
+alone (1.81% VDD, 1.76% VSS).
 
 Left open
 ---------
 
 - The engine's whole sign-off on this layout, with ``--record``, which takes about 4.5 hours.
-- The own check ir-sum, which reads both levels' whole runs. The other own checks passed on
-  the new layouts: the slice's layout check (outline 22,316 um2, 53.58%, chains of at most
-  437), scan flush of 20 and 31 chains, four-state reset at both levels, flat timing (setup
-  +22.5 ps, hold +12.6 ps, clk insertion 536.0 ps and skew 41.6 ps), the clock report, the
-  SLVT share (4.9% and 6.3%), header-path (703 first copies without contention, longest 7
-  cycles; 38 pairs) and held-request.
 - Mutant survivors at the slice: the descriptor write turn and the merge sweep term of the
   ingress enable (both argued before), the pacer's ``tick`` stuck at 1 in the pending count
   of the placement bound (it shows only with a lead under one slot at ``slot_shift`` 4 or a

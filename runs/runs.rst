@@ -52,10 +52,12 @@ slice, repairs route        626d276     finish, GDS      22.5         0.0       
 engine, repairs route       626d276     finish, GDS      33.5         0.0        12.8       0           0      11,480      repairs
 slice, whole run 76bceb0    626d276     sign-off         27.1         0.0        12.6       0           0      -           repairs
 engine, subset 76bceb0      626d276     sign-off --only  30.5         0.0        9.4        0           -      -           repairs
+engine, ir 76bceb0          626d276     sign-off --only  -            -          -          -           -      -           repairs
 ==========================  ==========  ===============  ===========  =========  =========  ==========  =====  ==========  ====================
 
 The slice's trial whole run at abbe1a4 ended SIGNOFF FAIL on gatesim, mutants and record
-(``repairs``), and the engine's row at 76bceb0 is its slack and electrical checks alone.
+(``repairs``), and the engine's rows at 76bceb0 are its slack and electrical checks and its ir and power
+checks alone.
 The engine's whole run at 1435c10 was ended by the session's stop before its verdict, so its
 stage reads "sign-off, open"; the whole runs at 117b9b0 and 673e890 and the release runs at 0f49fc4 (``signoff run --release`` from a clean checkout) are all SIGNOFF PASS. The slice's DRC count is the router's rule check on the finished layout. The first route's one
 M4 spacing fault, between the supply bars of the wheel and the descriptors, was fixed in the

@@ -22,8 +22,8 @@ of commit 626d276: the RTL of release 1.0 (frozen at 7ef80d9) with the repairs o
 levels were laid out again at commit 76bceb0 by `make handoff`. The slice is **signed off**
 on that layout: its whole run at commit 76bceb0 ended in SIGNOFF PASS and wrote the slice's
 figures into `runs/signoff.csv`. The engine is **not signed off** on that layout: its whole
-run, about 4.5 hours, has not been made, and only its slack and electrical checks ran (both
-pass). **Version 1.0** (commit 0f49fc4, `runs/release-1.0.rst`) signed off both levels on
+run, about 4.5 hours, has not been made; only its slack, electrical, ir and power checks
+ran, and all four pass. **Version 1.0** (commit 0f49fc4, `runs/release-1.0.rst`) signed off both levels on
 the layouts before the repairs, and its figures stand in that record.
 
 | target | specification | measured | run |
@@ -37,7 +37,10 @@ the layouts before the repairs, and its figures stand in that record.
 | data slew, both levels | <= 250 ps (constraints) | electrical passes at `max_slew_ns = 0.25` | slice whole run; engine slack and electrical, 76bceb0 |
 | engine setup at SS | slack >= 0 | +30.5 ps by sign-off's slack check (flow +33.5 ps) | engine slack and electrical, 76bceb0 |
 | engine hold at FF | slack >= 0 | +9.4 ps by sign-off's slack check (flow +12.8 ps) | engine slack and electrical, 76bceb0 |
-| engine static IR drop, power, constraint audit, DRC, LVS | as at release 1.0 | **not run on this layout** | |
+| engine static IR drop | <= 1.5% | 1.10% VDD (7.67 mV), 1.15% VSS (8.04 mV) | engine ir and power, 76bceb0 |
+| IR drop of both levels | <= 3% per rail | 1.81% VDD, 1.76% VSS | own check ir-sum on the slice's whole run and the engine's ir, 76bceb0 |
+| engine power at the workload, TT | | 680.03 mW, each slice at its own run's 81.54 mW | engine ir and power, 76bceb0 |
+| engine constraint audit, DRC, LVS | as at release 1.0 | **not run on this layout** | |
 | engine die | <= 280,000 um2 | 1,274.994 x 218.700 um, 278,841 um2 | own layout check, 76bceb0 |
 | engine routing | clean | no overflow, 0 router and 0 antenna violations | engine flow, 76bceb0 |
 | flat timing of both levels | slack >= 0 | setup +22.5 ps at SS, hold +12.6 ps at FF (+38.4 and +24.8 ps at slice pins) | own check flat-timing, 76bceb0 |
@@ -65,15 +68,15 @@ protocol model check (`make model`); the RTL of both levels with the repairs, ea
 bench run that fails on release 1.0's RTL; the benches, coverage and mutant bars at both
 levels; synthesis of both levels and the placed slice's equivalence proof; both levels from
 synthesis to GDS and hand-off views by `make handoff`; the slice's whole sign-off on the
-new layout (SIGNOFF PASS at 76bceb0, figures recorded); the engine's slack and electrical
-checks on it; the own checks layout (slice), scan flush of every chain at both levels,
+new layout (SIGNOFF PASS at 76bceb0, figures recorded); the engine's slack, electrical,
+ir and power checks on it; the own checks layout (slice), scan flush of every chain at both levels,
 four-state reset, flat timing, clock report, SLVT share, header-path (without contention)
-and held-request on the new layouts.
+held-request and ir-sum on the new layouts.
 
 Open:
 - **The engine's whole sign-off on the new layout**, with `--record` (about 4.5 hours), and
-  with it the engine's IR drop, power, constraint audit, DRC and LVS, the check `levels` on
-  the new slice, and the own check ir-sum, which reads both whole runs. Until it passes, the
+  with it the engine's constraint audit, DRC, LVS, bench, mutants and the check `levels` on
+  the new slice. Until it passes, the
   engine is not signed off and `runs/signoff.csv` holds the engine's figures of release 1.0.
 - Checks widened with the repairs, each listed in `runs/repairs.rst`: header-path holds a
   header whose path holds a standby to no limit (up to 125 cycles in the bench's `buffer`
