@@ -159,6 +159,57 @@ clock report, the SLVT share (4.9% and 6.3%), header-path (703 first copies with
 contention, longest 7 cycles; 38 pairs), held-request, and ir-sum on the engine's ir check
 alone (1.81% VDD, 1.76% VSS).
 
+Margin, estimate and hold-buffer tables
+---------------------------------------
+
+``make margin-table``, ``make rc-table CHECK_THREADS=2`` (4 minutes 12 seconds),
+``make rc-geometry`` and ``make hold-buffers CHECK_THREADS=1`` ran on the layouts of
+76bceb0 at commit 06319a8, beside the engine's whole run.
+
+The margin table passes at the engine and misses at the slice's placement, whose
+prediction of +14 ps (the mean of the fifth route and of dfcceb2) was 46.5 ps short.
+Placement read -24.0 ps, with all 34 failing endpoints in the path group ``buffer``,
+against its floor of -48 ps, and the tree and routing stages repaired them. The paths
+were not read:
+
+.. code-block:: text
+
+   stage           group            wns_ps  margin  predicted  extracted     miss
+   placement       all               -24.0   +14.0      -10.0       22.5    -32.5   slice
+   clock tree      all                 5.2   +20.0       25.2       22.5     +2.7   slice
+   route           all                20.8    -1.0       19.8       22.5     -2.7   slice
+   placement       all                99.1   -45.0       54.1       33.5    +20.6   engine
+   clock tree      all                40.5   +13.0       53.5       33.5    +20.0   engine
+   global route    all                53.7    +4.0       57.7       33.5    +24.2   engine
+   detailed route  all                41.0    +0.0       41.0       33.5     +7.5   engine
+   miss hmr_slice: placement: predicts -10.0 ps against 22.5 ps extracted, -32.5 ps off, over 25 ps
+
+The predictions were not changed: they are flow settings, and a new value would lay both
+levels out again.
+
+The estimate table still misses its 10% bound on the mean wire delay error, as at dfcceb2
+(18.1% and 17.3% at global route, against 18.8% and 17.5%). The worst-path slack is now
+within 30 ps of extraction on both levels, where the engine's was 195 ps off at dfcceb2:
+
+.. code-block:: text
+
+   hmr_slice   worst path u_pacer.s2_limit[5] -> u_pacer.s3_fits
+               extracted 22.5 ps, placement 15.2 ps, global_route 24.1 ps
+   hmr_engine  worst path red_tvalid[5] -> u_slice5/red_tvalid
+               extracted 23.5 ps, placement 13.2 ps, global_route 13.3 ps
+   miss hmr_slice: placement wire delay off by 33.3 % on average, over 10 %
+   miss hmr_slice: global_route wire delay off by 18.1 % on average, over 10 %
+   miss hmr_engine: placement wire delay off by 39.2 % on average, over 10 %
+   miss hmr_engine: global_route wire delay off by 17.3 % on average, over 10 %
+
+The engine's 47 critical nets of over 60 um now carry 57.0 vias each against 33.6 in the
+global route (R ratio 1.19, 1.42 at dfcceb2), and the global-route estimate's spread of
+resistance is 0.196. The cause found at dfcceb2, the global routes' geometry, stands.
+
+Hold buffers are 22,638 of the engine's 95,557 cells (21,897 of 91,856 at dfcceb2), 39.5%
+of them on scan shift paths, 20.7% from the slices to the stations and 16.9% at the
+slices' north inputs.
+
 Left open
 ---------
 
