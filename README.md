@@ -52,7 +52,8 @@ the layouts before the repairs, and its figures stand in that record.
 | line rate per path, skid depths 2 to 8 | 750 words per 1,000 cycles | 750 (749 red at depths 4 and 8) of four-word packets, 833 of 80-byte packets, at depths 2, 3, 4 and 8 | slice bench `line_rate`, `make bench-depths`, 76bceb0 |
 | egress per port, engine workload | >= 950 words per 1,000 cycles | 979 | engine function checks, 76bceb0 |
 | mutants | 26 of 30, 14 of 20 in control | slice 26 of 30 and 19 of 20; engine 27 of 30 and 17 of 20 | slice whole run; engine function checks, 76bceb0 |
-| stage margins, RC table | within 25 ps; within 10% | not redone on these layouts (`runs/closing-tables.rst` holds those of dfcceb2, with the RC table's **18.8% and 17.5%** misses) | |
+| stage margins | within 25 ps | engine within; slice placement **32.5 ps** off | own check margin-table, 76bceb0 |
+| RC table, global route | within 10% | **18.1%** slice, **17.3%** engine (worst paths within 30 ps) | own check rc-table, 76bceb0 |
 | header path | first copy in its wheel slot within 8 cycles | met without contention (703 first copies, longest 7 cycles); **9 to 12 cycles** under ring or scrub contention; **up to 125 cycles** behind a standby of its own path | own check header-path, 76bceb0 |
 
 Figures resting on the fakeram memories' typical-only views are estimates.
@@ -86,9 +87,13 @@ Open:
 - The slice's skid depth is 3, one under the planned 4, so that the repaired slice keeps
   its die within 22,500 um2 and the engine within 280,000 um2 (*HMR engine specification*,
   Skid depth).
-- The RC table misses its 10% bound on both levels (18.8% and 17.5% at dfcceb2, worst path
-  195 ps optimistic at the engine), and neither it nor the margin table was redone on the
-  new layouts (`runs/closing-tables.rst`, Route geometry).
+- The RC table misses its 10% bound on both levels (18.1% and 17.3% at global route on
+  the layouts of 76bceb0), with the worst paths now within 30 ps of extraction; the cause
+  read at dfcceb2, the global routes' geometry, stands (`runs/closing-tables.rst`, Route
+  geometry; `runs/repairs.rst`).
+- The margin table misses at the slice's placement: its prediction of +14 ps was 46.5 ps
+  short on the repaired RTL (32.5 ps over the 25 ps bound). The predictions are flow
+  settings and were not changed, since a new value lays both levels out again.
 - Header path: under ring or scrub contention the first copy reaches its slot in 9 to 12
   cycles, over the 8 of the requirements (*HMR engine specification*, Header path).
 - The latency of a lone copy after its slot start varies by up to two cycles at
@@ -97,8 +102,8 @@ Open:
   chip's bumps (planned one every 50 um along each strap) is not measured.
 - The flow's drop analysis of the engine of dfcceb2 showed an unexplained drop at clock tap
   buffers under the channel mouths (`runs/engine-ir-grid.rst`); not looked at again.
-- Hold buffers were 21,897 of the engine's 91,856 cells at dfcceb2, 40% of them on scan
-  shift paths; `make hold-buffers` was not run on the new layout.
+- Hold buffers are 22,638 of the engine's 95,557 cells at 76bceb0, 39.5% of them on scan
+  shift paths (`make hold-buffers`).
 - The engine's audit patience of 3 stays: the audit searches each of its 4,453 ports
   alone, about an hour or more a mode (`signoff/hmr_engine.toml`).
 - Surviving mutants. At the slice: the descriptor write turn and the merge sweep term of
