@@ -514,7 +514,11 @@ each of its M6 stripes on one column down the slice (``runs/engine-ir-grid.rst``
 chip must therefore feed every M9 strap of both rails. The drop in the chip's own grid and
 bumps down to those straps is outside the 3%. *HMR engine specification*, Layers and power,
 planned the feed as one bump point every 50 um along each M9 strap. A feed sparser than the
-whole pin shape adds a drop along the M9 straps that no run has measured.
+whole pin shape adds a drop along the M9 straps. ``make bump-ir`` runs sign-off's power and
+drop checks on the engine with its supplies fed at those points (``BUMP_PITCH``), each bump
+taken as one point or as points 2 um apart over a landing of ``BUMP_LANDING`` um along the
+strap. On the layout of 76bceb0 a single point a bump read 2.40% on VDD and 2.57% on VSS,
+and a 16 um landing 1.52% and 1.55%, both at the end slices (``runs/repairs.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -642,7 +642,8 @@ The static IR-drop limit of 3% per rail is shared between the levels, because th
 drops add. The slice takes 1.5% from its M6 pins and the top 1.5% from its M9 pins.
 Sign-off feeds each M9 pin along its whole length, as it feeds a block. The chip's bumps,
 planned at one point every 50 um along each M9 strap, and the drop along the straps
-between them are not part of the top's share and have not been measured. The
+between them are not part of the top's share. ``make bump-ir`` measures the top's drop
+with its supplies fed at those points instead. The
 first split gave the slice 2.0%, since its current is the densest of the engine (each
 bank draws 4 mW in about 1,400 um\ :sup:`2`). It moved to 1.5% each once the slice read
 0.66% and the top's figure was found to include the run of current along the slices'

@@ -210,6 +210,37 @@ Hold buffers are 22,638 of the engine's 95,557 cells (21,897 of 91,856 at dfcceb
 of them on scan shift paths, 20.7% from the slices to the stations and 16.9% at the
 slices' north inputs.
 
+Drop at the bump points
+-----------------------
+
+The engine's sign-off feeds every M9 strap along its whole length. ``make bump-ir``
+(``scripts/bump_sources.py`` and sign-off's power and ir checks, 23 to 26 minutes at two
+cores) fed the layout of 76bceb0 at the planned bump points instead, one every 50 um
+along each of the 31 straps of a rail, centred on the die's middle. As single points:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1566 s
+         fail drop/VDD: 2.4004 % (at most 1.5), 16.8 mV at u_slice0 (78.381, 134.253)
+         fail drop/VSS: 2.5717 % (at most 1.5), 18 mV at u_slice7 (1196.59, 133.869)
+         note: static, with ideal supplies: VDD at the 155 points of power.sources; VSS at the 155 points of power.sources
+
+A point takes up to 16.6 mA into one node of a 1.6 um strap, so much of that drop lies
+within a few microns of it. With each bump landing on 16 um of its strap
+(``BUMP_LANDING=16``, points 2 um apart, 1,271 a rail):
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1392 s
+         fail drop/VDD: 1.5201 % (at most 1.5), 10.6 mV at u_slice0 (78.381, 134.253)
+         fail drop/VSS: 1.5536 % (at most 1.5), 10.9 mV at u_slice7 (1196.59, 133.869)
+
+The worst drop lies at the end slices, whose outer 40 um has straps on one side only. With
+the slice's own drop (0.71% VDD, 0.61% VSS) the 16 um landings add to 2.23% and 2.16%,
+under the shared 3%, while the top's share of 1.5% is missed by 0.02 and 0.05 points.
+The grid was not changed. These runs came from trial configurations written by hand,
+which ``scripts/bump_sources.py`` reproduces point for point.
+
 Left open
 ---------
 

@@ -162,6 +162,19 @@ IR_SUM_LIMIT ?= 3
 ir-sum:
 	$(PYTHON) scripts/ir_sum.py --slice $(IR_SUM_SLICE) --engine $(IR_SUM_ENGINE) --limit $(IR_SUM_LIMIT)
 
+# the engine's drop with its supplies fed at bump points on the M9 straps, in place of the
+# whole straps that its sign-off configuration feeds
+BUMP_PITCH ?= 50
+BUMP_LANDING ?= 0
+BUMP_DIR ?= build/signoff/hmr_engine.bumps
+
+.PHONY: bump-ir
+bump-ir:
+	mkdir -p build/signoff
+	$(PYTHON) scripts/bump_sources.py --def $(ENGINE_PNR)/final.def --config signoff/hmr_engine.toml \
+	  --pitch $(BUMP_PITCH) --landing $(BUMP_LANDING) --out build/signoff/hmr_engine_bumps.toml
+	$(SIGNOFF) run build/signoff/hmr_engine_bumps.toml --only ir,power -j $(THREADS) --out $(BUMP_DIR)
+
 # insertion and skew over every register of one level, after the clock tree
 CLOCK_DB ?= $(SLICE_PNR)/3_place.odb
 CLOCK_SDC ?= constraints/hmr_slice_func.sdc

@@ -98,8 +98,11 @@ Open:
   cycles, over the 8 of the requirements (*HMR engine specification*, Header path).
 - The latency of a lone copy after its slot start varies by up to two cycles at
   `slot_shift` 0 and 1.
-- Sign-off feeds each of the engine's M9 pins along its whole length. The drop between the
-  chip's bumps (planned one every 50 um along each strap) is not measured.
+- Sign-off feeds each of the engine's M9 pins along its whole length. Fed at the planned
+  bumps instead, one every 50 um along each strap (`make bump-ir`), the engine drops
+  **2.40% VDD and 2.57% VSS** with one point a bump and **1.52% and 1.55%** with 16 um
+  landings, against its 1.5% share, worst at the end slices; with the slice's drop the
+  landings give 2.23% and 2.16% against 3% (`runs/repairs.rst`, 76bceb0).
 - The flow's drop analysis of the engine of dfcceb2 showed an unexplained drop at clock tap
   buffers under the channel mouths (`runs/engine-ir-grid.rst`); not looked at again.
 - Hold buffers are 22,638 of the engine's 95,557 cells at 76bceb0, 39.5% of them on scan
@@ -150,6 +153,7 @@ of it in the mutant check. Other targets:
 | `make hold-buffers` | the routed engine's hold buffers counted by the pins that they serve (*Own checks*) |
 | `make rc-table` | the estimate's values fitted to the routed slice and M7 to the routed engine, and both estimates against extraction on each level's critical nets (*Timing closure*) |
 | `make rc-geometry` | routed against global-route lengths, M2 share and vias of each level's critical nets, from the reports of `make rc-table`, which runs it |
+| `make bump-ir` | the engine's power and drop checks with its supplies fed at bump points every `BUMP_PITCH` um along each M9 strap, each over `BUMP_LANDING` um |
 | `make margin-table` | each layout stage's WNS and margin against the extracted WNS of both levels (*Timing closure*) |
 | `make model` | the merge protocol model check, outside CI (about four minutes) |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run --release` whole at each level in turn (14 cores) and the own checks |
