@@ -141,13 +141,38 @@ failed ``gatesim`` at seed 2 of ``basic`` on both netlists, ``mutants`` at 24 of
 ``record``; the repair, the bench rounds of 311df85 and 76bceb0 and this run's new record
 answer those three.
 
-The engine's whole run was not made. ``signoff run signoff/hmr_engine.toml --only
-slack,electrical -j 4`` on the engine of 76bceb0 passed both (setup +30.5 ps, hold
-+9.4 ps) in 29 minutes, and ``--only ir,power -j 8`` passed both in 26 minutes: IR 1.10%
-VDD (7.67 mV at ``u_slice3``) and 1.15% VSS (8.04 mV at ``u_slice5``), 680.03 mW at TT
-with each slice at 81.54 mW. The own check ir-sum on the slice's whole run and that ir
-check gives 1.81% VDD and 1.76% VSS against 3%. Its function checks (``make function``) passed at 76bceb0 with
-mutants at 27 of 30 and 17 of 20 in control, and egress at 979 words per 1,000 cycles.
+``signoff run signoff/hmr_engine.toml -j 14 --record`` on the engine of 76bceb0 (commit
+06319a8, the slice's report of the run above in place for ``levels``) ended in 8,718 s:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 731 s
+   PASS  drc          3 of 3 items passed, 2281 s
+   PASS  slack        36 of 36 items passed, 3333 s
+   PASS  ir           2 of 2 items passed, 3926 s
+   PASS  sdc          23 of 23 items passed, 8367 s
+   PASS  routing      6 of 6 items passed, 8718 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hmr_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============================  ==========================  ==========================
+figure                         release 1.0 (673e890)       repairs (76bceb0)
+=============================  ==========================  ==========================
+setup slack, SS                +25.3 ps                    +30.5 ps
+hold slack, FF                 +15.3 ps                    +9.4 ps
+static IR drop, worst rail     1.153%                      1.15% (VSS; VDD 1.10%)
+power at the workload, TT      681.85 mW                   680.03 mW
+die                            278,497 um2                 278,841 um2
+synthesis cells                35,182                      35,292
+egress per port                980                         979
+mutants, all and control       27 of 30, 20 of 20          27 of 30, 17 of 20
+=============================  ==========================  ==========================
+
+The worst setup path is ``red_tvalid[2]`` into ``u_slice2``, and the worst data slew is
+231.7 ps at ``slice_scan_out[35]`` against 250 ps. The mutant survivors are those of the
+function checks: 27 of 30 and 17 of 20 caught. With the slice's drop, the own check ir-sum
+gives 1.81% VDD and 1.76% VSS against 3%.
 
 Own checks
 ----------
@@ -244,7 +269,6 @@ which ``scripts/bump_sources.py`` reproduces point for point.
 Left open
 ---------
 
-- The engine's whole sign-off on this layout, with ``--record``, which takes about 4.5 hours.
 - Mutant survivors at the slice: the descriptor write turn and the merge sweep term of the
   ingress enable (both argued before), the pacer's ``tick`` stuck at 1 in the pending count
   of the placement bound (it shows only with a lead under one slot at ``slot_shift`` 4 or a

@@ -53,11 +53,14 @@ engine, repairs route       626d276     finish, GDS      33.5         0.0       
 slice, whole run 76bceb0    626d276     sign-off         27.1         0.0        12.6       0           0      -           repairs
 engine, subset 76bceb0      626d276     sign-off --only  30.5         0.0        9.4        0           -      -           repairs
 engine, ir 76bceb0          626d276     sign-off --only  -            -          -          -           -      -           repairs
+engine, whole run 76bceb0    626d276     sign-off         30.5         0.0        9.4        0           0      -           repairs
+engine, bumps 76bceb0       626d276     sign-off --only  -            -          -          -           -      -           repairs
 ==========================  ==========  ===============  ===========  =========  =========  ==========  =====  ==========  ====================
 
 The slice's trial whole run at abbe1a4 ended SIGNOFF FAIL on gatesim, mutants and record
-(``repairs``), and the engine's rows at 76bceb0 are its slack and electrical checks and its ir and power
-checks alone.
+(``repairs``). The engine's subset and ir rows at 76bceb0 are its slack and electrical checks
+and its ir and power checks alone, and its whole run there is SIGNOFF PASS. The bumps row is
+the power and ir checks fed at bump points (``make bump-ir``), which miss the top's 1.5%.
 The engine's whole run at 1435c10 was ended by the session's stop before its verdict, so its
 stage reads "sign-off, open"; the whole runs at 117b9b0 and 673e890 and the release runs at 0f49fc4 (``signoff run --release`` from a clean checkout) are all SIGNOFF PASS. The slice's DRC count is the router's rule check on the finished layout. The first route's one
 M4 spacing fault, between the supply bars of the wheel and the descriptors, was fixed in the

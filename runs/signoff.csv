@@ -1,18 +1,18 @@
 name,figure,value
-hmr_engine,bench_egress_words_per_kcycle,980
-hmr_engine,cell_area_um2,10195.6
-hmr_engine,core_area_um2,265668
-hmr_engine,die_area_um2,278497
+hmr_engine,bench_egress_words_per_kcycle,979
+hmr_engine,cell_area_um2,11081.9
+hmr_engine,core_area_um2,266010
+hmr_engine,die_area_um2,278841
 hmr_engine,excepted_endpoints,544
 hmr_engine,exceptions,12
-hmr_engine,hold_slack_ns,0.015252
+hmr_engine,hold_slack_ns,0.00935
 hmr_engine,max_delays_ns,10.96
 hmr_engine,period_ns,0.96
-hmr_engine,power_mw,681.849
-hmr_engine,setup_slack_ns,0.025327
-hmr_engine,synth_cells,35182
+hmr_engine,power_mw,680.033
+hmr_engine,setup_slack_ns,0.030524
+hmr_engine,synth_cells,35292
 hmr_engine,timed_endpoints,58104
-hmr_engine,wire_length_um,1.93007e+06
+hmr_engine,wire_length_um,1.92881e+06
 hmr_slice,bench_send_words_per_kcycle,979
 hmr_slice,bench_store_words_per_kcycle,979
 hmr_slice,cell_area_um2,6970.93
