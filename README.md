@@ -19,12 +19,12 @@ and the north strip (run record `runs/repairs.rst`).*
 Figures name the run that made them; the table of runs is `runs/runs.rst`. The RTL is that
 of commit 626d276: the RTL of release 1.0 (frozen at 7ef80d9) with the repairs of
 `runs/repairs.rst`, each of whose commits cites the bench run that failed before it. Both
-levels were laid out again at commit 76bceb0 by `make handoff`. The slice is **signed off**
-on that layout: its whole run at commit 76bceb0 ended in SIGNOFF PASS and wrote the slice's
-figures into `runs/signoff.csv`. The engine is **not signed off** on that layout: its whole
-run, about 4.5 hours, has not been made; only its slack, electrical, ir and power checks
-ran, and all four pass. **Version 1.0** (commit 0f49fc4, `runs/release-1.0.rst`) signed off both levels on
-the layouts before the repairs, and its figures stand in that record.
+levels were laid out again at commit 76bceb0 by `make handoff`. **Both levels are signed
+off** on that layout: the slice's whole run at commit 76bceb0 and the engine's at commit
+06319a8 (the same layouts and RTL) each ended in SIGNOFF PASS with `--record`, and wrote
+their figures into `runs/signoff.csv`. **Version 1.0** (commit 0f49fc4,
+`runs/release-1.0.rst`) signed off both levels on the layouts before the repairs, and its
+figures stand in that record.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -34,24 +34,24 @@ the layouts before the repairs, and its figures stand in that record.
 | slice power at the workload | | 81.54 mW, 65.17 mW of it in the memories' views | slice whole run, 76bceb0 |
 | slice die | 22,050 to 22,500 um2 | 148.122 x 150.660 um, 22,316 um2, 53.58% finished | slice whole run, 76bceb0 |
 | slice routing, DRC, LVS | clean | no overflow, 0 violations; DRC and LVS pass | slice whole run, 76bceb0 |
-| data slew, both levels | <= 250 ps (constraints) | electrical passes at `max_slew_ns = 0.25` | slice whole run; engine slack and electrical, 76bceb0 |
-| engine setup at SS | slack >= 0 | +30.5 ps by sign-off's slack check (flow +33.5 ps) | engine slack and electrical, 76bceb0 |
-| engine hold at FF | slack >= 0 | +9.4 ps by sign-off's slack check (flow +12.8 ps) | engine slack and electrical, 76bceb0 |
-| engine static IR drop | <= 1.5% | 1.10% VDD (7.67 mV), 1.15% VSS (8.04 mV) | engine ir and power, 76bceb0 |
-| IR drop of both levels | <= 3% per rail | 1.81% VDD, 1.76% VSS | own check ir-sum on the slice's whole run and the engine's ir, 76bceb0 |
-| engine power at the workload, TT | | 680.03 mW, each slice at its own run's 81.54 mW | engine ir and power, 76bceb0 |
-| engine constraint audit, DRC, LVS | as at release 1.0 | **not run on this layout** | |
+| data slew, both levels | <= 250 ps (constraints) | electrical passes at `max_slew_ns = 0.25` (engine worst 231.7 ps) | both whole runs, 76bceb0 |
+| engine setup at SS | slack >= 0 | +30.5 ps by sign-off (flow +33.5 ps) | engine whole run, 76bceb0 |
+| engine hold at FF | slack >= 0 | +9.4 ps by sign-off (flow +12.8 ps) | engine whole run, 76bceb0 |
+| engine static IR drop | <= 1.5% | 1.10% VDD (7.67 mV), 1.15% VSS (8.04 mV), fed over the whole M9 straps | engine whole run, 76bceb0 |
+| IR drop of both levels | <= 3% per rail | 1.81% VDD, 1.76% VSS | own check ir-sum on both whole runs, 76bceb0 |
+| engine power at the workload, TT | | 680.03 mW, each slice at its own run's 81.54 mW | engine whole run, 76bceb0 |
+| engine constraint audit, DRC, LVS | clean | sdc, exceptions, clocks and constrained pass; DRC and LVS pass | engine whole run, 76bceb0 |
 | engine die | <= 280,000 um2 | 1,274.994 x 218.700 um, 278,841 um2 | own layout check, 76bceb0 |
-| engine routing | clean | no overflow, 0 router and 0 antenna violations | engine flow, 76bceb0 |
+| engine routing | clean | no overflow, 0 violations, 0 opens and 0 shorts | engine whole run, 76bceb0 |
 | flat timing of both levels | slack >= 0 | setup +22.5 ps at SS, hold +12.6 ps at FF (+38.4 and +24.8 ps at slice pins) | own check flat-timing, 76bceb0 |
 | clk insertion and skew, flat | <= 595 ps, <= 100 ps | 536.0 ps, 41.6 ps | own check flat-timing, 76bceb0 |
 | band registers against the slices' registers | <= 25 ps | 19.2 ps | engine flow, 76bceb0 |
 | slice clock pins, spread | <= 15 ps | 14.6 ps | engine flow, 76bceb0 |
-| engine cells | | 35,300 at synthesis, 95,557 after layout | engine flow, 76bceb0 |
+| engine cells | | 35,292 at synthesis, 95,557 after layout | engine whole run; engine flow, 76bceb0 |
 | store and send, slice workload | >= 950 words per 1,000 cycles | 979 and 979 | slice whole run, 76bceb0 |
 | line rate per path, skid depths 2 to 8 | 750 words per 1,000 cycles | 750 (749 red at depths 4 and 8) of four-word packets, 833 of 80-byte packets, at depths 2, 3, 4 and 8 | slice bench `line_rate`, `make bench-depths`, 76bceb0 |
-| egress per port, engine workload | >= 950 words per 1,000 cycles | 979 | engine function checks, 76bceb0 |
-| mutants | 26 of 30, 14 of 20 in control | slice 26 of 30 and 19 of 20; engine 27 of 30 and 17 of 20 | slice whole run; engine function checks, 76bceb0 |
+| egress per port, engine workload | >= 950 words per 1,000 cycles | 979 | engine whole run, 76bceb0 |
+| mutants | 26 of 30, 14 of 20 in control | slice 26 of 30 and 19 of 20; engine 27 of 30 and 17 of 20 | both whole runs, 76bceb0 |
 | stage margins | within 25 ps | engine within; slice placement **32.5 ps** off | own check margin-table, 76bceb0 |
 | RC table, global route | within 10% | **18.1%** slice, **17.3%** engine (worst paths within 30 ps) | own check rc-table, 76bceb0 |
 | header path | first copy in its wheel slot within 8 cycles | met without contention (703 first copies, longest 7 cycles); **9 to 12 cycles** under ring or scrub contention; **up to 125 cycles** behind a standby of its own path | own check header-path, 76bceb0 |
@@ -69,16 +69,11 @@ protocol model check (`make model`); the RTL of both levels with the repairs, ea
 bench run that fails on release 1.0's RTL; the benches, coverage and mutant bars at both
 levels; synthesis of both levels and the placed slice's equivalence proof; both levels from
 synthesis to GDS and hand-off views by `make handoff`; the slice's whole sign-off on the
-new layout (SIGNOFF PASS at 76bceb0, figures recorded); the engine's slack, electrical,
-ir and power checks on it; the own checks layout (slice), scan flush of every chain at both levels,
+new layout and the engine's on the same layouts (SIGNOFF PASS, figures recorded); the own checks layout (slice), scan flush of every chain at both levels,
 four-state reset, flat timing, clock report, SLVT share, header-path (without contention)
 held-request and ir-sum on the new layouts.
 
 Open:
-- **The engine's whole sign-off on the new layout**, with `--record` (about 4.5 hours), and
-  with it the engine's constraint audit, DRC, LVS, bench, mutants and the check `levels` on
-  the new slice. Until it passes, the
-  engine is not signed off and `runs/signoff.csv` holds the engine's figures of release 1.0.
 - Checks widened with the repairs, each listed in `runs/repairs.rst`: header-path holds a
   header whose path holds a standby to no limit (up to 125 cycles in the bench's `buffer`
   run); `basic`, `buffer` and the engine's `basic` and `ports` accept a counted drop at a
