@@ -1048,8 +1048,13 @@ package hmr_ref_model_pkg;
       foreach (expected[key])
         if (key / FLOWS == slice_index)
           keys.push_back(key);
+      // a drained flow has no expected copies left but still its last departure
+      foreach (last_departure[key])
+        if (key / FLOWS == slice_index && !expected.exists(key))
+          keys.push_back(key);
       foreach (keys[i]) begin
-        expected.delete(keys[i]);
+        if (expected.exists(keys[i]))
+          expected.delete(keys[i]);
         if (last_departure.exists(keys[i]))
           last_departure.delete(keys[i]);
       end
