@@ -74,7 +74,7 @@
       "+test=resets",
       "+test=tables",
       "+test=order",
-      "+test=wheel",
+      "+test=wheel+last_slot",
       "+test=merge",
       "+test=fill",
       "+test=latency",

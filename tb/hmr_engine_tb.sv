@@ -1541,6 +1541,96 @@ module hmr_engine_tb;
     check_counters();
   endtask
 
+  // Every slice at once, each to its own port. A burst keeps its spacing, then copies with a lead
+  // one slot short of the horizon at slot_shift 0 and 1, at every phase of the slot and of the
+  // release's rounds, and in bursts a horizon apart whose copies meet the last burst's copies in
+  // slots that the release has still to pass. None may be dropped or leave before its slot.
+  task automatic test_last_slot();
+    logic [63:0] row;
+    power_up();
+    prime_paths();
+    configure(2, 3, 4, 200, 1);
+    // an earlier run of the list may have left the models lossy
+    for (int s = 0; s < SLICES; s++) begin
+      models[s].lossy = 1'b0;
+      models[s].any_order = 1'b0;
+      models[s].release_lag = 0;
+      models[s].crowded_ports = '0;
+      models[s].latest_slack = 64;
+      models[s].check_latest = 1'b1;
+      models[s].check_spacing = 1'b1;
+      row = '0;
+      row[10] = 1'b1;
+      row[9:7] = 3'(s);
+      post_row(s, TABLE_REPLICATION, 0, row);
+      post_row(s, TABLE_DEPARTURE, 0, {11'd0, 1'b0, 20'd300, 32'd0});
+    end
+    collect();
+    for (int i = 0; i < 4; i++)
+      for (int s = 0; s < SLICES; s++)
+        source[2 * s].push_back(new_packet(s, 0, 64));
+    wait_idle();
+    for (int s = 0; s < SLICES; s++)
+      models[s].check_spacing = 1'b0;
+
+    for (int shift = 0; shift <= 1; shift++) begin
+      int slot;
+      int horizon;
+      int spacing;
+      int later [$];
+      bit [31:0] burst_start;
+      slot = 1 << shift;
+      horizon = 256 << shift;
+      spacing = (3 << shift) + 1;
+      for (int s = 0; s < SLICES; s++) begin
+        void'(post(s, KIND_WRITE, REG_SLOT_SHIFT, shift));
+        void'(post(s, KIND_WRITE, REG_LEAD, horizon - slot));
+        post_row(s, TABLE_DEPARTURE, 0, '0);
+        for (int c = 0; c < COPIES; c++)
+          post_row(s, TABLE_DEPARTURE, COPIES + c, '0);
+        board.slot_shift[s] = shift;
+      end
+      collect();
+
+      // one copy a packet, arriving at every phase
+      for (int round = 0; round < 4; round++) begin
+        for (int i = 0; i < 3 << shift; i++)
+          for (int s = 0; s < SLICES; s++) begin
+            hmr_packet packet;
+            packet = new_packet(s, 0, 64);
+            packet.gap = spacing - 4;
+            source[2 * s + i % 2].push_back(packet);
+          end
+        while (!traffic_idle())
+          @(posedge clk);
+        wait_cycles(1 + round);
+      end
+      wait_idle(3 * horizon + 3000);
+
+      // three copies a packet, in bursts a horizon and a few cycles apart
+      for (int s = 0; s < SLICES; s++)
+        models[s].latest_slack = 96;
+      later = shift == 0 ? '{0, 2, 3, 5} : '{0, 3, 3, 3, 5, 2, 3};
+      burst_start = engine_now + 32'd64;
+      foreach (later[burst]) begin
+        burst_start += 32'(later[burst]) + (burst > 0 ? 32'(horizon) : 32'd0);
+        while (engine_now != burst_start)
+          @(posedge clk);
+        for (int i = 0; i < 6; i++)
+          for (int s = 0; s < SLICES; s++) begin
+            hmr_packet packet;
+            packet = new_packet(s, 1, 64);
+            packet.gap = 40;
+            source[2 * s + i % 2].push_back(packet);
+          end
+      end
+      wait_idle(3 * horizon + 3000);
+      for (int s = 0; s < SLICES; s++)
+        models[s].latest_slack = 64;
+    end
+    check_counters();
+  endtask
+
   function automatic int copies_on(int slice_index, int port);
     int count;
     count = 0;
@@ -1621,7 +1711,35 @@ module hmr_engine_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "basic";
     $display("engine bench, run %s", test_name);
-    case (test_name)
+    run_tests(test_name);
+    finish_run();
+  end
+
+  function automatic void split_names(string names, ref string list [$]);
+    int from;
+    from = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == "+") begin
+        list.push_back(names.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
+  // a list joined by "+" runs its tests one after the other, each from its own power-up
+  task automatic run_tests(string names);
+    string list [$];
+    split_names(names, list);
+    foreach (list[i]) begin
+      test_name = list[i];
+      if (list.size() > 1)
+        $display("engine bench, test %s", test_name);
+      run_test(test_name);
+    end
+    test_name = names;
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
       "basic": test_basic();
       "workload": test_workload();
       "ports": test_ports();
@@ -1634,9 +1752,9 @@ module hmr_engine_tb;
       "fill": test_fill();
       "latency": test_latency();
       "busy_port": test_busy_port();
-      default: fail($sformatf("no run named %s", test_name));
+      "last_slot": test_last_slot();
+      default: fail($sformatf("no run named %s", name));
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule
