@@ -397,10 +397,29 @@ module hmr_slice_tb #(
     return word_taken(path) && presented_word[path] == 0 && !discarding[path] && reset_edges == 0;
   endfunction
 
+  // tready rises 131 cycles after a core reset ends, whatever the reset's length
+  longint reset_end_cycle = -1;
+  bit ready_risen [2] = '{1'b1, 1'b1};
+
+  function automatic void time_ready();
+    for (int p = 0; p < 2; p++)
+      if (checking && reset_end_cycle >= 0 && !ready_risen[p] && in_tready[p] === 1'b1) begin
+        ready_risen[p] = 1'b1;
+        if (cycle - reset_end_cycle - 1 != 131)
+          fail($sformatf("tready of path %0d rose %0d cycles after the core reset ended, 131 expected", p,
+                         cycle - reset_end_cycle - 1));
+      end
+  endfunction
+
   always @(posedge clk) begin
     int first;
     cycle++;
+    if (rst_n === 1'b1 && reset_edges > 0) begin
+      reset_end_cycle = cycle;
+      ready_risen = '{1'b0, 1'b0};
+    end
     reset_edges = rst_n === 1'b0 ? reset_edges + 1 : 0;
+    time_ready();
     if (checking && (reset_edges == 0 || reset_edges >= 3))
       for (int p = 0; p < 2; p++) begin
         if ($isunknown(in_tready[p]))
