@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=basic",
       "+test=workload",
-      "+test=errors",
+      "+test=errors+standby_bad_end",
       "+test=window",
       "+test=pacing",
       "+test=ring",

@@ -2454,6 +2454,95 @@ module hmr_slice_tb #(
     check_counters();
   endtask
 
+  // A path's short packets that end bad, then a standby that ends bad while the other path's long
+  // copy of it arrives. Copies of one to three a packet keep the pacer's queue near full, so second
+  // requests wait: blue's behind red's, and red's while the loop takes red's headers in the single
+  // cycles that the queue allows. The bad kept copy three packets older than the standby may then
+  // still wait for its second request, which must still clear its bit.
+  task automatic standby_bad_end_round(int path, int shape, ref hmr_packet twins [$]);
+    int flows [$];
+    int lengths [$];
+    hmr_packet packet;
+    hmr_packet standby;
+    if (path == 0) begin
+      flows = '{16, 16, 16, 18, 18, 16};
+      lengths = '{32, 16, 32, 32, 16, 16};
+    end else
+      for (int i = 0; i < 4; i++) begin
+        flows.push_back(i == shape % 3 || (shape >= 3 && i < 2) ? 17 : 16 + 2 * (i % 2));
+        lengths.push_back(16 * (1 + (i + shape) % 2));
+      end
+    if (path == 1)
+      for (int i = 0; i < 2; i++)
+        send(0, new_packet(17, flow_sequence[17]++, 48));
+    packet = new_packet(19, flow_sequence[19]++, path == 0 ? 256 : 432);
+    packet.gap = path == 0 ? 2 + shape : 0;
+    send(1 - path, packet);
+    foreach (flows[i]) begin
+      hmr_packet short_packet;
+      hmr_packet twin;
+      short_packet = new_packet(flows[i], flow_sequence[flows[i]]++, lengths[i], 1'b1);
+      short_packet.gap = i == 0 && path == 1 ? shape / 3 : 0;
+      send(path, short_packet);
+      twin = short_packet.clone();
+      twin.error = 1'b0;
+      twins.push_back(twin);
+    end
+    standby = packet.clone();
+    standby.data = new[path == 0 ? 16 : 32](standby.data);
+    standby.noise = new[1](standby.noise);
+    standby.error = 1'b1;
+    // Blue's standby comes after red's long copy at the port. Its header can wait for a free context
+    // until red's header has been judged, and the model would then judge them in the other order.
+    standby.gap = path == 1 ? 8 : 0;
+    send(path, standby);
+    if (path == 0)
+      for (int i = 0; i < 2; i++)
+        send(0, new_packet(17, flow_sequence[17]++, 16));
+  endtask
+
+  // The good twins of the bad copies, sent later on the other path, are all kept. Extra packets move
+  // the standby through every context of either path.
+  task automatic test_standby_bad_end();
+    hmr_packet twins [$];
+    power_up($urandom_range(7));
+    offer_percent = '{100, 100};
+    ready_percent = 100;
+    busy_percent = 0;
+    model.lossy = 1'b0;
+    configure_pacing(4, 400);
+    for (int flow = 16; flow < 20; flow++) begin
+      configure_flow(flow, 1 + flow % 3);
+      send_both(new_packet(flow, flow_sequence[flow]++, 64), 2);
+      wait_idle(3000, 40);
+    end
+
+    for (int path = 0; path < 2; path++)
+      for (int turn = 0; turn < 4; turn++)
+        for (int shape = 0; shape < 6; shape++) begin
+          standby_bad_end_round(path, shape, twins);
+          wait_idle(3000, 40);
+          foreach (twins[i])
+            send(1 - path, twins[i]);
+          twins.delete();
+          wait_idle(3000, 40);
+          if (errors > errors_at_test) begin
+            $display("standby_bad_end: path %0d, turn %0d, shape %0d", path, turn, shape);
+            report_missing();
+            return;
+          end
+
+          // one packet more moves this path's contexts on by one
+          if (shape == 5) begin
+            send(path, new_packet(18, flow_sequence[18]++, 16));
+            wait_idle(3000, 40);
+          end
+        end
+    check_counters();
+    for (int flow = 16; flow < 20; flow++)
+      expect_merge_row(flow);
+  endtask
+
   // copies never sent, named, for a run that stops at its first miss
   function automatic void report_missing();
     string problems [$];
@@ -2991,6 +3080,7 @@ module hmr_slice_tb #(
       "line_rate": test_line_rate();
       "last_cells": test_last_cells();
       "last_slot": test_last_slot();
+      "standby_bad_end": test_standby_bad_end();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
