@@ -71,7 +71,7 @@
       "+test=standby_handover+standby_discard",
       "+test=busy_port",
       "+test=line_rate",
-      "+test=last_cells+last_slot"
+      "+test=last_cells+last_slot+late_copy"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2543,6 +2543,98 @@ module hmr_slice_tb #(
       expect_merge_row(flow);
   endtask
 
+  // A copy held in the pacer behind a copy that waits for the release reaches the wheel after its
+  // slot has passed. Here the release waits for port 5's queue, which the stalled output keeps full,
+  // and then catches up with the current slot in one search. With a lead of one slot the held copy
+  // must still take a slot that the release has not passed, and leave once the output runs again
+  // rather than a horizon later.
+  task automatic test_late_copy();
+    int flows [3] = '{50, 51, 60};
+    int ports [3] = '{0, 1, 5};
+    int near_output;
+    int slot;
+    int horizon;
+    power_up($urandom_range(7));
+    offer_percent = '{100, 100};
+    ready_percent = 100;
+    busy_percent = 0;
+    model.lossy = 1'b0;
+    near_output = next_output_flow % FLOWS;
+    foreach (flows[i]) begin
+      configure_ports(flows[i], 1, ports[i]);
+      send_both(new_packet(flows[i], flow_sequence[flows[i]]++, 64), 2);
+      wait_idle(3000, 40);
+    end
+    slot = 8;
+    horizon = 256 * slot;
+    configure_pacing(3, slot);
+    model.check_latest = 1'b1;
+    model.latest_slack = 400;
+
+    // Arrivals at cycles 4 to 7 of a slot. From cycles 0 to 3 the wait can end at a slot boundary,
+    // where the held copy meets the fault that lead_one_slot shows and leaves a horizon late.
+    for (int round = 0; round < 8; round++) begin
+      bit [31:0] arrival;
+      hmr_packet packet;
+      arrival = ((time_now + 32'd800) >> 3 << 3) + 32'(4 + round % 4);
+
+      // flow 50 departs eight slots short of the horizon, in a slot that its first copy takes
+      write_departure(near_output, 1'b1, 0, arrival + 32'(horizon - 8 * slot));
+      while (time_now != arrival - 32'd100)
+        @(posedge clk);
+
+      // nine copies for port 5 fill its queue behind the stalled output
+      ready_percent = 0;
+      for (int i = 0; i < 9; i++)
+        send(0, new_packet(60, flow_sequence[60]++, 64));
+      while (time_now != arrival)
+        @(posedge clk);
+
+      // flow 50's second copy waits, and flow 51's copy is held behind it
+      send(0, new_packet(50, flow_sequence[50]++, 16));
+      packet = new_packet(50, flow_sequence[50]++, 16);
+      packet.gap = 4;
+      send(0, packet);
+      packet = new_packet(51, flow_sequence[51]++, 16);
+      packet.gap = 6;
+      send(1, packet);
+      wait_cycles(60);
+      ready_percent = 100;
+      wait_idle(3 * horizon + 3000, 40);
+      if (errors > errors_at_test)
+        return;
+    end
+    model.check_latest = 1'b0;
+    model.latest_slack = 64;
+    check_counters();
+  endtask
+
+  // Lone copies with a lead of exactly one slot, one first word at each cycle of a slot, each held to
+  // the model's latest departure. Not in the design's list of runs: on the RTL as it stands the copy
+  // whose first word arrives three cycles before a slot boundary leaves a horizon late.
+  task automatic test_lead_one_slot();
+    power_up($urandom_range(7));
+    configure_ports(51, 1, 1);
+    send_both(new_packet(51, flow_sequence[51]++, 64), 2);
+    wait_idle(3000, 40);
+    configure_pacing(3, 8);
+    model.check_latest = 1'b1;
+    for (int phase = 0; phase < 16; phase++) begin
+      bit [31:0] arrival;
+      arrival = ((time_now + 32'd300) >> 3 << 3) + 32'(phase);
+      while (time_now != arrival)
+        @(posedge clk);
+      send(phase % 2, new_packet(51, flow_sequence[51]++, 16));
+      wait_idle(3 * 2048 + 3000, 40);
+      if (errors > errors_at_test) begin
+        $display("lead_one_slot: first word at cycle %0d of its slot", phase % 8);
+        return;
+      end
+    end
+    model.check_latest = 1'b0;
+    check_counters();
+  endtask
+
   // copies never sent, named, for a run that stops at its first miss
   function automatic void report_missing();
     string problems [$];
@@ -3081,6 +3173,8 @@ module hmr_slice_tb #(
       "last_cells": test_last_cells();
       "last_slot": test_last_slot();
       "standby_bad_end": test_standby_bad_end();
+      "late_copy": test_late_copy();
+      "lead_one_slot": test_lead_one_slot();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
