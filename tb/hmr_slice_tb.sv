@@ -397,10 +397,29 @@ module hmr_slice_tb #(
     return word_taken(path) && presented_word[path] == 0 && !discarding[path] && reset_edges == 0;
   endfunction
 
+  // tready rises 131 cycles after a core reset ends, whatever the reset's length
+  longint reset_end_cycle = -1;
+  bit ready_risen [2] = '{1'b1, 1'b1};
+
+  function automatic void time_ready();
+    for (int p = 0; p < 2; p++)
+      if (checking && reset_end_cycle >= 0 && !ready_risen[p] && in_tready[p] === 1'b1) begin
+        ready_risen[p] = 1'b1;
+        if (cycle - reset_end_cycle - 1 != 131)
+          fail($sformatf("tready of path %0d rose %0d cycles after the core reset ended, 131 expected", p,
+                         cycle - reset_end_cycle - 1));
+      end
+  endfunction
+
   always @(posedge clk) begin
     int first;
     cycle++;
+    if (rst_n === 1'b1 && reset_edges > 0) begin
+      reset_end_cycle = cycle;
+      ready_risen = '{1'b0, 1'b0};
+    end
     reset_edges = rst_n === 1'b0 ? reset_edges + 1 : 0;
+    time_ready();
     if (checking && (reset_edges == 0 || reset_edges >= 3))
       for (int p = 0; p < 2; p++) begin
         if ($isunknown(in_tready[p]))
@@ -2435,6 +2454,187 @@ module hmr_slice_tb #(
     check_counters();
   endtask
 
+  // A path's short packets that end bad, then a standby that ends bad while the other path's long
+  // copy of it arrives. Copies of one to three a packet keep the pacer's queue near full, so second
+  // requests wait: blue's behind red's, and red's while the loop takes red's headers in the single
+  // cycles that the queue allows. The bad kept copy three packets older than the standby may then
+  // still wait for its second request, which must still clear its bit.
+  task automatic standby_bad_end_round(int path, int shape, ref hmr_packet twins [$]);
+    int flows [$];
+    int lengths [$];
+    hmr_packet packet;
+    hmr_packet standby;
+    if (path == 0) begin
+      flows = '{16, 16, 16, 18, 18, 16};
+      lengths = '{32, 16, 32, 32, 16, 16};
+    end else
+      for (int i = 0; i < 4; i++) begin
+        flows.push_back(i == shape % 3 || (shape >= 3 && i < 2) ? 17 : 16 + 2 * (i % 2));
+        lengths.push_back(16 * (1 + (i + shape) % 2));
+      end
+    if (path == 1)
+      for (int i = 0; i < 2; i++)
+        send(0, new_packet(17, flow_sequence[17]++, 48));
+    packet = new_packet(19, flow_sequence[19]++, path == 0 ? 256 : 432);
+    packet.gap = path == 0 ? 2 + shape : 0;
+    send(1 - path, packet);
+    foreach (flows[i]) begin
+      hmr_packet short_packet;
+      hmr_packet twin;
+      short_packet = new_packet(flows[i], flow_sequence[flows[i]]++, lengths[i], 1'b1);
+      short_packet.gap = i == 0 && path == 1 ? shape / 3 : 0;
+      send(path, short_packet);
+      twin = short_packet.clone();
+      twin.error = 1'b0;
+      twins.push_back(twin);
+    end
+    standby = packet.clone();
+    standby.data = new[path == 0 ? 16 : 32](standby.data);
+    standby.noise = new[1](standby.noise);
+    standby.error = 1'b1;
+    // Blue's standby comes after red's long copy at the port. Its header can wait for a free context
+    // until red's header has been judged, and the model would then judge them in the other order.
+    standby.gap = path == 1 ? 8 : 0;
+    send(path, standby);
+    if (path == 0)
+      for (int i = 0; i < 2; i++)
+        send(0, new_packet(17, flow_sequence[17]++, 16));
+  endtask
+
+  // The good twins of the bad copies, sent later on the other path, are all kept. Extra packets move
+  // the standby through every context of either path.
+  task automatic test_standby_bad_end();
+    hmr_packet twins [$];
+    power_up($urandom_range(7));
+    offer_percent = '{100, 100};
+    ready_percent = 100;
+    busy_percent = 0;
+    model.lossy = 1'b0;
+    configure_pacing(4, 400);
+    for (int flow = 16; flow < 20; flow++) begin
+      configure_flow(flow, 1 + flow % 3);
+      send_both(new_packet(flow, flow_sequence[flow]++, 64), 2);
+      wait_idle(3000, 40);
+    end
+
+    for (int path = 0; path < 2; path++)
+      for (int turn = 0; turn < 4; turn++)
+        for (int shape = 0; shape < 6; shape++) begin
+          standby_bad_end_round(path, shape, twins);
+          wait_idle(3000, 40);
+          foreach (twins[i])
+            send(1 - path, twins[i]);
+          twins.delete();
+          wait_idle(3000, 40);
+          if (errors > errors_at_test) begin
+            $display("standby_bad_end: path %0d, turn %0d, shape %0d", path, turn, shape);
+            report_missing();
+            return;
+          end
+
+          // one packet more moves this path's contexts on by one
+          if (shape == 5) begin
+            send(path, new_packet(18, flow_sequence[18]++, 16));
+            wait_idle(3000, 40);
+          end
+        end
+    check_counters();
+    for (int flow = 16; flow < 20; flow++)
+      expect_merge_row(flow);
+  endtask
+
+  // A copy held in the pacer behind a copy that waits for the release reaches the wheel after its
+  // slot has passed. Here the release waits for port 5's queue, which the stalled output keeps full,
+  // and then catches up with the current slot in one search. With a lead of one slot the held copy
+  // must still take a slot that the release has not passed, and leave once the output runs again
+  // rather than a horizon later.
+  task automatic test_late_copy();
+    int flows [3] = '{50, 51, 60};
+    int ports [3] = '{0, 1, 5};
+    int near_output;
+    int slot;
+    int horizon;
+    power_up($urandom_range(7));
+    offer_percent = '{100, 100};
+    ready_percent = 100;
+    busy_percent = 0;
+    model.lossy = 1'b0;
+    near_output = next_output_flow % FLOWS;
+    foreach (flows[i]) begin
+      configure_ports(flows[i], 1, ports[i]);
+      send_both(new_packet(flows[i], flow_sequence[flows[i]]++, 64), 2);
+      wait_idle(3000, 40);
+    end
+    slot = 8;
+    horizon = 256 * slot;
+    configure_pacing(3, slot);
+    model.check_latest = 1'b1;
+    model.latest_slack = 400;
+
+    // Arrivals at cycles 4 to 7 of a slot. From cycles 0 to 3 the wait can end at a slot boundary,
+    // where the held copy meets the fault that lead_one_slot shows and leaves a horizon late.
+    for (int round = 0; round < 8; round++) begin
+      bit [31:0] arrival;
+      hmr_packet packet;
+      arrival = ((time_now + 32'd800) >> 3 << 3) + 32'(4 + round % 4);
+
+      // flow 50 departs eight slots short of the horizon, in a slot that its first copy takes
+      write_departure(near_output, 1'b1, 0, arrival + 32'(horizon - 8 * slot));
+      while (time_now != arrival - 32'd100)
+        @(posedge clk);
+
+      // nine copies for port 5 fill its queue behind the stalled output
+      ready_percent = 0;
+      for (int i = 0; i < 9; i++)
+        send(0, new_packet(60, flow_sequence[60]++, 64));
+      while (time_now != arrival)
+        @(posedge clk);
+
+      // flow 50's second copy waits, and flow 51's copy is held behind it
+      send(0, new_packet(50, flow_sequence[50]++, 16));
+      packet = new_packet(50, flow_sequence[50]++, 16);
+      packet.gap = 4;
+      send(0, packet);
+      packet = new_packet(51, flow_sequence[51]++, 16);
+      packet.gap = 6;
+      send(1, packet);
+      wait_cycles(60);
+      ready_percent = 100;
+      wait_idle(3 * horizon + 3000, 40);
+      if (errors > errors_at_test)
+        return;
+    end
+    model.check_latest = 1'b0;
+    model.latest_slack = 64;
+    check_counters();
+  endtask
+
+  // Lone copies with a lead of exactly one slot, one first word at each cycle of a slot, each held to
+  // the model's latest departure. Not in the design's list of runs: on the RTL as it stands the copy
+  // whose first word arrives three cycles before a slot boundary leaves a horizon late.
+  task automatic test_lead_one_slot();
+    power_up($urandom_range(7));
+    configure_ports(51, 1, 1);
+    send_both(new_packet(51, flow_sequence[51]++, 64), 2);
+    wait_idle(3000, 40);
+    configure_pacing(3, 8);
+    model.check_latest = 1'b1;
+    for (int phase = 0; phase < 16; phase++) begin
+      bit [31:0] arrival;
+      arrival = ((time_now + 32'd300) >> 3 << 3) + 32'(phase);
+      while (time_now != arrival)
+        @(posedge clk);
+      send(phase % 2, new_packet(51, flow_sequence[51]++, 16));
+      wait_idle(3 * 2048 + 3000, 40);
+      if (errors > errors_at_test) begin
+        $display("lead_one_slot: first word at cycle %0d of its slot", phase % 8);
+        return;
+      end
+    end
+    model.check_latest = 1'b0;
+    check_counters();
+  endtask
+
   // copies never sent, named, for a run that stops at its first miss
   function automatic void report_missing();
     string problems [$];
@@ -2972,6 +3172,9 @@ module hmr_slice_tb #(
       "line_rate": test_line_rate();
       "last_cells": test_last_cells();
       "last_slot": test_last_slot();
+      "standby_bad_end": test_standby_bad_end();
+      "late_copy": test_late_copy();
+      "lead_one_slot": test_lead_one_slot();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
