@@ -44,6 +44,23 @@ bench-depths:
 	done; \
 	exit $$status
 
+# bench runs that fail on the RTL as it stands, kept out of the design's list of runs
+# because the sign-off bench needs every listed run to pass; each is an open item of the README
+BENCH_MISSES ?= lead_one_slot
+.PHONY: bench-misses
+bench-misses:
+	rm -rf $(BENCH_DIR)/misses
+	mkdir -p $(BENCH_DIR)/misses
+	status=0; \
+	for run in $(BENCH_MISSES); do \
+	  log=$(BENCH_DIR)/misses/$$run.log; \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_SIM_BENCH) hmr_slice_tb $(call bench_sources,slice) \
+	    $(CHECK_MACRO_MODELS) +test=$$run > $$log 2>&1 || status=1; \
+	  grep -m 3 '^BENCH\|^$$run:' $$log; \
+	  grep -q '^BENCH PASS' $$log || { echo "$$run: still fails"; status=1; }; \
+	done; \
+	exit $$status
+
 # constraints and taps before routing
 .PHONY: early early-slice early-engine
 early: early-slice early-engine
