@@ -264,7 +264,8 @@ The worst drop lies at the end slices, whose outer 40 um has straps on one side 
 the slice's own drop (0.71% VDD, 0.61% VSS) the 16 um landings add to 2.23% and 2.16%,
 under the shared 3%, while the top's share of 1.5% is missed by 0.02 and 0.05 points.
 The grid was not changed. These runs came from trial configurations written by hand,
-which ``scripts/bump_sources.py`` reproduces point for point.
+which ``scripts/bump_sources.py`` reproduces point for point, and ``make bump-ir THREADS=4``
+at commit cffb63e read the same 2.4004% and 2.5717% in 1,547 s.
 
 Left open
 ---------
