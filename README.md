@@ -97,8 +97,9 @@ Open:
 - Sign-off feeds each of the engine's M9 pins along its whole length. Fed at the planned
   bumps instead, one every 50 um along each strap (`make bump-ir`), the engine drops
   **2.40% VDD and 2.57% VSS** with one point a bump and **1.52% and 1.55%** with 16 um
-  landings, against its 1.5% share, worst at the end slices; with the slice's drop the
-  landings give 2.23% and 2.16% against 3% (`runs/repairs.rst`, 76bceb0).
+  landings, against its 1.5% share, worst at the end slices. With the slice's drop the
+  single points give **3.11% and 3.18%**, over the 3% of the requirements, and the landings
+  2.23% and 2.16% (`runs/repairs.rst`, 76bceb0). The grid was not changed.
 - The flow's drop analysis of the engine of dfcceb2 showed an unexplained drop at clock tap
   buffers under the channel mouths (`runs/engine-ir-grid.rst`); not looked at again.
 - Hold buffers are 22,638 of the engine's 95,557 cells at 76bceb0, 39.5% of them on scan
