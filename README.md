@@ -145,7 +145,7 @@ checks run beside each other on 6 and 4 cores (`FUNCTION_JOBS_ENGINE`,
 than 14 cores are busy. Each step's output is printed whole when the step ends, and plain
 `make test` runs the same steps one after another. On a clean clone with an empty HOME it
 took 17 minutes at commit b0e89ab, with other jobs loading the machine, against 32 minutes
-one step at a time at commit 776a5a2, and 11 minutes at commit 2247bb2. The engine's function checks set that time, 1,008 s
+one step at a time at commit 776a5a2, and 11 minutes at commits 2247bb2 and 5adc841. The engine's function checks set that time, 1,008 s
 of it in the mutant check. Other targets:
 
 | target | what it does |
