@@ -387,7 +387,7 @@ Messages
 
 Every message is exactly two consecutive valid words, a head word with
 ``ring_*_first`` set followed by a data word with it clear. Idle words have
-``ring_*_valid`` low, and their data is ignored. A ring reset must not cut a message.
+``ring_*_valid`` low, and their data and ``ring_*_first`` are ignored. A ring reset must not cut a message.
 
 .. list-table:: Head word
    :header-rows: 1

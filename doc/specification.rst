@@ -126,13 +126,16 @@ cycle 1, and a copy that waits for the release (section Pacing) is written later
 header that loses the arbitration waits one cycle in its ingress, so the second of two
 headers that arrive together is written after eight cycles. A header of a path that holds
 a standby waits for the other path's end, and a header of the same flow on the other path
-waits behind it (Merge), which is contention too. Copy 0 takes as its pacing time *now*
-the ``time_now`` of cycle 1, later by the cycles that its header waits. Copies 1 and 2 of a packet are written two and three cycles after copy 0
-and take *now* as many cycles later.
+waits behind it (Merge), which is contention too. Each copy takes as its pacing time
+*now* the ``time_now`` of the cycle before the one that issues its departure row read.
+Copy 0 so takes the ``time_now`` of cycle 1, later by the cycles that its header waits,
+and copies 1 and 2 of a packet, written two and three cycles after copy 0, take *now* as
+many cycles later.
 
 A ring access to the departure memory or a scrub of its rows can also take the departure
 row in cycles 1 to 3. The copy then goes through the pacer's placement queue and is written
-9 to 12 cycles after its first word, over the 8-cycle limit.
+9 to 12 cycles after its first word, over the 8-cycle limit. It takes a later *now* by the
+same rule, and copies issued from the queue one cycle apart take *now* one cycle apart.
 
 The departure read of cycle 2 is issued before the decision is known. It is discarded
 if the copy is dropped.
