@@ -100,7 +100,6 @@ package hmr_ref_model_pkg;
     MAYBE_HORIZON,
     MAYBE_ERROR_FLAG,
     MAYBE_LOSSY,
-    MAYBE_QUEUE_FULL,
     MAYBE_CANCELLED
   } maybe_t;
 
@@ -342,7 +341,6 @@ package hmr_ref_model_pkg;
     int latest_slack;
     bit any_order;
     int unsigned release_lag;
-    bit [PORTS-1:0] crowded_ports;
 
     hmr_open open [2];
     hmr_open closed [2];
@@ -361,7 +359,6 @@ package hmr_ref_model_pkg;
       latest_slack = 64;
       any_order = 0;
       release_lag = 0;
-      crowded_ports = '0;
       foreach (replication[p, f])
         replication[p][f] = '0;
       foreach (header_a[f]) begin
@@ -682,13 +679,6 @@ package hmr_ref_model_pkg;
             continue;
           copy.must = fate == FATE_PLACED;
           copy.maybe = lossy ? MAYBE_LOSSY : (fate == FATE_PLACED ? MAYBE_NONE : MAYBE_HORIZON);
-          // a copy whose port queue is full at its release is dropped there and counted
-          if (crowded_ports[copy.port] && !lossy) begin
-            copy.must = 0;
-            copy.maybe = MAYBE_QUEUE_FULL;
-            copy.check_latest = 0;
-            copy.check_spacing = 0;
-          end
           entry.copies.push_back(copy);
           released.push_back(copy);
         end
@@ -1036,7 +1026,7 @@ package hmr_ref_model_pkg;
     function void lose(hmr_copy copy);
       if (copy.maybe == MAYBE_CANCELLED)
         return;
-      if (copy.maybe == MAYBE_HORIZON || copy.maybe == MAYBE_QUEUE_FULL)
+      if (copy.maybe == MAYBE_HORIZON)
         lost_horizon[copy.slice_index]++;
       else
         lost_other[copy.slice_index]++;

@@ -226,34 +226,6 @@ module hmr_slice_tb #(
     end
   endfunction
 
-  // a copy released to a full queue of a busy port is dropped and counted in slot_drops. It may be
-  // so only while its port is busy and at least four other copies for the port are due and unsent.
-  bit busy_drops = 1'b0;
-  logic [7:0] busy_recent [3] = '{default: '0};
-
-  function automatic void allow_busy_drops();
-    hmr_copy due [PORTS][$];
-    logic [7:0] busy;
-    busy = egr_port_busy | busy_recent[0] | busy_recent[1] | busy_recent[2];
-    busy_recent[2] = busy_recent[1];
-    busy_recent[1] = busy_recent[0];
-    busy_recent[0] = egr_port_busy;
-    if (!busy_drops || busy == '0)
-      return;
-    foreach (board.expected[key])
-      foreach (board.expected[key][i])
-        if (busy[board.expected[key][i].port] && board.expected[key][i].maybe != MAYBE_CANCELLED
-            && signed'(time_now - board.expected[key][i].earliest) >= 0)
-          due[board.expected[key][i].port].push_back(board.expected[key][i]);
-    for (int port = 0; port < PORTS; port++)
-      if (due[port].size() > 4)
-        foreach (due[port][i])
-          if (due[port][i].must) begin
-            due[port][i].must = 1'b0;
-            due[port][i].maybe = MAYBE_QUEUE_FULL;
-          end
-  endfunction
-
   function automatic void drive_path(int path);
     if (line_rate[path] || burst_rate[path])
       credit[path] += 3;
@@ -434,7 +406,6 @@ module hmr_slice_tb #(
       if (word_taken(first ^ k))
         take_word(first ^ k);
     release_expected();
-    allow_busy_drops();
     monitor_egress();
     if (measuring) begin
       window_cycles++;
@@ -1030,7 +1001,6 @@ module hmr_slice_tb #(
     offer_percent = '{35, 35};
     ready_percent = 85;
     busy_percent = 10;
-    busy_drops = 1'b1;
     for (int phase = 0; phase < 2; phase++) begin
       for (int i = 0; i < 150; i++) begin
         int flow;
@@ -2005,7 +1975,6 @@ module hmr_slice_tb #(
   task automatic climb_cells(int held_flow, int empty_flow, int steps);
     configure_pacing(6, 64);
     busy_hold[7] = 1'b1;
-    model.crowded_ports[7] = 1'b1;
     for (int i = 0; i < steps; i++) begin
       send(0, new_packet(held_flow, flow_sequence[held_flow]++, 64));
       send(0, new_packet(empty_flow, flow_sequence[empty_flow]++, 96 + 32 * (i % 3)));
@@ -2014,7 +1983,6 @@ module hmr_slice_tb #(
       @(posedge clk);
     wait_cycles(200);
     release_cells();
-    model.crowded_ports[7] = 1'b0;
     expect_register(REG_FREE_CELLS, 256, "free_cells after packets without a copy at every head cell");
   endtask
 
@@ -2079,8 +2047,6 @@ module hmr_slice_tb #(
     set_register(REG_ADMIT_CELLS, 8);
     write_departure(second_flow, 1'b1, 2000, time_now + 32'd856);
     line_rate = '{1'b1, 1'b1};
-    // six copies for port 2 come due while the egress sends the long copies
-    model.crowded_ports[2] = 1'b1;
     send(0, new_packet(13, flow_sequence[13]++, 1280));
     for (int i = 0; i < 6; i++)
       send(1, new_packet(14, flow_sequence[14]++, 256));
@@ -2089,7 +2055,6 @@ module hmr_slice_tb #(
     line_rate = '{1'b0, 1'b0};
     wait_cycles(300);
     release_cells();
-    model.crowded_ports[2] = 1'b0;
     expect_register(REG_FREE_CELLS, 256, "free_cells after the walk of an arriving packet");
 
     // a bad packet freed by its walk while the other path takes cells near the limit (M5)
@@ -2669,21 +2634,20 @@ module hmr_slice_tb #(
 
     foreach (shifts[round]) begin
       string label;
+      longint free_cycle;
       label = $sformatf("slot_shift %0d", shifts[round]);
       configure_pacing(shifts[round], leads[round]);
       read_counts(opening);
       departures.delete();
       record_departures = 1'b1;
-      model.check_latest = 1'b1;
       busy_hold[5] = 1'b1;
 
-      // four copies fill port 5's queue, and two find it full
-      model.crowded_ports = 8'h20;
+      // six copies for port 5, more than its queue holds
       for (int i = 0; i < 6; i++)
         send(i % 2, new_packet(6, flow_sequence[6]++, 64));
       while (!traffic_idle())
         @(posedge clk);
-      model.crowded_ports = '0;
+      model.check_latest = 1'b1;
       for (int i = 0; i < 10; i++)
         send(i % 2, new_packet(7 + i % 3, flow_sequence[7 + i % 3]++, 64));
       while (!traffic_idle())
@@ -2694,20 +2658,28 @@ module hmr_slice_tb #(
       if (departed_on(0) + departed_on(1) + departed_on(2) != 10 || departed_on(5) != 0)
         fail($sformatf("%s: %0d, %0d and %0d copies left on ports 0 to 2 and %0d on busy port 5, 10 and 0 expected",
                        label, departed_on(0), departed_on(1), departed_on(2), departed_on(5)));
-      expect_register(REG_SLOT_DROPS, 32'(opening[3] + 2), {label, ": slot_drops with port 5 busy"});
+      expect_register(REG_SLOT_DROPS, 32'(opening[3]), {label, ": slot_drops with port 5 busy"});
 
-      // then the four queued for port 5, which the model need not wait for
+      // then all six on port 5, the first nine cycles after the bit falls and the rest behind it
+      @(posedge clk);
       busy_hold[5] = 1'b0;
-      for (int waited = 0; waited < 2000 && departed_on(5) < 4; waited++)
-        @(posedge clk);
+      free_cycle = cycle + 1;
+      wait_cycles(12 + 6 * 5);
+      if (departed_on(5) != 6)
+        fail($sformatf("%s: %0d copies left on port 5 in the %0d cycles after it was free, 6 expected",
+                       label, departed_on(5), 12 + 6 * 5));
+      foreach (departures[i])
+        if (departures[i].port == 5) begin
+          if (departures[i].first_cycle - free_cycle > 12)
+            fail($sformatf("%s: the first copy on port 5 started %0d cycles after the port was free",
+                           label, departures[i].first_cycle - free_cycle));
+          break;
+        end
       wait_idle(3000, 40);
       model.check_latest = 1'b0;
       record_departures = 1'b0;
-      if (departed_on(5) != 4)
-        fail($sformatf("%s: %0d copies left on port 5 once it was free, 4 expected", label,
-                       departed_on(5)));
       read_counts(closing);
-      void'(expect_steps(opening, closing, '{16, 0, 0, 2, 0, 0, 256, 14}, label));
+      void'(expect_steps(opening, closing, '{16, 0, 0, 0, 0, 0, 256, 16}, label));
       if (errors > errors_at_test) begin
         report_missing();
         return;
