@@ -156,6 +156,9 @@ module hmr_slice_tb #(
   int busy_percent = 0;
   logic [7:0] random_busy = '0;
   logic [7:0] busy_hold = '0;
+  logic [7:0] burst_ports = '0;
+  logic [7:0] burst_busy = '0;
+  int burst_left [8] = '{default: 0};
   byte unsigned egress_bytes [$];
   bit egress_open = 1'b0;
   int egress_port = 0;
@@ -423,7 +426,16 @@ module hmr_slice_tb #(
     if (cycle % 16 == 0)
       for (int port = 0; port < 8; port++)
         random_busy[port] = busy_percent > 0 && $urandom_range(99) < busy_percent;
-    egr_port_busy <= random_busy | busy_hold;
+    for (int port = 0; port < 8; port++)
+      if (!burst_ports[port])
+        burst_busy[port] = 1'b0;
+      else if (burst_left[port] > 0)
+        burst_left[port]--;
+      else begin
+        burst_busy[port] = !burst_busy[port];
+        burst_left[port] = burst_busy[port] ? $urandom_range(97, 2) - 1 : $urandom_range(160, 10) - 1;
+      end
+    egr_port_busy <= random_busy | busy_hold | burst_busy;
     // a jump keeps the slot number modulo 512, so the release sees no extra slot boundary
     if (time_jump) begin
       logic [31:0] step;
@@ -884,7 +896,7 @@ module hmr_slice_tb #(
 
   // verdict
   task automatic finish_run();
-    $display("%s: %0d copies sent and checked", test_name, board.delivered);
+    $display("%s: %0d copies sent and checked in %0d cycles", test_name, board.delivered, cycle);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -2688,6 +2700,117 @@ module hmr_slice_tb #(
     check_counters();
   endtask
 
+  // Port 0 busy for the first 96 cycles while seven copies for it come due, each packet followed by
+  // one for port 1, then busy bursts of 2 to 97 cycles on a shared port under ordinary load.
+  task automatic test_busy_backlog();
+    int lead;
+    int busy_cycles;
+    longint busy_start;
+    longint free_cycle;
+    bit [31:0] free_now;
+    int on_port [2];
+    counts_t opening;
+    counts_t closing;
+    power_up($urandom_range(7));
+    lead = 40;
+    busy_cycles = 96;
+    configure_pacing(2, lead);
+    configure_flow(0, 1, 0, 0);
+    configure_flow(1, 1, 0, 1);
+    for (int f = 0; f < 2; f++)
+      send_both(new_packet(f, flow_sequence[f]++, 64), f == 0 ? 2 : 0);
+    wait_idle(3000, 40);
+
+    // seven pairs while port 0 is busy
+    read_counts(opening);
+    departures.delete();
+    header_nows.delete();
+    record_departures = 1'b1;
+    @(posedge clk);
+    busy_hold[0] = 1'b1;
+    busy_start = cycle + 1;
+    for (int i = 0; i < 7; i++) begin
+      hmr_packet packet;
+      int path;
+      path = $urandom_range(1);
+      packet = new_packet(0, flow_sequence[0]++, pick_length(12, 51));
+      send(path, packet);
+      wait_cycles(2);
+      send(1 - path, new_packet(1, flow_sequence[1]++, pick_length(12, 51)));
+      wait_cycles(packet.words() - 2 + $urandom_range(11, 6));
+    end
+    while (cycle < busy_start + busy_cycles - 1)
+      @(posedge clk);
+    busy_hold[0] = 1'b0;
+    while (egr_port_busy[0] !== 1'b0)
+      @(posedge clk);
+    free_cycle = cycle;
+    free_now = time_now;
+    if (trace)
+      $display("%0d: port 0 busy from cycle %0d, free at %0d", cycle, busy_start, free_cycle);
+    wait_idle(3000, 40);
+    record_departures = 1'b0;
+
+    // port 1 at its slots, port 0 once free, nothing dropped
+    read_counts(closing);
+    report_missing();
+    void'(expect_steps(opening, closing, '{14, 0, 0, 0, 0, 0, 256, 14}, "port 0 busy for 96 cycles"));
+    on_port = '{0, 0};
+    foreach (departures[i]) begin
+      int port;
+      int k;
+      bit [31:0] start;
+      port = departures[i].port;
+      if (port > 1) begin
+        fail($sformatf("a copy left on port %0d", port));
+        continue;
+      end
+      k = on_port[port]++;
+      if (2 * k + port >= header_nows.size())
+        continue;
+      start = ((header_nows[2 * k + port] + 32'd1 + 32'(lead)) >> 2) << 2;
+      // flow 1's copy can slip one slot past flow 0's, and its header can wait up to a slot.
+      // Once port 0 is free its older copies go first, so only the copies due before are timed.
+      if (port == 1 && signed'(start + 32'd26 - free_now) < 0 && departures[i].first_now - start > 26)
+        fail($sformatf("copy %0d for port 1 started %0d cycles after slot(t) began, at most 26 expected",
+                       k, departures[i].first_now - start));
+      if (port == 0 && departures[i].first_cycle < free_cycle)
+        fail($sformatf("copy %0d for port 0 started at cycle %0d while the port was busy", k,
+                       departures[i].first_cycle));
+      // nine cycles, after a copy of up to four words that the egress may be sending, and one
+      // copy of up to four words ahead of each later one
+      if (port == 0 && departures[i].first_cycle > free_cycle + 14 + 5 * k
+          && signed'(departures[i].first_now - start) > 18 + 8)
+        fail($sformatf("copy %0d for port 0 started %0d cycles after the port was free and %0d after slot(t) began",
+                       k, departures[i].first_cycle - free_cycle, departures[i].first_now - start));
+    end
+    if (on_port[0] != 7 || on_port[1] != 7)
+      fail($sformatf("%0d copies left on port 0 and %0d on port 1, 7 and 7 expected", on_port[0],
+                     on_port[1]));
+
+    // bursts on port 0, which three flows share
+    for (int f = 2; f < 8; f++) begin
+      configure_flow(f, 1, 0, f < 5 ? 0 : f - 4);
+      send_both(new_packet(f, flow_sequence[f]++, 64), f == 2 ? 2 : 0);
+    end
+    wait_idle(3000, 40);
+    configure_pacing(2, 64);
+    burst_ports = 8'h01;
+    for (int i = 0; i < 600; i++) begin
+      hmr_packet packet;
+      int flow;
+      flow = 2 + $urandom_range(5);
+      packet = new_packet(flow, flow_sequence[flow]++, pick_length(12, 200));
+      packet.gap = $urandom_range(24);
+      send_both(packet, i == 0 ? 2 : 0);
+    end
+    while (!traffic_idle())
+      @(posedge clk);
+    burst_ports = '0;
+    wait_idle(6000, 40);
+    check_counters();
+  endtask
+
   // Blue's P ends with two cells completed in consecutive cycles and a one-word packet follows, while
   // the egress reads of three 96-byte copies and red's writes take the descriptor memory. Both of
   // blue's queued writes are then still waiting when the one-word packet completes its cell.
@@ -3141,6 +3264,7 @@ module hmr_slice_tb #(
       "standby_handover": test_standby_handover();
       "standby_discard": test_standby_discard();
       "busy_port": test_busy_port();
+      "busy_backlog": test_busy_backlog();
       "line_rate": test_line_rate();
       "last_cells": test_last_cells();
       "last_slot": test_last_slot();
