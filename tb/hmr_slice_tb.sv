@@ -2811,6 +2811,74 @@ module hmr_slice_tb #(
     check_counters();
   endtask
 
+  // A copy waits for port 7 while a run of copies for port 0 is released and sent, then one more
+  // copy waits for port 0. Both ports go free together, and the copy for port 7 is the older.
+  task automatic test_busy_order();
+    int runs [2] = '{62, 63};
+    power_up($urandom_range(7));
+    configure_pacing(2, 40);
+    configure_flow(0, 1, 0, 7);
+    configure_flow(1, 1, 0, 0);
+    for (int f = 0; f < 2; f++)
+      send_both(new_packet(f, flow_sequence[f]++, 16), f == 0 ? 2 : 0);
+    wait_idle(3000, 40);
+
+    foreach (runs[r]) begin
+      string label;
+      longint free_cycle;
+      int on_port [2];
+      label = $sformatf("%0d copies for port 0 between", runs[r]);
+      departures.delete();
+      record_departures = 1'b1;
+      busy_hold = 8'h80;
+      wait_cycles(2);
+      send(0, new_packet(0, flow_sequence[0]++, 16));
+      for (int i = 0; i < runs[r]; i++) begin
+        hmr_packet packet;
+        packet = new_packet(1, flow_sequence[1]++, 16);
+        packet.gap = i == 0 ? 8 : 3;
+        send(1, packet);
+      end
+      for (int waited = 0; waited < 2000 && departed_on(0) < runs[r]; waited++)
+        @(posedge clk);
+      wait_cycles(20);
+
+      // the last copy for port 0 waits too, and both ports go free 200 cycles later
+      busy_hold = 8'h81;
+      wait_cycles(2);
+      send(1, new_packet(1, flow_sequence[1]++, 16));
+      wait_cycles(200);
+      busy_hold = '0;
+      while (egr_port_busy !== 8'h00)
+        @(posedge clk);
+      free_cycle = cycle;
+      wait_cycles(40);
+      record_departures = 1'b0;
+
+      // port 7's copy first, then port 0's, each within a few cycles of the ports going free
+      if (departed_on(7) != 1 || departed_on(0) != runs[r] + 1)
+        fail($sformatf("%s: %0d copies left on port 7 and %0d on port 0, 1 and %0d expected", label,
+                       departed_on(7), departed_on(0), runs[r] + 1));
+      on_port = '{0, 0};
+      foreach (departures[i])
+        if (departures[i].first_cycle >= free_cycle) begin
+          int order;
+          order = on_port[0] + on_port[1];
+          if (departures[i].port == 0 && on_port[1] == 0)
+            fail($sformatf("%s: the copy for port 0 left at cycle %0d, ahead of the older copy for port 7",
+                           label, departures[i].first_cycle));
+          if (departures[i].first_cycle - free_cycle > 11 + 3 * order)
+            fail($sformatf("%s: the copy for port %0d started %0d cycles after the ports were free, %0d at most expected",
+                           label, departures[i].port, departures[i].first_cycle - free_cycle,
+                           11 + 3 * order));
+          on_port[departures[i].port == 7]++;
+        end
+      wait_idle(3000, 40);
+      expect_register(REG_FREE_CELLS, 256, {"free_cells after ", label});
+    end
+    check_counters();
+  endtask
+
   // Blue's P ends with two cells completed in consecutive cycles and a one-word packet follows, while
   // the egress reads of three 96-byte copies and red's writes take the descriptor memory. Both of
   // blue's queued writes are then still waiting when the one-word packet completes its cell.
@@ -3265,6 +3333,7 @@ module hmr_slice_tb #(
       "standby_discard": test_standby_discard();
       "busy_port": test_busy_port();
       "busy_backlog": test_busy_backlog();
+      "busy_order": test_busy_order();
       "line_rate": test_line_rate();
       "last_cells": test_last_cells();
       "last_slot": test_last_slot();
