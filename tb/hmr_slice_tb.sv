@@ -143,6 +143,13 @@ module hmr_slice_tb #(
   // in bursts, as from a MAC, a packet starts once its words are earned and goes back to back
   bit burst_rate [2] = '{1'b0, 1'b0};
   int most_credit [2] = '{0, 0};
+  // as from a MAC that cannot wait, words come due on a fixed timeline and one still untaken when
+  // the next comes due is an overflow
+  bit mac_rate [2] = '{1'b0, 1'b0};
+  bit mac_timeline [2][$];
+  longint mac_due [2] = '{0, 0};
+  longint mac_taken [2] = '{0, 0};
+  int overflows [2] = '{0, 0};
 
   // measurement window
   bit measuring = 1'b0;
@@ -235,12 +242,19 @@ module hmr_slice_tb #(
     if (in_tvalid[path] && in_tready[path] === 1'b1) begin
       if (line_rate[path] || burst_rate[path])
         credit[path] -= 4;
+      if (mac_rate[path])
+        mac_taken[path]++;
       presented_word[path]++;
       if (presented_word[path] == presented[path].words())
         presented[path] = null;
     end
     if (presented[path] == null && source[path].size() == 0 && credit[path] > 4)
       credit[path] = 4;
+    if (mac_rate[path] && mac_timeline[path].size() > 0 && mac_timeline[path].pop_front()) begin
+      if (mac_due[path] > mac_taken[path])
+        overflows[path]++;
+      mac_due[path]++;
+    end
     if (!in_tvalid[path] || in_tready[path] === 1'b1) begin
       if (presented[path] == null && source[path].size() > 0) begin
         if (gap_left[path] < 0)
@@ -254,7 +268,8 @@ module hmr_slice_tb #(
         end
       end
       if (presented[path] != null
-          && (line_rate[path] ? credit[path] >= 4
+          && (mac_rate[path] ? mac_due[path] > mac_taken[path]
+              : line_rate[path] ? credit[path] >= 4
               : burst_rate[path] ? presented_word[path] > 0
                                    || credit[path] >= 4 * presented[path].words()
               : offer_percent[path] >= 100 || $urandom_range(99) < offer_percent[path])) begin
@@ -2961,6 +2976,59 @@ module hmr_slice_tb #(
     check_counters();
   endtask
 
+  // Four-word packets from a MAC at line rate on both paths, with gaps of 2, 1 and 1 cycles
+  // between packets and blue 3 cycles behind. Each path must take every word in time.
+  task automatic test_line_rate_gaps();
+    int gaps [3] = '{2, 1, 1};
+    longint stored;
+    longint sent;
+    longint red;
+    longint blue;
+    power_up($urandom_range(7));
+    configure_pacing(0, 200);
+    for (int f = 0; f < 16; f++) begin
+      configure_flow(f, 1, 0, f % 8);
+      send_both(new_packet(f, flow_sequence[f]++, 64), f == 0 ? 3 : 0);
+    end
+    wait_idle(3000, 40);
+    $display("line_rate_gaps: skid depth %0d", SKID_DEPTH);
+
+    for (int path = 0; path < 2; path++) begin
+      mac_timeline[path].delete();
+      repeat (3 * path)
+        mac_timeline[path].push_back(1'b0);
+    end
+    for (int i = 0; i < 1500; i++) begin
+      int flow;
+      flow = $urandom_range(15);
+      send_both(new_packet(flow, flow_sequence[flow]++, $urandom_range(64, 54)));
+      for (int path = 0; path < 2; path++) begin
+        repeat (4)
+          mac_timeline[path].push_back(1'b1);
+        repeat (gaps[i % 3])
+          mac_timeline[path].push_back(1'b0);
+      end
+    end
+    mac_due = '{0, 0};
+    mac_taken = '{0, 0};
+    overflows = '{0, 0};
+    mac_rate = '{1'b1, 1'b1};
+    measure(500, 7000, stored, sent, red, blue);
+    while (!traffic_idle())
+      @(posedge clk);
+    mac_rate = '{1'b0, 1'b0};
+    $display("line_rate_gaps: red %0d, blue %0d accepted, %0d stored, %0d sent per 1000 cycles, %0d and %0d overflows",
+             red, blue, stored, sent, overflows[0], overflows[1]);
+    if (overflows[0] > 0 || overflows[1] > 0)
+      fail($sformatf("a MAC at line rate overflowed %0d times on red and %0d on blue", overflows[0],
+                     overflows[1]));
+    if (red < 745 || blue < 745)
+      fail($sformatf("four-word packets at 750 words per 1000 cycles: red accepted %0d, blue %0d",
+                     red, blue));
+    wait_idle(20000, 40);
+    check_counters();
+  endtask
+
   // a packet is admitted while free_cells reaches admit_cells and a cell is free
   int fill_turn = 0;
 
@@ -3335,6 +3403,7 @@ module hmr_slice_tb #(
       "busy_backlog": test_busy_backlog();
       "busy_order": test_busy_order();
       "line_rate": test_line_rate();
+      "line_rate_gaps": test_line_rate_gaps();
       "last_cells": test_last_cells();
       "last_slot": test_last_slot();
       "standby_bad_end": test_standby_bad_end();
