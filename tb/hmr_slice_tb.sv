@@ -3029,6 +3029,57 @@ module hmr_slice_tb #(
     check_counters();
   endtask
 
+  // Every packet of one flow on one path only, red the even sequences and blue the odd ones, back
+  // to back on both paths with blue 0 to 2 cycles behind
+  task automatic test_path_starve();
+    string names [3] = '{"one- and two-word", "three- and four-word", "four-word"};
+    int shortest [3] = '{12, 34, 54};
+    int longest [3] = '{25, 52, 64};
+    int start;
+    power_up($urandom_range(7));
+    configure_pacing(2, 48);
+    configure_flow(0, 1);
+    start = $urandom_range(60000);
+    send_both(new_packet(0, start++, 16), 1);
+    wait_idle(3000, 40);
+
+    // a header that waits in its skid buffer is judged after later ones of the other path, so
+    // only the count of copies is checked, not their order
+    model.any_order = 1'b1;
+    foreach (names[v]) begin
+      string label;
+      string problems [$];
+      counts_t opening;
+      counts_t closing;
+      int missing;
+      label = $sformatf("%s packets", names[v]);
+      read_counts(opening);
+      departures.delete();
+      record_departures = 1'b1;
+      for (int round = 0; round < 6; round++) begin
+        for (int i = 0; i < 96; i++) begin
+          hmr_packet packet;
+          packet = new_packet(0, start + i, $urandom_range(longest[v], shortest[v]));
+          if (i == 1)
+            packet.gap = $urandom_range(2);
+          send(i % 2, packet);
+        end
+        start += 96;
+        wait_idle(3000, 40);
+      end
+      record_departures = 1'b0;
+      read_counts(closing);
+      if (departures.size() != 576)
+        fail($sformatf("%s: %0d copies sent, 576 expected", label, departures.size()));
+      missing = board.drain(problems);
+      if (missing > 0)
+        fail($sformatf("%s: %0d of 576 packets never sent, the first %s", label, missing, problems[0]));
+      void'(expect_steps(opening, closing, '{576, 0, 0, 0, 0, 0, 256, 576}, label));
+    end
+    model.any_order = 1'b0;
+    check_counters();
+  endtask
+
   // a packet is admitted while free_cells reaches admit_cells and a cell is free
   int fill_turn = 0;
 
@@ -3404,6 +3455,7 @@ module hmr_slice_tb #(
       "busy_order": test_busy_order();
       "line_rate": test_line_rate();
       "line_rate_gaps": test_line_rate_gaps();
+      "path_starve": test_path_starve();
       "last_cells": test_last_cells();
       "last_slot": test_last_slot();
       "standby_bad_end": test_standby_bad_end();
