@@ -2316,6 +2316,90 @@ module hmr_slice_tb #(
     report_missing();
   endtask
 
+  // bytes 6 to 11 pass the header rewrite unchanged and name a packet
+  function automatic longint packet_mark(byte unsigned data []);
+    longint mark;
+    mark = 0;
+    for (int b = 6; b < 12; b++)
+      mark = (mark << 8) | longint'(data[b]);
+    return mark;
+  endfunction
+
+  // Red's P ends bad and blue's standby of it is placed after red's Q and R have been judged. The
+  // copies of P, Q and R must still leave in that order on each output flow.
+  task automatic test_handover_order();
+    int order_of [longint];
+    int last_order [int];
+    int seen [int];
+    int first_output;
+    int start;
+    int late;
+    power_up($urandom_range(7));
+    configure_pacing(1, 60);
+    first_output = next_output_flow % FLOWS;
+    configure_ports(0, 3, 0);
+    start = $urandom_range(60000);
+    send_both(new_packet(0, start++, 64), 2);
+    wait_idle(3000, 40);
+    departures.delete();
+    record_departures = 1'b1;
+
+    for (int round = 0; round < 400; round++) begin
+      hmr_packet packet;
+      hmr_packet twin;
+      for (int k = 0; k < 3; k++) begin
+        packet = new_packet(0, start + k, k == 0 ? pick_length(17, 128) : 16, k == 0);
+        order_of[packet_mark(packet.data)] = 3 * round + k;
+        twin = packet.clone();
+        twin.error = 1'b0;
+        if (k == 0)
+          twin.gap = $urandom_range(5, 1);
+        send(0, packet);
+        send(1, twin);
+      end
+      start += 3;
+      while (!traffic_idle())
+        @(posedge clk);
+      wait_cycles(80);
+    end
+    wait_idle(3000, 40);
+    record_departures = 1'b0;
+
+    // P, Q and R once each and in sequence order on every output flow
+    late = 0;
+    foreach (departures[i]) begin
+      int output_flow;
+      int order;
+      output_flow = departures[i].output_flow;
+      if (!order_of.exists(packet_mark(departures[i].data))) begin
+        fail($sformatf("a copy on output flow %0d names no packet sent", output_flow));
+        continue;
+      end
+      order = order_of[packet_mark(departures[i].data)];
+      seen[3 * order + output_flow - first_output]++;
+      if (last_order.exists(output_flow) && order < last_order[output_flow]) begin
+        late++;
+        if (late <= 4)
+          fail($sformatf("output flow %0d: packet %0d of round %0d left at %0d, after packet %0d of round %0d",
+                         output_flow, order % 3, order / 3, departures[i].first_now,
+                         last_order[output_flow] % 3, last_order[output_flow] / 3));
+      end else
+        last_order[output_flow] = order;
+    end
+    if (late > 0)
+      fail($sformatf("%0d of %0d copies left behind a later packet of their output flow", late,
+                     departures.size()));
+    for (int order = 0; order < 1200; order++)
+      for (int copy = 0; copy < 3; copy++)
+        if (!seen.exists(3 * order + copy) || seen[3 * order + copy] != 1) begin
+          fail($sformatf("packet %0d of round %0d left %0d times on output flow %0d", order % 3,
+                         order / 3, seen.exists(3 * order + copy) ? seen[3 * order + copy] : 0,
+                         first_output + copy));
+          break;
+        end
+    check_counters();
+  endtask
+
   // copies of one flow on ports next to each other, so no port queue holds more than one per packet
   task automatic configure_ports(int flow, int copies, int first_port);
     logic [63:0] row;
@@ -3456,6 +3540,7 @@ module hmr_slice_tb #(
       "line_rate": test_line_rate();
       "line_rate_gaps": test_line_rate_gaps();
       "path_starve": test_path_starve();
+      "handover_order": test_handover_order();
       "last_cells": test_last_cells();
       "last_slot": test_last_slot();
       "standby_bad_end": test_standby_bad_end();
