@@ -186,6 +186,16 @@ module hmr_slice_tb #(
   bit record_departures = 1'b0;
   bit [31:0] header_nows [$];
 
+  // headers taken at the ports
+  typedef struct {
+    int path;
+    int flow;
+    int rtp_sequence;
+    longint cycle;
+  } header_seen_t;
+  bit record_headers = 1'b0;
+  header_seen_t header_log [$];
+
   // time
   bit time_jump = 1'b0;
   logic [31:0] time_jump_value = '0;
@@ -207,6 +217,8 @@ module hmr_slice_tb #(
       return;
     end
     if (word == 0) begin
+      if (record_headers)
+        header_log.push_back('{path, int'(packet.flow), int'(packet.rtp_sequence), cycle});
       model.header(path, packet, time_now, cycle);
       if (record_departures)
         header_nows.push_back(time_now);
@@ -223,7 +235,7 @@ module hmr_slice_tb #(
       model.finish(path, packet.error, time_now, cycle);
   endfunction
 
-  // sequences of flow 0 whose copies the model cannot order
+  // sequences of flow 0 whose copies the model cannot order, checked by their own run instead
   bit loose_order [int];
 
   function automatic void release_expected();
@@ -2155,7 +2167,18 @@ module hmr_slice_tb #(
 
   localparam int HANDOVER_WORDS [3] = '{4, 5, 8};
 
+  // bytes 6 to 11 pass the header rewrite unchanged and name a packet
+  function automatic longint packet_mark(byte unsigned data []);
+    longint mark;
+    mark = 0;
+    for (int b = 6; b < 12; b++)
+      mark = (mark << 8) | longint'(data[b]);
+    return mark;
+  endfunction
+
   // S of the given length, S+1 bad on red only, and S+2, blue lag cycles behind
+  int handover_sequence [longint];
+
   task automatic send_handover(int start, int length, int lag);
     hmr_packet packet;
     hmr_packet twin;
@@ -2172,7 +2195,28 @@ module hmr_slice_tb #(
     packet = new_packet(0, start + 2, 16);
     send(0, packet);
     send(1, packet.clone());
+    for (int k = 0; k < 3; k++)
+      handover_sequence[packet_mark(source[0][source[0].size() - 3 + k].data)] = start + k;
   endtask
+
+  // S, S+1 and S+2 of one round in sequence order
+  function automatic void expect_handover_order(int start, string label);
+    int last;
+    last = -1;
+    foreach (departures[i]) begin
+      int position;
+      if (!handover_sequence.exists(packet_mark(departures[i].data)))
+        continue;
+      position = handover_sequence[packet_mark(departures[i].data)] - start;
+      if (position < 0 || position > 2)
+        continue;
+      if (position < last)
+        fail($sformatf("%s: packet %0d of S, S+1 and S+2 left at %0d, after packet %0d", label,
+                       position, departures[i].first_now, last));
+      else
+        last = position;
+    end
+  endfunction
 
   // red keeps S and S+1, S+1 ends bad and blue's copy of it must take its place
   task automatic test_standby_handover();
@@ -2267,26 +2311,41 @@ module hmr_slice_tb #(
     // loop takes headers ahead of red's second requests and red's end of S waits behind those of
     // the packets before it, at any skid depth. Blue's S+1 header comes while an earlier end of red
     // is in the loop. Blue's headers reach the port before red's but the loop takes red's first,
-    // and the reference model judges in port order, so these rounds check their own counts. Red's
-    // S+2 can then be taken before or after blue's S+1 is placed, so their copies leave in either order.
+    // and the reference model judges in port order, so these rounds check their own counts.
     configure_ports(2, 3, 0);
     for (int ahead = 5; ahead <= 6; ahead++)
       for (int words = 1; words <= 2; words++) begin
         int rounds;
+        int red_first;
         string label;
         label = $sformatf("%0d red packets of three copies ahead of a %s S", ahead,
                           words == 1 ? "one-word" : "two-word");
         read_counts(opening);
         rounds = 0;
+        red_first = 0;
         for (int lag = 8 * ahead - 17; lag <= 8 * ahead - 11; lag += 2) begin
+          longint taken [2];
           for (int k = 0; k < ahead; k++)
             send(0, new_packet(2, flow_sequence[2]++, 16));
+          header_log.delete();
+          record_headers = 1'b1;
+          departures.delete();
+          record_departures = 1'b1;
           loose_order[start + 1] = 1'b1;
           loose_order[start + 2] = 1'b1;
           send_handover(start, 16 * words, lag);
-          start += 3;
           rounds++;
           wait_idle(3000, 40);
+          record_headers = 1'b0;
+          record_departures = 1'b0;
+          expect_handover_order(start, label);
+          taken = '{-1, -1};
+          foreach (header_log[i])
+            if (header_log[i].flow == 0 && header_log[i].rtp_sequence == (start + 1) % 65536)
+              taken[header_log[i].path] = header_log[i].cycle;
+          if (taken[0] >= 0 && taken[1] >= 0 && taken[0] < taken[1])
+            red_first++;
+          start += 3;
           if (errors > errors_at_test) begin
             $display("standby_handover: %s, blue's S sent %0d cycles after red's first packet",
                      label, lag);
@@ -2295,16 +2354,17 @@ module hmr_slice_tb #(
           end
         end
 
-        // S+1 of every round sent once, from blue's copy. A blue S+1 header held for blue's standby of
-        // S keeps red's S+1 behind it, and is then kept itself with red's bad copy a duplicate, so
-        // a round places a standby and counts a bad packet, or neither.
+        // S+1 of every round sent once, from blue's copy. A blue S+1 header that arrives first and
+        // is held for blue's standby of S keeps red's S+1 behind it, and is then kept itself with
+        // red's bad copy a duplicate, so that round places no standby and counts no bad packet.
+        // Every round whose red S+1 header arrived first places one.
         read_counts(closing);
         void'(expect_steps(opening, closing, '{UNCHECKED, UNCHECKED, UNCHECKED, 0, 0, UNCHECKED, 256,
                                                rounds * (3 * ahead + 3)}, label));
-        if (closing[2] - opening[2] != closing[5] - opening[5] || closing[2] - opening[2] < 1
+        if (closing[2] - opening[2] != closing[5] - opening[5] || closing[2] - opening[2] < red_first
             || closing[2] - opening[2] > rounds)
-          fail($sformatf("%s: standby_placed stepped by %0d and bad_packets by %0d in %0d rounds",
-                         label, closing[2] - opening[2], closing[5] - opening[5], rounds));
+          fail($sformatf("%s: standby_placed stepped by %0d and bad_packets by %0d in %0d rounds, %0d of them with red's S+1 first",
+                         label, closing[2] - opening[2], closing[5] - opening[5], rounds, red_first));
         if (closing[0] + closing[1] - opening[0] - opening[1] != rounds * (ahead + 6)
             || closing[0] - opening[0] != rounds * (ahead + 3))
           fail($sformatf("%s: %0d kept and %0d duplicates in %0d rounds", label,
@@ -2315,15 +2375,6 @@ module hmr_slice_tb #(
       end
     report_missing();
   endtask
-
-  // bytes 6 to 11 pass the header rewrite unchanged and name a packet
-  function automatic longint packet_mark(byte unsigned data []);
-    longint mark;
-    mark = 0;
-    for (int b = 6; b < 12; b++)
-      mark = (mark << 8) | longint'(data[b]);
-    return mark;
-  endfunction
 
   // Red's P ends bad and blue's standby of it is placed after red's Q and R have been judged. The
   // copies of P, Q and R must still leave in that order on each output flow.
