@@ -875,19 +875,14 @@ package hmr_ref_model_pkg;
     // the kept copy ended bad, so its standby takes its place
     function void promote_standby(hmr_open standby, hmr_open kept);
       int width;
-      bit saved_order;
       width = int'(signed'(kept.end_now - standby.header_now)) + HEADER_DELAY;
       if (width < HEADER_DELAY)
         width = HEADER_DELAY;
       standby.standby_placed = 1;
       standby.provisional = provisional(kept.decision);
       count(COUNT_STANDBY, 1, 1);
-      // placed when the kept copy's end reaches the merge, so later headers may go first
-      saved_order = any_order;
-      any_order = 1;
       place(standby, standby.header_now, width,
             kept.end_cycle > standby.header_cycle ? kept.end_cycle : standby.header_cycle);
-      any_order = saved_order;
       if (standby.ended) begin
         if (standby.ended_bad) begin
           count(COUNT_BAD, 0, 1);
