@@ -2698,12 +2698,11 @@ module hmr_slice_tb #(
     model.check_latest = 1'b1;
     model.latest_slack = 400;
 
-    // Arrivals at cycles 4 to 7 of a slot. From cycles 0 to 3 the wait can end at a slot boundary,
-    // where the held copy meets the fault that lead_one_slot shows and leaves a horizon late.
+    // arrivals at every cycle of a slot
     for (int round = 0; round < 8; round++) begin
       bit [31:0] arrival;
       hmr_packet packet;
-      arrival = ((time_now + 32'd800) >> 3 << 3) + 32'(4 + round % 4);
+      arrival = ((time_now + 32'd800) >> 3 << 3) + 32'(round);
 
       // flow 50 departs eight slots short of the horizon, in a slot that its first copy takes
       write_departure(near_output, 1'b1, 0, arrival + 32'(horizon - 8 * slot));
@@ -2728,37 +2727,49 @@ module hmr_slice_tb #(
       wait_cycles(60);
       ready_percent = 100;
       wait_idle(3 * horizon + 3000, 40);
-      if (errors > errors_at_test)
+      if (errors > errors_at_test) begin
+        $display("late_copy: flow 50's packets at cycle %0d of a slot", round);
         return;
+      end
     end
     model.check_latest = 1'b0;
     model.latest_slack = 64;
     check_counters();
   endtask
 
-  // Lone copies with a lead of exactly one slot, one first word at each cycle of a slot, each held to
-  // the model's latest departure. Not in the design's list of runs: on the RTL as it stands the copy
-  // whose first word arrives three cycles before a slot boundary leaves a horizon late.
+  // Lone copies with a lead of exactly one slot at slot_shift 0 to 6, one first word at each cycle
+  // of a slot, each held to the model's latest departure
   task automatic test_lead_one_slot();
+    int late;
+    int copies;
+    late = 0;
+    copies = 0;
     power_up($urandom_range(7));
     configure_ports(51, 1, 1);
     send_both(new_packet(51, flow_sequence[51]++, 64), 2);
     wait_idle(3000, 40);
-    configure_pacing(3, 8);
     model.check_latest = 1'b1;
-    for (int phase = 0; phase < 16; phase++) begin
-      bit [31:0] arrival;
-      arrival = ((time_now + 32'd300) >> 3 << 3) + 32'(phase);
-      while (time_now != arrival)
-        @(posedge clk);
-      send(phase % 2, new_packet(51, flow_sequence[51]++, 16));
-      wait_idle(3 * 2048 + 3000, 40);
-      if (errors > errors_at_test) begin
-        $display("lead_one_slot: first word at cycle %0d of its slot", phase % 8);
-        return;
+    for (int shift = 0; shift <= 6; shift++) begin
+      int slot;
+      slot = 1 << shift;
+      configure_pacing(shift, slot);
+      for (int phase = 0; phase < slot; phase++) begin
+        bit [31:0] arrival;
+        arrival = ((time_now + 32'd300 + 32'(2 * slot)) >> shift << shift) + 32'(phase);
+        while (time_now != arrival)
+          @(posedge clk);
+        send(phase % 2, new_packet(51, flow_sequence[51]++, 16));
+        wait_idle(3 * (256 << shift) + 3000, 40);
+        copies++;
+        if (errors > errors_at_test + late) begin
+          late++;
+          $display("lead_one_slot: slot_shift %0d, first word at cycle %0d of its slot", shift, phase);
+        end
       end
     end
     model.check_latest = 1'b0;
+    if (late > 0)
+      fail($sformatf("%0d of %0d copies left later than their slot allows", late, copies));
     check_counters();
   endtask
 
