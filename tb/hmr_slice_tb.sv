@@ -235,7 +235,7 @@ module hmr_slice_tb #(
       model.finish(path, packet.error, time_now, cycle);
   endfunction
 
-  // sequences of flow 0 whose copies the model cannot order, checked by their own run instead
+  // sequences of flow 0 whose copies the model cannot order, whose rounds check the order instead
   bit loose_order [int];
 
   function automatic void release_expected();
@@ -2833,7 +2833,7 @@ module hmr_slice_tb #(
                        label, departed_on(0), departed_on(1), departed_on(2), departed_on(5)));
       expect_register(REG_SLOT_DROPS, 32'(opening[3]), {label, ": slot_drops with port 5 busy"});
 
-      // then all six on port 5, the first nine cycles after the bit falls and the rest behind it
+      // then all six on port 5, the first within 12 cycles of the bit falling
       @(posedge clk);
       busy_hold[5] = 1'b0;
       free_cycle = cycle + 1;
