@@ -100,7 +100,6 @@ package hmr_ref_model_pkg;
     MAYBE_HORIZON,
     MAYBE_ERROR_FLAG,
     MAYBE_LOSSY,
-    MAYBE_QUEUE_FULL,
     MAYBE_CANCELLED
   } maybe_t;
 
@@ -342,7 +341,6 @@ package hmr_ref_model_pkg;
     int latest_slack;
     bit any_order;
     int unsigned release_lag;
-    bit [PORTS-1:0] crowded_ports;
 
     hmr_open open [2];
     hmr_open closed [2];
@@ -361,7 +359,6 @@ package hmr_ref_model_pkg;
       latest_slack = 64;
       any_order = 0;
       release_lag = 0;
-      crowded_ports = '0;
       foreach (replication[p, f])
         replication[p][f] = '0;
       foreach (header_a[f]) begin
@@ -682,13 +679,6 @@ package hmr_ref_model_pkg;
             continue;
           copy.must = fate == FATE_PLACED;
           copy.maybe = lossy ? MAYBE_LOSSY : (fate == FATE_PLACED ? MAYBE_NONE : MAYBE_HORIZON);
-          // a copy whose port queue is full at its release is dropped there and counted
-          if (crowded_ports[copy.port] && !lossy) begin
-            copy.must = 0;
-            copy.maybe = MAYBE_QUEUE_FULL;
-            copy.check_latest = 0;
-            copy.check_spacing = 0;
-          end
           entry.copies.push_back(copy);
           released.push_back(copy);
         end
@@ -885,19 +875,14 @@ package hmr_ref_model_pkg;
     // the kept copy ended bad, so its standby takes its place
     function void promote_standby(hmr_open standby, hmr_open kept);
       int width;
-      bit saved_order;
       width = int'(signed'(kept.end_now - standby.header_now)) + HEADER_DELAY;
       if (width < HEADER_DELAY)
         width = HEADER_DELAY;
       standby.standby_placed = 1;
       standby.provisional = provisional(kept.decision);
       count(COUNT_STANDBY, 1, 1);
-      // placed when the kept copy's end reaches the merge, so later headers may go first
-      saved_order = any_order;
-      any_order = 1;
       place(standby, standby.header_now, width,
             kept.end_cycle > standby.header_cycle ? kept.end_cycle : standby.header_cycle);
-      any_order = saved_order;
       if (standby.ended) begin
         if (standby.ended_bad) begin
           count(COUNT_BAD, 0, 1);
@@ -1036,7 +1021,7 @@ package hmr_ref_model_pkg;
     function void lose(hmr_copy copy);
       if (copy.maybe == MAYBE_CANCELLED)
         return;
-      if (copy.maybe == MAYBE_HORIZON || copy.maybe == MAYBE_QUEUE_FULL)
+      if (copy.maybe == MAYBE_HORIZON)
         lost_horizon[copy.slice_index]++;
       else
         lost_other[copy.slice_index]++;

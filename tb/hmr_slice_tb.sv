@@ -143,6 +143,13 @@ module hmr_slice_tb #(
   // in bursts, as from a MAC, a packet starts once its words are earned and goes back to back
   bit burst_rate [2] = '{1'b0, 1'b0};
   int most_credit [2] = '{0, 0};
+  // as from a MAC that cannot wait, words come due on a fixed timeline and one still untaken when
+  // the next comes due is an overflow
+  bit mac_rate [2] = '{1'b0, 1'b0};
+  bit mac_timeline [2][$];
+  longint mac_due [2] = '{0, 0};
+  longint mac_taken [2] = '{0, 0};
+  int overflows [2] = '{0, 0};
 
   // measurement window
   bit measuring = 1'b0;
@@ -156,6 +163,9 @@ module hmr_slice_tb #(
   int busy_percent = 0;
   logic [7:0] random_busy = '0;
   logic [7:0] busy_hold = '0;
+  logic [7:0] burst_ports = '0;
+  logic [7:0] burst_busy = '0;
+  int burst_left [8] = '{default: 0};
   byte unsigned egress_bytes [$];
   bit egress_open = 1'b0;
   int egress_port = 0;
@@ -175,6 +185,16 @@ module hmr_slice_tb #(
   hmr_sent departures [$];
   bit record_departures = 1'b0;
   bit [31:0] header_nows [$];
+
+  // headers taken at the ports
+  typedef struct {
+    int path;
+    int flow;
+    int rtp_sequence;
+    longint cycle;
+  } header_seen_t;
+  bit record_headers = 1'b0;
+  header_seen_t header_log [$];
 
   // time
   bit time_jump = 1'b0;
@@ -197,6 +217,8 @@ module hmr_slice_tb #(
       return;
     end
     if (word == 0) begin
+      if (record_headers)
+        header_log.push_back('{path, int'(packet.flow), int'(packet.rtp_sequence), cycle});
       model.header(path, packet, time_now, cycle);
       if (record_departures)
         header_nows.push_back(time_now);
@@ -213,7 +235,7 @@ module hmr_slice_tb #(
       model.finish(path, packet.error, time_now, cycle);
   endfunction
 
-  // sequences of flow 0 whose copies the model cannot order
+  // sequences of flow 0 whose copies the model cannot order, whose rounds check the order instead
   bit loose_order [int];
 
   function automatic void release_expected();
@@ -226,46 +248,25 @@ module hmr_slice_tb #(
     end
   endfunction
 
-  // a copy released to a full queue of a busy port is dropped and counted in slot_drops. It may be
-  // so only while its port is busy and at least four other copies for the port are due and unsent.
-  bit busy_drops = 1'b0;
-  logic [7:0] busy_recent [3] = '{default: '0};
-
-  function automatic void allow_busy_drops();
-    hmr_copy due [PORTS][$];
-    logic [7:0] busy;
-    busy = egr_port_busy | busy_recent[0] | busy_recent[1] | busy_recent[2];
-    busy_recent[2] = busy_recent[1];
-    busy_recent[1] = busy_recent[0];
-    busy_recent[0] = egr_port_busy;
-    if (!busy_drops || busy == '0)
-      return;
-    foreach (board.expected[key])
-      foreach (board.expected[key][i])
-        if (busy[board.expected[key][i].port] && board.expected[key][i].maybe != MAYBE_CANCELLED
-            && signed'(time_now - board.expected[key][i].earliest) >= 0)
-          due[board.expected[key][i].port].push_back(board.expected[key][i]);
-    for (int port = 0; port < PORTS; port++)
-      if (due[port].size() > 4)
-        foreach (due[port][i])
-          if (due[port][i].must) begin
-            due[port][i].must = 1'b0;
-            due[port][i].maybe = MAYBE_QUEUE_FULL;
-          end
-  endfunction
-
   function automatic void drive_path(int path);
     if (line_rate[path] || burst_rate[path])
       credit[path] += 3;
     if (in_tvalid[path] && in_tready[path] === 1'b1) begin
       if (line_rate[path] || burst_rate[path])
         credit[path] -= 4;
+      if (mac_rate[path])
+        mac_taken[path]++;
       presented_word[path]++;
       if (presented_word[path] == presented[path].words())
         presented[path] = null;
     end
     if (presented[path] == null && source[path].size() == 0 && credit[path] > 4)
       credit[path] = 4;
+    if (mac_rate[path] && mac_timeline[path].size() > 0 && mac_timeline[path].pop_front()) begin
+      if (mac_due[path] > mac_taken[path])
+        overflows[path]++;
+      mac_due[path]++;
+    end
     if (!in_tvalid[path] || in_tready[path] === 1'b1) begin
       if (presented[path] == null && source[path].size() > 0) begin
         if (gap_left[path] < 0)
@@ -279,7 +280,8 @@ module hmr_slice_tb #(
         end
       end
       if (presented[path] != null
-          && (line_rate[path] ? credit[path] >= 4
+          && (mac_rate[path] ? mac_due[path] > mac_taken[path]
+              : line_rate[path] ? credit[path] >= 4
               : burst_rate[path] ? presented_word[path] > 0
                                    || credit[path] >= 4 * presented[path].words()
               : offer_percent[path] >= 100 || $urandom_range(99) < offer_percent[path])) begin
@@ -434,7 +436,6 @@ module hmr_slice_tb #(
       if (word_taken(first ^ k))
         take_word(first ^ k);
     release_expected();
-    allow_busy_drops();
     monitor_egress();
     if (measuring) begin
       window_cycles++;
@@ -452,7 +453,16 @@ module hmr_slice_tb #(
     if (cycle % 16 == 0)
       for (int port = 0; port < 8; port++)
         random_busy[port] = busy_percent > 0 && $urandom_range(99) < busy_percent;
-    egr_port_busy <= random_busy | busy_hold;
+    for (int port = 0; port < 8; port++)
+      if (!burst_ports[port])
+        burst_busy[port] = 1'b0;
+      else if (burst_left[port] > 0)
+        burst_left[port]--;
+      else begin
+        burst_busy[port] = !burst_busy[port];
+        burst_left[port] = burst_busy[port] ? $urandom_range(97, 2) - 1 : $urandom_range(160, 10) - 1;
+      end
+    egr_port_busy <= random_busy | busy_hold | burst_busy;
     // a jump keeps the slot number modulo 512, so the release sees no extra slot boundary
     if (time_jump) begin
       logic [31:0] step;
@@ -913,7 +923,7 @@ module hmr_slice_tb #(
 
   // verdict
   task automatic finish_run();
-    $display("%s: %0d copies sent and checked", test_name, board.delivered);
+    $display("%s: %0d copies sent and checked in %0d cycles", test_name, board.delivered, cycle);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1030,7 +1040,6 @@ module hmr_slice_tb #(
     offer_percent = '{35, 35};
     ready_percent = 85;
     busy_percent = 10;
-    busy_drops = 1'b1;
     for (int phase = 0; phase < 2; phase++) begin
       for (int i = 0; i < 150; i++) begin
         int flow;
@@ -2005,7 +2014,6 @@ module hmr_slice_tb #(
   task automatic climb_cells(int held_flow, int empty_flow, int steps);
     configure_pacing(6, 64);
     busy_hold[7] = 1'b1;
-    model.crowded_ports[7] = 1'b1;
     for (int i = 0; i < steps; i++) begin
       send(0, new_packet(held_flow, flow_sequence[held_flow]++, 64));
       send(0, new_packet(empty_flow, flow_sequence[empty_flow]++, 96 + 32 * (i % 3)));
@@ -2014,7 +2022,6 @@ module hmr_slice_tb #(
       @(posedge clk);
     wait_cycles(200);
     release_cells();
-    model.crowded_ports[7] = 1'b0;
     expect_register(REG_FREE_CELLS, 256, "free_cells after packets without a copy at every head cell");
   endtask
 
@@ -2079,8 +2086,6 @@ module hmr_slice_tb #(
     set_register(REG_ADMIT_CELLS, 8);
     write_departure(second_flow, 1'b1, 2000, time_now + 32'd856);
     line_rate = '{1'b1, 1'b1};
-    // six copies for port 2 come due while the egress sends the long copies
-    model.crowded_ports[2] = 1'b1;
     send(0, new_packet(13, flow_sequence[13]++, 1280));
     for (int i = 0; i < 6; i++)
       send(1, new_packet(14, flow_sequence[14]++, 256));
@@ -2089,7 +2094,6 @@ module hmr_slice_tb #(
     line_rate = '{1'b0, 1'b0};
     wait_cycles(300);
     release_cells();
-    model.crowded_ports[2] = 1'b0;
     expect_register(REG_FREE_CELLS, 256, "free_cells after the walk of an arriving packet");
 
     // a bad packet freed by its walk while the other path takes cells near the limit (M5)
@@ -2163,7 +2167,18 @@ module hmr_slice_tb #(
 
   localparam int HANDOVER_WORDS [3] = '{4, 5, 8};
 
+  // bytes 6 to 11 pass the header rewrite unchanged and name a packet
+  function automatic longint packet_mark(byte unsigned data []);
+    longint mark;
+    mark = 0;
+    for (int b = 6; b < 12; b++)
+      mark = (mark << 8) | longint'(data[b]);
+    return mark;
+  endfunction
+
   // S of the given length, S+1 bad on red only, and S+2, blue lag cycles behind
+  int handover_sequence [longint];
+
   task automatic send_handover(int start, int length, int lag);
     hmr_packet packet;
     hmr_packet twin;
@@ -2180,7 +2195,28 @@ module hmr_slice_tb #(
     packet = new_packet(0, start + 2, 16);
     send(0, packet);
     send(1, packet.clone());
+    for (int k = 0; k < 3; k++)
+      handover_sequence[packet_mark(source[0][source[0].size() - 3 + k].data)] = start + k;
   endtask
+
+  // S, S+1 and S+2 of one round in sequence order
+  function automatic void expect_handover_order(int start, string label);
+    int last;
+    last = -1;
+    foreach (departures[i]) begin
+      int position;
+      if (!handover_sequence.exists(packet_mark(departures[i].data)))
+        continue;
+      position = handover_sequence[packet_mark(departures[i].data)] - start;
+      if (position < 0 || position > 2)
+        continue;
+      if (position < last)
+        fail($sformatf("%s: packet %0d of S, S+1 and S+2 left at %0d, after packet %0d", label,
+                       position, departures[i].first_now, last));
+      else
+        last = position;
+    end
+  endfunction
 
   // red keeps S and S+1, S+1 ends bad and blue's copy of it must take its place
   task automatic test_standby_handover();
@@ -2275,26 +2311,41 @@ module hmr_slice_tb #(
     // loop takes headers ahead of red's second requests and red's end of S waits behind those of
     // the packets before it, at any skid depth. Blue's S+1 header comes while an earlier end of red
     // is in the loop. Blue's headers reach the port before red's but the loop takes red's first,
-    // and the reference model judges in port order, so these rounds check their own counts. Red's
-    // S+2 can then be taken before or after blue's S+1 is placed, so their copies leave in either order.
+    // and the reference model judges in port order, so these rounds check their own counts.
     configure_ports(2, 3, 0);
     for (int ahead = 5; ahead <= 6; ahead++)
       for (int words = 1; words <= 2; words++) begin
         int rounds;
+        int red_first;
         string label;
         label = $sformatf("%0d red packets of three copies ahead of a %s S", ahead,
                           words == 1 ? "one-word" : "two-word");
         read_counts(opening);
         rounds = 0;
+        red_first = 0;
         for (int lag = 8 * ahead - 17; lag <= 8 * ahead - 11; lag += 2) begin
+          longint taken [2];
           for (int k = 0; k < ahead; k++)
             send(0, new_packet(2, flow_sequence[2]++, 16));
+          header_log.delete();
+          record_headers = 1'b1;
+          departures.delete();
+          record_departures = 1'b1;
           loose_order[start + 1] = 1'b1;
           loose_order[start + 2] = 1'b1;
           send_handover(start, 16 * words, lag);
-          start += 3;
           rounds++;
           wait_idle(3000, 40);
+          record_headers = 1'b0;
+          record_departures = 1'b0;
+          expect_handover_order(start, label);
+          taken = '{-1, -1};
+          foreach (header_log[i])
+            if (header_log[i].flow == 0 && header_log[i].rtp_sequence == (start + 1) % 65536)
+              taken[header_log[i].path] = header_log[i].cycle;
+          if (taken[0] >= 0 && taken[1] >= 0 && taken[0] < taken[1])
+            red_first++;
+          start += 3;
           if (errors > errors_at_test) begin
             $display("standby_handover: %s, blue's S sent %0d cycles after red's first packet",
                      label, lag);
@@ -2303,16 +2354,17 @@ module hmr_slice_tb #(
           end
         end
 
-        // S+1 of every round sent once, from blue's copy. A blue S+1 header held for blue's standby of
-        // S keeps red's S+1 behind it, and is then kept itself with red's bad copy a duplicate, so
-        // a round places a standby and counts a bad packet, or neither.
+        // S+1 of every round sent once, from blue's copy. A blue S+1 header that arrives first and
+        // is held for blue's standby of S keeps red's S+1 behind it, and is then kept itself with
+        // red's bad copy a duplicate, so that round places no standby and counts no bad packet.
+        // Every round whose red S+1 header arrived first places one.
         read_counts(closing);
         void'(expect_steps(opening, closing, '{UNCHECKED, UNCHECKED, UNCHECKED, 0, 0, UNCHECKED, 256,
                                                rounds * (3 * ahead + 3)}, label));
-        if (closing[2] - opening[2] != closing[5] - opening[5] || closing[2] - opening[2] < 1
+        if (closing[2] - opening[2] != closing[5] - opening[5] || closing[2] - opening[2] < red_first
             || closing[2] - opening[2] > rounds)
-          fail($sformatf("%s: standby_placed stepped by %0d and bad_packets by %0d in %0d rounds",
-                         label, closing[2] - opening[2], closing[5] - opening[5], rounds));
+          fail($sformatf("%s: standby_placed stepped by %0d and bad_packets by %0d in %0d rounds, %0d of them with red's S+1 first",
+                         label, closing[2] - opening[2], closing[5] - opening[5], rounds, red_first));
         if (closing[0] + closing[1] - opening[0] - opening[1] != rounds * (ahead + 6)
             || closing[0] - opening[0] != rounds * (ahead + 3))
           fail($sformatf("%s: %0d kept and %0d duplicates in %0d rounds", label,
@@ -2322,6 +2374,81 @@ module hmr_slice_tb #(
           return;
       end
     report_missing();
+  endtask
+
+  // Red's P ends bad and blue's standby of it is placed after red's Q and R have been judged. The
+  // copies of P, Q and R must still leave in that order on each output flow.
+  task automatic test_handover_order();
+    int order_of [longint];
+    int last_order [int];
+    int seen [int];
+    int first_output;
+    int start;
+    int late;
+    power_up($urandom_range(7));
+    configure_pacing(1, 60);
+    first_output = next_output_flow % FLOWS;
+    configure_ports(0, 3, 0);
+    start = $urandom_range(60000);
+    send_both(new_packet(0, start++, 64), 2);
+    wait_idle(3000, 40);
+    departures.delete();
+    record_departures = 1'b1;
+
+    for (int round = 0; round < 400; round++) begin
+      hmr_packet packet;
+      hmr_packet twin;
+      for (int k = 0; k < 3; k++) begin
+        packet = new_packet(0, start + k, k == 0 ? pick_length(17, 128) : 16, k == 0);
+        order_of[packet_mark(packet.data)] = 3 * round + k;
+        twin = packet.clone();
+        twin.error = 1'b0;
+        if (k == 0)
+          twin.gap = $urandom_range(5, 1);
+        send(0, packet);
+        send(1, twin);
+      end
+      start += 3;
+      while (!traffic_idle())
+        @(posedge clk);
+      wait_cycles(80);
+    end
+    wait_idle(3000, 40);
+    record_departures = 1'b0;
+
+    // P, Q and R once each and in sequence order on every output flow
+    late = 0;
+    foreach (departures[i]) begin
+      int output_flow;
+      int order;
+      output_flow = departures[i].output_flow;
+      if (!order_of.exists(packet_mark(departures[i].data))) begin
+        fail($sformatf("a copy on output flow %0d names no packet sent", output_flow));
+        continue;
+      end
+      order = order_of[packet_mark(departures[i].data)];
+      seen[3 * order + output_flow - first_output]++;
+      if (last_order.exists(output_flow) && order < last_order[output_flow]) begin
+        late++;
+        if (late <= 4)
+          fail($sformatf("output flow %0d: packet %0d of round %0d left at %0d, after packet %0d of round %0d",
+                         output_flow, order % 3, order / 3, departures[i].first_now,
+                         last_order[output_flow] % 3, last_order[output_flow] / 3));
+      end else
+        last_order[output_flow] = order;
+    end
+    if (late > 0)
+      fail($sformatf("%0d of %0d copies left behind a later packet of their output flow", late,
+                     departures.size()));
+    for (int order = 0; order < 1200; order++)
+      for (int copy = 0; copy < 3; copy++)
+        if (!seen.exists(3 * order + copy) || seen[3 * order + copy] != 1) begin
+          fail($sformatf("packet %0d of round %0d left %0d times on output flow %0d", order % 3,
+                         order / 3, seen.exists(3 * order + copy) ? seen[3 * order + copy] : 0,
+                         first_output + copy));
+          break;
+        end
+    check_counters();
   endtask
 
   // copies of one flow on ports next to each other, so no port queue holds more than one per packet
@@ -2571,12 +2698,11 @@ module hmr_slice_tb #(
     model.check_latest = 1'b1;
     model.latest_slack = 400;
 
-    // Arrivals at cycles 4 to 7 of a slot. From cycles 0 to 3 the wait can end at a slot boundary,
-    // where the held copy meets the fault that lead_one_slot shows and leaves a horizon late.
+    // arrivals at every cycle of a slot
     for (int round = 0; round < 8; round++) begin
       bit [31:0] arrival;
       hmr_packet packet;
-      arrival = ((time_now + 32'd800) >> 3 << 3) + 32'(4 + round % 4);
+      arrival = ((time_now + 32'd800) >> 3 << 3) + 32'(round);
 
       // flow 50 departs eight slots short of the horizon, in a slot that its first copy takes
       write_departure(near_output, 1'b1, 0, arrival + 32'(horizon - 8 * slot));
@@ -2601,37 +2727,49 @@ module hmr_slice_tb #(
       wait_cycles(60);
       ready_percent = 100;
       wait_idle(3 * horizon + 3000, 40);
-      if (errors > errors_at_test)
+      if (errors > errors_at_test) begin
+        $display("late_copy: flow 50's packets at cycle %0d of a slot", round);
         return;
+      end
     end
     model.check_latest = 1'b0;
     model.latest_slack = 64;
     check_counters();
   endtask
 
-  // Lone copies with a lead of exactly one slot, one first word at each cycle of a slot, each held to
-  // the model's latest departure. Not in the design's list of runs: on the RTL as it stands the copy
-  // whose first word arrives three cycles before a slot boundary leaves a horizon late.
+  // Lone copies with a lead of exactly one slot at slot_shift 0 to 6, one first word at each cycle
+  // of a slot, each held to the model's latest departure
   task automatic test_lead_one_slot();
+    int late;
+    int copies;
+    late = 0;
+    copies = 0;
     power_up($urandom_range(7));
     configure_ports(51, 1, 1);
     send_both(new_packet(51, flow_sequence[51]++, 64), 2);
     wait_idle(3000, 40);
-    configure_pacing(3, 8);
     model.check_latest = 1'b1;
-    for (int phase = 0; phase < 16; phase++) begin
-      bit [31:0] arrival;
-      arrival = ((time_now + 32'd300) >> 3 << 3) + 32'(phase);
-      while (time_now != arrival)
-        @(posedge clk);
-      send(phase % 2, new_packet(51, flow_sequence[51]++, 16));
-      wait_idle(3 * 2048 + 3000, 40);
-      if (errors > errors_at_test) begin
-        $display("lead_one_slot: first word at cycle %0d of its slot", phase % 8);
-        return;
+    for (int shift = 0; shift <= 6; shift++) begin
+      int slot;
+      slot = 1 << shift;
+      configure_pacing(shift, slot);
+      for (int phase = 0; phase < slot; phase++) begin
+        bit [31:0] arrival;
+        arrival = ((time_now + 32'd300 + 32'(2 * slot)) >> shift << shift) + 32'(phase);
+        while (time_now != arrival)
+          @(posedge clk);
+        send(phase % 2, new_packet(51, flow_sequence[51]++, 16));
+        wait_idle(3 * (256 << shift) + 3000, 40);
+        copies++;
+        if (errors > errors_at_test + late) begin
+          late++;
+          $display("lead_one_slot: slot_shift %0d, first word at cycle %0d of its slot", shift, phase);
+        end
       end
     end
     model.check_latest = 1'b0;
+    if (late > 0)
+      fail($sformatf("%0d of %0d copies left later than their slot allows", late, copies));
     check_counters();
   endtask
 
@@ -2669,21 +2807,20 @@ module hmr_slice_tb #(
 
     foreach (shifts[round]) begin
       string label;
+      longint free_cycle;
       label = $sformatf("slot_shift %0d", shifts[round]);
       configure_pacing(shifts[round], leads[round]);
       read_counts(opening);
       departures.delete();
       record_departures = 1'b1;
-      model.check_latest = 1'b1;
       busy_hold[5] = 1'b1;
 
-      // four copies fill port 5's queue, and two find it full
-      model.crowded_ports = 8'h20;
+      // six copies for port 5, more than its queue holds
       for (int i = 0; i < 6; i++)
         send(i % 2, new_packet(6, flow_sequence[6]++, 64));
       while (!traffic_idle())
         @(posedge clk);
-      model.crowded_ports = '0;
+      model.check_latest = 1'b1;
       for (int i = 0; i < 10; i++)
         send(i % 2, new_packet(7 + i % 3, flow_sequence[7 + i % 3]++, 64));
       while (!traffic_idle())
@@ -2694,24 +2831,211 @@ module hmr_slice_tb #(
       if (departed_on(0) + departed_on(1) + departed_on(2) != 10 || departed_on(5) != 0)
         fail($sformatf("%s: %0d, %0d and %0d copies left on ports 0 to 2 and %0d on busy port 5, 10 and 0 expected",
                        label, departed_on(0), departed_on(1), departed_on(2), departed_on(5)));
-      expect_register(REG_SLOT_DROPS, 32'(opening[3] + 2), {label, ": slot_drops with port 5 busy"});
+      expect_register(REG_SLOT_DROPS, 32'(opening[3]), {label, ": slot_drops with port 5 busy"});
 
-      // then the four queued for port 5, which the model need not wait for
+      // then all six on port 5, the first within 12 cycles of the bit falling
+      @(posedge clk);
       busy_hold[5] = 1'b0;
-      for (int waited = 0; waited < 2000 && departed_on(5) < 4; waited++)
-        @(posedge clk);
+      free_cycle = cycle + 1;
+      wait_cycles(12 + 6 * 5);
+      if (departed_on(5) != 6)
+        fail($sformatf("%s: %0d copies left on port 5 in the %0d cycles after it was free, 6 expected",
+                       label, departed_on(5), 12 + 6 * 5));
+      foreach (departures[i])
+        if (departures[i].port == 5) begin
+          if (departures[i].first_cycle - free_cycle > 12)
+            fail($sformatf("%s: the first copy on port 5 started %0d cycles after the port was free",
+                           label, departures[i].first_cycle - free_cycle));
+          break;
+        end
       wait_idle(3000, 40);
       model.check_latest = 1'b0;
       record_departures = 1'b0;
-      if (departed_on(5) != 4)
-        fail($sformatf("%s: %0d copies left on port 5 once it was free, 4 expected", label,
-                       departed_on(5)));
       read_counts(closing);
-      void'(expect_steps(opening, closing, '{16, 0, 0, 2, 0, 0, 256, 14}, label));
+      void'(expect_steps(opening, closing, '{16, 0, 0, 0, 0, 0, 256, 16}, label));
       if (errors > errors_at_test) begin
         report_missing();
         return;
       end
+    end
+    check_counters();
+  endtask
+
+  // Port 0 busy for the first 96 cycles while seven copies for it come due, each packet followed by
+  // one for port 1, then busy bursts of 2 to 97 cycles on a shared port under ordinary load.
+  task automatic test_busy_backlog();
+    int lead;
+    int busy_cycles;
+    longint busy_start;
+    longint free_cycle;
+    bit [31:0] free_now;
+    int on_port [2];
+    counts_t opening;
+    counts_t closing;
+    power_up($urandom_range(7));
+    lead = 40;
+    busy_cycles = 96;
+    configure_pacing(2, lead);
+    configure_flow(0, 1, 0, 0);
+    configure_flow(1, 1, 0, 1);
+    for (int f = 0; f < 2; f++)
+      send_both(new_packet(f, flow_sequence[f]++, 64), f == 0 ? 2 : 0);
+    wait_idle(3000, 40);
+
+    // seven pairs while port 0 is busy
+    read_counts(opening);
+    departures.delete();
+    header_nows.delete();
+    record_departures = 1'b1;
+    @(posedge clk);
+    busy_hold[0] = 1'b1;
+    busy_start = cycle + 1;
+    for (int i = 0; i < 7; i++) begin
+      hmr_packet packet;
+      int path;
+      path = $urandom_range(1);
+      packet = new_packet(0, flow_sequence[0]++, pick_length(12, 51));
+      send(path, packet);
+      wait_cycles(2);
+      send(1 - path, new_packet(1, flow_sequence[1]++, pick_length(12, 51)));
+      wait_cycles(packet.words() - 2 + $urandom_range(11, 6));
+    end
+    while (cycle < busy_start + busy_cycles - 1)
+      @(posedge clk);
+    busy_hold[0] = 1'b0;
+    while (egr_port_busy[0] !== 1'b0)
+      @(posedge clk);
+    free_cycle = cycle;
+    free_now = time_now;
+    if (trace)
+      $display("%0d: port 0 busy from cycle %0d, free at %0d", cycle, busy_start, free_cycle);
+    wait_idle(3000, 40);
+    record_departures = 1'b0;
+
+    // port 1 at its slots, port 0 once free, nothing dropped
+    read_counts(closing);
+    report_missing();
+    void'(expect_steps(opening, closing, '{14, 0, 0, 0, 0, 0, 256, 14}, "port 0 busy for 96 cycles"));
+    on_port = '{0, 0};
+    foreach (departures[i]) begin
+      int port;
+      int k;
+      bit [31:0] start;
+      port = departures[i].port;
+      if (port > 1) begin
+        fail($sformatf("a copy left on port %0d", port));
+        continue;
+      end
+      k = on_port[port]++;
+      if (2 * k + port >= header_nows.size())
+        continue;
+      start = ((header_nows[2 * k + port] + 32'd1 + 32'(lead)) >> 2) << 2;
+      // flow 1's copy can slip one slot past flow 0's, and its header can wait up to a slot.
+      // Once port 0 is free its older copies go first, so only the copies due before are timed.
+      if (port == 1 && signed'(start + 32'd26 - free_now) < 0 && departures[i].first_now - start > 26)
+        fail($sformatf("copy %0d for port 1 started %0d cycles after slot(t) began, at most 26 expected",
+                       k, departures[i].first_now - start));
+      if (port == 0 && departures[i].first_cycle < free_cycle)
+        fail($sformatf("copy %0d for port 0 started at cycle %0d while the port was busy", k,
+                       departures[i].first_cycle));
+      // nine cycles, after a copy of up to four words that the egress may be sending, and one
+      // copy of up to four words ahead of each later one
+      if (port == 0 && departures[i].first_cycle > free_cycle + 14 + 5 * k
+          && signed'(departures[i].first_now - start) > 18 + 8)
+        fail($sformatf("copy %0d for port 0 started %0d cycles after the port was free and %0d after slot(t) began",
+                       k, departures[i].first_cycle - free_cycle, departures[i].first_now - start));
+    end
+    if (on_port[0] != 7 || on_port[1] != 7)
+      fail($sformatf("%0d copies left on port 0 and %0d on port 1, 7 and 7 expected", on_port[0],
+                     on_port[1]));
+
+    // bursts on port 0, which three flows share
+    for (int f = 2; f < 8; f++) begin
+      configure_flow(f, 1, 0, f < 5 ? 0 : f - 4);
+      send_both(new_packet(f, flow_sequence[f]++, 64), f == 2 ? 2 : 0);
+    end
+    wait_idle(3000, 40);
+    configure_pacing(2, 64);
+    burst_ports = 8'h01;
+    for (int i = 0; i < 600; i++) begin
+      hmr_packet packet;
+      int flow;
+      flow = 2 + $urandom_range(5);
+      packet = new_packet(flow, flow_sequence[flow]++, pick_length(12, 200));
+      packet.gap = $urandom_range(24);
+      send_both(packet, i == 0 ? 2 : 0);
+    end
+    while (!traffic_idle())
+      @(posedge clk);
+    burst_ports = '0;
+    wait_idle(6000, 40);
+    check_counters();
+  endtask
+
+  // A copy waits for port 7 while a run of copies for port 0 is released and sent, then one more
+  // copy waits for port 0. Both ports go free together, and the copy for port 7 is the older.
+  task automatic test_busy_order();
+    int runs [2] = '{62, 63};
+    power_up($urandom_range(7));
+    configure_pacing(2, 40);
+    configure_flow(0, 1, 0, 7);
+    configure_flow(1, 1, 0, 0);
+    for (int f = 0; f < 2; f++)
+      send_both(new_packet(f, flow_sequence[f]++, 16), f == 0 ? 2 : 0);
+    wait_idle(3000, 40);
+
+    foreach (runs[r]) begin
+      string label;
+      longint free_cycle;
+      int on_port [2];
+      label = $sformatf("%0d copies for port 0 between", runs[r]);
+      departures.delete();
+      record_departures = 1'b1;
+      busy_hold = 8'h80;
+      wait_cycles(2);
+      send(0, new_packet(0, flow_sequence[0]++, 16));
+      for (int i = 0; i < runs[r]; i++) begin
+        hmr_packet packet;
+        packet = new_packet(1, flow_sequence[1]++, 16);
+        packet.gap = i == 0 ? 8 : 3;
+        send(1, packet);
+      end
+      for (int waited = 0; waited < 2000 && departed_on(0) < runs[r]; waited++)
+        @(posedge clk);
+      wait_cycles(20);
+
+      // the last copy for port 0 waits too, and both ports go free 200 cycles later
+      busy_hold = 8'h81;
+      wait_cycles(2);
+      send(1, new_packet(1, flow_sequence[1]++, 16));
+      wait_cycles(200);
+      busy_hold = '0;
+      while (egr_port_busy !== 8'h00)
+        @(posedge clk);
+      free_cycle = cycle;
+      wait_cycles(40);
+      record_departures = 1'b0;
+
+      // port 7's copy first, then port 0's, each within a few cycles of the ports going free
+      if (departed_on(7) != 1 || departed_on(0) != runs[r] + 1)
+        fail($sformatf("%s: %0d copies left on port 7 and %0d on port 0, 1 and %0d expected", label,
+                       departed_on(7), departed_on(0), runs[r] + 1));
+      on_port = '{0, 0};
+      foreach (departures[i])
+        if (departures[i].first_cycle >= free_cycle) begin
+          int order;
+          order = on_port[0] + on_port[1];
+          if (departures[i].port == 0 && on_port[1] == 0)
+            fail($sformatf("%s: the copy for port 0 left at cycle %0d, ahead of the older copy for port 7",
+                           label, departures[i].first_cycle));
+          if (departures[i].first_cycle - free_cycle > 11 + 3 * order)
+            fail($sformatf("%s: the copy for port %0d started %0d cycles after the ports were free, %0d at most expected",
+                           label, departures[i].port, departures[i].first_cycle - free_cycle,
+                           11 + 3 * order));
+          on_port[departures[i].port == 7]++;
+        end
+      wait_idle(3000, 40);
+      expect_register(REG_FREE_CELLS, 256, {"free_cells after ", label});
     end
     check_counters();
   endtask
@@ -2795,6 +3119,110 @@ module hmr_slice_tb #(
     wait_idle(20000, 40);
 
     descriptor_backlog();
+    check_counters();
+  endtask
+
+  // Four-word packets from a MAC at line rate on both paths, with gaps of 2, 1 and 1 cycles
+  // between packets and blue 3 cycles behind. Each path must take every word in time.
+  task automatic test_line_rate_gaps();
+    int gaps [3] = '{2, 1, 1};
+    longint stored;
+    longint sent;
+    longint red;
+    longint blue;
+    power_up($urandom_range(7));
+    configure_pacing(0, 200);
+    for (int f = 0; f < 16; f++) begin
+      configure_flow(f, 1, 0, f % 8);
+      send_both(new_packet(f, flow_sequence[f]++, 64), f == 0 ? 3 : 0);
+    end
+    wait_idle(3000, 40);
+    $display("line_rate_gaps: skid depth %0d", SKID_DEPTH);
+
+    for (int path = 0; path < 2; path++) begin
+      mac_timeline[path].delete();
+      repeat (3 * path)
+        mac_timeline[path].push_back(1'b0);
+    end
+    for (int i = 0; i < 1500; i++) begin
+      int flow;
+      flow = $urandom_range(15);
+      send_both(new_packet(flow, flow_sequence[flow]++, $urandom_range(64, 54)));
+      for (int path = 0; path < 2; path++) begin
+        repeat (4)
+          mac_timeline[path].push_back(1'b1);
+        repeat (gaps[i % 3])
+          mac_timeline[path].push_back(1'b0);
+      end
+    end
+    mac_due = '{0, 0};
+    mac_taken = '{0, 0};
+    overflows = '{0, 0};
+    mac_rate = '{1'b1, 1'b1};
+    measure(500, 7000, stored, sent, red, blue);
+    while (!traffic_idle())
+      @(posedge clk);
+    mac_rate = '{1'b0, 1'b0};
+    $display("line_rate_gaps: red %0d, blue %0d accepted, %0d stored, %0d sent per 1000 cycles, %0d and %0d overflows",
+             red, blue, stored, sent, overflows[0], overflows[1]);
+    if (overflows[0] > 0 || overflows[1] > 0)
+      fail($sformatf("a MAC at line rate overflowed %0d times on red and %0d on blue", overflows[0],
+                     overflows[1]));
+    if (red < 745 || blue < 745)
+      fail($sformatf("four-word packets at 750 words per 1000 cycles: red accepted %0d, blue %0d",
+                     red, blue));
+    wait_idle(20000, 40);
+    check_counters();
+  endtask
+
+  // Every packet of one flow on one path only, red the even sequences and blue the odd ones, back
+  // to back on both paths with blue 0 to 2 cycles behind
+  task automatic test_path_starve();
+    string names [3] = '{"one- and two-word", "three- and four-word", "four-word"};
+    int shortest [3] = '{12, 34, 54};
+    int longest [3] = '{25, 52, 64};
+    int start;
+    power_up($urandom_range(7));
+    configure_pacing(2, 48);
+    configure_flow(0, 1);
+    start = $urandom_range(60000);
+    send_both(new_packet(0, start++, 16), 1);
+    wait_idle(3000, 40);
+
+    // a header that waits in its skid buffer is judged after later ones of the other path, so
+    // only the count of copies is checked, not their order
+    model.any_order = 1'b1;
+    foreach (names[v]) begin
+      string label;
+      string problems [$];
+      counts_t opening;
+      counts_t closing;
+      int missing;
+      label = $sformatf("%s packets", names[v]);
+      read_counts(opening);
+      departures.delete();
+      record_departures = 1'b1;
+      for (int round = 0; round < 6; round++) begin
+        for (int i = 0; i < 96; i++) begin
+          hmr_packet packet;
+          packet = new_packet(0, start + i, $urandom_range(longest[v], shortest[v]));
+          if (i == 1)
+            packet.gap = $urandom_range(2);
+          send(i % 2, packet);
+        end
+        start += 96;
+        wait_idle(3000, 40);
+      end
+      record_departures = 1'b0;
+      read_counts(closing);
+      if (departures.size() != 576)
+        fail($sformatf("%s: %0d copies sent, 576 expected", label, departures.size()));
+      missing = board.drain(problems);
+      if (missing > 0)
+        fail($sformatf("%s: %0d of 576 packets never sent, the first %s", label, missing, problems[0]));
+      void'(expect_steps(opening, closing, '{576, 0, 0, 0, 0, 0, 256, 576}, label));
+    end
+    model.any_order = 1'b0;
     check_counters();
   endtask
 
@@ -3169,7 +3597,12 @@ module hmr_slice_tb #(
       "standby_handover": test_standby_handover();
       "standby_discard": test_standby_discard();
       "busy_port": test_busy_port();
+      "busy_backlog": test_busy_backlog();
+      "busy_order": test_busy_order();
       "line_rate": test_line_rate();
+      "line_rate_gaps": test_line_rate_gaps();
+      "path_starve": test_path_starve();
+      "handover_order": test_handover_order();
       "last_cells": test_last_cells();
       "last_slot": test_last_slot();
       "standby_bad_end": test_standby_bad_end();
