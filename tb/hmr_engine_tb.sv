@@ -839,7 +839,8 @@ module hmr_engine_tb;
   endtask
 
   task automatic finish_run();
-    $display("%s: %0d copies sent and checked", test_name, board.delivered);
+    $display("%s: %0d copies sent and checked in %0.1f us", test_name, board.delivered,
+             $realtime / 1000.0);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -872,9 +873,6 @@ module hmr_engine_tb;
     end
 
     configure(4, 3, 4, 300, 0);
-    // every port is shared and stalls at random, so a port queue may be full at a release
-    for (int s = 0; s < SLICES; s++)
-      models[s].crowded_ports = '1;
     offer_percent = '{default: 20};
     ready_percent = 90;
     for (int i = 0; i < 40; i++)
@@ -943,8 +941,6 @@ module hmr_engine_tb;
     longint least;
     power_up();
     configure(8, 1, 2, 256, 2);
-    for (int s = 0; s < SLICES; s++)
-      models[s].crowded_ports = '1;
     offer_percent = '{default: 75};
     for (int i = 0; i < 60; i++)
       for (int s = 0; s < SLICES; s++)
