@@ -14,15 +14,16 @@ module hmr_engine_tb;
   localparam int RING_SPACING = 32;
   localparam int RESET_REACH = 32;
   // A copy alone in an idle engine is released in the first cycle of its slot and leaves a fixed
-  // number of cycles later (specification, Egress and header rewrite). Slots of 64 cycles make
-  // that the cycle of the slot in which its first word is presented, whatever the delays ahead
-  // of the pacer. LATENCY_PHASE is that cycle for slice 0, in the bench's count of cycles from
-  // the core reset's release, as the bench measured it on the design. Slice s receives the
-  // pacing count s cycles later through the station pipeline, and a copy waits one cycle more
-  // when its port's grant rests on another slice (specification, Top).
+  // number of cycles later (specification, Egress and header rewrite). LATENCY_PHASE is that
+  // number for slice 0, counted from the slot's start in the bench's count of cycles from the
+  // core reset's release, and TIME_NOW_LAG is how far slice 0's time_now runs behind that count,
+  // both as the bench measured them on the design. Slice s receives the pacing count s cycles
+  // later through the station pipeline, and a copy waits one cycle more when its port's grant
+  // rests on another slice (specification, Top).
   localparam int SLOT_SHIFT_LATENCY = 6;
   localparam int SLOT_CYCLES = 1 << SLOT_SHIFT_LATENCY;
   localparam int LATENCY_PHASE = 25;
+  localparam int TIME_NOW_LAG = 4;
 
   // clocks
   real clk_period = 0.96;
@@ -204,6 +205,10 @@ module hmr_engine_tb;
   bit check_latency = 1'b0;
   int latency_seen = 0;
   int grant_rests [8] = '{default: 0};
+  int latency_shift = SLOT_SHIFT_LATENCY;
+  int latency_lead = SLOT_CYCLES;
+  longint latency_header [SLICES] = '{default: -1};
+  bit latency_done [SLICES] = '{default: 1'b0};
 
   function automatic void take_word(int path);
     hmr_packet packet;
@@ -221,8 +226,11 @@ module hmr_engine_tb;
         discarding[path] = 1'b0;
       return;
     end
-    if (word == 0)
+    if (word == 0) begin
       models[slice_index].header(path % 2, packet, engine_now, cycle);
+      if (check_latency && latency_header[slice_index] < 0)
+        latency_header[slice_index] = engine_now;
+    end
     if (last)
       models[slice_index].finish(path % 2, packet.error, engine_now, cycle);
   endfunction
@@ -278,15 +286,8 @@ module hmr_engine_tb;
       egress_user[port] = user[9:0];
       egress_first_cycle[port] = cycle;
       egress_bytes[port].delete();
-      if (check_latency) begin
-        int phase;
-        phase = (LATENCY_PHASE + int'(user[9:7]) + (grant_rests[port] != int'(user[9:7]))) % SLOT_CYCLES;
-        if (engine_now % SLOT_CYCLES != phase)
-          fail($sformatf("a copy of slice %0d left on port %0d at cycle %0d of its slot, expected %0d",
-                         user[9:7], port, engine_now % SLOT_CYCLES, phase));
-        grant_rests[port] = int'(user[9:7]);
-        latency_seen++;
-      end
+      if (check_latency)
+        time_copy(port, int'(user[9:7]));
       if (record_order && last_end_slice[port] == int'(user[9:7])
           && cycle - last_end_cycle[port] - 1 > widest_gap[user[9:7]])
         widest_gap[user[9:7]] = cycle - last_end_cycle[port] - 1;
@@ -324,6 +325,36 @@ module hmr_engine_tb;
       if (problem != "")
         fail(problem);
     end
+  endfunction
+
+  // The pacer reads time_now for slot(time_now + lead) up to HEADER_DELAY cycles after the first
+  // word was taken at the port, so the copy may leave in any slot from the one of its arrival plus
+  // lead to the one HEADER_DELAY cycles later, and never a cycle later in that slot.
+  function automatic void time_copy(int port, int slice_index);
+    longint slot;
+    longint figure;
+    longint arrival;
+    longint earliest;
+    longint latest;
+    slot = longint'(1) << latency_shift;
+    figure = LATENCY_PHASE + slice_index + (grant_rests[port] != slice_index);
+    arrival = latency_header[slice_index] - TIME_NOW_LAG - slice_index + latency_lead;
+    earliest = arrival / slot * slot + figure;
+    latest = (arrival + HEADER_DELAY) / slot * slot + figure;
+    if (latency_header[slice_index] < 0)
+      fail($sformatf("a copy of slice %0d left on port %0d with no packet timed", slice_index, port));
+    else if ((longint'(engine_now) - figure) % slot != 0)
+      fail($sformatf("a copy of slice %0d left on port %0d at cycle %0d of its slot, expected %0d",
+                     slice_index, port, engine_now % slot, figure % slot));
+    else if (engine_now > latest)
+      fail($sformatf("a copy of slice %0d left on port %0d at %0d, %0d slots after its latest departure at %0d",
+                     slice_index, port, engine_now, (engine_now - latest) / slot, latest));
+    else if (engine_now < earliest)
+      fail($sformatf("a copy of slice %0d left on port %0d at %0d, before its earliest departure at %0d",
+                     slice_index, port, engine_now, earliest));
+    grant_rests[port] = slice_index;
+    latency_done[slice_index] = 1'b1;
+    latency_seen++;
   endfunction
 
   function automatic void monitor_egress(int port);
@@ -1522,15 +1553,49 @@ module hmr_engine_tb;
     offer_percent = '{default: 100};
     ready_percent = 100;
     grant_rests = '{default: 0};
+    latency_shift = SLOT_SHIFT_LATENCY;
+    latency_lead = SLOT_CYCLES;
     sent_before = board.delivered;
     check_latency = 1'b1;
     for (int i = 0; i < 12; i++) begin
+      latency_header = '{default: -1};
       for (int s = 0; s < SLICES; s++)
         send_both(s, new_packet(s, 0, pick_length(54, 600)), $urandom_range(3));
       wait_idle();
       // the next packets arrive at another cycle of the slot
       wait_cycles($urandom_range(SLOT_CYCLES - 1));
     end
+
+    // one-word packets with a lead of exactly one slot, the first word at every cycle of a slot
+    for (int shift = 2; shift <= SLOT_SHIFT_LATENCY && errors == 0; shift++) begin
+      int slot;
+      slot = 1 << shift;
+      for (int s = 0; s < SLICES; s++) begin
+        void'(post(s, KIND_WRITE, REG_SLOT_SHIFT, shift));
+        void'(post(s, KIND_WRITE, REG_LEAD, slot));
+        board.slot_shift[s] = shift;
+      end
+      collect();
+      latency_shift = shift;
+      latency_lead = slot;
+      for (int phase = 0; phase < slot && errors == 0; phase++) begin
+        longint deadline;
+        while ((engine_now - TIME_NOW_LAG) % slot != phase)
+          @(posedge clk);
+        latency_header = '{default: -1};
+        latency_done = '{default: 1'b0};
+        for (int s = 0; s < SLICES; s++)
+          source[2 * s].push_back(new_packet(s, 0, 16));
+        deadline = engine_now + HEADER_DELAY + 2 * slot + LATENCY_PHASE + SLICES + 8;
+        while (engine_now < deadline && latency_done.sum() with (int'(item)) < SLICES)
+          @(posedge clk);
+        foreach (latency_done[s])
+          if (!latency_done[s])
+            fail($sformatf("a copy of slice %0d with slot_shift %0d, its first word at cycle %0d of a slot, had not left by %0d",
+                           s, shift, (latency_header[s] - TIME_NOW_LAG - s) % slot, deadline));
+      end
+    end
+    wait_idle();
     check_latency = 1'b0;
     if (latency_seen == 0 || latency_seen != board.delivered - sent_before)
       fail($sformatf("%0d copies timed of %0d sent", latency_seen, board.delivered - sent_before));
