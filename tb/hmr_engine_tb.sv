@@ -1756,6 +1756,76 @@ module hmr_engine_tb;
     check_counters();
   endtask
 
+  task automatic read_drops(output longint drops [SLICES]);
+    hmr_ring_request reads [SLICES];
+    for (int s = 0; s < SLICES; s++)
+      reads[s] = post(s, KIND_READ, REG_SLOT_DROPS, 0);
+    collect();
+    for (int s = 0; s < SLICES; s++)
+      drops[s] = reads[s].result;
+  endtask
+
+  task automatic expect_drops(longint opening [SLICES], string when);
+    longint after [SLICES];
+    read_drops(after);
+    for (int s = 0; s < SLICES; s++)
+      if (after[s] != opening[s])
+        fail($sformatf("slot_drops of slice %0d stepped by %0d %s, 0 expected", s,
+                       after[s] - opening[s], when));
+  endtask
+
+  // Copies for port 0 pile up while its egr_tready is held low. Every one must be sent once the
+  // port takes words again, and a port fed by a backlog in every slice must run at its full rate.
+  task automatic test_port_backlog();
+    longint drops [SLICES];
+    longint least;
+    longint rate;
+    power_up();
+    prime_paths();
+    configure(2, 1, 4, 64, 1);
+    for (int s = 0; s < SLICES; s++)
+      post_row(s, TABLE_REPLICATION, 1, {53'd0, 1'b1, 3'd0, 7'(COPIES)});
+    for (int s = 0; s < 2; s++)
+      post_row(s, TABLE_REPLICATION, 0, {53'd0, 1'b1, 3'd0, 7'd0});
+    collect();
+
+    // two slices, 16 copies each
+    read_drops(drops);
+    order_log.delete();
+    record_order = 1'b1;
+    ready_held_low[0] = 1'b1;
+    for (int s = 0; s < 2; s++)
+      for (int i = 0; i < 16; i++)
+        source[2 * s].push_back(new_packet(s, 0, 64));
+    wait_cycles(600);
+    ready_held_low[0] = 1'b0;
+    wait_idle(5000, 100);
+    record_order = 1'b0;
+    for (int s = 0; s < 2; s++)
+      if (copies_on(s, 0) != 16)
+        fail($sformatf("slice %0d sent %0d of its 16 copies once port 0 took words again", s,
+                       copies_on(s, 0)));
+    expect_drops(drops, "while port 0 was held");
+
+    // every slice, with the backlog built while the ports were held
+    read_drops(drops);
+    ready_held_low = '1;
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 12; i++)
+        source[2 * s].push_back(new_packet(s, 1, pick_length(400, 800)));
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(200);
+    ready_held_low = '0;
+    measure_ports(20, 2400, least);
+    rate = port_words[0] * 1000 / window_cycles;
+    if (rate < 950)
+      fail($sformatf("port 0 carried %0d words per 1000 cycles from the backlog, 950 required", rate));
+    wait_idle(8000, 100);
+    expect_drops(drops, "with the backlog");
+    check_counters();
+  endtask
+
   // watchdog
   initial begin
     #150us;
@@ -1814,6 +1884,7 @@ module hmr_engine_tb;
       "latency": test_latency();
       "busy_port": test_busy_port();
       "last_slot": test_last_slot();
+      "port_backlog": test_port_backlog();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
