@@ -1826,6 +1826,83 @@ module hmr_engine_tb;
     check_counters();
   endtask
 
+  // A copy of slice 0 waits in port 7's queue while slice 1 holds port 7, and 63 releases later
+  // another waits in port 0's queue, so both heads become eligible together. Random traffic with
+  // long stalls of single ports follows. No slice may stop, and every cell must come back.
+  task automatic test_stalled_port();
+    hmr_packet packet;
+    power_up();
+    prime_paths();
+    configure(8, 1, 2, 40, 1);
+    for (int f = 0; f < 8; f++)
+      post_row(0, TABLE_REPLICATION, f, {53'd0, 1'b1, 3'(f == 0 ? 7 : f - 1), 7'(COPIES * f)});
+    post_row(1, TABLE_REPLICATION, 0, {53'd0, 1'b1, 3'd7, 7'd0});
+    collect();
+    order_log.delete();
+    record_order = 1'b1;
+
+    // slice 1 holds port 7, and slice 0's copy for it waits
+    ready_held_low[7] = 1'b1;
+    source[2].push_back(new_packet(1, 0, 64));
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(100);
+    source[0].push_back(new_packet(0, 0, 16));
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(100);
+
+    // 62 releases to ports 0 to 6, then a copy held on port 1 by its own stalled output. The copy
+    // is longer than the egress output can hold, so no copy starts behind it until port 1 frees.
+    for (int i = 0; i < 62; i++) begin
+      packet = new_packet(0, 1 + i % 7, 16);
+      packet.gap = 3;
+      source[0].push_back(packet);
+    end
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(100);
+    ready_held_low[1] = 1'b1;
+    source[0].push_back(new_packet(0, 2, 1200));
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(100);
+
+    // port 7 frees, a copy for port 0 is released behind the stalled output, then port 1 frees
+    ready_held_low[7] = 1'b0;
+    wait_cycles(50);
+    source[0].push_back(new_packet(0, 1, 16));
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(100);
+    ready_held_low[1] = 1'b0;
+    wait_idle(3000, 100);
+    record_order = 1'b0;
+    if (order_log.size() != 66)
+      fail($sformatf("slices 0 and 1 sent %0d of their 66 copies", order_log.size()));
+    check_counters();
+
+    // random traffic, one port at a time held for a few hundred cycles
+    power_up();
+    prime_paths();
+    configure(4, 2, 4, 100, 0);
+    offer_percent = '{default: 50};
+    for (int i = 0; i < 100; i++)
+      for (int s = 0; s < SLICES; s++)
+        source[2 * s].push_back(new_packet(s, $urandom_range(3), pick_length(16, 150)));
+    while (!traffic_idle()) begin
+      int port;
+      port = $urandom_range(7);
+      ready_held_low[port] = 1'b1;
+      wait_cycles($urandom_range(300, 700));
+      ready_held_low[port] = 1'b0;
+      wait_cycles($urandom_range(100));
+    end
+    offer_percent = '{default: 100};
+    wait_idle(5000, 100);
+    check_counters();
+  endtask
+
   // watchdog
   initial begin
     #150us;
@@ -1885,6 +1962,7 @@ module hmr_engine_tb;
       "busy_port": test_busy_port();
       "last_slot": test_last_slot();
       "port_backlog": test_port_backlog();
+      "stalled_port": test_stalled_port();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
