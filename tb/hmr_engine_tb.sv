@@ -1616,7 +1616,6 @@ module hmr_engine_tb;
       models[s].lossy = 1'b0;
       models[s].any_order = 1'b0;
       models[s].release_lag = 0;
-      models[s].crowded_ports = '0;
       models[s].latest_slack = 64;
       models[s].check_latest = 1'b1;
       models[s].check_spacing = 1'b1;
@@ -1723,35 +1722,31 @@ module hmr_engine_tb;
     while (!traffic_idle())
       @(posedge clk);
     wait_cycles(200);
-    models[0].crowded_ports = 8'h20;
     for (int i = 0; i < 6; i++)
       source[0].push_back(new_packet(0, 0, 64));
     while (!traffic_idle())
       @(posedge clk);
-    models[0].crowded_ports = '0;
     for (int i = 0; i < 10; i++)
       source[0].push_back(new_packet(0, 1 + i % 3, 64));
     while (!traffic_idle())
       @(posedge clk);
 
-    // the ten leave while port 5 stays stopped, and two copies for port 5 are dropped
+    // the ten leave while port 5 stays stopped, and none of the six is dropped
     wait_cycles(64 + 1500);
     if (copies_on(0, 0) + copies_on(0, 1) + copies_on(0, 2) != 10 || copies_on(0, 5) != 0)
       fail($sformatf("slice 0 sent %0d, %0d and %0d copies on ports 0 to 2 and %0d on stopped port 5, 10 and 0 expected",
                      copies_on(0, 0), copies_on(0, 1), copies_on(0, 2), copies_on(0, 5)));
     get_register(0, REG_SLOT_DROPS, value);
-    if (value != drops + 2)
-      fail($sformatf("slot_drops of slice 0 stepped by %0d with port 5 stopped, 2 expected",
+    if (value != drops)
+      fail($sformatf("slot_drops of slice 0 stepped by %0d with port 5 stopped, 0 expected",
                      value - drops));
 
-    // then slice 1's copy and the four that waited in slice 0's queue
+    // then slice 1's copy and the six that waited in slice 0
     ready_held_low[5] = 1'b0;
-    for (int waited = 0; waited < 3000 && copies_on(0, 5) < 4; waited++)
-      @(posedge clk);
-    wait_idle(20000, 100);
+    wait_idle(5000, 100);
     record_order = 1'b0;
-    if (copies_on(0, 5) != 4 || copies_on(1, 5) != 1)
-      fail($sformatf("port 5 carried %0d copies of slice 0 and %0d of slice 1 once it took words, 4 and 1 expected",
+    if (copies_on(0, 5) != 6 || copies_on(1, 5) != 1)
+      fail($sformatf("port 5 carried %0d copies of slice 0 and %0d of slice 1 once it took words, 6 and 1 expected",
                      copies_on(0, 5), copies_on(1, 5)));
     check_counters();
   endtask
