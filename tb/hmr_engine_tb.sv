@@ -14,15 +14,16 @@ module hmr_engine_tb;
   localparam int RING_SPACING = 32;
   localparam int RESET_REACH = 32;
   // A copy alone in an idle engine is released in the first cycle of its slot and leaves a fixed
-  // number of cycles later (specification, Egress and header rewrite). Slots of 64 cycles make
-  // that the cycle of the slot in which its first word is presented, whatever the delays ahead
-  // of the pacer. LATENCY_PHASE is that cycle for slice 0, in the bench's count of cycles from
-  // the core reset's release, as the bench measured it on the design. Slice s receives the
-  // pacing count s cycles later through the station pipeline, and a copy waits one cycle more
-  // when its port's grant rests on another slice (specification, Top).
+  // number of cycles later (specification, Egress and header rewrite). LATENCY_PHASE is that
+  // number for slice 0, counted from the slot's start in the bench's count of cycles from the
+  // core reset's release, and TIME_NOW_LAG is how far slice 0's time_now runs behind that count,
+  // both as the bench measured them on the design. Slice s receives the pacing count s cycles
+  // later through the station pipeline, and a copy waits one cycle more when its port's grant
+  // rests on another slice (specification, Top).
   localparam int SLOT_SHIFT_LATENCY = 6;
   localparam int SLOT_CYCLES = 1 << SLOT_SHIFT_LATENCY;
   localparam int LATENCY_PHASE = 25;
+  localparam int TIME_NOW_LAG = 4;
 
   // clocks
   real clk_period = 0.96;
@@ -204,6 +205,10 @@ module hmr_engine_tb;
   bit check_latency = 1'b0;
   int latency_seen = 0;
   int grant_rests [8] = '{default: 0};
+  int latency_shift = SLOT_SHIFT_LATENCY;
+  int latency_lead = SLOT_CYCLES;
+  longint latency_header [SLICES] = '{default: -1};
+  bit latency_done [SLICES] = '{default: 1'b0};
 
   function automatic void take_word(int path);
     hmr_packet packet;
@@ -221,8 +226,11 @@ module hmr_engine_tb;
         discarding[path] = 1'b0;
       return;
     end
-    if (word == 0)
+    if (word == 0) begin
       models[slice_index].header(path % 2, packet, engine_now, cycle);
+      if (check_latency && latency_header[slice_index] < 0)
+        latency_header[slice_index] = engine_now;
+    end
     if (last)
       models[slice_index].finish(path % 2, packet.error, engine_now, cycle);
   endfunction
@@ -278,15 +286,8 @@ module hmr_engine_tb;
       egress_user[port] = user[9:0];
       egress_first_cycle[port] = cycle;
       egress_bytes[port].delete();
-      if (check_latency) begin
-        int phase;
-        phase = (LATENCY_PHASE + int'(user[9:7]) + (grant_rests[port] != int'(user[9:7]))) % SLOT_CYCLES;
-        if (engine_now % SLOT_CYCLES != phase)
-          fail($sformatf("a copy of slice %0d left on port %0d at cycle %0d of its slot, expected %0d",
-                         user[9:7], port, engine_now % SLOT_CYCLES, phase));
-        grant_rests[port] = int'(user[9:7]);
-        latency_seen++;
-      end
+      if (check_latency)
+        time_copy(port, int'(user[9:7]));
       if (record_order && last_end_slice[port] == int'(user[9:7])
           && cycle - last_end_cycle[port] - 1 > widest_gap[user[9:7]])
         widest_gap[user[9:7]] = cycle - last_end_cycle[port] - 1;
@@ -324,6 +325,36 @@ module hmr_engine_tb;
       if (problem != "")
         fail(problem);
     end
+  endfunction
+
+  // The pacer reads time_now for slot(time_now + lead) up to HEADER_DELAY cycles after the first
+  // word was taken at the port, so the copy may leave in any slot from the one of its arrival plus
+  // lead to the one HEADER_DELAY cycles later, and never a cycle later in that slot.
+  function automatic void time_copy(int port, int slice_index);
+    longint slot;
+    longint figure;
+    longint arrival;
+    longint earliest;
+    longint latest;
+    slot = longint'(1) << latency_shift;
+    figure = LATENCY_PHASE + slice_index + (grant_rests[port] != slice_index);
+    arrival = latency_header[slice_index] - TIME_NOW_LAG - slice_index + latency_lead;
+    earliest = arrival / slot * slot + figure;
+    latest = (arrival + HEADER_DELAY) / slot * slot + figure;
+    if (latency_header[slice_index] < 0)
+      fail($sformatf("a copy of slice %0d left on port %0d with no packet timed", slice_index, port));
+    else if ((longint'(engine_now) - figure) % slot != 0)
+      fail($sformatf("a copy of slice %0d left on port %0d at cycle %0d of its slot, expected %0d",
+                     slice_index, port, engine_now % slot, figure % slot));
+    else if (engine_now > latest)
+      fail($sformatf("a copy of slice %0d left on port %0d at %0d, %0d slots after its latest departure at %0d",
+                     slice_index, port, engine_now, (engine_now - latest) / slot, latest));
+    else if (engine_now < earliest)
+      fail($sformatf("a copy of slice %0d left on port %0d at %0d, before its earliest departure at %0d",
+                     slice_index, port, engine_now, earliest));
+    grant_rests[port] = slice_index;
+    latency_done[slice_index] = 1'b1;
+    latency_seen++;
   endfunction
 
   function automatic void monitor_egress(int port);
@@ -839,7 +870,8 @@ module hmr_engine_tb;
   endtask
 
   task automatic finish_run();
-    $display("%s: %0d copies sent and checked", test_name, board.delivered);
+    $display("%s: %0d copies sent and checked in %0.1f us", test_name, board.delivered,
+             $realtime / 1000.0);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -872,9 +904,6 @@ module hmr_engine_tb;
     end
 
     configure(4, 3, 4, 300, 0);
-    // every port is shared and stalls at random, so a port queue may be full at a release
-    for (int s = 0; s < SLICES; s++)
-      models[s].crowded_ports = '1;
     offer_percent = '{default: 20};
     ready_percent = 90;
     for (int i = 0; i < 40; i++)
@@ -943,8 +972,6 @@ module hmr_engine_tb;
     longint least;
     power_up();
     configure(8, 1, 2, 256, 2);
-    for (int s = 0; s < SLICES; s++)
-      models[s].crowded_ports = '1;
     offer_percent = '{default: 75};
     for (int i = 0; i < 60; i++)
       for (int s = 0; s < SLICES; s++)
@@ -1526,15 +1553,49 @@ module hmr_engine_tb;
     offer_percent = '{default: 100};
     ready_percent = 100;
     grant_rests = '{default: 0};
+    latency_shift = SLOT_SHIFT_LATENCY;
+    latency_lead = SLOT_CYCLES;
     sent_before = board.delivered;
     check_latency = 1'b1;
     for (int i = 0; i < 12; i++) begin
+      latency_header = '{default: -1};
       for (int s = 0; s < SLICES; s++)
         send_both(s, new_packet(s, 0, pick_length(54, 600)), $urandom_range(3));
       wait_idle();
       // the next packets arrive at another cycle of the slot
       wait_cycles($urandom_range(SLOT_CYCLES - 1));
     end
+
+    // one-word packets with a lead of exactly one slot, the first word at every cycle of a slot
+    for (int shift = 2; shift <= SLOT_SHIFT_LATENCY && errors == 0; shift++) begin
+      int slot;
+      slot = 1 << shift;
+      for (int s = 0; s < SLICES; s++) begin
+        void'(post(s, KIND_WRITE, REG_SLOT_SHIFT, shift));
+        void'(post(s, KIND_WRITE, REG_LEAD, slot));
+        board.slot_shift[s] = shift;
+      end
+      collect();
+      latency_shift = shift;
+      latency_lead = slot;
+      for (int phase = 0; phase < slot && errors == 0; phase++) begin
+        longint deadline;
+        while ((engine_now - TIME_NOW_LAG) % slot != phase)
+          @(posedge clk);
+        latency_header = '{default: -1};
+        latency_done = '{default: 1'b0};
+        for (int s = 0; s < SLICES; s++)
+          source[2 * s].push_back(new_packet(s, 0, 16));
+        deadline = engine_now + HEADER_DELAY + 2 * slot + LATENCY_PHASE + SLICES + 8;
+        while (engine_now < deadline && latency_done.sum() with (int'(item)) < SLICES)
+          @(posedge clk);
+        foreach (latency_done[s])
+          if (!latency_done[s])
+            fail($sformatf("a copy of slice %0d with slot_shift %0d, its first word at cycle %0d of a slot, had not left by %0d",
+                           s, shift, (latency_header[s] - TIME_NOW_LAG - s) % slot, deadline));
+      end
+    end
+    wait_idle();
     check_latency = 1'b0;
     if (latency_seen == 0 || latency_seen != board.delivered - sent_before)
       fail($sformatf("%0d copies timed of %0d sent", latency_seen, board.delivered - sent_before));
@@ -1555,7 +1616,6 @@ module hmr_engine_tb;
       models[s].lossy = 1'b0;
       models[s].any_order = 1'b0;
       models[s].release_lag = 0;
-      models[s].crowded_ports = '0;
       models[s].latest_slack = 64;
       models[s].check_latest = 1'b1;
       models[s].check_spacing = 1'b1;
@@ -1662,36 +1722,179 @@ module hmr_engine_tb;
     while (!traffic_idle())
       @(posedge clk);
     wait_cycles(200);
-    models[0].crowded_ports = 8'h20;
     for (int i = 0; i < 6; i++)
       source[0].push_back(new_packet(0, 0, 64));
     while (!traffic_idle())
       @(posedge clk);
-    models[0].crowded_ports = '0;
     for (int i = 0; i < 10; i++)
       source[0].push_back(new_packet(0, 1 + i % 3, 64));
     while (!traffic_idle())
       @(posedge clk);
 
-    // the ten leave while port 5 stays stopped, and two copies for port 5 are dropped
+    // the ten leave while port 5 stays stopped, and none of the six is dropped
     wait_cycles(64 + 1500);
     if (copies_on(0, 0) + copies_on(0, 1) + copies_on(0, 2) != 10 || copies_on(0, 5) != 0)
       fail($sformatf("slice 0 sent %0d, %0d and %0d copies on ports 0 to 2 and %0d on stopped port 5, 10 and 0 expected",
                      copies_on(0, 0), copies_on(0, 1), copies_on(0, 2), copies_on(0, 5)));
     get_register(0, REG_SLOT_DROPS, value);
-    if (value != drops + 2)
-      fail($sformatf("slot_drops of slice 0 stepped by %0d with port 5 stopped, 2 expected",
+    if (value != drops)
+      fail($sformatf("slot_drops of slice 0 stepped by %0d with port 5 stopped, 0 expected",
                      value - drops));
 
-    // then slice 1's copy and the four that waited in slice 0's queue
+    // then slice 1's copy and the six that waited in slice 0
     ready_held_low[5] = 1'b0;
-    for (int waited = 0; waited < 3000 && copies_on(0, 5) < 4; waited++)
-      @(posedge clk);
-    wait_idle(20000, 100);
+    wait_idle(5000, 100);
     record_order = 1'b0;
-    if (copies_on(0, 5) != 4 || copies_on(1, 5) != 1)
-      fail($sformatf("port 5 carried %0d copies of slice 0 and %0d of slice 1 once it took words, 4 and 1 expected",
+    if (copies_on(0, 5) != 6 || copies_on(1, 5) != 1)
+      fail($sformatf("port 5 carried %0d copies of slice 0 and %0d of slice 1 once it took words, 6 and 1 expected",
                      copies_on(0, 5), copies_on(1, 5)));
+    check_counters();
+  endtask
+
+  task automatic read_drops(output longint drops [SLICES]);
+    hmr_ring_request reads [SLICES];
+    for (int s = 0; s < SLICES; s++)
+      reads[s] = post(s, KIND_READ, REG_SLOT_DROPS, 0);
+    collect();
+    for (int s = 0; s < SLICES; s++)
+      drops[s] = reads[s].result;
+  endtask
+
+  task automatic expect_drops(longint opening [SLICES], string when);
+    longint after [SLICES];
+    read_drops(after);
+    for (int s = 0; s < SLICES; s++)
+      if (after[s] != opening[s])
+        fail($sformatf("slot_drops of slice %0d stepped by %0d %s, 0 expected", s,
+                       after[s] - opening[s], when));
+  endtask
+
+  // Copies for port 0 pile up while its egr_tready is held low. Every one must be sent once the
+  // port takes words again, and a port fed by a backlog in every slice must run at its full rate.
+  task automatic test_port_backlog();
+    longint drops [SLICES];
+    longint least;
+    longint rate;
+    power_up();
+    prime_paths();
+    configure(2, 1, 4, 64, 1);
+    for (int s = 0; s < SLICES; s++)
+      post_row(s, TABLE_REPLICATION, 1, {53'd0, 1'b1, 3'd0, 7'(COPIES)});
+    for (int s = 0; s < 2; s++)
+      post_row(s, TABLE_REPLICATION, 0, {53'd0, 1'b1, 3'd0, 7'd0});
+    collect();
+
+    // two slices, 16 copies each
+    read_drops(drops);
+    order_log.delete();
+    record_order = 1'b1;
+    ready_held_low[0] = 1'b1;
+    for (int s = 0; s < 2; s++)
+      for (int i = 0; i < 16; i++)
+        source[2 * s].push_back(new_packet(s, 0, 64));
+    wait_cycles(600);
+    ready_held_low[0] = 1'b0;
+    wait_idle(5000, 100);
+    record_order = 1'b0;
+    for (int s = 0; s < 2; s++)
+      if (copies_on(s, 0) != 16)
+        fail($sformatf("slice %0d sent %0d of its 16 copies once port 0 took words again", s,
+                       copies_on(s, 0)));
+    expect_drops(drops, "while port 0 was held");
+
+    // every slice, with the backlog built while the ports were held
+    read_drops(drops);
+    ready_held_low = '1;
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 12; i++)
+        source[2 * s].push_back(new_packet(s, 1, pick_length(400, 800)));
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(200);
+    ready_held_low = '0;
+    measure_ports(20, 2400, least);
+    rate = port_words[0] * 1000 / window_cycles;
+    if (rate < 950)
+      fail($sformatf("port 0 carried %0d words per 1000 cycles from the backlog, 950 required", rate));
+    wait_idle(8000, 100);
+    expect_drops(drops, "with the backlog");
+    check_counters();
+  endtask
+
+  // A copy of slice 0 waits in port 7's queue while slice 1 holds port 7, and 63 releases later
+  // another waits in port 0's queue, so both heads become eligible together. Random traffic with
+  // long stalls of single ports follows. No slice may stop, and every cell must come back.
+  task automatic test_stalled_port();
+    hmr_packet packet;
+    power_up();
+    prime_paths();
+    configure(8, 1, 2, 40, 1);
+    for (int f = 0; f < 8; f++)
+      post_row(0, TABLE_REPLICATION, f, {53'd0, 1'b1, 3'(f == 0 ? 7 : f - 1), 7'(COPIES * f)});
+    post_row(1, TABLE_REPLICATION, 0, {53'd0, 1'b1, 3'd7, 7'd0});
+    collect();
+    order_log.delete();
+    record_order = 1'b1;
+
+    // slice 1 holds port 7, and slice 0's copy for it waits
+    ready_held_low[7] = 1'b1;
+    source[2].push_back(new_packet(1, 0, 64));
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(100);
+    source[0].push_back(new_packet(0, 0, 16));
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(100);
+
+    // 62 releases to ports 0 to 6, then a copy held on port 1 by its own stalled output. The copy
+    // is longer than the egress output can hold, so no copy starts behind it until port 1 frees.
+    for (int i = 0; i < 62; i++) begin
+      packet = new_packet(0, 1 + i % 7, 16);
+      packet.gap = 3;
+      source[0].push_back(packet);
+    end
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(100);
+    ready_held_low[1] = 1'b1;
+    source[0].push_back(new_packet(0, 2, 1200));
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(100);
+
+    // port 7 frees, a copy for port 0 is released behind the stalled output, then port 1 frees
+    ready_held_low[7] = 1'b0;
+    wait_cycles(50);
+    source[0].push_back(new_packet(0, 1, 16));
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(100);
+    ready_held_low[1] = 1'b0;
+    wait_idle(3000, 100);
+    record_order = 1'b0;
+    if (order_log.size() != 66)
+      fail($sformatf("slices 0 and 1 sent %0d of their 66 copies", order_log.size()));
+    check_counters();
+
+    // random traffic, one port at a time held for a few hundred cycles
+    power_up();
+    prime_paths();
+    configure(4, 2, 4, 100, 0);
+    offer_percent = '{default: 50};
+    for (int i = 0; i < 100; i++)
+      for (int s = 0; s < SLICES; s++)
+        source[2 * s].push_back(new_packet(s, $urandom_range(3), pick_length(16, 150)));
+    while (!traffic_idle()) begin
+      int port;
+      port = $urandom_range(7);
+      ready_held_low[port] = 1'b1;
+      wait_cycles($urandom_range(300, 700));
+      ready_held_low[port] = 1'b0;
+      wait_cycles($urandom_range(100));
+    end
+    offer_percent = '{default: 100};
+    wait_idle(5000, 100);
     check_counters();
   endtask
 
@@ -1753,6 +1956,8 @@ module hmr_engine_tb;
       "latency": test_latency();
       "busy_port": test_busy_port();
       "last_slot": test_last_slot();
+      "port_backlog": test_port_backlog();
+      "stalled_port": test_stalled_port();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
