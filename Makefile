@@ -28,19 +28,22 @@ function-engine:
 	$(SIGNOFF) run signoff/hmr_engine.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS_ENGINE) --out build/signoff/hmr_engine.function
 
 # the slice's line rate at the least, the planned and a deep skid buffer, beside the default depth that
-# the function checks run
+# the function checks run, with packets at the port's own pace and with a MAC's fixed gaps
 BENCH_DEPTHS ?= 2 4 8
+BENCH_DEPTH_RUNS ?= line_rate line_rate_gaps
 .PHONY: bench-depths
 bench-depths:
 	rm -rf $(BENCH_DIR)/depths
 	mkdir -p $(BENCH_DIR)/depths
 	status=0; \
 	for depth in $(BENCH_DEPTHS); do \
-	  log=$(BENCH_DIR)/depths/line_rate_$$depth.log; \
-	  timeout $(CHECK_TIMEOUT) $(call CHECK_SIM_BENCH_DEPTH,$$depth) hmr_slice_tb $(call bench_sources,slice) \
-	    $(CHECK_MACRO_MODELS) +test=line_rate > $$log 2>&1 || { $(CHECK_SIM_ERRORS) $$log; status=1; }; \
-	  grep '^line_rate:' $$log; \
-	  grep -q '^BENCH PASS' $$log || { echo "skid depth $$depth: line_rate failed"; status=1; }; \
+	  for run in $(BENCH_DEPTH_RUNS); do \
+	    log=$(BENCH_DIR)/depths/$${run}_$$depth.log; \
+	    timeout $(CHECK_TIMEOUT) $(call CHECK_SIM_BENCH_DEPTH,$$depth) hmr_slice_tb $(call bench_sources,slice) \
+	      $(CHECK_MACRO_MODELS) +test=$$run > $$log 2>&1 || { $(CHECK_SIM_ERRORS) $$log; status=1; }; \
+	    grep "^$$run:" $$log; \
+	    grep -q '^BENCH PASS' $$log || { echo "skid depth $$depth: $$run failed"; status=1; }; \
+	  done; \
 	done; \
 	exit $$status
 
