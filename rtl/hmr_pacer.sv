@@ -657,9 +657,12 @@ module hmr_pacer
     window_last <= {2'd0, release_slot[3:0]} + span - 6'd1;
   end
 
-  // deferred slots are hidden from the release until it has passed them
+  // The copy that stage 4 writes in this cycle is added, since occupied takes it a cycle late.
+  // Deferred slots are hidden from the release until it has passed them.
   always_comb begin
     release_view = occupied;
+    if (s4_valid & s4_placed & !s4_defer)
+      release_view[s4_slot] = 1'b1;
     for (int entry = 0; entry < DEFERRALS; entry++)
       if (defer_valid[entry])
         release_view[defer_slot[entry]] = 1'b0;
