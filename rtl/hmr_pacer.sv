@@ -657,12 +657,9 @@ module hmr_pacer
     window_last <= {2'd0, release_slot[3:0]} + span - 6'd1;
   end
 
-  // The copy that stage 4 writes in this cycle is added, since occupied takes it a cycle late.
-  // Deferred slots are hidden from the release until it has passed them.
+  // deferred slots are hidden from the release until it has passed them
   always_comb begin
     release_view = occupied;
-    if (s4_valid & s4_placed & !s4_defer)
-      release_view[s4_slot] = 1'b1;
     for (int entry = 0; entry < DEFERRALS; entry++)
       if (defer_valid[entry])
         release_view[defer_slot[entry]] = 1'b0;
@@ -674,6 +671,15 @@ module hmr_pacer
     group = release_slot[7:4];
     next_group = group + 4'd1;
     window = {release_view[16*next_group +: 16], release_view[16*group +: 16]};
+
+    // The copy that stage 4 writes in this cycle is added, since occupied takes it a cycle late.
+    // It is placed in the window by its group, which keeps the decode beside the group select.
+    if (s4_valid & s4_placed & !s4_defer) begin
+      if (s4_slot[7:4] == group)
+        window[s4_slot[3:0]] = 1'b1;
+      if (s4_slot[7:4] == next_group)
+        window[5'd16 + {1'b0, s4_slot[3:0]}] = 1'b1;
+    end
     for (int position = 0; position < 32; position++) begin
       window_due[position] = window[position] & (5'(position) >= {1'b0, release_slot[3:0]}) &
         (6'(position) <= window_last);
