@@ -11,8 +11,7 @@ module hmr_egress
   input  logic [2:0]   release_port,
   input  logic [6:0]   release_flow,
   input  logic [7:0]   release_head,
-  output logic [7:0]   queue_full,
-  output logic [7:0]   queue_blocked,
+  output logic         list_full,
   input  logic [7:0]   port_busy,
 
   output logic         start_valid,
@@ -54,65 +53,69 @@ module hmr_egress
   output logic [63:0]  table_b_read_data
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int LIST_DEPTH = 32;
   localparam int OUTPUT_DEPTH = 4;
 
-  // per-port release queues
-  logic [7:0]  queue_head [PORTS][QUEUE_DEPTH];
-  logic [6:0]  queue_flow [PORTS][QUEUE_DEPTH];
-  logic [5:0]  queue_tag [PORTS][QUEUE_DEPTH];
-  logic [1:0]  queue_write_pointer [PORTS];
-  logic [1:0]  queue_read_pointer [PORTS];
-  logic [2:0]  queue_count [PORTS];
-  logic [5:0]  release_tag;
+  // released copies in release order, the oldest at entry 0
+  logic [2:0]  list_port [LIST_DEPTH];
+  logic [7:0]  list_head [LIST_DEPTH];
+  logic [6:0]  list_flow [LIST_DEPTH];
+  logic [LIST_DEPTH-1:0] list_valid;
   logic [7:0]  busy;
-  logic [7:0]  eligible;
-  logic [7:0]  winner;
+  logic [LIST_DEPTH-1:0] eligible;
+  logic        eligible_found;
+  logic [4:0]  eligible_index;
   logic        choice_valid;
+  logic [4:0]  choice_index;
   logic [2:0]  choice_port;
   logic [7:0]  choice_head;
   logic [6:0]  choice_flow;
   logic        start;
 
+  assign list_full = list_valid[LIST_DEPTH-1];
+
   always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      queue_full[port] = queue_count[port] == 3'(QUEUE_DEPTH);
-      queue_blocked[port] = queue_full[port] & busy[port];
-      eligible[port] = (queue_count[port] != 3'd0) & !busy[port];
-    end
+    for (int entry = 0; entry < LIST_DEPTH; entry++)
+      eligible[entry] = list_valid[entry] & !busy[list_port[entry]];
   end
 
-  // oldest eligible head by release order
-  always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      winner[port] = eligible[port];
-      for (int other = 0; other < PORTS; other++) begin
-        if (other != port) begin
-          // tags of live entries span less than half the tag range
-          if (eligible[other] &
-              ((queue_tag[port][queue_read_pointer[port]] - queue_tag[other][queue_read_pointer[other]]) < 6'd32))
-            winner[port] = 1'b0;
-        end
-      end
-    end
-  end
+  hmr_find_first #(
+    .WIDTH (LIST_DEPTH)
+  ) u_oldest (
+    .bits  (eligible),
+    .found (eligible_found),
+    .index (eligible_index)
+  );
 
-  // the winner is registered, then its queue head; a start drops both stages
-  logic [7:0] winner_q;
+  // The oldest eligible entry is registered, then its fields. Entries move only when a start
+  // removes one, and a start drops both stages, so a registered index stays true.
+  logic [4:0] winner_index;
   logic       winner_valid;
 
   always_ff @(posedge clk) begin
     busy <= port_busy;
-    winner_q <= winner;
-    choice_port <= 3'd0;
-    choice_head <= '0;
-    choice_flow <= '0;
-    for (int port = 0; port < PORTS; port++) begin
-      if (winner_q[port]) begin
-        choice_port <= 3'(port);
-        choice_head <= queue_head[port][queue_read_pointer[port]];
-        choice_flow <= queue_flow[port][queue_read_pointer[port]];
-      end
+    winner_index <= eligible_index;
+    choice_index <= winner_index;
+    choice_port <= list_port[winner_index];
+    choice_head <= list_head[winner_index];
+    choice_flow <= list_flow[winner_index];
+  end
+
+  // a start shifts the later entries up, and a release fills the first free entry
+  logic [LIST_DEPTH-1:0] list_shift;
+  logic [LIST_DEPTH-1:0] list_load;
+
+  always_comb begin
+    for (int entry = 0; entry < LIST_DEPTH; entry++) begin
+      logic next_valid;
+      logic previous_valid;
+      next_valid = (entry == LIST_DEPTH - 1) ? 1'b0 : list_valid[(entry + 1) % LIST_DEPTH];
+      previous_valid = (entry == 0) ? 1'b1 : list_valid[(entry + LIST_DEPTH - 1) % LIST_DEPTH];
+      list_shift[entry] = start & (5'(entry) >= choice_index);
+      if (list_shift[entry])
+        list_load[entry] = release_valid & list_valid[entry] & !next_valid;
+      else
+        list_load[entry] = release_valid & !list_valid[entry] & previous_valid;
     end
   end
 
@@ -120,37 +123,29 @@ module hmr_egress
     if (!rst_n) begin
       choice_valid <= 1'b0;
       winner_valid <= 1'b0;
-      release_tag <= 6'd0;
-      for (int port = 0; port < PORTS; port++) begin
-        queue_write_pointer[port] <= 2'd0;
-        queue_read_pointer[port] <= 2'd0;
-        queue_count[port] <= 3'd0;
-      end
+      list_valid <= '0;
     end else begin
-      winner_valid <= (|winner) & !start;
+      winner_valid <= eligible_found & !start;
       choice_valid <= winner_valid & !start;
-      if (release_valid)
-        release_tag <= release_tag + 6'd1;
-      for (int port = 0; port < PORTS; port++) begin
-        logic push;
-        logic pop;
-        push = release_valid & (release_port == 3'(port));
-        pop = start & (choice_port == 3'(port));
-        if (push)
-          queue_write_pointer[port] <= queue_write_pointer[port] + 2'd1;
-        if (pop)
-          queue_read_pointer[port] <= queue_read_pointer[port] + 2'd1;
-        queue_count[port] <= queue_count[port] + {2'd0, push} - {2'd0, pop};
+      for (int entry = 0; entry < LIST_DEPTH; entry++) begin
+        if (list_load[entry])
+          list_valid[entry] <= 1'b1;
+        else if (list_shift[entry])
+          list_valid[entry] <= (entry != LIST_DEPTH - 1) & list_valid[(entry + 1) % LIST_DEPTH];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int port = 0; port < PORTS; port++) begin
-      if (release_valid & (release_port == 3'(port))) begin
-        queue_head[port][queue_write_pointer[port]] <= release_head;
-        queue_flow[port][queue_write_pointer[port]] <= release_flow;
-        queue_tag[port][queue_write_pointer[port]] <= release_tag;
+    for (int entry = 0; entry < LIST_DEPTH; entry++) begin
+      if (list_load[entry]) begin
+        list_port[entry] <= release_port;
+        list_head[entry] <= release_head;
+        list_flow[entry] <= release_flow;
+      end else if (list_shift[entry] & (entry != LIST_DEPTH - 1)) begin
+        list_port[entry] <= list_port[(entry + 1) % LIST_DEPTH];
+        list_head[entry] <= list_head[(entry + 1) % LIST_DEPTH];
+        list_flow[entry] <= list_flow[(entry + 1) % LIST_DEPTH];
       end
     end
   end

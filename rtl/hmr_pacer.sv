@@ -26,8 +26,7 @@ module hmr_pacer
   output logic [2:0]  release_port,
   output logic [6:0]  release_flow,
   output logic [7:0]  release_head,
-  input  logic [7:0]  queue_full,
-  input  logic [7:0]  queue_blocked,
+  input  logic        list_full,
 
   output logic        count_slot_drop,
 
@@ -608,12 +607,11 @@ module hmr_pacer
 
   // stage 4: wheel and departure writes, drops counted off
   logic s4_drop;
-  logic hold_drop;
 
   assign s4_drop = s4_valid & (s4_op == OP_COPY) & !s4_placed;
-  assign count_slot_drop = s4_drop | hold_drop;
+  assign count_slot_drop = s4_drop;
 
-  // release: search the due slots, read the wheel, hand the copy to its port queue
+  // release: search the due slots, read the wheel, hand the copy to the egress list
   localparam logic [1:0] RELEASE_IDLE = 2'd0;
   localparam logic [1:0] RELEASE_RESULT = 2'd1;
   localparam logic [1:0] RELEASE_SETTLE = 2'd2;
@@ -801,13 +799,12 @@ module hmr_pacer
     .rdata (wheel_rdata)
   );
 
-  // a bad packet's copy, or one whose port is busy with its queue full, is counted off instead of
-  // sent, with the bad flag a cycle after the hold is loaded. A full queue of a free port drains, so
-  // the release waits for it. A drop in stage 4 takes the count-off port first.
+  // A bad packet's copy is counted off instead of sent, with the bad flag a cycle after the hold
+  // is loaded. A good copy waits in the hold while the egress list is full. A drop in stage 4 takes
+  // the count-off port first.
   assign bad_query_head = hold_head;
-  assign hold_countoff = hold_checked & (bad_query | queue_blocked[hold_port]) & !s4_drop;
-  assign hold_drop = hold_checked & !bad_query & queue_blocked[hold_port] & !s4_drop;
-  assign release_valid = hold_checked & !bad_query & !queue_full[hold_port];
+  assign hold_countoff = hold_checked & bad_query & !s4_drop;
+  assign release_valid = hold_checked & !bad_query & !list_full;
   assign release_port = hold_port;
   assign release_flow = hold_flow;
   assign release_head = hold_head;

@@ -344,8 +344,7 @@ module hmr_slice
   logic [2:0] release_port;
   logic [6:0] release_flow;
   logic [7:0] release_head;
-  logic [7:0] queue_full;
-  logic [7:0] queue_blocked;
+  logic       list_full;
 
   hmr_pacer u_pacer (
     .clk              (clk),
@@ -370,8 +369,7 @@ module hmr_slice
     .release_port     (release_port),
     .release_flow     (release_flow),
     .release_head     (release_head),
-    .queue_full       (queue_full),
-    .queue_blocked    (queue_blocked),
+    .list_full        (list_full),
     .count_slot_drop  (count_slot_drop),
     .table_request    (departure_request),
     .table_write      (table_write),
@@ -392,8 +390,7 @@ module hmr_slice
     .release_port       (release_port),
     .release_flow       (release_flow),
     .release_head       (release_head),
-    .queue_full         (queue_full),
-    .queue_blocked      (queue_blocked),
+    .list_full          (list_full),
     .port_busy          (egr_port_busy),
     .start_valid        (start_valid),
     .start_head         (start_head),
