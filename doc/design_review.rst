@@ -130,8 +130,8 @@ name their run in the table of runs.
        each port near 62% of the word rate under random traffic, below the 75% that
        100 Gb/s needs.
      - high
-     - Eight per-port queues in the egress and a registered port-busy vector, so the
-       egress takes the oldest head whose port is free.
+     - One list of released copies in the egress, in release order, and a registered
+       port-busy vector, so the egress takes the oldest copy whose port is free.
      - ``engine:ports`` (random ports at 100 Gb/s, no drops), ``engine:workload`` (the
        slowest port carries 978 words per 1,000 cycles against the goal of 950),
        ``engine:order``

@@ -546,7 +546,7 @@ Slice registers
      - ``slot_drops``
      - RO
      - 0
-     - output copies dropped beyond the horizon, for want of a free slot, or at release because their port was busy with its queue full
+     - output copies dropped beyond the horizon or for want of a free slot
    * - 0x000C
      - ``refused_packets``
      - RO

@@ -75,7 +75,7 @@ The model leaves out the following:
 * flows other than the one modelled, and any sharing of the buffer between flows
 * the payload, tkeep, the header rewrite and the pacer's timing
 * the wheel's slot order (a copy leaves the wheel at any time, and the copies of one packet leave in output order)
-* the egress per-port queues
+* the egress's list of released copies
 * more than one egress walk at a time
 * slot drops of output 0 (only the last output's copy can be dropped for want of a slot, which is enough for every count-off order)
 * the skew of two or more packets that SMPTE ST 2022-7 permits (see case M7)

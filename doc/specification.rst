@@ -79,7 +79,7 @@ Units
    * - ``u_egress``
      - ``hmr_egress``
      - header tables A and B
-     - port queues, cell walk, header rewrite, output stream
+     - list of released copies, cell walk, header rewrite, output stream
    * - ``u_ring_node``
      - ``hmr_ring_node``
      - none
@@ -404,12 +404,12 @@ current slot.
 The wheel holds one entry per slot (head cell, output flow and port), and 256 occupancy
 flip-flops mark the slots in use, so the slot search and the release search are one
 priority search each. The release takes the occupied slots from the last released slot
-up to the current slot, in order, one copy per slot, and puts each copy into the queue
-of its port. A copy whose port queue is full while the port is busy in the egress's view
-of ``egr_port_busy`` is dropped there and counted in ``slot_drops``. Its cells are
-counted off as for a bad packet's copy, so a busy port never holds up the release. A full
-queue of a port that is not busy drains at the egress's rate, so the release waits for it,
-and a slice whose copies outrun its egress delays them rather than dropping them.
+up to the current slot, in order, one copy per slot, and appends each copy to the
+egress's list of released copies (Egress and header rewrite). The release search counts
+a copy that is written into the wheel in the cycle of the search. While the list is full,
+the copy read from the wheel waits and the release stops until the egress takes an
+entry. A good copy is therefore never dropped at release, and a slice whose copies
+outrun its egress delays them.
 
 The current slot is counted as due from its first cycle, and a copy is placed at most
 255 slots beyond the next slot to be released, so the release never reaches a copy
@@ -431,7 +431,7 @@ takes the first free slot like any other copy, with a search that reaches the ne
 of that slot, and it never slips past a slot that still holds a copy of this turn, which
 a later copy of its flow could take once it is released. A copy waits only while the
 release lags by fewer than 16 slots. With a longer lag, which comes from a release that
-finds many due copies or waits for a full port queue, the copy searches only up to the
+finds many due copies or waits for a full list, the copy searches only up to the
 bound, and a copy whose slot(*t*) lies beyond it is dropped and counted in
 ``slot_drops``.
 
@@ -444,15 +444,20 @@ as it waits.
 Egress and header rewrite
 -------------------------
 
-Released copies wait in eight queues of four entries, one per egress port. The egress
-takes the oldest head whose port is not busy in ``egr_port_busy``, so a copy for a busy
-port never holds up copies for the others. The choice rests on the ``egr_port_busy`` of
-nine cycles before the copy's first word is presented. A copy waiting for a busy port
-therefore leaves 9 cycles after the bit falls, and a bit that rises in the last eight
-cycles before a copy's first word does not stop it. One queue for all ports would hold
-each port near 62% of the word rate under random traffic, below the 75% of the line
-rate. A port held by the slice's own packet is not busy in its view, so the slice sends
-packets to that port back to back.
+Released copies wait in one list of 32 entries in release order, each holding the
+copy's port, head cell and output flow. The egress takes the oldest entry whose port is
+not busy in ``egr_port_busy``, and the later entries move up behind it. The entries of a
+busy port are passed over and keep their order, so a copy for a busy port never holds up
+copies for the others, and the copies for one port leave in release order however long
+the port stays busy. A single queue whose head waits for its port would hold each port
+near 62% of the word rate under random traffic, below the 75% of the line rate. While
+all 32 entries are taken, the release waits for the egress (Pacing).
+
+The choice rests on the ``egr_port_busy`` of nine cycles before the copy's first word
+is presented. A copy waiting for a busy port therefore leaves 9 cycles after the bit
+falls, and a bit that rises in the last eight cycles before a copy's first word does not
+stop it. A port held by the slice's own packet is not busy in its view, so the slice
+sends packets to that port back to back.
 
 The output stream leaves from an output register with one skid word behind it, so
 ``egr_tready`` reaches only that register's control and its two clock gates. The control
@@ -465,7 +470,7 @@ with the next link read ahead and sends the copy on its output with ``egr_tdest`
 the port. The next copy starts in the cycle that reads the last word of the one before,
 because that word needs no descriptor read. A copy of n words queued behind another
 therefore takes n + 1 cycles of the egress, and at least three. A copy that finds the
-egress idle starts from its queue with no wait of its own, so a copy alone in an idle
+egress idle starts from the list with no wait of its own, so a copy alone in an idle
 slice presents its first word 18 cycles after the first cycle whose ``time_now`` lies in
 its slot. At ``slot_shift`` 0 and 1 it can leave up to two cycles later. At the engine's
 port the figure is 21 plus the slice position, counted from the engine's pacing count,
