@@ -5,6 +5,7 @@ module hmr_buffer
   input  logic              rst_n,
   input  logic [8:0]        admit_cells,
 
+  input  logic [1:0]        first_word,
   input  logic [1:0]        word_valid,
   input  logic [1:0][127:0] word_data,
   input  logic [1:0][15:0]  word_keep,
@@ -44,6 +45,7 @@ module hmr_buffer
   input  logic [7:0]        bad_query_head,
   output logic              bad_query,
 
+  output logic              start_hold,
   input  logic              read_valid,
   input  logic [1:0]        read_bank,
   input  logic [7:0]        read_cell,
@@ -63,17 +65,18 @@ module hmr_buffer
   logic [CELLS-1:0] free_cells;
   logic             candidate_valid;
   logic [7:0]       candidate;
-  logic [1:0]       head_spare_count;
+  logic [1:0]       head_valid;
   logic [1:0][7:0]  head_spare;
+  logic [1:0]       head_take;
   logic [1:0]       spare_valid;
   logic [1:0][7:0]  spare_cell;
   logic [1:0]       spare_take;
   logic [1:0]       spare_standby;
-  logic             give_head;
+  logic [1:0]       give_head;
   logic [1:0]       give_spare;
   logic             give;
   logic [1:0]       reclaim;
-  logic             refill;
+  logic [1:0]       refill;
   logic [7:0]       refill_cell;
   logic             exhausted;
 
@@ -91,29 +94,57 @@ module hmr_buffer
     .index (candidate)
   );
 
-  // two head spares refill first, so headers in consecutive cycles each find a cell
-  assign give_head = candidate_valid & (head_spare_count != 2'd2);
-  assign give_spare[0] = candidate_valid & (head_spare_count == 2'd2) & !spare_valid[0];
-  assign give_spare[1] = candidate_valid & (head_spare_count == 2'd2) & spare_valid[0] & !spare_valid[1];
-  assign give = give_head | give_spare[0] | give_spare[1];
+  // a head spare for each path, refilled before the paths' spares
+  assign give_head[0] = candidate_valid & !head_valid[0];
+  assign give_head[1] = candidate_valid & head_valid[0] & !head_valid[1];
+  assign give_spare[0] = candidate_valid & (&head_valid) & !spare_valid[0];
+  assign give_spare[1] = candidate_valid & (&head_valid) & spare_valid[0] & !spare_valid[1];
+  assign give = (|give_head) | (|give_spare);
 
   // with the free vector empty and admission open, the paths' spares refill the head spares, because
   // the free count includes them
-  assign reclaim[1] = !candidate_valid & admit_ok & (head_spare_count != 2'd2) & spare_valid[1] & !spare_take[1];
-  assign reclaim[0] = !candidate_valid & admit_ok & (head_spare_count != 2'd2) & spare_valid[0] & !spare_take[0] &
+  assign reclaim[1] = !candidate_valid & admit_ok & !(&head_valid) & spare_valid[1] & !spare_take[1];
+  assign reclaim[0] = !candidate_valid & admit_ok & !(&head_valid) & spare_valid[0] & !spare_take[0] &
     !reclaim[1];
-  assign refill = give_head | reclaim[0] | reclaim[1];
+  assign refill[0] = give_head[0] | ((|reclaim) & !head_valid[0]);
+  assign refill[1] = give_head[1] | ((|reclaim) & head_valid[0] & !head_valid[1]);
   assign refill_cell = candidate_valid ? candidate : spare_cell[reclaim[1]];
 
-  assign head_cell_valid = head_spare_count != 2'd0;
-  assign head_cell = head_spare[0];
+  // headers in the loop's decision stage, one cycle after they are taken
+  logic [1:0] header_deciding;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      header_deciding <= 2'b00;
+    else
+      header_deciding <= header_take;
+  end
+
+  // the header in the decision stage takes its own path's head spare, or the other path's while that
+  // one holds no words, so that a packet is admitted whenever a cell is free
+  logic       deciding_path;
+  logic       own_valid;
+  logic       taken_path;
+  logic [1:0] head_busy;
+  logic [1:0] head_open;
+
+  assign deciding_path = header_deciding[1];
+  assign own_valid = head_valid[deciding_path];
+  assign taken_path = deciding_path ^ !own_valid;
+  assign head_cell_valid = own_valid | (head_valid[!deciding_path] & !head_busy[!deciding_path]);
+  assign head_cell = head_spare[taken_path];
+  assign head_take = {head_cell_take & taken_path, head_cell_take & !taken_path};
+
+  // no first word goes to a spare that may be lent in this cycle
+  assign head_open[0] = head_valid[0] & !(header_deciding[1] & !head_valid[1]);
+  assign head_open[1] = head_valid[1] & !(header_deciding[0] & !head_valid[0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_spare_count <= 2'd0;
+      head_valid <= 2'b00;
       spare_valid <= 2'b00;
     end else begin
-      head_spare_count <= head_spare_count + {1'b0, refill} - {1'b0, head_cell_take};
+      head_valid <= refill | (head_valid & ~head_take);
       for (int path = 0; path < 2; path++) begin
         if (give_spare[path])
           spare_valid[path] <= 1'b1;
@@ -124,29 +155,12 @@ module hmr_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (head_cell_take) begin
-      head_spare[0] <= (refill & (head_spare_count == 2'd1)) ? refill_cell : head_spare[1];
-      head_spare[1] <= refill_cell;
-    end else if (refill) begin
-      if (head_spare_count == 2'd0)
-        head_spare[0] <= refill_cell;
-      else
-        head_spare[1] <= refill_cell;
-    end
     for (int path = 0; path < 2; path++) begin
+      if (refill[path])
+        head_spare[path] <= refill_cell;
       if (give_spare[path])
         spare_cell[path] <= candidate;
     end
-  end
-
-  // headers in the loop's decision stage, one cycle after they are taken
-  logic [1:0] header_deciding;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      header_deciding <= 2'b00;
-    else
-      header_deciding <= header_take;
   end
 
   // cell writers
@@ -177,9 +191,9 @@ module hmr_buffer
       .context_head       (context_head[path]),
       .header_taken       (header_take[path]),
       .header_deciding    (header_deciding[path]),
-      .other_deciding     (header_deciding[1 - path]),
-      .head_cell_valid    (head_cell_valid),
-      .head_cell          (head_cell),
+      .head_cell_valid    (head_open[path]),
+      .head_cell          (head_spare[path]),
+      .head_busy          (head_busy[path]),
       .packet_end         (packet_end[path]),
       .packet_bad         (packet_bad[path]),
       .packet_cut         (packet_cut[path]),
@@ -202,6 +216,15 @@ module hmr_buffer
       .tail_head          (tail_head[path]),
       .tail_bad           (tail_bad[path])
     );
+  end
+
+  // no copy starts in the cycle after a first word is accepted at a skid depth of 2, so the first
+  // read of the copy cannot take bank 0 from that word
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      start_hold <= 1'b0;
+    else
+      start_hold <= |first_word;
   end
 
   // bank access: the egress read wins, the paths take turns on a shared bank

@@ -16,9 +16,9 @@ module hmr_cell_writer
   input  logic [7:0]  context_head,
   input  logic        header_taken,
   input  logic        header_deciding,
-  input  logic        other_deciding,
   input  logic        head_cell_valid,
   input  logic [7:0]  head_cell,
+  output logic        head_busy,
   output logic        packet_end,
   output logic        packet_bad,
   output logic        packet_cut,
@@ -47,7 +47,6 @@ module hmr_cell_writer
 );
 
   logic        in_packet;
-  logic        missed;
   logic        cutting;
   logic [7:0]  head;
   logic [7:0]  fill_cell;
@@ -95,12 +94,13 @@ module hmr_cell_writer
   // a completed cell waits for room in the queue, and a full cell for its successor
   assign stall = (completes & pending[1]) | (needs_spare & !spare_valid & !cells_exhausted);
 
-  // words ahead of the decision are written to the first head spare, which the loop gives to the
-  // header it takes or decides on in this cycle unless the other path's header is deciding. A cell
+  // a first word goes to the path's head spare without waiting for its header, and later words wait
+  // until the loop has taken the header, so a header that the loop holds also holds its path. A cell
   // completes only with the context, so a packet that is not stored leaves its words in a free spare.
-  assign early_ready = word_valid & !context_valid & !completes &
-    (in_packet | (head_cell_valid & !other_deciding & (header_deciding | !missed)));
-  assign early_take = early_ready & write_grant & (in_packet | header_deciding | header_taken);
+  assign early_ready = word_valid & !context_valid & !completes & (in_packet | head_cell_valid);
+  assign early_take = early_ready & write_grant & (!in_packet | header_taken | header_deciding);
+
+  assign head_busy = in_packet & !context_valid;
 
   assign write_request = (ready & store & !stall) | early_ready;
   assign write_bank = current_index;
@@ -127,14 +127,10 @@ module hmr_cell_writer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_packet <= 1'b0;
-      missed <= 1'b0;
       cutting <= 1'b0;
       pending <= 2'b00;
       read_pointer <= 1'b0;
     end else begin
-      // a first word whose header was not taken at once waits for the decision stage,
-      // so a header held in its ingress does not write the bank in every cycle
-      missed <= !in_packet & !context_valid & !take & (missed | early_ready);
       if (take) begin
         in_packet <= !word_last;
         if (word_last)

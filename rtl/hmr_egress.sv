@@ -19,6 +19,7 @@ module hmr_egress
   output logic [7:0]   start_head,
   input  logic         start_freeing,
 
+  input  logic         start_hold,
   output logic         read_valid,
   output logic [1:0]   read_bank,
   output logic [7:0]   read_cell,
@@ -269,7 +270,7 @@ module hmr_egress
   assign credit = credit_q;
   assign cell_last = descriptor[DESCRIPTOR_LAST_BIT] ? (word == descriptor[10:9]) : (word == 2'd3);
   assign copy_last = descriptor[DESCRIPTOR_LAST_BIT] & (word == descriptor[10:9]);
-  assign issue = (walk_state == WALK_WORDS) & credit;
+  assign issue = (walk_state == WALK_WORDS) & credit & !(start_hold & (copy_word == 3'd0));
   assign first_issue = issue & (copy_word == 3'd0);
   assign ahead_request = (walk_state == WALK_WORDS) & !descriptor[DESCRIPTOR_LAST_BIT] & !ahead_valid & !ahead_wait &
     !(issue & cell_last);

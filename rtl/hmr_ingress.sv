@@ -12,6 +12,7 @@ module hmr_ingress #(
   input  logic         tlast,
   input  logic         tvalid,
   output logic         tready,
+  output logic         first_word,
   output logic         header_valid,
   output logic [6:0]   header_flow,
   output logic [15:0]  header_sequence,
@@ -56,6 +57,9 @@ module hmr_ingress #(
 
   assign store = accept & !resync;
   assign first = store & !in_packet;
+
+  // with two entries a first word that waits for bank 0 closes tready, so no copy starts behind it
+  assign first_word = first & (SKID_DEPTH == 2);
 
   // header capture
   logic [22:0] header_entry [2];

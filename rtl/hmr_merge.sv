@@ -176,6 +176,7 @@ module hmr_merge
   logic [1:0]  end_waiting;
   logic [1:0]  header_held;
   logic [1:0]  header_behind;
+  logic [1:0]  context_full;
 
   always_comb begin
     for (int path = 0; path < 2; path++) begin
@@ -198,7 +199,14 @@ module hmr_merge
       end
     end
 
-    // a header held for its standby keeps a later header of its flow on the other path behind it
+    // paths at their context limit
+    context_full[0] =
+      (context_count[0] + {{INDEX_WIDTH{1'b0}}, (b_op == OP_HEADER) & !b_path}) >= CONTEXT_LIMIT;
+    context_full[1] =
+      (context_count[1] + {{INDEX_WIDTH{1'b0}}, (b_op == OP_HEADER) & b_path}) >= CONTEXT_LIMIT;
+
+    // a header held for its standby or the context limit keeps a later header of its flow on the other
+    // path behind it
     header_behind[0] = header_held[1] & !header_held[0] & blue_header_valid &
       (red_header_flow == blue_header_flow);
     header_behind[1] = header_held[0] & !header_held[1] & red_header_valid &
@@ -206,11 +214,9 @@ module hmr_merge
 
     // a path's next header also waits until its standby is placed or discarded, so it can be one in turn
     header_ready[0] = red_header_valid & place_ready & sweep_done & !commit_open[0] & !standby_valid[0] &
-      !header_behind[0] &
-      ((context_count[0] + {{INDEX_WIDTH{1'b0}}, (b_op == OP_HEADER) & !b_path}) < CONTEXT_LIMIT);
+      !header_behind[0] & !context_full[0];
     header_ready[1] = blue_header_valid & place_ready & sweep_done & !commit_open[1] & !standby_valid[1] &
-      !header_behind[1] &
-      ((context_count[1] + {{INDEX_WIDTH{1'b0}}, (b_op == OP_HEADER) & b_path}) < CONTEXT_LIMIT);
+      !header_behind[1] & !context_full[1];
 
     for (int path = 0; path < 2; path++) begin
       end_ready[path] = end_waiting[path] & place_ready & sweep_done;
@@ -271,9 +277,9 @@ module hmr_merge
     end else begin
       b_op <= a_op;
       header_held[0] <= red_header_valid & !red_header_take &
-        (header_held[0] | (standby_valid[0] & !header_behind[0]));
+        (header_held[0] | ((standby_valid[0] | context_full[0]) & !header_behind[0]));
       header_held[1] <= blue_header_valid & !blue_header_take &
-        (header_held[1] | (standby_valid[1] & !header_behind[1]));
+        (header_held[1] | ((standby_valid[1] | context_full[1]) & !header_behind[1]));
       lower_waited <= (a_op == OP_HEADER) & (|end_ready | ring_ready);
       if (a_op == OP_HEADER)
         header_turn <= !a_path;

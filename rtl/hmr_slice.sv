@@ -79,6 +79,7 @@ module hmr_slice
   logic [1:0][6:0]   header_flow;
   logic [1:0][15:0]  header_sequence;
   logic [1:0]        header_take;
+  logic [1:0]        first_word;
   logic [1:0]        word_valid;
   logic [1:0][127:0] word_data;
   logic [1:0][15:0]  word_keep;
@@ -100,6 +101,7 @@ module hmr_slice
     .tlast           (red_tlast),
     .tvalid          (red_tvalid),
     .tready          (red_tready),
+    .first_word      (first_word[0]),
     .header_valid    (header_valid[0]),
     .header_flow     (header_flow[0]),
     .header_sequence (header_sequence[0]),
@@ -126,6 +128,7 @@ module hmr_slice
     .tlast           (blu_tlast),
     .tvalid          (blu_tvalid),
     .tready          (blu_tready),
+    .first_word      (first_word[1]),
     .header_valid    (header_valid[1]),
     .header_flow     (header_flow[1]),
     .header_sequence (header_sequence[1]),
@@ -275,6 +278,7 @@ module hmr_slice
   logic         start_freeing;
   logic [7:0]   bad_query_head;
   logic         bad_query;
+  logic         start_hold;
   logic         read_valid;
   logic [1:0]   read_bank;
   logic [7:0]   read_cell;
@@ -291,6 +295,7 @@ module hmr_slice
     .clk                 (clk),
     .rst_n               (reset_n),
     .admit_cells         (admit_cells),
+    .first_word          (first_word),
     .word_valid          (word_valid),
     .word_data           (word_data),
     .word_keep           (word_keep),
@@ -325,6 +330,7 @@ module hmr_slice
     .start_freeing       (start_freeing),
     .bad_query_head      (bad_query_head),
     .bad_query           (bad_query),
+    .start_hold          (start_hold),
     .read_valid          (read_valid),
     .read_bank           (read_bank),
     .read_cell           (read_cell),
@@ -398,6 +404,7 @@ module hmr_slice
     .start_valid        (start_valid),
     .start_head         (start_head),
     .start_freeing      (start_freeing),
+    .start_hold         (start_hold),
     .read_valid         (read_valid),
     .read_bank          (read_bank),
     .read_cell          (read_cell),
