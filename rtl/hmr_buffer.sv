@@ -45,7 +45,7 @@ module hmr_buffer
   input  logic [7:0]        bad_query_head,
   output logic              bad_query,
 
-  output logic              start_hold,
+  output logic              bank_zero_hold,
   input  logic              read_valid,
   input  logic [1:0]        read_bank,
   input  logic [7:0]        read_cell,
@@ -218,13 +218,13 @@ module hmr_buffer
     );
   end
 
-  // no copy starts in the cycle after a first word is accepted at a skid depth of 2, so the first
-  // read of the copy cannot take bank 0 from that word
+  // at a skid depth of 2 the egress leaves bank 0 to a first word in the cycle after it is accepted,
+  // unless copies are waiting
   always_ff @(posedge clk) begin
     if (!rst_n)
-      start_hold <= 1'b0;
+      bank_zero_hold <= 1'b0;
     else
-      start_hold <= |first_word;
+      bank_zero_hold <= |first_word;
   end
 
   // bank access: the egress read wins, the paths take turns on a shared bank

@@ -19,7 +19,7 @@ module hmr_egress
   output logic [7:0]   start_head,
   input  logic         start_freeing,
 
-  input  logic         start_hold,
+  input  logic         bank_zero_hold,
   output logic         read_valid,
   output logic [1:0]   read_bank,
   output logic [7:0]   read_cell,
@@ -156,6 +156,21 @@ module hmr_egress
     end
   end
 
+  // more than one copy waiting, so bank 0 is not given up for a first word
+  logic backlog;
+
+  always_ff @(posedge clk) begin
+    logic waiting;
+    logic several;
+    waiting = 1'b0;
+    several = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      several = several | (queue_count[port] > 3'd1) | (waiting & (queue_count[port] != 3'd0));
+      waiting = waiting | (queue_count[port] != 3'd0);
+    end
+    backlog <= several;
+  end
+
   // header tables
   logic        tables_held;
   logic        a_access;
@@ -270,7 +285,7 @@ module hmr_egress
   assign credit = credit_q;
   assign cell_last = descriptor[DESCRIPTOR_LAST_BIT] ? (word == descriptor[10:9]) : (word == 2'd3);
   assign copy_last = descriptor[DESCRIPTOR_LAST_BIT] & (word == descriptor[10:9]);
-  assign issue = (walk_state == WALK_WORDS) & credit & !(start_hold & (copy_word == 3'd0));
+  assign issue = (walk_state == WALK_WORDS) & credit & !(bank_zero_hold & (word == 2'd0) & !backlog);
   assign first_issue = issue & (copy_word == 3'd0);
   assign ahead_request = (walk_state == WALK_WORDS) & !descriptor[DESCRIPTOR_LAST_BIT] & !ahead_valid & !ahead_wait &
     !(issue & cell_last);

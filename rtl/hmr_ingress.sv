@@ -58,7 +58,7 @@ module hmr_ingress #(
   assign store = accept & !resync;
   assign first = store & !in_packet;
 
-  // with two entries a first word that waits for bank 0 closes tready, so no copy starts behind it
+  // with two entries a first word that waits for bank 0 closes tready, so the egress leaves it the bank
   assign first_word = first & (SKID_DEPTH == 2);
 
   // header capture

@@ -278,7 +278,7 @@ module hmr_slice
   logic         start_freeing;
   logic [7:0]   bad_query_head;
   logic         bad_query;
-  logic         start_hold;
+  logic         bank_zero_hold;
   logic         read_valid;
   logic [1:0]   read_bank;
   logic [7:0]   read_cell;
@@ -330,7 +330,7 @@ module hmr_slice
     .start_freeing       (start_freeing),
     .bad_query_head      (bad_query_head),
     .bad_query           (bad_query),
-    .start_hold          (start_hold),
+    .bank_zero_hold      (bank_zero_hold),
     .read_valid          (read_valid),
     .read_bank           (read_bank),
     .read_cell           (read_cell),
@@ -404,7 +404,7 @@ module hmr_slice
     .start_valid        (start_valid),
     .start_head         (start_head),
     .start_freeing      (start_freeing),
-    .start_hold         (start_hold),
+    .bank_zero_hold     (bank_zero_hold),
     .read_valid         (read_valid),
     .read_bank          (read_bank),
     .read_cell          (read_cell),
