@@ -207,9 +207,12 @@ admitted is only counted as a duplicate.
 
 Each path holds one standby at a time. A path's next header waits while that path holds
 a standby that is not yet placed, discarded or freed, so that the header can become a
-standby in turn. A header of the same flow that arrives on the other path meanwhile waits
-until the held header has been taken, so the headers of a flow are judged in the order
-in which they arrived. Two such headers held from the same cycle take turns as usual.
+standby in turn. A path also keeps at most four packets open in the loop, each from its
+header until the loop has taken its end, and its next header waits while four are open.
+A header of the same flow that arrives on the other path while a header is held for
+either reason waits until the held header has been taken, so the headers of a flow are
+judged in the order in which they arrived. Two such headers held from the same cycle
+take turns as usual.
 
 The loop takes one request per cycle. Headers go first, then second requests, then
 ring accesses and the sweep after reset. The register file returns the old row when a
@@ -296,13 +299,17 @@ read back in the same order. The two paths may write in the same cycle, each to 
 bank, beside the egress read, which makes up to three bank accesses per cycle. The read
 wins a bank conflict. When both paths want one bank, they take turns, the path that
 waited last going first. A write that loses waits one cycle in its skid buffer, and the
-streams then run out of phase.
+streams then run out of phase. At a skid depth of 2 the egress leaves bank 0 free in
+the cycle after a path accepts the first word of a packet, unless more than one copy
+waits in its queues (Skid depth).
 
 Free cells are a 256-bit flip-flop vector with a priority search and a free count, so
-allocation reads no memory. Two head spares for the merge and one spare cell for each
-path are taken from the vector ahead of use, and the free count includes them. When
-the vector is empty and the free count is at least ``admit_cells``, the paths' spare
-cells refill the head spares. A packet is admitted at its header when the free count
+allocation reads no memory. Each path has a head spare for the first cell of its next
+packet and a spare cell for the further cells of a packet. Both are taken from the
+vector ahead of use, head spares first, and the free count includes them. When the
+vector is empty and the free count is at least ``admit_cells``, the spare cells refill
+the head spares. A header takes its own path's head spare, or the other path's while
+that one holds no words. A packet is admitted at its header when the free count
 is at least ``admit_cells`` and at least one cell is free, and otherwise the copy is
 refused and dropped whole. The count compared lacks the head cells taken in the two
 cycles before, so headers in consecutive cycles can each be admitted on the same count.
@@ -310,13 +317,14 @@ The head cell is taken in cycle 2, and each further cell is taken as the packet 
 it. A packet that runs out of cells is cut. Its remaining words are discarded and its
 last stored word is marked as the last word and bad.
 
-A path writes the first words of a packet into the first head spare without waiting for
-the merge decision, because that is the cell that the loop gives the header if the packet
-is kept or becomes a standby. The first word is written in cycle 1, when the loop takes the
-header, or in cycle 2 if a header of the other path is decided in cycle 1 or the header has
-waited in its ingress. The following words go to the same cell until the decision is known.
-A cell is completed, and a packet ended, only with the decision, so the words of a packet
-that is not stored are left in a cell that is still free.
+A path writes the first word of a packet into its own head spare in cycle 1, whether or
+not the loop takes the header in that cycle, because that is the cell that the loop gives
+the header if the packet is kept or becomes a standby. The following words go to the same
+cell once the loop has taken the header, so a header that the loop holds also holds its
+path after one word. A cell is completed, and a packet ended, only with the decision, so
+the words of a packet that is not stored are left in a cell that is still free. A first
+word that finds its path's head spare empty waits for the decision and goes to the cell
+that the loop gives its header.
 
 The descriptor of a cell holds its link, a last-cell flag, the index of the last word
 in the cell, the ``tkeep`` of the packet's last word and the error flag. A cell becomes
@@ -767,14 +775,24 @@ Skid depth
 
 ``SKID_DEPTH`` is the sizing parameter of the slice. Because ``tready`` is registered,
 a path learns that its skid buffer is full one cycle late, and one more word arrives.
-Depth 2 is therefore the least that keeps full rate, one entry for a word that waits on
-a bank and one for the word in flight. A packet's first word is written when the loop
-takes its header, one cycle after the word is accepted, and not after the decision
-(Buffer and cell life). When it waits for the decision cycle instead, a buffer of depth 2
-closes ``tready`` for one cycle, which the 1.33 unused cycles of a four-word packet at line
-rate cover. Deeper buffers absorb longer runs of bank conflicts. An entry holds 146 bits,
-because only the fields that the buffer stores are kept, and one depth step adds about
-410 cells.
+Depth 2 is therefore the least that keeps full rate, with one entry for the word being
+written and one for the word in flight. At that depth a word that waits one cycle while
+the next one follows closes ``tready`` for a cycle, and a MAC at line rate cannot make
+the cycle up, because its gaps are already the shortest it sends.
+
+A packet's first word is therefore written in cycle 1 whatever the loop does with its
+header (Buffer and cell life), and at depth 2 the egress reads nothing from bank 0 in
+cycle 1 while at most one copy waits, so the word finds the bank free. The following
+words keep in step with the egress read and the other path's writes, and the word that
+completes a packet's cell, which waits for the decision, is followed by the packet's
+gap. When more copies wait, the egress has no cycle to spare and keeps the bank. Deeper
+buffers absorb a wait on a bank, and from depth 3 the egress always keeps it.
+
+Each path must be accepted at 0.75 words per cycle, with ``tready`` never low while it
+offers a word, at every depth from 2 to 8 when both paths carry the same packets of 54
+to 64 bytes, blue 3 cycles behind red, each path offering a packet after gaps of 2, 1,
+1, 2, 1, 1 and so on cycles. An entry holds 146 bits, because only the fields that
+the buffer stores are kept, and one depth step adds about 410 cells.
 
 The figures are those of the slice bench's workload run in the simulator, in words per
 1,000 cycles, the mean and the range over seeds 1 to 5.
@@ -782,12 +800,12 @@ The figures are those of the slice bench's workload run in the simulator, in wor
 =====  ====================  ====================
 Depth  Kept words stored     Words sent
 =====  ====================  ====================
-2      980 (978 to 981)      979 (977 to 979)
-3      980 (979 to 981)      979 (978 to 980)
-4      980 (979 to 981)      980 (979 to 980)
+2      984 (982 to 986)      973 (972 to 974)
+3      979 (975 to 981)      978 (975 to 980)
+4      978 (975 to 980)      978 (975 to 980)
 =====  ====================  ====================
 
-Every depth from 2 reaches the goal of 950 with a margin of about 30, so the depth sets the
+Every depth from 2 reaches the goal of 950 with a margin of more than 20, so the depth sets the
 slice's area and not its throughput. ``SKID_DEPTH`` is 3, one under the depth that the
 requirements plan. At depth 4 the finished slice holds 7,250 um\ :sup:`2` of cells, and at
 53% utilization its die would be 148.122 um by 152.280 um (22,556 um\ :sup:`2`), over its
