@@ -78,7 +78,8 @@
       "+test=merge",
       "+test=fill",
       "+test=latency",
-      "+test=busy_port"
+      "+test=busy_port",
+      "+test=port_backlog+stalled_port"
     ]
   },
   "spec": "doc/specification.rst",

@@ -70,8 +70,10 @@
       "+test=buffer",
       "+test=standby_handover+standby_discard",
       "+test=busy_port",
-      "+test=line_rate",
-      "+test=last_cells+last_slot+late_copy"
+      "+test=line_rate+line_rate_gaps",
+      "+test=last_cells+last_slot+late_copy+lead_one_slot",
+      "+test=busy_backlog+busy_order",
+      "+test=path_starve+handover_order"
     ]
   },
   "spec": "doc/specification.rst",
