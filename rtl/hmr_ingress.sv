@@ -12,6 +12,7 @@ module hmr_ingress #(
   input  logic         tlast,
   input  logic         tvalid,
   output logic         tready,
+  output logic         header_arrive,
   output logic         header_valid,
   output logic [6:0]   header_flow,
   output logic [15:0]  header_sequence,
@@ -104,6 +105,7 @@ module hmr_ingress #(
     end
   end
 
+  assign header_arrive = first;
   assign header_valid = header_count != 2'd0;
   assign header_flow = header_entry[header_read_pointer][22:16];
   assign header_sequence = header_entry[header_read_pointer][15:0];

@@ -7,10 +7,12 @@ module hmr_merge
   input  logic [7:0]  restart_limit,
   output logic        sweep_done,
 
+  input  logic        red_header_arrive,
   input  logic        red_header_valid,
   input  logic [6:0]  red_header_flow,
   input  logic [15:0] red_header_sequence,
   output logic        red_header_take,
+  input  logic        blue_header_arrive,
   input  logic        blue_header_valid,
   input  logic [6:0]  blue_header_flow,
   input  logic [15:0] blue_header_sequence,
@@ -163,6 +165,7 @@ module hmr_merge
   logic        table_busy;
   logic        lower_waited;
   logic        header_turn;
+  logic        end_turn;
   logic [2:0]  a_op;
   logic        a_path;
   logic [6:0]  a_flow;
@@ -174,8 +177,52 @@ module hmr_merge
   logic        end_path;
   logic [1:0]  commit_open;
   logic [1:0]  end_waiting;
-  logic [1:0]  header_held;
+  logic        same_flow;
   logic [1:0]  header_behind;
+
+  // arrival order of the headers waiting in the two ingresses
+  logic [1:0]  header_arrive;
+  logic [1:0]  header_leave;
+  logic [1:0]  waiting_count [2];
+  logic [1:0]  waiting_left [2];
+  logic [1:0]  earlier_count [2][2];
+  logic [1:0]  earlier_next [2][2];
+
+  assign header_arrive = {blue_header_arrive, red_header_arrive};
+  assign header_leave = {blue_header_take, red_header_take};
+
+  // each waiting header counts the other path's headers that arrived before it, none of them in its own cycle
+  always_comb begin
+    for (int path = 0; path < 2; path++) begin
+      waiting_left[path] = waiting_count[path] - {1'b0, header_leave[path]};
+    end
+    for (int path = 0; path < 2; path++) begin
+      for (int position = 0; position < 2; position++) begin
+        earlier_next[path][position] = earlier_count[path][position] -
+          {1'b0, header_leave[1 - path] & (earlier_count[path][position] != 2'd0)};
+      end
+      if (header_leave[path])
+        earlier_next[path][0] = earlier_next[path][1];
+      if (header_arrive[path])
+        earlier_next[path][waiting_left[path][0]] = waiting_left[1 - path];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int path = 0; path < 2; path++) begin
+        waiting_count[path] <= 2'd0;
+        earlier_count[path][0] <= 2'd0;
+        earlier_count[path][1] <= 2'd0;
+      end
+    end else begin
+      for (int path = 0; path < 2; path++) begin
+        waiting_count[path] <= waiting_left[path] + {1'b0, header_arrive[path]};
+        earlier_count[path][0] <= earlier_next[path][0];
+        earlier_count[path][1] <= earlier_next[path][1];
+      end
+    end
+  end
 
   always_comb begin
     for (int path = 0; path < 2; path++) begin
@@ -198,11 +245,10 @@ module hmr_merge
       end
     end
 
-    // a header held for its standby keeps a later header of its flow on the other path behind it
-    header_behind[0] = header_held[1] & !header_held[0] & blue_header_valid &
-      (red_header_flow == blue_header_flow);
-    header_behind[1] = header_held[0] & !header_held[1] & red_header_valid &
-      (red_header_flow == blue_header_flow);
+    // headers of a flow are judged in the order of arrival
+    same_flow = red_header_valid & blue_header_valid & (red_header_flow == blue_header_flow);
+    header_behind[0] = same_flow & (earlier_count[0][0] != 2'd0);
+    header_behind[1] = same_flow & (earlier_count[1][0] != 2'd0);
 
     // a path's next header also waits until its standby is placed or discarded, so it can be one in turn
     header_ready[0] = red_header_valid & place_ready & sweep_done & !commit_open[0] & !standby_valid[0] &
@@ -219,7 +265,7 @@ module hmr_merge
     ring_ready = table_request & !table_busy & sweep_done;
 
     header_path = header_ready[1] & (!header_ready[0] | header_turn);
-    end_path = !end_ready[0];
+    end_path = end_ready[1] & (!end_ready[0] | end_turn);
 
     take_header = 1'b0;
     take_end = 1'b0;
@@ -263,20 +309,18 @@ module hmr_merge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_op <= OP_NONE;
-      header_held <= 2'b00;
       lower_waited <= 1'b0;
       header_turn <= 1'b0;
+      end_turn <= 1'b0;
       table_busy <= 1'b0;
       sweep_row <= '0;
     end else begin
       b_op <= a_op;
-      header_held[0] <= red_header_valid & !red_header_take &
-        (header_held[0] | (standby_valid[0] & !header_behind[0]));
-      header_held[1] <= blue_header_valid & !blue_header_take &
-        (header_held[1] | (standby_valid[1] & !header_behind[1]));
       lower_waited <= (a_op == OP_HEADER) & (|end_ready | ring_ready);
       if (a_op == OP_HEADER)
         header_turn <= !a_path;
+      if (a_op == OP_END)
+        end_turn <= !a_path;
       if ((a_op == OP_READ) | (a_op == OP_WRITE))
         table_busy <= 1'b1;
       else if (table_done)

@@ -75,6 +75,7 @@ module hmr_slice
   end
 
   // ingress
+  logic [1:0]        header_arrive;
   logic [1:0]        header_valid;
   logic [1:0][6:0]   header_flow;
   logic [1:0][15:0]  header_sequence;
@@ -100,6 +101,7 @@ module hmr_slice
     .tlast           (red_tlast),
     .tvalid          (red_tvalid),
     .tready          (red_tready),
+    .header_arrive   (header_arrive[0]),
     .header_valid    (header_valid[0]),
     .header_flow     (header_flow[0]),
     .header_sequence (header_sequence[0]),
@@ -126,6 +128,7 @@ module hmr_slice
     .tlast           (blu_tlast),
     .tvalid          (blu_tvalid),
     .tready          (blu_tready),
+    .header_arrive   (header_arrive[1]),
     .header_valid    (header_valid[1]),
     .header_flow     (header_flow[1]),
     .header_sequence (header_sequence[1]),
@@ -196,10 +199,12 @@ module hmr_slice
     .scan_en             (scan_en),
     .restart_limit       (restart_limit),
     .sweep_done          (merge_sweep_done),
+    .red_header_arrive   (header_arrive[0]),
     .red_header_valid    (header_valid[0]),
     .red_header_flow     (header_flow[0]),
     .red_header_sequence (header_sequence[0]),
     .red_header_take     (header_take[0]),
+    .blue_header_arrive  (header_arrive[1]),
     .blue_header_valid   (header_valid[1]),
     .blue_header_flow    (header_flow[1]),
     .blue_header_sequence(header_sequence[1]),
