@@ -178,7 +178,13 @@ module hmr_merge
   logic [1:0]  commit_open;
   logic [1:0]  end_waiting;
   logic        same_flow;
+  logic [1:0]  first_older;
+  logic [1:0]  copy_first;
   logic [1:0]  header_behind;
+  logic [1:0]  standby_ahead;
+  logic [1:0]  standby_candidate;
+  logic        b_standby_candidate;
+  logic        b_same;
 
   // arrival order of the headers waiting in the two ingresses
   logic [1:0]  header_arrive;
@@ -245,17 +251,31 @@ module hmr_merge
       end
     end
 
-    // headers of a flow are judged in the order of arrival
+    // headers of a flow are judged in the order of arrival, except that a copy of a packet still open on
+    // the other path goes first, so it is a standby before that path's next packet is judged
     same_flow = red_header_valid & blue_header_valid & (red_header_flow == blue_header_flow);
-    header_behind[0] = same_flow & (earlier_count[0][0] != 2'd0);
-    header_behind[1] = same_flow & (earlier_count[1][0] != 2'd0);
+    first_older[0] = earlier_count[1][0] != 2'd0;
+    first_older[1] = earlier_count[0][0] != 2'd0;
+    copy_first[0] = standby_candidate[0] & (!standby_candidate[1] | first_older[0]);
+    copy_first[1] = standby_candidate[1] & (!standby_candidate[0] | first_older[1]);
+    header_behind[0] = same_flow & (copy_first[1] | (first_older[1] & !copy_first[0]));
+    header_behind[1] = same_flow & (copy_first[0] | (first_older[0] & !copy_first[1]));
+
+    // a standby is placed only at the kept copy's end, so a later header of its flow waits for that end,
+    // and for one cycle behind a header of the flow that can become a standby
+    standby_ahead[0] = (standby_valid[1] & (entry_flow[1][standby_index[1]] == red_header_flow)) |
+      ((b_op == OP_HEADER) & b_path & (b_flow == red_header_flow) &
+       (b_standby_candidate | (b_same & c_keeps & !c_path)));
+    standby_ahead[1] = (standby_valid[0] & (entry_flow[0][standby_index[0]] == blue_header_flow)) |
+      ((b_op == OP_HEADER) & !b_path & (b_flow == blue_header_flow) &
+       (b_standby_candidate | (b_same & c_keeps & c_path)));
 
     // a path's next header also waits until its standby is placed or discarded, so it can be one in turn
     header_ready[0] = red_header_valid & place_ready & sweep_done & !commit_open[0] & !standby_valid[0] &
-      !header_behind[0] &
+      !header_behind[0] & !standby_ahead[0] &
       ((context_count[0] + {{INDEX_WIDTH{1'b0}}, (b_op == OP_HEADER) & !b_path}) < CONTEXT_LIMIT);
     header_ready[1] = blue_header_valid & place_ready & sweep_done & !commit_open[1] & !standby_valid[1] &
-      !header_behind[1] &
+      !header_behind[1] & !standby_ahead[1] &
       ((context_count[1] + {{INDEX_WIDTH{1'b0}}, (b_op == OP_HEADER) & b_path}) < CONTEXT_LIMIT);
 
     for (int path = 0; path < 2; path++) begin
@@ -350,7 +370,6 @@ module hmr_merge
   logic [CONTEXTS-1:0] b_match_vector;
   logic                b_standby_compare;
   logic                b_standby_valid;
-  logic                b_same;
 
   // a slot that the header in the loop takes at this edge holds a retired packet, and the
   // header itself is matched in the decision stage instead
@@ -363,6 +382,8 @@ module hmr_merge
         (entry_sequence[0][index] == blue_header_sequence) &
         !(allocate[0] & (allocate_pointer[0] == INDEX_WIDTH'(index)));
     end
+    standby_candidate[0] = |(red_against_blue & entry_live[1]);
+    standby_candidate[1] = |(blue_against_red & entry_live[0]);
     for (int path = 0; path < 2; path++) begin
       oldest_against_standby[path] =
         (entry_flow[path][retire_pointer[path]] == entry_flow[1 - path][standby_index[1 - path]]) &
@@ -397,6 +418,7 @@ module hmr_merge
     b_sequence_next <= a_sequence + 16'd1;
     b_forward <= b_writes & a_forward;
     b_match_vector <= header_path ? blue_against_red : red_against_blue;
+    b_standby_candidate <= standby_candidate[header_path];
     b_standby_compare <= oldest_against_standby[end_path];
     b_standby_valid <= standby_valid[!end_path] & !standby_leaving[!end_path];
     b_same <= a_same;
