@@ -49,7 +49,9 @@ var
   capture: array [path_t] of request_t;
   second: array [path_t] of request_t;
   ring: request_t;
+  behind: array [path_t] of boolean;
   last_path: path_t;
+  last_second: path_t;
   headers_left: 0..HEADERS;
   ring_left: 0..RING_ACCESSES;
 
@@ -202,9 +204,11 @@ begin
   for p: path_t do
     idle_request(capture[p]);
     idle_request(second[p]);
+    behind[p] := false;
   end;
   idle_request(ring);
   last_path := 1;
+  last_second := 1;
   headers_left := HEADERS;
   ring_left := RING_ACCESSES;
 end;
@@ -216,6 +220,7 @@ ruleset p: path_t; f: flow_t; s: sequence_t do
     !capture[p].valid & headers_left > 0
   ==>
   begin
+    behind[p] := capture[1-p].valid;
     capture[p].valid := true;
     capture[p].kind := KIND_HEADER;
     capture[p].path := p;
@@ -255,6 +260,12 @@ begin
   else
     return read_data;
   end;
+end;
+
+function header_eligible(p: path_t): boolean;
+begin
+  return capture[p].valid
+         & !(behind[p] & capture[1-p].valid & capture[1-p].flow = capture[p].flow);
 end;
 
 function stage2_keeps(): boolean;
@@ -315,21 +326,24 @@ begin
   stage2 := stage1;
   read_data := next_read;
 
-  -- arbitration
+  -- arbitration, a header behind an earlier one of its flow on the other path waiting
   p := 1 - last_path;
-  if !capture[p].valid then
+  if !header_eligible(p) then
     p := last_path;
   end;
-  if capture[p].valid then
+  if header_eligible(p) then
     stage1 := capture[p];
     idle_request(capture[p]);
+    behind[1-p] := false;
     last_path := p;
-  elsif second[0].valid then
-    stage1 := second[0];
-    idle_request(second[0]);
-  elsif second[1].valid then
-    stage1 := second[1];
-    idle_request(second[1]);
+  elsif second[0].valid | second[1].valid then
+    p := 1 - last_second;
+    if !second[p].valid then
+      p := last_second;
+    end;
+    stage1 := second[p];
+    idle_request(second[p]);
+    last_second := p;
   elsif ring.valid then
     stage1 := ring;
     idle_request(ring);
