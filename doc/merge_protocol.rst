@@ -84,7 +84,7 @@ The model leaves out the following:
 Pipeline model
 --------------
 
-``formal/merge_pipeline.m`` follows the merge loop cycle by cycle. The loop contains the merge register file, with one read and one write port, the read data register, two pipeline stages and the one forwarding register (the flow and new state of the last write). A request is read at the end of its first cycle. In its second cycle the loop computes its update from the forwarding register when the flows match, and from the read data otherwise. The update is written at the end of that cycle, so the read of the next request in the same edge returns the old row. The arbiter serves the red and blue headers round robin, then the second merge requests, then a ring access. Headers of one flow can come back to back on either path, and a kept copy can end at once and queue its clear or commit. Every request is also applied in order to a sequential reference table.
+``formal/merge_pipeline.m`` follows the merge loop cycle by cycle. The loop contains the merge register file, with one read and one write port, the read data register, two pipeline stages and the one forwarding register (the flow and new state of the last write). A request is read at the end of its first cycle. In its second cycle the loop computes its update from the forwarding register when the flows match, and from the read data otherwise. The update is written at the end of that cycle, so the read of the next request in the same edge returns the old row. The arbiter serves the red and blue headers round robin, except that a header waits while the other path holds one of its flow that was captured earlier, then the second merge requests of the two paths in turns, then a ring access. Headers of one flow can come back to back on either path, and a kept copy can end at once and queue its clear or commit. Every request is also applied in order to a sequential reference table.
 
 .. list-table:: Pipeline model size
    :header-rows: 1
@@ -188,12 +188,12 @@ Last run
    * - ``merge_messages``
      - 12,636,239
      - 48,896,203
-     - 191 s
+     - 158 s
      - no error found
    * - ``merge_pipeline``
-     - 534,890
-     - 1,283,074
+     - 720,809
+     - 1,644,133
      - 3 s
      - no error found
 
-The message model takes 191 s of its 300 s limit on two threads of a shared machine. Two earlier configurations were cut down. With every output's copy allowed to be dropped for want of a slot, the model did not finish in 300 s, so only the last output's copy can be dropped. A fourth scenario repeated the in-order scenario from sequence 15 to check wrap-around and ran for 222 s. It was removed because the model is modulo 16 throughout, so the scenarios already cross the wrap.
+The message model takes 158 s of its 300 s limit on two threads of a shared machine. Two earlier configurations were cut down. With every output's copy allowed to be dropped for want of a slot, the model did not finish in 300 s, so only the last output's copy can be dropped. A fourth scenario repeated the in-order scenario from sequence 15 to check wrap-around and ran for 222 s. It was removed because the model is modulo 16 throughout, so the scenarios already cross the wrap.
