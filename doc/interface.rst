@@ -735,19 +735,25 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - red and blue headers in one cycle
      - Round robin, the path not served last goes first and the other is judged in the
        next cycle. A path can therefore win contests in a row when the other sends
-       single headers between them. If both carry one flow and sequence, the first is
-       judged by the merge rules and the second is a duplicate, stored as a standby
-       because the first is still arriving.
+       single headers between them. Headers of one flow go in the order in which their
+       first words arrived, and round robin decides only between two that arrived in the
+       same cycle. A header that matches a packet still open on the other path goes
+       first. If both carry one flow and sequence, the first is judged by the merge rules
+       and the second is a duplicate, stored as a standby because the first is still
+       arriving.
    * - two headers of one flow back to back, on one path or one on each
      - The second is judged on the state that the first left, by forwarding, exactly
        as if they were far apart.
    * - a header and a second merge request or a ring access in one cycle
-     - The header goes first, then second requests, then ring accesses. A kept copy
-       counts as being received until its second request has been taken, so a copy of
-       it judged in between becomes a standby. A path's header waits while that path's
-       own provisional keep is not committed, and while that path holds a standby that
-       is not yet placed, discarded or freed. A header of the same flow on the other
-       path waits behind a header so held.
+     - The header goes first, then second requests, then ring accesses, except in the
+       cycle after a header that met one, when the second request or else the ring
+       access goes first. Second requests of the two paths take turns, the path not
+       served last going first. A kept copy counts as being received until its second
+       request has been taken, so a copy of it judged in between becomes a standby. A
+       path's header waits while that path's own provisional keep is not committed, and
+       while that path holds a standby that is not yet placed, discarded or freed. A
+       header of the flow of a standby that the other path holds waits until the kept
+       copy's second request has placed or discarded it.
    * - a bank read and one or two bank writes in one cycle
      - Writes to other banks proceed. The read wins its bank. When both paths want one
        bank they take turns, the path that waited last going first. A losing write

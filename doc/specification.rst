@@ -125,9 +125,10 @@ leaves one cycle. The figure holds when the slot is free and no other header con
 cycle 1, and a copy that waits for the release (section Pacing) is written later. A
 header that loses the arbitration waits one cycle in its ingress, so the second of two
 headers that arrive together is written after eight cycles. A header of a path that holds
-a standby waits for the other path's end, and a header of the same flow on the other path
-waits behind it (Merge), which is contention too. Copy 0 takes as its pacing time *now*
-the ``time_now`` of cycle 1, later by the cycles that its header waits. Copies 1 and 2 of a packet are written two and three cycles after copy 0
+a standby waits for the other path's end, a header of the flow of a standby that the other
+path holds waits for the end of the kept copy, and a header can wait behind a header of its
+flow on the other path (Merge). These waits are contention too. Copy 0 takes as its
+pacing time *now* the ``time_now`` of cycle 1, later by the cycles that its header waits. Copies 1 and 2 of a packet are written two and three cycles after copy 0
 and take *now* as many cycles later.
 
 A ring access to the departure memory or a scrub of its rows can also take the departure
@@ -207,15 +208,33 @@ admitted is only counted as a duplicate.
 
 Each path holds one standby at a time. A path's next header waits while that path holds
 a standby that is not yet placed, discarded or freed, so that the header can become a
-standby in turn. A header of the same flow that arrives on the other path meanwhile waits
-until the held header has been taken, so the headers of a flow are judged in the order
-in which they arrived. Two such headers held from the same cycle take turns as usual.
+standby in turn. A header of the flow of a standby that the other path holds also waits
+until the standby is placed, discarded or freed, and for one cycle behind a header of its
+flow on the other path that is being judged and can become a standby. A standby placed at
+the end of the kept copy therefore takes its slots ahead of the later packets of its flow
+from the kept copy's path.
+
+The headers of a flow are judged in the order in which their first words arrived. Each
+ingress reports the cycle in which a header arrives, and the merge counts for each header
+waiting in an ingress the headers of the other path that arrived before it. A header waits
+while the other path's waiting header of its flow arrived earlier. Headers that arrived in
+the same cycle take turns as usual. The one exception is a header that matches a packet
+which the other path still has open in the merge (judged, and not yet retired by its end).
+That header goes first, so it becomes a standby before the other path's next packet of
+the flow is judged. A copy whose first word arrives after the other path's next packet of
+its flow has arrived is judged after that packet and leaves after it.
 
 The loop takes one request per cycle. Headers go first, then second requests, then
-ring accesses and the sweep after reset. The register file returns the old row when a
-row is read and written in one cycle, so one forwarding register, holding the flow
-index and the new state of the last update, covers back-to-back requests of one flow
-from either path.
+ring accesses and the sweep after reset. In the cycle after a header that met a waiting
+second request or ring access, a second request goes first, and a ring access when no
+second request waits. The second requests of the two paths take turns, the path not
+served last going first, so a waiting second request is never passed by two of the other
+path's. A path holds up to four packets from their header to their second request, and
+its next header waits while it holds four, so the turns keep both paths' headers moving
+and neither path runs ahead of the other. The register file returns the
+old row when a row is read and written in one cycle, so one forwarding register, holding
+the flow index and the new state of the last update, covers back-to-back requests of one
+flow from either path.
 
 Memories
 --------
