@@ -594,12 +594,14 @@ module hmr_merge
 
   // context bookkeeping
 
-  // a standby that ends bad is freed at once, unless the kept copy's end resolves it now
+  // a standby that ends bad is freed at once, unless the kept copy has already ended and its second
+  // request resolves it, now or when it is taken
   always_comb begin
     for (int path = 0; path < 2; path++) begin
       standby_resolved[path] = (b_op == OP_END) & (b_path != 1'(path)) & standby_match;
       standby_bad_end[path] = packet_end[path] & packet_bad[path] & standby_valid[path] &
-        (standby_index[path] == write_pointer[path]) & !standby_resolved[path];
+        (standby_index[path] == write_pointer[path]) & !standby_resolved[path] &
+        !(end_waiting[1 - path] & oldest_against_standby[1 - path]);
       standby_leaving[path] = standby_resolved[path] | standby_bad_end[path];
     end
   end
