@@ -202,8 +202,10 @@ When the kept copy ends bad or is cut, the standby is placed instead and counted
 ``standby_placed``. It keeps the kept copy's provisional flag and sends the commit when
 it ends good. From its placement it is the kept copy, so if it then ends bad it is
 counted in ``bad_packets`` and its second request clears its bit. A standby that ends
-bad before it is placed is freed at once through the same vector and counted only as a
-duplicate. A standby needs admission like a kept copy, and a standby that is not
+bad before the kept copy has ended is freed at once through the same vector and counted
+only as a duplicate. One that ends bad after the kept copy has ended is left to the
+kept copy's second request, which places it (and it is then counted bad) or discards it.
+A standby needs admission like a kept copy, and a standby that is not
 admitted is only counted as a duplicate.
 
 Each path holds one standby at a time. A path's next header waits while that path holds
