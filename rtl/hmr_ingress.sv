@@ -13,6 +13,7 @@ module hmr_ingress #(
   input  logic         tvalid,
   output logic         tready,
   output logic         first_word,
+  output logic         header_arrive,
   output logic         header_valid,
   output logic [6:0]   header_flow,
   output logic [15:0]  header_sequence,
@@ -108,6 +109,7 @@ module hmr_ingress #(
     end
   end
 
+  assign header_arrive = first;
   assign header_valid = header_count != 2'd0;
   assign header_flow = header_entry[header_read_pointer][22:16];
   assign header_sequence = header_entry[header_read_pointer][15:0];

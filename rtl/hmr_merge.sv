@@ -7,10 +7,12 @@ module hmr_merge
   input  logic [7:0]  restart_limit,
   output logic        sweep_done,
 
+  input  logic        red_header_arrive,
   input  logic        red_header_valid,
   input  logic [6:0]  red_header_flow,
   input  logic [15:0] red_header_sequence,
   output logic        red_header_take,
+  input  logic        blue_header_arrive,
   input  logic        blue_header_valid,
   input  logic [6:0]  blue_header_flow,
   input  logic [15:0] blue_header_sequence,
@@ -163,6 +165,7 @@ module hmr_merge
   logic        table_busy;
   logic        lower_waited;
   logic        header_turn;
+  logic        end_turn;
   logic [2:0]  a_op;
   logic        a_path;
   logic [6:0]  a_flow;
@@ -174,9 +177,58 @@ module hmr_merge
   logic        end_path;
   logic [1:0]  commit_open;
   logic [1:0]  end_waiting;
-  logic [1:0]  header_held;
+  logic        same_flow;
+  logic [1:0]  first_older;
+  logic [1:0]  copy_first;
   logic [1:0]  header_behind;
-  logic [1:0]  context_full;
+  logic [1:0]  standby_ahead;
+  logic [1:0]  standby_candidate;
+  logic        b_standby_candidate;
+  logic        b_same;
+
+  // arrival order of the headers waiting in the two ingresses
+  logic [1:0]  header_arrive;
+  logic [1:0]  header_leave;
+  logic [1:0]  waiting_count [2];
+  logic [1:0]  waiting_left [2];
+  logic [1:0]  earlier_count [2][2];
+  logic [1:0]  earlier_next [2][2];
+
+  assign header_arrive = {blue_header_arrive, red_header_arrive};
+  assign header_leave = {blue_header_take, red_header_take};
+
+  // each waiting header counts the other path's headers that arrived before it, none of them in its own cycle
+  always_comb begin
+    for (int path = 0; path < 2; path++) begin
+      waiting_left[path] = waiting_count[path] - {1'b0, header_leave[path]};
+    end
+    for (int path = 0; path < 2; path++) begin
+      for (int position = 0; position < 2; position++) begin
+        earlier_next[path][position] = earlier_count[path][position] -
+          {1'b0, header_leave[1 - path] & (earlier_count[path][position] != 2'd0)};
+      end
+      if (header_leave[path])
+        earlier_next[path][0] = earlier_next[path][1];
+      if (header_arrive[path])
+        earlier_next[path][waiting_left[path][0]] = waiting_left[1 - path];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int path = 0; path < 2; path++) begin
+        waiting_count[path] <= 2'd0;
+        earlier_count[path][0] <= 2'd0;
+        earlier_count[path][1] <= 2'd0;
+      end
+    end else begin
+      for (int path = 0; path < 2; path++) begin
+        waiting_count[path] <= waiting_left[path] + {1'b0, header_arrive[path]};
+        earlier_count[path][0] <= earlier_next[path][0];
+        earlier_count[path][1] <= earlier_next[path][1];
+      end
+    end
+  end
 
   always_comb begin
     for (int path = 0; path < 2; path++) begin
@@ -199,24 +251,32 @@ module hmr_merge
       end
     end
 
-    // paths at their context limit
-    context_full[0] =
-      (context_count[0] + {{INDEX_WIDTH{1'b0}}, (b_op == OP_HEADER) & !b_path}) >= CONTEXT_LIMIT;
-    context_full[1] =
-      (context_count[1] + {{INDEX_WIDTH{1'b0}}, (b_op == OP_HEADER) & b_path}) >= CONTEXT_LIMIT;
+    // headers of a flow are judged in the order of arrival, except that a copy of a packet still open on
+    // the other path goes first, so it is a standby before that path's next packet is judged
+    same_flow = red_header_valid & blue_header_valid & (red_header_flow == blue_header_flow);
+    first_older[0] = earlier_count[1][0] != 2'd0;
+    first_older[1] = earlier_count[0][0] != 2'd0;
+    copy_first[0] = standby_candidate[0] & (!standby_candidate[1] | first_older[0]);
+    copy_first[1] = standby_candidate[1] & (!standby_candidate[0] | first_older[1]);
+    header_behind[0] = same_flow & (copy_first[1] | (first_older[1] & !copy_first[0]));
+    header_behind[1] = same_flow & (copy_first[0] | (first_older[0] & !copy_first[1]));
 
-    // a header held for its standby or the context limit keeps a later header of its flow on the other
-    // path behind it
-    header_behind[0] = header_held[1] & !header_held[0] & blue_header_valid &
-      (red_header_flow == blue_header_flow);
-    header_behind[1] = header_held[0] & !header_held[1] & red_header_valid &
-      (red_header_flow == blue_header_flow);
+    // a standby is placed only at the kept copy's end, so a later header of its flow waits for that end,
+    // and for one cycle behind a header of the flow that can become a standby
+    standby_ahead[0] = (standby_valid[1] & (entry_flow[1][standby_index[1]] == red_header_flow)) |
+      ((b_op == OP_HEADER) & b_path & (b_flow == red_header_flow) &
+       (b_standby_candidate | (b_same & c_keeps & !c_path)));
+    standby_ahead[1] = (standby_valid[0] & (entry_flow[0][standby_index[0]] == blue_header_flow)) |
+      ((b_op == OP_HEADER) & !b_path & (b_flow == blue_header_flow) &
+       (b_standby_candidate | (b_same & c_keeps & c_path)));
 
     // a path's next header also waits until its standby is placed or discarded, so it can be one in turn
     header_ready[0] = red_header_valid & place_ready & sweep_done & !commit_open[0] & !standby_valid[0] &
-      !header_behind[0] & !context_full[0];
+      !header_behind[0] & !standby_ahead[0] &
+      ((context_count[0] + {{INDEX_WIDTH{1'b0}}, (b_op == OP_HEADER) & !b_path}) < CONTEXT_LIMIT);
     header_ready[1] = blue_header_valid & place_ready & sweep_done & !commit_open[1] & !standby_valid[1] &
-      !header_behind[1] & !context_full[1];
+      !header_behind[1] & !standby_ahead[1] &
+      ((context_count[1] + {{INDEX_WIDTH{1'b0}}, (b_op == OP_HEADER) & b_path}) < CONTEXT_LIMIT);
 
     for (int path = 0; path < 2; path++) begin
       end_ready[path] = end_waiting[path] & place_ready & sweep_done;
@@ -225,7 +285,7 @@ module hmr_merge
     ring_ready = table_request & !table_busy & sweep_done;
 
     header_path = header_ready[1] & (!header_ready[0] | header_turn);
-    end_path = !end_ready[0];
+    end_path = end_ready[1] & (!end_ready[0] | end_turn);
 
     take_header = 1'b0;
     take_end = 1'b0;
@@ -269,20 +329,18 @@ module hmr_merge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_op <= OP_NONE;
-      header_held <= 2'b00;
       lower_waited <= 1'b0;
       header_turn <= 1'b0;
+      end_turn <= 1'b0;
       table_busy <= 1'b0;
       sweep_row <= '0;
     end else begin
       b_op <= a_op;
-      header_held[0] <= red_header_valid & !red_header_take &
-        (header_held[0] | ((standby_valid[0] | context_full[0]) & !header_behind[0]));
-      header_held[1] <= blue_header_valid & !blue_header_take &
-        (header_held[1] | ((standby_valid[1] | context_full[1]) & !header_behind[1]));
       lower_waited <= (a_op == OP_HEADER) & (|end_ready | ring_ready);
       if (a_op == OP_HEADER)
         header_turn <= !a_path;
+      if (a_op == OP_END)
+        end_turn <= !a_path;
       if ((a_op == OP_READ) | (a_op == OP_WRITE))
         table_busy <= 1'b1;
       else if (table_done)
@@ -312,7 +370,6 @@ module hmr_merge
   logic [CONTEXTS-1:0] b_match_vector;
   logic                b_standby_compare;
   logic                b_standby_valid;
-  logic                b_same;
 
   // a slot that the header in the loop takes at this edge holds a retired packet, and the
   // header itself is matched in the decision stage instead
@@ -325,6 +382,8 @@ module hmr_merge
         (entry_sequence[0][index] == blue_header_sequence) &
         !(allocate[0] & (allocate_pointer[0] == INDEX_WIDTH'(index)));
     end
+    standby_candidate[0] = |(red_against_blue & entry_live[1]);
+    standby_candidate[1] = |(blue_against_red & entry_live[0]);
     for (int path = 0; path < 2; path++) begin
       oldest_against_standby[path] =
         (entry_flow[path][retire_pointer[path]] == entry_flow[1 - path][standby_index[1 - path]]) &
@@ -359,6 +418,7 @@ module hmr_merge
     b_sequence_next <= a_sequence + 16'd1;
     b_forward <= b_writes & a_forward;
     b_match_vector <= header_path ? blue_against_red : red_against_blue;
+    b_standby_candidate <= standby_candidate[header_path];
     b_standby_compare <= oldest_against_standby[end_path];
     b_standby_valid <= standby_valid[!end_path] & !standby_leaving[!end_path];
     b_same <= a_same;
@@ -534,12 +594,14 @@ module hmr_merge
 
   // context bookkeeping
 
-  // a standby that ends bad is freed at once, unless the kept copy's end resolves it now
+  // a standby that ends bad is freed at once, unless the kept copy has already ended and its second
+  // request resolves it, now or when it is taken
   always_comb begin
     for (int path = 0; path < 2; path++) begin
       standby_resolved[path] = (b_op == OP_END) & (b_path != 1'(path)) & standby_match;
       standby_bad_end[path] = packet_end[path] & packet_bad[path] & standby_valid[path] &
-        (standby_index[path] == write_pointer[path]) & !standby_resolved[path];
+        (standby_index[path] == write_pointer[path]) & !standby_resolved[path] &
+        !(end_waiting[1 - path] & oldest_against_standby[1 - path]);
       standby_leaving[path] = standby_resolved[path] | standby_bad_end[path];
     end
   end
