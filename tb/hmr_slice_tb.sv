@@ -3123,9 +3123,12 @@ module hmr_slice_tb #(
   endtask
 
   // Four-word packets from a MAC at line rate on both paths, with gaps of 2, 1 and 1 cycles
-  // between packets and blue 3 cycles behind. Each path must take every word in time.
+  // between packets, in one round for each skew of blue behind red from 0 to 7 cycles. Each path
+  // must take every word in time at every skew.
   task automatic test_line_rate_gaps();
     int gaps [3] = '{2, 1, 1};
+    int packets = 600;
+    string failed_skews;
     longint stored;
     longint sent;
     longint red;
@@ -3139,39 +3142,54 @@ module hmr_slice_tb #(
     wait_idle(3000, 40);
     $display("line_rate_gaps: skid depth %0d", SKID_DEPTH);
 
-    for (int path = 0; path < 2; path++) begin
-      mac_timeline[path].delete();
-      repeat (3 * path)
-        mac_timeline[path].push_back(1'b0);
-    end
-    for (int i = 0; i < 1500; i++) begin
-      int flow;
-      flow = $urandom_range(15);
-      send_both(new_packet(flow, flow_sequence[flow]++, $urandom_range(64, 54)));
+    for (int skew = 0; skew < 8; skew++) begin
+      string label;
+      label = $sformatf("blue %0d cycles behind", skew);
+
+      // same packets and word timeline on both paths, blue's delayed by the skew
       for (int path = 0; path < 2; path++) begin
-        repeat (4)
-          mac_timeline[path].push_back(1'b1);
-        repeat (gaps[i % 3])
+        mac_timeline[path].delete();
+        repeat (skew * path)
           mac_timeline[path].push_back(1'b0);
       end
+      for (int i = 0; i < packets; i++) begin
+        int flow;
+        flow = $urandom_range(15);
+        send_both(new_packet(flow, flow_sequence[flow]++, $urandom_range(64, 54)));
+        for (int path = 0; path < 2; path++) begin
+          repeat (4)
+            mac_timeline[path].push_back(1'b1);
+          repeat (gaps[i % 3])
+            mac_timeline[path].push_back(1'b0);
+        end
+      end
+
+      mac_due = '{0, 0};
+      mac_taken = '{0, 0};
+      overflows = '{0, 0};
+      mac_rate = '{1'b1, 1'b1};
+
+      // the window closes 200 cycles before the last words come due, to keep the tail out of the rate
+      measure(200, 16 * packets / 3 - 400, stored, sent, red, blue);
+      while (!traffic_idle())
+        @(posedge clk);
+      mac_rate = '{1'b0, 1'b0};
+      $display("line_rate_gaps: %s, red %0d, blue %0d accepted, %0d stored, %0d sent per 1000 cycles, %0d and %0d overflows",
+               label, red, blue, stored, sent, overflows[0], overflows[1]);
+      if (overflows[0] > 0 || overflows[1] > 0)
+        fail($sformatf("%s: a MAC at line rate overflowed %0d times on red and %0d on blue", label,
+                       overflows[0], overflows[1]));
+      if (red < 745 || blue < 745)
+        fail($sformatf("%s: four-word packets at 750 words per 1000 cycles, red accepted %0d, blue %0d",
+                       label, red, blue));
+      if (overflows[0] > 0 || overflows[1] > 0 || red < 745 || blue < 745)
+        failed_skews = {failed_skews, $sformatf(" %0d", skew)};
+      wait_idle(20000, 40);
     end
-    mac_due = '{0, 0};
-    mac_taken = '{0, 0};
-    overflows = '{0, 0};
-    mac_rate = '{1'b1, 1'b1};
-    measure(500, 7000, stored, sent, red, blue);
-    while (!traffic_idle())
-      @(posedge clk);
-    mac_rate = '{1'b0, 1'b0};
-    $display("line_rate_gaps: red %0d, blue %0d accepted, %0d stored, %0d sent per 1000 cycles, %0d and %0d overflows",
-             red, blue, stored, sent, overflows[0], overflows[1]);
-    if (overflows[0] > 0 || overflows[1] > 0)
-      fail($sformatf("a MAC at line rate overflowed %0d times on red and %0d on blue", overflows[0],
-                     overflows[1]));
-    if (red < 745 || blue < 745)
-      fail($sformatf("four-word packets at 750 words per 1000 cycles: red accepted %0d, blue %0d",
-                     red, blue));
-    wait_idle(20000, 40);
+
+    if (failed_skews != "")
+      $display("line_rate_gaps: skid depth %0d overflows or falls short with blue behind by%s cycles",
+               SKID_DEPTH, failed_skews);
     check_counters();
   endtask
 
