@@ -2379,11 +2379,26 @@ module hmr_slice_tb #(
   // Red's P ends bad and blue's standby of it is placed after red's Q and R have been judged. The
   // copies of P, Q and R must still leave in that order on each output flow.
   task automatic test_handover_order();
+    handover_rounds(1'b0);
+  endtask
+
+  // The same rounds held to the order in which first words are taken at the ports. P, Q and R
+  // leave in order when blue's P is taken before red's Q or with it, and otherwise P leaves after Q.
+  task automatic test_handover_arrival();
+    handover_rounds(1'b1);
+  endtask
+
+  // red sends P bad, Q and R, blue the same three good and P 1 to 5 cycles behind
+  task automatic handover_rounds(bit by_arrival);
     int order_of [longint];
+    int rank [int];
     int last_order [int];
+    int last_rank [int];
     int seen [int];
+    longint arrival [2][int];
     int first_output;
     int start;
+    int first_start;
     int late;
     power_up($urandom_range(7));
     configure_pacing(1, 60);
@@ -2392,8 +2407,11 @@ module hmr_slice_tb #(
     start = $urandom_range(60000);
     send_both(new_packet(0, start++, 64), 2);
     wait_idle(3000, 40);
+    first_start = start;
     departures.delete();
     record_departures = 1'b1;
+    header_log.delete();
+    record_headers = 1'b1;
 
     for (int round = 0; round < 400; round++) begin
       hmr_packet packet;
@@ -2415,8 +2433,46 @@ module hmr_slice_tb #(
     end
     wait_idle(3000, 40);
     record_departures = 1'b0;
+    record_headers = 1'b0;
 
-    // P, Q and R once each and in sequence order on every output flow
+    // rank of each packet on its output flows
+    for (int order = 0; order < 1200; order++)
+      rank[order] = order;
+    if (by_arrival) begin
+      int ahead;
+      int level;
+      ahead = 0;
+      level = 0;
+      foreach (header_log[i])
+        if (header_log[i].flow == 0)
+          arrival[header_log[i].path][header_log[i].rtp_sequence] = header_log[i].cycle;
+      for (int round = 0; round < 400; round++) begin
+        int p_sequence;
+        int q_sequence;
+        p_sequence = (first_start + 3 * round) % 65536;
+        q_sequence = (p_sequence + 1) % 65536;
+        if (!arrival[1].exists(p_sequence) || !arrival[0].exists(q_sequence)) begin
+          fail($sformatf("round %0d: no first word of blue's P or red's Q was taken", round));
+          continue;
+        end
+
+        // Blue's P taken in the same cycle as red's Q goes first, because red's P is still open in
+        // the merge. These rounds keep P, Q and R in order too.
+        if (arrival[1][p_sequence] < arrival[0][q_sequence])
+          ahead++;
+        else if (arrival[1][p_sequence] == arrival[0][q_sequence])
+          level++;
+        else begin
+          // P takes R's rank to leave P and R in either order after Q
+          rank[3 * round] = 3 * round + 2;
+          rank[3 * round + 1] = 3 * round;
+        end
+      end
+      $display("handover_arrival: blue's P taken before red's Q in %0d rounds, with it in %0d, after it in %0d",
+               ahead, level, 400 - ahead - level);
+    end
+
+    // P, Q and R once each and in rank order on every output flow
     late = 0;
     foreach (departures[i]) begin
       int output_flow;
@@ -2428,14 +2484,16 @@ module hmr_slice_tb #(
       end
       order = order_of[packet_mark(departures[i].data)];
       seen[3 * order + output_flow - first_output]++;
-      if (last_order.exists(output_flow) && order < last_order[output_flow]) begin
+      if (last_rank.exists(output_flow) && rank[order] < last_rank[output_flow]) begin
         late++;
         if (late <= 4)
           fail($sformatf("output flow %0d: packet %0d of round %0d left at %0d, after packet %0d of round %0d",
                          output_flow, order % 3, order / 3, departures[i].first_now,
                          last_order[output_flow] % 3, last_order[output_flow] / 3));
-      end else
+      end else begin
+        last_rank[output_flow] = rank[order];
         last_order[output_flow] = order;
+      end
     end
     if (late > 0)
       fail($sformatf("%0d of %0d copies left behind a later packet of their output flow", late,
@@ -3621,6 +3679,7 @@ module hmr_slice_tb #(
       "line_rate_gaps": test_line_rate_gaps();
       "path_starve": test_path_starve();
       "handover_order": test_handover_order();
+      "handover_arrival": test_handover_arrival();
       "last_cells": test_last_cells();
       "last_slot": test_last_slot();
       "standby_bad_end": test_standby_bad_end();
