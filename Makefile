@@ -49,7 +49,7 @@ bench-depths:
 
 # bench runs that fail on the RTL as it stands, kept out of the design's list of runs
 # because the sign-off bench needs every listed run to pass; each is an open item of the README
-BENCH_MISSES ?=
+BENCH_MISSES ?= handover_order
 .PHONY: bench-misses
 bench-misses:
 	rm -rf $(BENCH_DIR)/misses

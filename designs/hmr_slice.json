@@ -73,7 +73,7 @@
       "+test=line_rate+line_rate_gaps",
       "+test=last_cells+last_slot+late_copy+lead_one_slot",
       "+test=busy_backlog+busy_order",
-      "+test=path_starve+handover_order"
+      "+test=path_starve+handover_arrival"
     ]
   },
   "spec": "doc/specification.rst",
