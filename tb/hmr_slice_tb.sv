@@ -3186,6 +3186,7 @@ module hmr_slice_tb #(
   task automatic test_line_rate_gaps();
     int gaps [3] = '{2, 1, 1};
     int packets = 600;
+    int only_skew = -1;
     string failed_skews;
     longint stored;
     longint sent;
@@ -3200,8 +3201,12 @@ module hmr_slice_tb #(
     wait_idle(3000, 40);
     $display("line_rate_gaps: skid depth %0d", SKID_DEPTH);
 
+    // +gap_skew=N runs one skew alone
+    void'($value$plusargs("gap_skew=%d", only_skew));
     for (int skew = 0; skew < 8; skew++) begin
       string label;
+      if (only_skew >= 0 && skew != only_skew)
+        continue;
       label = $sformatf("blue %0d cycles behind", skew);
 
       // same packets and word timeline on both paths, blue's delayed by the skew
