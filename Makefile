@@ -28,7 +28,8 @@ function-engine:
 	$(SIGNOFF) run signoff/hmr_engine.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS_ENGINE) --out build/signoff/hmr_engine.function
 
 # the slice's line rate at the least, the planned and a deep skid buffer, beside the default depth that
-# the function checks run, with packets at the port's own pace and with a MAC's fixed gaps
+# the function checks run, with packets at the port's own pace and with a MAC's fixed gaps, blue three
+# cycles behind red
 BENCH_DEPTHS ?= 2 4 8
 BENCH_DEPTH_RUNS ?= line_rate line_rate_gaps
 .PHONY: bench-depths
@@ -40,7 +41,7 @@ bench-depths:
 	  for run in $(BENCH_DEPTH_RUNS); do \
 	    log=$(BENCH_DIR)/depths/$${run}_$$depth.log; \
 	    timeout $(CHECK_TIMEOUT) $(call CHECK_SIM_BENCH_DEPTH,$$depth) hmr_slice_tb $(call bench_sources,slice) \
-	      $(CHECK_MACRO_MODELS) +test=$$run > $$log 2>&1 || { $(CHECK_SIM_ERRORS) $$log; status=1; }; \
+	      $(CHECK_MACRO_MODELS) +test=$$run +gap_skew=3 > $$log 2>&1 || { $(CHECK_SIM_ERRORS) $$log; status=1; }; \
 	    grep "^$$run:" $$log; \
 	    grep -q '^BENCH PASS' $$log || { echo "skid depth $$depth: $$run failed"; status=1; }; \
 	  done; \
@@ -48,19 +49,27 @@ bench-depths:
 	exit $$status
 
 # bench runs that fail on the RTL as it stands, kept out of the design's list of runs
-# because the sign-off bench needs every listed run to pass; each is an open item of the README
-BENCH_MISSES ?= handover_order
+# because the sign-off bench needs every listed run to pass; each is an open item of the README.
+# RUN@DEPTH runs at that skid depth.
+BENCH_MISSES ?= handover_order line_rate_gaps@3 line_rate_gaps@2
 .PHONY: bench-misses
 bench-misses:
 	rm -rf $(BENCH_DIR)/misses
 	mkdir -p $(BENCH_DIR)/misses
 	status=0; \
-	for run in $(BENCH_MISSES); do \
-	  log=$(BENCH_DIR)/misses/$$run.log; \
-	  timeout $(CHECK_TIMEOUT) $(CHECK_SIM_BENCH) hmr_slice_tb $(call bench_sources,slice) \
-	    $(CHECK_MACRO_MODELS) +test=$$run > $$log 2>&1 || status=1; \
-	  grep -m 3 '^BENCH\|^$$run:' $$log; \
-	  grep -q '^BENCH PASS' $$log || { echo "$$run: still fails"; status=1; }; \
+	for miss in $(BENCH_MISSES); do \
+	  run=$${miss%@*}; \
+	  log=$(BENCH_DIR)/misses/$${miss/@/_}.log; \
+	  if [ "$$run" = "$$miss" ]; then \
+	    timeout $(CHECK_TIMEOUT) $(CHECK_SIM_BENCH) hmr_slice_tb $(call bench_sources,slice) \
+	      $(CHECK_MACRO_MODELS) +test=$$run > $$log 2>&1 || status=1; \
+	  else \
+	    timeout $(CHECK_TIMEOUT) $(call CHECK_SIM_BENCH_DEPTH,$${miss#*@}) hmr_slice_tb $(call bench_sources,slice) \
+	      $(CHECK_MACRO_MODELS) +test=$$run > $$log 2>&1 || status=1; \
+	  fi; \
+	  echo "$$miss:"; \
+	  grep '^BENCH FAIL' $$log | head -3; \
+	  grep -q '^BENCH PASS' $$log || { echo "$$miss: still fails"; status=1; }; \
 	done; \
 	exit $$status
 

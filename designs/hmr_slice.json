@@ -70,7 +70,7 @@
       "+test=buffer",
       "+test=standby_handover+standby_discard",
       "+test=busy_port",
-      "+test=line_rate+line_rate_gaps",
+      "+test=line_rate+line_rate_gaps +gap_skew=3",
       "+test=last_cells+last_slot+late_copy+lead_one_slot",
       "+test=busy_backlog+busy_order",
       "+test=path_starve+handover_arrival"
