@@ -98,6 +98,7 @@ module hmr_merge
   // standby per path
   logic                   standby_valid [2];
   logic [INDEX_WIDTH-1:0] standby_index [2];
+  logic [1:0]             standby_held;
 
   // request stage
   logic [2:0]  b_op;
@@ -182,6 +183,7 @@ module hmr_merge
   logic [1:0]  copy_first;
   logic [1:0]  header_behind;
   logic [1:0]  standby_ahead;
+  logic [1:0]  standby_behind;
   logic [1:0]  standby_candidate;
   logic        b_standby_candidate;
   logic        b_same;
@@ -263,18 +265,24 @@ module hmr_merge
 
     // a standby is placed only at the kept copy's end, so a later header of its flow waits for that end,
     // and for one cycle behind a header of the flow that can become a standby
-    standby_ahead[0] = (standby_valid[1] & (entry_flow[1][standby_index[1]] == red_header_flow)) |
+    standby_ahead[0] = (standby_held[1] & (entry_flow[1][standby_index[1]] == red_header_flow)) |
       ((b_op == OP_HEADER) & b_path & (b_flow == red_header_flow) &
        (b_standby_candidate | (b_same & c_keeps & !c_path)));
-    standby_ahead[1] = (standby_valid[0] & (entry_flow[0][standby_index[0]] == blue_header_flow)) |
+    standby_ahead[1] = (standby_held[0] & (entry_flow[0][standby_index[0]] == blue_header_flow)) |
       ((b_op == OP_HEADER) & !b_path & (b_flow == blue_header_flow) &
        (b_standby_candidate | (b_same & c_keeps & c_path)));
 
-    // a path's next header also waits until its standby is placed or discarded, so it can be one in turn
-    header_ready[0] = red_header_valid & place_ready & sweep_done & !commit_open[0] & !standby_valid[0] &
+    // a path's next header also waits until its standby is placed or discarded, if it is of the standby's
+    // flow or can become a standby in turn
+    standby_behind[0] = standby_held[0] & ((entry_flow[0][standby_index[0]] == red_header_flow) |
+      standby_candidate[0] | ((b_op == OP_HEADER) & b_path & same_red));
+    standby_behind[1] = standby_held[1] & ((entry_flow[1][standby_index[1]] == blue_header_flow) |
+      standby_candidate[1] | ((b_op == OP_HEADER) & !b_path & same_blue));
+
+    header_ready[0] = red_header_valid & place_ready & sweep_done & !commit_open[0] & !standby_behind[0] &
       !header_behind[0] & !standby_ahead[0] &
       ((context_count[0] + {{INDEX_WIDTH{1'b0}}, (b_op == OP_HEADER) & !b_path}) < CONTEXT_LIMIT);
-    header_ready[1] = blue_header_valid & place_ready & sweep_done & !commit_open[1] & !standby_valid[1] &
+    header_ready[1] = blue_header_valid & place_ready & sweep_done & !commit_open[1] & !standby_behind[1] &
       !header_behind[1] & !standby_ahead[1] &
       ((context_count[1] + {{INDEX_WIDTH{1'b0}}, (b_op == OP_HEADER) & b_path}) < CONTEXT_LIMIT);
 
@@ -603,6 +611,11 @@ module hmr_merge
         (standby_index[path] == write_pointer[path]) & !standby_resolved[path] &
         !(end_waiting[1 - path] & oldest_against_standby[1 - path]);
       standby_leaving[path] = standby_resolved[path] | standby_bad_end[path];
+
+      // a discard in the loop frees the headers waiting on the standby at once, and a placement holds them
+      // a cycle longer, since a header's departure read prefetched right behind it would pass the standby's
+      // copies
+      standby_held[path] = standby_valid[path] & !(standby_resolved[path] & discard_standby);
     end
   end
 
