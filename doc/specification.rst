@@ -125,7 +125,7 @@ leaves one cycle. The figure holds when the slot is free and no other header con
 cycle 1, and a copy that waits for the release (section Pacing) is written later. A
 header that loses the arbitration waits one cycle in its ingress, so the second of two
 headers that arrive together is written after eight cycles. A header of a path that holds
-a standby waits for the other path's end, a header of the flow of a standby that the other
+a standby can wait for the other path's end, a header of the flow of a standby that the other
 path holds waits for the end of the kept copy, and a header can wait behind a header of its
 flow on the other path (Merge). These waits are contention too. Each copy takes as its pacing time
 *now* the ``time_now`` of the cycle before the one that issues its departure row read.
@@ -211,13 +211,17 @@ kept copy's second request, which places it (and it is then counted bad) or disc
 A standby needs admission like a kept copy, and a standby that is not
 admitted is only counted as a duplicate.
 
-Each path holds one standby at a time. A path's next header waits while that path holds
-a standby that is not yet placed, discarded or freed, so that the header can become a
-standby in turn. A header of the flow of a standby that the other path holds also waits
-until the standby is placed, discarded or freed, and for one cycle behind a header of its
-flow on the other path that is being judged and can become a standby. A standby placed at
-the end of the kept copy therefore takes its slots ahead of the later packets of its flow
-from the kept copy's path.
+Each path holds one standby at a time. While a path holds a standby that is not yet
+placed, discarded or freed, its next header waits if it is of the standby's flow or can
+become a standby in turn, because it matches a packet that the other path has open or is
+judging. The path's other headers go on. A header of the flow of a standby that the other
+path holds also waits until the standby is placed, discarded or freed, and for one cycle
+behind a header of its flow on the other path that is being judged and can become a
+standby. Either wait ends in the cycle in which the kept copy's second request discards the
+standby in the loop. After a placement it ends one cycle later, because a header taken
+right behind the placement would have its departure read issued ahead of the standby's
+copies. A standby placed at the end of the kept copy therefore takes its slots ahead of the
+later packets of its flow on both paths.
 
 The headers of a flow are judged in the order in which their first words arrived. Each
 ingress reports the cycle in which a header arrives, and the merge counts for each header
