@@ -78,8 +78,7 @@
       "+test=merge",
       "+test=fill",
       "+test=latency",
-      "+test=busy_port",
-      "+test=port_backlog+stalled_port"
+      "+test=busy_port+port_backlog+stalled_port"
     ]
   },
   "spec": "doc/specification.rst",

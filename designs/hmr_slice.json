@@ -65,15 +65,13 @@
       "+test=errors+standby_bad_end",
       "+test=window",
       "+test=pacing",
-      "+test=ring",
+      "+test=ring+handover_arrival",
       "+test=resets",
       "+test=buffer",
       "+test=standby_handover+standby_discard",
-      "+test=busy_port",
+      "+test=busy_port+busy_backlog+busy_order+path_starve",
       "+test=line_rate+line_rate_gaps +gap_skew=3",
-      "+test=last_cells+last_slot+late_copy+lead_one_slot",
-      "+test=busy_backlog+busy_order",
-      "+test=path_starve+handover_arrival"
+      "+test=last_cells+last_slot+late_copy+lead_one_slot"
     ]
   },
   "spec": "doc/specification.rst",
