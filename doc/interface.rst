@@ -750,10 +750,11 @@ Where two requests can meet on one address or resource, the outcome is as follow
        access goes first. Second requests of the two paths take turns, the path not
        served last going first. A kept copy counts as being received until its second
        request has been taken, so a copy of it judged in between becomes a standby. A
-       path's header waits while that path's own provisional keep is not committed, and
-       while that path holds a standby that is not yet placed, discarded or freed. A
-       header of the flow of a standby that the other path holds waits until the kept
-       copy's second request has placed or discarded it.
+       path's header waits while that path's own provisional keep is not committed, and,
+       while that path holds a standby that is not yet placed, discarded or freed, if it
+       is of the standby's flow or can become a standby itself. A header of the flow of a
+       standby that the other path holds waits until the kept copy's second request has
+       placed or discarded it.
    * - a bank read and one or two bank writes in one cycle
      - Writes to other banks proceed. The read wins its bank. When both paths want one
        bank they take turns, the path that waited last going first. A losing write

@@ -326,7 +326,7 @@ wins a bank conflict. When both paths want one bank, they take turns, the path t
 waited last going first. A write that loses waits one cycle in its skid buffer, and the
 streams then run out of phase. At a skid depth of 2 the egress leaves bank 0 free in
 the cycle after a path accepts the first word of a packet, unless more than one copy
-waits in its queues (Skid depth).
+waits in its list (Skid depth).
 
 Free cells are a 256-bit flip-flop vector with a priority search and a free count, so
 allocation reads no memory. Each path has a head spare for the first cell of its next
@@ -821,7 +821,9 @@ buffers absorb a wait on a bank, and from depth 3 the egress always keeps it.
 Each path must be accepted at 0.75 words per cycle, with ``tready`` never low while it
 offers a word, at every depth from 2 to 8 when both paths carry the same packets of 54
 to 64 bytes, blue 3 cycles behind red, each path offering a packet after gaps of 2, 1,
-1, 2, 1, 1 and so on cycles. An entry holds 146 bits, because only the fields that
+1, 2, 1, 1 and so on cycles. With other offsets between the two paths, the two first
+words or a first word and an egress read can still meet on bank 0, and a buffer of depth
+2 or 3 then closes ``tready`` now and then. An entry holds 146 bits, because only the fields that
 the buffer stores are kept, and one depth step adds about 410 cells.
 
 The figures are those of the slice bench's workload run in the simulator, in words per
