@@ -166,8 +166,10 @@ set cts(ring_spread) 200
 set repair(place_setup_margin) 0
 set repair(cts_setup_margin) 20
 set repair(route_setup_margin) 10
-# sign-off's extraction read a bus stage's clock gate enable 15 ps later than the flow's
-set repair(eco_setup_margin) 15
+# Sign-off's extraction read a bus stage's clock gate enable 15 ps later than the flow's,
+# and the finished layout's extraction read slice inputs behind hold buffers up to 11 ps
+# later than the ECO's own, so the ECO aims 25 ps clear.
+set repair(eco_setup_margin) 25
 set repair(hold_margin) 10
 # the SDC's 8 ps and the 25 ps by which the slice views read hold better than flat timing
 set repair(slice_hold_uncertainty) 33
