@@ -2039,6 +2039,26 @@ module hmr_slice_tb #(
     expect_register(REG_FREE_CELLS, 256, "free_cells after packets without a copy at head cells up to 247");
   endtask
 
+  // One-cell copies wait for port 7 above about 170 held cells, so the head of each long packet
+  // between them lies one cell higher. The long packet's copy starts before its tail is written, so
+  // it frees nothing and the packet is left to a freeing walk.
+  task automatic climb_walks(int held_flow, int long_flow, int steps);
+    configure_pacing(0, 16);
+    busy_hold[7] = 1'b1;
+    for (int i = 0; i < 3; i++)
+      send(0, new_packet(held_flow, flow_sequence[held_flow]++, 3200));
+    send(0, new_packet(held_flow, flow_sequence[held_flow]++, 1280));
+    for (int i = 0; i < steps; i++) begin
+      send(0, new_packet(held_flow, flow_sequence[held_flow]++, 64));
+      send(0, new_packet(long_flow, flow_sequence[long_flow]++, 640));
+    end
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(200);
+    release_cells();
+    expect_register(REG_FREE_CELLS, 256, "free_cells after walks of packets that their copies left");
+  endtask
+
   task automatic test_buffer();
     int lengths [] = '{80, 144};
     int second_flow;
@@ -2118,6 +2138,10 @@ module hmr_slice_tb #(
     offer_percent = '{100, 100};
     release_cells();
     set_register(REG_ADMIT_CELLS, 32);
+
+    // last copies that start ahead of their tails, at head cells near 183
+    configure_flow(18, 1, 0, 2);
+    climb_walks(12, 18, 24);
 
     check_counters();
   endtask
@@ -2729,67 +2753,90 @@ module hmr_slice_tb #(
   endtask
 
   // A copy held in the pacer behind a copy that waits for the release reaches the wheel after its
-  // slot has passed. Here the release waits for port 5's queue, which the stalled output keeps full,
-  // and then catches up with the current slot in one search. With a lead of one slot the held copy
-  // must still take a slot that the release has not passed, and leave once the output runs again
-  // rather than a horizon later.
-  task automatic test_late_copy();
+  // slot has passed. Copies for port 5 behind the stalled output fill the egress list, so the release
+  // waits, and it then catches up with the current slot in one search. With a lead of one slot the
+  // held copy must still take a slot that the release has not passed, and leave once the output runs
+  // again rather than a horizon later.
+  int late_near_output;
+
+  task automatic late_copy_setup();
     int flows [3] = '{50, 51, 60};
     int ports [3] = '{0, 1, 5};
-    int near_output;
-    int slot;
-    int horizon;
     power_up($urandom_range(7));
     offer_percent = '{100, 100};
     ready_percent = 100;
     busy_percent = 0;
     model.lossy = 1'b0;
-    near_output = next_output_flow % FLOWS;
+    late_near_output = next_output_flow % FLOWS;
     foreach (flows[i]) begin
       configure_ports(flows[i], 1, ports[i]);
       send_both(new_packet(flows[i], flow_sequence[flows[i]]++, 64), 2);
       wait_idle(3000, 40);
     end
+    configure_pacing(3, 8);
+    model.check_latest = 1'b1;
+  endtask
+
+  // flow 50's packets at one cycle of a slot, behind a stall of the output for port 5's copies
+  task automatic late_copy_round(int phase, int fill, int lead_in);
+    int slot;
+    int horizon;
+    bit [31:0] arrival;
+    hmr_packet packet;
     slot = 8;
     horizon = 256 * slot;
-    configure_pacing(3, slot);
-    model.check_latest = 1'b1;
+    arrival = ((time_now + 32'(lead_in + 700)) >> 3 << 3) + 32'(phase);
+
+    // flow 50 departs eight slots short of the horizon, in a slot that its first copy takes
+    write_departure(late_near_output, 1'b1, 0, arrival + 32'(horizon - 8 * slot));
+    while (time_now != arrival - 32'(lead_in))
+      @(posedge clk);
+
+    ready_percent = 0;
+    for (int i = 0; i < fill; i++)
+      send(0, new_packet(60, flow_sequence[60]++, 64));
+    while (time_now != arrival)
+      @(posedge clk);
+
+    // flow 50's second copy waits, and flow 51's copy is held behind it
+    send(0, new_packet(50, flow_sequence[50]++, 16));
+    packet = new_packet(50, flow_sequence[50]++, 16);
+    packet.gap = 4;
+    send(0, packet);
+    packet = new_packet(51, flow_sequence[51]++, 16);
+    packet.gap = 6;
+    send(1, packet);
+    wait_cycles(60);
+    ready_percent = 100;
+    wait_idle(3 * horizon + 3000, 40);
+    if (errors > errors_at_test)
+      $display("late_copy: flow 50's packets at cycle %0d of a slot, %0d copies for port 5", phase, fill);
+  endtask
+
+  // Nine copies for port 5 leave room in the list of 32, so the release does not wait in the first
+  // eight rounds. The last round fills the list. At some cycles of a slot the held copy then leaves a
+  // horizon late on the RTL as it stands (late_copy_full_list), so this round takes cycle 2.
+  task automatic test_late_copy();
+    late_copy_setup();
     model.latest_slack = 400;
+    for (int phase = 0; phase < 8 && errors == errors_at_test; phase++)
+      late_copy_round(phase, 9, 100);
 
-    // arrivals at every cycle of a slot
-    for (int round = 0; round < 8; round++) begin
-      bit [31:0] arrival;
-      hmr_packet packet;
-      arrival = ((time_now + 32'd800) >> 3 << 3) + 32'(round);
+    // the port 5 copies wait up to 500 cycles for the output
+    model.latest_slack = 600;
+    if (errors == errors_at_test)
+      late_copy_round(2, 36, 340);
+    model.check_latest = 1'b0;
+    model.latest_slack = 64;
+    check_counters();
+  endtask
 
-      // flow 50 departs eight slots short of the horizon, in a slot that its first copy takes
-      write_departure(near_output, 1'b1, 0, arrival + 32'(horizon - 8 * slot));
-      while (time_now != arrival - 32'd100)
-        @(posedge clk);
-
-      // nine copies for port 5 fill its queue behind the stalled output
-      ready_percent = 0;
-      for (int i = 0; i < 9; i++)
-        send(0, new_packet(60, flow_sequence[60]++, 64));
-      while (time_now != arrival)
-        @(posedge clk);
-
-      // flow 50's second copy waits, and flow 51's copy is held behind it
-      send(0, new_packet(50, flow_sequence[50]++, 16));
-      packet = new_packet(50, flow_sequence[50]++, 16);
-      packet.gap = 4;
-      send(0, packet);
-      packet = new_packet(51, flow_sequence[51]++, 16);
-      packet.gap = 6;
-      send(1, packet);
-      wait_cycles(60);
-      ready_percent = 100;
-      wait_idle(3 * horizon + 3000, 40);
-      if (errors > errors_at_test) begin
-        $display("late_copy: flow 50's packets at cycle %0d of a slot", round);
-        return;
-      end
-    end
+  // a full egress list at every cycle of a slot
+  task automatic test_late_copy_full_list();
+    late_copy_setup();
+    model.latest_slack = 600;
+    for (int phase = 0; phase < 8 && errors == errors_at_test; phase++)
+      late_copy_round(phase, 36, 340);
     model.check_latest = 1'b0;
     model.latest_slack = 64;
     check_counters();
@@ -3689,6 +3736,7 @@ module hmr_slice_tb #(
       "last_slot": test_last_slot();
       "standby_bad_end": test_standby_bad_end();
       "late_copy": test_late_copy();
+      "late_copy_full_list": test_late_copy_full_list();
       "lead_one_slot": test_lead_one_slot();
       default: fail($sformatf("no run named %s", name));
     endcase
