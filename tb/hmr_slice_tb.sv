@@ -2668,12 +2668,13 @@ module hmr_slice_tb #(
   // requests wait: blue's behind red's, and red's while the loop takes red's headers in the single
   // cycles that the queue allows. The bad kept copy three packets older than the standby may then
   // still wait for its second request, which must still clear its bit.
-  task automatic standby_bad_end_round(int path, int shape, ref hmr_packet twins [$]);
+  task automatic standby_bad_end_round(int path, int shape, ref hmr_packet twins [$],
+                                       input bit long_standby);
     int flows [$];
     int lengths [$];
     hmr_packet packet;
     hmr_packet standby;
-    if (path == 0) begin
+    if (!long_standby) begin
       flows = '{16, 16, 16, 18, 18, 16};
       lengths = '{32, 16, 32, 32, 16, 16};
     end else
@@ -2681,31 +2682,31 @@ module hmr_slice_tb #(
         flows.push_back(i == shape % 3 || (shape >= 3 && i < 2) ? 17 : 16 + 2 * (i % 2));
         lengths.push_back(16 * (1 + (i + shape) % 2));
       end
-    if (path == 1)
+    if (long_standby)
       for (int i = 0; i < 2; i++)
-        send(0, new_packet(17, flow_sequence[17]++, 48));
-    packet = new_packet(19, flow_sequence[19]++, path == 0 ? 256 : 432);
-    packet.gap = path == 0 ? 2 + shape : 0;
+        send(1 - path, new_packet(17, flow_sequence[17]++, 48));
+    packet = new_packet(19, flow_sequence[19]++, long_standby ? 432 : 256);
+    packet.gap = long_standby ? 0 : 2 + shape;
     send(1 - path, packet);
     foreach (flows[i]) begin
       hmr_packet short_packet;
       hmr_packet twin;
       short_packet = new_packet(flows[i], flow_sequence[flows[i]]++, lengths[i], 1'b1);
-      short_packet.gap = i == 0 && path == 1 ? shape / 3 : 0;
+      short_packet.gap = i == 0 && long_standby ? shape / 3 : 0;
       send(path, short_packet);
       twin = short_packet.clone();
       twin.error = 1'b0;
       twins.push_back(twin);
     end
     standby = packet.clone();
-    standby.data = new[path == 0 ? 16 : 32](standby.data);
+    standby.data = new[long_standby ? 32 : 16](standby.data);
     standby.noise = new[1](standby.noise);
     standby.error = 1'b1;
-    // Blue's standby comes after red's long copy at the port. Its header can wait for a free context
-    // until red's header has been judged, and the model would then judge them in the other order.
-    standby.gap = path == 1 ? 8 : 0;
+    // The standby comes after the other path's long copy at the port. Its header can wait for a free
+    // context until that header has been judged, and the model would then judge them in the other order.
+    standby.gap = long_standby ? 8 : 0;
     send(path, standby);
-    if (path == 0)
+    if (!long_standby)
       for (int i = 0; i < 2; i++)
         send(0, new_packet(17, flow_sequence[17]++, 16));
   endtask
@@ -2726,17 +2727,21 @@ module hmr_slice_tb #(
       wait_idle(3000, 40);
     end
 
-    for (int path = 0; path < 2; path++)
+    // In red rounds of blue's shape, red's standby can end bad while red holds four packets and the
+    // oldest still waits for its second request, which red's own shape does not reach.
+    for (int pass = 0; pass < 3; pass++)
       for (int turn = 0; turn < 4; turn++)
-        for (int shape = 0; shape < 6; shape++) begin
-          standby_bad_end_round(path, shape, twins);
+        for (int shape = pass == 2 ? 4 : 0; shape < 6; shape++) begin
+          int path;
+          path = pass % 2;
+          standby_bad_end_round(path, shape, twins, pass != 0);
           wait_idle(3000, 40);
           foreach (twins[i])
             send(1 - path, twins[i]);
           twins.delete();
           wait_idle(3000, 40);
           if (errors > errors_at_test) begin
-            $display("standby_bad_end: path %0d, turn %0d, shape %0d", path, turn, shape);
+            $display("standby_bad_end: path %0d, turn %0d, shape %0d, pass %0d", path, turn, shape, pass);
             report_missing();
             return;
           end
