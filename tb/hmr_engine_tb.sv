@@ -1505,6 +1505,7 @@ module hmr_engine_tb;
   // wheels filled behind a stalled release at two positions, so the slot search wraps past slot 255
   task automatic test_fill();
     int targets [2] = '{200, 84};
+    hmr_ring_request free_read;
     power_up();
     prime_paths();
     configure(2, 3, 5, 300, 0);
@@ -1541,6 +1542,42 @@ module hmr_engine_tb;
       ready_percent = 100;
       wait_idle(20000);
     end
+
+    // Slice 1 runs out of cells on blue with admit_cells at 2, so with the free vector empty the spares
+    // refill blue's head spare. Every cell must still be there afterwards.
+    void'(post(1, KIND_WRITE, REG_ADMIT_CELLS, 2));
+    collect();
+    ready_percent = 0;
+    for (int i = 0; i < 14; i++)
+      source[3].push_back(new_packet(1, 0, 1280));
+    for (int i = 0; i < 20; i++)
+      source[3].push_back(new_packet(1, 0, 64));
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(200);
+    ready_percent = 100;
+    wait_idle(20000);
+
+    // packets of 256 cells in all, the last admitted at a free count of 1
+    void'(post(1, KIND_WRITE, REG_ADMIT_CELLS, 1));
+    collect();
+    ready_percent = 0;
+    for (int i = 0; i < 12; i++)
+      source[3].push_back(new_packet(1, 0, 1280));
+    for (int i = 0; i < 16; i++)
+      source[3].push_back(new_packet(1, 0, 64));
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(100);
+    free_read = post(1, KIND_READ, REG_FREE_CELLS, 0);
+    collect();
+    if (free_read.result != 0)
+      fail($sformatf("free_cells of slice 1 reads %0d with 256 cells of packets stored, 0 expected",
+                     free_read.result));
+    ready_percent = 100;
+    wait_idle(20000);
+    void'(post(1, KIND_WRITE, REG_ADMIT_CELLS, 32));
+    collect();
     check_counters();
   endtask
 
