@@ -1348,6 +1348,31 @@ module hmr_engine_tb;
       if (widest_gap[s] > 0)
         fail($sformatf("slice %0d left %0d idle cycles between queued copies on its own port", s,
                        widest_gap[s]));
+
+    // Red holds a short standby of blue's long packet on slice 0, and red's packets of another flow
+    // go on behind it. Blue's flow has no copy, so the output is free, and red's copies are held to
+    // their latest departures, long before blue's packet ends.
+    void'(post(0, KIND_WRITE, TABLE_REPLICATION + 16'd1, 0));
+    void'(post(0, KIND_WRITE, TABLE_REPLICATION + 16'(2 * 9), 0));
+    collect();
+    begin
+      hmr_packet packet;
+      hmr_packet standby;
+      packet = new_packet(0, 9, 4000);
+      source[1].push_back(packet);
+      while (presented[1] == null)
+        @(posedge clk);
+      wait_cycles(4);
+      models[0].check_latest = 1'b1;
+      standby = packet.clone();
+      standby.data = new[32](standby.data);
+      standby.noise = new[2](standby.noise);
+      source[0].push_back(standby);
+      for (int i = 0; i < 3; i++)
+        source[0].push_back(new_packet(0, 2, 64));
+      wait_idle();
+      models[0].check_latest = 1'b0;
+    end
     check_counters();
   endtask
 
