@@ -199,3 +199,125 @@ and 8 (833 words per 1,000 cycles on each path with 80-byte packets), and ``make
 held-request`` passed (711 first copies without contention, 38 pairs). The gate-level runs, the
 whole sign-off of either level and the other own checks were not run on these commits, and the
 faulty copies of the RTL were run in the project's simulator only, not in sign-off's.
+
+Survivors of the sign-off check on the present RTL
+==================================================
+
+The sign-off mutant check on the present RTL left five new survivors, three at the slice and two
+at the engine. They were modelled as before, an engine survivor in the named slice alone (chosen
+by the instance path at time 0 in a copy of the module). Each now fails a listed run on its faulty
+copy, and every run of both lists passes on the RTL as it stands. The work also found a second
+fault of the RTL in the release, which is recorded below and not mended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 10 20 30
+
+   * - Survivor
+     - Fault
+     - Verdict
+     - Run that fails
+     - Failing line on the faulty copy
+   * - slice 7
+     - ``tick`` stuck at 1 in the pacer's count of due slots
+     - caught
+     - ``last_cells+last_slot+late_copy+lead_one_slot``
+     - "copy of packet 140 (flow 51, sequence 9, 16 bytes) ... judged at cycle 26274 departed at 28394, later than 26921"
+   * - slice 27
+     - bit 183 of ``walk_pending`` cleared in every cycle without a start mark
+     - caught
+     - ``buffer``
+     - "free_cells after walks of packets that their copies left reads 000000f6, expected 00000100"
+   * - slice 28
+     - bit 0 of the standby index stuck at 1 where a standby that ends bad marks its context
+     - caught
+     - ``errors+standby_bad_end``
+     - "slice not idle after 3000 cycles: 3 copies due", then "copy of packet 654 (flow 17, sequence 185, 16 bytes) ... was never sent"
+   * - engine 99
+     - ``u_slice1``: ``head_valid[0]`` stuck at 0 where the spares refill blue's head spare
+     - caught
+     - ``fill``
+     - "free_cells of slice 1 reads 3 with 256 cells of packets stored, 0 expected"
+   * - engine 100
+     - ``u_slice0``: the term for a header that can become a standby inverted in red's wait behind its standby
+     - caught
+     - ``order``
+     - "copy of packet 274 (flow 2, sequence 4, 64 bytes) to slice 0 output flow 6 port 2, judged at cycle 11371 departed at 11513, later than 11279"
+
+Survivor 7 escaped because ``late_copy`` no longer stopped the release. Its nine copies for port 5
+filled the old port queue of four, but they leave room in the egress list of 32, so the near copy
+waited only a few cycles and the copy held behind it never reached the wheel after its slot. The
+fault matters only for such a late copy, and only when the release has already taken the current
+slot, because it then takes the current slot instead of the next one. A tenth round of
+``late_copy`` sends 36 copies for port 5 behind the stalled output at cycle 2 of a slot, and the
+copies for port 5 are held to a slack of 600 cycles in that round.
+
+Survivor 27 clears the walk mark of a packet whose head is cell 183 unless a start mark is made in
+the same cycle. A mark survives only while the walk is idle and takes it at once. The mark of a
+packet whose last copy starts before the tail is written waits for the tail, so it is lost.
+``buffer`` now holds about 170 cells for port 7 and sends 24 pairs of a one-cell copy for port 7
+and a 640-byte packet whose copy starts early, with heads that reach cells 170 to 187.
+
+Survivor 28 was modelled in each of its eight comparators. Six are caught by the rounds that were
+already in ``standby_bad_end``. The two left widen red's mark to index 1 or 3, so a red standby
+in context 0 or 2 that ends bad also marks the next context. In red's own rounds that context is
+either free, and taken later by a header that rewrites the mark, or retired by red's second
+request in the same cycle. A third pass runs blue's shapes 4 and 5 with the paths swapped, in
+which red holds four packets and the oldest waits for its second request, and the faulty copy
+then retires that packet without it.
+
+Survivor 99 drops a spare that it reclaims for blue's head spare while red's head spare is valid,
+and it still counts that cell as free, so ``free_cells`` reads 256 at rest with fewer cells in the
+buffer.
+No engine run emptied a slice's free vector with admission open. ``fill`` now runs slice 1 out of
+cells on blue with ``admit_cells`` at 2, and then stores 256 cells of packets with ``admit_cells``
+at 1 behind the stalled output, which leaves ``free_cells`` at 0.
+
+Survivor 100 holds every red header while red holds a standby, where *HMR engine
+specification* (Merge) lets the headers of other flows go on. ``order`` ends with a 4000-byte
+packet of a flow without copies on slice 0's blue path, red's 32-byte copy of it as a standby and
+three 64-byte packets of flow 2 on red, each held to its latest departure. A fourth red packet
+would wait by the limit of four packets a path, because the standby's context retires only with
+the kept copy's end.
+
+A late copy passed over by the release
+--------------------------------------
+
+With the egress list full the release stops, and when the output runs again it catches up with
+the current slot in one search. The search span is taken a cycle before the search, so when a
+slot boundary falls between the two, the search stops one slot short and the current slot is
+still due. A copy held in stage 2 until that search ends takes the current slot as its start. The
+next search is issued while the copy is in stage 3 and applied while stage 4 writes it, so it does
+not see the copy and passes its slot, and the copy leaves a horizon late. The release gives way
+only to a copy in stage 2. ``late_copy_full_list`` runs the full-list round at every cycle of a
+slot and fails at cycle 0:
+
+.. code-block:: text
+
+   BENCH FAIL late_copy_full_list: copy of packet 44 (flow 51, sequence 1, 16 bytes) to slice 0
+   output flow 1 port 1, judged at cycle 3488 departed at 5610, later than 4135 (cycle 5611)
+   late_copy: flow 50's packets at cycle 0 of a slot, 36 copies for port 5
+
+In a scan of the same round, the RTL failed at cycles 0, 6 and 7 of the slot with 36 copies and
+lead-in times of 340 and 400 cycles, and at other cycles with 38 or 40 copies. ``late_copy`` takes
+cycle 2 with 36 copies and a lead-in of 340 cycles, where the RTL passed at lead-in times of 320
+to 400 cycles and failed at 420. ``late_copy_full_list`` is not in the design's list of runs, and
+it belongs with the listed misses.
+
+Run lengths
+-----------
+
+========================================================  ===============  ===============
+run                                                       before           after
+========================================================  ===============  ===============
+``errors+standby_bad_end``                                88,712 cycles    100,937 cycles
+``buffer``                                                63,546 cycles    67,108 cycles
+``last_cells+last_slot+late_copy+lead_one_slot``          137,258 cycles   140,429 cycles
+engine ``fill``                                           28.3 us          37.7 us
+engine ``order``                                          11.8 us          12.4 us
+========================================================  ===============  ===============
+
+Every run stays within the 150 us watchdog, ``last_cells+last_slot+late_copy+lead_one_slot``
+with the least margin (about 15,800 cycles). The faulty copies were run in the project's
+simulator only, at its default seed and skid depth. The sign-off mutant check, ``make
+bench-depths`` and the gate-level runs were not run on these commits.
