@@ -1348,6 +1348,31 @@ module hmr_engine_tb;
       if (widest_gap[s] > 0)
         fail($sformatf("slice %0d left %0d idle cycles between queued copies on its own port", s,
                        widest_gap[s]));
+
+    // Red holds a short standby of blue's long packet on slice 0, and red's packets of another flow
+    // go on behind it. Blue's flow has no copy, so the output is free, and red's copies are held to
+    // their latest departures, long before blue's packet ends.
+    void'(post(0, KIND_WRITE, TABLE_REPLICATION + 16'd1, 0));
+    void'(post(0, KIND_WRITE, TABLE_REPLICATION + 16'(2 * 9), 0));
+    collect();
+    begin
+      hmr_packet packet;
+      hmr_packet standby;
+      packet = new_packet(0, 9, 4000);
+      source[1].push_back(packet);
+      while (presented[1] == null)
+        @(posedge clk);
+      wait_cycles(4);
+      models[0].check_latest = 1'b1;
+      standby = packet.clone();
+      standby.data = new[32](standby.data);
+      standby.noise = new[2](standby.noise);
+      source[0].push_back(standby);
+      for (int i = 0; i < 3; i++)
+        source[0].push_back(new_packet(0, 2, 64));
+      wait_idle();
+      models[0].check_latest = 1'b0;
+    end
     check_counters();
   endtask
 
@@ -1505,6 +1530,7 @@ module hmr_engine_tb;
   // wheels filled behind a stalled release at two positions, so the slot search wraps past slot 255
   task automatic test_fill();
     int targets [2] = '{200, 84};
+    hmr_ring_request free_read;
     power_up();
     prime_paths();
     configure(2, 3, 5, 300, 0);
@@ -1541,6 +1567,42 @@ module hmr_engine_tb;
       ready_percent = 100;
       wait_idle(20000);
     end
+
+    // Slice 1 runs out of cells on blue with admit_cells at 2, so with the free vector empty the spares
+    // refill blue's head spare. Every cell must still be there afterwards.
+    void'(post(1, KIND_WRITE, REG_ADMIT_CELLS, 2));
+    collect();
+    ready_percent = 0;
+    for (int i = 0; i < 14; i++)
+      source[3].push_back(new_packet(1, 0, 1280));
+    for (int i = 0; i < 20; i++)
+      source[3].push_back(new_packet(1, 0, 64));
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(200);
+    ready_percent = 100;
+    wait_idle(20000);
+
+    // packets of 256 cells in all, the last admitted at a free count of 1
+    void'(post(1, KIND_WRITE, REG_ADMIT_CELLS, 1));
+    collect();
+    ready_percent = 0;
+    for (int i = 0; i < 12; i++)
+      source[3].push_back(new_packet(1, 0, 1280));
+    for (int i = 0; i < 16; i++)
+      source[3].push_back(new_packet(1, 0, 64));
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(100);
+    free_read = post(1, KIND_READ, REG_FREE_CELLS, 0);
+    collect();
+    if (free_read.result != 0)
+      fail($sformatf("free_cells of slice 1 reads %0d with 256 cells of packets stored, 0 expected",
+                     free_read.result));
+    ready_percent = 100;
+    wait_idle(20000);
+    void'(post(1, KIND_WRITE, REG_ADMIT_CELLS, 32));
+    collect();
     check_counters();
   endtask
 
