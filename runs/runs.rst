@@ -55,6 +55,11 @@ engine, subset 76bceb0      626d276     sign-off --only  30.5         0.0       
 engine, ir 76bceb0          626d276     sign-off --only  -            -          -          -           -      -           repairs
 engine, whole run 76bceb0    626d276     sign-off         30.5         0.0        9.4        0           0      -           repairs
 engine, bumps 76bceb0       626d276     sign-off --only  -            -          -          -           -      -           repairs
+slice, second repairs       6739942     finish, GDS      21.2         0.0        12.3       0           0      7,129       repairs-second
+engine, ECO margin 15       6739942     finish, GDS      5.0          0.0        11.5       0           0      11,019      repairs-second
+engine, second repairs      6739942     finish, GDS      32.1         0.0        11.5       0           0      11,019      repairs-second
+slice, whole run 840f72e    6739942     sign-off         25.8         0.0        12.2       0           0      -           repairs-second
+engine, whole run 840f72e   6739942     sign-off         35.4         0.0        10.3       0           0      -           repairs-second
 ==========================  ==========  ===============  ===========  =========  =========  ==========  =====  ==========  ====================
 
 The slice's trial whole run at abbe1a4 ended SIGNOFF FAIL on gatesim, mutants and record
