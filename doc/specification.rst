@@ -439,7 +439,10 @@ flip-flops mark the slots in use, so the slot search and the release search are 
 priority search each. The release takes the occupied slots from the last released slot
 up to the current slot, in order, one copy per slot, and appends each copy to the
 egress's list of released copies (Egress and header rewrite). The release search counts
-a copy that is written into the wheel in the cycle of the search. While the list is full,
+a copy that is written into the wheel in the cycle of the search. A copy written into a
+searched slot after the search, or placed from a start slot among the searched slots in the
+cycle that applies the search, stops the release short of that slot, so the next search
+finds it. No copy is therefore passed over, whatever the lead. While the list is full,
 the copy read from the wheel waits and the release stops until the egress takes an
 entry. A good copy is therefore never dropped at release, and a slice whose copies
 outrun its egress delays them.

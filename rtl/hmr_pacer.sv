@@ -698,8 +698,43 @@ module hmr_pacer
   assign release_apply = (release_state == RELEASE_RESULT) & !(s2_valid & (s2_op == OP_COPY) & !waiting) &
     !restart;
   assign result_slot = {release_slot[7:4], 4'd0} + {3'd0, result_index};
-  assign applied_span = result_found ? {4'd0, result_index - {1'b0, release_slot[3:0]}} + 9'd1 :
-    {3'd0, result_span};
+
+  // A copy written after the search, or placed by stage 3 in the cycle of the apply, can take a
+  // searched slot ahead of the result. The apply stops short of the first such slot, from stage
+  // 3's start slot, and the next search finds the copy.
+  logic [5:0] written_span;
+  logic [7:0] written_offset;
+  logic [7:0] start_offset;
+  logic       written_now;
+  logic       start_now;
+  logic [5:0] apply_limit;
+  logic [5:0] found_offset;
+  logic       release_take;
+
+  assign written_offset = s4_slot - release_slot;
+  assign start_offset = s3_start - release_slot;
+  assign written_now = s4_valid & s4_placed & !s4_defer & (written_offset[7:6] == 2'd0);
+  assign start_now = s3_valid & !waiting & (s3_op == OP_COPY) & !s3_drop & (start_offset[7:6] == 2'd0);
+
+  always_comb begin
+    apply_limit = written_span;
+    if (written_now & (written_offset[5:0] < apply_limit))
+      apply_limit = written_offset[5:0];
+    if (start_now & (start_offset[5:0] < apply_limit))
+      apply_limit = start_offset[5:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_search)
+      written_span <= 6'h3F;
+    else if (written_now & (written_offset[5:0] < written_span))
+      written_span <= written_offset[5:0];
+  end
+
+  assign found_offset = {1'b0, result_index} - {2'd0, release_slot[3:0]};
+  assign release_take = result_found & (found_offset < apply_limit);
+  assign applied_span = release_take ? {3'd0, found_offset} + 9'd1 :
+    {3'd0, (apply_limit < result_span) ? apply_limit : result_span};
   assign wheel_write = s4_valid & s4_placed;
   assign wheel_read = read_pending & !wheel_write & !hold_valid & !read_wait;
 
@@ -730,7 +765,7 @@ module hmr_pacer
       if (release_apply) begin
         pending_next = (pending_next > {3'd0, applied_span}) ? pending_next - {3'd0, applied_span} : 12'd0;
         release_slot <= release_slot + applied_span[7:0];
-        if (result_found) begin
+        if (release_take) begin
           read_pending <= 1'b1;
           read_slot <= result_slot;
         end
