@@ -210,6 +210,9 @@ module hmr_engine_tb;
   longint latency_header [SLICES] = '{default: -1};
   bit latency_done [SLICES] = '{default: 1'b0};
 
+  // bench count at each path's last header taken
+  logic [31:0] header_now [PATHS] = '{default: '0};
+
   function automatic void take_word(int path);
     hmr_packet packet;
     int word;
@@ -227,6 +230,7 @@ module hmr_engine_tb;
       return;
     end
     if (word == 0) begin
+      header_now[path] = engine_now;
       models[slice_index].header(path % 2, packet, engine_now, cycle);
       if (check_latency && latency_header[slice_index] < 0)
         latency_header[slice_index] = engine_now;
@@ -1960,6 +1964,102 @@ module hmr_engine_tb;
     check_counters();
   endtask
 
+  // Slice 2 starts a long packet on port 0 and the port stops under it, so port 0 is busy in the
+  // view of slice 0 while 40 copies of slice 0 wait for it. The hold has to rest on another slice,
+  // because a slice whose own copy stalls mid-packet stops its whole stream. Slice 0's copies for
+  // port 1, one every 300 cycles over three turns of the wheel, must each leave at its slot, and
+  // the 40 must follow in release order once port 0 runs again.
+  task automatic test_busy_free_ports();
+    localparam int BACKLOG = 40;
+    localparam int FREE_COPIES = 10;
+    localparam int SHIFT = 2;
+    localparam int LEAD = 60;
+    longint drops [SLICES];
+    longint start;
+    bit [15:0] next_sequence;
+    power_up();
+    prime_paths();
+    configure(FREE_COPIES + 1, 1, SHIFT, LEAD, 1);
+    for (int f = 1; f <= FREE_COPIES; f++)
+      post_row(0, TABLE_REPLICATION, f, {53'd0, 1'b1, 3'd1, 7'(COPIES * f)});
+    post_row(2, TABLE_REPLICATION, 0, {53'd0, 1'b1, 3'd0, 7'd0});
+    collect();
+    for (int s = 0; s < SLICES; s++) begin
+      models[s].lossy = 1'b0;
+      models[s].any_order = 1'b0;
+      models[s].release_lag = 0;
+      models[s].check_latest = 1'b0;
+      models[s].check_spacing = 1'b0;
+    end
+    read_drops(drops);
+    order_log.delete();
+    record_order = 1'b1;
+
+    // slice 2 takes port 0, which stops under its first words
+    source[4].push_back(new_packet(2, 0, 1500));
+    start = cycle;
+    while (!(egr_tvalid[0] === 1'b1 && egr_tuser[9:7] == 3'd2) && cycle - start < 1000)
+      @(posedge clk);
+    ready_held_low[0] = 1'b1;
+    wait_cycles(20);
+    if (!egress_open[0] || egress_user[0][9:7] != 3'd2)
+      fail("slice 2 does not hold port 0 after its egr_tready fell");
+
+    // the backlog for port 0 in slice 0
+    next_sequence = 16'(flow_sequence[0][0]);
+    for (int i = 0; i < BACKLOG; i++)
+      source[0].push_back(new_packet(0, 0, 64));
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(400);
+
+    // A copy for port 1 is due at the idle egress's figure after the start of its slot, one cycle
+    // more if port 1's grant rests on another slice, and is given two slots of slack.
+    for (int i = 1; i <= FREE_COPIES; i++) begin
+      longint due;
+      bit found;
+      source[1].push_back(new_packet(0, i, 64));
+      while (!traffic_idle())
+        @(posedge clk);
+      due = (longint'(header_now[1]) - TIME_NOW_LAG + LEAD) >> SHIFT << SHIFT;
+      due += LATENCY_PHASE + 1 + (2 << SHIFT);
+      wait_cycles(300);
+      found = 1'b0;
+      foreach (order_log[k])
+        if (order_log[k].slice_index == 0 && order_log[k].output_flow == COPIES * i) begin
+          found = 1'b1;
+          if (longint'(order_log[k].first_now) > due)
+            fail($sformatf("slice 0's copy for free port 1 (output flow %0d) left at %0d, %0d cycles after it was due, with port 0 busy",
+                           COPIES * i, order_log[k].first_now, longint'(order_log[k].first_now) - due));
+        end
+      if (!found)
+        fail($sformatf("slice 0's copy for free port 1 (output flow %0d), due at %0d, had not left at %0d with port 0 busy",
+                       COPIES * i, due, engine_now));
+    end
+    if (copies_on(0, 0) != 0 || !egress_open[0] || egress_user[0][9:7] != 3'd2)
+      fail("port 0 was not held by slice 2 while the copies for port 1 were sent");
+    expect_drops(drops, "while port 0 was busy");
+
+    // port 0 runs again, slice 2's packet first or after the backlog
+    ready_held_low[0] = 1'b0;
+    wait_idle(3000, 100);
+    record_order = 1'b0;
+    if (copies_on(0, 0) != BACKLOG || copies_on(0, 1) != FREE_COPIES || copies_on(2, 0) != 1)
+      fail($sformatf("slice 0 sent %0d of %0d copies on port 0 and %0d of %0d on port 1, slice 2 %0d of 1 on port 0",
+                     copies_on(0, 0), BACKLOG, copies_on(0, 1), FREE_COPIES, copies_on(2, 0)));
+    foreach (order_log[k])
+      if (order_log[k].slice_index == 0 && order_log[k].port == 0) begin
+        bit [15:0] sequence_sent;
+        sequence_sent = {order_log[k].data[44], order_log[k].data[45]};
+        if (sequence_sent != next_sequence)
+          fail($sformatf("slice 0 sent sequence %0d on port 0 where %0d was released next",
+                         sequence_sent, next_sequence));
+        next_sequence = sequence_sent + 16'd1;
+      end
+    expect_drops(drops, "once port 0 ran again");
+    check_counters();
+  endtask
+
   // watchdog
   initial begin
     #150us;
@@ -2020,6 +2120,7 @@ module hmr_engine_tb;
       "last_slot": test_last_slot();
       "port_backlog": test_port_backlog();
       "stalled_port": test_stalled_port();
+      "busy_free_ports": test_busy_free_ports();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
