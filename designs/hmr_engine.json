@@ -78,7 +78,7 @@
       "+test=merge",
       "+test=fill",
       "+test=latency",
-      "+test=busy_port+port_backlog+stalled_port"
+      "+test=busy_port+port_backlog+stalled_port+busy_free_ports"
     ]
   },
   "spec": "doc/specification.rst",
