@@ -3150,6 +3150,129 @@ module hmr_slice_tb #(
     check_counters();
   endtask
 
+  // Port 5 stays busy while a backlog of copies for it, larger than the egress list, is placed,
+  // and then ten copies for the free ports 0 to 2 come due one at a time. Each of the ten must leave
+  // at its slot without a drop, and port 5's copies leave in release order once it is free.
+  task automatic test_busy_free_ports();
+    int backlogs [2] = '{40, 60};
+    int lead;
+    power_up($urandom_range(7));
+    lead = 60;
+    configure_pacing(2, lead);
+    for (int f = 0; f < 8; f++) begin
+      configure_flow(f, 1, 0, f);
+      send_both(new_packet(f, flow_sequence[f]++, 64), f == 0 ? 2 : 0);
+    end
+    wait_idle(3000, 40);
+
+    foreach (backlogs[round]) begin
+      string label;
+      int backlog;
+      int released [longint];
+      int free_copy [longint];
+      int left_free;
+      int left_busy;
+      int last;
+      longint free_cycle;
+      counts_t opening;
+      counts_t closing;
+      backlog = backlogs[round];
+      label = $sformatf("%0d copies for busy port 5", backlog);
+      read_counts(opening);
+      departures.delete();
+      record_departures = 1'b1;
+      busy_hold[5] = 1'b1;
+      while (egr_port_busy[5] !== 1'b1)
+        @(posedge clk);
+
+      // port 5's backlog back to back on red
+      model.check_latest = 1'b0;
+      for (int i = 0; i < backlog; i++) begin
+        hmr_packet packet;
+        packet = new_packet(5, flow_sequence[5]++, 64);
+        released[packet_mark(packet.data)] = i;
+        send(0, packet);
+      end
+      while (!traffic_idle())
+        @(posedge clk);
+      wait_cycles(400);
+
+      // flows 0, 1, 2, 0 and so on, on blue, 700 cycles apart
+      model.check_latest = 1'b1;
+      header_nows.delete();
+      for (int i = 0; i < 10; i++) begin
+        hmr_packet packet;
+        packet = new_packet(i % 3, flow_sequence[i % 3]++, 64);
+        free_copy[packet_mark(packet.data)] = i;
+        send(1, packet);
+        wait_cycles(700);
+      end
+
+      // A lone copy takes the time_now after its first word, and its first word leaves 18 cycles
+      // into slot(now + lead). One slot of slack is allowed.
+      left_free = 0;
+      left_busy = 0;
+      foreach (departures[i]) begin
+        int k;
+        bit [31:0] start;
+        if (departures[i].port == 5) begin
+          left_busy++;
+          continue;
+        end
+        if (!free_copy.exists(packet_mark(departures[i].data)))
+          continue;
+        k = free_copy[packet_mark(departures[i].data)];
+        left_free++;
+        if (k >= header_nows.size())
+          continue;
+        start = ((header_nows[k] + 32'd1 + 32'(lead)) >> 2) << 2;
+        if (departures[i].first_now - start > 18 + 4)
+          fail($sformatf("%s: copy %0d for port %0d started %0d cycles after slot(t) began, at most 22 expected",
+                         label, k, departures[i].port, departures[i].first_now - start));
+      end
+      if (left_free != 10 || left_busy != 0)
+        fail($sformatf("%s: %0d of 10 copies for ports 0 to 2 and %0d for port 5 left while port 5 was busy, 10 and 0 expected",
+                       label, left_free, left_busy));
+      expect_register(REG_SLOT_DROPS, 32'(opening[3]), {label, ": slot_drops with port 5 busy"});
+
+      // port 5 free, its copies back to back at five cycles each
+      @(posedge clk);
+      busy_hold[5] = 1'b0;
+      free_cycle = cycle + 1;
+      wait_cycles(12 + 5 * backlog + 16);
+      last = -1;
+      left_busy = 0;
+      foreach (departures[i]) begin
+        int k;
+        if (departures[i].port != 5 || !released.exists(packet_mark(departures[i].data)))
+          continue;
+        k = released[packet_mark(departures[i].data)];
+        if (left_busy == 0 && departures[i].first_cycle - free_cycle > 12)
+          fail($sformatf("%s: the first copy on port 5 started %0d cycles after the port was free",
+                         label, departures[i].first_cycle - free_cycle));
+        if (k < last)
+          fail($sformatf("%s: copy %0d for port 5 left after copy %0d", label, k, last));
+        else
+          last = k;
+        left_busy++;
+      end
+      if (left_busy != backlog)
+        fail($sformatf("%s: %0d copies left on port 5 in the %0d cycles after it was free, %0d expected",
+                       label, left_busy, 12 + 5 * backlog + 16, backlog));
+
+      wait_idle(3000, 40);
+      model.check_latest = 1'b0;
+      record_departures = 1'b0;
+      read_counts(closing);
+      void'(expect_steps(opening, closing, '{backlog + 10, 0, 0, 0, 0, 0, 256, backlog + 10}, label));
+      if (errors > errors_at_test) begin
+        report_missing();
+        return;
+      end
+    end
+    check_counters();
+  endtask
+
   // Blue's P ends with two cells completed in consecutive cycles and a one-word packet follows, while
   // the egress reads of three 96-byte copies and red's writes take the descriptor memory. Both of
   // blue's queued writes are then still waiting when the one-word packet completes its cell.
@@ -3732,6 +3855,7 @@ module hmr_slice_tb #(
       "busy_port": test_busy_port();
       "busy_backlog": test_busy_backlog();
       "busy_order": test_busy_order();
+      "busy_free_ports": test_busy_free_ports();
       "line_rate": test_line_rate();
       "line_rate_gaps": test_line_rate_gaps();
       "path_starve": test_path_starve();
