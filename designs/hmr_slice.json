@@ -69,7 +69,7 @@
       "+test=resets",
       "+test=buffer",
       "+test=standby_handover+standby_discard",
-      "+test=busy_port+busy_backlog+busy_order+path_starve",
+      "+test=busy_port+busy_backlog+busy_order+path_starve+busy_free_ports",
       "+test=line_rate+line_rate_gaps +gap_skew=3",
       "+test=last_cells+last_slot+late_copy+lead_one_slot"
     ]
