@@ -2815,12 +2815,12 @@ module hmr_slice_tb #(
     ready_percent = 100;
     wait_idle(3 * horizon + 3000, 40);
     if (errors > errors_at_test)
-      $display("late_copy: flow 50's packets at cycle %0d of a slot, %0d copies for port 5", phase, fill);
+      $display("%s: flow 50's packets at cycle %0d of a slot, %0d copies for port 5 from %0d cycles ahead",
+               test_name, phase, fill, lead_in);
   endtask
 
   // Nine copies for port 5 leave room in the list of 32, so the release does not wait in the first
-  // eight rounds. The last round fills the list. At some cycles of a slot the held copy then leaves a
-  // horizon late on the RTL as it stands (late_copy_full_list), so this round takes cycle 2.
+  // eight rounds. The next eight fill the list, one round at each cycle of a slot.
   task automatic test_late_copy();
     late_copy_setup();
     model.latest_slack = 400;
@@ -2829,17 +2829,25 @@ module hmr_slice_tb #(
 
     // the port 5 copies wait up to 500 cycles for the output
     model.latest_slack = 600;
-    if (errors == errors_at_test)
-      late_copy_round(2, 36, 340);
+    for (int phase = 0; phase < 8 && errors == errors_at_test; phase++)
+      late_copy_round(phase, 36, 340);
     model.check_latest = 1'b0;
     model.latest_slack = 64;
     check_counters();
   endtask
 
-  // a full egress list at every cycle of a slot
+  // The list filled by 38 and 40 copies after a lead-in of 400 cycles, then by 36 with a lead of
+  // four slots, at every cycle of a slot. Each fill ends the release's catch-up at another point of
+  // its rounds.
   task automatic test_late_copy_full_list();
+    int fills [2] = '{38, 40};
     late_copy_setup();
     model.latest_slack = 600;
+    foreach (fills[i])
+      for (int phase = 0; phase < 8 && errors == errors_at_test; phase++)
+        late_copy_round(phase, fills[i], 400);
+
+    configure_pacing(3, 32);
     for (int phase = 0; phase < 8 && errors == errors_at_test; phase++)
       late_copy_round(phase, 36, 340);
     model.check_latest = 1'b0;
