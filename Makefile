@@ -51,7 +51,7 @@ bench-depths:
 # bench runs that fail on the RTL as it stands, kept out of the design's list of runs
 # because the sign-off bench needs every listed run to pass; each is an open item of the README.
 # RUN@DEPTH runs at that skid depth.
-BENCH_MISSES ?= handover_order late_copy_full_list line_rate_gaps@3 line_rate_gaps@2
+BENCH_MISSES ?= handover_order line_rate_gaps@3 line_rate_gaps@2
 .PHONY: bench-misses
 bench-misses:
 	rm -rf $(BENCH_DIR)/misses

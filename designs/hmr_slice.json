@@ -60,10 +60,10 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=basic",
+      "+test=basic+lead_one_slot",
       "+test=workload",
       "+test=errors+standby_bad_end",
-      "+test=window",
+      "+test=window+late_copy_full_list",
       "+test=pacing",
       "+test=ring+handover_arrival",
       "+test=resets",
@@ -71,7 +71,7 @@
       "+test=standby_handover+standby_discard",
       "+test=busy_port+busy_backlog+busy_order+path_starve+busy_free_ports",
       "+test=line_rate+line_rate_gaps +gap_skew=3",
-      "+test=last_cells+last_slot+late_copy+lead_one_slot"
+      "+test=last_cells+last_slot+late_copy"
     ]
   },
   "spec": "doc/specification.rst",
