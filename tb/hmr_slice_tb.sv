@@ -150,6 +150,7 @@ module hmr_slice_tb #(
   longint mac_due [2] = '{0, 0};
   longint mac_taken [2] = '{0, 0};
   int overflows [2] = '{0, 0};
+  int refusals [2] = '{0, 0};
 
   // measurement window
   bit measuring = 1'b0;
@@ -251,6 +252,8 @@ module hmr_slice_tb #(
   function automatic void drive_path(int path);
     if (line_rate[path] || burst_rate[path])
       credit[path] += 3;
+    if (mac_rate[path] && in_tvalid[path] && in_tready[path] !== 1'b1)
+      refusals[path]++;
     if (in_tvalid[path] && in_tready[path] === 1'b1) begin
       if (line_rate[path] || burst_rate[path])
         credit[path] -= 4;
@@ -3364,11 +3367,12 @@ module hmr_slice_tb #(
   endtask
 
   // Four-word packets from a MAC at line rate on both paths, with gaps of 2, 1 and 1 cycles
-  // between packets, in one round for each skew of blue behind red from 0 to 7 cycles. Each path
-  // must take every word in time at every skew.
+  // between packets, for each skew of blue behind red from 0 to 7 cycles and two draws of flows and
+  // lengths at each. Each path must take every word in the cycle it is offered.
   task automatic test_line_rate_gaps();
     int gaps [3] = '{2, 1, 1};
-    int packets = 600;
+    int packets = 400;
+    int draws = 2;
     int only_skew = -1;
     string failed_skews;
     longint stored;
@@ -3387,54 +3391,61 @@ module hmr_slice_tb #(
     // +gap_skew=N runs one skew alone
     void'($value$plusargs("gap_skew=%d", only_skew));
     for (int skew = 0; skew < 8; skew++) begin
-      string label;
+      bit failed;
       if (only_skew >= 0 && skew != only_skew)
         continue;
-      label = $sformatf("blue %0d cycles behind", skew);
+      failed = 1'b0;
+      for (int draw = 0; draw < draws; draw++) begin
+        string label;
+        label = $sformatf("blue %0d cycles behind, draw %0d", skew, draw);
 
-      // same packets and word timeline on both paths, blue's delayed by the skew
-      for (int path = 0; path < 2; path++) begin
-        mac_timeline[path].delete();
-        repeat (skew * path)
-          mac_timeline[path].push_back(1'b0);
-      end
-      for (int i = 0; i < packets; i++) begin
-        int flow;
-        flow = $urandom_range(15);
-        send_both(new_packet(flow, flow_sequence[flow]++, $urandom_range(64, 54)));
+        // same packets and word timeline on both paths, blue's delayed by the skew
         for (int path = 0; path < 2; path++) begin
-          repeat (4)
-            mac_timeline[path].push_back(1'b1);
-          repeat (gaps[i % 3])
+          mac_timeline[path].delete();
+          repeat (skew * path)
             mac_timeline[path].push_back(1'b0);
         end
+        for (int i = 0; i < packets; i++) begin
+          int flow;
+          flow = $urandom_range(15);
+          send_both(new_packet(flow, flow_sequence[flow]++, $urandom_range(64, 54)));
+          for (int path = 0; path < 2; path++) begin
+            repeat (4)
+              mac_timeline[path].push_back(1'b1);
+            repeat (gaps[i % 3])
+              mac_timeline[path].push_back(1'b0);
+          end
+        end
+
+        mac_due = '{0, 0};
+        mac_taken = '{0, 0};
+        overflows = '{0, 0};
+        refusals = '{0, 0};
+        mac_rate = '{1'b1, 1'b1};
+
+        // the window closes 200 cycles before the last words come due, to keep the tail out of the rate
+        measure(200, 16 * packets / 3 - 400, stored, sent, red, blue);
+        while (!traffic_idle())
+          @(posedge clk);
+        mac_rate = '{1'b0, 1'b0};
+        $display("line_rate_gaps: %s, red %0d, blue %0d accepted, %0d stored, %0d sent per 1000 cycles, tready low on %0d and %0d offered words, %0d and %0d overflows",
+                 label, red, blue, stored, sent, refusals[0], refusals[1], overflows[0], overflows[1]);
+        if (refusals[0] > 0 || refusals[1] > 0)
+          fail($sformatf("%s: tready low while a word was offered in %0d cycles on red and %0d on blue",
+                         label, refusals[0], refusals[1]));
+        if (red < 745 || blue < 745)
+          fail($sformatf("%s: four-word packets at 750 words per 1000 cycles, red accepted %0d, blue %0d",
+                         label, red, blue));
+        if (refusals[0] > 0 || refusals[1] > 0 || red < 745 || blue < 745)
+          failed = 1'b1;
+        wait_idle(20000, 40);
       end
-
-      mac_due = '{0, 0};
-      mac_taken = '{0, 0};
-      overflows = '{0, 0};
-      mac_rate = '{1'b1, 1'b1};
-
-      // the window closes 200 cycles before the last words come due, to keep the tail out of the rate
-      measure(200, 16 * packets / 3 - 400, stored, sent, red, blue);
-      while (!traffic_idle())
-        @(posedge clk);
-      mac_rate = '{1'b0, 1'b0};
-      $display("line_rate_gaps: %s, red %0d, blue %0d accepted, %0d stored, %0d sent per 1000 cycles, %0d and %0d overflows",
-               label, red, blue, stored, sent, overflows[0], overflows[1]);
-      if (overflows[0] > 0 || overflows[1] > 0)
-        fail($sformatf("%s: a MAC at line rate overflowed %0d times on red and %0d on blue", label,
-                       overflows[0], overflows[1]));
-      if (red < 745 || blue < 745)
-        fail($sformatf("%s: four-word packets at 750 words per 1000 cycles, red accepted %0d, blue %0d",
-                       label, red, blue));
-      if (overflows[0] > 0 || overflows[1] > 0 || red < 745 || blue < 745)
+      if (failed)
         failed_skews = {failed_skews, $sformatf(" %0d", skew)};
-      wait_idle(20000, 40);
     end
 
     if (failed_skews != "")
-      $display("line_rate_gaps: skid depth %0d overflows or falls short with blue behind by%s cycles",
+      $display("line_rate_gaps: skid depth %0d closes tready or falls short with blue behind by%s cycles",
                SKID_DEPTH, failed_skews);
     check_counters();
   endtask
