@@ -28,8 +28,8 @@ function-engine:
 	$(SIGNOFF) run signoff/hmr_engine.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS_ENGINE) --out build/signoff/hmr_engine.function
 
 # the slice's line rate at the least, the planned and a deep skid buffer, beside the default depth that
-# the function checks run, with packets at the port's own pace and with a MAC's fixed gaps, blue three
-# cycles behind red
+# the function checks run, with packets at the port's own pace and with a MAC's fixed gaps at every
+# skew of blue behind red from 0 to 7 cycles
 BENCH_DEPTHS ?= 2 4 8
 BENCH_DEPTH_RUNS ?= line_rate line_rate_gaps
 .PHONY: bench-depths
@@ -41,7 +41,7 @@ bench-depths:
 	  for run in $(BENCH_DEPTH_RUNS); do \
 	    log=$(BENCH_DIR)/depths/$${run}_$$depth.log; \
 	    timeout $(CHECK_TIMEOUT) $(call CHECK_SIM_BENCH_DEPTH,$$depth) hmr_slice_tb $(call bench_sources,slice) \
-	      $(CHECK_MACRO_MODELS) +test=$$run +gap_skew=3 > $$log 2>&1 || { $(CHECK_SIM_ERRORS) $$log; status=1; }; \
+	      $(CHECK_MACRO_MODELS) +test=$$run > $$log 2>&1 || { $(CHECK_SIM_ERRORS) $$log; status=1; }; \
 	    grep "^$$run:" $$log; \
 	    grep -q '^BENCH PASS' $$log || { echo "skid depth $$depth: $$run failed"; status=1; }; \
 	  done; \
@@ -51,7 +51,7 @@ bench-depths:
 # bench runs that fail on the RTL as it stands, kept out of the design's list of runs
 # because the sign-off bench needs every listed run to pass; each is an open item of the README.
 # RUN@DEPTH runs at that skid depth.
-BENCH_MISSES ?= handover_order line_rate_gaps@3 line_rate_gaps@2
+BENCH_MISSES ?= handover_order
 .PHONY: bench-misses
 bench-misses:
 	rm -rf $(BENCH_DIR)/misses

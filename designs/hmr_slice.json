@@ -70,7 +70,7 @@
       "+test=buffer",
       "+test=standby_handover+standby_discard",
       "+test=busy_port+busy_backlog+busy_order+path_starve+busy_free_ports",
-      "+test=line_rate+line_rate_gaps +gap_skew=3",
+      "+test=line_rate+line_rate_gaps",
       "+test=last_cells+last_slot+late_copy"
     ]
   },
