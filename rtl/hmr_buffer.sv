@@ -5,7 +5,6 @@ module hmr_buffer
   input  logic              rst_n,
   input  logic [8:0]        admit_cells,
 
-  input  logic [1:0]        first_word,
   input  logic [1:0]        word_valid,
   input  logic [1:0][127:0] word_data,
   input  logic [1:0][15:0]  word_keep,
@@ -45,8 +44,9 @@ module hmr_buffer
   input  logic [7:0]        bad_query_head,
   output logic              bad_query,
 
-  output logic              bank_zero_hold,
-  input  logic              read_valid,
+  input  logic              read_request,
+  input  logic              read_behind,
+  output logic              read_grant,
   input  logic [1:0]        read_bank,
   input  logic [7:0]        read_cell,
   input  logic              read_free,
@@ -165,6 +165,8 @@ module hmr_buffer
 
   // cell writers
   logic [1:0]       write_request;
+  logic [1:0]       write_first;
+  logic [1:0][1:0]  start_bank;
   logic [1:0][1:0]  write_bank;
   logic [1:0][7:0]  write_cell;
   logic [1:0]       write_grant;
@@ -198,6 +200,8 @@ module hmr_buffer
       .packet_bad         (packet_bad[path]),
       .packet_cut         (packet_cut[path]),
       .write_request      (write_request[path]),
+      .write_first        (write_first[path]),
+      .start_bank         (start_bank[path]),
       .write_bank         (write_bank[path]),
       .write_cell         (write_cell[path]),
       .write_grant        (write_grant[path]),
@@ -218,16 +222,27 @@ module hmr_buffer
     );
   end
 
-  // at a skid depth of 2 the egress leaves bank 0 to a first word in the cycle after it is accepted,
-  // unless copies are waiting
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      bank_zero_hold <= 1'b0;
-    else
-      bank_zero_hold <= |first_word;
+  // A packet starts in a bank that neither the egress read nor the other path's packet uses in this
+  // cycle. Every stream then steps one bank a cycle, so streams under way never meet again.
+  function automatic logic [1:0] free_bank(input logic [3:0] used);
+    free_bank = 2'd0;
+    for (int bank = 3; bank >= 0; bank--)
+      if (!used[bank])
+        free_bank = 2'(bank);
+  endfunction
+
+  always_comb begin
+    logic [3:0] read_used;
+    logic [3:0] red_used;
+    logic [3:0] blue_used;
+    read_used = read_request ? 4'(1) << read_bank : 4'd0;
+    blue_used = (write_request[1] & !write_first[1]) ? 4'(1) << write_bank[1] : 4'd0;
+    start_bank[0] = free_bank(read_used | blue_used);
+    red_used = write_request[0] ? 4'(1) << write_bank[0] : 4'd0;
+    start_bank[1] = free_bank(read_used | red_used);
   end
 
-  // bank access: the egress read wins, the paths take turns on a shared bank
+  // bank access: a packet under way wins over the egress read, the paths take turns on a shared bank
   logic [3:0]        bank_read;
   logic [3:0][1:0]   bank_grant;
   logic [3:0]        bank_ce;
@@ -239,13 +254,19 @@ module hmr_buffer
   logic              bank_conflict;
   logic [1:0]        read_bank_q;
 
+  // A first word never takes the read's bank, so only a packet under way can meet the read. The
+  // read waits for it unless more copies wait, because a word that waits closes a full skid buffer.
+  assign read_grant = read_request & (read_behind |
+    !(write_request[0] & !write_first[0] & (write_bank[0] == read_bank)) &
+    !(write_request[1] & !write_first[1] & (write_bank[1] == read_bank)));
+
   always_comb begin
     bank_conflict = 1'b0;
     write_grant = 2'b00;
     for (int bank = 0; bank < 4; bank++) begin
       logic red_wants;
       logic blue_wants;
-      bank_read[bank] = read_valid & (read_bank == 2'(bank));
+      bank_read[bank] = read_grant & (read_bank == 2'(bank));
       red_wants = write_request[0] & (write_bank[0] == 2'(bank));
       blue_wants = write_request[1] & (write_bank[1] == 2'(bank));
       bank_grant[bank][0] = !bank_read[bank] & red_wants & !(blue_wants & blue_turn);

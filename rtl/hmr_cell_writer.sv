@@ -24,6 +24,8 @@ module hmr_cell_writer
   output logic        packet_cut,
 
   output logic        write_request,
+  output logic        write_first,
+  input  logic [1:0]  start_bank,
   output logic [1:0]  write_bank,
   output logic [7:0]  write_cell,
   input  logic        write_grant,
@@ -51,6 +53,7 @@ module hmr_cell_writer
   logic [7:0]  head;
   logic [7:0]  fill_cell;
   logic [1:0]  index;
+  logic [1:0]  rotation;
 
   // descriptor queue of two entries
   logic [1:0]       pending;
@@ -70,6 +73,7 @@ module hmr_cell_writer
   logic [7:0]  current_cell;
   logic [7:0]  current_head;
   logic [1:0]  current_index;
+  logic [1:0]  current_rotation;
   logic        completes;
   logic        needs_spare;
   logic        cut_now;
@@ -87,6 +91,7 @@ module hmr_cell_writer
   assign current_cell = in_packet ? fill_cell : (context_valid ? context_head : head_cell);
   assign current_head = in_packet ? head : (context_valid ? context_head : head_cell);
   assign current_index = in_packet ? index : 2'd0;
+  assign current_rotation = in_packet ? rotation : start_bank;
   assign completes = word_last | (current_index == 2'(WORDS_PER_CELL - 1));
   assign needs_spare = !word_last & (current_index == 2'(WORDS_PER_CELL - 1));
   assign cut_now = needs_spare & !spare_valid & cells_exhausted;
@@ -94,16 +99,18 @@ module hmr_cell_writer
   // a completed cell waits for room in the queue, and a full cell for its successor
   assign stall = (completes & pending[1]) | (needs_spare & !spare_valid & !cells_exhausted);
 
-  // a first word goes to the path's head spare without waiting for its header, and later words wait
-  // until the loop has taken the header, so a header that the loop holds also holds its path. A cell
-  // completes only with the context, so a packet that is not stored leaves its words in a free spare.
+  // The first two words go to the path's head spare without waiting for their header, so a header
+  // that waits a cycle behind the other path's does not stop the path. Later words wait until the loop
+  // has taken the header, so a header that the loop holds also holds its path. A cell completes only
+  // with the context, so a packet that is not stored leaves its words in a free spare.
   assign early_ready = word_valid & !context_valid & !completes & (in_packet | head_cell_valid);
-  assign early_take = early_ready & write_grant & (!in_packet | header_taken | header_deciding);
+  assign early_take = early_ready & write_grant & ((current_index < 2'd2) | header_taken | header_deciding);
 
   assign head_busy = in_packet & !context_valid;
 
   assign write_request = (ready & store & !stall) | early_ready;
-  assign write_bank = current_index;
+  assign write_first = !in_packet;
+  assign write_bank = current_index + current_rotation;
   assign write_cell = current_cell;
   assign decided_take = ready & (store ? write_grant : 1'b1);
   assign take = decided_take | early_take;
@@ -148,6 +155,7 @@ module hmr_cell_writer
   always_ff @(posedge clk) begin
     if (take) begin
       head <= current_head;
+      rotation <= current_rotation;
       if (spare_take) begin
         fill_cell <= spare_cell;
         index <= 2'd0;
@@ -164,7 +172,7 @@ module hmr_cell_writer
       pending_tail[write_slot] <= word_last | cut_now;
       pending_head[write_slot] <= current_head;
       pending_cell[write_slot] <= current_cell;
-      pending_data[write_slot] <= {6'd0, word_error | cut_now, word_keep, current_index,
+      pending_data[write_slot] <= {4'd0, current_rotation, word_error | cut_now, word_keep, current_index,
         word_last | cut_now, spare_take ? spare_cell : 8'd0};
     end
   end

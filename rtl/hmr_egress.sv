@@ -18,8 +18,9 @@ module hmr_egress
   output logic [7:0]   start_head,
   input  logic         start_freeing,
 
-  input  logic         bank_zero_hold,
-  output logic         read_valid,
+  output logic         read_request,
+  output logic         read_behind,
+  input  logic         read_grant,
   output logic [1:0]   read_bank,
   output logic [7:0]   read_cell,
   output logic         read_free,
@@ -151,11 +152,9 @@ module hmr_egress
     end
   end
 
-  // more than one copy waiting, so bank 0 is not given up for a first word
-  logic backlog;
-
+  // more than one copy waiting, so the read keeps its bank
   always_ff @(posedge clk)
-    backlog <= list_valid[1];
+    read_behind <= list_valid[1];
 
   // header tables
   logic        tables_held;
@@ -271,7 +270,8 @@ module hmr_egress
   assign credit = credit_q;
   assign cell_last = descriptor[DESCRIPTOR_LAST_BIT] ? (word == descriptor[10:9]) : (word == 2'd3);
   assign copy_last = descriptor[DESCRIPTOR_LAST_BIT] & (word == descriptor[10:9]);
-  assign issue = (walk_state == WALK_WORDS) & credit & !(bank_zero_hold & (word == 2'd0) & !backlog);
+  assign read_request = (walk_state == WALK_WORDS) & credit;
+  assign issue = read_grant;
   assign first_issue = issue & (copy_word == 3'd0);
   assign ahead_request = (walk_state == WALK_WORDS) & !descriptor[DESCRIPTOR_LAST_BIT] & !ahead_valid & !ahead_wait &
     !(issue & cell_last);
@@ -290,8 +290,7 @@ module hmr_egress
     end
   end
 
-  assign read_valid = issue;
-  assign read_bank = word;
+  assign read_bank = word + descriptor[DESCRIPTOR_BANK_BIT +: 2];
   assign read_cell = current_cell;
   assign read_free = issue & cell_last & copy_freeing;
   assign active_valid = walk_state != WALK_IDLE;

@@ -12,7 +12,6 @@ module hmr_ingress #(
   input  logic         tlast,
   input  logic         tvalid,
   output logic         tready,
-  output logic         first_word,
   output logic         header_arrive,
   output logic         header_valid,
   output logic [6:0]   header_flow,
@@ -58,9 +57,6 @@ module hmr_ingress #(
 
   assign store = accept & !resync;
   assign first = store & !in_packet;
-
-  // with two entries a first word that waits for bank 0 closes tready, so the egress leaves it the bank
-  assign first_word = first & (SKID_DEPTH == 2);
 
   // header capture
   logic [22:0] header_entry [2];

@@ -27,6 +27,7 @@ package hmr_pkg;
   localparam int DEPARTURE_VALID_BIT = 52;
   localparam int DESCRIPTOR_LAST_BIT = 8;
   localparam int DESCRIPTOR_ERROR_BIT = 27;
+  localparam int DESCRIPTOR_BANK_BIT = 28;
 
   // table regions of the register map
   localparam logic [3:0] TABLE_MERGE = 4'h1;

@@ -80,7 +80,6 @@ module hmr_slice
   logic [1:0][6:0]   header_flow;
   logic [1:0][15:0]  header_sequence;
   logic [1:0]        header_take;
-  logic [1:0]        first_word;
   logic [1:0]        word_valid;
   logic [1:0][127:0] word_data;
   logic [1:0][15:0]  word_keep;
@@ -102,7 +101,6 @@ module hmr_slice
     .tlast           (red_tlast),
     .tvalid          (red_tvalid),
     .tready          (red_tready),
-    .first_word      (first_word[0]),
     .header_arrive   (header_arrive[0]),
     .header_valid    (header_valid[0]),
     .header_flow     (header_flow[0]),
@@ -130,7 +128,6 @@ module hmr_slice
     .tlast           (blu_tlast),
     .tvalid          (blu_tvalid),
     .tready          (blu_tready),
-    .first_word      (first_word[1]),
     .header_arrive   (header_arrive[1]),
     .header_valid    (header_valid[1]),
     .header_flow     (header_flow[1]),
@@ -283,8 +280,9 @@ module hmr_slice
   logic         start_freeing;
   logic [7:0]   bad_query_head;
   logic         bad_query;
-  logic         bank_zero_hold;
-  logic         read_valid;
+  logic         read_request;
+  logic         read_grant;
+  logic         read_behind;
   logic [1:0]   read_bank;
   logic [7:0]   read_cell;
   logic         read_free;
@@ -300,7 +298,6 @@ module hmr_slice
     .clk                 (clk),
     .rst_n               (reset_n),
     .admit_cells         (admit_cells),
-    .first_word          (first_word),
     .word_valid          (word_valid),
     .word_data           (word_data),
     .word_keep           (word_keep),
@@ -335,8 +332,9 @@ module hmr_slice
     .start_freeing       (start_freeing),
     .bad_query_head      (bad_query_head),
     .bad_query           (bad_query),
-    .bank_zero_hold      (bank_zero_hold),
-    .read_valid          (read_valid),
+    .read_request        (read_request),
+    .read_behind         (read_behind),
+    .read_grant          (read_grant),
     .read_bank           (read_bank),
     .read_cell           (read_cell),
     .read_free           (read_free),
@@ -406,8 +404,9 @@ module hmr_slice
     .start_valid        (start_valid),
     .start_head         (start_head),
     .start_freeing      (start_freeing),
-    .bank_zero_hold     (bank_zero_hold),
-    .read_valid         (read_valid),
+    .read_request       (read_request),
+    .read_behind        (read_behind),
+    .read_grant         (read_grant),
     .read_bank          (read_bank),
     .read_cell          (read_cell),
     .read_free          (read_free),
