@@ -318,15 +318,23 @@ issues no access, and can still meet a header that is already under way (Header 
 Buffer and cell life
 --------------------
 
-The buffer holds 256 cells of four words. Word *k* of a cell is stored in bank *k* at
-the cell's address, so a packet's words go to banks 0, 1, 2, 3, 0 and onwards and are
-read back in the same order. The two paths may write in the same cycle, each to its own
-bank, beside the egress read, which makes up to three bank accesses per cycle. The read
-wins a bank conflict. When both paths want one bank, they take turns, the path that
-waited last going first. A write that loses waits one cycle in its skid buffer, and the
-streams then run out of phase. At a skid depth of 2 the egress leaves bank 0 free in
-the cycle after a path accepts the first word of a packet, unless more than one copy
-waits in its list (Skid depth).
+The buffer holds 256 cells of four words. Each packet has a first bank *b*, and word *k*
+of each of its cells is stored in bank (*b* + *k*) mod 4 at the cell's address, so a
+packet's words go to banks *b*, *b* + 1 and onwards and are read back in the same order.
+The descriptor of every cell of the packet carries *b*. The two paths may write in the
+same cycle, each to its own bank, beside the egress read, which makes up to three bank
+accesses per cycle.
+
+A packet's first word takes a bank that neither the egress read nor the other path's
+packet uses in that cycle, blue's first word also avoiding red's. Every stream of words
+then moves on by one bank per cycle, so streams that are under way never meet. A conflict
+is left only where a stream starts again after a pause, which is where the egress read
+starts a copy or resumes for want of credit, or where a path resumes after a stall. A
+packet under way wins over the egress read, and the read waits a cycle and follows it,
+unless more than one copy waits in the egress list. In that case the read wins, so the
+egress keeps its rate when it is behind. When both paths want one bank, they take turns,
+the path that waited last going first. A write that loses waits one cycle in its skid
+buffer.
 
 Free cells are a 256-bit flip-flop vector with a priority search and a free count, so
 allocation reads no memory. Each path has a head spare for the first cell of its next
@@ -342,17 +350,19 @@ The head cell is taken in cycle 2, and each further cell is taken as the packet 
 it. A packet that runs out of cells is cut. Its remaining words are discarded and its
 last stored word is marked as the last word and bad.
 
-A path writes the first word of a packet into its own head spare in cycle 1, whether or
-not the loop takes the header in that cycle, because that is the cell that the loop gives
+A path writes the first two words of a packet into its own head spare from cycle 1,
+whether or not the loop has taken the header, because that is the cell that the loop gives
 the header if the packet is kept or becomes a standby. The following words go to the same
 cell once the loop has taken the header, so a header that the loop holds also holds its
-path after one word. A cell is completed, and a packet ended, only with the decision, so
+path after two words. A header that waits a cycle for the other path's header therefore
+does not stop its path. A cell is completed, and a packet ended, only with the decision, so
 the words of a packet that is not stored are left in a cell that is still free. A first
 word that finds its path's head spare empty waits for the decision and goes to the cell
 that the loop gives its header.
 
 The descriptor of a cell holds its link, a last-cell flag, the index of the last word
-in the cell, the ``tkeep`` of the packet's last word and the error flag. A cell becomes
+in the cell, the ``tkeep`` of the packet's last word, the error flag and the packet's
+first bank. A cell becomes
 readable when its descriptor is written, so the egress can follow a packet that is
 still arriving. It waits at the last readable cell. The descriptor memory sees one
 write per cell stored, kept or standby, and one read per cell sent. The egress read
@@ -362,7 +372,7 @@ Each path queues up to two descriptor writes and stops taking words only when a 
 completes while both entries are full. A packet of five words completes its second
 cell in the cycle after its first, so with a single entry it would lose a cycle on
 every packet, and 80-byte packets on both paths would fall below line rate. With two
-entries a path sustains 833 words per 1,000 cycles of such packets at every skid depth,
+entries a path sustains more than 930 words per 1,000 cycles of such packets at every skid depth,
 against the 750 of line rate. Queued writes of a standby are dropped when it is discarded. When a
 path's standby is placed, every write still queued on that path loses its standby
 mark, a write queued in the cycle of the placement included, so a later discard drops
@@ -810,20 +820,17 @@ written and one for the word in flight. At that depth a word that waits one cycl
 the next one follows closes ``tready`` for a cycle, and a MAC at line rate cannot make
 the cycle up, because its gaps are already the shortest it sends.
 
-A packet's first word is therefore written in cycle 1 whatever the loop does with its
-header (Buffer and cell life), and at depth 2 the egress reads nothing from bank 0 in
-cycle 1 while at most one copy waits, so the word finds the bank free. The following
-words keep in step with the egress read and the other path's writes, and the word that
-completes a packet's cell, which waits for the decision, is followed by the packet's
-gap. When more copies wait, the egress has no cycle to spare and keeps the bank. Deeper
-buffers absorb a wait on a bank, and from depth 3 the egress always keeps it.
+A packet's first two words are therefore written from cycle 1 whatever the loop does with
+their header, and the bank rules (Buffer and cell life) keep the later words in step with
+the egress read and the other path's words. The word that completes a packet's cell, which
+waits for the decision, is followed by the packet's gap. A write waits on a bank only when
+more than one copy waits in the egress list or a stream starts again after a stall, and
+deeper buffers absorb that wait.
 
 Each path must be accepted at 0.75 words per cycle, with ``tready`` never low while it
 offers a word, at every depth from 2 to 8 when both paths carry the same packets of 54
-to 64 bytes, blue 3 cycles behind red, each path offering a packet after gaps of 2, 1,
-1, 2, 1, 1 and so on cycles. With other offsets between the two paths, the two first
-words or a first word and an egress read can still meet on bank 0, and a buffer of depth
-2 or 3 then closes ``tready`` now and then. An entry holds 146 bits, because only the fields that
+to 64 bytes, blue 0 to 7 cycles behind red, each path offering a packet after gaps of 2,
+1, 1, 2, 1, 1 and so on cycles. An entry holds 146 bits, because only the fields that
 the buffer stores are kept, and one depth step adds about 410 cells.
 
 The figures are those of the slice bench's workload run in the simulator, in words per
