@@ -839,9 +839,9 @@ The figures are those of the slice bench's workload run in the simulator, in wor
 =====  ====================  ====================
 Depth  Kept words stored     Words sent
 =====  ====================  ====================
-2      984 (982 to 986)      973 (972 to 974)
-3      979 (975 to 981)      978 (975 to 980)
-4      978 (975 to 980)      978 (975 to 980)
+2      993 (993 to 994)      977 (976 to 977)
+3      994 (993 to 994)      977 (976 to 977)
+4      993 (992 to 994)      977 (976 to 977)
 =====  ====================  ====================
 
 Every depth from 2 reaches the goal of 950 with a margin of more than 20, so the depth sets the
