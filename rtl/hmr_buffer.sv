@@ -10,6 +10,7 @@ module hmr_buffer
   input  logic [1:0][15:0]  word_keep,
   input  logic [1:0]        word_last,
   input  logic [1:0]        word_error,
+  input  logic [1:0]        word_can_wait,
   output logic [1:0]        word_take,
 
   input  logic [1:0]        context_valid,
@@ -254,11 +255,12 @@ module hmr_buffer
   logic              bank_conflict;
   logic [1:0]        read_bank_q;
 
-  // A first word never takes the read's bank, so only a packet under way can meet the read. The
-  // read waits for it unless more copies wait, because a word that waits closes a full skid buffer.
+  // A first word never takes the read's bank, so only a packet under way can meet the read. The read
+  // keeps the bank unless the word it meets would close its path's tready by waiting, and then it
+  // waits a cycle, unless more copies wait.
   assign read_grant = read_request & (read_behind |
-    !(write_request[0] & !write_first[0] & (write_bank[0] == read_bank)) &
-    !(write_request[1] & !write_first[1] & (write_bank[1] == read_bank)));
+    !(write_request[0] & !write_first[0] & !word_can_wait[0] & (write_bank[0] == read_bank)) &
+    !(write_request[1] & !write_first[1] & !word_can_wait[1] & (write_bank[1] == read_bank)));
 
   always_comb begin
     bank_conflict = 1'b0;

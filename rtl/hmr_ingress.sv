@@ -22,6 +22,7 @@ module hmr_ingress #(
   output logic [15:0]  word_keep,
   output logic         word_last,
   output logic         word_error,
+  output logic         word_can_wait,
   input  logic         word_take
 );
 
@@ -165,6 +166,10 @@ module hmr_ingress #(
   assign word_keep = skid_entry[read_pointer][143:128];
   assign word_last = skid_entry[read_pointer][144];
   assign word_error = skid_entry[read_pointer][145];
+
+  // A word left in the buffer for a cycle keeps tready open only if the buffer still has room for a
+  // word accepted in this cycle. tvalid is left out to keep the port off the bank enables.
+  assign word_can_wait = (count + COUNT_WIDTH'(ready)) < FULL_COUNT;
 
   // ready, registered
   always_ff @(posedge clk) begin

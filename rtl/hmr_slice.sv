@@ -85,6 +85,7 @@ module hmr_slice
   logic [1:0][15:0]  word_keep;
   logic [1:0]        word_last;
   logic [1:0]        word_error;
+  logic [1:0]        word_can_wait;
   logic [1:0]        word_take;
 
   hmr_ingress #(
@@ -111,6 +112,7 @@ module hmr_slice
     .word_keep       (word_keep[0]),
     .word_last       (word_last[0]),
     .word_error      (word_error[0]),
+    .word_can_wait   (word_can_wait[0]),
     .word_take       (word_take[0])
   );
 
@@ -138,6 +140,7 @@ module hmr_slice
     .word_keep       (word_keep[1]),
     .word_last       (word_last[1]),
     .word_error      (word_error[1]),
+    .word_can_wait   (word_can_wait[1]),
     .word_take       (word_take[1])
   );
 
@@ -303,6 +306,7 @@ module hmr_slice
     .word_keep           (word_keep),
     .word_last           (word_last),
     .word_error          (word_error),
+    .word_can_wait       (word_can_wait),
     .word_take           (word_take),
     .context_valid       (context_valid),
     .context_store       (context_store),
