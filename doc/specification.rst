@@ -329,12 +329,15 @@ A packet's first word takes a bank that neither the egress read nor the other pa
 packet uses in that cycle, blue's first word also avoiding red's. Every stream of words
 then moves on by one bank per cycle, so streams that are under way never meet. A conflict
 is left only where a stream starts again after a pause, which is where the egress read
-starts a copy or resumes for want of credit, or where a path resumes after a stall. A
-packet under way wins over the egress read, and the read waits a cycle and follows it,
-unless more than one copy waits in the egress list. In that case the read wins, so the
-egress keeps its rate when it is behind. When both paths want one bank, they take turns,
-the path that waited last going first. A write that loses waits one cycle in its skid
-buffer.
+starts a copy or resumes for want of credit, or where a path resumes after a stall. The
+egress read keeps its bank when the word of a packet under way that it meets can wait a
+cycle without closing its path's ``tready``. That holds while the path's skid buffer
+would still have room for one more word, counting a word accepted in that cycle whenever
+``tready`` is high. Otherwise the read waits a cycle and follows the packet, unless more
+than one copy waits in the egress list, because the egress has to keep its rate when it
+is behind. A copy therefore loses no cycle to a path that can absorb the wait. When both
+paths want one bank, they take turns, the path that waited last going first. A write
+that loses waits one cycle in its skid buffer.
 
 Free cells are a 256-bit flip-flop vector with a priority search and a free count, so
 allocation reads no memory. Each path has a head spare for the first cell of its next
@@ -372,7 +375,7 @@ Each path queues up to two descriptor writes and stops taking words only when a 
 completes while both entries are full. A packet of five words completes its second
 cell in the cycle after its first, so with a single entry it would lose a cycle on
 every packet, and 80-byte packets on both paths would fall below line rate. With two
-entries a path sustains more than 930 words per 1,000 cycles of such packets at every skid depth,
+entries a path sustains more than 920 words per 1,000 cycles of such packets at every skid depth,
 against the 750 of line rate. Queued writes of a standby are dropped when it is discarded. When a
 path's standby is placed, every write still queued on that path loses its standby
 mark, a write queued in the cycle of the placement included, so a later discard drops
@@ -826,9 +829,10 @@ the cycle up, because its gaps are already the shortest it sends.
 A packet's first two words are therefore written from cycle 1 whatever the loop does with
 their header, and the bank rules (Buffer and cell life) keep the later words in step with
 the egress read and the other path's words. The word that completes a packet's cell, which
-waits for the decision, is followed by the packet's gap. A write waits on a bank only when
-more than one copy waits in the egress list or a stream starts again after a stall, and
-deeper buffers absorb that wait.
+waits for the decision, is followed by the packet's gap. A write waits for the egress read
+only while its skid buffer has room for the wait or more than one copy waits in the egress
+list, and it waits for the other path only where a stream starts again after a stall.
+Deeper buffers absorb these waits.
 
 Each path must be accepted at 0.75 words per cycle, with ``tready`` never low while it
 offers a word, at every depth from 2 to 8 when both paths carry the same packets of 54
@@ -843,8 +847,8 @@ The figures are those of the slice bench's workload run in the simulator, in wor
 Depth  Kept words stored     Words sent
 =====  ====================  ====================
 2      993 (993 to 994)      977 (976 to 977)
-3      994 (993 to 994)      977 (976 to 977)
-4      993 (992 to 994)      977 (976 to 977)
+3      993 (992 to 994)      977 (976 to 977)
+4      994 (992 to 994)      977 (976 to 977)
 =====  ====================  ====================
 
 Every depth from 2 reaches the goal of 950 with a margin of more than 20, so the depth sets the
