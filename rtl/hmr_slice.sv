@@ -80,12 +80,12 @@ module hmr_slice
   logic [1:0][6:0]   header_flow;
   logic [1:0][15:0]  header_sequence;
   logic [1:0]        header_take;
-  logic [1:0]        first_word;
   logic [1:0]        word_valid;
   logic [1:0][127:0] word_data;
   logic [1:0][15:0]  word_keep;
   logic [1:0]        word_last;
   logic [1:0]        word_error;
+  logic [1:0]        word_can_wait;
   logic [1:0]        word_take;
 
   hmr_ingress #(
@@ -102,7 +102,6 @@ module hmr_slice
     .tlast           (red_tlast),
     .tvalid          (red_tvalid),
     .tready          (red_tready),
-    .first_word      (first_word[0]),
     .header_arrive   (header_arrive[0]),
     .header_valid    (header_valid[0]),
     .header_flow     (header_flow[0]),
@@ -113,6 +112,7 @@ module hmr_slice
     .word_keep       (word_keep[0]),
     .word_last       (word_last[0]),
     .word_error      (word_error[0]),
+    .word_can_wait   (word_can_wait[0]),
     .word_take       (word_take[0])
   );
 
@@ -130,7 +130,6 @@ module hmr_slice
     .tlast           (blu_tlast),
     .tvalid          (blu_tvalid),
     .tready          (blu_tready),
-    .first_word      (first_word[1]),
     .header_arrive   (header_arrive[1]),
     .header_valid    (header_valid[1]),
     .header_flow     (header_flow[1]),
@@ -141,6 +140,7 @@ module hmr_slice
     .word_keep       (word_keep[1]),
     .word_last       (word_last[1]),
     .word_error      (word_error[1]),
+    .word_can_wait   (word_can_wait[1]),
     .word_take       (word_take[1])
   );
 
@@ -283,8 +283,9 @@ module hmr_slice
   logic         start_freeing;
   logic [7:0]   bad_query_head;
   logic         bad_query;
-  logic         bank_zero_hold;
-  logic         read_valid;
+  logic         read_request;
+  logic         read_grant;
+  logic         read_behind;
   logic [1:0]   read_bank;
   logic [7:0]   read_cell;
   logic         read_free;
@@ -300,12 +301,12 @@ module hmr_slice
     .clk                 (clk),
     .rst_n               (reset_n),
     .admit_cells         (admit_cells),
-    .first_word          (first_word),
     .word_valid          (word_valid),
     .word_data           (word_data),
     .word_keep           (word_keep),
     .word_last           (word_last),
     .word_error          (word_error),
+    .word_can_wait       (word_can_wait),
     .word_take           (word_take),
     .context_valid       (context_valid),
     .context_store       (context_store),
@@ -335,8 +336,9 @@ module hmr_slice
     .start_freeing       (start_freeing),
     .bad_query_head      (bad_query_head),
     .bad_query           (bad_query),
-    .bank_zero_hold      (bank_zero_hold),
-    .read_valid          (read_valid),
+    .read_request        (read_request),
+    .read_behind         (read_behind),
+    .read_grant          (read_grant),
     .read_bank           (read_bank),
     .read_cell           (read_cell),
     .read_free           (read_free),
@@ -406,8 +408,9 @@ module hmr_slice
     .start_valid        (start_valid),
     .start_head         (start_head),
     .start_freeing      (start_freeing),
-    .bank_zero_hold     (bank_zero_hold),
-    .read_valid         (read_valid),
+    .read_request       (read_request),
+    .read_behind        (read_behind),
+    .read_grant         (read_grant),
     .read_bank          (read_bank),
     .read_cell          (read_cell),
     .read_free          (read_free),
