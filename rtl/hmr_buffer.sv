@@ -169,6 +169,7 @@ module hmr_buffer
   logic [1:0]       write_first;
   logic [1:0][1:0]  start_bank;
   logic [1:0][1:0]  write_bank;
+  logic [1:0][1:0]  stream_bank;
   logic [1:0][7:0]  write_cell;
   logic [1:0]       write_grant;
   logic [1:0]       writer_descriptor_request;
@@ -202,6 +203,7 @@ module hmr_buffer
       .packet_cut         (packet_cut[path]),
       .write_request      (write_request[path]),
       .write_first        (write_first[path]),
+      .stream_bank        (stream_bank[path]),
       .start_bank         (start_bank[path]),
       .write_bank         (write_bank[path]),
       .write_cell         (write_cell[path]),
@@ -237,7 +239,7 @@ module hmr_buffer
     logic [3:0] red_used;
     logic [3:0] blue_used;
     read_used = read_request ? 4'(1) << read_bank : 4'd0;
-    blue_used = (write_request[1] & !write_first[1]) ? 4'(1) << write_bank[1] : 4'd0;
+    blue_used = (write_request[1] & !write_first[1]) ? 4'(1) << stream_bank[1] : 4'd0;
     start_bank[0] = free_bank(read_used | blue_used);
     red_used = write_request[0] ? 4'(1) << write_bank[0] : 4'd0;
     start_bank[1] = free_bank(read_used | red_used);
@@ -259,8 +261,8 @@ module hmr_buffer
   // keeps the bank unless the word it meets would close its path's tready by waiting, and then it
   // waits a cycle, unless more copies wait.
   assign read_grant = read_request & (read_behind |
-    !(write_request[0] & !write_first[0] & !word_can_wait[0] & (write_bank[0] == read_bank)) &
-    !(write_request[1] & !write_first[1] & !word_can_wait[1] & (write_bank[1] == read_bank)));
+    !(write_request[0] & !write_first[0] & !word_can_wait[0] & (stream_bank[0] == read_bank)) &
+    !(write_request[1] & !write_first[1] & !word_can_wait[1] & (stream_bank[1] == read_bank)));
 
   always_comb begin
     bank_conflict = 1'b0;

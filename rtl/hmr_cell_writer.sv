@@ -25,6 +25,7 @@ module hmr_cell_writer
 
   output logic        write_request,
   output logic        write_first,
+  output logic [1:0]  stream_bank,
   input  logic [1:0]  start_bank,
   output logic [1:0]  write_bank,
   output logic [7:0]  write_cell,
@@ -111,6 +112,7 @@ module hmr_cell_writer
   assign write_request = (ready & store & !stall) | early_ready;
   assign write_first = !in_packet;
   assign write_bank = current_index + current_rotation;
+  assign stream_bank = index + rotation;
   assign write_cell = current_cell;
   assign decided_take = ready & (store ? write_grant : 1'b1);
   assign take = decided_take | early_take;
