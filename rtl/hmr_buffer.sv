@@ -57,6 +57,17 @@ module hmr_buffer
   output logic [33:0]       descriptor_data,
   input  logic              active_valid,
   input  logic [7:0]        active_head,
+  input  logic              queue_request,
+  input  logic              queue_write,
+  input  logic [7:0]        queue_cell,
+  input  logic [33:0]       queue_data,
+  output logic              queue_grant,
+  input  logic              record_wanted,
+  output logic              record_valid,
+  output logic [7:0]        record_cell,
+  input  logic              record_take,
+  input  logic [1:0]        record_free,
+  input  logic [1:0][7:0]   record_free_cell,
 
   output logic [8:0]        free_count
 );
@@ -74,6 +85,7 @@ module hmr_buffer
   logic [1:0]       spare_standby;
   logic [1:0]       give_head;
   logic [1:0]       give_spare;
+  logic             give_record;
   logic             give;
   logic [1:0]       reclaim;
   logic [1:0]       refill;
@@ -99,7 +111,8 @@ module hmr_buffer
   assign give_head[1] = candidate_valid & head_valid[0] & !head_valid[1];
   assign give_spare[0] = candidate_valid & (&head_valid) & !spare_valid[0];
   assign give_spare[1] = candidate_valid & (&head_valid) & spare_valid[0] & !spare_valid[1];
-  assign give = (|give_head) | (|give_spare);
+  assign give_record = candidate_valid & (&head_valid) & (&spare_valid) & !record_valid & record_wanted;
+  assign give = (|give_head) | (|give_spare) | give_record;
 
   // with the free vector empty and admission open, the paths' spares refill the head spares, because
   // the free count includes them
@@ -161,6 +174,18 @@ module hmr_buffer
       if (give_spare[path])
         spare_cell[path] <= candidate;
     end
+    if (give_record)
+      record_cell <= candidate;
+  end
+
+  // a record spare for the egress's waiting copies, taken only while a copy waits to join
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      record_valid <= 1'b0;
+    else if (give_record)
+      record_valid <= 1'b1;
+    else if (record_take)
+      record_valid <= 1'b0;
   end
 
   // cell writers
@@ -306,7 +331,7 @@ module hmr_buffer
 
   assign read_data = bank_rdata[read_bank_q];
 
-  // descriptors: egress read, then the writers in turn, then the freeing walk
+  // descriptors: egress read, then the writers in turn, then the waiting copies, then the freeing walk
   logic [CELLS-1:0] descriptor_valid;
   logic             walk_request;
   logic             walk_grant;
@@ -326,17 +351,23 @@ module hmr_buffer
       else if (writer_descriptor_request[0])
         writer_descriptor_grant[0] = 1'b1;
     end
-    walk_grant = walk_request & !descriptor_grant & !(|writer_descriptor_request);
+    queue_grant = queue_request & !descriptor_grant & !(|writer_descriptor_request);
+    walk_grant = walk_request & !descriptor_grant & !(|writer_descriptor_request) & !queue_request;
 
-    descriptor_ce = descriptor_grant | (|writer_descriptor_request) | walk_grant;
-    descriptor_we = |writer_descriptor_grant;
-    descriptor_wdata = writer_descriptor_grant[1] ? writer_descriptor_data[1] : writer_descriptor_data[0];
+    descriptor_ce = descriptor_grant | (|writer_descriptor_request) | queue_grant | walk_grant;
+    descriptor_we = (|writer_descriptor_grant) | (queue_grant & queue_write);
+    if (queue_grant)
+      descriptor_wdata = queue_data;
+    else
+      descriptor_wdata = writer_descriptor_grant[1] ? writer_descriptor_data[1] : writer_descriptor_data[0];
     if (descriptor_grant)
       descriptor_address = descriptor_cell;
     else if (writer_descriptor_grant[1])
       descriptor_address = writer_descriptor_cell[1];
     else if (writer_descriptor_grant[0])
       descriptor_address = writer_descriptor_cell[0];
+    else if (queue_grant)
+      descriptor_address = queue_cell;
     else
       descriptor_address = walk_cell;
   end
@@ -481,8 +512,9 @@ module hmr_buffer
   end
 
   always_comb begin
-    taken_count = {8'd0, head_taken} + {8'd0, spare_take[0]} + {8'd0, spare_take[1]};
-    returned_count = {8'd0, read_free} + {8'd0, walk_free} + released_count;
+    taken_count = {8'd0, head_taken} + {8'd0, spare_take[0]} + {8'd0, spare_take[1]} + {8'd0, record_take};
+    returned_count = {8'd0, read_free} + {8'd0, walk_free} + {8'd0, record_free[0]} + {8'd0, record_free[1]} +
+      released_count;
   end
 
   always_ff @(posedge clk) begin
@@ -499,6 +531,9 @@ module hmr_buffer
         next_free[read_cell] = 1'b1;
       if (walk_free)
         next_free[walk_cell] = 1'b1;
+      for (int index = 0; index < 2; index++)
+        if (record_free[index])
+          next_free[record_free_cell[index]] = 1'b1;
       free_cells <= next_free;
       free_count <= free_count - taken_count + returned_count;
       admit_ok <= free_count >= admit_cells;

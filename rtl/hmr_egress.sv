@@ -11,7 +11,7 @@ module hmr_egress
   input  logic [2:0]   release_port,
   input  logic [6:0]   release_flow,
   input  logic [7:0]   release_head,
-  output logic         list_full,
+  output logic         release_ready,
   input  logic [7:0]   port_busy,
 
   output logic         start_valid,
@@ -30,6 +30,17 @@ module hmr_egress
   input  logic [33:0]  descriptor_data,
   output logic         active_valid,
   output logic [7:0]   active_head,
+  output logic         queue_request,
+  output logic         queue_write,
+  output logic [7:0]   queue_cell,
+  output logic [33:0]  queue_data,
+  input  logic         queue_grant,
+  output logic         record_wanted,
+  input  logic         record_valid,
+  input  logic [7:0]   record_cell,
+  output logic         record_take,
+  output logic [1:0]   record_free,
+  output logic [1:0][7:0] record_free_cell,
 
   output logic [127:0] egr_tdata,
   output logic [15:0]  egr_tkeep,
@@ -73,8 +84,6 @@ module hmr_egress
   logic [6:0]  choice_flow;
   logic        start;
 
-  assign list_full = list_valid[LIST_DEPTH-1];
-
   always_comb begin
     for (int entry = 0; entry < LIST_DEPTH; entry++)
       eligible[entry] = list_valid[entry] & !busy[list_port[entry]];
@@ -102,7 +111,153 @@ module hmr_egress
     choice_flow <= list_flow[winner_index];
   end
 
-  // a start shifts the later entries up, and a release fills the first free entry
+  // Every port keeps one list entry in reserve, so a busy port takes at most 24 and never stops
+  // the others. Room is registered from the counts after this cycle's push and start. A queue read
+  // under way counts as an entry, and one more entry is kept free because a release and a queue
+  // read can be let in by the same room.
+  logic [4:0]       port_entries [PORTS];
+  logic [PORTS-1:0] port_room;
+  logic             push;
+  logic [2:0]       push_port;
+  logic [7:0]       push_head;
+  logic [6:0]       push_flow;
+  logic             pop_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_room <= '1;
+      for (int port = 0; port < PORTS; port++)
+        port_entries[port] <= 5'd0;
+    end else begin
+      logic [4:0] entries_next [PORTS];
+      logic [5:0] reserved;
+      reserved = {5'd0, (queue_request & !queue_write) | pop_wait};
+      for (int port = 0; port < PORTS; port++) begin
+        entries_next[port] = port_entries[port] + {4'd0, push & (push_port == 3'(port))} -
+          {4'd0, start & (choice_port == 3'(port))};
+        reserved = reserved + ((entries_next[port] == 5'd0) ? 6'd1 : {1'b0, entries_next[port]});
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        port_entries[port] <= entries_next[port];
+        port_room[port] <= (entries_next[port] == 5'd0) | (reserved < 6'(LIST_DEPTH - 1));
+      end
+    end
+  end
+
+  // Copies that find no room, or copies of their port waiting, wait in buffer cells. A queue ends
+  // in an empty sentinel cell, so a join is one write of the copy and a new sentinel link.
+  logic [PORTS-1:0] queue_valid;
+  logic [7:0]       queue_head [PORTS];
+  logic [7:0]       queue_tail [PORTS];
+  logic             release_direct;
+  logic             join_pending;
+  logic             join_sentinel;
+  logic [2:0]       join_port;
+  logic [7:0]       join_head;
+  logic [6:0]       join_flow;
+  logic             join_ready;
+  logic             sentinel_take;
+  logic             queue_idle;
+  logic             pop_done;
+  logic [2:0]       pop_port;
+  logic [PORTS-1:0] pop_candidate;
+  logic             pop_found;
+  logic [2:0]       pop_choice;
+  logic [7:0]       popped_head;
+  logic [6:0]       popped_flow;
+  logic [7:0]       popped_link;
+  logic             popped_last;
+
+  assign release_direct = port_room[release_port] & !queue_valid[release_port];
+  assign release_ready = !join_pending & !pop_done;
+
+  // one queue access at a time, because the tail is compared when a read record is appended
+  assign queue_idle = !pop_wait & !pop_done;
+  assign record_wanted = join_pending;
+  assign sentinel_take = join_pending & !queue_valid[join_port] & !join_sentinel & record_valid;
+  assign join_ready = join_pending & (queue_valid[join_port] | join_sentinel) & record_valid & queue_idle;
+  assign record_take = sentinel_take | (join_ready & queue_grant);
+
+  // ports in turn after the last one read
+  always_comb begin
+    pop_candidate = queue_valid & port_room;
+    pop_found = 1'b0;
+    pop_choice = pop_port;
+    for (int step = PORTS; step >= 1; step--) begin
+      logic [2:0] port;
+      port = pop_port + 3'(step);
+      if (pop_candidate[port]) begin
+        pop_found = 1'b1;
+        pop_choice = port;
+      end
+    end
+  end
+
+  assign queue_request = join_ready | (pop_found & queue_idle);
+  assign queue_write = join_ready;
+  assign queue_cell = join_ready ? queue_tail[join_port] : queue_head[pop_choice];
+  assign queue_data = {11'd0, join_flow, join_head, record_cell};
+
+  assign popped_last = popped_link == queue_tail[pop_port];
+  assign push = pop_done | (release_valid & release_direct);
+  assign push_port = pop_done ? pop_port : release_port;
+  assign push_head = pop_done ? popped_head : release_head;
+  assign push_flow = pop_done ? popped_flow : release_flow;
+
+  // the record's cell is freed, and the sentinel with it once the queue is empty
+  assign record_free = {pop_done & popped_last, pop_done};
+  assign record_free_cell = {queue_tail[pop_port], queue_head[pop_port]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+      join_pending <= 1'b0;
+      join_sentinel <= 1'b0;
+      pop_wait <= 1'b0;
+      pop_done <= 1'b0;
+      pop_port <= 3'd0;
+    end else begin
+      pop_wait <= queue_request & !queue_write & queue_grant;
+      pop_done <= pop_wait;
+      if (queue_request & !queue_write & queue_grant)
+        pop_port <= pop_choice;
+      if (release_valid & !release_direct)
+        join_pending <= 1'b1;
+      else if (join_ready & queue_grant)
+        join_pending <= 1'b0;
+      if (sentinel_take)
+        join_sentinel <= 1'b1;
+      else if (join_ready & queue_grant)
+        join_sentinel <= 1'b0;
+      if (join_ready & queue_grant)
+        queue_valid[join_port] <= 1'b1;
+      if (pop_done & popped_last)
+        queue_valid[pop_port] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_valid & !release_direct) begin
+      join_port <= release_port;
+      join_head <= release_head;
+      join_flow <= release_flow;
+    end
+    if (sentinel_take) begin
+      queue_head[join_port] <= record_cell;
+      queue_tail[join_port] <= record_cell;
+    end
+    if (join_ready & queue_grant)
+      queue_tail[join_port] <= record_cell;
+    if (pop_done)
+      queue_head[pop_port] <= popped_link;
+    if (pop_wait) begin
+      popped_link <= descriptor_data[7:0];
+      popped_head <= descriptor_data[15:8];
+      popped_flow <= descriptor_data[22:16];
+    end
+  end
+
+  // a start shifts the later entries up, and a push fills the first free entry
   logic [LIST_DEPTH-1:0] list_shift;
   logic [LIST_DEPTH-1:0] list_load;
 
@@ -114,9 +269,9 @@ module hmr_egress
       previous_valid = (entry == 0) ? 1'b1 : list_valid[(entry + LIST_DEPTH - 1) % LIST_DEPTH];
       list_shift[entry] = start & (5'(entry) >= choice_index);
       if (list_shift[entry])
-        list_load[entry] = release_valid & list_valid[entry] & !next_valid;
+        list_load[entry] = push & list_valid[entry] & !next_valid;
       else
-        list_load[entry] = release_valid & !list_valid[entry] & previous_valid;
+        list_load[entry] = push & !list_valid[entry] & previous_valid;
     end
   end
 
@@ -140,9 +295,9 @@ module hmr_egress
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < LIST_DEPTH; entry++) begin
       if (list_load[entry]) begin
-        list_port[entry] <= release_port;
-        list_head[entry] <= release_head;
-        list_flow[entry] <= release_flow;
+        list_port[entry] <= push_port;
+        list_head[entry] <= push_head;
+        list_flow[entry] <= push_flow;
       end else if (list_shift[entry] & (entry != LIST_DEPTH - 1)) begin
         list_port[entry] <= list_port[(entry + 1) % LIST_DEPTH];
         list_head[entry] <= list_head[(entry + 1) % LIST_DEPTH];

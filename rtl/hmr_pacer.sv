@@ -26,7 +26,7 @@ module hmr_pacer
   output logic [2:0]  release_port,
   output logic [6:0]  release_flow,
   output logic [7:0]  release_head,
-  input  logic        list_full,
+  input  logic        release_ready,
 
   output logic        count_slot_drop,
 
@@ -835,11 +835,11 @@ module hmr_pacer
   );
 
   // A bad packet's copy is counted off instead of sent, with the bad flag a cycle after the hold
-  // is loaded. A good copy waits in the hold while the egress list is full. A drop in stage 4 takes
+  // is loaded. A good copy waits in the hold while the egress cannot take it. A drop in stage 4 takes
   // the count-off port first.
   assign bad_query_head = hold_head;
   assign hold_countoff = hold_checked & bad_query & !s4_drop;
-  assign release_valid = hold_checked & !bad_query & !list_full;
+  assign release_valid = hold_checked & !bad_query & release_ready;
   assign release_port = hold_port;
   assign release_flow = hold_flow;
   assign release_head = hold_head;

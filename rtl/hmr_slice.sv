@@ -295,6 +295,17 @@ module hmr_slice
   logic [33:0]  descriptor_data;
   logic         active_valid;
   logic [7:0]   active_head;
+  logic         queue_request;
+  logic         queue_write;
+  logic [7:0]   queue_cell;
+  logic [33:0]  queue_data;
+  logic         queue_grant;
+  logic         record_wanted;
+  logic         record_valid;
+  logic [7:0]   record_cell;
+  logic         record_take;
+  logic [1:0]   record_free;
+  logic [1:0][7:0] record_free_cell;
 
   hmr_buffer u_buffer (
     .clk                 (clk),
@@ -347,6 +358,17 @@ module hmr_slice
     .descriptor_data     (descriptor_data),
     .active_valid        (active_valid),
     .active_head         (active_head),
+    .queue_request       (queue_request),
+    .queue_write         (queue_write),
+    .queue_cell          (queue_cell),
+    .queue_data          (queue_data),
+    .queue_grant         (queue_grant),
+    .record_wanted       (record_wanted),
+    .record_valid        (record_valid),
+    .record_cell         (record_cell),
+    .record_take         (record_take),
+    .record_free         (record_free),
+    .record_free_cell    (record_free_cell),
     .free_count          (free_count)
   );
 
@@ -355,7 +377,7 @@ module hmr_slice
   logic [2:0] release_port;
   logic [6:0] release_flow;
   logic [7:0] release_head;
-  logic       list_full;
+  logic       release_ready;
 
   hmr_pacer u_pacer (
     .clk              (clk),
@@ -380,7 +402,7 @@ module hmr_slice
     .release_port     (release_port),
     .release_flow     (release_flow),
     .release_head     (release_head),
-    .list_full        (list_full),
+    .release_ready    (release_ready),
     .count_slot_drop  (count_slot_drop),
     .table_request    (departure_request),
     .table_write      (table_write),
@@ -401,7 +423,7 @@ module hmr_slice
     .release_port       (release_port),
     .release_flow       (release_flow),
     .release_head       (release_head),
-    .list_full          (list_full),
+    .release_ready      (release_ready),
     .port_busy          (egr_port_busy),
     .start_valid        (start_valid),
     .start_head         (start_head),
@@ -418,6 +440,17 @@ module hmr_slice
     .descriptor_data    (descriptor_data),
     .active_valid       (active_valid),
     .active_head        (active_head),
+    .queue_request      (queue_request),
+    .queue_write        (queue_write),
+    .queue_cell         (queue_cell),
+    .queue_data         (queue_data),
+    .queue_grant        (queue_grant),
+    .record_wanted      (record_wanted),
+    .record_valid       (record_valid),
+    .record_cell        (record_cell),
+    .record_take        (record_take),
+    .record_free        (record_free),
+    .record_free_cell   (record_free_cell),
     .egr_tdata          (egr_tdata),
     .egr_tkeep          (egr_tkeep),
     .egr_tuser          (egr_tuser),
