@@ -356,7 +356,8 @@ in the cell, the ``tkeep`` of the packet's last word and the error flag. A cell 
 readable when its descriptor is written, so the egress can follow a packet that is
 still arriving. It waits at the last readable cell. The descriptor memory sees one
 write per cell stored, kept or standby, and one read per cell sent. The egress read
-goes first, then the two paths' writes in turn.
+goes first, then the two paths' writes in turn, then the records of waiting copies
+(Egress and header rewrite), and the freeing walk last.
 
 Each path queues up to two descriptor writes and stops taking words only when a cell
 completes while both entries are full. A packet of five words completes its second
@@ -380,8 +381,17 @@ count reaches zero and no copy freed the chain, the packet gets a freeing walk f
 head once its tail is written and no copy walks it. The flip-flops of the packet are
 released when its freeing walk or freeing copy starts, and the walk keeps its position
 in its own registers, so the head cell can be taken by a new packet while the walk
-goes on. The freeing walk reads descriptors at the lowest priority. A freed cell is
-never on a live chain, and when traffic stops every cell returns to the free vector.
+goes on. A freed cell is never on a live chain, and when traffic stops every cell
+returns to the free vector.
+
+A copy that waits for room in the egress list is kept as a record in the descriptor of
+a cell of its own, holding the copy's head cell in bits 15:8, its output flow in bits
+22:16 and the link to the port's next record in bits 7:0. Record cells come from the
+free vector through a record spare, which is filled, after the head spares and the
+paths' spares, only while a copy waits to join a queue. The free count includes the
+spare and leaves out every cell that holds a record or a port's empty tail, so
+admission counts the waiting copies. A record cell never becomes readable, so no copy
+or walk ever reads it as a packet's cell.
 
 Replication
 -----------
@@ -442,10 +452,13 @@ egress's list of released copies (Egress and header rewrite). The release search
 a copy that is written into the wheel in the cycle of the search. A copy written into a
 searched slot after the search, or placed from a start slot among the searched slots in the
 cycle that applies the search, stops the release short of that slot, so the next search
-finds it. No copy is therefore passed over, whatever the lead. While the list is full,
-the copy read from the wheel waits and the release stops until the egress takes an
-entry. A good copy is therefore never dropped at release, and a slice whose copies
-outrun its egress delays them.
+finds it. No copy is therefore passed over, whatever the lead. The copy read from the
+wheel waits, and the release stops, only while the egress cannot take it. That is the
+case while the previous copy that joined a port's queue of waiting copies is not yet
+written, which needs a descriptor cycle and a free cell (two for a port with no copies
+waiting), and in the cycle that appends a waiting copy to the list. A good copy is
+therefore never dropped at release, and a copy for a busy port never stops the release
+of copies for the other ports.
 
 The current slot is counted as due from its first cycle, and a copy is placed at most
 255 slots beyond the next slot to be released, so the release never reaches a copy
@@ -467,7 +480,7 @@ takes the first free slot like any other copy, with a search that reaches the ne
 of that slot, and it never slips past a slot that still holds a copy of this turn, which
 a later copy of its flow could take once it is released. A copy waits only while the
 release lags by fewer than 16 slots. With a longer lag, which comes from a release that
-finds many due copies or waits for a full list, the copy searches only up to the
+finds many due copies or waits for free cells, the copy searches only up to the
 bound, and a copy whose slot(*t*) lies beyond it is dropped and counted in
 ``slot_drops``.
 
@@ -484,10 +497,28 @@ Released copies wait in one list of 32 entries in release order, each holding th
 copy's port, head cell and output flow. The egress takes the oldest entry whose port is
 not busy in ``egr_port_busy``, and the later entries move up behind it. The entries of a
 busy port are passed over and keep their order, so a copy for a busy port never holds up
-copies for the others, and the copies for one port leave in release order however long
-the port stays busy. A single queue whose head waits for its port would hold each port
-near 62% of the word rate under random traffic, below the 75% of the line rate. While
-all 32 entries are taken, the release waits for the egress (Pacing).
+copies for the others. A single queue whose head waits for its port would hold each port
+near 62% of the word rate under random traffic, below the 75% of the line rate.
+
+Each port keeps one entry of the list in reserve. A port that holds no entry always has
+room, and a port that holds entries has room while the entries held, counting one for
+every port that holds none and one for a queue read under way, number fewer than 31.
+The room of a port is registered from the counts after the cycle's append and start,
+and the one entry more is kept because a release and a queue read can both be let in
+by the same room. One busy port can so take up to 24 entries, and the list never stops
+the copies for the other ports.
+
+A released copy is appended to the list when its port has room and no copies of its port
+wait. Otherwise it joins its port's queue of waiting copies, a linked list of records in
+buffer cells (Buffer and cell life). Each queue ends in an empty tail cell, so a join is
+one descriptor write: the copy and the link to a newly taken cell go into the tail cell,
+and the new cell becomes the tail. A port's head cell, tail cell and valid bit are
+flip-flops, and a port with no copies waiting holds no cell. When a port with waiting
+copies has room, its head record is read and appended to the list two cycles later, and
+its cell returns to the free vector, with the tail cell when the queue is then empty.
+Ports with waiting copies and room are read in turn, one queue access at a time, and a
+join goes ahead of a read. The copies for one port therefore reach the list, and leave,
+in release order however long the port stays busy.
 
 The choice rests on the ``egr_port_busy`` of nine cycles before the copy's first word
 is presented. A copy waiting for a busy port therefore leaves 9 cycles after the bit
