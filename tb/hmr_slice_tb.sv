@@ -3315,12 +3315,61 @@ module hmr_slice_tb #(
       end
   endtask
 
+  // Each packet sent back to back has one copy, sent for a kept header or a placed standby. A
+  // refused header's second request clears its bit, so the other path's header of the packet is
+  // a standby when judged before that request and is judged anew after it.
+  task automatic check_overload(counts_t opening, counts_t closing, longint count_low [COUNTERS],
+                                longint count_high [COUNTERS], int packets, longint lost_before);
+    longint kept;
+    longint refused;
+    longint placed;
+    longint duplicates;
+    longint rejudged;
+    longint missing;
+    kept = closing[COUNT_KEPT] - opening[COUNT_KEPT];
+    duplicates = closing[COUNT_DUPLICATE] - opening[COUNT_DUPLICATE];
+    refused = closing[COUNT_REFUSED] - opening[COUNT_REFUSED];
+    placed = closing[COUNT_STANDBY] - opening[COUNT_STANDBY];
+    rejudged = kept + refused - packets;
+    missing = packets - departures.size();
+    $display("line_rate: %0d packets refused, %0d standby placed, %0d judged anew after a refusal, %0d copies missing",
+             refused, placed, rejudged, missing);
+    void'(expect_steps(opening, closing, '{UNCHECKED, UNCHECKED, UNCHECKED, 0, UNCHECKED, 0, 256,
+                                           departures.size()}, "80-byte packets back to back"));
+    if (missing != refused - placed - rejudged)
+      fail($sformatf("80-byte packets back to back: %0d copies missing, but %0d packets refused, %0d standby placed and %0d judged anew",
+                     missing, refused, placed, rejudged));
+
+    // with 32 cells in hand no packet is cut, so every header counts once
+    if (kept + refused + duplicates != 2 * packets)
+      fail($sformatf("80-byte packets back to back: %0d kept, %0d refused and %0d duplicates of %0d headers",
+                     kept, refused, duplicates, 2 * packets));
+
+    // the copies lost are the refused ones, so the model takes the counters as read and the
+    // scoreboard leaves no room for slot drops
+    if (board.lost_other[0] - lost_before != missing)
+      fail($sformatf("80-byte packets back to back: the scoreboard lost %0d copies, %0d missing",
+                     board.lost_other[0] - lost_before, missing));
+    board.lost_other[0] = lost_before;
+    foreach (count_low[c])
+      if (c == COUNT_KEPT || c == COUNT_DUPLICATE || c == COUNT_REFUSED || c == COUNT_STANDBY) begin
+        model.count_low[c] = count_low[c] + closing[c] - opening[c];
+        model.count_high[c] = count_high[c] + closing[c] - opening[c];
+      end
+  endtask
+
   // both paths at line rate, in bursts of four words and then back to back
   task automatic test_line_rate();
+    int packets = 700;
     longint stored;
     longint sent;
     longint red;
     longint blue;
+    counts_t opening;
+    counts_t closing;
+    longint count_low [COUNTERS];
+    longint count_high [COUNTERS];
+    longint lost_before;
     power_up($urandom_range(7));
     configure_pacing(2, 256);
     for (int f = 0; f < 8; f++) begin
@@ -3349,7 +3398,17 @@ module hmr_slice_tb #(
     burst_rate = '{1'b0, 1'b0};
 
     // 80-byte packets with the source valid in every cycle
-    for (int i = 0; i < 700; i++) begin
+    // The paths take more words than the egress can send, so the buffer fills and admission
+    // refuses packets. The model cannot tell which, so the copies are checked against the
+    // counters.
+    read_counts(opening);
+    count_low = model.count_low;
+    count_high = model.count_high;
+    lost_before = board.lost_other[0];
+    departures.delete();
+    record_departures = 1'b1;
+    model.lossy = 1'b1;
+    for (int i = 0; i < packets; i++) begin
       int flow;
       flow = $urandom_range(7);
       send_both(new_packet(flow, flow_sequence[flow]++, 80), i == 0 ? 3 : 0);
@@ -3361,6 +3420,11 @@ module hmr_slice_tb #(
       fail($sformatf("80-byte packets back to back: red accepted %0d, blue %0d words per 1000 cycles, 750 required",
                      red, blue));
     wait_idle(20000, 40);
+    model.lossy = 1'b0;
+    record_departures = 1'b0;
+    report_missing();
+    read_counts(closing);
+    check_overload(opening, closing, count_low, count_high, packets, lost_before);
 
     descriptor_backlog();
     check_counters();
