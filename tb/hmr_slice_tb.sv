@@ -3326,6 +3326,9 @@ module hmr_slice_tb #(
     longint duplicates;
     longint rejudged;
     longint missing;
+    bit [15:0] last_sequence [int];
+    int input_flow [int];
+    longint arrival [2][int];
     kept = closing[COUNT_KEPT] - opening[COUNT_KEPT];
     duplicates = closing[COUNT_DUPLICATE] - opening[COUNT_DUPLICATE];
     refused = closing[COUNT_REFUSED] - opening[COUNT_REFUSED];
@@ -3344,6 +3347,45 @@ module hmr_slice_tb #(
     if (kept + refused + duplicates != 2 * packets)
       fail($sformatf("80-byte packets back to back: %0d kept, %0d refused and %0d duplicates of %0d headers",
                      kept, refused, duplicates, 2 * packets));
+
+    // Copies of a flow leave in sequence order. A packet may follow a later one only where its
+    // header on one path arrived after that packet's header on the other path, so it was judged
+    // after it.
+    foreach (model.replication[model.page][f])
+      if (model.replication[model.page][f][10])
+        input_flow[int'(model.replication[model.page][f][6:0])] = f;
+    foreach (header_log[i])
+      arrival[header_log[i].path][header_log[i].flow * 65536 + header_log[i].rtp_sequence] =
+        header_log[i].cycle;
+    foreach (departures[i]) begin
+      int flow;
+      int key;
+      int later_key;
+      bit [15:0] rtp_sequence;
+      bit [15:0] step;
+      bit judged_later;
+      flow = departures[i].output_flow;
+      rtp_sequence = {departures[i].data[44], departures[i].data[45]};
+      if (!last_sequence.exists(flow)) begin
+        last_sequence[flow] = rtp_sequence;
+        continue;
+      end
+      step = rtp_sequence - last_sequence[flow];
+      if (signed'(step) > 0) begin
+        last_sequence[flow] = rtp_sequence;
+        continue;
+      end
+      key = input_flow[flow] * 65536 + rtp_sequence;
+      later_key = input_flow[flow] * 65536 + last_sequence[flow];
+      judged_later = 1'b0;
+      for (int path = 0; path < 2; path++)
+        if (step != 0 && arrival[path].exists(key) && arrival[1 - path].exists(later_key)
+            && arrival[path][key] >= arrival[1 - path][later_key])
+          judged_later = 1'b1;
+      if (!judged_later)
+        fail($sformatf("80-byte packets back to back: output flow %0d sent sequence %0d after %0d",
+                       flow, rtp_sequence, last_sequence[flow]));
+    end
 
     // the copies lost are the refused ones, so the model takes the counters as read and the
     // scoreboard leaves no room for slot drops
@@ -3399,15 +3441,18 @@ module hmr_slice_tb #(
 
     // 80-byte packets with the source valid in every cycle
     // The paths take more words than the egress can send, so the buffer fills and admission
-    // refuses packets. The model cannot tell which, so the copies are checked against the
-    // counters.
+    // refuses packets. The model cannot tell which, nor where a standby is placed instead, so the
+    // copies are checked against the counters and their order after the run.
     read_counts(opening);
     count_low = model.count_low;
     count_high = model.count_high;
     lost_before = board.lost_other[0];
     departures.delete();
+    header_log.delete();
     record_departures = 1'b1;
+    record_headers = 1'b1;
     model.lossy = 1'b1;
+    model.any_order = 1'b1;
     for (int i = 0; i < packets; i++) begin
       int flow;
       flow = $urandom_range(7);
@@ -3421,7 +3466,9 @@ module hmr_slice_tb #(
                      red, blue));
     wait_idle(20000, 40);
     model.lossy = 1'b0;
+    model.any_order = 1'b0;
     record_departures = 1'b0;
+    record_headers = 1'b0;
     report_missing();
     read_counts(closing);
     check_overload(opening, closing, count_low, count_high, packets, lost_before);
