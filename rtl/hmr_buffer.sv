@@ -5,12 +5,12 @@ module hmr_buffer
   input  logic              rst_n,
   input  logic [8:0]        admit_cells,
 
-  input  logic [1:0]        first_word,
   input  logic [1:0]        word_valid,
   input  logic [1:0][127:0] word_data,
   input  logic [1:0][15:0]  word_keep,
   input  logic [1:0]        word_last,
   input  logic [1:0]        word_error,
+  input  logic [1:0]        word_can_wait,
   output logic [1:0]        word_take,
 
   input  logic [1:0]        context_valid,
@@ -45,8 +45,9 @@ module hmr_buffer
   input  logic [7:0]        bad_query_head,
   output logic              bad_query,
 
-  output logic              bank_zero_hold,
-  input  logic              read_valid,
+  input  logic              read_request,
+  input  logic              read_behind,
+  output logic              read_grant,
   input  logic [1:0]        read_bank,
   input  logic [7:0]        read_cell,
   input  logic              read_free,
@@ -57,6 +58,17 @@ module hmr_buffer
   output logic [33:0]       descriptor_data,
   input  logic              active_valid,
   input  logic [7:0]        active_head,
+  input  logic              queue_request,
+  input  logic              queue_write,
+  input  logic [7:0]        queue_cell,
+  input  logic [33:0]       queue_data,
+  output logic              queue_grant,
+  input  logic              record_wanted,
+  output logic              record_valid,
+  output logic [7:0]        record_cell,
+  input  logic              record_take,
+  input  logic [1:0]        record_free,
+  input  logic [1:0][7:0]   record_free_cell,
 
   output logic [8:0]        free_count
 );
@@ -74,6 +86,7 @@ module hmr_buffer
   logic [1:0]       spare_standby;
   logic [1:0]       give_head;
   logic [1:0]       give_spare;
+  logic             give_record;
   logic             give;
   logic [1:0]       reclaim;
   logic [1:0]       refill;
@@ -99,7 +112,8 @@ module hmr_buffer
   assign give_head[1] = candidate_valid & head_valid[0] & !head_valid[1];
   assign give_spare[0] = candidate_valid & (&head_valid) & !spare_valid[0];
   assign give_spare[1] = candidate_valid & (&head_valid) & spare_valid[0] & !spare_valid[1];
-  assign give = (|give_head) | (|give_spare);
+  assign give_record = candidate_valid & (&head_valid) & (&spare_valid) & !record_valid & record_wanted;
+  assign give = (|give_head) | (|give_spare) | give_record;
 
   // with the free vector empty and admission open, the paths' spares refill the head spares, because
   // the free count includes them
@@ -161,11 +175,26 @@ module hmr_buffer
       if (give_spare[path])
         spare_cell[path] <= candidate;
     end
+    if (give_record)
+      record_cell <= candidate;
+  end
+
+  // a record spare for the egress's waiting copies, taken only while a copy waits to join
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      record_valid <= 1'b0;
+    else if (give_record)
+      record_valid <= 1'b1;
+    else if (record_take)
+      record_valid <= 1'b0;
   end
 
   // cell writers
   logic [1:0]       write_request;
+  logic [1:0]       write_first;
+  logic [1:0][1:0]  start_bank;
   logic [1:0][1:0]  write_bank;
+  logic [1:0][1:0]  stream_bank;
   logic [1:0][7:0]  write_cell;
   logic [1:0]       write_grant;
   logic [1:0]       writer_descriptor_request;
@@ -198,6 +227,9 @@ module hmr_buffer
       .packet_bad         (packet_bad[path]),
       .packet_cut         (packet_cut[path]),
       .write_request      (write_request[path]),
+      .write_first        (write_first[path]),
+      .stream_bank        (stream_bank[path]),
+      .start_bank         (start_bank[path]),
       .write_bank         (write_bank[path]),
       .write_cell         (write_cell[path]),
       .write_grant        (write_grant[path]),
@@ -218,16 +250,27 @@ module hmr_buffer
     );
   end
 
-  // at a skid depth of 2 the egress leaves bank 0 to a first word in the cycle after it is accepted,
-  // unless copies are waiting
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      bank_zero_hold <= 1'b0;
-    else
-      bank_zero_hold <= |first_word;
+  // A packet starts in a bank that neither the egress read nor the other path's packet uses in this
+  // cycle. Every stream then steps one bank a cycle, so streams under way never meet again.
+  function automatic logic [1:0] free_bank(input logic [3:0] used);
+    free_bank = 2'd0;
+    for (int bank = 3; bank >= 0; bank--)
+      if (!used[bank])
+        free_bank = 2'(bank);
+  endfunction
+
+  always_comb begin
+    logic [3:0] read_used;
+    logic [3:0] red_used;
+    logic [3:0] blue_used;
+    read_used = read_request ? 4'(1) << read_bank : 4'd0;
+    blue_used = (write_request[1] & !write_first[1]) ? 4'(1) << stream_bank[1] : 4'd0;
+    start_bank[0] = free_bank(read_used | blue_used);
+    red_used = write_request[0] ? 4'(1) << write_bank[0] : 4'd0;
+    start_bank[1] = free_bank(read_used | red_used);
   end
 
-  // bank access: the egress read wins, the paths take turns on a shared bank
+  // bank access: a packet under way wins over the egress read, the paths take turns on a shared bank
   logic [3:0]        bank_read;
   logic [3:0][1:0]   bank_grant;
   logic [3:0]        bank_ce;
@@ -239,13 +282,20 @@ module hmr_buffer
   logic              bank_conflict;
   logic [1:0]        read_bank_q;
 
+  // A first word never takes the read's bank, so only a packet under way can meet the read. The read
+  // keeps the bank unless the word it meets would close its path's tready by waiting, and then it
+  // waits a cycle, unless more copies wait.
+  assign read_grant = read_request & (read_behind |
+    !(write_request[0] & !write_first[0] & !word_can_wait[0] & (stream_bank[0] == read_bank)) &
+    !(write_request[1] & !write_first[1] & !word_can_wait[1] & (stream_bank[1] == read_bank)));
+
   always_comb begin
     bank_conflict = 1'b0;
     write_grant = 2'b00;
     for (int bank = 0; bank < 4; bank++) begin
       logic red_wants;
       logic blue_wants;
-      bank_read[bank] = read_valid & (read_bank == 2'(bank));
+      bank_read[bank] = read_grant & (read_bank == 2'(bank));
       red_wants = write_request[0] & (write_bank[0] == 2'(bank));
       blue_wants = write_request[1] & (write_bank[1] == 2'(bank));
       bank_grant[bank][0] = !bank_read[bank] & red_wants & !(blue_wants & blue_turn);
@@ -306,7 +356,7 @@ module hmr_buffer
 
   assign read_data = bank_rdata[read_bank_q];
 
-  // descriptors: egress read, then the writers in turn, then the freeing walk
+  // descriptors: egress read, then the writers in turn, then the waiting copies, then the freeing walk
   logic [CELLS-1:0] descriptor_valid;
   logic             walk_request;
   logic             walk_grant;
@@ -326,17 +376,23 @@ module hmr_buffer
       else if (writer_descriptor_request[0])
         writer_descriptor_grant[0] = 1'b1;
     end
-    walk_grant = walk_request & !descriptor_grant & !(|writer_descriptor_request);
+    queue_grant = queue_request & !descriptor_grant & !(|writer_descriptor_request);
+    walk_grant = walk_request & !descriptor_grant & !(|writer_descriptor_request) & !queue_request;
 
-    descriptor_ce = descriptor_grant | (|writer_descriptor_request) | walk_grant;
-    descriptor_we = |writer_descriptor_grant;
-    descriptor_wdata = writer_descriptor_grant[1] ? writer_descriptor_data[1] : writer_descriptor_data[0];
+    descriptor_ce = descriptor_grant | (|writer_descriptor_request) | queue_grant | walk_grant;
+    descriptor_we = (|writer_descriptor_grant) | (queue_grant & queue_write);
+    if (queue_grant)
+      descriptor_wdata = queue_data;
+    else
+      descriptor_wdata = writer_descriptor_grant[1] ? writer_descriptor_data[1] : writer_descriptor_data[0];
     if (descriptor_grant)
       descriptor_address = descriptor_cell;
     else if (writer_descriptor_grant[1])
       descriptor_address = writer_descriptor_cell[1];
     else if (writer_descriptor_grant[0])
       descriptor_address = writer_descriptor_cell[0];
+    else if (queue_grant)
+      descriptor_address = queue_cell;
     else
       descriptor_address = walk_cell;
   end
@@ -481,8 +537,9 @@ module hmr_buffer
   end
 
   always_comb begin
-    taken_count = {8'd0, head_taken} + {8'd0, spare_take[0]} + {8'd0, spare_take[1]};
-    returned_count = {8'd0, read_free} + {8'd0, walk_free} + released_count;
+    taken_count = {8'd0, head_taken} + {8'd0, spare_take[0]} + {8'd0, spare_take[1]} + {8'd0, record_take};
+    returned_count = {8'd0, read_free} + {8'd0, walk_free} + {8'd0, record_free[0]} + {8'd0, record_free[1]} +
+      released_count;
   end
 
   always_ff @(posedge clk) begin
@@ -499,6 +556,9 @@ module hmr_buffer
         next_free[read_cell] = 1'b1;
       if (walk_free)
         next_free[walk_cell] = 1'b1;
+      for (int index = 0; index < 2; index++)
+        if (record_free[index])
+          next_free[record_free_cell[index]] = 1'b1;
       free_cells <= next_free;
       free_count <= free_count - taken_count + returned_count;
       admit_ok <= free_count >= admit_cells;

@@ -80,12 +80,12 @@ module hmr_slice
   logic [1:0][6:0]   header_flow;
   logic [1:0][15:0]  header_sequence;
   logic [1:0]        header_take;
-  logic [1:0]        first_word;
   logic [1:0]        word_valid;
   logic [1:0][127:0] word_data;
   logic [1:0][15:0]  word_keep;
   logic [1:0]        word_last;
   logic [1:0]        word_error;
+  logic [1:0]        word_can_wait;
   logic [1:0]        word_take;
 
   hmr_ingress #(
@@ -102,7 +102,6 @@ module hmr_slice
     .tlast           (red_tlast),
     .tvalid          (red_tvalid),
     .tready          (red_tready),
-    .first_word      (first_word[0]),
     .header_arrive   (header_arrive[0]),
     .header_valid    (header_valid[0]),
     .header_flow     (header_flow[0]),
@@ -113,6 +112,7 @@ module hmr_slice
     .word_keep       (word_keep[0]),
     .word_last       (word_last[0]),
     .word_error      (word_error[0]),
+    .word_can_wait   (word_can_wait[0]),
     .word_take       (word_take[0])
   );
 
@@ -130,7 +130,6 @@ module hmr_slice
     .tlast           (blu_tlast),
     .tvalid          (blu_tvalid),
     .tready          (blu_tready),
-    .first_word      (first_word[1]),
     .header_arrive   (header_arrive[1]),
     .header_valid    (header_valid[1]),
     .header_flow     (header_flow[1]),
@@ -141,6 +140,7 @@ module hmr_slice
     .word_keep       (word_keep[1]),
     .word_last       (word_last[1]),
     .word_error      (word_error[1]),
+    .word_can_wait   (word_can_wait[1]),
     .word_take       (word_take[1])
   );
 
@@ -283,8 +283,9 @@ module hmr_slice
   logic         start_freeing;
   logic [7:0]   bad_query_head;
   logic         bad_query;
-  logic         bank_zero_hold;
-  logic         read_valid;
+  logic         read_request;
+  logic         read_grant;
+  logic         read_behind;
   logic [1:0]   read_bank;
   logic [7:0]   read_cell;
   logic         read_free;
@@ -295,17 +296,28 @@ module hmr_slice
   logic [33:0]  descriptor_data;
   logic         active_valid;
   logic [7:0]   active_head;
+  logic         queue_request;
+  logic         queue_write;
+  logic [7:0]   queue_cell;
+  logic [33:0]  queue_data;
+  logic         queue_grant;
+  logic         record_wanted;
+  logic         record_valid;
+  logic [7:0]   record_cell;
+  logic         record_take;
+  logic [1:0]   record_free;
+  logic [1:0][7:0] record_free_cell;
 
   hmr_buffer u_buffer (
     .clk                 (clk),
     .rst_n               (reset_n),
     .admit_cells         (admit_cells),
-    .first_word          (first_word),
     .word_valid          (word_valid),
     .word_data           (word_data),
     .word_keep           (word_keep),
     .word_last           (word_last),
     .word_error          (word_error),
+    .word_can_wait       (word_can_wait),
     .word_take           (word_take),
     .context_valid       (context_valid),
     .context_store       (context_store),
@@ -335,8 +347,9 @@ module hmr_slice
     .start_freeing       (start_freeing),
     .bad_query_head      (bad_query_head),
     .bad_query           (bad_query),
-    .bank_zero_hold      (bank_zero_hold),
-    .read_valid          (read_valid),
+    .read_request        (read_request),
+    .read_behind         (read_behind),
+    .read_grant          (read_grant),
     .read_bank           (read_bank),
     .read_cell           (read_cell),
     .read_free           (read_free),
@@ -347,6 +360,17 @@ module hmr_slice
     .descriptor_data     (descriptor_data),
     .active_valid        (active_valid),
     .active_head         (active_head),
+    .queue_request       (queue_request),
+    .queue_write         (queue_write),
+    .queue_cell          (queue_cell),
+    .queue_data          (queue_data),
+    .queue_grant         (queue_grant),
+    .record_wanted       (record_wanted),
+    .record_valid        (record_valid),
+    .record_cell         (record_cell),
+    .record_take         (record_take),
+    .record_free         (record_free),
+    .record_free_cell    (record_free_cell),
     .free_count          (free_count)
   );
 
@@ -355,7 +379,7 @@ module hmr_slice
   logic [2:0] release_port;
   logic [6:0] release_flow;
   logic [7:0] release_head;
-  logic       list_full;
+  logic       release_ready;
 
   hmr_pacer u_pacer (
     .clk              (clk),
@@ -380,7 +404,7 @@ module hmr_slice
     .release_port     (release_port),
     .release_flow     (release_flow),
     .release_head     (release_head),
-    .list_full        (list_full),
+    .release_ready    (release_ready),
     .count_slot_drop  (count_slot_drop),
     .table_request    (departure_request),
     .table_write      (table_write),
@@ -401,13 +425,14 @@ module hmr_slice
     .release_port       (release_port),
     .release_flow       (release_flow),
     .release_head       (release_head),
-    .list_full          (list_full),
+    .release_ready      (release_ready),
     .port_busy          (egr_port_busy),
     .start_valid        (start_valid),
     .start_head         (start_head),
     .start_freeing      (start_freeing),
-    .bank_zero_hold     (bank_zero_hold),
-    .read_valid         (read_valid),
+    .read_request       (read_request),
+    .read_behind        (read_behind),
+    .read_grant         (read_grant),
     .read_bank          (read_bank),
     .read_cell          (read_cell),
     .read_free          (read_free),
@@ -418,6 +443,17 @@ module hmr_slice
     .descriptor_data    (descriptor_data),
     .active_valid       (active_valid),
     .active_head        (active_head),
+    .queue_request      (queue_request),
+    .queue_write        (queue_write),
+    .queue_cell         (queue_cell),
+    .queue_data         (queue_data),
+    .queue_grant        (queue_grant),
+    .record_wanted      (record_wanted),
+    .record_valid       (record_valid),
+    .record_cell        (record_cell),
+    .record_take        (record_take),
+    .record_free        (record_free),
+    .record_free_cell   (record_free_cell),
     .egr_tdata          (egr_tdata),
     .egr_tkeep          (egr_tkeep),
     .egr_tuser          (egr_tuser),

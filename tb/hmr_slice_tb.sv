@@ -150,6 +150,7 @@ module hmr_slice_tb #(
   longint mac_due [2] = '{0, 0};
   longint mac_taken [2] = '{0, 0};
   int overflows [2] = '{0, 0};
+  int refusals [2] = '{0, 0};
 
   // measurement window
   bit measuring = 1'b0;
@@ -251,6 +252,8 @@ module hmr_slice_tb #(
   function automatic void drive_path(int path);
     if (line_rate[path] || burst_rate[path])
       credit[path] += 3;
+    if (mac_rate[path] && in_tvalid[path] && in_tready[path] !== 1'b1)
+      refusals[path]++;
     if (in_tvalid[path] && in_tready[path] === 1'b1) begin
       if (line_rate[path] || burst_rate[path])
         credit[path] -= 4;
@@ -2815,12 +2818,12 @@ module hmr_slice_tb #(
     ready_percent = 100;
     wait_idle(3 * horizon + 3000, 40);
     if (errors > errors_at_test)
-      $display("late_copy: flow 50's packets at cycle %0d of a slot, %0d copies for port 5", phase, fill);
+      $display("%s: flow 50's packets at cycle %0d of a slot, %0d copies for port 5 from %0d cycles ahead",
+               test_name, phase, fill, lead_in);
   endtask
 
   // Nine copies for port 5 leave room in the list of 32, so the release does not wait in the first
-  // eight rounds. The last round fills the list. At some cycles of a slot the held copy then leaves a
-  // horizon late on the RTL as it stands (late_copy_full_list), so this round takes cycle 2.
+  // eight rounds. The next eight fill the list, one round at each cycle of a slot.
   task automatic test_late_copy();
     late_copy_setup();
     model.latest_slack = 400;
@@ -2829,17 +2832,25 @@ module hmr_slice_tb #(
 
     // the port 5 copies wait up to 500 cycles for the output
     model.latest_slack = 600;
-    if (errors == errors_at_test)
-      late_copy_round(2, 36, 340);
+    for (int phase = 0; phase < 8 && errors == errors_at_test; phase++)
+      late_copy_round(phase, 36, 340);
     model.check_latest = 1'b0;
     model.latest_slack = 64;
     check_counters();
   endtask
 
-  // a full egress list at every cycle of a slot
+  // The list filled by 38 and 40 copies after a lead-in of 400 cycles, then by 36 with a lead of
+  // four slots, at every cycle of a slot. Each fill ends the release's catch-up at another point of
+  // its rounds.
   task automatic test_late_copy_full_list();
+    int fills [2] = '{38, 40};
     late_copy_setup();
     model.latest_slack = 600;
+    foreach (fills[i])
+      for (int phase = 0; phase < 8 && errors == errors_at_test; phase++)
+        late_copy_round(phase, fills[i], 400);
+
+    configure_pacing(3, 32);
     for (int phase = 0; phase < 8 && errors == errors_at_test; phase++)
       late_copy_round(phase, 36, 340);
     model.check_latest = 1'b0;
@@ -3150,6 +3161,129 @@ module hmr_slice_tb #(
     check_counters();
   endtask
 
+  // Port 5 stays busy while a backlog of copies for it, larger than the egress list, is placed,
+  // and then ten copies for the free ports 0 to 2 come due one at a time. Each of the ten must leave
+  // at its slot without a drop, and port 5's copies leave in release order once it is free.
+  task automatic test_busy_free_ports();
+    int backlogs [2] = '{40, 60};
+    int lead;
+    power_up($urandom_range(7));
+    lead = 60;
+    configure_pacing(2, lead);
+    for (int f = 0; f < 8; f++) begin
+      configure_flow(f, 1, 0, f);
+      send_both(new_packet(f, flow_sequence[f]++, 64), f == 0 ? 2 : 0);
+    end
+    wait_idle(3000, 40);
+
+    foreach (backlogs[round]) begin
+      string label;
+      int backlog;
+      int released [longint];
+      int free_copy [longint];
+      int left_free;
+      int left_busy;
+      int last;
+      longint free_cycle;
+      counts_t opening;
+      counts_t closing;
+      backlog = backlogs[round];
+      label = $sformatf("%0d copies for busy port 5", backlog);
+      read_counts(opening);
+      departures.delete();
+      record_departures = 1'b1;
+      busy_hold[5] = 1'b1;
+      while (egr_port_busy[5] !== 1'b1)
+        @(posedge clk);
+
+      // port 5's backlog back to back on red
+      model.check_latest = 1'b0;
+      for (int i = 0; i < backlog; i++) begin
+        hmr_packet packet;
+        packet = new_packet(5, flow_sequence[5]++, 64);
+        released[packet_mark(packet.data)] = i;
+        send(0, packet);
+      end
+      while (!traffic_idle())
+        @(posedge clk);
+      wait_cycles(400);
+
+      // flows 0, 1, 2, 0 and so on, on blue, 700 cycles apart
+      model.check_latest = 1'b1;
+      header_nows.delete();
+      for (int i = 0; i < 10; i++) begin
+        hmr_packet packet;
+        packet = new_packet(i % 3, flow_sequence[i % 3]++, 64);
+        free_copy[packet_mark(packet.data)] = i;
+        send(1, packet);
+        wait_cycles(700);
+      end
+
+      // A lone copy takes the time_now after its first word, and its first word leaves 18 cycles
+      // into slot(now + lead). One slot of slack is allowed.
+      left_free = 0;
+      left_busy = 0;
+      foreach (departures[i]) begin
+        int k;
+        bit [31:0] start;
+        if (departures[i].port == 5) begin
+          left_busy++;
+          continue;
+        end
+        if (!free_copy.exists(packet_mark(departures[i].data)))
+          continue;
+        k = free_copy[packet_mark(departures[i].data)];
+        left_free++;
+        if (k >= header_nows.size())
+          continue;
+        start = ((header_nows[k] + 32'd1 + 32'(lead)) >> 2) << 2;
+        if (departures[i].first_now - start > 18 + 4)
+          fail($sformatf("%s: copy %0d for port %0d started %0d cycles after slot(t) began, at most 22 expected",
+                         label, k, departures[i].port, departures[i].first_now - start));
+      end
+      if (left_free != 10 || left_busy != 0)
+        fail($sformatf("%s: %0d of 10 copies for ports 0 to 2 and %0d for port 5 left while port 5 was busy, 10 and 0 expected",
+                       label, left_free, left_busy));
+      expect_register(REG_SLOT_DROPS, 32'(opening[3]), {label, ": slot_drops with port 5 busy"});
+
+      // port 5 free, its copies back to back at five cycles each
+      @(posedge clk);
+      busy_hold[5] = 1'b0;
+      free_cycle = cycle + 1;
+      wait_cycles(12 + 5 * backlog + 16);
+      last = -1;
+      left_busy = 0;
+      foreach (departures[i]) begin
+        int k;
+        if (departures[i].port != 5 || !released.exists(packet_mark(departures[i].data)))
+          continue;
+        k = released[packet_mark(departures[i].data)];
+        if (left_busy == 0 && departures[i].first_cycle - free_cycle > 12)
+          fail($sformatf("%s: the first copy on port 5 started %0d cycles after the port was free",
+                         label, departures[i].first_cycle - free_cycle));
+        if (k < last)
+          fail($sformatf("%s: copy %0d for port 5 left after copy %0d", label, k, last));
+        else
+          last = k;
+        left_busy++;
+      end
+      if (left_busy != backlog)
+        fail($sformatf("%s: %0d copies left on port 5 in the %0d cycles after it was free, %0d expected",
+                       label, left_busy, 12 + 5 * backlog + 16, backlog));
+
+      wait_idle(3000, 40);
+      model.check_latest = 1'b0;
+      record_departures = 1'b0;
+      read_counts(closing);
+      void'(expect_steps(opening, closing, '{backlog + 10, 0, 0, 0, 0, 0, 256, backlog + 10}, label));
+      if (errors > errors_at_test) begin
+        report_missing();
+        return;
+      end
+    end
+    check_counters();
+  endtask
+
   // Blue's P ends with two cells completed in consecutive cycles and a one-word packet follows, while
   // the egress reads of three 96-byte copies and red's writes take the descriptor memory. Both of
   // blue's queued writes are then still waiting when the one-word packet completes its cell.
@@ -3181,12 +3315,103 @@ module hmr_slice_tb #(
       end
   endtask
 
+  // Each packet sent back to back has one copy, sent for a kept header or a placed standby. A
+  // refused header's second request clears its bit, so the other path's header of the packet is
+  // a standby when judged before that request and is judged anew after it.
+  task automatic check_overload(counts_t opening, counts_t closing, longint count_low [COUNTERS],
+                                longint count_high [COUNTERS], int packets, longint lost_before);
+    longint kept;
+    longint refused;
+    longint placed;
+    longint duplicates;
+    longint rejudged;
+    longint missing;
+    bit [15:0] last_sequence [int];
+    int input_flow [int];
+    longint arrival [2][int];
+    kept = closing[COUNT_KEPT] - opening[COUNT_KEPT];
+    duplicates = closing[COUNT_DUPLICATE] - opening[COUNT_DUPLICATE];
+    refused = closing[COUNT_REFUSED] - opening[COUNT_REFUSED];
+    placed = closing[COUNT_STANDBY] - opening[COUNT_STANDBY];
+    rejudged = kept + refused - packets;
+    missing = packets - departures.size();
+    $display("line_rate: %0d packets refused, %0d standby placed, %0d judged anew after a refusal, %0d copies missing",
+             refused, placed, rejudged, missing);
+    void'(expect_steps(opening, closing, '{UNCHECKED, UNCHECKED, UNCHECKED, 0, UNCHECKED, 0, 256,
+                                           departures.size()}, "80-byte packets back to back"));
+    if (missing != refused - placed - rejudged)
+      fail($sformatf("80-byte packets back to back: %0d copies missing, but %0d packets refused, %0d standby placed and %0d judged anew",
+                     missing, refused, placed, rejudged));
+
+    // with 32 cells in hand no packet is cut, so every header counts once
+    if (kept + refused + duplicates != 2 * packets)
+      fail($sformatf("80-byte packets back to back: %0d kept, %0d refused and %0d duplicates of %0d headers",
+                     kept, refused, duplicates, 2 * packets));
+
+    // Copies of a flow leave in sequence order. A packet may follow a later one only where its
+    // header on one path arrived after that packet's header on the other path, so it was judged
+    // after it.
+    foreach (model.replication[model.page][f])
+      if (model.replication[model.page][f][10])
+        input_flow[int'(model.replication[model.page][f][6:0])] = f;
+    foreach (header_log[i])
+      arrival[header_log[i].path][header_log[i].flow * 65536 + header_log[i].rtp_sequence] =
+        header_log[i].cycle;
+    foreach (departures[i]) begin
+      int flow;
+      int key;
+      int later_key;
+      bit [15:0] rtp_sequence;
+      bit [15:0] step;
+      bit judged_later;
+      flow = departures[i].output_flow;
+      rtp_sequence = {departures[i].data[44], departures[i].data[45]};
+      if (!last_sequence.exists(flow)) begin
+        last_sequence[flow] = rtp_sequence;
+        continue;
+      end
+      step = rtp_sequence - last_sequence[flow];
+      if (signed'(step) > 0) begin
+        last_sequence[flow] = rtp_sequence;
+        continue;
+      end
+      key = input_flow[flow] * 65536 + rtp_sequence;
+      later_key = input_flow[flow] * 65536 + last_sequence[flow];
+      judged_later = 1'b0;
+      for (int path = 0; path < 2; path++)
+        if (step != 0 && arrival[path].exists(key) && arrival[1 - path].exists(later_key)
+            && arrival[path][key] >= arrival[1 - path][later_key])
+          judged_later = 1'b1;
+      if (!judged_later)
+        fail($sformatf("80-byte packets back to back: output flow %0d sent sequence %0d after %0d",
+                       flow, rtp_sequence, last_sequence[flow]));
+    end
+
+    // the copies lost are the refused ones, so the model takes the counters as read and the
+    // scoreboard leaves no room for slot drops
+    if (board.lost_other[0] - lost_before != missing)
+      fail($sformatf("80-byte packets back to back: the scoreboard lost %0d copies, %0d missing",
+                     board.lost_other[0] - lost_before, missing));
+    board.lost_other[0] = lost_before;
+    foreach (count_low[c])
+      if (c == COUNT_KEPT || c == COUNT_DUPLICATE || c == COUNT_REFUSED || c == COUNT_STANDBY) begin
+        model.count_low[c] = count_low[c] + closing[c] - opening[c];
+        model.count_high[c] = count_high[c] + closing[c] - opening[c];
+      end
+  endtask
+
   // both paths at line rate, in bursts of four words and then back to back
   task automatic test_line_rate();
+    int packets = 700;
     longint stored;
     longint sent;
     longint red;
     longint blue;
+    counts_t opening;
+    counts_t closing;
+    longint count_low [COUNTERS];
+    longint count_high [COUNTERS];
+    longint lost_before;
     power_up($urandom_range(7));
     configure_pacing(2, 256);
     for (int f = 0; f < 8; f++) begin
@@ -3215,7 +3440,20 @@ module hmr_slice_tb #(
     burst_rate = '{1'b0, 1'b0};
 
     // 80-byte packets with the source valid in every cycle
-    for (int i = 0; i < 700; i++) begin
+    // The paths take more words than the egress can send, so the buffer fills and admission
+    // refuses packets. The model cannot tell which, nor where a standby is placed instead, so the
+    // copies are checked against the counters and their order after the run.
+    read_counts(opening);
+    count_low = model.count_low;
+    count_high = model.count_high;
+    lost_before = board.lost_other[0];
+    departures.delete();
+    header_log.delete();
+    record_departures = 1'b1;
+    record_headers = 1'b1;
+    model.lossy = 1'b1;
+    model.any_order = 1'b1;
+    for (int i = 0; i < packets; i++) begin
       int flow;
       flow = $urandom_range(7);
       send_both(new_packet(flow, flow_sequence[flow]++, 80), i == 0 ? 3 : 0);
@@ -3227,17 +3465,25 @@ module hmr_slice_tb #(
       fail($sformatf("80-byte packets back to back: red accepted %0d, blue %0d words per 1000 cycles, 750 required",
                      red, blue));
     wait_idle(20000, 40);
+    model.lossy = 1'b0;
+    model.any_order = 1'b0;
+    record_departures = 1'b0;
+    record_headers = 1'b0;
+    report_missing();
+    read_counts(closing);
+    check_overload(opening, closing, count_low, count_high, packets, lost_before);
 
     descriptor_backlog();
     check_counters();
   endtask
 
   // Four-word packets from a MAC at line rate on both paths, with gaps of 2, 1 and 1 cycles
-  // between packets, in one round for each skew of blue behind red from 0 to 7 cycles. Each path
-  // must take every word in time at every skew.
+  // between packets, for each skew of blue behind red from 0 to 7 cycles and two draws of flows and
+  // lengths at each. Each path must take every word in the cycle it is offered.
   task automatic test_line_rate_gaps();
     int gaps [3] = '{2, 1, 1};
-    int packets = 600;
+    int packets = 400;
+    int draws = 2;
     int only_skew = -1;
     string failed_skews;
     longint stored;
@@ -3256,54 +3502,61 @@ module hmr_slice_tb #(
     // +gap_skew=N runs one skew alone
     void'($value$plusargs("gap_skew=%d", only_skew));
     for (int skew = 0; skew < 8; skew++) begin
-      string label;
+      bit failed;
       if (only_skew >= 0 && skew != only_skew)
         continue;
-      label = $sformatf("blue %0d cycles behind", skew);
+      failed = 1'b0;
+      for (int draw = 0; draw < draws; draw++) begin
+        string label;
+        label = $sformatf("blue %0d cycles behind, draw %0d", skew, draw);
 
-      // same packets and word timeline on both paths, blue's delayed by the skew
-      for (int path = 0; path < 2; path++) begin
-        mac_timeline[path].delete();
-        repeat (skew * path)
-          mac_timeline[path].push_back(1'b0);
-      end
-      for (int i = 0; i < packets; i++) begin
-        int flow;
-        flow = $urandom_range(15);
-        send_both(new_packet(flow, flow_sequence[flow]++, $urandom_range(64, 54)));
+        // same packets and word timeline on both paths, blue's delayed by the skew
         for (int path = 0; path < 2; path++) begin
-          repeat (4)
-            mac_timeline[path].push_back(1'b1);
-          repeat (gaps[i % 3])
+          mac_timeline[path].delete();
+          repeat (skew * path)
             mac_timeline[path].push_back(1'b0);
         end
+        for (int i = 0; i < packets; i++) begin
+          int flow;
+          flow = $urandom_range(15);
+          send_both(new_packet(flow, flow_sequence[flow]++, $urandom_range(64, 54)));
+          for (int path = 0; path < 2; path++) begin
+            repeat (4)
+              mac_timeline[path].push_back(1'b1);
+            repeat (gaps[i % 3])
+              mac_timeline[path].push_back(1'b0);
+          end
+        end
+
+        mac_due = '{0, 0};
+        mac_taken = '{0, 0};
+        overflows = '{0, 0};
+        refusals = '{0, 0};
+        mac_rate = '{1'b1, 1'b1};
+
+        // the window closes 200 cycles before the last words come due, to keep the tail out of the rate
+        measure(200, 16 * packets / 3 - 400, stored, sent, red, blue);
+        while (!traffic_idle())
+          @(posedge clk);
+        mac_rate = '{1'b0, 1'b0};
+        $display("line_rate_gaps: %s, red %0d, blue %0d accepted, %0d stored, %0d sent per 1000 cycles, tready low on %0d and %0d offered words, %0d and %0d overflows",
+                 label, red, blue, stored, sent, refusals[0], refusals[1], overflows[0], overflows[1]);
+        if (refusals[0] > 0 || refusals[1] > 0)
+          fail($sformatf("%s: tready low while a word was offered in %0d cycles on red and %0d on blue",
+                         label, refusals[0], refusals[1]));
+        if (red < 745 || blue < 745)
+          fail($sformatf("%s: four-word packets at 750 words per 1000 cycles, red accepted %0d, blue %0d",
+                         label, red, blue));
+        if (refusals[0] > 0 || refusals[1] > 0 || red < 745 || blue < 745)
+          failed = 1'b1;
+        wait_idle(20000, 40);
       end
-
-      mac_due = '{0, 0};
-      mac_taken = '{0, 0};
-      overflows = '{0, 0};
-      mac_rate = '{1'b1, 1'b1};
-
-      // the window closes 200 cycles before the last words come due, to keep the tail out of the rate
-      measure(200, 16 * packets / 3 - 400, stored, sent, red, blue);
-      while (!traffic_idle())
-        @(posedge clk);
-      mac_rate = '{1'b0, 1'b0};
-      $display("line_rate_gaps: %s, red %0d, blue %0d accepted, %0d stored, %0d sent per 1000 cycles, %0d and %0d overflows",
-               label, red, blue, stored, sent, overflows[0], overflows[1]);
-      if (overflows[0] > 0 || overflows[1] > 0)
-        fail($sformatf("%s: a MAC at line rate overflowed %0d times on red and %0d on blue", label,
-                       overflows[0], overflows[1]));
-      if (red < 745 || blue < 745)
-        fail($sformatf("%s: four-word packets at 750 words per 1000 cycles, red accepted %0d, blue %0d",
-                       label, red, blue));
-      if (overflows[0] > 0 || overflows[1] > 0 || red < 745 || blue < 745)
+      if (failed)
         failed_skews = {failed_skews, $sformatf(" %0d", skew)};
-      wait_idle(20000, 40);
     end
 
     if (failed_skews != "")
-      $display("line_rate_gaps: skid depth %0d overflows or falls short with blue behind by%s cycles",
+      $display("line_rate_gaps: skid depth %0d closes tready or falls short with blue behind by%s cycles",
                SKID_DEPTH, failed_skews);
     check_counters();
   endtask
@@ -3732,6 +3985,7 @@ module hmr_slice_tb #(
       "busy_port": test_busy_port();
       "busy_backlog": test_busy_backlog();
       "busy_order": test_busy_order();
+      "busy_free_ports": test_busy_free_ports();
       "line_rate": test_line_rate();
       "line_rate_gaps": test_line_rate_gaps();
       "path_starve": test_path_starve();
