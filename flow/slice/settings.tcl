@@ -16,9 +16,11 @@ set kit(extra_lefs) {}
 # floorplan
 # utilization is the final figure, so the netlist's area is scaled by the growth that
 # scan, taps, repair, the clock tree and hold buffers bring after synthesis, measured on
-# the slice routed at 7ef80d9: 7,005 um2 finished with taps over 6,256 um2 of netlist and scan
-set floorplan(utilization) 0.53
-set floorplan(growth) 1.12
+# the slice routed at 4269e5a: 7,452 um2 finished with taps over 6,512 um2 of netlist and scan.
+# At 0.53 that netlist needs a 22,836 um2 die, over the slice's 22,500 and the engine's
+# 280,000, so the slice is packed to 0.56.
+set floorplan(utilization) 0.56
+set floorplan(growth) 1.14
 set floorplan(sized_by_utilization) 1
 set floorplan(core_margin) 1.08
 set floorplan(north_share) 0.45
