@@ -73,7 +73,7 @@
       "+test=time_sync",
       "+test=resets",
       "+test=tables",
-      "+test=order",
+      "+test=order+second_request",
       "+test=wheel+last_slot",
       "+test=merge",
       "+test=fill",

@@ -1531,6 +1531,39 @@ module hmr_engine_tb;
     expect_merge_rows(2);
   endtask
 
+  // red's bad copy ends while blue's duplicates take the loop every other cycle, so its second request
+  // must go in the cycle after one of them, ahead of blue's copy of the packet, which is then kept
+  task automatic test_second_request();
+    power_up();
+    prime_paths();
+    configure(2, 1, 0, 60, 1);
+    for (int s = 0; s < SLICES; s++)
+      for (int f = 0; f < 2; f++)
+        send_both(s, new_packet(s, f, 64), 0);
+    wait_idle();
+
+    for (int round = 0; round < 4; round++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        hmr_packet packet;
+        hmr_packet twin;
+        packet = new_packet(s, 0, 48);
+        twin = packet.clone();
+        packet.error = 1'b1;
+        packet.gap = 4 + 6 * round;
+        source[2 * s].push_back(packet);
+        for (int i = 0; i < 48; i++) begin
+          hmr_packet duplicate;
+          duplicate = new(++packet_serial, 7'd1, 16'(flow_sequence[s][1] - 1), 16, 1'b0, 1'b1);
+          source[2 * s + 1].push_back(duplicate);
+        end
+        source[2 * s + 1].push_back(twin);
+      end
+      wait_idle();
+    end
+    check_counters();
+    expect_merge_rows(2);
+  endtask
+
   // wheels filled behind a stalled release at two positions, so the slot search wraps past slot 255
   task automatic test_fill();
     int targets [2] = '{200, 84};
@@ -2114,6 +2147,7 @@ module hmr_engine_tb;
       "order": test_order();
       "wheel": test_wheel();
       "merge": test_merge();
+      "second_request": test_second_request();
       "fill": test_fill();
       "latency": test_latency();
       "busy_port": test_busy_port();
