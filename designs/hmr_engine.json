@@ -78,7 +78,7 @@
       "+test=merge",
       "+test=fill",
       "+test=latency",
-      "+test=busy_port+port_backlog+stalled_port+busy_free_ports"
+      "+test=busy_port+port_backlog+stalled_port+busy_free_ports+list_reserve"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2060,6 +2060,113 @@ module hmr_engine_tb;
     check_counters();
   endtask
 
+  // One slice holds port 0 stopped, so 40 copies of every other slice for port 0 fill its list to
+  // the reserve and the rest wait in buffer cells. Bursts of copies for a free port on both paths
+  // then queue too, and each is read into the list as the one before it starts, often held off by
+  // the cell writes. No copy may be lost, and each flow's copies must leave in release order. A
+  // second round gives port 0 to another slice, so that every slice is tried.
+  task automatic test_list_reserve();
+    localparam int BACKLOG = 40;
+    localparam int BURSTS = 4;
+    localparam int BURST = 24;
+    int holders [2] = '{2, 3};
+    power_up();
+    prime_paths();
+    configure(3, 1, 2, 60, 1);
+    for (int s = 0; s < SLICES; s++) begin
+      models[s].lossy = 1'b0;
+      models[s].any_order = 1'b0;
+      models[s].release_lag = 0;
+      models[s].check_latest = 1'b0;
+      models[s].check_spacing = 1'b0;
+    end
+
+    foreach (holders[round]) begin
+      int holder;
+      int free_port [SLICES];
+      longint drops [SLICES];
+      longint start;
+      bit [15:0] next_sequence [SLICES][3];
+      holder = holders[round];
+      for (int s = 0; s < SLICES; s++) begin
+        free_port[s] = s == 0 ? holder : s;
+        for (int f = 0; f < 3; f++)
+          post_row(s, TABLE_REPLICATION, f, {53'd0, 1'b1, 3'(f == 0 ? 0 : free_port[s]), 7'(COPIES * f)});
+      end
+      collect();
+      read_drops(drops);
+      order_log.delete();
+      record_order = 1'b1;
+
+      // the holder takes port 0, which stops under its first words
+      source[2 * holder].push_back(new_packet(holder, 0, 1500));
+      start = cycle;
+      while (!(egr_tvalid[0] === 1'b1 && egr_tuser[9:7] == 3'(holder)) && cycle - start < 1000)
+        @(posedge clk);
+      ready_held_low[0] = 1'b1;
+      wait_cycles(20);
+      if (!egress_open[0] || egress_user[0][9:7] != 3'(holder))
+        fail($sformatf("slice %0d does not hold port 0 after its egr_tready fell", holder));
+
+      // backlog for port 0
+      for (int s = 0; s < SLICES; s++)
+        for (int f = 0; f < 3; f++)
+          next_sequence[s][f] = 16'(flow_sequence[s][f]);
+      for (int i = 0; i < BACKLOG; i++)
+        for (int s = 0; s < SLICES; s++)
+          if (s != holder)
+            source[2 * s].push_back(new_packet(s, 0, 64));
+      while (!traffic_idle())
+        @(posedge clk);
+      wait_cycles(400);
+
+      // bursts for the free ports, all sent while port 0 stays busy
+      for (int burst = 0; burst < BURSTS; burst++) begin
+        for (int i = 0; i < BURST; i++)
+          for (int s = 0; s < SLICES; s++)
+            for (int path = 0; path < 2; path++)
+              if (s != holder) begin
+                hmr_packet packet;
+                packet = new_packet(s, 1 + path, 64 + 16 * ((i + burst) % 3));
+                packet.gap = burst;
+                source[2 * s + path].push_back(packet);
+              end
+        while (!traffic_idle())
+          @(posedge clk);
+        wait_cycles(600);
+      end
+      for (int s = 0; s < SLICES; s++)
+        if (s != holder && (copies_on(s, free_port[s]) != 2 * BURSTS * BURST || copies_on(s, 0) != 0))
+          fail($sformatf("slice %0d sent %0d of %0d copies on free port %0d and %0d on busy port 0, none expected there",
+                         s, copies_on(s, free_port[s]), 2 * BURSTS * BURST, free_port[s], copies_on(s, 0)));
+
+      // port 0 runs again
+      ready_held_low[0] = 1'b0;
+      wait_idle(8000, 100);
+      record_order = 1'b0;
+      for (int s = 0; s < SLICES; s++)
+        if (s != holder && copies_on(s, 0) != BACKLOG)
+          fail($sformatf("port 0 carried %0d of the %0d copies of slice %0d once it ran again",
+                         copies_on(s, 0), BACKLOG, s));
+      if (copies_on(holder, 0) != 1)
+        fail($sformatf("port 0 carried %0d copies of slice %0d, 1 expected", copies_on(holder, 0), holder));
+      foreach (order_log[k]) begin
+        int s;
+        int flow;
+        bit [15:0] sequence_sent;
+        s = order_log[k].slice_index;
+        flow = order_log[k].output_flow / COPIES;
+        sequence_sent = {order_log[k].data[44], order_log[k].data[45]};
+        if (s != holder && sequence_sent != next_sequence[s][flow])
+          fail($sformatf("slice %0d sent sequence %0d of flow %0d on port %0d where %0d was released next",
+                         s, sequence_sent, flow, order_log[k].port, next_sequence[s][flow]));
+        next_sequence[s][flow] = sequence_sent + 16'd1;
+      end
+      expect_drops(drops, $sformatf("with port 0 held by slice %0d", holder));
+    end
+    check_counters();
+  endtask
+
   // watchdog
   initial begin
     #150us;
@@ -2121,6 +2228,7 @@ module hmr_engine_tb;
       "port_backlog": test_port_backlog();
       "stalled_port": test_stalled_port();
       "busy_free_ports": test_busy_free_ports();
+      "list_reserve": test_list_reserve();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
