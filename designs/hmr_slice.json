@@ -60,7 +60,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=basic+lead_one_slot",
+      "+test=basic+lead_one_slot+lead_under_slot",
       "+test=workload",
       "+test=errors+standby_bad_end",
       "+test=window+late_copy_full_list",

@@ -2894,6 +2894,32 @@ module hmr_slice_tb #(
     check_counters();
   endtask
 
+  // Lone copies with leads shorter than a slot at slot_shift 3, one first word at each cycle of a
+  // slot. A copy can so find its own slot already taken by the release, and it must then leave in
+  // the next slot, not a horizon later.
+  task automatic test_lead_under_slot();
+    int leads [4] = '{0, 1, 4, 7};
+    power_up($urandom_range(7));
+    configure_ports(51, 1, 1);
+    send_both(new_packet(51, flow_sequence[51]++, 64), 2);
+    wait_idle(3000, 40);
+    model.check_latest = 1'b1;
+    foreach (leads[i])
+      for (int phase = 0; phase < 8 && errors == errors_at_test; phase++) begin
+        bit [31:0] arrival;
+        configure_pacing(3, leads[i]);
+        arrival = ((time_now + 32'd300) >> 3 << 3) + 32'(phase);
+        while (time_now != arrival)
+          @(posedge clk);
+        send(phase % 2, new_packet(51, flow_sequence[51]++, 16));
+        wait_idle(3 * 2048 + 3000, 40);
+        if (errors > errors_at_test)
+          $display("%s: lead %0d, first word at cycle %0d of its slot", test_name, leads[i], phase);
+      end
+    model.check_latest = 1'b0;
+    check_counters();
+  endtask
+
   // copies never sent, named, for a run that stops at its first miss
   function automatic void report_missing();
     string problems [$];
@@ -3997,6 +4023,7 @@ module hmr_slice_tb #(
       "late_copy": test_late_copy();
       "late_copy_full_list": test_late_copy_full_list();
       "lead_one_slot": test_lead_one_slot();
+      "lead_under_slot": test_lead_under_slot();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
