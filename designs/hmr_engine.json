@@ -73,12 +73,12 @@
       "+test=time_sync",
       "+test=resets",
       "+test=tables",
-      "+test=order",
+      "+test=order+second_request",
       "+test=wheel+last_slot",
       "+test=merge",
       "+test=fill",
       "+test=latency",
-      "+test=busy_port+port_backlog+stalled_port+busy_free_ports"
+      "+test=busy_port+port_backlog+stalled_port+busy_free_ports+list_reserve"
     ]
   },
   "spec": "doc/specification.rst",
