@@ -2093,19 +2093,21 @@ module hmr_engine_tb;
     check_counters();
   endtask
 
-  // One slice holds port 0 stopped, so 40 copies of every other slice for port 0 fill its list to
-  // the reserve and the rest wait in buffer cells. Bursts of copies for a free port on both paths
-  // then queue too, and each is read into the list as the one before it starts, often held off by
-  // the cell writes. No copy may be lost, and each flow's copies must leave in release order. A
-  // second round gives port 0 to another slice, so that every slice is tried.
+  // Four slices each hold one port stopped, and the other four give all four ports a backlog, so
+  // their lists reach the reserve with copies of every stopped port waiting in buffer cells. Bursts
+  // of copies for a free port on both paths then queue too, and each is read into the list as the
+  // one before it starts, often held off by the cell writes. A list that took more would take a
+  // stopped port's queue and lose copies, whichever stopped port it were. No copy may be lost, and
+  // each flow's copies must leave in release order. The four rounds stop each half of the ports
+  // with each half of the slices holding, so that every slice meets every stopped port.
   task automatic test_list_reserve();
-    localparam int BACKLOG = 40;
-    localparam int BURSTS = 4;
+    localparam int HELD = 4;
+    localparam int BACKLOG = 16;
+    localparam int BURSTS = 2;
     localparam int BURST = 24;
-    int holders [2] = '{2, 3};
     power_up();
     prime_paths();
-    configure(3, 1, 2, 60, 1);
+    configure(HELD + 2, 1, 2, 60, 1);
     for (int s = 0; s < SLICES; s++) begin
       models[s].lossy = 1'b0;
       models[s].any_order = 1'b0;
@@ -2114,75 +2116,103 @@ module hmr_engine_tb;
       models[s].check_spacing = 1'b0;
     end
 
-    foreach (holders[round]) begin
-      int holder;
+    for (int round = 0; round < 4; round++) begin
+      int first_holder;
+      int first_held;
       int free_port [SLICES];
+      bit holding [SLICES];
+      bit seen [HELD];
       longint drops [SLICES];
       longint start;
-      bit [15:0] next_sequence [SLICES][3];
-      holder = holders[round];
+      bit [15:0] next_sequence [SLICES][HELD + 2];
+      first_holder = round < 2 ? 0 : HELD;
+      first_held = round % 2 == 0 ? 0 : HELD;
+
+      // flows 0 to 3 go to the stopped ports, flows 4 and 5 to the slice's free port
       for (int s = 0; s < SLICES; s++) begin
-        free_port[s] = s == 0 ? holder : s;
-        for (int f = 0; f < 3; f++)
-          post_row(s, TABLE_REPLICATION, f, {53'd0, 1'b1, 3'(f == 0 ? 0 : free_port[s]), 7'(COPIES * f)});
+        holding[s] = s >= first_holder && s < first_holder + HELD;
+        free_port[s] = (first_held + HELD + s % HELD) % SLICES;
+        for (int f = 0; f < HELD + 2; f++)
+          post_row(s, TABLE_REPLICATION, f,
+                   {53'd0, 1'b1, 3'(f < HELD ? first_held + f : free_port[s]), 7'(COPIES * f)});
       end
       collect();
       read_drops(drops);
       order_log.delete();
       record_order = 1'b1;
 
-      // the holder takes port 0, which stops under its first words
-      source[2 * holder].push_back(new_packet(holder, 0, 1500));
+      // each holder takes its port, which stops under its first words
+      for (int i = 0; i < HELD; i++) begin
+        source[2 * (first_holder + i)].push_back(new_packet(first_holder + i, i, 1500));
+        seen[i] = 1'b0;
+      end
       start = cycle;
-      while (!(egr_tvalid[0] === 1'b1 && egr_tuser[9:7] == 3'(holder)) && cycle - start < 1000)
+      while (!(seen[0] && seen[1] && seen[2] && seen[3]) && cycle - start < 1000) begin
         @(posedge clk);
-      ready_held_low[0] = 1'b1;
+        for (int i = 0; i < HELD; i++)
+          if (egr_tvalid[first_held + i] === 1'b1 && egr_tuser[11 * (first_held + i) + 7 +: 3] == 3'(first_holder + i)) begin
+            ready_held_low[first_held + i] = 1'b1;
+            seen[i] = 1'b1;
+          end
+      end
       wait_cycles(20);
-      if (!egress_open[0] || egress_user[0][9:7] != 3'(holder))
-        fail($sformatf("slice %0d does not hold port 0 after its egr_tready fell", holder));
+      for (int i = 0; i < HELD; i++)
+        if (!egress_open[first_held + i] || egress_user[first_held + i][9:7] != 3'(first_holder + i))
+          fail($sformatf("slice %0d does not hold port %0d after its egr_tready fell",
+                         first_holder + i, first_held + i));
 
-      // backlog for port 0
+      // backlog for the stopped ports, in turn
       for (int s = 0; s < SLICES; s++)
-        for (int f = 0; f < 3; f++)
+        for (int f = 0; f < HELD + 2; f++)
           next_sequence[s][f] = 16'(flow_sequence[s][f]);
       for (int i = 0; i < BACKLOG; i++)
-        for (int s = 0; s < SLICES; s++)
-          if (s != holder)
-            source[2 * s].push_back(new_packet(s, 0, 64));
+        for (int f = 0; f < HELD; f++)
+          for (int s = 0; s < SLICES; s++)
+            if (!holding[s])
+              source[2 * s].push_back(new_packet(s, f, 64));
       while (!traffic_idle())
         @(posedge clk);
-      wait_cycles(400);
+      wait_cycles(300);
 
-      // bursts for the free ports, all sent while port 0 stays busy
+      // bursts for the free ports, all sent while the others stay stopped
       for (int burst = 0; burst < BURSTS; burst++) begin
         for (int i = 0; i < BURST; i++)
           for (int s = 0; s < SLICES; s++)
             for (int path = 0; path < 2; path++)
-              if (s != holder) begin
+              if (!holding[s]) begin
                 hmr_packet packet;
-                packet = new_packet(s, 1 + path, 64 + 16 * ((i + burst) % 3));
+                packet = new_packet(s, HELD + path, 64 + 16 * ((i + burst) % 3));
                 packet.gap = burst;
                 source[2 * s + path].push_back(packet);
               end
         while (!traffic_idle())
           @(posedge clk);
-        wait_cycles(600);
+        wait_cycles(400);
       end
       for (int s = 0; s < SLICES; s++)
-        if (s != holder && (copies_on(s, free_port[s]) != 2 * BURSTS * BURST || copies_on(s, 0) != 0))
-          fail($sformatf("slice %0d sent %0d of %0d copies on free port %0d and %0d on busy port 0, none expected there",
-                         s, copies_on(s, free_port[s]), 2 * BURSTS * BURST, free_port[s], copies_on(s, 0)));
+        if (!holding[s]) begin
+          if (copies_on(s, free_port[s]) != 2 * BURSTS * BURST)
+            fail($sformatf("slice %0d sent %0d of %0d copies on free port %0d", s,
+                           copies_on(s, free_port[s]), 2 * BURSTS * BURST, free_port[s]));
+          for (int i = 0; i < HELD; i++)
+            if (copies_on(s, first_held + i) != 0)
+              fail($sformatf("slice %0d sent %0d copies on stopped port %0d", s,
+                             copies_on(s, first_held + i), first_held + i));
+        end
 
-      // port 0 runs again
-      ready_held_low[0] = 1'b0;
+      // the stopped ports run again
+      for (int i = 0; i < HELD; i++)
+        ready_held_low[first_held + i] = 1'b0;
       wait_idle(8000, 100);
       record_order = 1'b0;
       for (int s = 0; s < SLICES; s++)
-        if (s != holder && copies_on(s, 0) != BACKLOG)
-          fail($sformatf("port 0 carried %0d of the %0d copies of slice %0d once it ran again",
-                         copies_on(s, 0), BACKLOG, s));
-      if (copies_on(holder, 0) != 1)
-        fail($sformatf("port 0 carried %0d copies of slice %0d, 1 expected", copies_on(holder, 0), holder));
+        for (int i = 0; i < HELD; i++)
+          if (holding[s] && copies_on(s, first_held + i) != (s == first_holder + i ? 1 : 0))
+            fail($sformatf("port %0d carried %0d copies of slice %0d, %0d expected", first_held + i,
+                           copies_on(s, first_held + i), s, s == first_holder + i ? 1 : 0));
+          else if (!holding[s] && copies_on(s, first_held + i) != BACKLOG)
+            fail($sformatf("port %0d carried %0d of the %0d copies of slice %0d once it ran again",
+                           first_held + i, copies_on(s, first_held + i), BACKLOG, s));
       foreach (order_log[k]) begin
         int s;
         int flow;
@@ -2190,12 +2220,12 @@ module hmr_engine_tb;
         s = order_log[k].slice_index;
         flow = order_log[k].output_flow / COPIES;
         sequence_sent = {order_log[k].data[44], order_log[k].data[45]};
-        if (s != holder && sequence_sent != next_sequence[s][flow])
+        if (!holding[s] && sequence_sent != next_sequence[s][flow])
           fail($sformatf("slice %0d sent sequence %0d of flow %0d on port %0d where %0d was released next",
                          s, sequence_sent, flow, order_log[k].port, next_sequence[s][flow]));
         next_sequence[s][flow] = sequence_sent + 16'd1;
       end
-      expect_drops(drops, $sformatf("with port 0 held by slice %0d", holder));
+      expect_drops(drops, $sformatf("with ports %0d to %0d stopped", first_held, first_held + HELD - 1));
     end
     check_counters();
   endtask
