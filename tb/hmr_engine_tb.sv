@@ -213,6 +213,10 @@ module hmr_engine_tb;
   // bench count at each path's last header taken
   logic [31:0] header_now [PATHS] = '{default: '0};
 
+  // headers judged and packets seen by each slice's model
+  longint headers_judged [SLICES] = '{default: 0};
+  bit packets_judged [SLICES][int unsigned];
+
   function automatic void take_word(int path);
     hmr_packet packet;
     int word;
@@ -231,6 +235,8 @@ module hmr_engine_tb;
     end
     if (word == 0) begin
       header_now[path] = engine_now;
+      headers_judged[slice_index]++;
+      packets_judged[slice_index][packet.id] = 1'b1;
       models[slice_index].header(path % 2, packet, engine_now, cycle);
       if (check_latency && latency_header[slice_index] < 0)
         latency_header[slice_index] = engine_now;
@@ -971,17 +977,129 @@ module hmr_engine_tb;
     check_counters();
   endtask
 
+  // counters of every slice, then free_cells and sent_copies
+  localparam int FREE_INDEX = COUNTERS;
+  localparam int SENT_INDEX = COUNTERS + 1;
+  typedef longint counts_t [SLICES][COUNTERS + 2];
+
+  task automatic read_counts(output counts_t counts);
+    hmr_ring_request reads [SLICES][COUNTERS + 2];
+    for (int s = 0; s < SLICES; s++) begin
+      for (int c = 0; c < COUNTERS; c++)
+        reads[s][c] = post(s, KIND_READ, COUNTER_ADDRESS[c], 0);
+      reads[s][FREE_INDEX] = post(s, KIND_READ, REG_FREE_CELLS, 0);
+      reads[s][SENT_INDEX] = post(s, KIND_READ, REG_SENT, 0);
+    end
+    collect();
+    foreach (reads[s, c])
+      counts[s][c] = reads[s][c].result;
+  endtask
+
+  // state of the bench at the start of a phase that may see refusals
+  counts_t refusal_opening;
+  longint refusal_low [SLICES][COUNTERS];
+  longint refusal_high [SLICES][COUNTERS];
+  longint refusal_lost [SLICES];
+  longint refusal_delivered [SLICES];
+  longint refusal_headers [SLICES];
+
+  // Admission refuses a packet when the slice runs low on cells, which the model cannot foresee.
+  // The models go lossy for the phase, and its copies are then checked against the counters.
+  task automatic open_refusals();
+    read_counts(refusal_opening);
+    for (int s = 0; s < SLICES; s++) begin
+      refusal_low[s] = models[s].count_low;
+      refusal_high[s] = models[s].count_high;
+      refusal_lost[s] = board.lost_other[s];
+      refusal_delivered[s] = board.delivered_per_slice[s];
+      refusal_headers[s] = headers_judged[s];
+      packets_judged[s].delete();
+      models[s].lossy = 1'b1;
+    end
+  endtask
+
+  // Each packet has one copy, sent for a kept header or a placed standby. A refused header's
+  // second request clears its bit, so the other path's header of the packet is a standby when
+  // judged before that request and is judged anew after it.
+  task automatic close_refusals(string label);
+    counts_t closing;
+    string problems [$];
+    longint refused_total;
+    for (int s = 0; s < SLICES; s++)
+      models[s].lossy = 1'b0;
+    if (board.drain(problems) > 0)
+      foreach (problems[i])
+        fail(problems[i]);
+    read_counts(closing);
+    refused_total = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      longint step [COUNTERS + 2];
+      longint headers;
+      longint packets;
+      longint sent;
+      longint missing;
+      longint rejudged;
+      longint lost;
+      foreach (step[c])
+        step[c] = closing[s][c] - refusal_opening[s][c];
+      headers = headers_judged[s] - refusal_headers[s];
+      packets = packets_judged[s].size();
+      sent = board.delivered_per_slice[s] - refusal_delivered[s];
+      missing = packets - sent;
+      rejudged = step[COUNT_KEPT] + step[COUNT_REFUSED] - packets;
+      lost = board.lost_other[s] - refusal_lost[s];
+      refused_total += step[COUNT_REFUSED];
+      if (step[COUNT_REFUSED] > 0)
+        $display("%s: slice %0d refused %0d packets, %0d standby placed, %0d judged anew, %0d copies missing",
+                 label, s, step[COUNT_REFUSED], step[COUNT_STANDBY], rejudged, missing);
+
+      if (step[COUNT_SLOT_DROPS] != 0 || step[COUNT_BAD] != 0)
+        fail($sformatf("%s: slot_drops of slice %0d stepped by %0d and bad_packets by %0d, expected 0",
+                       label, s, step[COUNT_SLOT_DROPS], step[COUNT_BAD]));
+      if (closing[s][FREE_INDEX] != 256)
+        fail($sformatf("%s: free_cells of slice %0d reads %0d", label, s, closing[s][FREE_INDEX]));
+      if (step[SENT_INDEX] != sent)
+        fail($sformatf("%s: sent_copies of slice %0d stepped by %0d, %0d copies seen", label, s,
+                       step[SENT_INDEX], sent));
+
+      // with 32 cells in hand no packet is cut, so every header counts once
+      if (step[COUNT_KEPT] + step[COUNT_REFUSED] + step[COUNT_DUPLICATE] != headers)
+        fail($sformatf("%s: slice %0d counted %0d kept, %0d refused and %0d duplicates of %0d headers",
+                       label, s, step[COUNT_KEPT], step[COUNT_REFUSED], step[COUNT_DUPLICATE],
+                       headers));
+      if (missing != step[COUNT_REFUSED] - step[COUNT_STANDBY] - rejudged)
+        fail($sformatf("%s: slice %0d has %0d copies missing, but %0d packets refused, %0d standby placed and %0d judged anew",
+                       label, s, missing, step[COUNT_REFUSED], step[COUNT_STANDBY], rejudged));
+
+      // the copies lost are the refused ones, so the model takes the counters as read and the
+      // scoreboard leaves no room for slot drops
+      if (lost != missing)
+        fail($sformatf("%s: the scoreboard lost %0d copies of slice %0d, %0d missing", label, lost,
+                       s, missing));
+      board.lost_other[s] = refusal_lost[s];
+      for (int c = 0; c < COUNTERS; c++) begin
+        models[s].count_low[c] = refusal_low[s][c] + step[c];
+        models[s].count_high[c] = refusal_high[s][c] + step[c];
+      end
+    end
+    $display("%s: %0d packets refused", label, refused_total);
+  endtask
+
   // line rate, random ports
+  // A slice's buffer can run low enough for admission to refuse packets, depending on the draw of
+  // ports and lengths.
   task automatic test_ports();
     longint least;
     power_up();
     configure(8, 1, 2, 256, 2);
+    open_refusals();
     offer_percent = '{default: 75};
     for (int i = 0; i < 60; i++)
       for (int s = 0; s < SLICES; s++)
         source[2 * s].push_back(new_packet(s, $urandom_range(7), pick_length(200, 1200)));
     measure_ports(1000, 3000, least);
     wait_idle();
+    close_refusals("ports");
     check_counters();
   endtask
 
