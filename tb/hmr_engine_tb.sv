@@ -1021,7 +1021,7 @@ module hmr_engine_tb;
   // Each packet has one copy, sent for a kept header or a placed standby. A refused header's
   // second request clears its bit, so the other path's header of the packet is a standby when
   // judged before that request and is judged anew after it.
-  task automatic close_refusals(string label);
+  task automatic close_refusals();
     counts_t closing;
     string problems [$];
     longint refused_total;
@@ -1051,38 +1051,37 @@ module hmr_engine_tb;
       refused_total += step[COUNT_REFUSED];
       if (step[COUNT_REFUSED] > 0)
         $display("%s: slice %0d refused %0d packets, %0d standby placed, %0d judged anew, %0d copies missing",
-                 label, s, step[COUNT_REFUSED], step[COUNT_STANDBY], rejudged, missing);
+                 test_name, s, step[COUNT_REFUSED], step[COUNT_STANDBY], rejudged, missing);
 
       if (step[COUNT_SLOT_DROPS] != 0 || step[COUNT_BAD] != 0)
-        fail($sformatf("%s: slot_drops of slice %0d stepped by %0d and bad_packets by %0d, expected 0",
-                       label, s, step[COUNT_SLOT_DROPS], step[COUNT_BAD]));
+        fail($sformatf("slot_drops of slice %0d stepped by %0d and bad_packets by %0d, expected 0",
+                       s, step[COUNT_SLOT_DROPS], step[COUNT_BAD]));
       if (closing[s][FREE_INDEX] != 256)
-        fail($sformatf("%s: free_cells of slice %0d reads %0d", label, s, closing[s][FREE_INDEX]));
+        fail($sformatf("free_cells of slice %0d reads %0d once idle", s, closing[s][FREE_INDEX]));
       if (step[SENT_INDEX] != sent)
-        fail($sformatf("%s: sent_copies of slice %0d stepped by %0d, %0d copies seen", label, s,
+        fail($sformatf("sent_copies of slice %0d stepped by %0d, %0d copies seen", s,
                        step[SENT_INDEX], sent));
 
       // with 32 cells in hand no packet is cut, so every header counts once
       if (step[COUNT_KEPT] + step[COUNT_REFUSED] + step[COUNT_DUPLICATE] != headers)
-        fail($sformatf("%s: slice %0d counted %0d kept, %0d refused and %0d duplicates of %0d headers",
-                       label, s, step[COUNT_KEPT], step[COUNT_REFUSED], step[COUNT_DUPLICATE],
+        fail($sformatf("slice %0d counted %0d kept, %0d refused and %0d duplicates of %0d headers",
+                       s, step[COUNT_KEPT], step[COUNT_REFUSED], step[COUNT_DUPLICATE],
                        headers));
       if (missing != step[COUNT_REFUSED] - step[COUNT_STANDBY] - rejudged)
-        fail($sformatf("%s: slice %0d has %0d copies missing, but %0d packets refused, %0d standby placed and %0d judged anew",
-                       label, s, missing, step[COUNT_REFUSED], step[COUNT_STANDBY], rejudged));
+        fail($sformatf("slice %0d has %0d copies missing, but %0d packets refused, %0d standby placed and %0d judged anew",
+                       s, missing, step[COUNT_REFUSED], step[COUNT_STANDBY], rejudged));
 
       // the copies lost are the refused ones, so the model takes the counters as read and the
       // scoreboard leaves no room for slot drops
       if (lost != missing)
-        fail($sformatf("%s: the scoreboard lost %0d copies of slice %0d, %0d missing", label, lost,
-                       s, missing));
+        fail($sformatf("the scoreboard lost %0d copies of slice %0d, %0d missing", lost, s, missing));
       board.lost_other[s] = refusal_lost[s];
       for (int c = 0; c < COUNTERS; c++) begin
         models[s].count_low[c] = refusal_low[s][c] + step[c];
         models[s].count_high[c] = refusal_high[s][c] + step[c];
       end
     end
-    $display("%s: %0d packets refused", label, refused_total);
+    $display("%s: %0d packets refused", test_name, refused_total);
   endtask
 
   // line rate, random ports
@@ -1099,7 +1098,7 @@ module hmr_engine_tb;
         source[2 * s].push_back(new_packet(s, $urandom_range(7), pick_length(200, 1200)));
     measure_ports(1000, 3000, least);
     wait_idle();
-    close_refusals("ports");
+    close_refusals();
     check_counters();
   endtask
 
