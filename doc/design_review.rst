@@ -131,10 +131,12 @@ name their run in the table of runs.
        100 Gb/s needs.
      - high
      - One list of released copies in the egress, in release order, and a registered
-       port-busy vector, so the egress takes the oldest copy whose port is free.
+       port-busy vector, so the egress takes the oldest copy whose port is free. A port
+       keeps a share of the list, and its further copies wait in a queue of records in
+       buffer cells, so a busy port never stops the release for the others.
      - ``engine:ports`` (random ports at 100 Gb/s, no drops), ``engine:workload`` (the
        slowest port carries 978 words per 1,000 cycles against the goal of 950),
-       ``engine:order``
+       ``engine:order``, ``slice:busy_free_ports`` and ``engine:busy_free_ports``
    * - R13
      - Counting from the capture edge, the wheel write of the header path landed seven
        cycles after the first word, leaving one cycle spare instead of two.

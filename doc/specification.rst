@@ -135,7 +135,9 @@ many cycles later.
 
 A ring access to the departure memory or a scrub of its rows can also take the departure
 row in cycles 1 to 3. The copy then goes through the pacer's placement queue and is written
-9 to 12 cycles after its first word, over the 8-cycle limit. It takes a later *now* by the
+9 to 12 cycles after its first word, over the 8-cycle limit. A copy in the queue behind a
+copy whose departure may lie in the last 16 slots of the horizon also waits while that copy
+stops the pacer's issue (Pacing), and is written later. It takes a later *now* by the
 same rule, and copies issued from the queue one cycle apart take *now* one cycle apart.
 
 The departure read of cycle 2 is issued before the decision is known. It is discarded
@@ -453,9 +455,10 @@ time can alias after the wrap. A passed time and an invalid row give the same de
 the departure state are swept to invalid after a core reset.
 
 The ``lead`` must be less than H, or every copy without a usable stored time is dropped.
-It should be at least one slot, so that no copy is placed in a slot that the release has
-already passed. A copy whose slot has already passed when it reaches the wheel takes the
-current slot.
+It should be at least one slot, so that a copy reaches the wheel before its slot has
+passed. A copy whose slot has already passed when it reaches the wheel takes the current
+slot, or the next slot once the release has taken the current one, and so leaves at most
+one slot late.
 
 The wheel holds one entry per slot (head cell, output flow and port), and 256 occupancy
 flip-flops mark the slots in use, so the slot search and the release search are one
@@ -537,7 +540,9 @@ The choice rests on the ``egr_port_busy`` of nine cycles before the copy's first
 is presented. A copy waiting for a busy port therefore leaves 9 cycles after the bit
 falls, and a bit that rises in the last eight cycles before a copy's first word does not
 stop it. A port held by the slice's own packet is not busy in its view, so the slice
-sends packets to that port back to back.
+sends packets to that port back to back. The slice sends one copy at a time, so while its
+own copy waits at a port whose ``egr_tready`` is low, its copies for the other ports wait
+too.
 
 The output stream leaves from an output register with one skid word behind it, so
 ``egr_tready`` reaches only that register's control and its two clock gates. The control
@@ -886,8 +891,9 @@ Every depth from 2 reaches the goal of 950 with a margin of more than 20, so the
 slice's area and not its throughput. ``SKID_DEPTH`` is 3, one under the depth that the
 requirements plan. At depth 4 the finished slice holds 7,250 um\ :sup:`2` of cells, and at
 53% utilization its die would be 148.122 um by 152.280 um (22,556 um\ :sup:`2`), over its
-goal of 22,500, with the engine at 280,907 um\ :sup:`2`, over its 280,000. At depth 3 it
-holds 7,038 um\ :sup:`2` on the 148.122 um by 150.390 um die.
+goal of 22,500, with the engine at 280,907 um\ :sup:`2`, over its 280,000. At depth 3 the
+slice laid out at commit 105c097 holds 7,418 um\ :sup:`2` of cells (55.9%) on the 148.122 um
+by 150.660 um die.
 
 Buffer
 ------
@@ -903,17 +909,18 @@ Utilization
 -----------
 
 Utilization is the standard-cell area, tap cells included and fill and decap left out,
-divided by the core area less the macros' area. The final slice is at 53%. The width is
-fixed by the macro row at 145.962 um of core, so the floorplan sets the height from the
-netlist's cell area and the scan flip-flops' extra area, scaled by the growth from
-synthesis to the finished layout, over 0.53, plus the macros' 8,411 um\ :sup:`2`.
+divided by the core area less the macros' area. The final slice is at 56% (55.9% at commit
+105c097). The width is fixed by the macro row at 145.962 um of core, so the floorplan sets
+the height from the netlist's cell area and the scan flip-flops' extra area, scaled by the
+growth from synthesis to the finished layout, over 0.56, plus the macros' 8,411
+um\ :sup:`2`.
 
-The growth is measured. The slice routed at commit 7ef80d9 finished with 7,005
-um\ :sup:`2` of cells and taps, from 6,256 um\ :sup:`2` of netlist and scan area at the
-floorplan, a factor of 1.12. With that factor the core is 145.962 um by 148.230 um and
-the die 148.122 um by 150.390 um (22,276 um\ :sup:`2`). The slice rebuilt on that outline
-finished at 53.05% (7,017 um\ :sup:`2`). The die must stay between 22,050 and 22,500
-um\ :sup:`2`, which is 54% and 52% around the 53% die.
+The growth is measured. The slice laid out at commit 4269e5a finished with 7,452
+um\ :sup:`2` of cells and taps, from 6,512 um\ :sup:`2` of netlist and scan area at the
+floorplan, a factor of 1.14. Sized at 53%, that slice took a die of 148.122 um by 154.170
+um (22,836 um\ :sup:`2`) and the engine 283,314 um\ :sup:`2`, both over their goals. At
+56% the core is 145.962 um by 148.500 um and the die 148.122 um by 150.660 um (22,316
+um\ :sup:`2`). The die must stay between 22,050 and 22,500 um\ :sup:`2`.
 
 Cell counts
 -----------
