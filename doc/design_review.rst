@@ -109,10 +109,9 @@ name their run in the table of runs.
      - The slice is about 146 um wide, with logic in the channels and the rows above
        and below, and the strip about 1,260 um by 190 um.
      - The floorplan check, which passes on the placed slice in CI and holds the outline
-       to the die area goal. The slice is sized from its measured growth to the 53% die,
-       148.122 um by 150.390 um, utilization 50.3% placed and 53.04% finished (slice,
-       outline at 53%). The engine's strip is 1,274.994 um by 218.430 um (engine, sixth
-       route).
+       to the die area goal. The slice is sized from its measured growth to a 56% die,
+       148.122 um by 150.660 um, 55.9% finished (third round of repairs, layout of
+       105c097). The engine's strip is 1,274.994 um by 218.700 um there.
    * - R11
      - The IR-drop split gave the slice 1.5%, although the slice carries the densest
        current and the top's mesh the least.
