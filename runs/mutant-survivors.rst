@@ -321,3 +321,51 @@ Every run stays within the 150 us watchdog, ``last_cells+last_slot+late_copy+lea
 with the least margin (about 15,800 cycles). The faulty copies were run in the project's
 simulator only, at its default seed and skid depth. The sign-off mutant check, ``make
 bench-depths`` and the gate-level runs were not run on these commits.
+
+Survivors after the third round of repairs
+==========================================
+
+The function checks on the RTL of the third round (commit 4269e5a) left three survivors at the
+slice and five at the engine, where the engine then fell under its bar (25 of 30, at least 85%
+asked). Each new one was modelled as above, and the bench got a run that fails on the faulty
+copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 10 20 30
+
+   * - Survivor
+     - Fault
+     - Verdict
+     - Run that fails
+     - Failing line on the faulty copy
+   * - engine 27
+     - ``u_slice3``: ``end_ready[0]`` inverted where a second request goes after a header
+     - caught
+     - ``order+second_request``
+     - "kept_packets of slice 3 reads 6, expected 10 to 10"
+   * - engine 7
+     - ``u_slice6``: bit 5 of the egress's reserve count stuck at 0 in one port's room check
+     - caught
+     - ``busy_port+port_backlog+stalled_port+busy_free_ports+list_reserve``
+     - "slice 6 sent 15 of 96 copies on free port 6" (the fault on port 3's check alone)
+   * - slice 7
+     - ``tick`` stuck at 1 in the pacer's count of due slots
+     - caught
+     - ``basic+lead_one_slot+lead_under_slot``
+     - "copy of packet 5 (flow 51, sequence 2, 16 bytes) ... judged at cycle 1899 departed at
+       3962, later than 2002"
+   * - engine 0, 14, 29; slice 22, 109
+     - as before (slice 109 is the former 107)
+     - not caught
+     - none
+     - the arguments above hold on this RTL; engine 0 was run again with a counter on ring reads
+       judged duplicate (8 in ``tables``, 2 in ``merge``) and changes nothing at the ports
+
+Synthesis builds the reserve comparison as eight cells, one per port, all fed by the same sum,
+and the first form of ``list_reserve`` stopped port 0 alone, so it met only port 0's check. The
+run now stops four ports in each of four rounds, so every slice meets every stopped port at the
+reserve. Its first form caught the fault in every port's check at once in both simulators.
+The engine's whole run at 9669713 had ``second_request`` and the first form of
+``list_reserve``, and engine 7 survived it (26 of 30). The second form came after that run
+had started, and the engine's function checks with it leave engine 0, 14 and 29 (27 of 30).
