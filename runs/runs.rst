@@ -60,10 +60,18 @@ engine, ECO margin 15       6739942     finish, GDS      5.0          0.0       
 engine, second repairs      6739942     finish, GDS      32.1         0.0        11.5       0           0      11,019      repairs-second
 slice, whole run 840f72e    6739942     sign-off         25.8         0.0        12.2       0           0      -           repairs-second
 engine, whole run 840f72e   6739942     sign-off         35.4         0.0        10.3       0           0      -           repairs-second
+slice, third repairs 53%    4269e5a     finish, GDS      31.4         0.0        12.0       0           0      7,452       repairs-third
+engine, third repairs 53%   4269e5a     finish, GDS      22.6         0.0        -          0           0      11,126      repairs-third
+slice, whole run 4269e5a    4269e5a     sign-off, fail   38.5         0.0        11.9       0           0      -           repairs-third
+slice, third repairs        4269e5a     finish, GDS      34.8         0.0        12.0       0           0      7,418       repairs-third
+engine, third repairs       4269e5a     finish, GDS      27.8         0.0        15.0       0           0      10,894      repairs-third
+engine, whole run 9669713   4269e5a     sign-off, fail   24.5         0.0        13.1       0           0      -           repairs-third
+slice, whole run 9669713    4269e5a     sign-off         41.1         0.0        11.9       0           0      -           repairs-third
 ==========================  ==========  ===============  ===========  =========  =========  ==========  =====  ==========  ====================
 
 The slice's trial whole run at abbe1a4 ended SIGNOFF FAIL on gatesim, mutants and record
-(``repairs``). The engine's subset and ir rows at 76bceb0 are its slack and electrical checks
+(``repairs``). The slice's whole run at 4269e5a failed on its die goal, and the engine's at
+9669713 on ``levels``, as it ran before the slice's (``repairs-third``). The engine's subset and ir rows at 76bceb0 are its slack and electrical checks
 and its ir and power checks alone, and its whole run there is SIGNOFF PASS. The bumps row is
 the power and ir checks fed at bump points (``make bump-ir``), which miss the top's 1.5%.
 The engine's whole run at 1435c10 was ended by the session's stop before its verdict, so its

@@ -9,125 +9,133 @@ is ASAP7 with the fakeram memories of its ORFS platform, and the core clock is 1
 (0.960 ns) at SS, 0.63 V, 100 C. The block is specified in *HMR engine specification*, and its ports,
 ring protocol and registers in *HMR engine interface*, both under `doc/`.
 
-<img src="runs/engine-repairs-second.png" width="640" alt="routed engine">
+<img src="runs/engine-repairs-third.png" width="640" alt="routed engine">
 
-*The engine built at commit 840f72e, 1,275.0 um by 218.4 um, eight slices under the band
-and the north strip (run record `runs/repairs-second.rst`).*
+*The engine built at commit 105c097, 1,275.0 um by 218.7 um, eight slices under the band
+and the north strip (run record `runs/repairs-third.rst`).*
 
 ## Targets and results
 
 Figures name the run that made them; the table of runs is `runs/runs.rst`. The RTL is that
-of commit 6739942: the RTL of release 1.0 (frozen at 7ef80d9) with the repairs of
-`runs/repairs.rst` and `runs/repairs-second.rst`, each of whose commits cites the bench run
-that failed before it. Both levels were laid out again at commit 840f72e by `make handoff`
-(`THREADS=4`). **Both levels are signed off** on that layout: the slice's and the
-engine's whole runs at commit 840f72e each ended in SIGNOFF PASS with `--record`, and wrote
-their figures into `runs/signoff.csv`. **Version 1.0** (commit 0f49fc4,
-`runs/release-1.0.rst`) signed off both levels on the layouts before the repairs, and its
-figures stand in that record.
+of commit 4269e5a: the RTL of release 1.0 (frozen at 7ef80d9) with the repairs of
+`runs/repairs.rst`, `runs/repairs-second.rst` and `runs/repairs-third.rst`, each of whose
+commits cites the bench run that failed before it. Both levels were laid out again at commit
+105c097 by `make handoff` (`THREADS=4`). **The slice is signed off on that layout and the
+engine is not.** The slice's whole run at commit 9669713 (that layout with the bench runs for
+three mutant survivors) ended in SIGNOFF PASS with `--record`. The engine's whole run at the
+same commit passed 28 checks and failed `levels`, because it was started before the slice's
+own run on the new layout had judged the slice's GDS; for the same reason its power and IR
+checks counted the top's own logic alone. Its power, IR and levels checks were run again
+after the slice's run (`signoff run --only power,ir,levels`: levels PASS, 686.36 mW, IR 1.11% VDD and 1.16% VSS), but only a whole run signs off, and the engine's takes about
+2 h 45 min, which did not fit. **Version 1.0** (commit 0f49fc4, `runs/release-1.0.rst`) and
+the second round of repairs (commit 840f72e, `runs/repairs-second.rst`) signed off both
+levels on earlier layouts, and their figures stand in those records.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice setup at SS, 0.960 ns | slack >= 0 | +25.8 ps by sign-off (flow +21.2 ps) | slice whole run, 840f72e |
-| slice hold at FF | slack >= 0 | +12.2 ps by sign-off (flow +12.3 ps) | slice whole run, 840f72e |
-| slice static IR drop | <= 1.5% | 0.62% VDD (4.34 mV), 0.64% VSS (4.48 mV) | slice whole run, 840f72e |
-| slice power at the workload | | 81.71 mW | slice whole run, 840f72e |
-| slice die | 22,050 to 22,500 um2 | 148.122 x 150.390 um, 22,276 um2, 53.91% finished | slice whole run, 840f72e |
-| slice routing, DRC, LVS | clean | no overflow, 0 violations; DRC and LVS pass | slice whole run, 840f72e |
-| data slew, both levels | <= 250 ps (constraints) | electrical passes at `max_slew_ns = 0.25` | both whole runs, 840f72e |
-| engine setup at SS | slack >= 0 | +35.4 ps by sign-off (flow +32.1 ps) | engine whole run, 840f72e |
-| engine hold at FF | slack >= 0 | +10.3 ps by sign-off (flow +11.5 ps) | engine whole run, 840f72e |
-| engine static IR drop | <= 1.5% | 1.10% VDD (7.68 mV), 1.15% VSS (8.05 mV), fed over the whole M9 straps | engine whole run, 840f72e |
-| IR drop of both levels | <= 3% per rail | 1.72% VDD, 1.79% VSS | own check ir-sum on both whole runs, 840f72e |
-| engine power at the workload, TT | | 680.01 mW, each slice at its own run's 81.71 mW | engine whole run, 840f72e |
-| engine constraint audit, DRC, LVS | clean | sdc, exceptions, clocks and constrained pass; DRC and LVS pass | engine whole run, 840f72e |
-| engine die | <= 280,000 um2 | 1,274.994 x 218.430 um, 278,497 um2 | engine flow, 840f72e |
-| engine routing | clean | no overflow, 0 violations, 0 opens and 0 shorts | engine whole run, 840f72e |
-| flat timing of both levels | slack >= 0 | setup +23.8 ps at SS, hold +4.1 ps at FF (+31.0 and +32.1 ps at slice pins) | own check flat-timing, 840f72e |
-| clk insertion and skew, flat | <= 595 ps, <= 100 ps | 517.3 ps, 59.7 ps | own check flat-timing, 840f72e |
-| band registers against the slices' registers | <= 25 ps | 16.9 ps | engine flow, 840f72e |
-| slice clock pins, spread | <= 15 ps | 8.5 ps | engine flow, 840f72e |
-| engine cells | | 95,919 after layout | engine flow, 840f72e |
-| store and send, slice workload | >= 950 words per 1,000 cycles | 979 and 979 | slice whole run, 840f72e |
-| line rate per path, skid depths 2 to 8 | 750 words per 1,000 cycles | 749 to 750 of four-word packets at a MAC's fixed gaps with no overflow (blue 3 cycles behind red), 833 of 80-byte packets, at depths 2, 3, 4 and 8; **overflows** with other offsets of blue behind red at depths 2 and 3 | slice bench `line_rate` and `line_rate_gaps`, `make bench-depths` and `make bench-misses`, 840f72e |
-| egress per port, engine workload | >= 950 words per 1,000 cycles | 981 | engine whole run, 840f72e |
-| mutants | 26 of 30, 14 of 20 in control | slice 26 of 30 and 19 of 20; engine 27 of 30 and 18 of 20 | both whole runs, 840f72e |
-| stage margins | within 25 ps | slice within; engine clock tree **26.1 ps** off | own check margin-table, 840f72e |
-| RC table, global route | within 10% | **18.5%** slice, **18.5%** engine | own check rc-table, 840f72e |
-| header path | first copy in its wheel slot within 8 cycles | met without contention (1,092 first copies, longest 7 cycles); **up to 15 cycles** under ring or scrub contention and up to 33 behind a standby of its own path | own check header-path, 840f72e |
+| slice setup at SS, 0.960 ns | slack >= 0 | +41.1 ps by sign-off (flow +34.8 ps) | slice whole run, 9669713 |
+| slice hold at FF | slack >= 0 | +11.9 ps by sign-off (flow +12.0 ps) | slice whole run, 9669713 |
+| slice static IR drop | <= 1.5% | 0.93% VDD, 1.17% VSS | slice whole run, 9669713 |
+| slice power at the workload |  | 82.47 mW | slice whole run, 9669713 |
+| slice die | 22,050 to 22,500 um2 | 148.122 x 150.660 um, 22,316 um2, 55.92% finished | slice whole run, 9669713 |
+| slice routing, DRC, LVS | clean | no overflow, 0 violations; DRC and LVS pass | slice whole run, 9669713 |
+| data slew, both levels | <= 250 ps (constraints) | electrical passes at `max_slew_ns = 0.25` | both whole runs, 9669713 |
+| engine setup at SS | slack >= 0 | +24.5 ps by sign-off (flow +27.8 ps) | engine whole run, 9669713 (failed on levels) |
+| engine hold at FF | slack >= 0 | +13.1 ps by sign-off (flow +15.0 ps) | engine whole run, 9669713 (failed on levels) |
+| engine static IR drop | <= 1.5% | 1.11% VDD, 1.16% VSS, fed over the whole M9 straps | engine power, ir and levels after the slice's run, 9669713 |
+| IR drop of both levels | <= 3% per rail | 2.04% VDD, 2.33% VSS | own check ir-sum on the slice's whole run and the engine's power, ir and levels run, 9669713 |
+| engine power at the workload, TT |  | 686.36 mW, each slice at its own run's 82.47 mW | engine power, ir and levels after the slice's run, 9669713 |
+| engine constraint audit, DRC, LVS | clean | sdc, exceptions, clocks and constrained pass; DRC and LVS pass | engine whole run, 9669713 (failed on levels) |
+| engine die | <= 280,000 um2 | 1,274.994 x 218.700 um, 278,839 um2 | engine flow, 105c097 |
+| engine routing | clean | no overflow, 0 violations, 0 opens and 0 shorts | engine whole run, 9669713 (failed on levels) |
+| flat timing of both levels | slack >= 0 | setup +20.1 ps at SS, hold +12.0 ps at FF (+20.1 and +32.7 ps at slice pins) | own check flat-timing, 105c097 |
+| clk insertion and skew, flat | <= 595 ps, <= 100 ps | 523.0 ps, 39.3 ps | own check flat-timing, 105c097 |
+| band registers against the slices' registers | <= 25 ps | 16.1 ps | engine flow, 105c097 |
+| slice clock pins, spread | <= 15 ps | 11.1 ps | engine flow, 105c097 |
+| engine cells |  | 96,499 after layout | engine flow, 105c097 |
+| store and send, slice workload | >= 950 words per 1,000 cycles | 993 and 975 | slice whole run, 9669713 |
+| line rate per path, skid depths 2 to 8 | 750 words per 1,000 cycles | 749 to 750 of four-word packets at a MAC's fixed gaps, blue 0 to 7 cycles behind red, with `tready` never low on an offered word; 919 to 934 of 80-byte packets offered in every cycle; at depths 2, 3, 4 and 8 | slice bench `line_rate` and `line_rate_gaps`, the design's list and `make bench-depths`, 9669713 |
+| egress per port, engine workload | >= 950 words per 1,000 cycles | 971 | engine whole run, 9669713 (failed on levels) |
+| mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20; engine 26 of 30 and 20 of 20 | both whole runs, 9669713 (the engine's failed on levels) |
+| stage margins | within 25 ps | engine within; slice placement **34.1 ps** off | own check margin-table, 105c097 |
+| RC table, global route | within 10% | **18.4%** slice, **20.2%** engine | own check rc-table, 105c097 |
+| header path | first copy in its wheel slot within 8 cycles | met without contention (1,150 first copies, longest 7 cycles); **9 to 11 cycles** behind ring or scrub work on the departure row (the specification's 9 to 12), **14** where the copy also waited behind a copy near the horizon, up to 33 behind a standby of its own path | own check header-path, 4269e5a |
 
 Figures resting on the fakeram memories' typical-only views are estimates.
 
 ## What is closed and what is open
 
 Version 1.0 (commit 0f49fc4) signed off both levels on the layouts of dfcceb2. Since then
-two rounds of repairs (`runs/repairs.rst`, `runs/repairs-second.rst`) changed the RTL, the
-constraints and the checks, and both levels were laid out again at 840f72e.
+three rounds of repairs (`runs/repairs.rst`, `runs/repairs-second.rst`,
+`runs/repairs-third.rst`) changed the RTL, the constraints and the checks, and both levels
+were laid out again at 105c097.
 
 Closed: the specification, interface, design review and integration notes; the merge
-protocol model check (`make model`); the RTL of both levels with both rounds of repairs,
-each with a bench run that fails on the RTL before it; the checks widened by the first round
-(busy-port drops accepted in `basic`, `buffer`, `ports`; S+1 and S+2 in either order in
-`standby_handover`; `late_copy` kept off the first cycles of a slot; `latency` without a
-latest departure), now restored and met; the benches, coverage and mutant bars at both
-levels; synthesis of both levels and the placed slice's equivalence proof; both levels from
-synthesis to GDS and hand-off views by `make handoff`; the slice's whole sign-off on the new
-layout and the engine's on the same layouts (SIGNOFF PASS, figures recorded); the own checks layout (slice), scan flush of every chain at
-both levels, four-state reset, flat timing, clock report, SLVT share, header-path (without
-contention) and held-request on the new layouts.
+protocol model check (`make model`); the RTL of both levels with the three rounds of
+repairs, each with a bench run that fails on the RTL before it: copies for a busy port wait
+in queues of records in buffer cells and never stop the release for the other ports
+(`busy_free_ports` at both levels), each path keeps line rate at every skew from 0 to 7
+cycles at skid depths 2 to 8 (`line_rate_gaps`), and no copy is passed over by the release
+after a full list or with a lead under one slot (`late_copy`, `late_copy_full_list`,
+`lead_under_slot`); the benches, coverage and mutant bars at both levels; synthesis of both
+levels and the placed slice's equivalence proof; both levels from synthesis to GDS and
+hand-off views by `make handoff`; the slice's whole sign-off on that layout (SIGNOFF PASS,
+figures recorded) and the engine's whole run in every check but `levels`; the own checks layout (slice), scan flush of every chain at both
+levels (20 slice chains, longest 444; 31 engine chains, longest 393), four-state reset,
+flat timing, clock report (slice insertion 249.5 ps, skew 26.4 ps), SLVT share (8.7% and
+5.3%), header-path (without contention) and held-request on the new layouts.
 
 Open:
-- `handover_order` requires P, Q and R of a standby handover in sequence order in every
-  round and fails in the 52 of 400 rounds in which blue's good P reaches the port after
-  red's Q: the headers of a flow are judged in the order of arrival, so Q goes first
-  (*HMR engine specification*, Merge). `handover_arrival`, in the design's list, holds the
-  other 348 rounds to sequence order. `handover_order` runs in `make bench-misses`.
-- `line_rate_gaps` over every offset of blue behind red from 0 to 7 cycles overflows a MAC
-  at line rate at skid depth 3 with blue 5 cycles behind (a few words) and at depth 2 with
-  blue 0, 5 and 6 behind (hundreds), where two first words or a first word and an egress
-  read meet on bank 0. The design's list and `make bench-depths` run it with blue 3 cycles
-  behind; the sweep runs in `make bench-misses` at depths 3 and 2.
-- **A late copy can still leave a horizon late.** When the release catches up after a full
-  egress list and a slot boundary falls just before its search, it stops one slot short; a
-  copy held in stage 2 until then takes the current slot, and the next search passes that
-  slot while stage 4 writes it. The slice bench's `late_copy_full_list` fails on it and runs
-  in `make bench-misses`. It was found after both whole runs had started, and the RTL was not
-  changed (`runs/mutant-survivors.rst`).
-- With a lead under one slot, a copy placed in a
-  due slot during a release search can still be passed over and leave a horizon late.
+- **The engine is not signed off on the layout of 105c097.** Its whole run at 9669713 failed
+  `levels` ("no run of its own has judged this GDS"), since the slice's whole run on that
+  layout came after it, and its power and IR checks then left the slices out (26.6 mW,
+  0.42%). Run after the slice's, `levels`, power and IR pass (`signoff run --only power,ir,levels`: levels PASS, 686.36 mW, IR 1.11% VDD and 1.16% VSS). A whole engine run
+  after the slice's is what remains; nothing in the design or the layout is known to need a
+  change for it.
+- `handover_order` (`make bench-misses`) asks for P, Q and R of a standby handover in
+  sequence order in every round and fails in the 52 of 400 rounds in which blue's good P
+  reaches the port after red's Q; those rounds follow the specification, which judges a
+  flow's headers in the order of arrival (*HMR engine specification*, Merge), so the run
+  marks no fault of the RTL.
 - A path can hold packets in the loop that are newer than its unresolved standby; no bench
   run aims at that case.
 - The slice's skid depth is 3, one under the planned 4, so that the slice keeps its die
   within 22,500 um2 and the engine within 280,000 um2 (*HMR engine specification*, Skid
-  depth).
-- The RC table misses its 10% bound on both levels (18.5% and 18.5% at global route on the
-  layouts of 840f72e); the cause read at dfcceb2, the global routes' geometry, stands
+  depth). The slice is now packed to 56% for the same reason (*HMR engine specification*, Utilization).
+- The RC table misses its 10% bound on both levels (18.4% and 20.2% at global route on the
+  layouts of 105c097); the cause read at dfcceb2, the global routes' geometry, stands
   (`runs/closing-tables.rst`, Route geometry).
-- The margin table misses at the engine's clock tree: its prediction of +13 ps is 26.1 ps
-  off (over the 25 ps bound). The slice's placement, off by 32.5 ps at 76bceb0, is now
-  within. The predictions are flow settings and were not changed.
-- Header path: under ring or scrub contention the first copy reaches its slot in up to 15
-  cycles, over the 8 of the requirements (*HMR engine specification*, Header path).
+- The margin table misses at the slice's placement: its prediction of +0.7 ps is 34.1 ps
+  off the extracted +34.8 ps (over the 25 ps bound), in the buffer group, whose paths the
+  later stages mend. The engine's clock tree, off by 26.1 ps at 840f72e, is now within.
+  The predictions are flow settings and were not changed.
+- Header path: behind ring or scrub work on the departure row a first copy reaches its slot
+  in 9 to 12 cycles (11 measured), and 14 where it also waits behind a copy near the
+  horizon, over the 8 of the requirements (*HMR engine specification*, Header path).
 - The latency of a lone copy after its slot start varies by up to two cycles at
   `slot_shift` 0 and 1.
-- Sign-off feeds each of the engine's M9 pins along its whole length. Fed at the planned
-  bumps instead (`make bump-ir`), the engine of 76bceb0 dropped 2.40% VDD and 2.57% VSS with
-  one point a bump and 1.52% and 1.55% with 16 um landings, against its 1.5% share, worst at
-  the end slices (`runs/repairs.rst`). The grid was not changed and `make bump-ir` was not
-  run on the layouts of 840f72e.
+- A copy from slice 0 reached port 1 five cycles after the slice raised `egr_tvalid`,
+  against two to its own port 0, while the specification allows one more cycle for a port
+  within two pitches (*HMR engine specification*, Egress and header rewrite). It was seen in the engine bench and no
+  run checks it.
+- While no free cell is left for a record, the release waits for every port, not only the
+  busy one; admission bounds that case (*HMR engine specification*, Pacing).
+- `make bump-ir` on the layout of 105c097 ran before the slice's run and so counted the top's own logic alone (26.63 mW, 0.45%); it is no figure of the drop fed at the planned bumps, which at 76bceb0 missed the top's 1.5% (2.40% VDD and 2.57% VSS with one point a bump, 1.52% and 1.55% with 16 um landings, `runs/repairs.rst`). The grid was not changed.
 - The flow's drop analysis of the engine of dfcceb2 showed an unexplained drop at clock tap
   buffers under the channel mouths (`runs/engine-ir-grid.rst`); not looked at again.
-- Hold buffers are 20,270 of the engine's 95,919 cells at 840f72e, 42.6% of them on scan
+- Hold buffers are 21,200 of the engine's 96,499 cells at 105c097, 44.5% of them on scan
   shift paths (`make hold-buffers`).
 - The engine's audit patience of 3 stays: the audit searches each of its ports alone,
   about an hour or more a mode (`signoff/hmr_engine.toml`).
-- Surviving mutants of the whole runs at 840f72e: slice 4 of 30 and 1 of 20, engine
-  3 of 30 and 2 of 20. The bench runs added at commit 99c1464 catch five of them (function checks at
-  0d9a152: slice 28 of 30 and 19 of 20, engine 27 of 30 and 20 of 20). The five left are
-  argued, not proved, to change nothing at the ports (`runs/mutant-survivors.rst`).
-- The whole sign-off runs of both levels used the bench of commit 840f72e; the runs added at
-  99c1464 passed the function checks (bench, coverage, mutants) and were not run on the
-  gate-level netlists.
+- Surviving mutants of the whole runs at 9669713: slice 29 of 30 and 19 of 20, engine 26 of 30 and 20 of 20. The second
+  form of `list_reserve` catches engine 7 (function checks at the final commit: engine 27 of
+  30). The five left are argued, not proved, to change nothing at the ports
+  (`runs/mutant-survivors.rst`).
+- The whole runs used the bench of 9669713. The second form of `list_reserve` and the
+  refusal accounting of the engine's `ports` came after; they passed the function checks
+  (bench, coverage, mutants) and were not run on the gate-level netlists. `ports` failed in
+  the simulator on the present RTL before that accounting, with 3 packets refused in one
+  slice that its model did not expect.
 
 ## Building and testing
 
@@ -147,15 +155,14 @@ checks run beside each other on 6 and 4 cores (`FUNCTION_JOBS_ENGINE`,
 than 14 cores are busy. Each step's output is printed whole when the step ends, and plain
 `make test` runs the same steps one after another. On a clean clone with an empty HOME it
 took 17 minutes at commit b0e89ab, with other jobs loading the machine, against 32 minutes
-one step at a time at commit 776a5a2, 11 minutes at commits 2247bb2 and 5adc841, and 13
-minutes at commit 0d9a152, beside the engine's whole sign-off run. The engine's function
+one step at a time at commit 776a5a2, 11 minutes at commits 2247bb2 and 5adc841, and 14 minutes at commit 043ca61, the tree of the landing but for its records and README. The engine's function
 checks set that time, most of it in the mutant check. Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth-slice synth-engine` | synthesis of each level |
-| `make bench-depths` | the slice bench's `line_rate` and `line_rate_gaps` (blue 3 cycles behind red) at skid depths 2, 4 and 8 (`BENCH_DEPTHS`) |
-| `make bench-misses` | the bench runs that fail on the RTL as it stands (`BENCH_MISSES`: `handover_order`, `late_copy_full_list`, and `line_rate_gaps` over every offset at skid depths 3 and 2), each an open item above |
+| `make bench-depths` | the slice bench's `line_rate` and `line_rate_gaps` (blue 0 to 7 cycles behind red) at skid depths 2, 4 and 8 (`BENCH_DEPTHS`) |
+| `make bench-misses` | the bench runs that fail on the RTL as it stands (`BENCH_MISSES`: `handover_order`), each an open item above |
 | `make eq-slice-case` | the placed slice's equivalence proof on a netlist with one gate changed, which must end NOT-EQUIVALENT |
 | `make place-slice place-engine` | floorplan, grid, placement and scan stitching |
 | `make final-slice` | the slice's clock tree, routing, ECO and finish stages |
