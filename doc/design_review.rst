@@ -109,10 +109,9 @@ name their run in the table of runs.
      - The slice is about 146 um wide, with logic in the channels and the rows above
        and below, and the strip about 1,260 um by 190 um.
      - The floorplan check, which passes on the placed slice in CI and holds the outline
-       to the die area goal. The slice is sized from its measured growth to the 53% die,
-       148.122 um by 150.390 um, utilization 50.3% placed and 53.04% finished (slice,
-       outline at 53%). The engine's strip is 1,274.994 um by 218.430 um (engine, sixth
-       route).
+       to the die area goal. The slice is sized from its measured growth to a 56% die,
+       148.122 um by 150.660 um, 55.9% finished (third round of repairs, layout of
+       105c097). The engine's strip is 1,274.994 um by 218.700 um there.
    * - R11
      - The IR-drop split gave the slice 1.5%, although the slice carries the densest
        current and the top's mesh the least.
@@ -131,10 +130,12 @@ name their run in the table of runs.
        100 Gb/s needs.
      - high
      - One list of released copies in the egress, in release order, and a registered
-       port-busy vector, so the egress takes the oldest copy whose port is free.
+       port-busy vector, so the egress takes the oldest copy whose port is free. A port
+       keeps a share of the list, and its further copies wait in a queue of records in
+       buffer cells, so a busy port never stops the release for the others.
      - ``engine:ports`` (random ports at 100 Gb/s, no drops), ``engine:workload`` (the
        slowest port carries 978 words per 1,000 cycles against the goal of 950),
-       ``engine:order``
+       ``engine:order``, ``slice:busy_free_ports`` and ``engine:busy_free_ports``
    * - R13
      - Counting from the capture edge, the wheel write of the header path landed seven
        cycles after the first word, leaving one cycle spare instead of two.
