@@ -18,8 +18,9 @@ module hmr_engine_tb;
   // number for slice 0, counted from the slot's start in the bench's count of cycles from the
   // core reset's release, and TIME_NOW_LAG is how far slice 0's time_now runs behind that count,
   // both as the bench measured them on the design. Slice s receives the pacing count s cycles
-  // later through the station pipeline, and a copy waits one cycle more when its port's grant
-  // rests on another slice (specification, Top).
+  // later through the station pipeline. A copy waits one cycle more when its port's grant rests
+  // on another slice, and one more for each bus register between the slice and the port
+  // (specification, Egress and header rewrite, and Top).
   localparam int SLOT_SHIFT_LATENCY = 6;
   localparam int SLOT_CYCLES = 1 << SLOT_SHIFT_LATENCY;
   localparam int LATENCY_PHASE = 25;
@@ -337,6 +338,12 @@ module hmr_engine_tb;
     end
   endfunction
 
+  function automatic int bus_registers(int slice_index, int port);
+    int pitches;
+    pitches = slice_index > port ? slice_index - port : port - slice_index;
+    return pitches > 2 ? (pitches - 1) / 2 : 0;
+  endfunction
+
   // The pacer reads time_now for slot(time_now + lead) up to HEADER_DELAY cycles after the first
   // word was taken at the port, so the copy may leave in any slot from the one of its arrival plus
   // lead to the one HEADER_DELAY cycles later, and never a cycle later in that slot.
@@ -347,15 +354,17 @@ module hmr_engine_tb;
     longint earliest;
     longint latest;
     slot = longint'(1) << latency_shift;
-    figure = LATENCY_PHASE + slice_index + (grant_rests[port] != slice_index);
+    figure = LATENCY_PHASE + slice_index + (grant_rests[port] != slice_index)
+             + bus_registers(slice_index, port);
     arrival = latency_header[slice_index] - TIME_NOW_LAG - slice_index + latency_lead;
     earliest = arrival / slot * slot + figure;
     latest = (arrival + HEADER_DELAY) / slot * slot + figure;
     if (latency_header[slice_index] < 0)
       fail($sformatf("a copy of slice %0d left on port %0d with no packet timed", slice_index, port));
     else if ((longint'(engine_now) - figure) % slot != 0)
-      fail($sformatf("a copy of slice %0d left on port %0d at cycle %0d of its slot, expected %0d",
-                     slice_index, port, engine_now % slot, figure % slot));
+      fail($sformatf("a copy of slice %0d left on port %0d at cycle %0d of its slot, expected %0d with %0d bus registers and the grant on slice %0d",
+                     slice_index, port, engine_now % slot, figure % slot,
+                     bus_registers(slice_index, port), grant_rests[port]));
     else if (engine_now > latest)
       fail($sformatf("a copy of slice %0d left on port %0d at %0d, %0d slots after its latest departure at %0d",
                      slice_index, port, engine_now, (engine_now - latest) / slot, latest));
