@@ -210,6 +210,7 @@ module hmr_engine_tb;
   int latency_lead = SLOT_CYCLES;
   longint latency_header [SLICES] = '{default: -1};
   bit latency_done [SLICES] = '{default: 1'b0};
+  bit latency_exact = 1'b0;
 
   // bench count at each path's last header taken
   logic [31:0] header_now [PATHS] = '{default: '0};
@@ -361,6 +362,9 @@ module hmr_engine_tb;
     latest = (arrival + HEADER_DELAY) / slot * slot + figure;
     if (latency_header[slice_index] < 0)
       fail($sformatf("a copy of slice %0d left on port %0d with no packet timed", slice_index, port));
+    else if (latency_exact && earliest != latest)
+      fail($sformatf("a copy of slice %0d for port %0d came too late in its slot for an exact departure",
+                     slice_index, port));
     else if ((longint'(engine_now) - figure) % slot != 0)
       fail($sformatf("a copy of slice %0d left on port %0d at cycle %0d of its slot, expected %0d with %0d bus registers and the grant on slice %0d",
                      slice_index, port, engine_now % slot, figure % slot,
@@ -1769,8 +1773,9 @@ module hmr_engine_tb;
     check_counters();
   endtask
 
-  // Each packet arrives alone in an idle engine, one flow with one copy to the slice's own port
-  // and a lead of one slot, so that the egress starts each copy from idle.
+  // Each packet arrives alone in an idle engine, one flow with one copy and a lead of one slot, so
+  // that the egress starts each copy from idle. The copies go to the slice's own port, then from
+  // every slice to the ports at every distance.
   task automatic test_latency();
     longint sent_before;
     power_up();
@@ -1820,6 +1825,43 @@ module hmr_engine_tb;
                            s, shift, (latency_header[s] - TIME_NOW_LAG - s) % slot, deadline));
       end
     end
+
+    // slice s to port (s + d) mod 8
+    for (int s = 0; s < SLICES; s++) begin
+      void'(post(s, KIND_WRITE, REG_SLOT_SHIFT, SLOT_SHIFT_LATENCY));
+      void'(post(s, KIND_WRITE, REG_LEAD, SLOT_CYCLES));
+      board.slot_shift[s] = SLOT_SHIFT_LATENCY;
+    end
+    collect();
+    latency_shift = SLOT_SHIFT_LATENCY;
+    latency_lead = SLOT_CYCLES;
+    latency_exact = 1'b1;
+    for (int distance = 1; distance < SLICES && errors == 0; distance++) begin
+      wait_idle();
+      for (int s = 0; s < SLICES; s++)
+        post_row(s, TABLE_REPLICATION, 0, {53'd0, 1'b1, 3'((s + distance) % SLICES), 7'd0});
+      collect();
+      // The first words are taken at cycles 10 to 30 of slice 0's slot, so every pacer reads its
+      // time within one slot and the departure is known to the cycle.
+      for (int phase = 8; phase <= 28 && errors == 0; phase += 5) begin
+        longint deadline;
+        while ((engine_now - TIME_NOW_LAG) % SLOT_CYCLES != phase)
+          @(posedge clk);
+        latency_header = '{default: -1};
+        latency_done = '{default: 1'b0};
+        for (int s = 0; s < SLICES; s++)
+          source[2 * s].push_back(new_packet(s, 0, 16));
+        deadline = engine_now + HEADER_DELAY + 2 * SLOT_CYCLES + LATENCY_PHASE + SLICES + 12;
+        while (engine_now < deadline && latency_done.sum() with (int'(item)) < SLICES)
+          @(posedge clk);
+        foreach (latency_done[s])
+          if (!latency_done[s])
+            fail($sformatf("a copy of slice %0d for port %0d, its first word at cycle %0d of a slot, had not left by %0d",
+                           s, (s + distance) % SLICES, (latency_header[s] - TIME_NOW_LAG - s) % SLOT_CYCLES,
+                           deadline));
+      end
+    end
+    latency_exact = 1'b0;
     wait_idle();
     check_latency = 1'b0;
     if (latency_seen == 0 || latency_seen != board.delivered - sent_before)
