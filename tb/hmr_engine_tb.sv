@@ -339,10 +339,12 @@ module hmr_engine_tb;
     end
   endfunction
 
+  function automatic int pitches(int slice_index, int port);
+    return slice_index > port ? slice_index - port : port - slice_index;
+  endfunction
+
   function automatic int bus_registers(int slice_index, int port);
-    int pitches;
-    pitches = slice_index > port ? slice_index - port : port - slice_index;
-    return pitches > 2 ? (pitches - 1) / 2 : 0;
+    return pitches(slice_index, port) > 2 ? (pitches(slice_index, port) - 1) / 2 : 0;
   endfunction
 
   // The pacer reads time_now for slot(time_now + lead) up to HEADER_DELAY cycles after the first
@@ -366,9 +368,9 @@ module hmr_engine_tb;
       fail($sformatf("a copy of slice %0d for port %0d came too late in its slot for an exact departure",
                      slice_index, port));
     else if ((longint'(engine_now) - figure) % slot != 0)
-      fail($sformatf("a copy of slice %0d left on port %0d at cycle %0d of its slot, expected %0d with %0d bus registers and the grant on slice %0d",
+      fail($sformatf("a copy of slice %0d left on port %0d at cycle %0d of its slot, expected %0d at distance %0d with the grant on slice %0d",
                      slice_index, port, engine_now % slot, figure % slot,
-                     bus_registers(slice_index, port), grant_rests[port]));
+                     pitches(slice_index, port), grant_rests[port]));
     else if (engine_now > latest)
       fail($sformatf("a copy of slice %0d left on port %0d at %0d, %0d slots after its latest departure at %0d",
                      slice_index, port, engine_now, (engine_now - latest) / slot, latest));
