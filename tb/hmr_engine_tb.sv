@@ -1828,7 +1828,7 @@ module hmr_engine_tb;
       end
     end
 
-    // slice s to port (s + d) mod 8
+    // slice s to port (s + distance) mod 8
     for (int s = 0; s < SLICES; s++) begin
       void'(post(s, KIND_WRITE, REG_SLOT_SHIFT, SLOT_SHIFT_LATENCY));
       void'(post(s, KIND_WRITE, REG_LEAD, SLOT_CYCLES));
