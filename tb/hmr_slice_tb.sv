@@ -236,15 +236,18 @@ module hmr_slice_tb #(
       model.finish(path, packet.error, time_now, cycle);
   endfunction
 
-  // sequences of flow 0 whose copies the model cannot order, whose rounds check the order instead
+  // sequences of flow 0 whose copies the model can neither order nor time, whose rounds check the
+  // order instead
   bit loose_order [int];
 
   function automatic void release_expected();
     while (model.released.size() > 0) begin
       hmr_copy copy;
       copy = model.released.pop_front();
-      if (copy.packet.flow == 0 && loose_order.exists(int'(copy.packet.rtp_sequence)))
+      if (copy.packet.flow == 0 && loose_order.exists(int'(copy.packet.rtp_sequence))) begin
         copy.any_order = 1'b1;
+        copy.check_latest = 1'b0;
+      end
       board.add(copy);
     end
   endfunction
