@@ -2763,6 +2763,317 @@ module hmr_slice_tb #(
       expect_merge_row(flow);
   endtask
 
+  // Red keeps F of flow 0 while blue's copy of it, a standby, is followed on blue by packets of
+  // other flows. The standby's own copy has data of its own, so a copy of it on the egress is told
+  // apart from one of red's F. F+1 follows on both paths.
+  localparam int NEWER_FLOW = 8;
+  localparam int FILLER_FLOW = 12;
+  int newer_held;
+
+  // bytes of a packet of so many words, keeping the IPv4 fields either whole or absent
+  function automatic int newer_bytes(int words);
+    return words == 2 ? 25 : 16 * words - 3;
+  endfunction
+
+  function automatic void row_outputs(int flow, ref int outputs [$]);
+    logic [63:0] row;
+    row = model.replication[model.page][flow];
+    outputs.delete();
+    for (int c = 0; c < COPIES; c++)
+      if (row[11 * c + 10])
+        outputs.push_back(int'(row[11 * c +: 7]));
+  endfunction
+
+  // marks of the copies that left on one output flow, in order
+  function automatic void marks_on(int output_flow, ref longint marks [$], ref longint firsts [$]);
+    marks.delete();
+    firsts.delete();
+    foreach (departures[i])
+      if (departures[i].output_flow == output_flow) begin
+        marks.push_back(packet_mark(departures[i].data));
+        firsts.push_back(departures[i].first_cycle);
+      end
+  endfunction
+
+  function automatic string mark_list(longint marks [$]);
+    string text;
+    text = "";
+    foreach (marks[i])
+      text = {text, i == 0 ? "" : ", ", $sformatf("%012h", marks[i])};
+    return {"(", text, ")"};
+  endfunction
+
+  // copies of a packet on each output flow of its flow, exactly the marks given and in that order
+  function automatic void expect_marks(int flow, longint expected [$], string name, string label);
+    int outputs [$];
+    longint marks [$];
+    longint firsts [$];
+    row_outputs(flow, outputs);
+    foreach (outputs[i]) begin
+      marks_on(outputs[i], marks, firsts);
+      if (marks != expected)
+        fail($sformatf("%s: output flow %0d of %s carried %s, expected %s", label, outputs[i], name,
+                       mark_list(marks), mark_list(expected)));
+    end
+  endfunction
+
+  // first and last departure cycles of the copies of a flow's output flows
+  function automatic void departure_span(int flow, output longint first, output longint last);
+    int outputs [$];
+    longint marks [$];
+    longint firsts [$];
+    first = -1;
+    last = -1;
+    row_outputs(flow, outputs);
+    foreach (outputs[i]) begin
+      marks_on(outputs[i], marks, firsts);
+      foreach (firsts[k]) begin
+        if (first < 0 || firsts[k] < first)
+          first = firsts[k];
+        if (firsts[k] > last)
+          last = firsts[k];
+      end
+    end
+  endfunction
+
+  // One round. A short standby ends before red's F, and blue's newer packets are judged while the
+  // standby is held. A long one ends well after red's F, and the newer packets follow it. A jump of
+  // 1 puts F, and one of 2 the first newer packet, 40 ahead of its flow, so it is a provisional keep.
+  // The round adds its counter steps to steps.
+  task automatic standby_newer_round(int red_words, int standby_words, int lag, int newer_limit,
+                                     bit red_bad, bit standby_bad, bit long_standby, int jump,
+                                     inout int steps [8], output bit good);
+    hmr_packet kept;
+    hmr_packet standby;
+    hmr_packet next_packet;
+    hmr_packet filler;
+    hmr_packet newer [$];
+    int first_sequence;
+    int at;
+    int newer_copies;
+    int copies;
+    int outputs [$];
+    bit placed;
+    bit delivered;
+    string label;
+    longint expected [$];
+    int errors_at_round;
+
+    errors_at_round = errors;
+    row_outputs(0, outputs);
+    copies = outputs.size();
+    if (jump == 1)
+      flow_sequence[0] += 40;
+    first_sequence = flow_sequence[0] % 65536;
+    flow_sequence[0] = (first_sequence + 2) % 65536;
+    loose_order[first_sequence] = 1'b1;
+    loose_order[(first_sequence + 1) % 65536] = 1'b1;
+    placed = red_bad && !(standby_bad && !long_standby);
+    delivered = !red_bad || (placed && !standby_bad);
+    label = $sformatf("F of %0d words%s, standby of %0d words%s %0d cycles behind, %s",
+                      red_words, red_bad ? " bad" : "", standby_words, standby_bad ? " bad" : "",
+                      lag, jump == 1 ? "F a jump ahead" : jump == 2 ? "first newer packet a jump ahead"
+                      : "no jump");
+
+    kept = new_packet(0, first_sequence, newer_bytes(red_words), red_bad);
+    standby = new_packet(0, first_sequence, newer_bytes(standby_words), standby_bad);
+    standby.gap = lag;
+    next_packet = new_packet(0, first_sequence + 1, newer_bytes(1));
+
+    // behind a short standby, only newer packets whose headers reach the port 14 cycles or more
+    // before red's F ends, so that their slots lie clearly ahead of those taken at its end
+    at = lag + standby_words;
+    newer_copies = 0;
+    for (int i = 0; i < newer_limit; i++) begin
+      int flow;
+      int words;
+      int rtp_sequence;
+      flow = NEWER_FLOW + i;
+      words = 1 + (i + red_words + lag) % 4;
+      if (!long_standby && at > red_words - 14)
+        break;
+      if (jump == 2 && i == 0)
+        flow_sequence[flow] += 40;
+      rtp_sequence = flow_sequence[flow] % 65536;
+      flow_sequence[flow] = (rtp_sequence + 1) % 65536;
+      newer.push_back(new_packet(flow, rtp_sequence, newer_bytes(words)));
+      row_outputs(flow, outputs);
+      newer_copies += outputs.size();
+      at += words;
+    end
+    label = $sformatf("%s, %0d newer packets", label, newer.size());
+
+    // red's F copies, and a long standby's, can hold the egress ahead of the newer copies
+    model.check_latest = 1'b1;
+    model.latest_slack = 64 + copies * (1 + (red_words > standby_words ? red_words : standby_words));
+    departures.delete();
+    record_departures = 1'b1;
+    send(0, kept);
+    send(0, next_packet);
+    send(1, standby);
+    foreach (newer[i])
+      send(1, newer[i]);
+    send(1, next_packet.clone());
+    while (!traffic_idle())
+      @(posedge clk);
+
+    // red's copies of the newer packets are duplicates, and its filler takes cells freed meanwhile
+    foreach (newer[i]) begin
+      hmr_packet twin;
+      twin = newer[i].clone();
+      twin.gap = i == 0 ? 8 : 0;
+      send(0, twin);
+    end
+    filler = new_packet(FILLER_FLOW, flow_sequence[FILLER_FLOW]++, newer_bytes(12));
+    send(0, filler);
+    wait_idle(4000, 40);
+    record_departures = 1'b0;
+    model.check_latest = 1'b0;
+
+    // every copy of the round on each output flow, F ahead of F+1
+    if (delivered)
+      expected.push_back(packet_mark(placed ? standby.data : kept.data));
+    expected.push_back(packet_mark(next_packet.data));
+    expect_marks(0, expected, "flow 0", label);
+    foreach (newer[i]) begin
+      expected.delete();
+      expected.push_back(packet_mark(newer[i].data));
+      expect_marks(NEWER_FLOW + i, expected, $sformatf("newer packet %0d", i), label);
+    end
+    expected.delete();
+    expected.push_back(packet_mark(filler.data));
+    expect_marks(FILLER_FLOW, expected, "the filler", label);
+
+    steps[0] += newer.size() + 3;
+    steps[1] += newer.size() + 2;
+    steps[2] += placed;
+    steps[5] += red_bad + (placed && standby_bad);
+    steps[7] += newer_copies + copies * (1 + delivered) + 1;
+    good = errors == errors_at_round;
+    if (!good) begin
+      $display("standby_newer: %s", label);
+      report_missing();
+      return;
+    end
+
+    // The newer packets go on while the standby is held, so their copies take slots ahead of every
+    // copy judged once it is resolved, the standby's when placed and those of F+1. A round that
+    // fails only here does not stop the run.
+    if (!long_standby && newer.size() > 0) begin
+      longint newer_last;
+      longint resolved_first;
+      longint first;
+      longint last;
+      newer_last = -1;
+      foreach (newer[i]) begin
+        departure_span(NEWER_FLOW + i, first, last);
+        if (last > newer_last)
+          newer_last = last;
+      end
+      resolved_first = -1;
+      foreach (departures[i])
+        if ((packet_mark(departures[i].data) == packet_mark(standby.data)
+             || packet_mark(departures[i].data) == packet_mark(next_packet.data))
+            && (resolved_first < 0 || departures[i].first_cycle < resolved_first))
+          resolved_first = departures[i].first_cycle;
+      if (resolved_first >= 0 && newer_last >= resolved_first) begin
+        fail($sformatf("%s: a newer copy left at cycle %0d, after the first copy judged once the standby was resolved, at %0d",
+                       label, newer_last, resolved_first));
+        newer_held++;
+      end
+    end
+  endtask
+
+  // Every way of resolving the standby, over lengths of F and lags of blue, with one to three copies
+  // of F. The counters and free_cells are checked after the four rounds of each length.
+  task automatic test_standby_newer();
+    int short_words [3] = '{24, 48, 95};
+    int long_words [3] = '{4, 24, 48};
+    int short_standby [3] = '{1, 4, 9};
+    int short_lags [4] = '{1, 2, 4, 6};
+    int long_lags [2] = '{1, 5};
+    int group;
+    int round;
+    counts_t opening;
+    counts_t closing;
+    logic [63:0] all_copies;
+    bit good;
+    power_up($urandom_range(7));
+    offer_percent = '{100, 100};
+    ready_percent = 100;
+    busy_percent = 0;
+    model.lossy = 1'b0;
+    model.check_latest = 1'b0;
+    board.allow_slip[0] = 1'b0;
+    configure_pacing(2, 160);
+    configure_flow(FILLER_FLOW, 1);
+    for (int i = 0; i < 4; i++)
+      configure_flow(NEWER_FLOW + i, 1 + i % 3);
+    configure_ports(0, 3, 0);
+    all_copies = model.replication[0][0];
+    send_both(new_packet(0, flow_sequence[0]++, 64), 2);
+    for (int i = 0; i < 4; i++)
+      send(1, new_packet(NEWER_FLOW + i, flow_sequence[NEWER_FLOW + i]++, 64));
+    send(0, new_packet(FILLER_FLOW, flow_sequence[FILLER_FLOW]++, 64));
+    wait_idle(3000, 40);
+    read_counts(opening);
+
+    group = 0;
+    round = 0;
+    newer_held = 0;
+    for (int long_standby = 0; long_standby < 2; long_standby++)
+      for (int red_bad = 0; red_bad < 2; red_bad++)
+        for (int standby_bad = 0; standby_bad < 2; standby_bad++)
+          for (int length = 0; length < 3; length++) begin
+            int steps [8];
+            string label;
+            steps = '{0, 0, 0, 0, 0, 0, 256, 0};
+            set_row(TABLE_REPLICATION, 0, all_copies & ((64'd1 << 11 * (1 + group % 3)) - 64'd1));
+            group++;
+            for (int lag = 0; lag < 4; lag++) begin
+              int red_words;
+              int standby_words;
+              int lag_cycles;
+              // a long standby ends 8 or 20 cycles after red's F
+              if (long_standby) begin
+                red_words = long_words[length];
+                lag_cycles = long_lags[lag % 2] < red_words - 2 ? long_lags[lag % 2] : red_words - 2;
+                standby_words = red_words - lag_cycles + (lag < 2 ? 8 : 20);
+              end else begin
+                red_words = short_words[length];
+                lag_cycles = short_lags[lag];
+                standby_words = short_standby[(lag + length) % 3];
+                if (standby_words > red_words - 15 - lag_cycles)
+                  standby_words = red_words - 15 - lag_cycles;
+              end
+              standby_newer_round(red_words, standby_words, lag_cycles, long_standby ? 2 : 4,
+                                  red_bad, standby_bad, long_standby, round % 3, steps, good);
+              round++;
+              if (!good)
+                return;
+            end
+
+            // four rounds of F of one length, and every cell back
+            label = $sformatf("%s standby%s, F%s of %0d words", long_standby ? "long" : "short",
+                              standby_bad ? " bad" : "", red_bad ? " bad" : "",
+                              long_standby ? long_words[length] : short_words[length]);
+            read_counts(closing);
+            if (!expect_steps(opening, closing, steps, label))
+              return;
+            opening = closing;
+            expect_merge_row(0);
+            if (errors > errors_at_test + newer_held)
+              return;
+          end
+    if (newer_held > 0)
+      fail($sformatf("newer packets held behind the standby in %0d of %0d rounds", newer_held, round));
+    model.latest_slack = 64;
+    loose_order.delete();
+    check_counters();
+    for (int flow = 0; flow < 4; flow++)
+      expect_merge_row(NEWER_FLOW + flow);
+  endtask
+
   // A copy held in the pacer behind a copy that waits for the release reaches the wheel after its
   // slot has passed. Copies for port 5 behind the stalled output fill the egress list, so the release
   // waits, and it then catches up with the current slot in one search. With a lead of one slot the
@@ -4023,6 +4334,7 @@ module hmr_slice_tb #(
       "last_cells": test_last_cells();
       "last_slot": test_last_slot();
       "standby_bad_end": test_standby_bad_end();
+      "standby_newer": test_standby_newer();
       "late_copy": test_late_copy();
       "late_copy_full_list": test_late_copy_full_list();
       "lead_one_slot": test_lead_one_slot();
