@@ -2770,6 +2770,11 @@ module hmr_slice_tb #(
   localparam int FILLER_FLOW = 12;
   int newer_held;
 
+  // a ternary of two string literals is a packed value, and some simulators pad the shorter one
+  function automatic string text_if(bit condition, string text, string otherwise = "");
+    return condition ? text : otherwise;
+  endfunction
+
   // bytes of a packet of so many words, keeping the IPv4 fields either whole or absent
   function automatic int newer_bytes(int words);
     return words == 2 ? 25 : 16 * words - 3;
@@ -2799,7 +2804,7 @@ module hmr_slice_tb #(
     string text;
     text = "";
     foreach (marks[i])
-      text = {text, i == 0 ? "" : ", ", $sformatf("%012h", marks[i])};
+      text = {text, text_if(i > 0, ", "), $sformatf("%012h", marks[i])};
     return {"(", text, ")"};
   endfunction
 
@@ -2871,9 +2876,10 @@ module hmr_slice_tb #(
     placed = red_bad && !(standby_bad && !long_standby);
     delivered = !red_bad || (placed && !standby_bad);
     label = $sformatf("F of %0d words%s, standby of %0d words%s %0d cycles behind, %s",
-                      red_words, red_bad ? " bad" : "", standby_words, standby_bad ? " bad" : "",
-                      lag, jump == 1 ? "F a jump ahead" : jump == 2 ? "first newer packet a jump ahead"
-                      : "no jump");
+                      red_words, text_if(red_bad, " bad"), standby_words,
+                      text_if(standby_bad, " bad"), lag,
+                      text_if(jump == 1, "F a jump ahead",
+                              text_if(jump == 2, "first newer packet a jump ahead", "no jump")));
 
     kept = new_packet(0, first_sequence, newer_bytes(red_words), red_bad);
     standby = new_packet(0, first_sequence, newer_bytes(standby_words), standby_bad);
@@ -3054,8 +3060,8 @@ module hmr_slice_tb #(
             end
 
             // four rounds of F of one length, and every cell back
-            label = $sformatf("%s standby%s, F%s of %0d words", long_standby ? "long" : "short",
-                              standby_bad ? " bad" : "", red_bad ? " bad" : "",
+            label = $sformatf("%s standby%s, F%s of %0d words", text_if(long_standby, "long", "short"),
+                              text_if(standby_bad, " bad"), text_if(red_bad, " bad"),
                               long_standby ? long_words[length] : short_words[length]);
             read_counts(closing);
             if (!expect_steps(opening, closing, steps, label))
