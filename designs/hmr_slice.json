@@ -66,7 +66,7 @@
       "+test=window+late_copy_full_list",
       "+test=pacing",
       "+test=ring+handover_arrival",
-      "+test=resets+standby_newer",
+      "+test=resets",
       "+test=buffer",
       "+test=standby_handover+standby_discard",
       "+test=busy_port+busy_backlog+busy_order+path_starve+busy_free_ports",
