@@ -1778,6 +1778,19 @@ module hmr_engine_tb;
   // Each packet arrives alone in an idle engine, one flow with one copy and a lead of one slot, so
   // that the egress starts each copy from idle. The copies go to the slice's own port, then from
   // every slice to the ports at every distance.
+  // a one-word packet on red of every slice at one cycle of the slot, and the wait for its copies
+  task automatic lone_copies(int slot, int phase, int slack, output longint deadline);
+    while ((engine_now - TIME_NOW_LAG) % slot != phase)
+      @(posedge clk);
+    latency_header = '{default: -1};
+    latency_done = '{default: 1'b0};
+    for (int s = 0; s < SLICES; s++)
+      source[2 * s].push_back(new_packet(s, 0, 16));
+    deadline = engine_now + HEADER_DELAY + 2 * slot + LATENCY_PHASE + SLICES + slack;
+    while (engine_now < deadline && latency_done.sum() with (int'(item)) < SLICES)
+      @(posedge clk);
+  endtask
+
   task automatic test_latency();
     longint sent_before;
     power_up();
@@ -1812,15 +1825,7 @@ module hmr_engine_tb;
       latency_lead = slot;
       for (int phase = 0; phase < slot && errors == 0; phase++) begin
         longint deadline;
-        while ((engine_now - TIME_NOW_LAG) % slot != phase)
-          @(posedge clk);
-        latency_header = '{default: -1};
-        latency_done = '{default: 1'b0};
-        for (int s = 0; s < SLICES; s++)
-          source[2 * s].push_back(new_packet(s, 0, 16));
-        deadline = engine_now + HEADER_DELAY + 2 * slot + LATENCY_PHASE + SLICES + 8;
-        while (engine_now < deadline && latency_done.sum() with (int'(item)) < SLICES)
-          @(posedge clk);
+        lone_copies(slot, phase, 8, deadline);
         foreach (latency_done[s])
           if (!latency_done[s])
             fail($sformatf("a copy of slice %0d with slot_shift %0d, its first word at cycle %0d of a slot, had not left by %0d",
@@ -1847,15 +1852,7 @@ module hmr_engine_tb;
       // time within one slot and the departure is known to the cycle.
       for (int phase = 8; phase <= 28 && errors == 0; phase += 5) begin
         longint deadline;
-        while ((engine_now - TIME_NOW_LAG) % SLOT_CYCLES != phase)
-          @(posedge clk);
-        latency_header = '{default: -1};
-        latency_done = '{default: 1'b0};
-        for (int s = 0; s < SLICES; s++)
-          source[2 * s].push_back(new_packet(s, 0, 16));
-        deadline = engine_now + HEADER_DELAY + 2 * SLOT_CYCLES + LATENCY_PHASE + SLICES + 12;
-        while (engine_now < deadline && latency_done.sum() with (int'(item)) < SLICES)
-          @(posedge clk);
+        lone_copies(SLOT_CYCLES, phase, 12, deadline);
         foreach (latency_done[s])
           if (!latency_done[s])
             fail($sformatf("a copy of slice %0d for port %0d, its first word at cycle %0d of a slot, had not left by %0d",
