@@ -8,7 +8,7 @@ hmr_engine,exceptions,12
 hmr_engine,hold_slack_ns,0.013053
 hmr_engine,max_delays_ns,10.96
 hmr_engine,period_ns,0.96
-hmr_engine,power_mw,26.6285
+hmr_engine,power_mw,686.36
 hmr_engine,setup_slack_ns,0.024526
 hmr_engine,synth_cells,35292
 hmr_engine,timed_endpoints,58104
