@@ -4,8 +4,8 @@ Third round of repairs
 Three faults of the RTL of commit 6739942, the RTL of the layouts of 840f72e, were mended, each
 with a bench run that fails on that RTL and passes now. Both levels were laid out again from
 synthesis by ``make handoff`` (``THREADS=4``) at commit 105c097, whose RTL is that of commit
-4269e5a. The slice was signed off whole on that layout; the engine's whole run failed on its
-``levels`` check, because it ran before the slice's.
+4269e5a. Both levels were signed off whole on that layout, the slice at commit 9669713 and the
+engine at commit a326d04, after the slice's run.
 
 Repairs
 -------
@@ -57,11 +57,24 @@ Bench changes
   ``line_rate_gaps`` over every skew from 0 to 7 with two draws each, failing on any cycle of
   ``tready`` low while a word is offered. All are in the design's lists, and ``make
   bench-depths`` runs the sweep at depths 2, 4 and 8. ``make bench-misses`` keeps
-  ``handover_order`` only.
+  ``handover_order`` and ``standby_newer`` (below).
 - For survivors of the mutant check: engine ``second_request`` (a second request held back
   behind headers), engine ``list_reserve`` (a list past its reserve) and slice
   ``lead_under_slot`` (a copy whose slot the release has taken); see
   ``mutant-survivors.rst``.
+- Engine ``latency`` also times a lone copy from every slice to the ports at every distance
+  from 1 to 7 (1,360 copies in place of 1,080), each to the cycle that the specification gives
+  with its bus registers and a grant resting on another slice. With the expected figure left
+  without bus registers, it fails at once ("a copy of slice 7 left on port 0 at cycle 36 of
+  its slot, expected 33 at distance 7"), and with one register added to one bus in a scratch
+  copy of the crossbar it fails where the run of 105c097 passed.
+- Slice ``standby_newer`` sends packets of other flows on a path right behind a standby that
+  waits for the other path's kept copy, and resolves the standby in each way that the
+  specification gives. It fails in 18 of its 96 rounds ("a newer copy left at cycle 4111,
+  after the first copy judged once the standby was resolved, at 4103"): the path retires
+  its packets in order, so its ended packets of other flows stay in the loop behind the
+  unresolved standby and its next header waits at the limit of four packets, or a
+  provisional keep's commit waits. It is in ``make bench-misses``, and the RTL was not changed.
 
 Layout
 ------
@@ -98,24 +111,8 @@ fell out of use.
 Sign-off
 --------
 
-``signoff run signoff/hmr_engine.toml -j 10 --record`` at commit 9669713 was started first and
-ended in 9,881 s. Every check but one passed:
-
-.. code-block:: text
-
-   PASS  mutants      2 of 2 items passed, 863 s
-   PASS  slack        36 of 36 items passed, 4409 s
-   PASS  sdc          23 of 23 items passed, 9378 s
-   PASS  ir           2 of 2 items passed, 9761 s
-   PASS  routing      6 of 6 items passed, 9881 s
-   FAIL  levels       0 of 1 items passed, 0 s
-         fail hmr_slice: no run of its own has judged this GDS; see 'signoff help levels'
-   SIGNOFF FAIL hmr_engine (not signed off): 28 passed; failed: levels
-
-A hardened block's own whole run has to pass on the same GDS before the top's, and the slice's
-last run had judged the layout of 4269e5a. Without it the engine's power check counted the
-top's own logic alone (26.63 mW) and its IR drop was 0.42% on both rails. The slice's run
-followed:
+``signoff run signoff/hmr_slice.toml -j 12 --record`` at commit 9669713 (the layout of 105c097
+with the bench runs for three mutant survivors) ended in SIGNOFF PASS:
 
 .. code-block:: text
 
@@ -125,21 +122,30 @@ followed:
    PASS  sdc          23 of 23 items passed, 1749 s
    SIGNOFF PASS hmr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-and then ``signoff run signoff/hmr_engine.toml --only power,ir,levels`` gave:
+Its 37 inputs hash the same at commit a326d04, where
+``signoff run signoff/hmr_engine.toml -j 10 --record`` followed it and ended in SIGNOFF PASS
+in 9,146 s (21.2 GB at most):
 
 .. code-block:: text
 
-   PASS  power        4 of 4 items passed, 527 s
-   PASS  ir           2 of 2 items passed, 1567 s
+   PASS  mutants      2 of 2 items passed, 998 s
+   PASS  slack        36 of 36 items passed, 3199 s
+   PASS  sdc          23 of 23 items passed, 8228 s
+   PASS  ir           2 of 2 items passed, 8569 s
          drop/VDD 1.1076 % (at most 1.5), 7.75 mV at u_slice3; drop/VSS 1.1609 %, 8.13 mV at u_slice5
+   PASS  routing      6 of 6 items passed, 9126 s
    PASS  levels       1 of 1 items passed, 0 s
-   figures: power_mw=686.36
+   figures: ... power_mw=686.36 period_ns=0.96 setup_slack_ns=0.024526 hold_slack_ns=0.013053
+   SIGNOFF PASS hmr_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-A whole engine run after the slice's takes about 2 h 45 min and was not made, so the engine
-is not signed off on this layout.
+The engine's inputs differ from those of 9669713 only in its bench, by the second form of
+``list_reserve`` and the refusal accounting of ``ports``. An engine whole run at 9669713 had
+been started before the slice's and failed on ``levels`` ("no run of its own has judged this
+GDS"), since a hardened block's own whole run has to pass on the same GDS before the top's.
+Its power check then counted the top's own logic alone (26.63 mW).
 
 =============================  ==========================  ==========================
-figure                         second repairs (840f72e)    third repairs (9669713)
+figure                         second repairs (840f72e)    third repairs (105c097)
 =============================  ==========================  ==========================
 slice setup slack, SS          +25.8 ps                    +41.1 ps
 slice hold slack, FF           +12.2 ps                    +11.9 ps
@@ -149,12 +155,12 @@ slice die                      22,276 um2                  22,316 um2
 slice synthesis cells          40,032                      41,946
 slice store and send           979 and 979                 993 and 975
 slice mutants, all, control    26 of 30, 19 of 20          29 of 30, 19 of 20
-engine setup slack, SS         +35.4 ps                    +24.5 ps (run failed)
-engine hold slack, FF          +10.3 ps                    +13.1 ps (run failed)
-engine static IR drop          1.10% VDD, 1.15% VSS        1.11% VDD, 1.16% VSS (--only)
-engine power at the workload   680.01 mW                   686.36 mW (--only)
+engine setup slack, SS         +35.4 ps                    +24.5 ps
+engine hold slack, FF          +10.3 ps                    +13.1 ps
+engine static IR drop          1.10% VDD, 1.15% VSS        1.11% VDD, 1.16% VSS
+engine power at the workload   680.01 mW                   686.36 mW
 engine die                     278,497 um2                 278,841 um2
-engine mutants, all, control   27 of 30, 18 of 20          26 of 30, 20 of 20
+engine mutants, all, control   27 of 30, 18 of 20          27 of 30, 20 of 20
 engine egress per port         981                         971
 =============================  ==========================  ==========================
 
@@ -170,10 +176,24 @@ not expect; with the refusal accounting added to ``ports`` it passes at the land
 misses at the slice's placement (prediction +0.7 ps, extracted +34.8 ps, 34.1 ps off) and
 passes at the engine. ``make rc-table`` misses at global route (18.4% slice, 20.2% engine).
 ``make hold-buffers`` counts 21,200 hold buffers among the engine's 96,499 cells, 44.5% on
-scan shift paths. ``make bump-ir`` ran before the slice's run and so counted the top's logic
-alone (26.63 mW, 0.45%); it is no figure of the bump-fed drop, which was not measured on these
-layouts. ``make ir-sum`` on the slice's whole run and the engine's ``--only`` run adds 2.04% VDD and 2.33% VSS (limit 3%).
+scan shift paths. ``make bump-ir`` first ran before the slice's run and so counted the top's logic
+alone (26.63 mW, 0.45%). Run again after it, the drop fed at the bumps misses the top's 1.5%
+as at 76bceb0:
 
-``runs/signoff.csv`` holds the figures that the two ``--record`` runs wrote: the slice's from
-its passing run, the engine's from its failed run, whose power figure (26.6285 mW) leaves the
-slices out.
+.. code-block:: text
+
+   BUMP_LANDING=0   fail drop/VDD: 2.4277 % (at most 1.5), 17 mV at u_slice0 (78.381, 134.253)
+                    fail drop/VSS: 2.6006 % (at most 1.5), 18.2 mV at u_slice7 (1196.59, 133.869)
+   BUMP_LANDING=16  fail drop/VDD: 1.5374 % (at most 1.5), 10.8 mV at u_slice0 (78.381, 134.253)
+                    fail drop/VSS: 1.5711 % (at most 1.5), 11 mV at u_slice7 (1196.59, 133.869)
+
+``make ir-sum`` on the slice's whole run and the engine's ``--only`` run adds 2.04% VDD and 2.33% VSS (limit 3%).
+
+``runs/signoff.csv`` holds the figures that the two ``--record`` runs wrote, the slice's at
+9669713 and the engine's at a326d04.
+
+After the whole runs, the bench's engine ``latency`` run was extended and the slice's
+``standby_newer`` was added to the bench misses (Bench changes). At commit 658530e the
+function checks (``signoff run --only bench,coverage,mutants``) pass at both levels, with
+mutants at 29 of 30 and 19 of 20 in the slice and 27 of 30 and 20 of 20 in the engine; those
+runs were not simulated on the gate-level netlists.

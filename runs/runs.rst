@@ -67,14 +67,17 @@ slice, third repairs        4269e5a     finish, GDS      34.8         0.0       
 engine, third repairs       4269e5a     finish, GDS      27.8         0.0        15.0       0           0      10,894      repairs-third
 engine, whole run 9669713   4269e5a     sign-off, fail   24.5         0.0        13.1       0           0      -           repairs-third
 slice, whole run 9669713    4269e5a     sign-off         41.1         0.0        11.9       0           0      -           repairs-third
+engine, whole run a326d04   4269e5a     sign-off         24.5         0.0        13.1       0           0      -           repairs-third
+engine, bumps 105c097       4269e5a     sign-off --only  -            -          -          -           -      -           repairs-third
 ==========================  ==========  ===============  ===========  =========  =========  ==========  =====  ==========  ====================
 
 The slice's trial whole run at abbe1a4 ended SIGNOFF FAIL on gatesim, mutants and record
 (``repairs``). The slice's whole run at 4269e5a failed on its die goal, and the engine's at
-9669713 on ``levels``, as it ran before the slice's (``repairs-third``). The engine's subset and ir rows at 76bceb0 are its slack and electrical checks
-and its ir and power checks alone, and its whole run there is SIGNOFF PASS. The bumps row is
+9669713 on ``levels``, as it ran before the slice's; the slice's at 9669713 and the engine's
+at a326d04 are SIGNOFF PASS (``repairs-third``). The engine's subset and ir rows at 76bceb0 are its slack and electrical checks
+and its ir and power checks alone, and its whole run there is SIGNOFF PASS. The bumps rows are
 the power and ir checks fed at bump points (``make bump-ir``), which miss the top's 1.5%.
-The engine's whole run at 1435c10 was ended by the session's stop before its verdict, so its
+The engine's whole run at 1435c10 was stopped before its verdict, so its
 stage reads "sign-off, open"; the whole runs at 117b9b0 and 673e890 and the release runs at 0f49fc4 (``signoff run --release`` from a clean checkout) are all SIGNOFF PASS. The slice's DRC count is the router's rule check on the finished layout. The first route's one
 M4 spacing fault, between the supply bars of the wheel and the descriptors, was fixed in the
 floorplan, and the second route has none. The sign-off subset is ``signoff run --only slack,electrical,clocks,placement,routing``

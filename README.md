@@ -20,14 +20,10 @@ Figures name the run that made them; the table of runs is `runs/runs.rst`. The R
 of commit 4269e5a: the RTL of release 1.0 (frozen at 7ef80d9) with the repairs of
 `runs/repairs.rst`, `runs/repairs-second.rst` and `runs/repairs-third.rst`, each of whose
 commits cites the bench run that failed before it. Both levels were laid out again at commit
-105c097 by `make handoff` (`THREADS=4`). **The slice is signed off on that layout and the
-engine is not.** The slice's whole run at commit 9669713 (that layout with the bench runs for
-three mutant survivors) ended in SIGNOFF PASS with `--record`. The engine's whole run at the
-same commit passed 28 checks and failed `levels`, because it was started before the slice's
-own run on the new layout had judged the slice's GDS; for the same reason its power and IR
-checks counted the top's own logic alone. Its power, IR and levels checks were run again
-after the slice's run (`signoff run --only power,ir,levels`: levels PASS, 686.36 mW, IR 1.11% VDD and 1.16% VSS), but only a whole run signs off, and the engine's takes about
-2 h 45 min, which did not fit. **Version 1.0** (commit 0f49fc4, `runs/release-1.0.rst`) and
+105c097 by `make handoff` (`THREADS=4`). **Both levels are signed off on that layout.** The
+slice's whole run at commit 9669713 (that layout with the bench runs for three mutant
+survivors) and then the engine's at commit a326d04, whose inputs differ only in the engine's
+bench, each ended in SIGNOFF PASS with `--record`. **Version 1.0** (commit 0f49fc4, `runs/release-1.0.rst`) and
 the second round of repairs (commit 840f72e, `runs/repairs-second.rst`) signed off both
 levels on earlier layouts, and their figures stand in those records.
 
@@ -39,15 +35,15 @@ levels on earlier layouts, and their figures stand in those records.
 | slice power at the workload |  | 82.47 mW | slice whole run, 9669713 |
 | slice die | 22,050 to 22,500 um2 | 148.122 x 150.660 um, 22,316 um2, 55.92% finished | slice whole run, 9669713 |
 | slice routing, DRC, LVS | clean | no overflow, 0 violations; DRC and LVS pass | slice whole run, 9669713 |
-| data slew, both levels | <= 250 ps (constraints) | electrical passes at `max_slew_ns = 0.25` | both whole runs, 9669713 |
-| engine setup at SS | slack >= 0 | +24.5 ps by sign-off (flow +27.8 ps) | engine whole run, 9669713 (failed on levels) |
-| engine hold at FF | slack >= 0 | +13.1 ps by sign-off (flow +15.0 ps) | engine whole run, 9669713 (failed on levels) |
-| engine static IR drop | <= 1.5% | 1.11% VDD, 1.16% VSS, fed over the whole M9 straps | engine power, ir and levels after the slice's run, 9669713 |
-| IR drop of both levels | <= 3% per rail | 2.04% VDD, 2.33% VSS | own check ir-sum on the slice's whole run and the engine's power, ir and levels run, 9669713 |
-| engine power at the workload, TT |  | 686.36 mW, each slice at its own run's 82.47 mW | engine power, ir and levels after the slice's run, 9669713 |
-| engine constraint audit, DRC, LVS | clean | sdc, exceptions, clocks and constrained pass; DRC and LVS pass | engine whole run, 9669713 (failed on levels) |
+| data slew, both levels | <= 250 ps (constraints) | electrical passes at `max_slew_ns = 0.25` | slice whole run, 9669713, engine whole run, a326d04 |
+| engine setup at SS | slack >= 0 | +24.5 ps by sign-off (flow +27.8 ps) | engine whole run, a326d04 |
+| engine hold at FF | slack >= 0 | +13.1 ps by sign-off (flow +15.0 ps) | engine whole run, a326d04 |
+| engine static IR drop | <= 1.5% | 1.11% VDD, 1.16% VSS, fed over the whole M9 straps | engine whole run, a326d04 |
+| IR drop of both levels | <= 3% per rail | 2.04% VDD, 2.33% VSS | own check ir-sum on the whole runs, 9669713 and a326d04 |
+| engine power at the workload, TT |  | 686.36 mW, each slice at its own run's 82.47 mW | engine whole run, a326d04 |
+| engine constraint audit, DRC, LVS | clean | sdc, exceptions, clocks and constrained pass; DRC and LVS pass | engine whole run, a326d04 |
 | engine die | <= 280,000 um2 | 1,274.994 x 218.700 um, 278,839 um2 | engine flow, 105c097 |
-| engine routing | clean | no overflow, 0 violations, 0 opens and 0 shorts | engine whole run, 9669713 (failed on levels) |
+| engine routing | clean | no overflow, 0 violations, 0 opens and 0 shorts | engine whole run, a326d04 |
 | flat timing of both levels | slack >= 0 | setup +20.1 ps at SS, hold +12.0 ps at FF (+20.1 and +32.7 ps at slice pins) | own check flat-timing, 105c097 |
 | clk insertion and skew, flat | <= 595 ps, <= 100 ps | 523.0 ps, 39.3 ps | own check flat-timing, 105c097 |
 | band registers against the slices' registers | <= 25 ps | 16.1 ps | engine flow, 105c097 |
@@ -55,8 +51,8 @@ levels on earlier layouts, and their figures stand in those records.
 | engine cells |  | 96,499 after layout | engine flow, 105c097 |
 | store and send, slice workload | >= 950 words per 1,000 cycles | 993 and 975 | slice whole run, 9669713 |
 | line rate per path, skid depths 2 to 8 | 750 words per 1,000 cycles | 749 to 750 of four-word packets at a MAC's fixed gaps, blue 0 to 7 cycles behind red, with `tready` never low on an offered word; 919 to 934 of 80-byte packets offered in every cycle; at depths 2, 3, 4 and 8 | slice bench `line_rate` and `line_rate_gaps`, the design's list and `make bench-depths`, 9669713 |
-| egress per port, engine workload | >= 950 words per 1,000 cycles | 971 | engine whole run, 9669713 (failed on levels) |
-| mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20; engine 26 of 30 and 20 of 20 | both whole runs, 9669713 (the engine's failed on levels) |
+| egress per port, engine workload | >= 950 words per 1,000 cycles | 971 | engine whole run, a326d04 |
+| mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20; engine 27 of 30 and 20 of 20 | slice whole run, 9669713, engine whole run, a326d04, and the function checks at 658530e |
 | stage margins | within 25 ps | engine within; slice placement **34.1 ps** off | own check margin-table, 105c097 |
 | RC table, global route | within 10% | **18.4%** slice, **20.2%** engine | own check rc-table, 105c097 |
 | header path | first copy in its wheel slot within 8 cycles | met without contention (1,150 first copies, longest 7 cycles); **9 to 11 cycles** behind ring or scrub work on the departure row (the specification's 9 to 12), **14** where the copy also waited behind a copy near the horizon, up to 33 behind a standby of its own path | own check header-path, 4269e5a |
@@ -77,28 +73,31 @@ in queues of records in buffer cells and never stop the release for the other po
 (`busy_free_ports` at both levels), each path keeps line rate at every skew from 0 to 7
 cycles at skid depths 2 to 8 (`line_rate_gaps`), and no copy is passed over by the release
 after a full list or with a lead under one slot (`late_copy`, `late_copy_full_list`,
-`lead_under_slot`); the benches, coverage and mutant bars at both levels; synthesis of both
+`lead_under_slot`); the engine's port latency, which the bench's `latency` run holds to the
+cycle for lone copies from every slice to every port, bus registers and grants resting on
+another slice included (*HMR engine specification*, Egress and header rewrite); the benches,
+coverage and mutant bars at both levels; synthesis of both
 levels and the placed slice's equivalence proof; both levels from synthesis to GDS and
-hand-off views by `make handoff`; the slice's whole sign-off on that layout (SIGNOFF PASS,
-figures recorded) and the engine's whole run in every check but `levels`; the own checks layout (slice), scan flush of every chain at both
+hand-off views by `make handoff`; the whole sign-off of both levels on that layout (SIGNOFF
+PASS, figures recorded, the slice's run first); the own checks layout (slice), scan flush of every chain at both
 levels (20 slice chains, longest 444; 31 engine chains, longest 393), four-state reset,
 flat timing, clock report (slice insertion 249.5 ps, skew 26.4 ps), SLVT share (8.7% and
 5.3%), header-path (without contention) and held-request on the new layouts.
 
 Open:
-- **The engine is not signed off on the layout of 105c097.** Its whole run at 9669713 failed
-  `levels` ("no run of its own has judged this GDS"), since the slice's whole run on that
-  layout came after it, and its power and IR checks then left the slices out (26.6 mW,
-  0.42%). Run after the slice's, `levels`, power and IR pass (`signoff run --only power,ir,levels`: levels PASS, 686.36 mW, IR 1.11% VDD and 1.16% VSS). A whole engine run
-  after the slice's is what remains; nothing in the design or the layout is known to need a
-  change for it.
 - `handover_order` (`make bench-misses`) asks for P, Q and R of a standby handover in
   sequence order in every round and fails in the 52 of 400 rounds in which blue's good P
   reaches the port after red's Q; those rounds follow the specification, which judges a
   flow's headers in the order of arrival (*HMR engine specification*, Merge), so the run
   marks no fault of the RTL.
-- A path can hold packets in the loop that are newer than its unresolved standby; no bench
-  run aims at that case.
+- `standby_newer` (`make bench-misses`) fails in 18 of its 96 rounds. A path retires its
+  packets in order, so while it holds an ended standby that is not yet resolved, its ended
+  packets of other flows stay in the loop behind it. With the standby and three of them held,
+  the path's next header waits at the limit of four, and a provisional keep's commit waits
+  too, until the other path's kept copy ends. The specification lets those headers go on (*HMR engine specification*, Merge).
+  A blue copy of the standby's next packet held so is judged after red's, which arrived
+  later; the copies are the same and the counts agree. Whether the wait closes the path's
+  `tready` at line rate was not measured. The RTL was not changed.
 - The slice's skid depth is 3, one under the planned 4, so that the slice keeps its die
   within 22,500 um2 and the engine within 280,000 um2 (*HMR engine specification*, Skid
   depth). The slice is now packed to 56% for the same reason (*HMR engine specification*, Utilization).
@@ -114,28 +113,25 @@ Open:
   horizon, over the 8 of the requirements (*HMR engine specification*, Header path).
 - The latency of a lone copy after its slot start varies by up to two cycles at
   `slot_shift` 0 and 1.
-- A copy from slice 0 reached port 1 five cycles after the slice raised `egr_tvalid`,
-  against two to its own port 0, while the specification allows one more cycle for a port
-  within two pitches (*HMR engine specification*, Egress and header rewrite). It was seen in the engine bench and no
-  run checks it.
 - While no free cell is left for a record, the release waits for every port, not only the
   busy one; admission bounds that case (*HMR engine specification*, Pacing).
-- `make bump-ir` on the layout of 105c097 ran before the slice's run and so counted the top's own logic alone (26.63 mW, 0.45%); it is no figure of the drop fed at the planned bumps, which at 76bceb0 missed the top's 1.5% (2.40% VDD and 2.57% VSS with one point a bump, 1.52% and 1.55% with 16 um landings, `runs/repairs.rst`). The grid was not changed.
+- The engine's drop fed at the planned bumps misses the top's 1.5% on the layout of 105c097:
+  2.43% VDD and 2.60% VSS with one point a bump, 1.54% and 1.57% with each bump landing on
+  16 um of its strap (`make bump-ir`, `BUMP_LANDING` 0 and 16, after the slice's whole run).
+  The sign-off figure feeds the whole M9 straps. The grid was not changed.
 - The flow's drop analysis of the engine of dfcceb2 showed an unexplained drop at clock tap
   buffers under the channel mouths (`runs/engine-ir-grid.rst`); not looked at again.
 - Hold buffers are 21,200 of the engine's 96,499 cells at 105c097, 44.5% of them on scan
   shift paths (`make hold-buffers`).
 - The engine's audit patience of 3 stays: the audit searches each of its ports alone,
   about an hour or more a mode (`signoff/hmr_engine.toml`).
-- Surviving mutants of the whole runs at 9669713: slice 29 of 30 and 19 of 20, engine 26 of 30 and 20 of 20. The second
-  form of `list_reserve` catches engine 7 (function checks at the final commit: engine 27 of
-  30). The five left are argued, not proved, to change nothing at the ports
-  (`runs/mutant-survivors.rst`).
-- The whole runs used the bench of 9669713. The second form of `list_reserve` and the
-  refusal accounting of the engine's `ports` came after; they passed the function checks
-  (bench, coverage, mutants) and were not run on the gate-level netlists. `ports` failed in
-  the simulator on the present RTL before that accounting, with 3 packets refused in one
-  slice that its model did not expect.
+- Surviving mutants: slice 29 of 30 and 19 of 20 (whole run at 9669713), engine 27 of 30 and
+  20 of 20 (whole run at a326d04). The five left are argued, not proved, to change nothing at
+  the ports (`runs/mutant-survivors.rst`).
+- The benches changed after the whole runs: the engine's `latency` run was extended to every
+  slice and port, and the slice's `standby_newer` was added to the bench misses. At commit
+  658530e the function checks (bench, coverage, mutants) pass at both levels with the figures
+  above; the extended `latency` run was not simulated on the gate-level netlists.
 
 ## Building and testing
 
@@ -162,7 +158,7 @@ checks set that time, most of it in the mutant check. Other targets:
 |---|---|
 | `make synth-slice synth-engine` | synthesis of each level |
 | `make bench-depths` | the slice bench's `line_rate` and `line_rate_gaps` (blue 0 to 7 cycles behind red) at skid depths 2, 4 and 8 (`BENCH_DEPTHS`) |
-| `make bench-misses` | the bench runs that fail on the RTL as it stands (`BENCH_MISSES`: `handover_order`), each an open item above |
+| `make bench-misses` | the bench runs that fail on the RTL as it stands (`BENCH_MISSES`: `handover_order`, `standby_newer`), each an open item above |
 | `make eq-slice-case` | the placed slice's equivalence proof on a netlist with one gate changed, which must end NOT-EQUIVALENT |
 | `make place-slice place-engine` | floorplan, grid, placement and scan stitching |
 | `make final-slice` | the slice's clock tree, routing, ECO and finish stages |
