@@ -18,8 +18,9 @@ module hmr_engine_tb;
   // number for slice 0, counted from the slot's start in the bench's count of cycles from the
   // core reset's release, and TIME_NOW_LAG is how far slice 0's time_now runs behind that count,
   // both as the bench measured them on the design. Slice s receives the pacing count s cycles
-  // later through the station pipeline, and a copy waits one cycle more when its port's grant
-  // rests on another slice (specification, Top).
+  // later through the station pipeline. A copy waits one cycle more when its port's grant rests
+  // on another slice, and one more for each bus register between the slice and the port
+  // (specification, Egress and header rewrite, and Top).
   localparam int SLOT_SHIFT_LATENCY = 6;
   localparam int SLOT_CYCLES = 1 << SLOT_SHIFT_LATENCY;
   localparam int LATENCY_PHASE = 25;
@@ -209,6 +210,7 @@ module hmr_engine_tb;
   int latency_lead = SLOT_CYCLES;
   longint latency_header [SLICES] = '{default: -1};
   bit latency_done [SLICES] = '{default: 1'b0};
+  bit latency_exact = 1'b0;
 
   // bench count at each path's last header taken
   logic [31:0] header_now [PATHS] = '{default: '0};
@@ -337,6 +339,14 @@ module hmr_engine_tb;
     end
   endfunction
 
+  function automatic int pitches(int slice_index, int port);
+    return slice_index > port ? slice_index - port : port - slice_index;
+  endfunction
+
+  function automatic int bus_registers(int slice_index, int port);
+    return pitches(slice_index, port) > 2 ? (pitches(slice_index, port) - 1) / 2 : 0;
+  endfunction
+
   // The pacer reads time_now for slot(time_now + lead) up to HEADER_DELAY cycles after the first
   // word was taken at the port, so the copy may leave in any slot from the one of its arrival plus
   // lead to the one HEADER_DELAY cycles later, and never a cycle later in that slot.
@@ -347,15 +357,20 @@ module hmr_engine_tb;
     longint earliest;
     longint latest;
     slot = longint'(1) << latency_shift;
-    figure = LATENCY_PHASE + slice_index + (grant_rests[port] != slice_index);
+    figure = LATENCY_PHASE + slice_index + (grant_rests[port] != slice_index)
+             + bus_registers(slice_index, port);
     arrival = latency_header[slice_index] - TIME_NOW_LAG - slice_index + latency_lead;
     earliest = arrival / slot * slot + figure;
     latest = (arrival + HEADER_DELAY) / slot * slot + figure;
     if (latency_header[slice_index] < 0)
       fail($sformatf("a copy of slice %0d left on port %0d with no packet timed", slice_index, port));
+    else if (latency_exact && earliest != latest)
+      fail($sformatf("a copy of slice %0d for port %0d came too late in its slot for an exact departure",
+                     slice_index, port));
     else if ((longint'(engine_now) - figure) % slot != 0)
-      fail($sformatf("a copy of slice %0d left on port %0d at cycle %0d of its slot, expected %0d",
-                     slice_index, port, engine_now % slot, figure % slot));
+      fail($sformatf("a copy of slice %0d left on port %0d at cycle %0d of its slot, expected %0d at distance %0d with the grant on slice %0d",
+                     slice_index, port, engine_now % slot, figure % slot,
+                     pitches(slice_index, port), grant_rests[port]));
     else if (engine_now > latest)
       fail($sformatf("a copy of slice %0d left on port %0d at %0d, %0d slots after its latest departure at %0d",
                      slice_index, port, engine_now, (engine_now - latest) / slot, latest));
@@ -1760,8 +1775,22 @@ module hmr_engine_tb;
     check_counters();
   endtask
 
-  // Each packet arrives alone in an idle engine, one flow with one copy to the slice's own port
-  // and a lead of one slot, so that the egress starts each copy from idle.
+  // Each packet arrives alone in an idle engine, one flow with one copy and a lead of one slot, so
+  // that the egress starts each copy from idle. The copies go to the slice's own port, then from
+  // every slice to the ports at every distance.
+  // a one-word packet on red of every slice at one cycle of the slot, and the wait for its copies
+  task automatic lone_copies(int slot, int phase, int slack, output longint deadline);
+    while ((engine_now - TIME_NOW_LAG) % slot != phase)
+      @(posedge clk);
+    latency_header = '{default: -1};
+    latency_done = '{default: 1'b0};
+    for (int s = 0; s < SLICES; s++)
+      source[2 * s].push_back(new_packet(s, 0, 16));
+    deadline = engine_now + HEADER_DELAY + 2 * slot + LATENCY_PHASE + SLICES + slack;
+    while (engine_now < deadline && latency_done.sum() with (int'(item)) < SLICES)
+      @(posedge clk);
+  endtask
+
   task automatic test_latency();
     longint sent_before;
     power_up();
@@ -1796,21 +1825,42 @@ module hmr_engine_tb;
       latency_lead = slot;
       for (int phase = 0; phase < slot && errors == 0; phase++) begin
         longint deadline;
-        while ((engine_now - TIME_NOW_LAG) % slot != phase)
-          @(posedge clk);
-        latency_header = '{default: -1};
-        latency_done = '{default: 1'b0};
-        for (int s = 0; s < SLICES; s++)
-          source[2 * s].push_back(new_packet(s, 0, 16));
-        deadline = engine_now + HEADER_DELAY + 2 * slot + LATENCY_PHASE + SLICES + 8;
-        while (engine_now < deadline && latency_done.sum() with (int'(item)) < SLICES)
-          @(posedge clk);
+        lone_copies(slot, phase, 8, deadline);
         foreach (latency_done[s])
           if (!latency_done[s])
             fail($sformatf("a copy of slice %0d with slot_shift %0d, its first word at cycle %0d of a slot, had not left by %0d",
                            s, shift, (latency_header[s] - TIME_NOW_LAG - s) % slot, deadline));
       end
     end
+
+    // slice s to port (s + distance) mod 8
+    for (int s = 0; s < SLICES; s++) begin
+      void'(post(s, KIND_WRITE, REG_SLOT_SHIFT, SLOT_SHIFT_LATENCY));
+      void'(post(s, KIND_WRITE, REG_LEAD, SLOT_CYCLES));
+      board.slot_shift[s] = SLOT_SHIFT_LATENCY;
+    end
+    collect();
+    latency_shift = SLOT_SHIFT_LATENCY;
+    latency_lead = SLOT_CYCLES;
+    latency_exact = 1'b1;
+    for (int distance = 1; distance < SLICES && errors == 0; distance++) begin
+      wait_idle();
+      for (int s = 0; s < SLICES; s++)
+        post_row(s, TABLE_REPLICATION, 0, {53'd0, 1'b1, 3'((s + distance) % SLICES), 7'd0});
+      collect();
+      // The first words are taken at cycles 10 to 30 of slice 0's slot, so every pacer reads its
+      // time within one slot and the departure is known to the cycle.
+      for (int phase = 8; phase <= 28 && errors == 0; phase += 5) begin
+        longint deadline;
+        lone_copies(SLOT_CYCLES, phase, 12, deadline);
+        foreach (latency_done[s])
+          if (!latency_done[s])
+            fail($sformatf("a copy of slice %0d for port %0d, its first word at cycle %0d of a slot, had not left by %0d",
+                           s, (s + distance) % SLICES, (latency_header[s] - TIME_NOW_LAG - s) % SLOT_CYCLES,
+                           deadline));
+      end
+    end
+    latency_exact = 1'b0;
     wait_idle();
     check_latency = 1'b0;
     if (latency_seen == 0 || latency_seen != board.delivered - sent_before)
