@@ -69,12 +69,17 @@ module hmr_buffer
   input  logic              record_take,
   input  logic [1:0]        record_free,
   input  logic [1:0][7:0]   record_free_cell,
+  input  logic              copy_settled,
+  input  logic [PORTS-1:0]  queue_ports,
 
   output logic [8:0]        free_count
 );
 
   // free cells and spares
   logic [CELLS-1:0] free_cells;
+  logic [1:0][CELLS-1:0] standby_cells;
+  logic [1:0][8:0]  standby_count;
+  logic             head_taken;
   logic             candidate_valid;
   logic [7:0]       candidate;
   logic [1:0]       head_valid;
@@ -93,13 +98,6 @@ module hmr_buffer
   logic [7:0]       refill_cell;
   logic             exhausted;
 
-  // a cut waits for a free vector seen empty in the previous cycle
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      exhausted <= 1'b0;
-    else
-      exhausted <= !candidate_valid;
-  end
 
   hmr_find_first u_free_search (
     .bits  (free_cells),
@@ -107,22 +105,65 @@ module hmr_buffer
     .index (candidate)
   );
 
+  // Cells kept in the vector for the records of copies that have not yet reached the egress list
+  // or a queue, and for the empty tails of the ports they may join. Packets take a cell only
+  // while the vector and the record spare hold more than that.
+  logic [8:0] reserve_count;
+  logic [3:0] tailless_ports;
+  logic [8:0] tail_reserve;
+  logic [9:0] reserve_needed;
+  logic [9:0] reserve_held;
+  logic       packet_cell_valid;
+  logic [1:0] standby_held;
+
+  always_comb begin
+    tailless_ports = 4'd0;
+    for (int port = 0; port < PORTS; port++)
+      tailless_ports = tailless_ports + {3'd0, !queue_ports[port]};
+  end
+
+  assign standby_held[0] = standby_count[0] != 9'd0;
+  assign standby_held[1] = standby_count[1] != 9'd0;
+  assign tail_reserve = (reserve_count < {5'd0, tailless_ports}) ? reserve_count : {5'd0, tailless_ports};
+  assign reserve_needed = {1'b0, reserve_count} + {1'b0, tail_reserve} + {7'd0, standby_held[0], standby_held[0]} +
+    {7'd0, standby_held[1], standby_held[1]} + {8'd0, standby_held[0]} + {8'd0, standby_held[1]};
+  assign reserve_held = {1'b0, free_count} - {9'd0, head_valid[0]} - {9'd0, head_valid[1]} -
+    {9'd0, spare_valid[0]} - {9'd0, spare_valid[1]} - {9'd0, head_taken};
+  assign packet_cell_valid = candidate_valid & (reserve_held > reserve_needed);
+
   // a head spare for each path, refilled before the paths' spares
-  assign give_head[0] = candidate_valid & !head_valid[0];
-  assign give_head[1] = candidate_valid & head_valid[0] & !head_valid[1];
-  assign give_spare[0] = candidate_valid & (&head_valid) & !spare_valid[0];
-  assign give_spare[1] = candidate_valid & (&head_valid) & spare_valid[0] & !spare_valid[1];
-  assign give_record = candidate_valid & (&head_valid) & (&spare_valid) & !record_valid & record_wanted;
+  assign give_head[0] = packet_cell_valid & !head_valid[0];
+  assign give_head[1] = packet_cell_valid & head_valid[0] & !head_valid[1];
+  assign give_spare[0] = packet_cell_valid & (&head_valid) & !spare_valid[0];
+  assign give_spare[1] = packet_cell_valid & (&head_valid) & spare_valid[0] & !spare_valid[1];
+  assign give_record = candidate_valid & !(|give_head) & !(|give_spare) & !record_valid & record_wanted;
   assign give = (|give_head) | (|give_spare) | give_record;
 
-  // with the free vector empty and admission open, the paths' spares refill the head spares, because
-  // the free count includes them
-  assign reclaim[1] = !candidate_valid & admit_ok & !(&head_valid) & spare_valid[1] & !spare_take[1];
-  assign reclaim[0] = !candidate_valid & admit_ok & !(&head_valid) & spare_valid[0] & !spare_take[0] &
+  // with no cell left for packets and admission open, the paths' spares refill the head spares,
+  // because the free count includes them
+  assign reclaim[1] = !packet_cell_valid & admit_ok & !(&head_valid) & spare_valid[1] & !spare_take[1];
+  assign reclaim[0] = !packet_cell_valid & admit_ok & !(&head_valid) & spare_valid[0] & !spare_take[0] &
     !reclaim[1];
   assign refill[0] = give_head[0] | ((|reclaim) & !head_valid[0]);
   assign refill[1] = give_head[1] | ((|reclaim) & head_valid[0] & !head_valid[1]);
-  assign refill_cell = candidate_valid ? candidate : spare_cell[reclaim[1]];
+  assign refill_cell = packet_cell_valid ? candidate : spare_cell[reclaim[1]];
+
+  // copies handed to the pacer and not yet in the egress list, a queue, or counted off
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reserve_count <= 9'd0;
+    else
+      reserve_count <= reserve_count + (packet_valid ? {7'd0, packet_copies} : 9'd0) -
+        {8'd0, countoff_valid} - {8'd0, copy_settled};
+  end
+
+  // a cut waits for a vector seen without a cell for packets in the previous cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      exhausted <= 1'b0;
+    else
+      exhausted <= !packet_cell_valid;
+  end
 
   // headers in the loop's decision stage, one cycle after they are taken
   logic [1:0] header_deciding;
@@ -472,8 +513,6 @@ module hmr_buffer
   end
 
   // standby cells per path
-  logic [1:0][CELLS-1:0] standby_cells;
-  logic [1:0][8:0]       standby_count;
   logic [1:0]            standby_clear;
   logic [CELLS-1:0]      released_standby;
   logic [8:0]            released_count;
@@ -526,7 +565,6 @@ module hmr_buffer
   // free vector and count
   logic [8:0] taken_count;
   logic [8:0] returned_count;
-  logic       head_taken;
 
   // the head cell taken by the merge loop is counted one cycle later, off the loop path
   always_ff @(posedge clk) begin
@@ -561,7 +599,7 @@ module hmr_buffer
           next_free[record_free_cell[index]] = 1'b1;
       free_cells <= next_free;
       free_count <= free_count - taken_count + returned_count;
-      admit_ok <= free_count >= admit_cells;
+      admit_ok <= {1'b0, free_count} >= {1'b0, reserve_count} + {1'b0, admit_cells};
     end
   end
 

@@ -42,6 +42,8 @@ module hmr_egress
   output logic         record_take,
   output logic [1:0]   record_free,
   output logic [1:0][7:0] record_free_cell,
+  output logic         copy_settled,
+  output logic [PORTS-1:0] queue_ports,
 
   output logic [127:0] egr_tdata,
   output logic [15:0]  egr_tkeep,
@@ -204,6 +206,10 @@ module hmr_egress
   assign push_port = pop_done ? pop_port : release_port;
   assign push_head = pop_done ? popped_head : release_head;
   assign push_flow = pop_done ? popped_flow : release_flow;
+
+  // a released copy is settled once it is in the list or its port's queue
+  assign copy_settled = (release_valid & release_direct) | (join_ready & queue_grant);
+  assign queue_ports = queue_valid;
 
   // the record's cell is freed, and the sentinel with it once the queue is empty
   assign record_free = {pop_done & popped_last, pop_done};

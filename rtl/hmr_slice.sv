@@ -307,6 +307,8 @@ module hmr_slice
   logic         record_take;
   logic [1:0]   record_free;
   logic [1:0][7:0] record_free_cell;
+  logic         copy_settled;
+  logic [7:0]   queue_ports;
 
   hmr_buffer u_buffer (
     .clk                 (clk),
@@ -371,6 +373,8 @@ module hmr_slice
     .record_take         (record_take),
     .record_free         (record_free),
     .record_free_cell    (record_free_cell),
+    .copy_settled        (copy_settled),
+    .queue_ports         (queue_ports),
     .free_count          (free_count)
   );
 
@@ -454,6 +458,8 @@ module hmr_slice
     .record_take        (record_take),
     .record_free        (record_free),
     .record_free_cell   (record_free_cell),
+    .copy_settled       (copy_settled),
+    .queue_ports        (queue_ports),
     .egr_tdata          (egr_tdata),
     .egr_tkeep          (egr_tkeep),
     .egr_tuser          (egr_tuser),
