@@ -521,7 +521,8 @@ Slice registers
      - ``admit_cells``
      - RW
      - 32
-     - bits 8:0, free cells needed to admit a copy at its header
+     - bits 8:0, free cells, less the copies counted for records, needed to admit a copy
+       at its header; 31 or more keeps a cell for every waiting copy's record
    * - 0x0005
      - ``restart_limit``
      - RW

@@ -344,13 +344,16 @@ that loses waits one cycle in its skid buffer.
 Free cells are a 256-bit flip-flop vector with a priority search and a free count, so
 allocation reads no memory. Each path has a head spare for the first cell of its next
 packet and a spare cell for the further cells of a packet. Both are taken from the
-vector ahead of use, head spares first, and the free count includes them. When the
-vector is empty and the free count is at least ``admit_cells``, the spare cells refill
-the head spares. A header takes its own path's head spare, or the other path's while
-that one holds no words. A packet is admitted at its header when the free count
-is at least ``admit_cells`` and at least one cell is free, and otherwise the copy is
-refused and dropped whole. The count compared lacks the head cells taken in the two
-cycles before, so headers in consecutive cycles can each be admitted on the same count.
+vector ahead of use, head spares first, and the free count includes them. The vector
+also keeps cells for the records of waiting copies (see below), and packets take a cell
+only while the vector and the record spare hold more than those. When no cell is left
+for packets and the free count is at least ``admit_cells``, the spare cells refill the
+head spares. A header takes its own path's head spare, or the other path's while
+that one holds no words. A packet is admitted at its header when the free count, less
+the copies counted for records, is at least ``admit_cells`` and at least one cell is
+free, and otherwise the copy is refused and dropped whole. The count compared lacks the
+head cells taken in the two cycles before, so headers in consecutive cycles can each be
+admitted on the same count.
 The head cell is taken in cycle 2, and each further cell is taken as the packet reaches
 it. A packet that runs out of cells is cut. Its remaining words are discarded and its
 last stored word is marked as the last word and bad.
@@ -402,11 +405,24 @@ returns to the free vector.
 A copy that waits for room in the egress list is kept as a record in the descriptor of
 a cell of its own, holding the copy's head cell in bits 15:8, its output flow in bits
 22:16 and the link to the port's next record in bits 7:0. Record cells come from the
-free vector through a record spare, which is filled, after the head spares and the
-paths' spares, only while a copy waits to join a queue. The free count includes the
-spare and leaves out every cell that holds a record or a port's empty tail, so
-admission counts the waiting copies. A record cell never becomes readable, so no copy
-or walk ever reads it as a packet's cell.
+free vector through a record spare, which is filled only while a copy waits to join a
+queue. The free count includes the spare and leaves out every cell that holds a record
+or a port's empty tail. A record cell never becomes readable, so no copy or walk ever
+reads it as a packet's cell.
+
+Any copy that has not yet reached the egress list or a queue may need a record, because
+its port may be busy when it is released. The buffer counts these copies, from the
+cycle in which a packet's copies go to the pacer to the cycle in which each is appended
+to the list, joins a queue or is counted off. The free vector and the record spare keep
+one cell for each counted copy, one more for the empty tail of each port without a queue,
+up to the count, and three for each path's held standby, whose copies are counted only
+once it is placed. A copy for a busy port therefore always finds a cell for its record.
+The copies of a packet are counted a cycle after its head cell is taken, so up to three
+headers admitted on one count and the cells given to packets in those cycles lie
+outside the kept cells. They stay within the margin that admission leaves while
+``admit_cells`` is at least 31. With a lower ``admit_cells`` the copies of the last
+packets admitted before the buffer is full can still wait for a cell, and the release
+with them.
 
 Replication
 -----------
@@ -471,8 +487,8 @@ cycle that applies the search, stops the release short of that slot, so the next
 finds it. No copy is therefore passed over, whatever the lead. The copy read from the
 wheel waits, and the release stops, only while the egress cannot take it. That is the
 case while the previous copy that joined a port's queue of waiting copies is not yet
-written, which needs a descriptor cycle and a free cell (two for a port with no copies
-waiting), and in the cycle that appends a waiting copy to the list. A good copy is
+written, which needs a descriptor cycle and a cell that the buffer keeps for it (two for
+a port with no copies waiting), and in the cycle that appends a waiting copy to the list. A good copy is
 therefore never dropped at release, and a copy for a busy port never stops the release
 of copies for the other ports.
 
