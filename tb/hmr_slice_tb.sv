@@ -3630,6 +3630,148 @@ module hmr_slice_tb #(
     check_counters();
   endtask
 
+  // Copies for busy port 5 join its queue of waiting copies, each taking a cell for its record,
+  // until the records have taken the last free cells. Blue's packet for port 0 is admitted well
+  // before that, and a departure row written ahead puts its slot well after, where it must still
+  // leave on time while port 5 stays busy. Red's packets may be refused or cut, so the model is
+  // lossy and each round accounts for its packets from the counters.
+  localparam int LAST_CELLS_BLUE_AT = 500;
+  localparam int LAST_CELLS_SLOT_AT = 1450;
+
+  task automatic busy_last_cells_round(int packets, int long_words, int busy_cycles, string label);
+    hmr_packet packet;
+    hmr_packet blue;
+    bit [31:0] start_now;
+    bit [31:0] slot_start;
+    longint start;
+    longint deadline;
+    int headers;
+    int blue_copies;
+    int busy_copies;
+    longint kept;
+    longint refused;
+    bit [15:0] last_sequence;
+    counts_t opening;
+    counts_t closing;
+
+    read_counts(opening);
+    departures.delete();
+    record_departures = 1'b1;
+
+    // blue's slot well beyond its arrival plus lead, and within the horizon
+    start_now = time_now + 32'd300;
+    slot_start = ((start_now + 32'(LAST_CELLS_SLOT_AT)) >> 2) << 2;
+    write_departure(0, 1'b1, 0, slot_start);
+    if (signed'(start_now - time_now) <= 0) begin
+      fail($sformatf("%s: the departure row of output flow 0 was written after the round began", label));
+      return;
+    end
+    while (time_now != start_now)
+      @(posedge clk);
+    start = cycle;
+
+    // port 5 busy from the start, red's packets for it and blue's for port 0
+    busy_hold[5] = busy_cycles > 0;
+    for (int i = 0; i < packets; i++) begin
+      packet = new_packet(5, flow_sequence[5]++, 64);
+      packet.gap = i == 0 ? 0 : 2;
+      send(0, packet);
+    end
+    if (long_words > 0) begin
+      packet = new_packet(5, flow_sequence[5]++, 16 * long_words);
+      packet.gap = 2;
+      send(0, packet);
+    end
+    blue = new_packet(0, flow_sequence[0]++, 64);
+    blue.gap = LAST_CELLS_BLUE_AT;
+    send(1, blue);
+    headers = packets + (long_words > 0) + 1;
+
+    // blue's copy in its slot, as a lone copy, with one slot of slack
+    while (signed'(time_now - slot_start) < 100)
+      @(posedge clk);
+    blue_copies = 0;
+    foreach (departures[i])
+      if (packet_mark(departures[i].data) == packet_mark(blue.data)) begin
+        blue_copies++;
+        if (departures[i].port != 0 || departures[i].first_now - slot_start > 18 + 4)
+          fail($sformatf("%s: blue's copy left on port %0d at %0d, %0d cycles after its slot began, at most 22 expected",
+                         label, departures[i].port, departures[i].first_now,
+                         departures[i].first_now - slot_start));
+      end
+    if (blue_copies == 0)
+      fail($sformatf("%s: blue's copy for free port 0 had not left %0d cycles after its slot began, with port 5 busy",
+                     label, time_now - slot_start));
+
+    // port 5 free, then every copy out
+    while (cycle < start + LAST_CELLS_BLUE_AT + busy_cycles)
+      @(posedge clk);
+    busy_hold[5] = 1'b0;
+    wait_cycles(200);
+    deadline = cycle + 4000;
+    while (!(traffic_idle() && cycle - last_egress_cycle > 200) && cycle < deadline)
+      @(posedge clk);
+    record_departures = 1'b0;
+
+    // every header refused, cut or sent, and every cell back
+    read_counts(closing);
+    kept = closing[COUNT_KEPT] - opening[COUNT_KEPT];
+    refused = closing[COUNT_REFUSED] - opening[COUNT_REFUSED];
+    $display("%s: %s, %0d kept and %0d refused or cut of %0d headers", test_name, label, kept,
+             refused, headers);
+    void'(expect_steps(opening, closing, '{UNCHECKED, 0, 0, 0, UNCHECKED, 0, 256, departures.size()},
+                       label));
+    if (kept + refused < headers)
+      fail($sformatf("%s: %0d kept and %0d refused of %0d headers", label, kept, refused, headers));
+    if (departures.size() != headers - refused)
+      fail($sformatf("%s: %0d copies left, %0d headers less %0d refused or cut expected", label,
+                     departures.size(), headers, refused));
+
+    // blue's copy once, and port 5's in sequence order
+    blue_copies = 0;
+    busy_copies = 0;
+    foreach (departures[i]) begin
+      bit [15:0] rtp_sequence;
+      bit [15:0] step;
+      if (packet_mark(departures[i].data) == packet_mark(blue.data)) begin
+        blue_copies++;
+        continue;
+      end
+      rtp_sequence = {departures[i].data[44], departures[i].data[45]};
+      step = rtp_sequence - last_sequence;
+      if (departures[i].port != 5)
+        fail($sformatf("%s: a copy of sequence %0d left on port %0d", label, rtp_sequence,
+                       departures[i].port));
+      else if (busy_copies > 0 && signed'(step) <= 0)
+        fail($sformatf("%s: port 5 sent sequence %0d after %0d", label, rtp_sequence, last_sequence));
+      last_sequence = rtp_sequence;
+      busy_copies++;
+    end
+    if (blue_copies != 1)
+      fail($sformatf("%s: blue's copy for port 0 left %0d times, its packet admitted once expected",
+                     label, blue_copies));
+  endtask
+
+  task automatic test_busy_last_cells();
+    power_up($urandom_range(7));
+    configure_pacing(2, 400);
+    for (int f = 0; f < 8; f++) begin
+      set_row(TABLE_HEADER_A, f, {$urandom, $urandom});
+      set_row(TABLE_HEADER_B, f, {$urandom, $urandom});
+      set_row(TABLE_REPLICATION, f, {53'd0, 1'b1, 3'(f), 7'(f)});
+      send_both(new_packet(f, flow_sequence[f]++, 64), f == 0 ? 2 : 0);
+    end
+    wait_idle(3000, 40);
+
+    model.lossy = 1'b1;
+    busy_last_cells_round(146, 0, 3000, "146 packets for busy port 5");
+
+    // a packet cut for want of cells takes the last cells at once
+    busy_last_cells_round(116, 320, 3000, "116 packets for busy port 5 and one of 320 words");
+    model.lossy = 1'b0;
+    check_counters();
+  endtask
+
   // Blue's P ends with two cells completed in consecutive cycles and a one-word packet follows, while
   // the egress reads of three 96-byte copies and red's writes take the descriptor memory. Both of
   // blue's queued writes are then still waiting when the one-word packet completes its cell.
@@ -4332,6 +4474,7 @@ module hmr_slice_tb #(
       "busy_backlog": test_busy_backlog();
       "busy_order": test_busy_order();
       "busy_free_ports": test_busy_free_ports();
+      "busy_last_cells": test_busy_last_cells();
       "line_rate": test_line_rate();
       "line_rate_gaps": test_line_rate_gaps();
       "path_starve": test_path_starve();
