@@ -2260,6 +2260,150 @@ module hmr_engine_tb;
     check_counters();
   endtask
 
+  // Slice 2 holds port 5 stopped under its packet, so port 5 is busy in the view of slice 0 while
+  // slice 0's copies for it join the port's queue of waiting copies, each taking a cell for its
+  // record, until the records have taken the last free cells. Slice 0's copy for port 0 is admitted
+  // well before that, and a departure row written ahead puts its slot well after, where it must
+  // still leave on time. Slice 0 may refuse or cut packets, so its model is lossy and the run
+  // accounts for its packets from the counters.
+  task automatic test_busy_last_cells();
+    localparam int SHIFT = 2;
+    localparam int LEAD = 400;
+    localparam int PACKETS = 146;
+    localparam int BLUE_AT = 500;
+    localparam int SLOT_AT = 1450;
+    hmr_packet packet;
+    hmr_packet blue;
+    counts_t opening;
+    counts_t closing;
+    longint start;
+    longint due;
+    logic [31:0] start_now;
+    logic [31:0] slot_start;
+    int blue_copies;
+    int busy_copies;
+    longint kept;
+    longint refused;
+    longint sent;
+    bit [15:0] last_sequence;
+    power_up();
+    prime_paths();
+    configure(8, 1, SHIFT, LEAD, 1);
+    for (int f = 0; f < 8; f++)
+      post_row(0, TABLE_REPLICATION, f, {53'd0, 1'b1, 3'(f), 7'(COPIES * f)});
+    post_row(2, TABLE_REPLICATION, 0, {53'd0, 1'b1, 3'd5, 7'd0});
+    collect();
+    for (int s = 0; s < SLICES; s++) begin
+      models[s].lossy = 1'b0;
+      models[s].any_order = 1'b0;
+      models[s].release_lag = 0;
+      models[s].check_latest = 1'b0;
+      models[s].check_spacing = 1'b0;
+    end
+    send_both(0, new_packet(0, 0, 64), 2);
+    send_both(0, new_packet(0, 5, 64), 0);
+    wait_idle(3000, 100);
+    order_log.delete();
+    record_order = 1'b1;
+
+    // slice 2 takes port 5, which stops under its first words
+    source[4].push_back(new_packet(2, 0, 1500));
+    start = cycle;
+    while (!(egr_tvalid[5] === 1'b1 && egr_tuser[11 * 5 + 7 +: 3] == 3'd2) && cycle - start < 1000)
+      @(posedge clk);
+    ready_held_low[5] = 1'b1;
+    wait_cycles(20);
+    if (!egress_open[5] || egress_user[5][9:7] != 3'd2)
+      fail("slice 2 does not hold port 5 after its egr_tready fell");
+
+    // port 0's slot well beyond its packet's arrival plus lead, in slice 0's view of the pacing count
+    read_counts(opening);
+    models[0].lossy = 1'b1;
+    start_now = engine_now - TIME_NOW_LAG + 32'd300;
+    slot_start = ((start_now + 32'(SLOT_AT)) >> SHIFT) << SHIFT;
+    post_row(0, TABLE_DEPARTURE, 0, {11'd0, 1'b1, 20'd0, slot_start});
+    collect();
+    if (signed'(start_now - (engine_now - TIME_NOW_LAG)) <= 0)
+      fail("the departure row of output flow 0 was written after the stream was due");
+    while (signed'(start_now - (engine_now - TIME_NOW_LAG)) > 0)
+      @(posedge clk);
+
+    // red's stream for port 5 and blue's packet for port 0
+    for (int i = 0; i < PACKETS; i++) begin
+      packet = new_packet(0, 5, 64);
+      packet.gap = i == 0 ? 0 : 2;
+      source[0].push_back(packet);
+    end
+    blue = new_packet(0, 0, 64);
+    blue.gap = BLUE_AT;
+    source[1].push_back(blue);
+
+    // port 0's copy at the idle egress's figure after its slot began, one cycle more if port 0's
+    // grant rests on another slice, and one slot of slack
+    due = longint'(slot_start) + LATENCY_PHASE + 1 + (1 << SHIFT);
+    while (longint'(engine_now) < due + 100)
+      @(posedge clk);
+    blue_copies = 0;
+    foreach (order_log[k])
+      if (order_log[k].slice_index == 0 && order_log[k].port == 0) begin
+        blue_copies++;
+        if (longint'(order_log[k].first_now) > due)
+          fail($sformatf("slice 0's copy for free port 0 left at %0d, %0d cycles after it was due, with port 5 busy",
+                         order_log[k].first_now, longint'(order_log[k].first_now) - due));
+      end
+    if (blue_copies == 0)
+      fail($sformatf("slice 0's copy for free port 0, due at %0d, had not left at %0d with port 5 busy",
+                     due, engine_now));
+    if (!egress_open[5] || egress_user[5][9:7] != 3'd2)
+      fail("port 5 was not held by slice 2 while slice 0's copy for port 0 was due");
+
+    // port 5 runs again, and every copy leaves
+    ready_held_low[5] = 1'b0;
+    wait_cycles(200);
+    start = cycle;
+    while (!(traffic_idle() && cycle - last_egress_cycle > 200) && cycle - start < 4000)
+      @(posedge clk);
+    record_order = 1'b0;
+
+    // every header of slice 0 refused, cut or sent, and every cell back
+    read_counts(closing);
+    kept = closing[0][COUNT_KEPT] - opening[0][COUNT_KEPT];
+    refused = closing[0][COUNT_REFUSED] - opening[0][COUNT_REFUSED];
+    sent = closing[0][SENT_INDEX] - opening[0][SENT_INDEX];
+    $display("%s: slice 0 kept %0d and refused or cut %0d of %0d headers", test_name, kept, refused,
+             PACKETS + 1);
+    foreach (closing[s]) begin
+      if (closing[s][FREE_INDEX] != 256)
+        fail($sformatf("free_cells of slice %0d reads %0d once idle", s, closing[s][FREE_INDEX]));
+      foreach (COUNTER_NAME[c])
+        if (c != COUNT_KEPT && c != COUNT_REFUSED && closing[s][c] != opening[s][c])
+          fail($sformatf("%s of slice %0d stepped by %0d, expected 0", COUNTER_NAME[c], s,
+                         closing[s][c] - opening[s][c]));
+    end
+    if (kept + refused < PACKETS + 1)
+      fail($sformatf("slice 0 kept %0d and refused %0d of %0d headers", kept, refused, PACKETS + 1));
+    if (sent != PACKETS + 1 - refused || copies_on(0, 0) + copies_on(0, 5) != sent)
+      fail($sformatf("slice 0 sent %0d copies, %0d on ports 0 and 5, %0d headers less %0d refused or cut expected",
+                     sent, copies_on(0, 0) + copies_on(0, 5), PACKETS + 1, refused));
+    if (copies_on(0, 0) != 1 || copies_on(2, 5) != 1)
+      fail($sformatf("port 0 carried %0d copies of slice 0 and port 5 %0d of slice 2, 1 and 1 expected",
+                     copies_on(0, 0), copies_on(2, 5)));
+    busy_copies = 0;
+    foreach (order_log[k])
+      if (order_log[k].slice_index == 0 && order_log[k].port == 5) begin
+        bit [15:0] sequence_sent;
+        bit [15:0] step;
+        sequence_sent = {order_log[k].data[44], order_log[k].data[45]};
+        step = sequence_sent - last_sequence;
+        if (busy_copies > 0 && signed'(step) <= 0)
+          fail($sformatf("slice 0 sent sequence %0d on port 5 after %0d", sequence_sent, last_sequence));
+        last_sequence = sequence_sent;
+        busy_copies++;
+      end
+    models[0].lossy = 1'b0;
+    check_counters();
+  endtask
+
   // Four slices each hold one port stopped, and the other four give all four ports a backlog, so
   // their lists reach the reserve with copies of every stopped port waiting in buffer cells. Bursts
   // of copies for a free port on both paths then queue too, and each is read into the list as the
@@ -2459,6 +2603,7 @@ module hmr_engine_tb;
       "port_backlog": test_port_backlog();
       "stalled_port": test_stalled_port();
       "busy_free_ports": test_busy_free_ports();
+      "busy_last_cells": test_busy_last_cells();
       "list_reserve": test_list_reserve();
       default: fail($sformatf("no run named %s", name));
     endcase
