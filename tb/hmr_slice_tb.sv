@@ -3080,6 +3080,150 @@ module hmr_slice_tb #(
       expect_merge_row(NEWER_FLOW + flow);
   endtask
 
+  // Blue's copy of A is judged a standby and ends about 100 cycles before red's copy, whose words
+  // come three cycles apart. No packet of another flow behind it on blue can become a standby, so
+  // each is judged as it arrives and its copy leaves in the slot of its cycle 1 plus lead, with
+  // blue's tready high on every offered word.
+  localparam int OTHER_FLOWS = 6;
+  localparam int OTHER_LEAD = 60;
+
+  task automatic standby_other_round(int round, output int copies, output int late, output int held);
+    hmr_packet kept;
+    hmr_packet standby;
+    hmr_packet others [$];
+    int flow;
+    int lag;
+    string first_late;
+    string label;
+
+    flow = 8 + round % 4;
+    kept = new_packet(flow, flow_sequence[flow]++, 16 * $urandom_range(56, 48));
+    standby = kept.clone();
+    lag = $urandom_range(3, 1);
+    for (int i = 0; i < 4 + round % 3; i++) begin
+      flow = (round + i) % OTHER_FLOWS;
+      others.push_back(new_packet(flow, flow_sequence[flow]++, 64));
+    end
+    label = $sformatf("round %0d, A of flow %0d and %0d words with blue %0d cycles behind, %0d packets after it",
+                      round, kept.flow, kept.words(), lag, others.size());
+
+    // red's A a word every three cycles, blue's back to back, then six idle cycles before each packet
+    mac_timeline[0].delete();
+    mac_timeline[1].delete();
+    for (int w = 0; w < kept.words(); w++)
+      for (int c = 0; c < 3; c++)
+        mac_timeline[0].push_back(c == 0);
+    repeat (lag)
+      mac_timeline[1].push_back(1'b0);
+    repeat (standby.words())
+      mac_timeline[1].push_back(1'b1);
+    foreach (others[i])
+      for (int c = 0; c < 10; c++)
+        mac_timeline[1].push_back(c >= 6);
+
+    departures.delete();
+    header_nows.delete();
+    record_departures = 1'b1;
+    send(0, kept);
+    send(1, standby);
+    foreach (others[i])
+      send(1, others[i]);
+    mac_due = '{0, 0};
+    mac_taken = '{0, 0};
+    mac_rate = '{1'b1, 1'b1};
+
+    // Blue's A comes a word a cycle, above the line rate, so tready is watched on the words behind it.
+    // At the falling edge the driver has moved on to the word offered in that cycle.
+    held = 0;
+    while (!traffic_idle()) begin
+      @(negedge clk);
+      if (presented[1] != null && presented[1] != standby && in_tvalid[1] === 1'b1
+          && in_tready[1] !== 1'b1)
+        held++;
+    end
+    mac_rate = '{1'b0, 1'b0};
+    wait_idle(3000, 40);
+    record_departures = 1'b0;
+    if (header_nows.size() != 2 + others.size()) begin
+      fail($sformatf("%s: %0d headers taken, %0d sent", label, header_nows.size(), 2 + others.size()));
+      return;
+    end
+
+    // A scrub of the departure row in cycles 1 to 3 can move a copy's now into the next slot.
+    copies = others.size();
+    late = 0;
+    foreach (others[i]) begin
+      bit [31:0] slot_start;
+      int sent;
+      slot_start = ((header_nows[2 + i] + 32'd1 + 32'(OTHER_LEAD)) >> 2) << 2;
+      sent = 0;
+      foreach (departures[k])
+        if (packet_mark(departures[k].data) == packet_mark(others[i].data)) begin
+          sent++;
+          if (departures[k].first_now - slot_start > 18 + 4) begin
+            if (late == 0)
+              first_late = $sformatf("packet %0d (flow %0d) %0d cycles after its slot began", i,
+                                     others[i].flow, departures[k].first_now - slot_start);
+            late++;
+          end
+        end
+      if (sent != 1)
+        fail($sformatf("%s: packet %0d (flow %0d) left %0d times", label, i, others[i].flow, sent));
+    end
+    if (late > 0 || held > 0)
+      $display("%s: %s: %0d copies late%s, blue's tready low on %0d offered words", test_name, label,
+               late, text_if(late > 0, {", the first ", first_late}), held);
+  endtask
+
+  task automatic test_standby_other_flows();
+    int copies;
+    int late;
+    int held;
+    int late_rounds;
+    counts_t opening;
+    counts_t closing;
+    power_up($urandom_range(7));
+    configure_pacing(2, OTHER_LEAD);
+    for (int f = 0; f < OTHER_FLOWS; f++) begin
+      set_row(TABLE_HEADER_A, f, {$urandom, $urandom});
+      set_row(TABLE_HEADER_B, f, {$urandom, $urandom});
+      set_row(TABLE_REPLICATION, f, {53'd0, 1'b1, 3'(f), 7'(f)});
+      send_both(new_packet(f, flow_sequence[f]++, 64), f == 0 ? 2 : 0);
+    end
+    for (int f = 8; f < 12; f++) begin
+      set_row(TABLE_REPLICATION, f, 64'd0);
+      send_both(new_packet(f, flow_sequence[f]++, 64), 0);
+    end
+    wait_idle(3000, 40);
+    read_counts(opening);
+
+    copies = 0;
+    late = 0;
+    held = 0;
+    late_rounds = 0;
+    for (int round = 0; round < 120; round++) begin
+      int round_copies;
+      int round_late;
+      int round_held;
+      standby_other_round(round, round_copies, round_late, round_held);
+      copies += round_copies;
+      late += round_late;
+      held += round_held;
+      late_rounds += round_late > 0 || round_held > 0;
+    end
+    if (late_rounds > 0)
+      fail($sformatf("%0d of %0d copies behind blue's standby left late and blue's tready was low on %0d offered words, in %0d of 120 rounds",
+                     late, copies, held, late_rounds));
+
+    // blue's A a duplicate in every round, and none placed
+    read_counts(closing);
+    void'(expect_steps(opening, closing, '{120 + copies, 120, 0, 0, 0, 0, 256, copies}, "120 rounds"));
+    check_counters();
+    for (int f = 0; f < 12; f++)
+      if (f < OTHER_FLOWS || f >= 8)
+        expect_merge_row(f);
+  endtask
+
   // A copy held in the pacer behind a copy that waits for the release reaches the wheel after its
   // slot has passed. Copies for port 5 behind the stalled output fill the egress list, so the release
   // waits, and it then catches up with the current slot in one search. With a lead of one slot the
@@ -4484,6 +4628,7 @@ module hmr_slice_tb #(
       "last_slot": test_last_slot();
       "standby_bad_end": test_standby_bad_end();
       "standby_newer": test_standby_newer();
+      "standby_other_flows": test_standby_other_flows();
       "late_copy": test_late_copy();
       "late_copy_full_list": test_late_copy_full_list();
       "lead_one_slot": test_lead_one_slot();
