@@ -2016,9 +2016,11 @@ module hmr_slice_tb #(
     wait_idle(60000);
   endtask
 
-  // one-cell copies wait for port 7, so the head of each packet without a copy lies one cell higher
+  // One-cell copies wait for port 7, so the head of each packet without a copy lies one cell higher.
+  // Slots of 4 cycles let the copies leave the wheel as they come, so that they wait in the egress
+  // list and port 7's queue instead of keeping cells in reserve from the wheel.
   task automatic climb_cells(int held_flow, int empty_flow, int steps);
-    configure_pacing(6, 64);
+    configure_pacing(2, 64);
     busy_hold[7] = 1'b1;
     for (int i = 0; i < steps; i++) begin
       send(0, new_packet(held_flow, flow_sequence[held_flow]++, 64));
@@ -2031,18 +2033,35 @@ module hmr_slice_tb #(
     expect_register(REG_FREE_CELLS, 256, "free_cells after packets without a copy at every head cell");
   endtask
 
-  // one-cell copies held in the wheel by a lead of 180 slots, so each packet without a copy takes a
-  // head cell above the held ones, climbing to cell 247
-  task automatic climb_heads(int held_flow, int empty_flow, int steps);
+  // One-cell copies held in the wheel by a lead of 180 slots, above hold_cells cells of long packets
+  // whose copies wait for port 6, so that each copy's head lies one cell higher. A copy in the wheel
+  // keeps a cell in reserve, so each round climbs about half the cells left.
+  task automatic climb_heads(int held_flow, int empty_flow, int hold_flow, int hold_cells, int steps);
+    int holds;
+    holds = 0;
+    configure_pacing(0, 16);
+    busy_hold[6] = 1'b1;
+    for (int cells = hold_cells; cells > 0; cells -= 50) begin
+      send(0, new_packet(hold_flow, flow_sequence[hold_flow]++, 64 * (cells > 50 ? 50 : cells)));
+      holds++;
+    end
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(200);
+
     configure_pacing(3, 1440);
     set_register(REG_ADMIT_CELLS, 2);
     for (int i = 0; i < steps; i++) begin
       send(0, new_packet(held_flow, flow_sequence[held_flow]++, 64));
       send(0, new_packet(empty_flow, flow_sequence[empty_flow]++, 16));
     end
+    while (!traffic_idle() || board.pending() > holds)
+      @(posedge clk);
+    busy_hold[6] = 1'b0;
     wait_idle(20000, 40);
     set_register(REG_ADMIT_CELLS, 32);
-    expect_register(REG_FREE_CELLS, 256, "free_cells after packets without a copy at head cells up to 247");
+    expect_register(REG_FREE_CELLS, 256, $sformatf("free_cells after copies with heads above %0d held cells",
+                                                   hold_cells));
   endtask
 
   // One-cell copies wait for port 7 above about 170 held cells, so the head of each long packet
@@ -2067,6 +2086,8 @@ module hmr_slice_tb #(
 
   task automatic test_buffer();
     int lengths [] = '{80, 144};
+    int climb_holds [] = '{0, 100, 150, 175, 200, 215, 225, 232, 240, 245};
+    int climb_steps [] = '{110, 60, 40, 28, 18, 12, 6, 4, 2, 1};
     int second_flow;
     logic [31:0] value;
     power_up($urandom_range(7));
@@ -2084,8 +2105,10 @@ module hmr_slice_tb #(
     // packets without a copy, freed by walks, at every head cell up to the admission limit
     configure_flow(16, 1, 0, 7);
     set_row(TABLE_REPLICATION, 17, 64'd0);
-    climb_cells(16, 17, 200);
-    climb_heads(16, 17, 250);
+    climb_cells(16, 17, 115);
+    configure_flow(19, 1, 0, 6);
+    foreach (climb_holds[i])
+      climb_heads(16, 17, 19, climb_holds[i], climb_steps[i]);
     configure_pacing(2, 256);
 
     // egress stalls in mid-cell while cells are freed and taken again
