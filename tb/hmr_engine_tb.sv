@@ -1737,10 +1737,16 @@ module hmr_engine_tb;
       wait_idle(20000);
     end
 
-    // Slice 1 runs out of cells on blue with admit_cells at 2, so with the free vector empty the spares
-    // refill blue's head spare. Every cell must still be there afterwards.
+    // Slice 1 runs out of cells on blue with admit_cells at 2, so with no cell left for packets the
+    // spares refill blue's head spare. Every cell must still be there afterwards. Flow 0 of slice 1
+    // takes two copies and slots of 4 cycles from here, so that its copies leave the wheel soon
+    // after the lead and wait in the egress list, where they keep no cell in reserve.
+    void'(post(1, KIND_WRITE, REG_SLOT_SHIFT, 2));
+    void'(post(1, KIND_WRITE, REG_LEAD, 160));
+    post_row(1, TABLE_REPLICATION, 0, {42'd0, 1'b1, 3'd2, 7'd1, 1'b1, 3'd1, 7'd0});
     void'(post(1, KIND_WRITE, REG_ADMIT_CELLS, 2));
     collect();
+    board.slot_shift[1] = 2;
     ready_percent = 0;
     for (int i = 0; i < 14; i++)
       source[3].push_back(new_packet(1, 0, 1280));
@@ -1752,14 +1758,19 @@ module hmr_engine_tb;
     ready_percent = 100;
     wait_idle(20000);
 
-    // packets of 256 cells in all, the last admitted at a free count of 1
+    // Packets of 256 cells in all, the last admitted at a free count of 1. Their 22 copies fit the
+    // egress list, and each one-cell packet waits for the copies ahead to leave the wheel.
     void'(post(1, KIND_WRITE, REG_ADMIT_CELLS, 1));
     collect();
     ready_percent = 0;
-    for (int i = 0; i < 12; i++)
-      source[3].push_back(new_packet(1, 0, 1280));
-    for (int i = 0; i < 16; i++)
-      source[3].push_back(new_packet(1, 0, 64));
+    for (int i = 0; i < 5; i++)
+      source[3].push_back(new_packet(1, 0, 3200));
+    for (int i = 0; i < 6; i++) begin
+      hmr_packet packet;
+      packet = new_packet(1, 0, 64);
+      packet.gap = 200;
+      source[3].push_back(packet);
+    end
     while (!traffic_idle())
       @(posedge clk);
     wait_cycles(100);
