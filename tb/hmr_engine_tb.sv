@@ -2154,11 +2154,12 @@ module hmr_engine_tb;
       fail($sformatf("slices 0 and 1 sent %0d of their 66 copies", order_log.size()));
     check_counters();
 
-    // random traffic, one port at a time held for a few hundred cycles
+    // Random traffic, one port at a time held for a few hundred cycles. Each copy in the wheel or in a
+    // port's queue holds a cell, so the paths offer 15% of line rate to keep them clear of admit_cells.
     power_up();
     prime_paths();
     configure(4, 2, 4, 100, 0);
-    offer_percent = '{default: 50};
+    offer_percent = '{default: 15};
     for (int i = 0; i < 100; i++)
       for (int s = 0; s < SLICES; s++)
         source[2 * s].push_back(new_packet(s, $urandom_range(3), pick_length(16, 150)));
