@@ -918,8 +918,11 @@ Buffer
 words, which is 24 cells, so the reset value of ``admit_cells`` (32) admits a full-size
 frame with 8 cells to spare. A kept word waits at least ``lead`` cycles, so with the
 reset value of 400 and one kept word per cycle about 100 cells hold packets awaiting
-their first departure. The rest covers standby copies and paced copies queued behind
-their spacing.
+their first departure. With four-word packets of one copy each, about 100 more are kept
+for those copies' records. The rest covers standby copies and paced copies queued
+behind their spacing. One-word packets sent at the egress's rate of a copy every three
+cycles hold about 130 cells at that lead and keep as many for their copies, so part of
+such traffic is refused.
 
 Utilization
 -----------
