@@ -94,6 +94,13 @@ module hmr_merge
   // a standby freed or resolved in this cycle is gone for the end request entering the decision stage
   logic [1:0]             standby_leaving;
   logic [1:0]             standby_dropped;
+  // standby passing
+  logic [1:0]             standby_passed;
+  logic [1:0]             standby_move;
+  logic [INDEX_WIDTH-1:0] end_index [2];
+  logic [1:0]             end_open;
+  logic [7:0]             standby_head [2];
+  logic [30:0]            capture [2];
 
   // standby per path
   logic                   standby_valid [2];
@@ -171,7 +178,12 @@ module hmr_merge
   logic        a_path;
   logic [6:0]  a_flow;
   logic [15:0] a_sequence;
-  logic [1:0]  oldest_kind [2];
+  logic [1:0]  end_kind [2];
+  logic [6:0]  end_flow [2];
+  logic [15:0] end_sequence [2];
+  logic [1:0]  end_provisional;
+  logic [1:0]  end_bad;
+  logic [1:0]  end_cut;
   logic        take_header;
   logic        take_end;
   logic        header_path;
@@ -233,14 +245,20 @@ module hmr_merge
   end
 
   always_comb begin
+    // the context behind a standby at the oldest context retires first and the standby moves into its place,
+    // except while a second request of the other path, which may resolve the standby, is in the loop
     for (int path = 0; path < 2; path++) begin
-      oldest_kind[path] = entry_kind[path][retire_pointer[path]];
-    end
-
-    for (int path = 0; path < 2; path++) begin
-      end_waiting[path] = (context_count[path] != '0) & entry_ended[path][retire_pointer[path]] &
-        ((oldest_kind[path] == KIND_KEPT) | (oldest_kind[path] == KIND_REFUSED)) &
-        !((b_op == OP_END) & (b_path == 1'(path)));
+      end_index[path] = retire_pointer[path] + INDEX_WIDTH'(standby_passed[path]);
+      end_kind[path] = entry_kind[path][end_index[path]];
+      end_flow[path] = entry_flow[path][end_index[path]];
+      end_sequence[path] = entry_sequence[path][end_index[path]];
+      end_provisional[path] = entry_provisional[path][end_index[path]];
+      end_bad[path] = entry_bad[path][end_index[path]];
+      end_cut[path] = entry_cut[path][end_index[path]];
+      end_open[path] = (context_count[path] > {{INDEX_WIDTH{1'b0}}, standby_passed[path]}) &
+        entry_ended[path][end_index[path]] &
+        !((b_op == OP_END) & ((b_path == 1'(path)) | standby_passed[path]));
+      end_waiting[path] = end_open[path] & ((end_kind[path] == KIND_KEPT) | (end_kind[path] == KIND_REFUSED));
     end
 
     // a path's next header waits for the commit of its own provisional keep
@@ -320,8 +338,8 @@ module hmr_merge
     end else if (take_end) begin
       a_op = OP_END;
       a_path = end_path;
-      a_flow = entry_flow[end_path][retire_pointer[end_path]];
-      a_sequence = entry_sequence[end_path][retire_pointer[end_path]];
+      a_flow = end_flow[end_path];
+      a_sequence = end_sequence[end_path];
     end else if (ring_ready) begin
       a_op = table_write ? OP_WRITE : OP_READ;
     end
@@ -370,7 +388,7 @@ module hmr_merge
   // packet compares for the loop, made here from registers
   logic [CONTEXTS-1:0] red_against_blue;
   logic [CONTEXTS-1:0] blue_against_red;
-  logic [1:0]          oldest_against_standby;
+  logic [1:0]          end_against_standby;
   logic                same_red;
   logic                same_blue;
   logic                same_end;
@@ -393,20 +411,19 @@ module hmr_merge
     standby_candidate[0] = |(red_against_blue & entry_live[1]);
     standby_candidate[1] = |(blue_against_red & entry_live[0]);
     for (int path = 0; path < 2; path++) begin
-      oldest_against_standby[path] =
-        (entry_flow[path][retire_pointer[path]] == entry_flow[1 - path][standby_index[1 - path]]) &
-        (entry_sequence[path][retire_pointer[path]] == entry_sequence[1 - path][standby_index[1 - path]]);
+      end_against_standby[path] = (end_flow[path] == entry_flow[1 - path][standby_index[1 - path]]) &
+        (end_sequence[path] == entry_sequence[1 - path][standby_index[1 - path]]);
     end
     same_red = forward_red & (b_sequence == red_header_sequence);
     same_blue = forward_blue & (b_sequence == blue_header_sequence);
-    same_end = forward_end & (b_sequence == entry_sequence[end_path][retire_pointer[end_path]]);
+    same_end = forward_end & (b_sequence == end_sequence[end_path]);
     a_same = (a_op == OP_END) ? same_end : (header_path ? same_blue : same_red);
   end
 
   assign b_writes = (b_op == OP_HEADER) | (b_op == OP_END) | (b_op == OP_WRITE) | (b_op == OP_SWEEP);
   assign forward_red = b_flow == red_header_flow;
   assign forward_blue = b_flow == blue_header_flow;
-  assign forward_end = b_flow == entry_flow[end_path][retire_pointer[end_path]];
+  assign forward_end = b_flow == end_flow[end_path];
   assign forward_ring = b_flow == table_index;
   assign forward_sweep = b_flow == sweep_row;
 
@@ -427,13 +444,13 @@ module hmr_merge
     b_forward <= b_writes & a_forward;
     b_match_vector <= header_path ? blue_against_red : red_against_blue;
     b_standby_candidate <= standby_candidate[header_path];
-    b_standby_compare <= oldest_against_standby[end_path];
+    b_standby_compare <= end_against_standby[end_path];
     b_standby_valid <= standby_valid[!end_path] & !standby_leaving[!end_path];
     b_same <= a_same;
-    b_end_kind <= oldest_kind[a_path];
-    b_end_provisional <= entry_provisional[a_path][retire_pointer[a_path]];
-    b_end_bad <= entry_bad[a_path][retire_pointer[a_path]];
-    b_end_cut <= entry_cut[a_path][retire_pointer[a_path]];
+    b_end_kind <= end_kind[a_path];
+    b_end_provisional <= end_provisional[a_path];
+    b_end_bad <= end_bad[a_path];
+    b_end_cut <= end_cut[a_path];
     b_write_data <= table_write_data;
   end
 
@@ -473,7 +490,6 @@ module hmr_merge
   logic        place_standby;
   logic        discard_standby;
   logic        other_path;
-  logic [INDEX_WIDTH-1:0] other_standby;
 
   always_ff @(posedge clk) begin
     restart_threshold <= restart_limit - 8'd1;
@@ -507,7 +523,6 @@ module hmr_merge
   assign clear_state = {7'd0, state_count, 1'b1, state_window & ~behind_bit, state_next};
 
   assign other_path = !b_path;
-  assign other_standby = standby_index[other_path];
 
   // the previous request, now in the decision stage, is matched by forwarding
   always_comb begin
@@ -609,7 +624,7 @@ module hmr_merge
       standby_resolved[path] = (b_op == OP_END) & (b_path != 1'(path)) & standby_match;
       standby_bad_end[path] = packet_end[path] & packet_bad[path] & standby_valid[path] &
         (standby_index[path] == write_pointer[path]) & !standby_resolved[path] &
-        !(end_waiting[1 - path] & oldest_against_standby[1 - path]);
+        !(end_waiting[1 - path] & end_against_standby[1 - path]);
       standby_leaving[path] = standby_resolved[path] | standby_bad_end[path];
 
       // a discard in the loop frees the headers waiting on the standby at once, and a placement holds them
@@ -622,9 +637,17 @@ module hmr_merge
   always_comb begin
     for (int path = 0; path < 2; path++) begin
       allocate[path] = (b_op == OP_HEADER) & (b_path == 1'(path));
-      retire_discard[path] = (context_count[path] != '0) & entry_ended[path][retire_pointer[path]] &
-        (oldest_kind[path] == KIND_DISCARD) & !((b_op == OP_END) & (b_path == 1'(path)));
+      // a header being allocated holds the path's capture input, so a standby is not moved in that cycle
+      retire_discard[path] = end_open[path] & (end_kind[path] == KIND_DISCARD) &
+        !(standby_passed[path] & allocate[path]);
       retire[path] = retire_discard[path] | ((b_op == OP_END) & (b_path == 1'(path)));
+      standby_move[path] = retire[path] & standby_passed[path];
+      standby_head[path] = entry_head[path][standby_index[path]];
+      if (standby_move[path])
+        capture[path] = {standby_head[path], entry_sequence[path][standby_index[path]],
+                         entry_flow[path][standby_index[path]]};
+      else
+        capture[path] = {head_cell, b_sequence, b_flow};
     end
   end
 
@@ -634,7 +657,8 @@ module hmr_merge
     for (genvar index = 0; index < CONTEXTS; index++) begin : g_entry
       hmr_clock_gate u_gate (
         .clk       (clk),
-        .enable    (allocate[path] & (allocate_pointer[path] == INDEX_WIDTH'(index))),
+        .enable    ((allocate[path] & (allocate_pointer[path] == INDEX_WIDTH'(index))) |
+                    (standby_move[path] & (end_index[path] == INDEX_WIDTH'(index)))),
         .scan_en   (scan_en),
         .gated_clk (entry_gated_clk[path][index])
       );
@@ -642,7 +666,7 @@ module hmr_merge
       logic [30:0] captured;
 
       always_ff @(posedge entry_gated_clk[path][index]) begin
-        captured <= {head_cell, b_sequence, b_flow};
+        captured <= capture[path];
       end
 
       assign entry_flow[path][index] = captured[6:0];
@@ -670,6 +694,12 @@ module hmr_merge
           end
           if (standby_bad_end[path] & (standby_index[path] == INDEX_WIDTH'(index)))
             entry_kind[path][index] <= KIND_DISCARD;
+          if (standby_move[path] & (end_index[path] == INDEX_WIDTH'(index))) begin
+            entry_kind[path][index] <= KIND_STANDBY;
+            entry_ended[path][index] <= 1'b1;
+            entry_bad[path][index] <= entry_bad[path][standby_index[path]];
+            entry_cut[path][index] <= entry_cut[path][standby_index[path]];
+          end
         end
       end
     end
@@ -684,6 +714,7 @@ module hmr_merge
         context_count[path] <= '0;
         pending_count[path] <= '0;
         standby_valid[path] <= 1'b0;
+        standby_passed[path] <= 1'b0;
       end
     end else begin
       for (int path = 0; path < 2; path++) begin
@@ -703,6 +734,10 @@ module hmr_merge
         end else if (standby_leaving[path]) begin
           standby_valid[path] <= 1'b0;
         end
+        if (standby_move[path])
+          standby_index[path] <= standby_index[path] + 1'b1;
+        standby_passed[path] <= standby_valid[path] & !standby_leaving[path] &
+          (standby_index[path] == retire_pointer[path]);
       end
     end
   end
@@ -754,7 +789,7 @@ module hmr_merge
   always_ff @(posedge clk) begin
     c_path <= b_path;
     c_head <= head_cell;
-    c_place_head <= (b_op == OP_END) ? entry_head[other_path][other_standby] : head_cell;
+    c_place_head <= (b_op == OP_END) ? standby_head[other_path] : head_cell;
   end
 
   assign prefetch_valid = b_op == OP_HEADER;
