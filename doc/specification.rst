@@ -190,7 +190,7 @@ path. Across a jump of 32 or more and across a restart the merge accepts a skew 
 the paths of less than one packet. A copy that arrives after the other path has
 committed a later packet of such a jump is out of the window. A path's next header waits
 until the commit of its own provisional keep has been written, so the commits of one
-path reach the state in packet order.
+path's packets of a flow reach the state in packet order.
 
 Second merge requests undo a keep that did not deliver. A kept copy that is refused
 at admission, cut for want of cells or ends with the error flag sends a second request
@@ -242,7 +242,12 @@ second request waits. The second requests of the two paths take turns, the path 
 served last going first, so a waiting second request is never passed by two of the other
 path's. A path holds up to four packets from their header to their second request, and
 its next header waits while it holds four, so the turns keep both paths' headers moving
-and neither path runs ahead of the other. The register file returns the
+and neither path runs ahead of the other. A packet is retired with its second request, or
+once it has ended if it sends none, and a path retires its packets in the order of their
+headers. The one exception is an ended standby that waits for the other path's kept copy.
+The packets behind it are retired past it, so neither the second requests nor, through
+the limit of four, the headers of the path's packets of other flows wait for the kept
+copy's end. The register file returns the
 old row when a row is read and written in one cycle, so one forwarding register, holding
 the flow index and the new state of the last update, covers back-to-back requests of one
 flow from either path.
