@@ -51,7 +51,7 @@ bench-depths:
 # bench runs that fail on the RTL as it stands, kept out of the design's list of runs
 # because the sign-off bench needs every listed run to pass; each is an open item of the README.
 # RUN@DEPTH runs at that skid depth.
-BENCH_MISSES ?= handover_order standby_newer
+BENCH_MISSES ?= handover_order
 .PHONY: bench-misses
 bench-misses:
 	rm -rf $(BENCH_DIR)/misses

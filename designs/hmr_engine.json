@@ -78,7 +78,7 @@
       "+test=merge",
       "+test=fill",
       "+test=latency",
-      "+test=busy_port+port_backlog+stalled_port+busy_free_ports+list_reserve"
+      "+test=busy_port+port_backlog+stalled_port+busy_free_ports+list_reserve+busy_last_cells"
     ]
   },
   "spec": "doc/specification.rst",
