@@ -190,7 +190,7 @@ path. Across a jump of 32 or more and across a restart the merge accepts a skew 
 the paths of less than one packet. A copy that arrives after the other path has
 committed a later packet of such a jump is out of the window. A path's next header waits
 until the commit of its own provisional keep has been written, so the commits of one
-path reach the state in packet order.
+path's packets of a flow reach the state in packet order.
 
 Second merge requests undo a keep that did not deliver. A kept copy that is refused
 at admission, cut for want of cells or ends with the error flag sends a second request
@@ -242,7 +242,12 @@ second request waits. The second requests of the two paths take turns, the path 
 served last going first, so a waiting second request is never passed by two of the other
 path's. A path holds up to four packets from their header to their second request, and
 its next header waits while it holds four, so the turns keep both paths' headers moving
-and neither path runs ahead of the other. The register file returns the
+and neither path runs ahead of the other. A packet is retired with its second request, or
+once it has ended if it sends none, and a path retires its packets in the order of their
+headers. The one exception is an ended standby that waits for the other path's kept copy.
+The packets behind it are retired past it, so neither the second requests nor, through
+the limit of four, the headers of the path's packets of other flows wait for the kept
+copy's end. The register file returns the
 old row when a row is read and written in one cycle, so one forwarding register, holding
 the flow index and the new state of the last update, covers back-to-back requests of one
 flow from either path.
@@ -344,13 +349,16 @@ that loses waits one cycle in its skid buffer.
 Free cells are a 256-bit flip-flop vector with a priority search and a free count, so
 allocation reads no memory. Each path has a head spare for the first cell of its next
 packet and a spare cell for the further cells of a packet. Both are taken from the
-vector ahead of use, head spares first, and the free count includes them. When the
-vector is empty and the free count is at least ``admit_cells``, the spare cells refill
-the head spares. A header takes its own path's head spare, or the other path's while
-that one holds no words. A packet is admitted at its header when the free count
-is at least ``admit_cells`` and at least one cell is free, and otherwise the copy is
-refused and dropped whole. The count compared lacks the head cells taken in the two
-cycles before, so headers in consecutive cycles can each be admitted on the same count.
+vector ahead of use, head spares first, and the free count includes them. The vector
+also keeps cells for the records of waiting copies (see below), and packets take a cell
+only while the vector and the record spare hold more than those. When no cell is left
+for packets and the free count is at least ``admit_cells``, the spare cells refill the
+head spares. A header takes its own path's head spare, or the other path's while
+that one holds no words. A packet is admitted at its header when the free count, less
+the copies counted for records, is at least ``admit_cells`` and at least one cell is
+free, and otherwise the copy is refused and dropped whole. The count compared lacks the
+head cells taken in the two cycles before, so headers in consecutive cycles can each be
+admitted on the same count.
 The head cell is taken in cycle 2, and each further cell is taken as the packet reaches
 it. A packet that runs out of cells is cut. Its remaining words are discarded and its
 last stored word is marked as the last word and bad.
@@ -402,11 +410,24 @@ returns to the free vector.
 A copy that waits for room in the egress list is kept as a record in the descriptor of
 a cell of its own, holding the copy's head cell in bits 15:8, its output flow in bits
 22:16 and the link to the port's next record in bits 7:0. Record cells come from the
-free vector through a record spare, which is filled, after the head spares and the
-paths' spares, only while a copy waits to join a queue. The free count includes the
-spare and leaves out every cell that holds a record or a port's empty tail, so
-admission counts the waiting copies. A record cell never becomes readable, so no copy
-or walk ever reads it as a packet's cell.
+free vector through a record spare, which is filled only while a copy waits to join a
+queue. The free count includes the spare and leaves out every cell that holds a record
+or a port's empty tail. A record cell never becomes readable, so no copy or walk ever
+reads it as a packet's cell.
+
+Any copy that has not yet reached the egress list or a queue may need a record, because
+its port may be busy when it is released. The buffer counts these copies, from the
+cycle in which a packet's copies go to the pacer to the cycle in which each is appended
+to the list, joins a queue or is counted off. The free vector and the record spare keep
+one cell for each counted copy, one more for the empty tail of each port without a queue,
+up to the count, and three for each path's held standby, whose copies are counted only
+once it is placed. A copy for a busy port therefore always finds a cell for its record.
+The copies of a packet are counted a cycle after its head cell is taken, so up to three
+headers admitted on one count and the cells given to packets in those cycles lie
+outside the kept cells. They stay within the margin that admission leaves while
+``admit_cells`` is at least 31. With a lower ``admit_cells`` the copies of the last
+packets admitted before the buffer is full can still wait for a cell, and the release
+with them.
 
 Replication
 -----------
@@ -471,8 +492,8 @@ cycle that applies the search, stops the release short of that slot, so the next
 finds it. No copy is therefore passed over, whatever the lead. The copy read from the
 wheel waits, and the release stops, only while the egress cannot take it. That is the
 case while the previous copy that joined a port's queue of waiting copies is not yet
-written, which needs a descriptor cycle and a free cell (two for a port with no copies
-waiting), and in the cycle that appends a waiting copy to the list. A good copy is
+written, which needs a descriptor cycle and a cell that the buffer keeps for it (two for
+a port with no copies waiting), and in the cycle that appends a waiting copy to the list. A good copy is
 therefore never dropped at release, and a copy for a busy port never stops the release
 of copies for the other ports.
 
@@ -902,8 +923,11 @@ Buffer
 words, which is 24 cells, so the reset value of ``admit_cells`` (32) admits a full-size
 frame with 8 cells to spare. A kept word waits at least ``lead`` cycles, so with the
 reset value of 400 and one kept word per cycle about 100 cells hold packets awaiting
-their first departure. The rest covers standby copies and paced copies queued behind
-their spacing.
+their first departure. With four-word packets of one copy each, about 100 more are kept
+for those copies' records. The rest covers standby copies and paced copies queued
+behind their spacing. One-word packets sent at the egress's rate of a copy every three
+cycles hold about 130 cells at that lead and keep as many for their copies, so part of
+such traffic is refused.
 
 Utilization
 -----------

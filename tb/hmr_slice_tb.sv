@@ -2016,9 +2016,11 @@ module hmr_slice_tb #(
     wait_idle(60000);
   endtask
 
-  // one-cell copies wait for port 7, so the head of each packet without a copy lies one cell higher
+  // One-cell copies wait for port 7, so the head of each packet without a copy lies one cell higher.
+  // Slots of 4 cycles let the copies leave the wheel as they come, so that they wait in the egress
+  // list and port 7's queue instead of keeping cells in reserve from the wheel.
   task automatic climb_cells(int held_flow, int empty_flow, int steps);
-    configure_pacing(6, 64);
+    configure_pacing(2, 64);
     busy_hold[7] = 1'b1;
     for (int i = 0; i < steps; i++) begin
       send(0, new_packet(held_flow, flow_sequence[held_flow]++, 64));
@@ -2031,18 +2033,35 @@ module hmr_slice_tb #(
     expect_register(REG_FREE_CELLS, 256, "free_cells after packets without a copy at every head cell");
   endtask
 
-  // one-cell copies held in the wheel by a lead of 180 slots, so each packet without a copy takes a
-  // head cell above the held ones, climbing to cell 247
-  task automatic climb_heads(int held_flow, int empty_flow, int steps);
+  // One-cell copies held in the wheel by a lead of 180 slots, above hold_cells cells of long packets
+  // whose copies wait for port 6, so that each copy's head lies one cell higher. A copy in the wheel
+  // keeps a cell in reserve, so each round climbs about half the cells left.
+  task automatic climb_heads(int held_flow, int empty_flow, int hold_flow, int hold_cells, int steps);
+    int holds;
+    holds = 0;
+    configure_pacing(0, 16);
+    busy_hold[6] = 1'b1;
+    for (int cells = hold_cells; cells > 0; cells -= 50) begin
+      send(0, new_packet(hold_flow, flow_sequence[hold_flow]++, 64 * (cells > 50 ? 50 : cells)));
+      holds++;
+    end
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(200);
+
     configure_pacing(3, 1440);
     set_register(REG_ADMIT_CELLS, 2);
     for (int i = 0; i < steps; i++) begin
       send(0, new_packet(held_flow, flow_sequence[held_flow]++, 64));
       send(0, new_packet(empty_flow, flow_sequence[empty_flow]++, 16));
     end
+    while (!traffic_idle() || board.pending() > holds)
+      @(posedge clk);
+    busy_hold[6] = 1'b0;
     wait_idle(20000, 40);
     set_register(REG_ADMIT_CELLS, 32);
-    expect_register(REG_FREE_CELLS, 256, "free_cells after packets without a copy at head cells up to 247");
+    expect_register(REG_FREE_CELLS, 256, $sformatf("free_cells after copies with heads above %0d held cells",
+                                                   hold_cells));
   endtask
 
   // One-cell copies wait for port 7 above about 170 held cells, so the head of each long packet
@@ -2067,6 +2086,8 @@ module hmr_slice_tb #(
 
   task automatic test_buffer();
     int lengths [] = '{80, 144};
+    int climb_holds [] = '{0, 100, 150, 175, 200, 215, 225, 232, 240, 245};
+    int climb_steps [] = '{110, 60, 40, 28, 18, 12, 6, 4, 2, 1};
     int second_flow;
     logic [31:0] value;
     power_up($urandom_range(7));
@@ -2084,8 +2105,10 @@ module hmr_slice_tb #(
     // packets without a copy, freed by walks, at every head cell up to the admission limit
     configure_flow(16, 1, 0, 7);
     set_row(TABLE_REPLICATION, 17, 64'd0);
-    climb_cells(16, 17, 200);
-    climb_heads(16, 17, 250);
+    climb_cells(16, 17, 115);
+    configure_flow(19, 1, 0, 6);
+    foreach (climb_holds[i])
+      climb_heads(16, 17, 19, climb_holds[i], climb_steps[i]);
     configure_pacing(2, 256);
 
     // egress stalls in mid-cell while cells are freed and taken again
@@ -3080,6 +3103,150 @@ module hmr_slice_tb #(
       expect_merge_row(NEWER_FLOW + flow);
   endtask
 
+  // Blue's copy of A is judged a standby and ends about 100 cycles before red's copy, whose words
+  // come three cycles apart. No packet of another flow behind it on blue can become a standby, so
+  // each is judged as it arrives and its copy leaves in the slot of its cycle 1 plus lead, with
+  // blue's tready high on every offered word.
+  localparam int OTHER_FLOWS = 6;
+  localparam int OTHER_LEAD = 60;
+
+  task automatic standby_other_round(int round, output int copies, output int late, output int held);
+    hmr_packet kept;
+    hmr_packet standby;
+    hmr_packet others [$];
+    int flow;
+    int lag;
+    string first_late;
+    string label;
+
+    flow = 8 + round % 4;
+    kept = new_packet(flow, flow_sequence[flow]++, 16 * $urandom_range(56, 48));
+    standby = kept.clone();
+    lag = $urandom_range(3, 1);
+    for (int i = 0; i < 4 + round % 3; i++) begin
+      flow = (round + i) % OTHER_FLOWS;
+      others.push_back(new_packet(flow, flow_sequence[flow]++, 64));
+    end
+    label = $sformatf("round %0d, A of flow %0d and %0d words with blue %0d cycles behind, %0d packets after it",
+                      round, kept.flow, kept.words(), lag, others.size());
+
+    // red's A a word every three cycles, blue's back to back, then six idle cycles before each packet
+    mac_timeline[0].delete();
+    mac_timeline[1].delete();
+    for (int w = 0; w < kept.words(); w++)
+      for (int c = 0; c < 3; c++)
+        mac_timeline[0].push_back(c == 0);
+    repeat (lag)
+      mac_timeline[1].push_back(1'b0);
+    repeat (standby.words())
+      mac_timeline[1].push_back(1'b1);
+    foreach (others[i])
+      for (int c = 0; c < 10; c++)
+        mac_timeline[1].push_back(c >= 6);
+
+    departures.delete();
+    header_nows.delete();
+    record_departures = 1'b1;
+    send(0, kept);
+    send(1, standby);
+    foreach (others[i])
+      send(1, others[i]);
+    mac_due = '{0, 0};
+    mac_taken = '{0, 0};
+    mac_rate = '{1'b1, 1'b1};
+
+    // Blue's A comes a word a cycle, above the line rate, so tready is watched on the words behind it.
+    // At the falling edge the driver has moved on to the word offered in that cycle.
+    held = 0;
+    while (!traffic_idle()) begin
+      @(negedge clk);
+      if (presented[1] != null && presented[1] != standby && in_tvalid[1] === 1'b1
+          && in_tready[1] !== 1'b1)
+        held++;
+    end
+    mac_rate = '{1'b0, 1'b0};
+    wait_idle(3000, 40);
+    record_departures = 1'b0;
+    if (header_nows.size() != 2 + others.size()) begin
+      fail($sformatf("%s: %0d headers taken, %0d sent", label, header_nows.size(), 2 + others.size()));
+      return;
+    end
+
+    // A scrub of the departure row in cycles 1 to 3 can move a copy's now into the next slot.
+    copies = others.size();
+    late = 0;
+    foreach (others[i]) begin
+      bit [31:0] slot_start;
+      int sent;
+      slot_start = ((header_nows[2 + i] + 32'd1 + 32'(OTHER_LEAD)) >> 2) << 2;
+      sent = 0;
+      foreach (departures[k])
+        if (packet_mark(departures[k].data) == packet_mark(others[i].data)) begin
+          sent++;
+          if (departures[k].first_now - slot_start > 18 + 4) begin
+            if (late == 0)
+              first_late = $sformatf("packet %0d (flow %0d) %0d cycles after its slot began", i,
+                                     others[i].flow, departures[k].first_now - slot_start);
+            late++;
+          end
+        end
+      if (sent != 1)
+        fail($sformatf("%s: packet %0d (flow %0d) left %0d times", label, i, others[i].flow, sent));
+    end
+    if (late > 0 || held > 0)
+      $display("%s: %s: %0d copies late%s, blue's tready low on %0d offered words", test_name, label,
+               late, text_if(late > 0, {", the first ", first_late}), held);
+  endtask
+
+  task automatic test_standby_other_flows();
+    int copies;
+    int late;
+    int held;
+    int late_rounds;
+    counts_t opening;
+    counts_t closing;
+    power_up($urandom_range(7));
+    configure_pacing(2, OTHER_LEAD);
+    for (int f = 0; f < OTHER_FLOWS; f++) begin
+      set_row(TABLE_HEADER_A, f, {$urandom, $urandom});
+      set_row(TABLE_HEADER_B, f, {$urandom, $urandom});
+      set_row(TABLE_REPLICATION, f, {53'd0, 1'b1, 3'(f), 7'(f)});
+      send_both(new_packet(f, flow_sequence[f]++, 64), f == 0 ? 2 : 0);
+    end
+    for (int f = 8; f < 12; f++) begin
+      set_row(TABLE_REPLICATION, f, 64'd0);
+      send_both(new_packet(f, flow_sequence[f]++, 64), 0);
+    end
+    wait_idle(3000, 40);
+    read_counts(opening);
+
+    copies = 0;
+    late = 0;
+    held = 0;
+    late_rounds = 0;
+    for (int round = 0; round < 120; round++) begin
+      int round_copies;
+      int round_late;
+      int round_held;
+      standby_other_round(round, round_copies, round_late, round_held);
+      copies += round_copies;
+      late += round_late;
+      held += round_held;
+      late_rounds += round_late > 0 || round_held > 0;
+    end
+    if (late_rounds > 0)
+      fail($sformatf("%0d of %0d copies behind blue's standby left late and blue's tready was low on %0d offered words, in %0d of 120 rounds",
+                     late, copies, held, late_rounds));
+
+    // blue's A a duplicate in every round, and none placed
+    read_counts(closing);
+    void'(expect_steps(opening, closing, '{120 + copies, 120, 0, 0, 0, 0, 256, copies}, "120 rounds"));
+    check_counters();
+    for (int f = 0; f < 12; f++)
+      if (f < OTHER_FLOWS || f >= 8)
+        expect_merge_row(f);
+  endtask
+
   // A copy held in the pacer behind a copy that waits for the release reaches the wheel after its
   // slot has passed. Copies for port 5 behind the stalled output fill the egress list, so the release
   // waits, and it then catches up with the current slot in one search. With a lead of one slot the
@@ -3627,6 +3794,148 @@ module hmr_slice_tb #(
         return;
       end
     end
+    check_counters();
+  endtask
+
+  // Copies for busy port 5 join its queue of waiting copies, each taking a cell for its record,
+  // until the records have taken the last free cells. Blue's packet for port 0 is admitted well
+  // before that, and a departure row written ahead puts its slot well after, where it must still
+  // leave on time while port 5 stays busy. Red's packets may be refused or cut, so the model is
+  // lossy and each round accounts for its packets from the counters.
+  localparam int LAST_CELLS_BLUE_AT = 500;
+  localparam int LAST_CELLS_SLOT_AT = 1450;
+
+  task automatic busy_last_cells_round(int packets, int long_words, int busy_cycles, string label);
+    hmr_packet packet;
+    hmr_packet blue;
+    bit [31:0] start_now;
+    bit [31:0] slot_start;
+    longint start;
+    longint deadline;
+    int headers;
+    int blue_copies;
+    int busy_copies;
+    longint kept;
+    longint refused;
+    bit [15:0] last_sequence;
+    counts_t opening;
+    counts_t closing;
+
+    read_counts(opening);
+    departures.delete();
+    record_departures = 1'b1;
+
+    // blue's slot well beyond its arrival plus lead, and within the horizon
+    start_now = time_now + 32'd300;
+    slot_start = ((start_now + 32'(LAST_CELLS_SLOT_AT)) >> 2) << 2;
+    write_departure(0, 1'b1, 0, slot_start);
+    if (signed'(start_now - time_now) <= 0) begin
+      fail($sformatf("%s: the departure row of output flow 0 was written after the round began", label));
+      return;
+    end
+    while (time_now != start_now)
+      @(posedge clk);
+    start = cycle;
+
+    // port 5 busy from the start, red's packets for it and blue's for port 0
+    busy_hold[5] = busy_cycles > 0;
+    for (int i = 0; i < packets; i++) begin
+      packet = new_packet(5, flow_sequence[5]++, 64);
+      packet.gap = i == 0 ? 0 : 2;
+      send(0, packet);
+    end
+    if (long_words > 0) begin
+      packet = new_packet(5, flow_sequence[5]++, 16 * long_words);
+      packet.gap = 2;
+      send(0, packet);
+    end
+    blue = new_packet(0, flow_sequence[0]++, 64);
+    blue.gap = LAST_CELLS_BLUE_AT;
+    send(1, blue);
+    headers = packets + (long_words > 0) + 1;
+
+    // blue's copy in its slot, as a lone copy, with one slot of slack
+    while (signed'(time_now - slot_start) < 100)
+      @(posedge clk);
+    blue_copies = 0;
+    foreach (departures[i])
+      if (packet_mark(departures[i].data) == packet_mark(blue.data)) begin
+        blue_copies++;
+        if (departures[i].port != 0 || departures[i].first_now - slot_start > 18 + 4)
+          fail($sformatf("%s: blue's copy left on port %0d at %0d, %0d cycles after its slot began, at most 22 expected",
+                         label, departures[i].port, departures[i].first_now,
+                         departures[i].first_now - slot_start));
+      end
+    if (blue_copies == 0)
+      fail($sformatf("%s: blue's copy for free port 0 had not left %0d cycles after its slot began, with port 5 busy",
+                     label, time_now - slot_start));
+
+    // port 5 free, then every copy out
+    while (cycle < start + LAST_CELLS_BLUE_AT + busy_cycles)
+      @(posedge clk);
+    busy_hold[5] = 1'b0;
+    wait_cycles(200);
+    deadline = cycle + 4000;
+    while (!(traffic_idle() && cycle - last_egress_cycle > 200) && cycle < deadline)
+      @(posedge clk);
+    record_departures = 1'b0;
+
+    // every header refused, cut or sent, and every cell back
+    read_counts(closing);
+    kept = closing[COUNT_KEPT] - opening[COUNT_KEPT];
+    refused = closing[COUNT_REFUSED] - opening[COUNT_REFUSED];
+    $display("%s: %s, %0d kept and %0d refused or cut of %0d headers", test_name, label, kept,
+             refused, headers);
+    void'(expect_steps(opening, closing, '{UNCHECKED, 0, 0, 0, UNCHECKED, 0, 256, departures.size()},
+                       label));
+    if (kept + refused < headers)
+      fail($sformatf("%s: %0d kept and %0d refused of %0d headers", label, kept, refused, headers));
+    if (departures.size() != headers - refused)
+      fail($sformatf("%s: %0d copies left, %0d headers less %0d refused or cut expected", label,
+                     departures.size(), headers, refused));
+
+    // blue's copy once, and port 5's in sequence order
+    blue_copies = 0;
+    busy_copies = 0;
+    foreach (departures[i]) begin
+      bit [15:0] rtp_sequence;
+      bit [15:0] step;
+      if (packet_mark(departures[i].data) == packet_mark(blue.data)) begin
+        blue_copies++;
+        continue;
+      end
+      rtp_sequence = {departures[i].data[44], departures[i].data[45]};
+      step = rtp_sequence - last_sequence;
+      if (departures[i].port != 5)
+        fail($sformatf("%s: a copy of sequence %0d left on port %0d", label, rtp_sequence,
+                       departures[i].port));
+      else if (busy_copies > 0 && signed'(step) <= 0)
+        fail($sformatf("%s: port 5 sent sequence %0d after %0d", label, rtp_sequence, last_sequence));
+      last_sequence = rtp_sequence;
+      busy_copies++;
+    end
+    if (blue_copies != 1)
+      fail($sformatf("%s: blue's copy for port 0 left %0d times, its packet admitted once expected",
+                     label, blue_copies));
+  endtask
+
+  task automatic test_busy_last_cells();
+    power_up($urandom_range(7));
+    configure_pacing(2, 400);
+    for (int f = 0; f < 8; f++) begin
+      set_row(TABLE_HEADER_A, f, {$urandom, $urandom});
+      set_row(TABLE_HEADER_B, f, {$urandom, $urandom});
+      set_row(TABLE_REPLICATION, f, {53'd0, 1'b1, 3'(f), 7'(f)});
+      send_both(new_packet(f, flow_sequence[f]++, 64), f == 0 ? 2 : 0);
+    end
+    wait_idle(3000, 40);
+
+    model.lossy = 1'b1;
+    busy_last_cells_round(146, 0, 3000, "146 packets for busy port 5");
+
+    // a packet cut for want of cells takes the last cells at once
+    busy_last_cells_round(116, 320, 3000, "116 packets for busy port 5 and one of 320 words");
+    model.lossy = 1'b0;
     check_counters();
   endtask
 
@@ -4332,6 +4641,7 @@ module hmr_slice_tb #(
       "busy_backlog": test_busy_backlog();
       "busy_order": test_busy_order();
       "busy_free_ports": test_busy_free_ports();
+      "busy_last_cells": test_busy_last_cells();
       "line_rate": test_line_rate();
       "line_rate_gaps": test_line_rate_gaps();
       "path_starve": test_path_starve();
@@ -4341,6 +4651,7 @@ module hmr_slice_tb #(
       "last_slot": test_last_slot();
       "standby_bad_end": test_standby_bad_end();
       "standby_newer": test_standby_newer();
+      "standby_other_flows": test_standby_other_flows();
       "late_copy": test_late_copy();
       "late_copy_full_list": test_late_copy_full_list();
       "lead_one_slot": test_lead_one_slot();
