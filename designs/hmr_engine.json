@@ -65,6 +65,7 @@
     ],
     "inc": [],
     "data": [],
+    "defines": ["BENCH_PORTS_ONLY"],
     "seconds": 40,
     "plusargs": [
       "+test=basic",

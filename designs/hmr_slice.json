@@ -58,6 +58,7 @@
     ],
     "inc": [],
     "data": [],
+    "defines": ["BENCH_PORTS_ONLY"],
     "seconds": 40,
     "plusargs": [
       "+test=basic+lead_one_slot+lead_under_slot",

@@ -157,6 +157,23 @@ module hmr_engine_tb;
   hmr_slice_model models [SLICES];
   hmr_scoreboard board;
 
+  // A released copy for a busy port waits in join_pending for a record cell and its turn at the
+  // descriptor memory. The join itself takes at most four cycles (a cell for the empty tail, one
+  // for the copy and the write), behind the egress read, the paths' descriptor writes and a queue
+  // read in flight, which go first. The longest wait seen in either bench is 16 cycles, while a
+  // copy with no cell left waits until its busy port sends, which takes hundreds of cycles.
+  // Sign-off runs the bench on flat netlists and keeps it out of the design's hierarchy, so its
+  // build defines BENCH_PORTS_ONLY and leaves this check out.
+`ifndef BENCH_PORTS_ONLY
+  localparam int RECORD_WAIT_LIMIT = 32;
+  logic [SLICES-1:0] join_pending;
+  logic [SLICES-1:0] record_valid;
+  logic [2:0] join_port [SLICES];
+  int record_wait [SLICES] = '{default: 0};
+  int record_wait_empty [SLICES] = '{default: 0};
+  int record_wait_longest = 0;
+`endif
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 20)
@@ -897,6 +914,9 @@ module hmr_engine_tb;
   task automatic finish_run();
     $display("%s: %0d copies sent and checked in %0.1f us", test_name, board.delivered,
              $realtime / 1000.0);
+`ifndef BENCH_PORTS_ONLY
+    $display("%s: longest wait to join a queue %0d cycles", test_name, record_wait_longest);
+`endif
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -2620,5 +2640,49 @@ module hmr_engine_tb;
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
+
+`ifndef BENCH_PORTS_ONLY
+  // record wait check, last in the module so that the processes ahead keep their random streams
+  assign join_pending[0] = dut.u_slice0.u_egress.join_pending;
+  assign join_pending[1] = dut.u_slice1.u_egress.join_pending;
+  assign join_pending[2] = dut.u_slice2.u_egress.join_pending;
+  assign join_pending[3] = dut.u_slice3.u_egress.join_pending;
+  assign join_pending[4] = dut.u_slice4.u_egress.join_pending;
+  assign join_pending[5] = dut.u_slice5.u_egress.join_pending;
+  assign join_pending[6] = dut.u_slice6.u_egress.join_pending;
+  assign join_pending[7] = dut.u_slice7.u_egress.join_pending;
+  assign record_valid[0] = dut.u_slice0.u_buffer.record_valid;
+  assign record_valid[1] = dut.u_slice1.u_buffer.record_valid;
+  assign record_valid[2] = dut.u_slice2.u_buffer.record_valid;
+  assign record_valid[3] = dut.u_slice3.u_buffer.record_valid;
+  assign record_valid[4] = dut.u_slice4.u_buffer.record_valid;
+  assign record_valid[5] = dut.u_slice5.u_buffer.record_valid;
+  assign record_valid[6] = dut.u_slice6.u_buffer.record_valid;
+  assign record_valid[7] = dut.u_slice7.u_buffer.record_valid;
+  assign join_port[0] = dut.u_slice0.u_egress.join_port;
+  assign join_port[1] = dut.u_slice1.u_egress.join_port;
+  assign join_port[2] = dut.u_slice2.u_egress.join_port;
+  assign join_port[3] = dut.u_slice3.u_egress.join_port;
+  assign join_port[4] = dut.u_slice4.u_egress.join_port;
+  assign join_port[5] = dut.u_slice5.u_egress.join_port;
+  assign join_port[6] = dut.u_slice6.u_egress.join_port;
+  assign join_port[7] = dut.u_slice7.u_egress.join_port;
+
+  always @(posedge clk)
+    for (int s = 0; s < SLICES; s++)
+      if (checking && reset_cycles == 0 && join_pending[s] === 1'b1 && models[s].admit_cells >= 31) begin
+        record_wait[s]++;
+        if (record_valid[s] !== 1'b1)
+          record_wait_empty[s]++;
+        if (record_wait[s] > record_wait_longest)
+          record_wait_longest = record_wait[s];
+        if (record_wait[s] == RECORD_WAIT_LIMIT + 1)
+          fail($sformatf("a copy of slice %0d for busy port %0d waited %0d cycles to join its queue, %0d of them without a record cell, with admit_cells at %0d",
+                         s, join_port[s], record_wait[s], record_wait_empty[s], models[s].admit_cells));
+      end else begin
+        record_wait[s] = 0;
+        record_wait_empty[s] = 0;
+      end
+`endif
 
 endmodule

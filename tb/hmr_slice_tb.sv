@@ -120,6 +120,20 @@ module hmr_slice_tb #(
   hmr_slice_model model;
   hmr_scoreboard board;
 
+  // A released copy for a busy port waits in join_pending for a record cell and its turn at the
+  // descriptor memory. The join itself takes at most four cycles (a cell for the empty tail, one
+  // for the copy and the write), behind the egress read, the paths' descriptor writes and a queue
+  // read in flight, which go first. The longest wait seen in either bench is 16 cycles, while a
+  // copy with no cell left waits until its busy port sends, which takes hundreds of cycles.
+  // Sign-off runs the bench on flat netlists and keeps it out of the design's hierarchy, so its
+  // build defines BENCH_PORTS_ONLY and leaves this check out.
+`ifndef BENCH_PORTS_ONLY
+  localparam int RECORD_WAIT_LIMIT = 32;
+  int record_wait = 0;
+  int record_wait_empty = 0;
+  int record_wait_longest = 0;
+`endif
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 20 || verbose)
@@ -930,6 +944,9 @@ module hmr_slice_tb #(
   // verdict
   task automatic finish_run();
     $display("%s: %0d copies sent and checked in %0d cycles", test_name, board.delivered, cycle);
+`ifndef BENCH_PORTS_ONLY
+    $display("%s: longest wait to join a queue %0d cycles", test_name, record_wait_longest);
+`endif
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -4659,5 +4676,24 @@ module hmr_slice_tb #(
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
+
+`ifndef BENCH_PORTS_ONLY
+  // record wait check, last in the module so that the processes ahead keep their random streams
+  always @(posedge clk) begin
+    if (checking && rst_n === 1'b1 && dut.u_egress.join_pending === 1'b1 && model.admit_cells >= 31) begin
+      record_wait++;
+      if (dut.u_buffer.record_valid !== 1'b1)
+        record_wait_empty++;
+      if (record_wait > record_wait_longest)
+        record_wait_longest = record_wait;
+      if (record_wait == RECORD_WAIT_LIMIT + 1)
+        fail($sformatf("a copy for busy port %0d waited %0d cycles to join its queue, %0d of them without a record cell, with admit_cells at %0d",
+                       dut.u_egress.join_port, record_wait, record_wait_empty, model.admit_cells));
+    end else begin
+      record_wait = 0;
+      record_wait_empty = 0;
+    end
+  end
+`endif
 
 endmodule
