@@ -48,6 +48,29 @@ bench-depths:
 	done; \
 	exit $$status
 
+# the runs that hold copies for busy ports near a full buffer, with the benches' monitor of a
+# copy's wait for its record cell, which the sign-off bench compiles out because it reads inside
+# the design; after bench-depths, so that no two simulations start together
+BENCH_RECORD_RUNS_SLICE ?= busy_backlog busy_free_ports busy_last_cells buffer last_cells
+BENCH_RECORD_RUNS_ENGINE ?= stalled_port busy_free_ports busy_last_cells fill
+.PHONY: bench-records
+bench-records: | bench-depths
+	rm -rf $(BENCH_DIR)/records
+	mkdir -p $(BENCH_DIR)/records
+	status=0; \
+	for level in slice engine; do \
+	  if [ $$level = slice ]; then runs="$(BENCH_RECORD_RUNS_SLICE)"; sources="$(call bench_sources,slice)"; \
+	  else runs="$(BENCH_RECORD_RUNS_ENGINE)"; sources="$(call bench_sources,engine)"; fi; \
+	  for run in $$runs; do \
+	    log=$(BENCH_DIR)/records/$${level}_$$run.log; \
+	    timeout $(CHECK_TIMEOUT) $(CHECK_SIM_BENCH) hmr_$${level}_tb $$sources \
+	      $(CHECK_MACRO_MODELS) +test=$$run > $$log 2>&1 || { $(CHECK_SIM_ERRORS) $$log; status=1; }; \
+	    grep "longest wait to join" $$log | tail -1; \
+	    grep -q '^BENCH PASS' $$log || { echo "$$level $$run failed"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
 # bench runs that fail on the RTL as it stands, kept out of the design's list of runs
 # because the sign-off bench needs every listed run to pass; each is an open item of the README.
 # RUN@DEPTH runs at that skid depth.
@@ -86,7 +109,7 @@ early-engine: $(ENGINE_SYNTH)/hmr_engine.v $(SLICE_PNR)/hmr_slice.lef
 
 # what every landing runs, the function checks first so that make -j starts them at once
 .PHONY: test
-test: function-engine function-slice bench-depths place-slice check-slice eq-slice views-slice early-slice synth-engine early-engine
+test: function-engine function-slice bench-depths bench-records place-slice check-slice eq-slice views-slice early-slice synth-engine early-engine
 
 # hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
 .PHONY: handoff

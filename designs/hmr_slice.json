@@ -69,7 +69,8 @@
       "+test=ring+handover_arrival",
       "+test=resets",
       "+test=buffer",
-      "+test=standby_handover+standby_discard+standby_newer+standby_other_flows",
+      "+test=standby_handover+standby_discard",
+      "+test=standby_newer+standby_other_flows",
       "+test=busy_port+busy_backlog+busy_order+path_starve+busy_free_ports+busy_last_cells",
       "+test=line_rate+line_rate_gaps",
       "+test=last_cells+last_slot+late_copy"
