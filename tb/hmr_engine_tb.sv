@@ -232,9 +232,9 @@ module hmr_engine_tb;
   // bench count at each path's last header taken
   logic [31:0] header_now [PATHS] = '{default: '0};
 
-  // headers judged and packets seen by each slice's model
+  // headers judged, and the copies of each packet seen by each slice's model
   longint headers_judged [SLICES] = '{default: 0};
-  bit packets_judged [SLICES][int unsigned];
+  int packets_judged [SLICES][int unsigned];
 
   function automatic void take_word(int path);
     hmr_packet packet;
@@ -255,7 +255,7 @@ module hmr_engine_tb;
     if (word == 0) begin
       header_now[path] = engine_now;
       headers_judged[slice_index]++;
-      packets_judged[slice_index][packet.id] = 1'b1;
+      packets_judged[slice_index][packet.id] = models[slice_index].copies_of(packet.flow);
       models[slice_index].header(path % 2, packet, engine_now, cycle);
       if (check_latency && latency_header[slice_index] < 0)
         latency_header[slice_index] = engine_now;
@@ -1042,6 +1042,8 @@ module hmr_engine_tb;
   // The models go lossy for the phase, and its copies are then checked against the counters.
   task automatic open_refusals();
     read_counts(refusal_opening);
+    board.sent_of_packet.delete();
+    board.certain_lost.delete();
     for (int s = 0; s < SLICES; s++) begin
       refusal_low[s] = models[s].count_low;
       refusal_high[s] = models[s].count_high;
@@ -1053,9 +1055,10 @@ module hmr_engine_tb;
     end
   endtask
 
-  // Each packet has one copy, sent for a kept header or a placed standby. A refused header's
-  // second request clears its bit, so the other path's header of the packet is a standby when
-  // judged before that request and is judged anew after it.
+  // Each packet's copies are sent for a kept header or a placed standby, less its slot drops. A
+  // refused header's second request clears its bit, so the other path's header of the packet is a
+  // standby when judged before that request and is judged anew after it. A packet refused on
+  // every path it came on sends none of its copies.
   task automatic close_refusals();
     counts_t closing;
     string problems [$];
@@ -1071,26 +1074,50 @@ module hmr_engine_tb;
       longint step [COUNTERS + 2];
       longint headers;
       longint packets;
+      longint copies;
       longint sent;
       longint missing;
       longint rejudged;
       longint lost;
+      longint unsent;
+      longint refused_copies;
+      longint fewest;
+      longint most;
+      longint drops_low;
+      longint drops_high;
+      int silent [$];
       foreach (step[c])
         step[c] = closing[s][c] - refusal_opening[s][c];
       headers = headers_judged[s] - refusal_headers[s];
       packets = packets_judged[s].size();
+      copies = 0;
+      foreach (packets_judged[s][id]) begin
+        copies += packets_judged[s][id];
+        if (!board.sent_of_packet.exists(id))
+          silent.push_back(packets_judged[s][id]);
+        else if (board.certain_lost.exists(id))
+          fail($sformatf("slice %0d sent %0d copies of packet %0d and lost %0d whose slots were certain",
+                         s, board.sent_of_packet[id], id, board.certain_lost[id]));
+      end
       sent = board.delivered_per_slice[s] - refusal_delivered[s];
-      missing = packets - sent;
       rejudged = step[COUNT_KEPT] + step[COUNT_REFUSED] - packets;
+      missing = step[COUNT_REFUSED] - step[COUNT_STANDBY] - rejudged;
+      unsent = copies - sent;
+      refused_copies = unsent - step[COUNT_SLOT_DROPS];
       lost = board.lost_other[s] - refusal_lost[s];
+      drops_low = models[s].count_low[COUNT_SLOT_DROPS] - refusal_low[s][COUNT_SLOT_DROPS];
+      drops_high = models[s].count_high[COUNT_SLOT_DROPS] - refusal_high[s][COUNT_SLOT_DROPS];
       refused_total += step[COUNT_REFUSED];
       if (step[COUNT_REFUSED] > 0)
-        $display("%s: slice %0d refused %0d packets, %0d standby placed, %0d judged anew, %0d copies missing",
-                 test_name, s, step[COUNT_REFUSED], step[COUNT_STANDBY], rejudged, missing);
+        $display("%s: slice %0d refused %0d packets, %0d standby placed, %0d judged anew, %0d packets and %0d copies missing",
+                 test_name, s, step[COUNT_REFUSED], step[COUNT_STANDBY], rejudged, missing,
+                 refused_copies);
 
-      if (step[COUNT_SLOT_DROPS] != 0 || step[COUNT_BAD] != 0)
-        fail($sformatf("slot_drops of slice %0d stepped by %0d and bad_packets by %0d, expected 0",
-                       s, step[COUNT_SLOT_DROPS], step[COUNT_BAD]));
+      if (step[COUNT_BAD] != 0)
+        fail($sformatf("bad_packets of slice %0d stepped by %0d, expected 0", s, step[COUNT_BAD]));
+      if (step[COUNT_SLOT_DROPS] < drops_low || step[COUNT_SLOT_DROPS] > drops_high)
+        fail($sformatf("slot_drops of slice %0d stepped by %0d, expected %0d to %0d", s,
+                       step[COUNT_SLOT_DROPS], drops_low, drops_high));
       if (closing[s][FREE_INDEX] != 256)
         fail($sformatf("free_cells of slice %0d reads %0d once idle", s, closing[s][FREE_INDEX]));
       if (step[SENT_INDEX] != sent)
@@ -1102,14 +1129,27 @@ module hmr_engine_tb;
         fail($sformatf("slice %0d counted %0d kept, %0d refused and %0d duplicates of %0d headers",
                        s, step[COUNT_KEPT], step[COUNT_REFUSED], step[COUNT_DUPLICATE],
                        headers));
-      if (missing != step[COUNT_REFUSED] - step[COUNT_STANDBY] - rejudged)
-        fail($sformatf("slice %0d has %0d copies missing, but %0d packets refused, %0d standby placed and %0d judged anew",
-                       s, missing, step[COUNT_REFUSED], step[COUNT_STANDBY], rejudged));
 
-      // the copies lost are the refused ones, so the model takes the counters as read and the
-      // scoreboard leaves no room for slot drops
-      if (lost != missing)
-        fail($sformatf("the scoreboard lost %0d copies of slice %0d, %0d missing", lost, s, missing));
+      // The missing packets are among those that sent no copy, and their copies are the ones
+      // that neither left nor were dropped at their slot. Rows of unlike size leave a range.
+      silent.sort();
+      fewest = 0;
+      most = 0;
+      for (int i = 0; i < missing && i < silent.size(); i++) begin
+        fewest += silent[i];
+        most += silent[silent.size() - 1 - i];
+      end
+      if (missing < 0 || missing > silent.size() || refused_copies < fewest
+          || refused_copies > most)
+        fail($sformatf("slice %0d has %0d copies neither sent nor dropped, and %0d of its packets sent none, but %0d packets refused, %0d standby placed and %0d judged anew",
+                       s, refused_copies, silent.size(), step[COUNT_REFUSED],
+                       step[COUNT_STANDBY], rejudged));
+
+      // every copy the model placed is sent or lost, so the scoreboard lost the copies missing
+      // and those dropped at a slot the model left open
+      if (lost != unsent - drops_low)
+        fail($sformatf("the scoreboard lost %0d copies of slice %0d, %0d unsent and %0d dropped for certain",
+                       lost, s, unsent, drops_low));
       board.lost_other[s] = refusal_lost[s];
       for (int c = 0; c < COUNTERS; c++) begin
         models[s].count_low[c] = refusal_low[s][c] + step[c];
@@ -1364,12 +1404,17 @@ module hmr_engine_tb;
       for (int f = 2; f < 4; f++)
         post_row(s, TABLE_REPLICATION, f, {53'd0, models[s].replication[0][f][10:0]});
     collect();
+
+    // Three copies a packet over a lead of 300 keep enough copies in the wheel for admission to
+    // refuse a header under some draws.
+    open_refusals();
     offer_percent = '{default: 45};
     for (int i = 0; i < 200; i++)
       for (int s = 0; s < SLICES; s++)
         send_both(s, new_packet(s, $urandom_range(3), 64), i == 0 ? 2 : 0);
     pound_tables(4, 12);
     wait_idle();
+    close_refusals();
 
     // red alone jumps ahead, then falls out of the window until the flow restarts
     offer_percent = '{default: 100};
@@ -2174,12 +2219,13 @@ module hmr_engine_tb;
       fail($sformatf("slices 0 and 1 sent %0d of their 66 copies", order_log.size()));
     check_counters();
 
-    // Random traffic, one port at a time held for a few hundred cycles. Each copy in the wheel or in a
-    // port's queue holds a cell, so the paths offer 15% of line rate to keep them clear of admit_cells.
+    // Random traffic, one port at a time held for a few hundred cycles. Copies pile up in the wheel
+    // and in the held port's queue, each keeping a cell, so admission may refuse headers.
     power_up();
     prime_paths();
     configure(4, 2, 4, 100, 0);
-    offer_percent = '{default: 15};
+    open_refusals();
+    offer_percent = '{default: 50};
     for (int i = 0; i < 100; i++)
       for (int s = 0; s < SLICES; s++)
         source[2 * s].push_back(new_packet(s, $urandom_range(3), pick_length(16, 150)));
@@ -2193,6 +2239,7 @@ module hmr_engine_tb;
     end
     offer_percent = '{default: 100};
     wait_idle(5000, 100);
+    close_refusals();
     check_counters();
   endtask
 

@@ -280,6 +280,7 @@ package hmr_ref_model_pkg;
     int spacing;
     bit check_spacing;
     bit any_order;
+    bit droppable;
 
     function string describe();
       return $sformatf("copy of %s to slice %0d output flow %0d port %0d, judged at cycle %0d",
@@ -609,10 +610,12 @@ package hmr_ref_model_pkg;
         departure_steady[flow] = 0;
       end
 
+      // a lossy copy whose slot is certain is placed unless its packet is refused
+      copy.droppable = drop_possible;
       if (fate == FATE_DROPPED)
         count(COUNT_SLOT_DROPS, 1, 1);
       else if (fate == FATE_EITHER)
-        count(COUNT_SLOT_DROPS, 0, 1);
+        count(COUNT_SLOT_DROPS, 0, drop_possible ? 1 : 0);
       return fate;
     endfunction
 
@@ -710,6 +713,14 @@ package hmr_ref_model_pkg;
       index = merge_next[flow] - 16'd1 - rtp_sequence;
       if (merge_valid[flow] && index < 32)
         merge_window[flow][index] = 1'b0;
+    endfunction
+
+    function int copies_of(int flow);
+      int copies;
+      copies = 0;
+      for (int c = 0; c < COPIES; c++)
+        copies += replication[page][flow][11 * c + 10];
+      return copies;
     endfunction
 
     function bit keeps(decision_t decision);
@@ -983,6 +994,8 @@ package hmr_ref_model_pkg;
     longint delivered_per_slice [8];
     longint lost_horizon [8];
     longint lost_other [8];
+    int sent_of_packet [int unsigned];
+    int certain_lost [int unsigned];
     int slot_shift [8];
     bit allow_slip [8];
 
@@ -1021,6 +1034,8 @@ package hmr_ref_model_pkg;
     function void lose(hmr_copy copy);
       if (copy.maybe == MAYBE_CANCELLED)
         return;
+      if (copy.maybe == MAYBE_LOSSY && !copy.droppable)
+        certain_lost[copy.packet.id]++;
       if (copy.maybe == MAYBE_HORIZON)
         lost_horizon[copy.slice_index]++;
       else
@@ -1104,6 +1119,7 @@ package hmr_ref_model_pkg;
         return problem;
       delivered++;
       delivered_per_slice[sent.slice_index]++;
+      sent_of_packet[copy.packet.id]++;
 
       if (copy.port != sent.port)
         return $sformatf("%s left on port %0d", copy.describe(), sent.port);
