@@ -3517,12 +3517,16 @@ module hmr_slice_tb #(
   task automatic test_busy_backlog();
     int lead;
     int busy_cycles;
+    int packets = 600;
     longint busy_start;
     longint free_cycle;
     bit [31:0] free_now;
     int on_port [2];
     counts_t opening;
     counts_t closing;
+    longint count_low [COUNTERS];
+    longint count_high [COUNTERS];
+    longint lost_before;
     power_up($urandom_range(7));
     lead = 40;
     busy_cycles = 96;
@@ -3607,8 +3611,21 @@ module hmr_slice_tb #(
     end
     wait_idle(3000, 40);
     configure_pacing(2, 64);
+
+    // The copies waiting for port 0 keep cells, so admission may refuse packets under some draws.
+    // Refusals are taken from the counters and the order of the copies is checked after the run.
+    read_counts(opening);
+    count_low = model.count_low;
+    count_high = model.count_high;
+    lost_before = board.lost_other[0];
+    departures.delete();
+    header_log.delete();
+    record_departures = 1'b1;
+    record_headers = 1'b1;
+    model.lossy = 1'b1;
+    model.any_order = 1'b1;
     burst_ports = 8'h01;
-    for (int i = 0; i < 600; i++) begin
+    for (int i = 0; i < packets; i++) begin
       hmr_packet packet;
       int flow;
       flow = 2 + $urandom_range(5);
@@ -3620,6 +3637,14 @@ module hmr_slice_tb #(
       @(posedge clk);
     burst_ports = '0;
     wait_idle(6000, 40);
+    model.lossy = 1'b0;
+    model.any_order = 1'b0;
+    record_departures = 1'b0;
+    record_headers = 1'b0;
+    report_missing();
+    read_counts(closing);
+    check_overload(opening, closing, count_low, count_high, packets, lost_before,
+                   "bursts on port 0");
     check_counters();
   endtask
 
@@ -3987,11 +4012,13 @@ module hmr_slice_tb #(
       end
   endtask
 
-  // Each packet sent back to back has one copy, sent for a kept header or a placed standby. A
-  // refused header's second request clears its bit, so the other path's header of the packet is
-  // a standby when judged before that request and is judged anew after it.
+  // Each header the model keeps has one copy, sent for that header or a placed standby. A refused
+  // header's second request clears its bit, so the other path's header of the packet is a standby
+  // when judged before that request and is judged anew after it.
   task automatic check_overload(counts_t opening, counts_t closing, longint count_low [COUNTERS],
-                                longint count_high [COUNTERS], int packets, longint lost_before);
+                                longint count_high [COUNTERS], int packets, longint lost_before,
+                                string label);
+    longint keeps;
     longint kept;
     longint refused;
     longint placed;
@@ -4005,24 +4032,26 @@ module hmr_slice_tb #(
     duplicates = closing[COUNT_DUPLICATE] - opening[COUNT_DUPLICATE];
     refused = closing[COUNT_REFUSED] - opening[COUNT_REFUSED];
     placed = closing[COUNT_STANDBY] - opening[COUNT_STANDBY];
-    rejudged = kept + refused - packets;
-    missing = packets - departures.size();
-    $display("line_rate: %0d packets refused, %0d standby placed, %0d judged anew after a refusal, %0d copies missing",
-             refused, placed, rejudged, missing);
+    keeps = model.count_high[COUNT_KEPT] - count_high[COUNT_KEPT];
+    rejudged = kept + refused - keeps;
+    missing = keeps - departures.size();
+    $display("%s: %s, %0d packets refused, %0d standby placed, %0d judged anew after a refusal, %0d copies missing",
+             test_name, label, refused, placed, rejudged, missing);
     void'(expect_steps(opening, closing, '{UNCHECKED, UNCHECKED, UNCHECKED, 0, UNCHECKED, 0, 256,
-                                           departures.size()}, "80-byte packets back to back"));
-    if (missing != refused - placed - rejudged)
-      fail($sformatf("80-byte packets back to back: %0d copies missing, but %0d packets refused, %0d standby placed and %0d judged anew",
-                     missing, refused, placed, rejudged));
+                                           departures.size()}, label));
+    if (rejudged < 0 || rejudged > refused || missing != refused - placed - rejudged)
+      fail($sformatf("%s: %0d copies missing, but %0d packets refused, %0d standby placed and %0d judged anew",
+                     label, missing, refused, placed, rejudged));
 
     // with 32 cells in hand no packet is cut, so every header counts once
     if (kept + refused + duplicates != 2 * packets)
-      fail($sformatf("80-byte packets back to back: %0d kept, %0d refused and %0d duplicates of %0d headers",
-                     kept, refused, duplicates, 2 * packets));
+      fail($sformatf("%s: %0d kept, %0d refused and %0d duplicates of %0d headers",
+                     label, kept, refused, duplicates, 2 * packets));
 
-    // Copies of a flow leave in sequence order. A packet may follow a later one only where its
-    // header on one path arrived after that packet's header on the other path, so it was judged
-    // after it.
+    // Copies of a flow leave in sequence order. A packet may follow a later one, or the same one
+    // kept again on its other path, only where its header on one path arrived after that packet's
+    // header on the other path, so it was judged after it. Packets too short to carry the sequence
+    // are left out.
     foreach (model.replication[model.page][f])
       if (model.replication[model.page][f][10])
         input_flow[int'(model.replication[model.page][f][6:0])] = f;
@@ -4036,6 +4065,8 @@ module hmr_slice_tb #(
       bit [15:0] rtp_sequence;
       bit [15:0] step;
       bit judged_later;
+      if (departures[i].data.size() < 46)
+        continue;
       flow = departures[i].output_flow;
       rtp_sequence = {departures[i].data[44], departures[i].data[45]};
       if (!last_sequence.exists(flow)) begin
@@ -4051,19 +4082,19 @@ module hmr_slice_tb #(
       later_key = input_flow[flow] * 65536 + last_sequence[flow];
       judged_later = 1'b0;
       for (int path = 0; path < 2; path++)
-        if (step != 0 && arrival[path].exists(key) && arrival[1 - path].exists(later_key)
+        if (arrival[path].exists(key) && arrival[1 - path].exists(later_key)
             && arrival[path][key] >= arrival[1 - path][later_key])
           judged_later = 1'b1;
       if (!judged_later)
-        fail($sformatf("80-byte packets back to back: output flow %0d sent sequence %0d after %0d",
-                       flow, rtp_sequence, last_sequence[flow]));
+        fail($sformatf("%s: output flow %0d sent sequence %0d after %0d",
+                       label, flow, rtp_sequence, last_sequence[flow]));
     end
 
     // the copies lost are the refused ones, so the model takes the counters as read and the
     // scoreboard leaves no room for slot drops
     if (board.lost_other[0] - lost_before != missing)
-      fail($sformatf("80-byte packets back to back: the scoreboard lost %0d copies, %0d missing",
-                     board.lost_other[0] - lost_before, missing));
+      fail($sformatf("%s: the scoreboard lost %0d copies, %0d missing",
+                     label, board.lost_other[0] - lost_before, missing));
     board.lost_other[0] = lost_before;
     foreach (count_low[c])
       if (c == COUNT_KEPT || c == COUNT_DUPLICATE || c == COUNT_REFUSED || c == COUNT_STANDBY) begin
@@ -4143,7 +4174,8 @@ module hmr_slice_tb #(
     record_headers = 1'b0;
     report_missing();
     read_counts(closing);
-    check_overload(opening, closing, count_low, count_high, packets, lost_before);
+    check_overload(opening, closing, count_low, count_high, packets, lost_before,
+                   "80-byte packets back to back");
 
     descriptor_backlog();
     check_counters();
