@@ -236,6 +236,15 @@ module hmr_engine_tb;
   longint headers_judged [SLICES] = '{default: 0};
   int packets_judged [SLICES][int unsigned];
 
+  // arrival of each header by path, keyed by slice, flow and sequence
+  bit record_arrivals = 1'b0;
+  longint header_arrival [2][longint];
+  int unsigned packet_of [longint];
+
+  function automatic longint sequence_key(int slice_index, int flow, bit [15:0] rtp_sequence);
+    return (longint'(slice_index) << 24) | (longint'(flow) << 16) | rtp_sequence;
+  endfunction
+
   function automatic void take_word(int path);
     hmr_packet packet;
     int word;
@@ -256,6 +265,10 @@ module hmr_engine_tb;
       header_now[path] = engine_now;
       headers_judged[slice_index]++;
       packets_judged[slice_index][packet.id] = models[slice_index].copies_of(packet.flow);
+      if (record_arrivals) begin
+        header_arrival[path % 2][sequence_key(slice_index, packet.flow, packet.rtp_sequence)] = cycle;
+        packet_of[sequence_key(slice_index, packet.flow, packet.rtp_sequence)] = packet.id;
+      end
       models[slice_index].header(path % 2, packet, engine_now, cycle);
       if (check_latency && latency_header[slice_index] < 0)
         latency_header[slice_index] = engine_now;
@@ -1039,12 +1052,26 @@ module hmr_engine_tb;
   longint refusal_headers [SLICES];
 
   // Admission refuses a packet when the slice runs low on cells, which the model cannot foresee.
-  // The models go lossy for the phase, and its copies are then checked against the counters.
-  task automatic open_refusals();
+  // The models go lossy for the phase, and its copies are then checked against the counters. With
+  // both paths, a header judged anew after a refusal is placed behind later packets of its flow,
+  // so the models take copies in any order and the order is checked after the phase.
+  bit refusal_both_paths;
+
+  task automatic open_refusals(bit both_paths = 1'b0);
     read_counts(refusal_opening);
     board.sent_of_packet.delete();
     board.certain_lost.delete();
+    refusal_both_paths = both_paths;
+    if (both_paths) begin
+      header_arrival[0].delete();
+      header_arrival[1].delete();
+      packet_of.delete();
+      order_log.delete();
+      record_arrivals = 1'b1;
+      record_order = 1'b1;
+    end
     for (int s = 0; s < SLICES; s++) begin
+      models[s].any_order = both_paths;
       refusal_low[s] = models[s].count_low;
       refusal_high[s] = models[s].count_high;
       refusal_lost[s] = board.lost_other[s];
@@ -1052,6 +1079,112 @@ module hmr_engine_tb;
       refusal_headers[s] = headers_judged[s];
       packets_judged[s].delete();
       models[s].lossy = 1'b1;
+    end
+  endtask
+
+  // Copies of a flow leave in sequence order. A packet may follow a later one only where its header
+  // on one path arrived after that packet's header on the other path, so it was judged after it.
+  // Packets too short to carry the sequence are left out.
+  function automatic void check_refusal_order();
+    bit [15:0] last_sequence [longint];
+    foreach (order_log[i]) begin
+      hmr_sent sent;
+      int flow;
+      longint output_key;
+      longint key;
+      longint later_key;
+      bit [15:0] rtp_sequence;
+      bit [15:0] step;
+      bit judged_later;
+      sent = order_log[i];
+      if (sent.data.size() < 46)
+        continue;
+      flow = -1;
+      for (int f = 0; f < FLOWS; f++)
+        for (int c = 0; c < COPIES; c++)
+          if (models[sent.slice_index].replication[models[sent.slice_index].page][f][11 * c + 10]
+              && models[sent.slice_index].replication[models[sent.slice_index].page][f][11 * c +: 7]
+                 == sent.output_flow)
+            flow = f;
+      rtp_sequence = {sent.data[44], sent.data[45]};
+      output_key = sent.slice_index * FLOWS + sent.output_flow;
+      if (!last_sequence.exists(output_key)) begin
+        last_sequence[output_key] = rtp_sequence;
+        continue;
+      end
+      step = rtp_sequence - last_sequence[output_key];
+      if (signed'(step) > 0) begin
+        last_sequence[output_key] = rtp_sequence;
+        continue;
+      end
+      key = sequence_key(sent.slice_index, flow, rtp_sequence);
+      later_key = sequence_key(sent.slice_index, flow, last_sequence[output_key]);
+      judged_later = 1'b0;
+      for (int path = 0; path < 2; path++)
+        if (step != 0 && header_arrival[path].exists(key) && header_arrival[1 - path].exists(later_key)
+            && header_arrival[path][key] >= header_arrival[1 - path][later_key])
+          judged_later = 1'b1;
+      if (!judged_later)
+        fail($sformatf("%s: slice %0d output flow %0d sent sequence %0d after %0d", test_name,
+                       sent.slice_index, sent.output_flow, rtp_sequence,
+                       last_sequence[output_key]));
+    end
+  endfunction
+
+  // A refused header's bit stays clear when no header of its packet is kept after it. The bits
+  // the design has cleared must belong to packets of the phase that sent no copy, at most one for
+  // each packet refused without a standby or a second judgement, and the models take them.
+  task automatic take_refused_windows(counts_t closing);
+    int flows [$];
+    hmr_ring_request low [SLICES][$];
+    hmr_ring_request high [SLICES][$];
+    for (int f = 0; f < FLOWS; f++)
+      foreach (header_arrival[0][key])
+        if (int'(key[22:16]) == f) begin
+          flows.push_back(f);
+          break;
+        end
+    for (int s = 0; s < SLICES; s++)
+      foreach (flows[i]) begin
+        low[s].push_back(post(s, KIND_READ, TABLE_MERGE + 16'(2 * flows[i]), 0));
+        high[s].push_back(post(s, KIND_READ, TABLE_MERGE + 16'(2 * flows[i] + 1), 0));
+      end
+    collect();
+    for (int s = 0; s < SLICES; s++) begin
+      longint missing;
+      int cleared;
+      missing = packets_judged[s].size() - (closing[s][COUNT_KEPT] - refusal_opening[s][COUNT_KEPT])
+                - (closing[s][COUNT_STANDBY] - refusal_opening[s][COUNT_STANDBY]);
+      cleared = 0;
+      foreach (flows[i]) begin
+        logic [63:0] row;
+        logic [63:0] expected;
+        logic [31:0] taken;
+        int f;
+        f = flows[i];
+        row = {high[s][i].result, low[s][i].result};
+        expected = models[s].merge_row(f);
+        taken = expected[47:16] & ~row[47:16];
+        if (row[63:48] !== expected[63:48] || row[15:0] !== expected[15:0]
+            || (row[47:16] & ~expected[47:16]) != 0) begin
+          fail($sformatf("merge row of flow %0d on slice %0d reads %016h, expected %016h less refused bits",
+                         f, s, row, expected));
+          continue;
+        end
+        for (int b = 0; b < 32; b++)
+          if (taken[b]) begin
+            longint key;
+            key = sequence_key(s, f, expected[15:0] - 16'd1 - 16'(b));
+            cleared++;
+            if (!packet_of.exists(key) || board.sent_of_packet.exists(packet_of[key]))
+              fail($sformatf("merge row of flow %0d on slice %0d has bit %0d clear, but its packet was not refused",
+                             f, s, b));
+          end
+        models[s].merge_window[f] = row[47:16];
+      end
+      if (cleared > missing)
+        fail($sformatf("slice %0d cleared %0d bits of its merge rows, but %0d packets are missing",
+                       s, cleared, missing));
     end
   endtask
 
@@ -1063,12 +1196,20 @@ module hmr_engine_tb;
     counts_t closing;
     string problems [$];
     longint refused_total;
-    for (int s = 0; s < SLICES; s++)
+    for (int s = 0; s < SLICES; s++) begin
       models[s].lossy = 1'b0;
+      models[s].any_order = 1'b0;
+    end
     if (board.drain(problems) > 0)
       foreach (problems[i])
         fail(problems[i]);
     read_counts(closing);
+    if (refusal_both_paths) begin
+      record_arrivals = 1'b0;
+      record_order = 1'b0;
+      check_refusal_order();
+      take_refused_windows(closing);
+    end
     refused_total = 0;
     for (int s = 0; s < SLICES; s++) begin
       longint step [COUNTERS + 2];
@@ -1407,7 +1548,7 @@ module hmr_engine_tb;
 
     // Three copies a packet over a lead of 300 keep enough copies in the wheel for admission to
     // refuse a header under some draws.
-    open_refusals();
+    open_refusals(1'b1);
     offer_percent = '{default: 45};
     for (int i = 0; i < 200; i++)
       for (int s = 0; s < SLICES; s++)
