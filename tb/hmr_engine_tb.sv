@@ -232,9 +232,18 @@ module hmr_engine_tb;
   // bench count at each path's last header taken
   logic [31:0] header_now [PATHS] = '{default: '0};
 
-  // headers judged and packets seen by each slice's model
+  // headers judged, and the copies of each packet seen by each slice's model
   longint headers_judged [SLICES] = '{default: 0};
-  bit packets_judged [SLICES][int unsigned];
+  int packets_judged [SLICES][int unsigned];
+
+  // arrival of each header by path, keyed by slice, flow and sequence
+  bit record_arrivals = 1'b0;
+  longint header_arrival [2][longint];
+  int unsigned packet_of [longint];
+
+  function automatic longint sequence_key(int slice_index, int flow, bit [15:0] rtp_sequence);
+    return (longint'(slice_index) << 24) | (longint'(flow) << 16) | rtp_sequence;
+  endfunction
 
   function automatic void take_word(int path);
     hmr_packet packet;
@@ -255,7 +264,11 @@ module hmr_engine_tb;
     if (word == 0) begin
       header_now[path] = engine_now;
       headers_judged[slice_index]++;
-      packets_judged[slice_index][packet.id] = 1'b1;
+      packets_judged[slice_index][packet.id] = models[slice_index].copies_of(packet.flow);
+      if (record_arrivals) begin
+        header_arrival[path % 2][sequence_key(slice_index, packet.flow, packet.rtp_sequence)] = cycle;
+        packet_of[sequence_key(slice_index, packet.flow, packet.rtp_sequence)] = packet.id;
+      end
       models[slice_index].header(path % 2, packet, engine_now, cycle);
       if (check_latency && latency_header[slice_index] < 0)
         latency_header[slice_index] = engine_now;
@@ -1039,10 +1052,26 @@ module hmr_engine_tb;
   longint refusal_headers [SLICES];
 
   // Admission refuses a packet when the slice runs low on cells, which the model cannot foresee.
-  // The models go lossy for the phase, and its copies are then checked against the counters.
-  task automatic open_refusals();
+  // The models go lossy for the phase, and its copies are then checked against the counters. With
+  // both paths, a header judged anew after a refusal is placed behind later packets of its flow,
+  // so the models take copies in any order and the order is checked after the phase.
+  bit refusal_both_paths;
+
+  task automatic open_refusals(bit both_paths = 1'b0);
     read_counts(refusal_opening);
+    board.sent_of_packet.delete();
+    board.certain_lost.delete();
+    refusal_both_paths = both_paths;
+    if (both_paths) begin
+      header_arrival[0].delete();
+      header_arrival[1].delete();
+      packet_of.delete();
+      order_log.delete();
+      record_arrivals = 1'b1;
+      record_order = 1'b1;
+    end
     for (int s = 0; s < SLICES; s++) begin
+      models[s].any_order = both_paths;
       refusal_low[s] = models[s].count_low;
       refusal_high[s] = models[s].count_high;
       refusal_lost[s] = board.lost_other[s];
@@ -1053,44 +1082,183 @@ module hmr_engine_tb;
     end
   endtask
 
-  // Each packet has one copy, sent for a kept header or a placed standby. A refused header's
-  // second request clears its bit, so the other path's header of the packet is a standby when
-  // judged before that request and is judged anew after it.
+  // Copies of a flow leave in sequence order. A packet may follow a later one only where its header
+  // on one path arrived after that packet's header on the other path, so it was judged after it.
+  // Packets too short to carry the sequence are left out.
+  function automatic void check_refusal_order();
+    bit [15:0] last_sequence [longint];
+    foreach (order_log[i]) begin
+      hmr_sent sent;
+      int flow;
+      longint output_key;
+      longint key;
+      longint later_key;
+      bit [15:0] rtp_sequence;
+      bit [15:0] step;
+      bit judged_later;
+      sent = order_log[i];
+      if (sent.data.size() < 46)
+        continue;
+      flow = -1;
+      for (int f = 0; f < FLOWS; f++)
+        for (int c = 0; c < COPIES; c++)
+          if (models[sent.slice_index].replication[models[sent.slice_index].page][f][11 * c + 10]
+              && models[sent.slice_index].replication[models[sent.slice_index].page][f][11 * c +: 7]
+                 == sent.output_flow)
+            flow = f;
+      rtp_sequence = {sent.data[44], sent.data[45]};
+      output_key = sent.slice_index * FLOWS + sent.output_flow;
+      if (!last_sequence.exists(output_key)) begin
+        last_sequence[output_key] = rtp_sequence;
+        continue;
+      end
+      step = rtp_sequence - last_sequence[output_key];
+      if (signed'(step) > 0) begin
+        last_sequence[output_key] = rtp_sequence;
+        continue;
+      end
+      key = sequence_key(sent.slice_index, flow, rtp_sequence);
+      later_key = sequence_key(sent.slice_index, flow, last_sequence[output_key]);
+      judged_later = 1'b0;
+      for (int path = 0; path < 2; path++)
+        if (step != 0 && header_arrival[path].exists(key) && header_arrival[1 - path].exists(later_key)
+            && header_arrival[path][key] >= header_arrival[1 - path][later_key])
+          judged_later = 1'b1;
+      if (!judged_later)
+        fail($sformatf("%s: slice %0d output flow %0d sent sequence %0d after %0d", test_name,
+                       sent.slice_index, sent.output_flow, rtp_sequence,
+                       last_sequence[output_key]));
+    end
+  endfunction
+
+  // A refused header's bit stays clear when no header of its packet is kept after it. The bits
+  // the design has cleared must belong to packets of the phase that sent no copy, at most one for
+  // each packet refused without a standby or a second judgement, and the models take them.
+  task automatic take_refused_windows(counts_t closing);
+    int flows [$];
+    hmr_ring_request low [SLICES][$];
+    hmr_ring_request high [SLICES][$];
+    for (int f = 0; f < FLOWS; f++)
+      foreach (header_arrival[0][key])
+        if (int'(key[22:16]) == f) begin
+          flows.push_back(f);
+          break;
+        end
+    for (int s = 0; s < SLICES; s++)
+      foreach (flows[i]) begin
+        low[s].push_back(post(s, KIND_READ, TABLE_MERGE + 16'(2 * flows[i]), 0));
+        high[s].push_back(post(s, KIND_READ, TABLE_MERGE + 16'(2 * flows[i] + 1), 0));
+      end
+    collect();
+    for (int s = 0; s < SLICES; s++) begin
+      longint missing;
+      int cleared;
+      missing = packets_judged[s].size() - (closing[s][COUNT_KEPT] - refusal_opening[s][COUNT_KEPT])
+                - (closing[s][COUNT_STANDBY] - refusal_opening[s][COUNT_STANDBY]);
+      cleared = 0;
+      foreach (flows[i]) begin
+        logic [63:0] row;
+        logic [63:0] expected;
+        logic [31:0] taken;
+        int f;
+        f = flows[i];
+        row = {high[s][i].result, low[s][i].result};
+        expected = models[s].merge_row(f);
+        taken = expected[47:16] & ~row[47:16];
+        if (row[63:48] !== expected[63:48] || row[15:0] !== expected[15:0]
+            || (row[47:16] & ~expected[47:16]) != 0) begin
+          fail($sformatf("merge row of flow %0d on slice %0d reads %016h, expected %016h less refused bits",
+                         f, s, row, expected));
+          continue;
+        end
+        for (int b = 0; b < 32; b++)
+          if (taken[b]) begin
+            longint key;
+            key = sequence_key(s, f, expected[15:0] - 16'd1 - 16'(b));
+            cleared++;
+            if (!packet_of.exists(key) || board.sent_of_packet.exists(packet_of[key]))
+              fail($sformatf("merge row of flow %0d on slice %0d has bit %0d clear, but its packet was not refused",
+                             f, s, b));
+          end
+        models[s].merge_window[f] = row[47:16];
+      end
+      if (cleared > missing)
+        fail($sformatf("slice %0d cleared %0d bits of its merge rows, but %0d packets are missing",
+                       s, cleared, missing));
+    end
+  endtask
+
+  // Each packet's copies are sent for a kept header or a placed standby, less its slot drops. A
+  // refused header's second request clears its bit, so the other path's header of the packet is a
+  // standby when judged before that request and is judged anew after it. A packet refused on
+  // every path it came on sends none of its copies.
   task automatic close_refusals();
     counts_t closing;
     string problems [$];
     longint refused_total;
-    for (int s = 0; s < SLICES; s++)
+    for (int s = 0; s < SLICES; s++) begin
       models[s].lossy = 1'b0;
+      models[s].any_order = 1'b0;
+    end
     if (board.drain(problems) > 0)
       foreach (problems[i])
         fail(problems[i]);
     read_counts(closing);
+    if (refusal_both_paths) begin
+      record_arrivals = 1'b0;
+      record_order = 1'b0;
+      check_refusal_order();
+      take_refused_windows(closing);
+    end
     refused_total = 0;
     for (int s = 0; s < SLICES; s++) begin
       longint step [COUNTERS + 2];
       longint headers;
       longint packets;
+      longint copies;
       longint sent;
       longint missing;
       longint rejudged;
       longint lost;
+      longint unsent;
+      longint refused_copies;
+      longint fewest;
+      longint most;
+      longint drops_low;
+      longint drops_high;
+      int silent [$];
       foreach (step[c])
         step[c] = closing[s][c] - refusal_opening[s][c];
       headers = headers_judged[s] - refusal_headers[s];
       packets = packets_judged[s].size();
+      copies = 0;
+      foreach (packets_judged[s][id]) begin
+        copies += packets_judged[s][id];
+        if (!board.sent_of_packet.exists(id))
+          silent.push_back(packets_judged[s][id]);
+        else if (board.certain_lost.exists(id))
+          fail($sformatf("slice %0d sent %0d copies of packet %0d and lost %0d whose slots were certain",
+                         s, board.sent_of_packet[id], id, board.certain_lost[id]));
+      end
       sent = board.delivered_per_slice[s] - refusal_delivered[s];
-      missing = packets - sent;
       rejudged = step[COUNT_KEPT] + step[COUNT_REFUSED] - packets;
+      missing = step[COUNT_REFUSED] - step[COUNT_STANDBY] - rejudged;
+      unsent = copies - sent;
+      refused_copies = unsent - step[COUNT_SLOT_DROPS];
       lost = board.lost_other[s] - refusal_lost[s];
+      drops_low = models[s].count_low[COUNT_SLOT_DROPS] - refusal_low[s][COUNT_SLOT_DROPS];
+      drops_high = models[s].count_high[COUNT_SLOT_DROPS] - refusal_high[s][COUNT_SLOT_DROPS];
       refused_total += step[COUNT_REFUSED];
       if (step[COUNT_REFUSED] > 0)
-        $display("%s: slice %0d refused %0d packets, %0d standby placed, %0d judged anew, %0d copies missing",
-                 test_name, s, step[COUNT_REFUSED], step[COUNT_STANDBY], rejudged, missing);
+        $display("%s: slice %0d refused %0d packets, %0d standby placed, %0d judged anew, %0d packets and %0d copies missing",
+                 test_name, s, step[COUNT_REFUSED], step[COUNT_STANDBY], rejudged, missing,
+                 refused_copies);
 
-      if (step[COUNT_SLOT_DROPS] != 0 || step[COUNT_BAD] != 0)
-        fail($sformatf("slot_drops of slice %0d stepped by %0d and bad_packets by %0d, expected 0",
-                       s, step[COUNT_SLOT_DROPS], step[COUNT_BAD]));
+      if (step[COUNT_BAD] != 0)
+        fail($sformatf("bad_packets of slice %0d stepped by %0d, expected 0", s, step[COUNT_BAD]));
+      if (step[COUNT_SLOT_DROPS] < drops_low || step[COUNT_SLOT_DROPS] > drops_high)
+        fail($sformatf("slot_drops of slice %0d stepped by %0d, expected %0d to %0d", s,
+                       step[COUNT_SLOT_DROPS], drops_low, drops_high));
       if (closing[s][FREE_INDEX] != 256)
         fail($sformatf("free_cells of slice %0d reads %0d once idle", s, closing[s][FREE_INDEX]));
       if (step[SENT_INDEX] != sent)
@@ -1102,14 +1270,27 @@ module hmr_engine_tb;
         fail($sformatf("slice %0d counted %0d kept, %0d refused and %0d duplicates of %0d headers",
                        s, step[COUNT_KEPT], step[COUNT_REFUSED], step[COUNT_DUPLICATE],
                        headers));
-      if (missing != step[COUNT_REFUSED] - step[COUNT_STANDBY] - rejudged)
-        fail($sformatf("slice %0d has %0d copies missing, but %0d packets refused, %0d standby placed and %0d judged anew",
-                       s, missing, step[COUNT_REFUSED], step[COUNT_STANDBY], rejudged));
 
-      // the copies lost are the refused ones, so the model takes the counters as read and the
-      // scoreboard leaves no room for slot drops
-      if (lost != missing)
-        fail($sformatf("the scoreboard lost %0d copies of slice %0d, %0d missing", lost, s, missing));
+      // The missing packets are among those that sent no copy, and their copies are the ones
+      // that neither left nor were dropped at their slot. Rows of unlike size leave a range.
+      silent.sort();
+      fewest = 0;
+      most = 0;
+      for (int i = 0; i < missing && i < silent.size(); i++) begin
+        fewest += silent[i];
+        most += silent[silent.size() - 1 - i];
+      end
+      if (missing < 0 || missing > silent.size() || refused_copies < fewest
+          || refused_copies > most)
+        fail($sformatf("slice %0d has %0d copies neither sent nor dropped, and %0d of its packets sent none, but %0d packets refused, %0d standby placed and %0d judged anew",
+                       s, refused_copies, silent.size(), step[COUNT_REFUSED],
+                       step[COUNT_STANDBY], rejudged));
+
+      // every copy the model placed is sent or lost, so the scoreboard lost the copies missing
+      // and those dropped at a slot the model left open
+      if (lost != unsent - drops_low)
+        fail($sformatf("the scoreboard lost %0d copies of slice %0d, %0d unsent and %0d dropped for certain",
+                       lost, s, unsent, drops_low));
       board.lost_other[s] = refusal_lost[s];
       for (int c = 0; c < COUNTERS; c++) begin
         models[s].count_low[c] = refusal_low[s][c] + step[c];
@@ -1364,12 +1545,17 @@ module hmr_engine_tb;
       for (int f = 2; f < 4; f++)
         post_row(s, TABLE_REPLICATION, f, {53'd0, models[s].replication[0][f][10:0]});
     collect();
+
+    // Three copies a packet over a lead of 300 keep enough copies in the wheel for admission to
+    // refuse a header under some draws.
+    open_refusals(1'b1);
     offer_percent = '{default: 45};
     for (int i = 0; i < 200; i++)
       for (int s = 0; s < SLICES; s++)
         send_both(s, new_packet(s, $urandom_range(3), 64), i == 0 ? 2 : 0);
     pound_tables(4, 12);
     wait_idle();
+    close_refusals();
 
     // red alone jumps ahead, then falls out of the window until the flow restarts
     offer_percent = '{default: 100};
@@ -2174,12 +2360,13 @@ module hmr_engine_tb;
       fail($sformatf("slices 0 and 1 sent %0d of their 66 copies", order_log.size()));
     check_counters();
 
-    // Random traffic, one port at a time held for a few hundred cycles. Each copy in the wheel or in a
-    // port's queue holds a cell, so the paths offer 15% of line rate to keep them clear of admit_cells.
+    // Random traffic, one port at a time held for a few hundred cycles. Copies pile up in the wheel
+    // and in the held port's queue, each keeping a cell, so admission may refuse headers.
     power_up();
     prime_paths();
     configure(4, 2, 4, 100, 0);
-    offer_percent = '{default: 15};
+    open_refusals();
+    offer_percent = '{default: 50};
     for (int i = 0; i < 100; i++)
       for (int s = 0; s < SLICES; s++)
         source[2 * s].push_back(new_packet(s, $urandom_range(3), pick_length(16, 150)));
@@ -2193,6 +2380,7 @@ module hmr_engine_tb;
     end
     offer_percent = '{default: 100};
     wait_idle(5000, 100);
+    close_refusals();
     check_counters();
   endtask
 
