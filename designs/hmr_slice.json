@@ -66,11 +66,10 @@
       "+test=errors+standby_bad_end",
       "+test=window+late_copy_full_list",
       "+test=pacing",
-      "+test=ring+handover_arrival",
+      "+test=ring+handover_arrival+standby_newer+standby_other_flows",
       "+test=resets",
       "+test=buffer",
       "+test=standby_handover+standby_discard",
-      "+test=standby_newer+standby_other_flows",
       "+test=busy_port+busy_backlog+busy_order+path_starve+busy_free_ports+busy_last_cells",
       "+test=line_rate+line_rate_gaps",
       "+test=last_cells+last_slot+late_copy"
