@@ -63,7 +63,7 @@
     "plusargs": [
       "+test=basic+lead_one_slot+lead_under_slot",
       "+test=workload",
-      "+test=errors+standby_bad_end",
+      "+test=errors+standby_bad_end+standby_foreign_end",
       "+test=window+late_copy_full_list",
       "+test=pacing",
       "+test=ring+handover_arrival+standby_newer+standby_other_flows",

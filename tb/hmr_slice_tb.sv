@@ -2803,6 +2803,50 @@ module hmr_slice_tb #(
       expect_merge_row(flow);
   endtask
 
+  // Red's short packets of other flows, then F, which ends bad. Blue's copy of F comes a few cycles
+  // behind and is a standby, so red's second requests of the short packets can be taken while blue
+  // holds it. Only the end of red's F may resolve the standby, and it places it.
+  task automatic test_standby_foreign_end();
+    power_up($urandom_range(7));
+    offer_percent = '{100, 100};
+    ready_percent = 100;
+    busy_percent = 0;
+    model.lossy = 1'b0;
+    configure_pacing(4, 160);
+    for (int flow = 20; flow < 24; flow++)
+      configure_flow(flow, 3);
+    configure_flow(24, 2);
+    for (int flow = 20; flow < 25; flow++)
+      send_both(new_packet(flow, flow_sequence[flow]++, 64), 2);
+    wait_idle(3000, 40);
+
+    for (int ahead = 1; ahead <= 2; ahead++)
+      for (int lag = 0; lag <= 3; lag++)
+        for (int words = 3; words <= 6; words += 3) begin
+          hmr_packet kept;
+          hmr_packet standby;
+          for (int i = 0; i < ahead; i++) begin
+            send(0, new_packet(20 + i, flow_sequence[20 + i]++, 16));
+            send(1, new_packet(22 + i, flow_sequence[22 + i]++, 16));
+          end
+          kept = new_packet(24, flow_sequence[24]++, 16 * words - 3, 1'b1);
+          standby = kept.clone();
+          standby.error = 1'b0;
+          standby.gap = lag;
+          send(0, kept);
+          send(1, standby);
+          wait_idle(3000, 40);
+          if (errors > errors_at_test) begin
+            $display("standby_foreign_end: %0d packets ahead, blue %0d cycles behind, F of %0d words",
+                     ahead, lag, words);
+            report_missing();
+            return;
+          end
+        end
+    check_counters();
+    expect_merge_row(24);
+  endtask
+
   // Red keeps F of flow 0 while blue's copy of it, a standby, is followed on blue by packets of
   // other flows. The standby's own copy has data of its own, so a copy of it on the egress is told
   // apart from one of red's F. F+1 follows on both paths.
@@ -4701,6 +4745,7 @@ module hmr_slice_tb #(
       "standby_bad_end": test_standby_bad_end();
       "standby_newer": test_standby_newer();
       "standby_other_flows": test_standby_other_flows();
+      "standby_foreign_end": test_standby_foreign_end();
       "late_copy": test_late_copy();
       "late_copy_full_list": test_late_copy_full_list();
       "lead_one_slot": test_lead_one_slot();
