@@ -1943,6 +1943,22 @@ module hmr_engine_tb;
       wait_idle(20000);
     end
 
+    // Slice 5 alone with one-cell packets, a lead of 10 slots of 64 cycles from slot 238 and
+    // admit_cells at 1, so that its search takes slots 248 to 255, wraps through slots 0 to 159 and
+    // goes on into group 10 while group 11 is free below the release slot.
+    void'(post(5, KIND_WRITE, REG_SLOT_SHIFT, 6));
+    void'(post(5, KIND_WRITE, REG_LEAD, 640));
+    void'(post(5, KIND_WRITE, REG_ADMIT_CELLS, 1));
+    collect();
+    board.slot_shift[5] = 6;
+    while (((engine_now >> 6) & 255) != 238)
+      @(posedge clk);
+    for (int i = 0; i < 70; i++)
+      source[10].push_back(new_packet(5, 0, 16));
+    wait_idle(20000);
+    void'(post(5, KIND_WRITE, REG_ADMIT_CELLS, 32));
+    collect();
+
     // Slice 1 runs out of cells on blue with admit_cells at 2, so with no cell left for packets the
     // spares refill blue's head spare. Every cell must still be there afterwards. Flow 0 of slice 1
     // takes two copies and slots of 4 cycles from here, so that its copies leave the wheel soon
