@@ -2187,6 +2187,22 @@ module hmr_engine_tb;
       for (int s = 0; s < SLICES; s++)
         models[s].latest_slack = 64;
     end
+
+    // A lead of 97 slots of 16 cycles from slot 240 puts the start slots in group 5, at or above
+    // the release slot's place in group 15, and the search from there wraps up to the release slot.
+    for (int s = 0; s < SLICES; s++) begin
+      void'(post(s, KIND_WRITE, REG_SLOT_SHIFT, 4));
+      void'(post(s, KIND_WRITE, REG_LEAD, 97 * 16));
+      post_row(s, TABLE_DEPARTURE, 0, '0);
+      board.slot_shift[s] = 4;
+    end
+    collect();
+    while (((engine_now >> 4) & 255) != 240)
+      @(posedge clk);
+    for (int i = 0; i < 4; i++)
+      for (int s = 0; s < SLICES; s++)
+        source[2 * s].push_back(new_packet(s, 0, 64));
+    wait_idle();
     check_counters();
   endtask
 
