@@ -1943,14 +1943,28 @@ module hmr_engine_tb;
       wait_idle(20000);
     end
 
-    // Slice 5 alone with one-cell packets, a lead of 10 slots of 64 cycles from slot 238 and
-    // admit_cells at 1, so that its search takes slots 248 to 255, wraps through slots 0 to 159 and
-    // goes on into group 10 while group 11 is free below the release slot.
+    // Slice 5 alone with slots of 64 cycles. Copies of flow 1 a lead of 232 slots ahead take slots
+    // 174 to 194 behind the release near slot 199, so group 11 stays full for the rest of the turn
+    // and group 12 keeps free slots from 195 up. Flow 0 is left for the next round, because its
+    // copies would otherwise take a stored departure this far ahead in place of the short lead.
     void'(post(5, KIND_WRITE, REG_SLOT_SHIFT, 6));
+    void'(post(5, KIND_WRITE, REG_LEAD, 14848));
+    collect();
+    board.slot_shift[5] = 6;
+    while ((((engine_now + 32'd14848) >> 6) & 255) != 175)
+      @(posedge clk);
+    for (int i = 0; i < 7; i++)
+      source[10].push_back(new_packet(5, 1, 16));
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(20);
+
+    // One-cell packets with a lead of 10 slots from slot 238 and admit_cells at 1, so that the
+    // search takes slots 248 to 255, wraps through slots 0 to 159 and reaches group 10 while group 11
+    // is full and group 12 has free slots below the release slot.
     void'(post(5, KIND_WRITE, REG_LEAD, 640));
     void'(post(5, KIND_WRITE, REG_ADMIT_CELLS, 1));
     collect();
-    board.slot_shift[5] = 6;
     while (((engine_now >> 6) & 255) != 238)
       @(posedge clk);
     for (int i = 0; i < 70; i++)
