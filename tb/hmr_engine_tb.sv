@@ -2430,6 +2430,19 @@ module hmr_engine_tb;
     check_counters();
   endtask
 
+  // slice 2 takes the port with a long packet, and the port stops under its first words
+  task automatic hold_port_by_slice2(int port);
+    longint start;
+    source[4].push_back(new_packet(2, 0, 1500));
+    start = cycle;
+    while (!(egr_tvalid[port] === 1'b1 && egr_tuser[11 * port + 7 +: 3] == 3'd2) && cycle - start < 1000)
+      @(posedge clk);
+    ready_held_low[port] = 1'b1;
+    wait_cycles(20);
+    if (!egress_open[port] || egress_user[port][9:7] != 3'd2)
+      fail($sformatf("slice 2 does not hold port %0d after its egr_tready fell", port));
+  endtask
+
   // Slice 2 starts a long packet on port 0 and the port stops under it, so port 0 is busy in the
   // view of slice 0 while 40 copies of slice 0 wait for it. The hold has to rest on another slice,
   // because a slice whose own copy stalls mid-packet stops its whole stream. Slice 0's copies for
@@ -2441,7 +2454,6 @@ module hmr_engine_tb;
     localparam int SHIFT = 2;
     localparam int LEAD = 60;
     longint drops [SLICES];
-    longint start;
     bit [15:0] next_sequence;
     power_up();
     prime_paths();
@@ -2461,15 +2473,7 @@ module hmr_engine_tb;
     order_log.delete();
     record_order = 1'b1;
 
-    // slice 2 takes port 0, which stops under its first words
-    source[4].push_back(new_packet(2, 0, 1500));
-    start = cycle;
-    while (!(egr_tvalid[0] === 1'b1 && egr_tuser[9:7] == 3'd2) && cycle - start < 1000)
-      @(posedge clk);
-    ready_held_low[0] = 1'b1;
-    wait_cycles(20);
-    if (!egress_open[0] || egress_user[0][9:7] != 3'd2)
-      fail("slice 2 does not hold port 0 after its egr_tready fell");
+    hold_port_by_slice2(0);
 
     // the backlog for port 0 in slice 0
     next_sequence = 16'(flow_sequence[0][0]);
@@ -2572,15 +2576,7 @@ module hmr_engine_tb;
     order_log.delete();
     record_order = 1'b1;
 
-    // slice 2 takes port 5, which stops under its first words
-    source[4].push_back(new_packet(2, 0, 1500));
-    start = cycle;
-    while (!(egr_tvalid[5] === 1'b1 && egr_tuser[11 * 5 + 7 +: 3] == 3'd2) && cycle - start < 1000)
-      @(posedge clk);
-    ready_held_low[5] = 1'b1;
-    wait_cycles(20);
-    if (!egress_open[5] || egress_user[5][9:7] != 3'd2)
-      fail("slice 2 does not hold port 5 after its egr_tready fell");
+    hold_port_by_slice2(5);
 
     // port 0's slot well beyond its packet's arrival plus lead, in slice 0's view of the pacing count
     read_counts(opening);

@@ -3658,16 +3658,7 @@ module hmr_slice_tb #(
 
     // The copies waiting for port 0 keep cells, so admission may refuse packets under some draws.
     // Refusals are taken from the counters and the order of the copies is checked after the run.
-    read_counts(opening);
-    count_low = model.count_low;
-    count_high = model.count_high;
-    lost_before = board.lost_other[0];
-    departures.delete();
-    header_log.delete();
-    record_departures = 1'b1;
-    record_headers = 1'b1;
-    model.lossy = 1'b1;
-    model.any_order = 1'b1;
+    open_overload(opening, count_low, count_high, lost_before);
     burst_ports = 8'h01;
     for (int i = 0; i < packets; i++) begin
       hmr_packet packet;
@@ -4059,6 +4050,21 @@ module hmr_slice_tb #(
   // Each header the model keeps has one copy, sent for that header or a placed standby. A refused
   // header's second request clears its bit, so the other path's header of the packet is a standby
   // when judged before that request and is judged anew after it.
+  // the state at the start of a phase whose refusals check_overload judges afterwards
+  task automatic open_overload(output counts_t opening, output longint count_low [COUNTERS],
+                               output longint count_high [COUNTERS], output longint lost_before);
+    read_counts(opening);
+    count_low = model.count_low;
+    count_high = model.count_high;
+    lost_before = board.lost_other[0];
+    departures.delete();
+    header_log.delete();
+    record_departures = 1'b1;
+    record_headers = 1'b1;
+    model.lossy = 1'b1;
+    model.any_order = 1'b1;
+  endtask
+
   task automatic check_overload(counts_t opening, counts_t closing, longint count_low [COUNTERS],
                                 longint count_high [COUNTERS], int packets, longint lost_before,
                                 string label);
@@ -4190,16 +4196,7 @@ module hmr_slice_tb #(
     // The paths take more words than the egress can send, so the buffer fills and admission
     // refuses packets. The model cannot tell which, nor where a standby is placed instead, so the
     // copies are checked against the counters and their order after the run.
-    read_counts(opening);
-    count_low = model.count_low;
-    count_high = model.count_high;
-    lost_before = board.lost_other[0];
-    departures.delete();
-    header_log.delete();
-    record_departures = 1'b1;
-    record_headers = 1'b1;
-    model.lossy = 1'b1;
-    model.any_order = 1'b1;
+    open_overload(opening, count_low, count_high, lost_before);
     for (int i = 0; i < packets; i++) begin
       int flow;
       flow = $urandom_range(7);
