@@ -369,3 +369,65 @@ reserve. Its first form caught the fault in every port's check at once in both s
 The engine's whole run at 9669713 had ``second_request`` and the first form of
 ``list_reserve``, and engine 7 survived it (26 of 30). The second form came after that run
 had started, and the engine's function checks with it leave engine 0, 14 and 29 (27 of 30).
+
+Survivors after the fourth round of repairs
+===========================================
+
+The RTL of the fourth round (``runs/repairs-fourth.rst``) gave new draws. The slice's whole run
+at commit 34e05bb left slice 0, the argued survivor of the descriptor write turn (now at line
+444), and a new one in the control draw. The engine's whole run at the same commit caught 25 of
+30, under its bar of 26: engine 0, 14 and 29 as before, and two new ones. Each new survivor was
+modelled as before in a copy of the RTL, an engine survivor in the named slice alone (chosen by
+the instance path at time 0), and now fails a listed run on its faulty copy, while every run of
+both lists passes on the RTL as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 10 20 30
+
+   * - Survivor
+     - Fault
+     - Verdict
+     - Run that fails
+     - Failing line on the faulty copy
+   * - slice 98 (control)
+     - ``end_against_standby[0]`` stuck at 1, so the end of any red packet resolves blue's
+       standby
+     - caught
+     - ``errors+standby_bad_end+standby_foreign_end``
+     - "copy of packet 10 (flow 24, sequence 1, 45 bytes) ... judged at cycle 3413 was never
+       sent"
+   * - engine 5
+     - ``u_slice5``: group 10 of the pacer's second search left out of group 12's check alone,
+       so with group 11 taken a search that finds group 10 first returns a slot of group 14
+     - caught
+     - ``fill``
+     - "free_cells of slice 5 reads 255"
+   * - engine 11
+     - ``u_slice2``: bit 5 of the release range's high compare inverted, so start slots in group
+       5 drop out of the range while the release is in a later group
+     - caught
+     - ``wheel+last_slot``
+     - "copy of packet 3267 (flow 0, sequence 340, 64 bytes) to slice 2 ... departed at 17950,
+       later than 17794"
+   * - engine 0, 14, 29; slice 0
+     - as before
+     - not caught
+     - none
+     - the arguments above hold on this RTL
+
+``standby_foreign_end`` sends red packets of other flows ahead of a packet that red ends bad
+while blue holds its standby, so red's second requests for them can be taken while the standby is
+held; only the end of the bad packet may resolve it, and it must place it. ``fill`` gained a round
+on slice 5 that takes slots 174 to 194 with copies of a long lead and then fills slots 248 to 255
+and 0 to 159 with one-cell packets, and ``last_slot`` a
+closing phase whose start slots lie in group 5 while the release is in group 15. Before them no
+run reached those states: admission holds about 57 three-copy packets a slice, so the wrapped
+search in ``fill`` reached slot 72, and ``last_slot``'s late copies stayed within its slack.
+
+The first form of the ``fill`` round modelled engine 5 as group 10 left out of every higher
+group's check, and the sign-off check at commit 6d109af still counted it a survivor (26 of 30).
+Sign-off's mutated netlist places the change in group 12's check alone, which matters only while
+group 11 is taken, so the round now takes group 11 first. ``signoff run --only
+lock,design,bench,coverage,mutants`` passes at commit 6d109af for the slice (29 of 30, 20 of 20)
+and at commit 04979d0 for the engine (27 of 30, 20 of 20).

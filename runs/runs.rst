@@ -69,12 +69,16 @@ engine, whole run 9669713   4269e5a     sign-off, fail   24.5         0.0       
 slice, whole run 9669713    4269e5a     sign-off         41.1         0.0        11.9       0           0      -           repairs-third
 engine, whole run a326d04   4269e5a     sign-off         24.5         0.0        13.1       0           0      -           repairs-third
 engine, bumps 105c097       4269e5a     sign-off --only  -            -          -          -           -      -           repairs-third
+slice, fourth repairs       80fb0b5     finish, GDS      25.6         0.0        11.8       0           0      7,408       repairs-fourth
+engine, fourth repairs      80fb0b5     finish, GDS      18.2         0.0        14.6       0           0      11,268      repairs-fourth
+slice, whole run 34e05bb    80fb0b5     sign-off         31.6         0.0        11.6       0           0      -           repairs-fourth
+engine, whole run 34e05bb   80fb0b5     sign-off, fail   11.6         -          12.3       -           -      -           repairs-fourth
 ==========================  ==========  ===============  ===========  =========  =========  ==========  =====  ==========  ====================
 
 The slice's trial whole run at abbe1a4 ended SIGNOFF FAIL on gatesim, mutants and record
 (``repairs``). The slice's whole run at 4269e5a failed on its die goal, and the engine's at
 9669713 on ``levels``, as it ran before the slice's; the slice's at 9669713 and the engine's
-at a326d04 are SIGNOFF PASS (``repairs-third``). The engine's subset and ir rows at 76bceb0 are its slack and electrical checks
+at a326d04 are SIGNOFF PASS (``repairs-third``). The engine's whole run at 34e05bb failed on its mutant bar (25 of 30) and had not ended when the records were written; its setup and hold are the worst in its slack check's reports (``repairs-fourth``). The engine's subset and ir rows at 76bceb0 are its slack and electrical checks
 and its ir and power checks alone, and its whole run there is SIGNOFF PASS. The bumps rows are
 the power and ir checks fed at bump points (``make bump-ir``), which miss the top's 1.5%.
 The engine's whole run at 1435c10 was stopped before its verdict, so its

@@ -9,68 +9,76 @@ is ASAP7 with the fakeram memories of its ORFS platform, and the core clock is 1
 (0.960 ns) at SS, 0.63 V, 100 C. The block is specified in *HMR engine specification*, and its ports,
 ring protocol and registers in *HMR engine interface*, both under `doc/`.
 
-<img src="runs/engine-repairs-third.png" width="640" alt="routed engine">
+<img src="runs/engine-repairs-fourth.png" width="640" alt="routed engine">
 
-*The engine built at commit 105c097, 1,275.0 um by 218.7 um, eight slices under the band
-and the north strip (run record `runs/repairs-third.rst`).*
+*The engine built at commit 80fb0b5, 1,275.0 um by 219.0 um, eight slices under the band
+and the north strip (run record `runs/repairs-fourth.rst`).*
 
 ## Targets and results
 
 Figures name the run that made them; the table of runs is `runs/runs.rst`. The RTL is that
-of commit 4269e5a: the RTL of release 1.0 (frozen at 7ef80d9) with the repairs of
-`runs/repairs.rst`, `runs/repairs-second.rst` and `runs/repairs-third.rst`, each of whose
-commits cites the bench run that failed before it. Both levels were laid out again at commit
-105c097 by `make handoff` (`THREADS=4`). **Both levels are signed off on that layout.** The
-slice's whole run at commit 9669713 (that layout with the bench runs for three mutant
-survivors) and then the engine's at commit a326d04, whose inputs differ only in the engine's
-bench, each ended in SIGNOFF PASS with `--record`. **Version 1.0** (commit 0f49fc4, `runs/release-1.0.rst`) and
-the second round of repairs (commit 840f72e, `runs/repairs-second.rst`) signed off both
-levels on earlier layouts, and their figures stand in those records.
+of commit 80fb0b5: the RTL of release 1.0 (frozen at 7ef80d9) with the repairs of
+`runs/repairs.rst`, `runs/repairs-second.rst`, `runs/repairs-third.rst` and
+`runs/repairs-fourth.rst`, each of whose commits cites the bench run that failed before it.
+Both levels were laid out again at commit 80fb0b5 by `make handoff` (`THREADS=4`), and the
+later commits change benches and documents only. **The slice is signed off on that layout**:
+its whole run at commit 34e05bb ended in SIGNOFF PASS with `--record`. **The engine is not
+signed off on it.** Its whole run at commit 34e05bb failed on the mutant bar (25 of 30
+caught, 26 needed) and passed every other check that had ended when this commit was made
+(size, design, structure, equiv, rtl, bench, coverage, gatesim, power, crossings, grid,
+electrical, slack and corners). The bench rounds for its two new survivors came after it, and
+with them the engine's function checks pass (27 of 30, commit 04979d0). A passing whole run of
+the engine on this layout is open. The layouts of 105c097 (RTL of 4269e5a, before this round's
+repairs) are the last on which both levels signed off (`runs/repairs-third.rst`). **Version
+1.0** (commit 0f49fc4, `runs/release-1.0.rst`) and the second round of repairs (commit
+840f72e, `runs/repairs-second.rst`) signed off both levels on earlier layouts, and their
+figures stand in those records.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice setup at SS, 0.960 ns | slack >= 0 | +41.1 ps by sign-off (flow +34.8 ps) | slice whole run, 9669713 |
-| slice hold at FF | slack >= 0 | +11.9 ps by sign-off (flow +12.0 ps) | slice whole run, 9669713 |
-| slice static IR drop | <= 1.5% | 0.93% VDD, 1.17% VSS | slice whole run, 9669713 |
-| slice power at the workload |  | 82.47 mW | slice whole run, 9669713 |
-| slice die | 22,050 to 22,500 um2 | 148.122 x 150.660 um, 22,316 um2, 55.92% finished | slice whole run, 9669713 |
-| slice routing, DRC, LVS | clean | no overflow, 0 violations; DRC and LVS pass | slice whole run, 9669713 |
-| data slew, both levels | <= 250 ps (constraints) | electrical passes at `max_slew_ns = 0.25` | slice whole run, 9669713, engine whole run, a326d04 |
-| engine setup at SS | slack >= 0 | +24.5 ps by sign-off (flow +27.8 ps) | engine whole run, a326d04 |
-| engine hold at FF | slack >= 0 | +13.1 ps by sign-off (flow +15.0 ps) | engine whole run, a326d04 |
-| engine static IR drop | <= 1.5% | 1.11% VDD, 1.16% VSS, fed over the whole M9 straps | engine whole run, a326d04 |
-| IR drop of both levels | <= 3% per rail | 2.04% VDD, 2.33% VSS | own check ir-sum on the whole runs, 9669713 and a326d04 |
-| engine power at the workload, TT |  | 686.36 mW, each slice at its own run's 82.47 mW | engine whole run, a326d04 |
-| engine constraint audit, DRC, LVS | clean | sdc, exceptions, clocks and constrained pass; DRC and LVS pass | engine whole run, a326d04 |
-| engine die | <= 280,000 um2 | 1,274.994 x 218.700 um, 278,839 um2 | engine flow, 105c097 |
-| engine routing | clean | no overflow, 0 violations, 0 opens and 0 shorts | engine whole run, a326d04 |
-| flat timing of both levels | slack >= 0 | setup +20.1 ps at SS, hold +12.0 ps at FF (+20.1 and +32.7 ps at slice pins) | own check flat-timing, 105c097 |
-| clk insertion and skew, flat | <= 595 ps, <= 100 ps | 523.0 ps, 39.3 ps | own check flat-timing, 105c097 |
-| band registers against the slices' registers | <= 25 ps | 16.1 ps | engine flow, 105c097 |
-| slice clock pins, spread | <= 15 ps | 11.1 ps | engine flow, 105c097 |
-| engine cells |  | 96,499 after layout | engine flow, 105c097 |
-| store and send, slice workload | >= 950 words per 1,000 cycles | 993 and 975 | slice whole run, 9669713 |
-| line rate per path, skid depths 2 to 8 | 750 words per 1,000 cycles | 749 to 750 of four-word packets at a MAC's fixed gaps, blue 0 to 7 cycles behind red, with `tready` never low on an offered word; 919 to 934 of 80-byte packets offered in every cycle; at depths 2, 3, 4 and 8 | slice bench `line_rate` and `line_rate_gaps`, the design's list and `make bench-depths`, 9669713 |
-| egress per port, engine workload | >= 950 words per 1,000 cycles | 971 | engine whole run, a326d04 |
-| mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20; engine 27 of 30 and 20 of 20 | slice whole run, 9669713, engine whole run, a326d04, and the function checks at 658530e |
-| stage margins | within 25 ps | engine within; slice placement **34.1 ps** off | own check margin-table, 105c097 |
-| RC table, global route | within 10% | **18.4%** slice, **20.2%** engine | own check rc-table, 105c097 |
-| header path | first copy in its wheel slot within 8 cycles | met without contention (1,150 first copies, longest 7 cycles); **9 to 11 cycles** behind ring or scrub work on the departure row (the specification's 9 to 12), **14** where the copy also waited behind a copy near the horizon, up to 33 behind a standby of its own path | own check header-path, 4269e5a |
+| slice setup at SS, 0.960 ns | slack >= 0 | +31.6 ps by sign-off (flow +25.6 ps) | slice whole run, 34e05bb |
+| slice hold at FF | slack >= 0 | +11.6 ps by sign-off (flow +11.8 ps) | slice whole run, 34e05bb |
+| slice static IR drop | <= 1.5% | 0.74% VDD, 0.64% VSS | slice whole run, 34e05bb |
+| slice power at the workload |  | 82.29 mW | slice whole run, 34e05bb |
+| slice die | 22,050 to 22,500 um2 | 148.122 x 150.930 um, 22,356 um2, 55.68% finished | slice whole run, 34e05bb |
+| slice routing, DRC, LVS, constraint audit | clean | no overflow, 0 violations; DRC, LVS, sdc, exceptions, clocks and constrained pass | slice whole run, 34e05bb |
+| data slew, slice | <= 250 ps (constraints) | electrical passes at `max_slew_ns = 0.25` | slice whole run, 34e05bb |
+| engine setup at SS and hold at FF | slack >= 0 | slack check passes; worst in its reports +11.6 ps setup, +12.3 ps hold (flow +18.2 and +14.6 ps) | engine whole run, 34e05bb (not ended) |
+| engine power at the workload, TT |  | power check passes, each slice at its own run's 82.29 mW | engine whole run, 34e05bb (not ended) |
+| data slew, engine | <= 250 ps (constraints) | electrical passes at `max_slew_ns = 0.25` | engine whole run, 34e05bb (not ended) |
+| engine die | <= 280,000 um2 | 1,274.994 x 218.970 um, 279,185 um2 | engine flow, 80fb0b5 |
+| engine setup and hold, flow's final stage | slack >= 0 | setup +18.2 ps at SS, hold +14.6 ps at FF, 0 router violations | engine flow, 80fb0b5 |
+| flat timing of both levels | slack >= 0 | setup +22.8 ps at SS, hold +11.8 ps at FF (+22.8 and +39.3 ps at slice pins) | own check flat-timing, 80fb0b5 |
+| clk insertion and skew, flat | <= 595 ps, <= 100 ps | 520.8 ps, 48.2 ps | own check flat-timing, 80fb0b5 |
+| band registers against the slices' registers | <= 25 ps | 18.2 ps after the clock tree, **32.7 ps** at the final stage | engine flow, 80fb0b5 |
+| slice clock pins, spread | <= 15 ps | 8.4 ps | engine flow, 80fb0b5 |
+| engine cells |  | 95,430 after layout | engine flow, 80fb0b5 |
+| store and send, slice workload | >= 950 words per 1,000 cycles | 993 and 975 | slice whole run, 34e05bb |
+| line rate per path, skid depths 2 to 8 | 750 words per 1,000 cycles | 749 to 750 of four-word packets at a MAC's fixed gaps, blue 0 to 7 cycles behind red, with `tready` never low on an offered word; 939 to 953 of 80-byte packets offered in every cycle; at depths 2, 3, 4 and 8 | slice bench `line_rate` and `line_rate_gaps`, the design's list and `make bench-depths`, 34e05bb |
+| egress per port, engine workload | >= 950 words per 1,000 cycles | 971 | engine function checks, 04979d0 |
+| mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20 (20 of 20 at 6d109af); engine 25 of 30 and 20 of 20 (**under the bar**), 27 of 30 and 20 of 20 at 04979d0 | slice whole run, 34e05bb; engine whole run, 34e05bb; function checks, 6d109af and 04979d0 |
+| stage margins | within 25 ps | slice placement **46.0 ps** off; engine **27.1 to 35.5 ps** off at every stage | own check margin-table, 80fb0b5 |
+| RC table, global route | within 10% | **18.9%** slice, **19.1%** engine | own check rc-table, 80fb0b5 |
+| header path | first copy in its wheel slot within 8 cycles | met without contention (1,190 first copies, longest 7 cycles); **up to 14 cycles** behind ring or scrub work on the departure row; behind a standby of its own path 11 for other flows (`standby_other_flows`) and up to 93 for the standby's own flow, which waits for it | own check header-path, 34e05bb |
 
 Figures resting on the fakeram memories' typical-only views are estimates.
 
 ## What is closed and what is open
 
 Version 1.0 (commit 0f49fc4) signed off both levels on the layouts of dfcceb2. Since then
-three rounds of repairs (`runs/repairs.rst`, `runs/repairs-second.rst`,
-`runs/repairs-third.rst`) changed the RTL, the constraints and the checks, and both levels
-were laid out again at 105c097.
+four rounds of repairs (`runs/repairs.rst`, `runs/repairs-second.rst`,
+`runs/repairs-third.rst`, `runs/repairs-fourth.rst`) changed the RTL, the constraints and the
+checks, and both levels were laid out again at 80fb0b5.
 
 Closed: the specification, interface, design review and integration notes; the merge
-protocol model check (`make model`); the RTL of both levels with the three rounds of
+protocol model check (`make model`); the RTL of both levels with the four rounds of
 repairs, each with a bench run that fails on the RTL before it: copies for a busy port wait
-in queues of records in buffer cells and never stop the release for the other ports
-(`busy_free_ports` at both levels), each path keeps line rate at every skew from 0 to 7
+in queues of records in buffer cells, and the buffer keeps a cell for the record of every
+copy that has not yet reached the egress list or a queue, so with `admit_cells` at 31 or
+more (32 at reset) a copy for a busy port never stops the release for the other ports
+(`busy_free_ports` and `busy_last_cells` at both levels); a path's packets of other flows
+are judged as they arrive while it holds an ended standby (`standby_newer`,
+`standby_other_flows`); each path keeps line rate at every skew from 0 to 7
 cycles at skid depths 2 to 8 (`line_rate_gaps`), and no copy is passed over by the release
 after a full list or with a lead under one slot (`late_copy`, `late_copy_full_list`,
 `lead_under_slot`); the engine's port latency, which the bench's `latency` run holds to the
@@ -78,11 +86,11 @@ cycle for lone copies from every slice to every port, bus registers and grants r
 another slice included (*HMR engine specification*, Egress and header rewrite); the benches,
 coverage and mutant bars at both levels; synthesis of both
 levels and the placed slice's equivalence proof; both levels from synthesis to GDS and
-hand-off views by `make handoff`; the whole sign-off of both levels on that layout (SIGNOFF
-PASS, figures recorded, the slice's run first); the own checks layout (slice), scan flush of every chain at both
-levels (20 slice chains, longest 444; 31 engine chains, longest 393), four-state reset,
-flat timing, clock report (slice insertion 249.5 ps, skew 26.4 ps), SLVT share (8.7% and
-5.3%), header-path (without contention) and held-request on the new layouts.
+hand-off views by `make handoff`; the slice's whole sign-off on the layout of 80fb0b5 (SIGNOFF
+PASS, figures recorded); the own checks layout (slice), scan flush of every chain at both
+levels (20 slice chains, longest 445; 31 engine chains, longest 393), four-state reset,
+flat timing, clock report (slice insertion 234.8 ps, skew 21.8 ps), SLVT share (7.1% and
+4.3%), header-path (without contention) and held-request on the new layouts.
 
 Open:
 - `handover_order` (`make bench-misses`) asks for P, Q and R of a standby handover in
@@ -90,48 +98,58 @@ Open:
   reaches the port after red's Q; those rounds follow the specification, which judges a
   flow's headers in the order of arrival (*HMR engine specification*, Merge), so the run
   marks no fault of the RTL.
-- `standby_newer` (`make bench-misses`) fails in 18 of its 96 rounds. A path retires its
-  packets in order, so while it holds an ended standby that is not yet resolved, its ended
-  packets of other flows stay in the loop behind it. With the standby and three of them held,
-  the path's next header waits at the limit of four, and a provisional keep's commit waits
-  too, until the other path's kept copy ends. The specification lets those headers go on (*HMR engine specification*, Merge).
-  A blue copy of the standby's next packet held so is judged after red's, which arrived
-  later; the copies are the same and the counts agree. Whether the wait closes the path's
-  `tready` at line rate was not measured. The RTL was not changed.
 - The slice's skid depth is 3, one under the planned 4, so that the slice keeps its die
   within 22,500 um2 and the engine within 280,000 um2 (*HMR engine specification*, Skid
   depth). The slice is now packed to 56% for the same reason (*HMR engine specification*, Utilization).
-- The RC table misses its 10% bound on both levels (18.4% and 20.2% at global route on the
-  layouts of 105c097); the cause read at dfcceb2, the global routes' geometry, stands
+- The engine's whole sign-off on the layout of 80fb0b5 is open (see Targets and results).
+- The RC table misses its 10% bound on both levels (18.9% and 19.1% at global route on the
+  layouts of 80fb0b5); the cause read at dfcceb2, the global routes' geometry, stands
   (`runs/closing-tables.rst`, Route geometry).
-- The margin table misses at the slice's placement: its prediction of +0.7 ps is 34.1 ps
-  off the extracted +34.8 ps (over the 25 ps bound), in the buffer group, whose paths the
-  later stages mend. The engine's clock tree, off by 26.1 ps at 840f72e, is now within.
-  The predictions are flow settings and were not changed.
+- The margin table misses at the slice's placement (prediction -20.4 ps, 46.0 ps off the
+  extracted +25.6 ps) and at every stage of the engine (27.1 to 35.5 ps over the extracted
+  +18.2 ps, which lies in the slices group). The predictions are flow settings and were not
+  changed.
+- The band registers lie 32.7 ps from the mean of the slices' registers at the engine's final
+  stage, over the clock plan's 25 ps (18.2 ps after the clock tree); flat timing passes.
 - Header path: behind ring or scrub work on the departure row a first copy reaches its slot
-  in 9 to 12 cycles (11 measured), and 14 where it also waits behind a copy near the
-  horizon, over the 8 of the requirements (*HMR engine specification*, Header path).
+  in 9 to 12 cycles, and 14 where it also waits behind a copy near the horizon (14
+  measured), over the 8 of the requirements (*HMR engine specification*, Header path). A
+  header that meets its path's limit of four packets behind an ended standby can still wait a
+  cycle or two, since the standby is passed a cycle after it reaches the oldest context.
+- `standby_other_flows` passes at skid depths 3, 4 and 8; at depth 2, blue's `tready` falls on
+  one word in 16 of its 120 rounds, where red's words, paused after each one, take the bank
+  that blue's next word needs. The specification promises line rate at depth 2 only for the
+  traffic of *Skid depth*, and this run is not in `make bench-depths`.
 - The latency of a lone copy after its slot start varies by up to two cycles at
   `slot_shift` 0 and 1.
-- While no free cell is left for a record, the release waits for every port, not only the
-  busy one; admission bounds that case (*HMR engine specification*, Pacing).
-- The engine's drop fed at the planned bumps misses the top's 1.5% on the layout of 105c097:
+- With `admit_cells` under 31 the copies of the last packets admitted before the buffer is
+  full can find no cell for a record, and the release then waits for every port for as long
+  as their busy port stays busy (*HMR engine specification*, Buffer and cell life). At the
+  reset value and above, the benches' monitor of that wait finds at most 24 cycles
+  (`line_rate` at skid depth 4) against its bound of 32 (`make bench-records` runs it in the
+  test).
+- The cells kept for copies' records cost room: near a full buffer, packets whose copies wait
+  in the wheel are refused or cut earlier than before (*HMR engine specification*, Buffer). The
+  slice's `buffer` run now holds copies' heads up to cell 245, not 249, and the engine's
+  `tables`, `stalled_port` and the slice's `busy_backlog` count refused headers that the old
+  rule admitted.
+- The engine's drop fed at the planned bumps missed the top's 1.5% on the layout of 105c097
+  and was not measured on that of 80fb0b5:
   2.43% VDD and 2.60% VSS with one point a bump, 1.54% and 1.57% with each bump landing on
   16 um of its strap (`make bump-ir`, `BUMP_LANDING` 0 and 16, after the slice's whole run).
   The sign-off figure feeds the whole M9 straps. The grid was not changed.
 - The flow's drop analysis of the engine of dfcceb2 showed an unexplained drop at clock tap
   buffers under the channel mouths (`runs/engine-ir-grid.rst`); not looked at again.
-- Hold buffers are 21,200 of the engine's 96,499 cells at 105c097, 44.5% of them on scan
+- Hold buffers are 22,260 of the engine's 95,430 cells at 80fb0b5, 39.1% of them on scan
   shift paths (`make hold-buffers`).
 - The engine's audit patience of 3 stays: the audit searches each of its ports alone,
   about an hour or more a mode (`signoff/hmr_engine.toml`).
-- Surviving mutants: slice 29 of 30 and 19 of 20 (whole run at 9669713), engine 27 of 30 and
-  20 of 20 (whole run at a326d04). The five left are argued, not proved, to change nothing at
-  the ports (`runs/mutant-survivors.rst`).
-- The benches changed after the whole runs: the engine's `latency` run was extended to every
-  slice and port, and the slice's `standby_newer` was added to the bench misses. At commit
-  658530e the function checks (bench, coverage, mutants) pass at both levels with the figures
-  above; the extended `latency` run was not simulated on the gate-level netlists.
+- Surviving mutants: slice 0 and engine 0, 14 and 29, argued as before, not proved, to change
+  nothing at the ports (`runs/mutant-survivors.rst`).
+- The slice's bench run `standby_foreign_end` and the engine's rounds in `fill` and
+  `last_slot` came after the whole runs. The function checks (lock, design, bench, coverage,
+  mutants) pass with them, the slice's at commit 6d109af and the engine's at 04979d0; those
+  runs were not simulated on the gate-level netlists.
 
 ## Building and testing
 
@@ -141,7 +159,9 @@ The test command, which CI runs on every landing, is
 
 It runs the sign-off tool's lock, design, bench, coverage and mutant checks at both levels,
 runs the slice bench's `line_rate` and `line_rate_gaps` at skid depths 2, 4 and 8 (`make
-bench-depths`; the function checks run them at the design's depth of 3), synthesizes both levels, takes the
+bench-depths`; the function checks run them at the design's depth of 3), runs the busy-port
+runs of both benches with their monitor of a copy's wait for its record cell, which the
+sign-off bench leaves out (`make bench-records`), synthesizes both levels, takes the
 slice through global placement with its floorplan and scan check and writes its placed
 netlist and views, proves the placed slice netlist (chains stitched, `scan_en` held at 0)
 equal to its RTL, and runs the early sign-off on the placed slice and on the engine's
@@ -159,7 +179,8 @@ checks set that time, most of it in the mutant check. Other targets:
 |---|---|
 | `make synth-slice synth-engine` | synthesis of each level |
 | `make bench-depths` | the slice bench's `line_rate` and `line_rate_gaps` (blue 0 to 7 cycles behind red) at skid depths 2, 4 and 8 (`BENCH_DEPTHS`) |
-| `make bench-misses` | the bench runs that fail on the RTL as it stands (`BENCH_MISSES`: `handover_order`, `standby_newer`), each an open item above |
+| `make bench-records` | the busy-port runs of both benches (`BENCH_RECORD_RUNS_SLICE`, `BENCH_RECORD_RUNS_ENGINE`) with the monitor of a copy's wait for its record cell |
+| `make bench-misses` | the bench runs that fail on the RTL as it stands (`BENCH_MISSES`: `handover_order`), each an open item above |
 | `make eq-slice-case` | the placed slice's equivalence proof on a netlist with one gate changed, which must end NOT-EQUIVALENT |
 | `make place-slice place-engine` | floorplan, grid, placement and scan stitching |
 | `make final-slice` | the slice's clock tree, routing, ECO and finish stages |
