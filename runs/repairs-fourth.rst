@@ -193,4 +193,7 @@ Header path, per class, over the slice's list (``make header-path``):
 
 A clean clone of 34e05bb passed ``.ci/run`` with an empty HOME except the engine's function
 checks, whose mutant bar failed as in the engine's whole run (25 of 30), in 33 min 53 s beside
-the engine's whole run. CI_FINAL
+the engine's whole run. A clean clone of 04979d0 passed ``.ci/run`` with an empty HOME in 38 min
+52 s, also beside the engine's whole run. The two bench tasks of the last commits (the port hold
+by slice 2 and the opening of an overload phase) were checked by every run of both lists in the
+simulator and by the sign-off bench check of both levels.

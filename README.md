@@ -170,10 +170,9 @@ checks run beside each other on 6 and 4 cores (`FUNCTION_JOBS_ENGINE`,
 `FUNCTION_JOBS_SLICE`), and the other steps run beside them at `THREADS` (4), so no more
 than 14 cores are busy. Each step's output is printed whole when the step ends, and plain
 `make test` runs the same steps one after another. On a clean clone with an empty HOME it
-took 17 minutes at commit b0e89ab, with other jobs loading the machine, against 32 minutes
-one step at a time at commit 776a5a2, 11 minutes at commits 2247bb2 and 5adc841, 14 minutes at commit 043ca61, and 14 minutes
-(814 s) at commit d97a717, the landed tree but for this sentence. The engine's function
-checks set that time, most of it in the mutant check. Other targets:
+took 14 minutes (814 s) at commit d97a717 on an otherwise idle machine, and 39 minutes at
+commit 04979d0, the landed tree but for two bench tasks and the documents, beside the engine's
+whole sign-off run. The function checks set that time, most of it in the mutant check. Other targets:
 
 | target | what it does |
 |---|---|
