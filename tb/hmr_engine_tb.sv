@@ -1943,6 +1943,36 @@ module hmr_engine_tb;
       wait_idle(20000);
     end
 
+    // Slice 5 alone with slots of 64 cycles. Copies of flow 1 a lead of 232 slots ahead take slots
+    // 174 to 194 behind the release near slot 199, so group 11 stays full for the rest of the turn
+    // and group 12 keeps free slots from 195 up. Flow 0 is left for the next round, because its
+    // copies would otherwise take a stored departure this far ahead in place of the short lead.
+    void'(post(5, KIND_WRITE, REG_SLOT_SHIFT, 6));
+    void'(post(5, KIND_WRITE, REG_LEAD, 14848));
+    collect();
+    board.slot_shift[5] = 6;
+    while ((((engine_now + 32'd14848) >> 6) & 255) != 175)
+      @(posedge clk);
+    for (int i = 0; i < 7; i++)
+      source[10].push_back(new_packet(5, 1, 16));
+    while (!traffic_idle())
+      @(posedge clk);
+    wait_cycles(20);
+
+    // One-cell packets with a lead of 10 slots from slot 238 and admit_cells at 1, so that the
+    // search takes slots 248 to 255, wraps through slots 0 to 159 and reaches group 10 while group 11
+    // is full and group 12 has free slots below the release slot.
+    void'(post(5, KIND_WRITE, REG_LEAD, 640));
+    void'(post(5, KIND_WRITE, REG_ADMIT_CELLS, 1));
+    collect();
+    while (((engine_now >> 6) & 255) != 238)
+      @(posedge clk);
+    for (int i = 0; i < 70; i++)
+      source[10].push_back(new_packet(5, 0, 16));
+    wait_idle(20000);
+    void'(post(5, KIND_WRITE, REG_ADMIT_CELLS, 32));
+    collect();
+
     // Slice 1 runs out of cells on blue with admit_cells at 2, so with no cell left for packets the
     // spares refill blue's head spare. Every cell must still be there afterwards. Flow 0 of slice 1
     // takes two copies and slots of 4 cycles from here, so that its copies leave the wheel soon
@@ -2171,6 +2201,22 @@ module hmr_engine_tb;
       for (int s = 0; s < SLICES; s++)
         models[s].latest_slack = 64;
     end
+
+    // A lead of 97 slots of 16 cycles from slot 240 puts the start slots in group 5, at or above
+    // the release slot's place in group 15, and the search from there wraps up to the release slot.
+    for (int s = 0; s < SLICES; s++) begin
+      void'(post(s, KIND_WRITE, REG_SLOT_SHIFT, 4));
+      void'(post(s, KIND_WRITE, REG_LEAD, 97 * 16));
+      post_row(s, TABLE_DEPARTURE, 0, '0);
+      board.slot_shift[s] = 4;
+    end
+    collect();
+    while (((engine_now >> 4) & 255) != 240)
+      @(posedge clk);
+    for (int i = 0; i < 4; i++)
+      for (int s = 0; s < SLICES; s++)
+        source[2 * s].push_back(new_packet(s, 0, 64));
+    wait_idle();
     check_counters();
   endtask
 
@@ -2384,6 +2430,19 @@ module hmr_engine_tb;
     check_counters();
   endtask
 
+  // slice 2 takes the port with a long packet, and the port stops under its first words
+  task automatic hold_port_by_slice2(int port);
+    longint start;
+    source[4].push_back(new_packet(2, 0, 1500));
+    start = cycle;
+    while (!(egr_tvalid[port] === 1'b1 && egr_tuser[11 * port + 7 +: 3] == 3'd2) && cycle - start < 1000)
+      @(posedge clk);
+    ready_held_low[port] = 1'b1;
+    wait_cycles(20);
+    if (!egress_open[port] || egress_user[port][9:7] != 3'd2)
+      fail($sformatf("slice 2 does not hold port %0d after its egr_tready fell", port));
+  endtask
+
   // Slice 2 starts a long packet on port 0 and the port stops under it, so port 0 is busy in the
   // view of slice 0 while 40 copies of slice 0 wait for it. The hold has to rest on another slice,
   // because a slice whose own copy stalls mid-packet stops its whole stream. Slice 0's copies for
@@ -2395,7 +2454,6 @@ module hmr_engine_tb;
     localparam int SHIFT = 2;
     localparam int LEAD = 60;
     longint drops [SLICES];
-    longint start;
     bit [15:0] next_sequence;
     power_up();
     prime_paths();
@@ -2415,15 +2473,7 @@ module hmr_engine_tb;
     order_log.delete();
     record_order = 1'b1;
 
-    // slice 2 takes port 0, which stops under its first words
-    source[4].push_back(new_packet(2, 0, 1500));
-    start = cycle;
-    while (!(egr_tvalid[0] === 1'b1 && egr_tuser[9:7] == 3'd2) && cycle - start < 1000)
-      @(posedge clk);
-    ready_held_low[0] = 1'b1;
-    wait_cycles(20);
-    if (!egress_open[0] || egress_user[0][9:7] != 3'd2)
-      fail("slice 2 does not hold port 0 after its egr_tready fell");
+    hold_port_by_slice2(0);
 
     // the backlog for port 0 in slice 0
     next_sequence = 16'(flow_sequence[0][0]);
@@ -2526,15 +2576,7 @@ module hmr_engine_tb;
     order_log.delete();
     record_order = 1'b1;
 
-    // slice 2 takes port 5, which stops under its first words
-    source[4].push_back(new_packet(2, 0, 1500));
-    start = cycle;
-    while (!(egr_tvalid[5] === 1'b1 && egr_tuser[11 * 5 + 7 +: 3] == 3'd2) && cycle - start < 1000)
-      @(posedge clk);
-    ready_held_low[5] = 1'b1;
-    wait_cycles(20);
-    if (!egress_open[5] || egress_user[5][9:7] != 3'd2)
-      fail("slice 2 does not hold port 5 after its egr_tready fell");
+    hold_port_by_slice2(5);
 
     // port 0's slot well beyond its packet's arrival plus lead, in slice 0's view of the pacing count
     read_counts(opening);

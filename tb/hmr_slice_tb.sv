@@ -2803,6 +2803,50 @@ module hmr_slice_tb #(
       expect_merge_row(flow);
   endtask
 
+  // Red's short packets of other flows, then F, which ends bad. Blue's copy of F comes a few cycles
+  // behind and is a standby, so red's second requests of the short packets can be taken while blue
+  // holds it. Only the end of red's F may resolve the standby, and it places it.
+  task automatic test_standby_foreign_end();
+    power_up($urandom_range(7));
+    offer_percent = '{100, 100};
+    ready_percent = 100;
+    busy_percent = 0;
+    model.lossy = 1'b0;
+    configure_pacing(4, 160);
+    for (int flow = 20; flow < 24; flow++)
+      configure_flow(flow, 3);
+    configure_flow(24, 2);
+    for (int flow = 20; flow < 25; flow++)
+      send_both(new_packet(flow, flow_sequence[flow]++, 64), 2);
+    wait_idle(3000, 40);
+
+    for (int ahead = 1; ahead <= 2; ahead++)
+      for (int lag = 0; lag <= 3; lag++)
+        for (int words = 3; words <= 6; words += 3) begin
+          hmr_packet kept;
+          hmr_packet standby;
+          for (int i = 0; i < ahead; i++) begin
+            send(0, new_packet(20 + i, flow_sequence[20 + i]++, 16));
+            send(1, new_packet(22 + i, flow_sequence[22 + i]++, 16));
+          end
+          kept = new_packet(24, flow_sequence[24]++, 16 * words - 3, 1'b1);
+          standby = kept.clone();
+          standby.error = 1'b0;
+          standby.gap = lag;
+          send(0, kept);
+          send(1, standby);
+          wait_idle(3000, 40);
+          if (errors > errors_at_test) begin
+            $display("standby_foreign_end: %0d packets ahead, blue %0d cycles behind, F of %0d words",
+                     ahead, lag, words);
+            report_missing();
+            return;
+          end
+        end
+    check_counters();
+    expect_merge_row(24);
+  endtask
+
   // Red keeps F of flow 0 while blue's copy of it, a standby, is followed on blue by packets of
   // other flows. The standby's own copy has data of its own, so a copy of it on the egress is told
   // apart from one of red's F. F+1 follows on both paths.
@@ -3614,16 +3658,7 @@ module hmr_slice_tb #(
 
     // The copies waiting for port 0 keep cells, so admission may refuse packets under some draws.
     // Refusals are taken from the counters and the order of the copies is checked after the run.
-    read_counts(opening);
-    count_low = model.count_low;
-    count_high = model.count_high;
-    lost_before = board.lost_other[0];
-    departures.delete();
-    header_log.delete();
-    record_departures = 1'b1;
-    record_headers = 1'b1;
-    model.lossy = 1'b1;
-    model.any_order = 1'b1;
+    open_overload(opening, count_low, count_high, lost_before);
     burst_ports = 8'h01;
     for (int i = 0; i < packets; i++) begin
       hmr_packet packet;
@@ -4015,6 +4050,21 @@ module hmr_slice_tb #(
   // Each header the model keeps has one copy, sent for that header or a placed standby. A refused
   // header's second request clears its bit, so the other path's header of the packet is a standby
   // when judged before that request and is judged anew after it.
+  // the state at the start of a phase whose refusals check_overload judges afterwards
+  task automatic open_overload(output counts_t opening, output longint count_low [COUNTERS],
+                               output longint count_high [COUNTERS], output longint lost_before);
+    read_counts(opening);
+    count_low = model.count_low;
+    count_high = model.count_high;
+    lost_before = board.lost_other[0];
+    departures.delete();
+    header_log.delete();
+    record_departures = 1'b1;
+    record_headers = 1'b1;
+    model.lossy = 1'b1;
+    model.any_order = 1'b1;
+  endtask
+
   task automatic check_overload(counts_t opening, counts_t closing, longint count_low [COUNTERS],
                                 longint count_high [COUNTERS], int packets, longint lost_before,
                                 string label);
@@ -4146,16 +4196,7 @@ module hmr_slice_tb #(
     // The paths take more words than the egress can send, so the buffer fills and admission
     // refuses packets. The model cannot tell which, nor where a standby is placed instead, so the
     // copies are checked against the counters and their order after the run.
-    read_counts(opening);
-    count_low = model.count_low;
-    count_high = model.count_high;
-    lost_before = board.lost_other[0];
-    departures.delete();
-    header_log.delete();
-    record_departures = 1'b1;
-    record_headers = 1'b1;
-    model.lossy = 1'b1;
-    model.any_order = 1'b1;
+    open_overload(opening, count_low, count_high, lost_before);
     for (int i = 0; i < packets; i++) begin
       int flow;
       flow = $urandom_range(7);
@@ -4701,6 +4742,7 @@ module hmr_slice_tb #(
       "standby_bad_end": test_standby_bad_end();
       "standby_newer": test_standby_newer();
       "standby_other_flows": test_standby_other_flows();
+      "standby_foreign_end": test_standby_foreign_end();
       "late_copy": test_late_copy();
       "late_copy_full_list": test_late_copy_full_list();
       "lead_one_slot": test_lead_one_slot();
