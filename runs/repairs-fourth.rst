@@ -132,12 +132,14 @@ slice's pass:
    PASS  electrical   13 of 13 items passed, 6752 s
    PASS  slack        36 of 36 items passed, 6767 s
    PASS  corners      11 of 11 items passed, 6775 s
+   PASS  ir           2 of 2 items passed, 8357 s
 
 Every check before the mutants passed too (size, design, structure, equiv, rtl, bench, coverage,
 gatesim). The worst slacks in the slack check's reports are +11.6 ps setup at SS and +12.3 ps
 hold at FF in the functional mode. The run had not ended when this record was written: its
-ir, routing, drc, lvs and constraint-audit checks, among others, had not reported, and it was
-stopped unfinished.
+routing, drc, lvs and constraint-audit checks, among others, had not reported, and it was
+stopped unfinished. Its ir check, which passed, gives 1.10% on VDD and 1.16% on VSS in the
+analysis logs.
 
 Engine 5 and 11 were new survivors (``mutant-survivors.rst``). With the runs added for the new
 survivors, ``signoff run --only lock,design,bench,coverage,mutants`` passes for the slice at commit

@@ -26,7 +26,7 @@ its whole run at commit 34e05bb ended in SIGNOFF PASS with `--record`. **The eng
 signed off on it.** Its whole run at commit 34e05bb failed on the mutant bar (25 of 30
 caught, 26 needed) and passed every other check that had ended when this commit was made
 (size, design, structure, equiv, rtl, bench, coverage, gatesim, power, crossings, grid,
-electrical, slack and corners). The bench rounds for its two new survivors came after it, and
+electrical, slack, corners and ir). The bench rounds for its two new survivors came after it, and
 with them the engine's function checks pass (27 of 30, commit 04979d0). A passing whole run of
 the engine on this layout is open. The layouts of 105c097 (RTL of 4269e5a, before this round's
 repairs) are the last on which both levels signed off (`runs/repairs-third.rst`). **Version
@@ -46,6 +46,7 @@ figures stand in those records.
 | engine setup at SS and hold at FF | slack >= 0 | slack check passes; worst in its reports +11.6 ps setup, +12.3 ps hold (flow +18.2 and +14.6 ps) | engine whole run, 34e05bb (not ended) |
 | engine power at the workload, TT |  | power check passes, each slice at its own run's 82.29 mW | engine whole run, 34e05bb (not ended) |
 | data slew, engine | <= 250 ps (constraints) | electrical passes at `max_slew_ns = 0.25` | engine whole run, 34e05bb (not ended) |
+| engine static IR drop | <= 1.5% | ir check passes; 1.10% VDD, 1.16% VSS in its analysis logs | engine whole run, 34e05bb (not ended) |
 | engine die | <= 280,000 um2 | 1,274.994 x 218.970 um, 279,185 um2 | engine flow, 80fb0b5 |
 | engine setup and hold, flow's final stage | slack >= 0 | setup +18.2 ps at SS, hold +14.6 ps at FF, 0 router violations | engine flow, 80fb0b5 |
 | flat timing of both levels | slack >= 0 | setup +22.8 ps at SS, hold +11.8 ps at FF (+22.8 and +39.3 ps at slice pins) | own check flat-timing, 80fb0b5 |
