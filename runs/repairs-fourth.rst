@@ -67,7 +67,7 @@ Bench changes
   cell. ``tables``, ``stalled_port`` (its random phase back at 50% offered load) and the slice's
   ``busy_backlog`` count the refused headers that the rule allows, which the draw of the
   simulator decides; before that, ``tables`` failed in the sign-off's simulator at seed 1
-  ("refused_packets of slice 0 reads 2, expected 0"). In Poppy at seeds 1 to 8 and in Verilator
+  ("refused_packets of slice 0 reads 2, expected 0"). In the project's simulator at seeds 1 to 8 and in Verilator
   at seeds 1 to 4 every run of both lists passes.
 - The slice's list is twelve groups, the design check's limit; ``standby_newer`` and
   ``standby_other_flows`` run with ``ring`` and ``handover_arrival`` (127,312 cycles against
